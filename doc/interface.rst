@@ -1,0 +1,449 @@
+Maglic-CCE interface
+====================
+
+Maglic-CCE holds 1,024 connection-context lines of 64 bytes for the DPU's
+transport engine and replicates every change to the standby DPU over the
+mirror link. This document specifies what is seen at the ports and in the
+registers, fully enough to verify the block from. Cycle counts are core_clk
+cycles unless a clock is named.
+
+Ports
+-----
+
+Every interface except the link is valid/ready. A transfer takes place in a
+cycle in which valid and ready are both high at the rising clock edge. Once
+valid is high it stays high, with its data unchanged, until the transfer. No
+ready depends combinationally on an input of the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - core_clk, core_rst_n
+     - in
+     - 1
+     - core_clk
+     - main clock (740.7 ps) and its synchronous reset, active low
+   * - host_req_valid, host_req_ready
+     - in, out
+     - 1
+     - core_clk
+     - host request handshake
+   * - host_req_write
+     - in
+     - 1
+     - core_clk
+     - 1 for a line write, 0 for a line read
+   * - host_req_line
+     - in
+     - 10
+     - core_clk
+     - line number
+   * - host_req_wdata
+     - in
+     - 512
+     - core_clk
+     - write data, byte 0 in bits 7:0
+   * - host_rsp_valid, host_rsp_ready
+     - out, in
+     - 1
+     - core_clk
+     - read response handshake
+   * - host_rsp_rdata
+     - out
+     - 512
+     - core_clk
+     - read data
+   * - host_rsp_error
+     - out
+     - 2
+     - core_clk
+     - bit 0 a corrected single-bit error, bit 1 an uncorrectable error
+   * - desc_in_valid, desc_in_ready, desc_in_data
+     - in, out, in
+     - 1, 1, 48
+     - core_clk
+     - transmit descriptors from the transport engine
+   * - desc_out_valid, desc_out_ready, desc_out_data
+     - out, in, out
+     - 1, 1, 48
+     - core_clk
+     - released descriptors toward the TX DMA
+   * - link_tx_clk, link_tx_rst_n
+     - in
+     - 1
+     - link_tx_clk
+     - 781.25 MHz from the PCS and its synchronous reset
+   * - link_tx_valid, link_tx_data
+     - out
+     - 1, 256
+     - link_tx_clk
+     - record flits toward the mirror
+   * - link_rx_clk, link_rx_rst_n
+     - in
+     - 1
+     - link_rx_clk
+     - recovered clock (781.25 MHz, +/-100 ppm) and its synchronous reset
+   * - link_rx_valid, link_rx_data
+     - in
+     - 1, 256
+     - link_rx_clk
+     - acknowledgment flits from the mirror
+   * - ring_clk, ring_rst_n
+     - in
+     - 1
+     - ring_clk
+     - 250 MHz management ring clock and its synchronous reset
+   * - ring_in_valid, ring_in_ready, ring_in_data
+     - in, out, in
+     - 1, 1, 32
+     - ring_clk
+     - ring words from the upstream node
+   * - ring_out_valid, ring_out_ready, ring_out_data
+     - out, in, out
+     - 1, 1, 32
+     - ring_clk
+     - ring words toward the downstream node
+   * - scan_clk, scan_mode, scan_en
+     - in
+     - 1
+     - scan_clk
+     - scan shift clock (200 MHz), test mode and shift enable
+   * - scan_in, scan_out
+     - in, out
+     - 40
+     - scan_clk
+     - one input and one output for each scan chain
+
+In functional use scan_mode and scan_en are held at 0. Each port is driven by
+a buffer of drive strength 4 (BUFx4) and each output drives 4 fF, which
+stands for the input pin of a neighbouring block's port buffer (about 1 fF)
+and up to 50 um of wire at about 0.06 fF/um.
+
+Lines and banks
+---------------
+
+A line is stored in bank ``line % BANKS`` at index ``line / BANKS``. With
+BANKS of 4 each bank holds 256 lines. Each 64-bit word of a line (word ``w``
+is bits ``64w+63:64w``) is protected by its own (72,64) SEC-DED code.
+
+Every line has a state of 34 bits: version (12 bits), sequence (20 bits),
+dirty and in_flight. After a core reset every line holds zero data, version
+0 and sequence 0, and is clean and not in flight.
+
+Host port
+---------
+
+Requests are taken in order, at most one per cycle. A write replaces the
+whole line and gets no response. A read returns the whole line through the
+response port, and responses leave in the order of their reads. A read
+always returns the data of the last write to its line that was accepted
+before it, so a read that follows a write to its line in the next cycle
+returns the new data. host_req_ready can fall at any time, while the
+responses are held back by host_rsp_ready, and for one cycle when the
+request's bank is being read by the streamer.
+
+A write to a line that is clean makes it dirty. Its version is advanced by
+one (modulo 4,096), the line takes the next sequence number, and the line is
+queued for the streamer. A write to a dirty line changes only the data, and
+the record that is still to come carries it.
+
+Sustained throughput is one request per cycle. A run of writes to different
+clean lines of one bank is taken at one every two cycles, because each such
+write reads and writes the line state. A write to a clean line also waits
+while its bank's write-back buffer holds seven entries.
+
+host_rsp_error is 0 for a clean read, bit 0 is set when at least one word
+was corrected, and bit 1 when at least one word had an uncorrectable error.
+A corrected word is returned corrected, and an uncorrectable word as stored.
+Neither changes the stored line. Writes always store fresh check bits,
+unless the error-injection register (ECC_INJECT) is armed.
+
+Records and sequence numbers
+----------------------------
+
+The streamer takes queued lines in queue order, at most one every five
+cycles, reads each line and its state, clears dirty and sets in_flight, and
+builds a 640-bit record. Bits 511:0 are the line's data as read (corrected
+where a single error was found), and bits 639:512 are the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Record bits
+     - Field
+   * - 19:0
+     - 531:512
+     - sequence
+   * - 29:20
+     - 541:532
+     - line
+   * - 41:30
+     - 553:542
+     - version
+   * - 49:42
+     - 561:554
+     - epoch
+   * - 50
+     - 562
+     - start, set on the first record after a core reset (sequence 0)
+   * - 51
+     - 563
+     - uncorrectable, set when a word of the line had an uncorrectable error
+   * - 94:52
+     - 606:564
+     - zero
+   * - 95
+     - 607
+     - frame end, set when this record is alone in its frame
+   * - 127:96
+     - 639:608
+     - CRC-32
+
+The sequence number of a record is the one that its line took when it turned
+dirty, and records leave in sequence order with no gap. After a core reset
+the sequence starts again at 0. Sequence numbers are compared modulo 2^20,
+within half of that range.
+
+The CRC is CRC-32 with the polynomial 0x04C11DB7, a start value of
+0xFFFFFFFF and a final inversion, computed over record bits 606:0 and then
+a 0 in place of bit 607, taken one bit at a time from bit 0 upward, with no
+reflection. In Python::
+
+    def crc32(bits):
+        crc = 0xFFFFFFFF
+        for bit in bits:
+            feedback = ((crc >> 31) & 1) ^ bit
+            crc = (crc << 1) & 0xFFFFFFFF
+            if feedback:
+                crc ^= 0x04C11DB7
+        return crc ^ 0xFFFFFFFF
+
+The frame-end bit is left out of the CRC, because it is decided when the
+record reaches the link, after its CRC is written to the log.
+
+A record with the uncorrectable bit set carries its data as stored. The
+mirror must acknowledge it in sequence and keep its earlier copy of the
+line. The block reports the line in UE_LINE, and the line's descriptors are
+released as usual once the record is acknowledged.
+
+Epoch
+-----
+
+The epoch is an 8-bit register that no reset clears. It is advanced by one
+in the cycle after core_rst_n rises, so every core reset starts a new epoch.
+Every record carries the epoch, and the mirror echoes it in every
+acknowledgment. Its value after power-up is arbitrary.
+
+Frames and flits
+----------------
+
+Records travel in frames of two records in five flits, or of one record and
+a filler in three flits. A frame is a vector ``{B, A}`` of 1,280 bits, or
+``{FILLER, A}`` of 768 bits, and flit ``k`` carries frame bits
+``256k+255:256k``. FILLER is 128 bits of the byte 0x5A. Record A of a
+three-flit frame has its frame-end bit set.
+
+A frame is closed after one record only when no further record is in the
+streamer, CRC or log stage and the dirty queue is empty, so the last record
+is never held back. link_tx_valid stays high from the first to the last flit
+of a frame. Frames can follow one another with no idle flit between them.
+After every core reset, link reset, NAK and timeout the next frame follows at
+least one idle flit (link_tx_valid low), and the mirror aligns on the first
+valid flit after an idle.
+
+Acknowledgments
+---------------
+
+The mirror sends acknowledgment flits on link_rx. Only bits 95:0 are read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3:0
+     - kind: 1 for ACK, 2 for NAK
+   * - 7:4
+     - zero
+   * - 15:8
+     - epoch, echoed from the records
+   * - 35:16
+     - sequence
+   * - 63:36
+     - zero
+   * - 95:64
+     - CRC-32 of bits 63:0, by the function above over bits 0 to 63
+
+ACK s says that every record up to and including s arrived intact and in
+order. NAK s says that every record before s arrived and that s did not (a
+bad CRC or a gap), so it also acknowledges s - 1.
+
+An acknowledgment is taken only when its CRC is correct, its kind is ACK or
+NAK, its epoch is the current one, and its sequence lies after the
+acknowledged sequence and no later than the last sequence sent. Every other
+one is dropped and counted in ACK_DROPS. After a core reset the acknowledged
+sequence is 2^20 - 1 and nothing has been sent, so only acknowledgments of
+the new epoch's records can be taken.
+
+On a NAK s, on a timeout, and at the end of a link_tx or link_rx reset, the
+block resends every record from the first unacknowledged one onward
+(go-back-N) out of the replication log, in sequence order, and then goes on
+with new records. A timeout is 4,096 cycles in which records are
+outstanding and the acknowledged sequence does not advance.
+
+The replication log holds 256 records, at sequence modulo 256. A record's
+entry is free once the acknowledged sequence has passed it and the retire
+walk has read its header. The walk clears the line's in_flight bit where the
+line's version still equals the record's. While the log is full the
+streamer waits.
+
+Descriptors
+-----------
+
+Bits 9:0 of a descriptor name its connection, which is its line, and the
+other bits pass through unchanged. Descriptors leave in arrival order. A
+descriptor covers every host write to its line that was accepted in an
+earlier cycle. It leaves once every record that carries such a write has
+been acknowledged, and at once if its line was clean and not in flight. A
+write accepted in the same cycle as the descriptor may or may not be
+covered. When desc_out_ready is high and the descriptor at the head is
+waiting only for an acknowledgment, it leaves within five cycles of the
+cycle in which that acknowledgment is registered from the RX crossing.
+Up to 256 descriptors wait, and desc_in_ready is low while the queue is
+full.
+
+Register ring
+-------------
+
+The ring carries packets of two words. The first is a header and the second
+the data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 31:30
+     - kind: 1 read, 2 write, 3 response, 0 other
+   * - 29:24
+     - node, 0x2C for this block
+   * - 23:16
+     - register address
+   * - 15
+     - error, in a response
+   * - 14:0
+     - zero
+
+A read or write for node 0x2C is taken by the block, which sends on a
+response packet with the same node and address, the error bit, and the read
+data (or the written data). Every other packet is passed on unchanged, in
+order. The error bit is set for an address that is not in the table below,
+and for an access that arrives while the core is in reset, which is then not
+carried out. ring_in_ready is low during a ring reset and while the node holds
+a packet that it has not passed on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Function
+   * - 0x00
+     - ID
+     - read
+     - 0x4D434345
+   * - 0x01
+     - CONTROL
+     - read, write
+     - bit 0 stream enable (1 after reset); at 0 the streamer starts no record
+   * - 0x02
+     - STATUS
+     - read
+     - bit 0 sweep done, bit 1 start acknowledged, bit 2 log full, bit 3 resend in progress
+   * - 0x03
+     - ECC_INJECT
+     - read, write
+     - bits 1:0 mode (1 one bit, 2 two bits), bits 4:2 word; cleared when a host write takes it
+   * - 0x04
+     - CORRECTED
+     - read, write clears
+     - reads with a corrected single error (host and streamer), 16 bits, saturating
+   * - 0x05
+     - UNCORRECTABLE
+     - read, write clears
+     - reads with an uncorrectable error (host and streamer), 16 bits, saturating
+   * - 0x06
+     - UE_LINE
+     - read, write clears
+     - bit 31 valid, bits 9:0 the line of the last uncorrectable record
+   * - 0x07
+     - ACK_DROPS
+     - read, write clears
+     - dropped acknowledgments, 16 bits, saturating
+   * - 0x08
+     - NAKS
+     - read, write clears
+     - NAKs taken, 16 bits, saturating
+   * - 0x09
+     - TIMEOUTS
+     - read, write clears
+     - resends after a timeout, 16 bits, saturating
+   * - 0x0A
+     - ACKED_SEQ
+     - read
+     - bits 19:0 the acknowledged sequence
+   * - 0x0B
+     - NEXT_SEQ
+     - read
+     - bits 19:0 the sequence that the next dirtied line takes
+   * - 0x0C
+     - EPOCH
+     - read
+     - bits 7:0
+   * - 0x0D
+     - RECORDS
+     - read, write clears
+     - new records built, 16 bits, wrapping
+
+An armed ECC_INJECT is taken by the next host write that enters its bank.
+That write stores the check bits of the true data, with bit 0 (mode 1) or bits 0
+and 1 (mode 2) of its word inverted, so that the stored word reads back with
+one or two bit errors.
+
+Resets
+------
+
+Each reset is synchronous to its own clock and reaches other clocks only
+through synchronizers, into FIFO and handshake control.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - core_rst_n
+     - 24 core_clk cycles
+     - clears all core state and registers except EPOCH, flushes both link FIFOs, ends a ring access to the core with an error response, then clears every line (256 cycles with 4 banks); host_req_ready and desc_in_ready stay low until that sweep ends, and link_tx_valid stays low until a record is ready
+   * - link_tx_rst_n
+     - 4 link_tx_clk cycles
+     - flushes the TX FIFO and holds link_tx_valid low; at its end the block resends from the first unacknowledged record
+   * - link_rx_rst_n
+     - 4 link_rx_clk cycles
+     - flushes the RX FIFO and drops flits; at its end the block resends from the first unacknowledged record
+   * - ring_rst_n
+     - 4 ring_clk cycles
+     - drops a ring packet in progress; core registers keep their values
+
+The core reset's length covers its two-stage synchronizers into the slowest
+clock that it reaches (ring_clk): three ring cycles are 12 ns, or 16.2 core
+cycles, and 24 cycles leave margin for the asynchronous phase. The other
+resets reach core_clk, whose synchronizers take three core cycles (2.2 ns),
+well inside four of their own cycles.

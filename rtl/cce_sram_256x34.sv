@@ -1,0 +1,10 @@
+module cce_sram_256x34 (
+  input  logic         clk,
+  input  logic         select,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [33:0] write_data,
+  output logic [33:0] read_data
+);
+
+endmodule
