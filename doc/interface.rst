@@ -143,9 +143,10 @@ whole line and gets no response. A read returns the whole line through the
 response port, and responses leave in the order of their reads. A read
 always returns the data of the last write to its line that was accepted
 before it, so a read that follows a write to its line in the next cycle
-returns the new data. host_req_ready can fall at any time, while the
-responses are held back by host_rsp_ready, and for one cycle when the
-request's bank is being read by the streamer.
+returns the new data. host_req_ready is registered and can fall at any
+time. It falls while the responses are held back by host_rsp_ready, and
+while the requests already taken wait inside the block, for example one
+cycle when the next request's bank is being read by the streamer.
 
 A write to a line that is clean makes it dirty. Its version is advanced by
 one (modulo 4,096), the line takes the next sequence number, and the line is
@@ -238,7 +239,11 @@ Epoch
 The epoch is an 8-bit register that no reset clears. It is advanced by one
 in the cycle after core_rst_n rises, so every core reset starts a new epoch.
 Every record carries the epoch, and the mirror echoes it in every
-acknowledgment. Its value after power-up is arbitrary.
+acknowledgment. Its value after power-up is arbitrary. A four-state
+simulation therefore sees it unknown until a value is deposited, so
+simulations of the whole block start it from a random two-state value.
+STATUS bit 1 (start acknowledged) rises when the first acknowledgment of the
+current epoch is taken.
 
 Frames and flits
 ----------------
@@ -412,7 +417,7 @@ a packet that it has not passed on.
      - read, write clears
      - new records built, 16 bits, wrapping
 
-An armed ECC_INJECT is taken by the next host write that enters its bank.
+An armed ECC_INJECT is taken by the next host write that any bank takes.
 That write stores the check bits of the true data, with bit 0 (mode 1) or bits 0
 and 1 (mode 2) of its word inverted, so that the stored word reads back with
 one or two bit errors.
@@ -431,7 +436,7 @@ through synchronizers, into FIFO and handshake control.
      - Effect
    * - core_rst_n
      - 24 core_clk cycles
-     - clears all core state and registers except EPOCH, flushes both link FIFOs, ends a ring access to the core with an error response, then clears every line (256 cycles with 4 banks); host_req_ready and desc_in_ready stay low until that sweep ends, and link_tx_valid stays low until a record is ready
+     - clears all core state and registers except EPOCH, flushes both link FIFOs, ends a ring access to the core with an error response, then clears every line (256 cycles with 4 banks, 512 with 2); host_req_ready and desc_in_ready stay low until that sweep ends, and link_tx_valid stays low until a record is ready
    * - link_tx_rst_n
      - 4 link_tx_clk cycles
      - flushes the TX FIFO and holds link_tx_valid low; at its end the block resends from the first unacknowledged record
