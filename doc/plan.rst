@@ -1,0 +1,803 @@
+Maglic-CCE plan
+===============
+
+Maglic-CCE keeps the live connection contexts of the DPU's transport engine
+and copies every change to the standby DPU of a high-availability pair. It
+stores 1,024 lines of 64 bytes with SEC-DED per 64-bit word, turns every
+line that has been written into a 640-bit record, sends the records over a
+256-bit mirror link and holds back each transmit descriptor until the mirror
+has acknowledged the newest record of its connection. The block is one flat
+level, maglic_cce, in ASAP7 at 1.35 GHz, with about 85,000 standard cells and
+26 SRAM macros. Ports, registers and the order of events at the boundary are
+specified in Maglic-CCE interface. This document gives the structure, the
+floorplan, the clocking and the budgets behind them.
+
+Data flow
+---------
+
+The transport engine reads and writes whole lines through the host port. A
+write is stored in its line's bank with fresh check bits. The dirty bits of
+all 1,024 lines are also held in flip-flops, so a write to a line that is
+already dirty touches only the data, and the record still to come carries
+it. A write to a clean line also updates the line state in a
+read-modify-write. The version is advanced, dirty is set, the line takes the
+next sequence number and its 10-bit line number is pushed into the dirty
+queue. Every queue entry later gives exactly one record in queue order, which
+is why a record's sequence number can be fixed when its line is pushed and
+kept in the line state.
+
+The streamer pops one line every five core cycles. In one bank slot it reads
+the line's data, check bits and state, clears dirty and sets in_flight. The
+record is the corrected 512 data bits and a 128-bit header whose CRC-32 is
+computed at 128 bits a cycle over five cycles. It is written into the
+replication log at its sequence number modulo 256 and packed densely into
+256-bit flits, two records to a frame of five flits. Lines stay
+writable while they are replicated. A write that reaches the bank after the
+streamer's read sees a clean line and dirties it again under a newer
+version.
+
+Acknowledgment flits arrive on link_rx_clk and cross into core_clk through
+the RX FIFO, where each ACK or NAK is parsed and registered. The commit unit
+keeps the acknowledged sequence and walks the retired log entries, reading
+line and version from each header and clearing in_flight where the line's
+version still matches. It resends from the log (go-back-N) after a NAK, a
+timeout or the end of a link reset. The release gate looks up the state of
+each incoming descriptor's line and tags the descriptor with the line's
+sequence number when the line is dirty or in flight. Descriptors leave in
+arrival order, a tagged one once the acknowledged sequence reaches its tag
+and an untagged one at once. The 256 wait
+flags are flip-flops, and a background scan of the stored tags clears each
+flag once the acknowledged sequence has passed its tag, so that no tag can
+age out of the compare window while desc_out_ready is held low.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - maglic_cce
+     - top level, clock muxes, reset distribution
+   * - cce_host_port
+     - request and response registers, response order, error flags
+   * - cce_bank (BANKS copies)
+     - arbiter for host, streamer, commit and lookup requests, the bank's
+       data, check and state macros, dirty flip-flops of its lines, SEC-DED
+       encode and check, state read-modify-write with bypass and write-back
+       buffer, clearing sweep after reset
+   * - cce_secded
+     - (72,64) encoder and checker
+   * - cce_dirty_queue
+     - six line numbers per 64-bit word in two regfile macros used as one
+       256-word ring, unpacking for the streamer, bypass while the ring is
+       empty
+   * - cce_streamer
+     - pops lines, issues bank reads, builds records
+   * - cce_crc32
+     - CRC-32 of a record, 128 bits a cycle
+   * - cce_log
+     - six log macros, written by the streamer and read by replay and by the
+       retire walk
+   * - cce_flit_packer
+     - packs new and replayed records into frames and flits
+   * - cce_link_tx
+     - TX FIFO (core_clk to link_tx_clk) and TX output registers
+   * - cce_link_rx
+     - RX input registers and RX FIFO (link_rx_clk to core_clk)
+   * - cce_ack_parser
+     - ACK and NAK messages from RX flits
+   * - cce_commit
+     - acknowledged sequence, retire walk, replay and timeout, rewind after a
+       link reset
+   * - cce_release_gate
+     - line lookup, release queue in two regfile macros, wait flags and tag
+       scan, descriptor output
+   * - cce_ring
+     - register ring node on ring_clk and its handshake into core_clk
+   * - cce_regs
+     - control, status and error counters on core_clk
+   * - wrappers
+     - cce_sram_256x256, cce_sram_256x128, cce_sram_256x64, cce_sram_256x34,
+       cce_sram_128x64, cce_clock_gate, cce_clock_mux, cce_sync
+
+Bank pipeline and state slots
+-----------------------------
+
+A bank is a three-stage pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - R
+     - The arbiter picks one request, its address is registered into the
+       macros, and the address is compared with the state write-data register
+       and the write-back buffer.
+   * - M
+     - The state read data passes through the 12-bit version compare, the
+       dirty and in_flight merge and the bypass select into the state
+       write-data register. The raw 576 data and check bits are registered
+       beside the macros.
+   * - C
+     - SEC-DED corrects each 64-bit word and flags single and double errors.
+
+Every macro has a single port, so a state read-modify-write takes the state
+port twice. A bank has one state slot per cycle, and the requests use it as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - State slots
+   * - host write to a clean line
+     - 2
+   * - host write to a dirty line, host read
+     - 0
+   * - streamer read
+     - 2
+   * - retire
+     - 2
+   * - descriptor lookup
+     - 1
+
+The write half of a read-modify-write waits in an eight-entry write-back
+buffer until a cycle in which no request reads the state. When a request's
+line matches the write-data register or a buffer entry, its state is taken
+from that copy and the update is merged into it. Because the match is found
+in R, the M-stage loop holds only the select. The streamer is served first
+at the state slot, and one buffer entry is reserved for its write-back, so a
+full buffer never stalls it. A host access that meets the streamer's read in
+its bank waits one cycle, and a write to a clean line also waits when the
+seven other entries are in use. A descriptor lookup is issued only when no
+host write to its line that was accepted in an earlier cycle is still ahead
+of M, and host requests win over lookups.
+
+After a core reset every bank writes zeros into its data, check and state
+words (zero check bits are correct for zero data) before its ports accept
+requests.
+
+Memories
+--------
+
+Sizes are taken from the kit's LEF files. Every macro has its pins on M4
+along its west long edge and blocks M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Contents
+   * - data
+     - fakeram7_256x256
+     - 8
+     - 33.25 x 84.00
+     - 8 x 2,793.00 = 22,344.00
+     - two per bank, bits 255:0 and 511:256 of a line
+   * - check
+     - fakeram_256x64
+     - 4
+     - 16.72 x 42.00
+     - 4 x 702.24 = 2,808.96
+     - one per bank, eight check bytes per line
+   * - state
+     - fakeram7_256x34
+     - 4
+     - 8.93 x 42.00
+     - 4 x 375.06 = 1,500.24
+     - one per bank, version[11:0], sequence[19:0], dirty, in_flight
+   * - dirty queue
+     - fakeregfile_128x64
+     - 2
+     - 8.36 x 33.60
+     - 2 x 280.90 = 561.79
+     - six line numbers and a count per word
+   * - log data
+     - fakeram_256x128
+     - 4
+     - 16.72 x 84.00
+     - 4 x 1,404.48 = 5,617.92
+     - record bits 511:0
+   * - log header
+     - fakeram_256x64
+     - 2
+     - 16.72 x 42.00
+     - 2 x 702.24 = 1,404.48
+     - record bits 639:512
+   * - release queue
+     - fakeregfile_128x64
+     - 2
+     - 8.36 x 33.60
+     - 2 x 280.90 = 561.79
+     - 48-bit descriptor and a 16-bit tag (wait flag and sequence[14:0])
+
+The counts per bank are for BANKS of 4. At BANKS of 2 each bank has twice
+as many data, check and state macros, two deep. The 26 macros take 34,799
+um2. The regfiles have separate read and write
+clocks, and both are tied to core_clk. Each macro type sits behind its
+cce_sram wrapper. The kit's simulation models either have the wrong ports or
+OR each write into the old word, so every simulation uses the project's own
+models, which overwrite the word and give X for an unknown address or enable
+and for the read data after a cycle without a read.
+
+The Liberty views of all five types are typical only (0.7 V, 25 C). They give
+218 ps from clock to output, 50 ps of setup and of hold on every input, and a
+157 ps minimum period, at every load and slew. The constraints derate these
+macros by 10% early and late, twice the cells' 5%, and every timing figure
+that includes a macro is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ps)
+     - Setup uncertainty (ps)
+   * - core_clk
+     - DPU clock generator, 1.35 GHz
+     - 740.7
+     - 22.2
+   * - link_tx_clk
+     - mirror-link PCS, 781.25 MHz, asynchronous to core_clk
+     - 1,280.0
+     - 38.4
+   * - link_rx_clk
+     - recovered by the PCS, 781.25 MHz +/-100 ppm, asynchronous to all
+     - 1,279.8
+     - 38.4
+   * - ring_clk
+     - management ring, 250 MHz, asynchronous
+     - 4,000.0
+     - 120.0
+   * - scan_clk
+     - DPU test clock, 200 MHz, shift mode only
+     - 5,000.0
+     - 150.0
+
+Setup uncertainty is 3% of each period, and hold uncertainty is 8 ps on every
+clock. link_rx_clk is timed at its fast limit (1,280 ps less 100 ppm).
+Timing is closed at the SS corner (0.63 V, 100 C), with hold also at FF.
+
+There are two modes. In func, scan_mode and scan_en are 0 by case analysis
+and scan_clk is not defined. In shift both are 1, only scan_clk is defined,
+and it reaches every flip-flop and macro clock pin through one cce_clock_mux
+in each of the four functional domains. No scan chain crosses from one
+clock tree to another. The 40 chains, at about 800 flip-flops each at most,
+hold up to 32,000, which covers the 17,000 that the area estimate assumes.
+
+core_rst_n, link_tx_rst_n, link_rx_rst_n and ring_rst_n are active low and
+synchronous to their own clocks. A reset reaches another domain only through
+synchronizers, into FIFO and handshake control. The effect and the minimum
+length of each reset are given in Maglic-CCE interface, section Resets.
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Signals
+     - Pins
+     - Edge
+     - Clock
+     - Budget
+   * - host
+     - host_req_valid, host_req_ready, host_req_write, host_req_line[9:0],
+       host_req_wdata[511:0], host_rsp_valid, host_rsp_ready,
+       host_rsp_rdata[511:0], host_rsp_error[1:0]
+     - 1,041
+     - west
+     - core_clk
+     - 300 ps from mean arrival
+   * - core clock and reset
+     - core_clk, core_rst_n
+     - 2
+     - west, near mid-height
+     - core_clk
+     - 300 ps from mean arrival
+   * - descriptors
+     - desc_in_valid, desc_in_ready, desc_in_data[47:0], desc_out_valid,
+       desc_out_ready, desc_out_data[47:0]
+     - 100
+     - south
+     - core_clk
+     - 370 ps from mean arrival
+   * - link TX
+     - link_tx_clk, link_tx_rst_n, link_tx_valid, link_tx_data[255:0]
+     - 259
+     - notch, south inner edge
+     - link_tx_clk
+     - 450 ps from the clock pin
+   * - link RX
+     - link_rx_clk, link_rx_rst_n, link_rx_valid, link_rx_data[255:0]
+     - 259
+     - notch, west inner edge
+     - link_rx_clk
+     - 450 ps from the clock pin
+   * - ring
+     - ring_clk, ring_rst_n, ring_in_valid, ring_in_ready,
+       ring_in_data[31:0], ring_out_valid, ring_out_ready,
+       ring_out_data[31:0]
+     - 70
+     - south
+     - ring_clk
+     - 2.0 ns from mean arrival
+   * - scan
+     - scan_clk, scan_mode, scan_en, scan_in[39:0], scan_out[39:0]
+     - 83
+     - south
+     - scan_clk
+     - 2.0 ns in shift
+
+Each budget is the maximum external delay on inputs and outputs alike, and
+the minimum is 0. The host, descriptor and ring budgets are referred to the
+mean clock arrival at the block's registers, since the neighbouring blocks
+balance their trees to the same 380 ps. The link budgets are referred to the
+clock pin instead. The PCS is the source of the clock as well as the
+launching and capturing end of the data, so the link registers are placed at
+the notch edges and their trees are kept short. In shift every port is held
+to 2.0 ns against scan_clk, and in func the idle scan ports carry 300 ps. Drivers and loads are those of Maglic-CCE interface,
+section Ports (BUFx4 on every input, 4 fF on every output).
+
+Floorplan
+---------
+
+The outline is the bounding rectangle with its north-east quarter removed for
+the mirror-link PCS. The starting figures below are derived in the section
+Budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+   * - standard cells
+     - 13,000 um2
+   * - macros
+     - 34,799 um2
+   * - L-shaped core at 63%
+     - 75,900 um2
+   * - bounding rectangle
+     - 285.6 um wide, 354.2 um high, 101,200 um2
+   * - notch
+     - 142.8 um x 177.1 um, 25,300 um2
+
+The height is set by the bank slices. A slice is one data macro (84 um) with
+a 2 um halo above and below, rounded up to 88.56 um on a 2.16 um step, which
+is 8 rows of 0.27 um and 45 M4 tracks of 0.048 um. Four slices give 354.24
+um, and the width follows from the area. The west half is then 142.8 um wide
+and holds, side by side, two data macros (66.5 um), the check and state stack
+(16.72 um) and their halos (8 um), which leaves 51.6 um for the host strip,
+the bank channel and the channel east of the stack. The final outline, areas
+and utilization come from the flow and are recorded in the run records. The
+outline joins the locked limits at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west edge
+     - host port registers and response path, core_clk entry near mid-height
+   * - west half, both quadrants
+     - four bank slices, south to north (two slices per bank at BANKS of 2).
+       In each slice the two data macros face the bank channel from either
+       side (MY and R0), and the check and state macros, stacked, face the
+       channel to their east (MY).
+   * - north-west quadrant, east side
+     - RX registers, RX FIFO, ack parser and commit unit, against the
+       notch's west edge
+   * - south side, east of the banks
+     - dirty queue and release queue regfile pairs on a short channel,
+       release gate, ring node, descriptor, ring and scan pins
+   * - south-east quadrant
+     - streamer, CRC, the log macros in four columns facing two channels
+       (the eastern column flush with the east edge), flit packer, and the TX
+       FIFO and TX registers against the notch's south edge
+
+Records therefore flow eastward from the banks, below the notch's corner,
+into the log and on to the TX side, and acknowledgments flow back westward
+from the notch's west edge to the banks and the release gate.
+
+Macros are placed in R0 or MY only, which keeps their pin edge vertical and
+facing its channel. Pins on the west edge and the notch's west edge use M4
+and M6, and pins on the south edge and the notch's south edge use M5 and M7.
+Signals route on M1 to M7, and M8 and M9 carry power. Above the macros M5 to
+M7 stay free for routing. No rows, grid or routing lie in the notch.
+
+Clock tree and skew schedule
+----------------------------
+
+The core_clk pin is on the west edge near mid-height. From there a trunk
+drawn on M6 and M7 reaches the middle of each of the three quadrants, where
+the leaf trees start. At SS the insertion delay is at most 380 ps, and the
+core flip-flops outside the offset groups arrive within 60 ps of one
+another. The tree builder does not see the macro clock pins. They are
+connected afterwards through branches sized for their group's offset, which
+is taken from the mean arrival at the core flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock pins
+     - First plan at SS
+     - Reason
+   * - state
+     - 4 (state macros)
+     - 60 ps early
+     - The state read data must pass the compare, merge and bypass select
+       into the write-data register in one cycle.
+   * - bank
+     - 12 (8 data, 4 check)
+     - 40 ps early
+     - The read data is registered beside the macro, and the advance gives
+       hold margin at 2,424 input pins, where the macros' 50 ps hold time
+       would otherwise need buffers at FF.
+   * - log
+     - 6
+     - 40 ps late
+     - The 640-bit write data arrives late from the CRC stage. The delay
+       costs hold at 700 input pins.
+   * - queues
+     - 8 (read and write clocks of 4 regfiles)
+     - 0
+     - none
+
+An early macro clock lengthens the paths out of the macro, shortens those
+into its address and data pins by the same amount and eases their hold. A
+late clock works the other way, and at FF its delay must be bought back with
+hold buffers on the macro's inputs. The values are set from placed timing,
+and each achieved arrival must lie within 15 ps of plan at SS. The skew schedule
+lists the planned and achieved offset of every macro clock pin. The link
+trees are rooted at their notch-edge pins and kept short, and the ring tree
+stays near the south edge.
+
+Power grid
+----------
+
+Power is fed from above. The supply pins are M8 and M9 straps laid over the
+L-shaped core, and below them straps on M7, M6 and M5 tie down to the cell
+rails on M2 and M1. Over each macro the M5 straps cross its M4 supply
+stripes and connect to them. The static drop must stay within 3% of the
+supply on each rail, which is 21 mV at the typical corner's 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Estimate (mW)
+     - Count
+     - Total (mW)
+   * - fakeram7_256x256
+     - 6.0
+     - 8
+     - 48.0
+   * - fakeram_256x128
+     - 4.0
+     - 4
+     - 16.0
+   * - fakeram_256x64
+     - 2.5
+     - 6
+     - 15.0
+   * - fakeram7_256x34
+     - 1.5
+     - 4
+     - 6.0
+   * - fakeregfile_128x64
+     - 2.0
+     - 4
+     - 8.0
+
+The 26 macros draw 93 mW (133 mA at 0.7 V) by the requirements' estimates.
+The standard cells' share comes from the power run on the sustained workload.
+
+Budgets
+-------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The cell area is estimated from the cell count before synthesis gives it. Of
+85,000 cells about one in five is a flip-flop, which becomes an SDFHx1 scan
+cell of 1.35 um x 0.27 um (0.3645 um2). The remaining 68,000 cells average
+about 0.10 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - standard cells
+     - 17,000 x 0.3645 + 68,000 x 0.10
+     - 13,000 um2
+   * - macros
+     - sum of the memory table
+     - 34,799 um2
+   * - L-shaped core
+     - (13,000 + 34,799) / 0.63
+     - 75,900 um2
+   * - bounding rectangle
+     - 75,900 x 4 / 3
+     - 101,200 um2
+   * - height
+     - 4 x 88.56
+     - 354.24 um
+   * - width
+     - 101,200 / 354.24
+     - 285.6 um
+   * - notch
+     - 142.8 x 177.1
+     - 25,300 um2
+
+At BANKS of 2 the cells fall to about 55,000 and 8,400 um2, and the same rule
+gives a core of 68,600 um2 and a narrower rectangle.
+
+State loop
+~~~~~~~~~~
+
+The path runs from the state macro's clock through its read data, the
+version compare, the merge and the bypass select to the state write-data
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - core_clk period
+     - 740.7
+   * - setup uncertainty
+     - -22.2
+   * - scan flip-flop setup at SS (SDFHx1, 25 ps at a 40 ps data slew)
+     - about -25
+   * - available
+     - 693
+   * - macro clock to output, 218 ps derated by 10%
+     - -240
+   * - left at SS for wires, compare, merge and select
+     - 453
+   * - with the state group's 60 ps advance
+     - 513
+
+The 5% OCV on the cells and wires of the path comes out of the 453 ps, and
+so do up to 11 ps more of setup if the data edge is sharp. The advance is
+paid on the paths into the state macro's pins. From the
+write-data register (about 110 ps from clock to output at SS) they have
+740.7 - 22.2 - 60 - 50 - 110 = 499 ps for their wire. These figures rest on
+the typical-only macro view and are estimates.
+
+Link rate and framing
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - record rate
+     - 1.35 GHz / 5
+     - 270 M records/s
+   * - record bandwidth
+     - 270 M x 640 bits
+     - 172.8 Gb/s
+   * - link bandwidth
+     - 781.25 MHz x 256 bits
+     - 200 Gb/s, 13.6% left for replay
+   * - flits per record, packed
+     - 640 / 256
+     - 2.5
+   * - flit rate needed
+     - 270 M x 2.5
+     - 675 M of 781.25 M flits/s
+   * - record padded to three flits
+     - 3 x 1.28 ns
+     - 3.84 ns against 5 x 0.7407 = 3.70 ns
+   * - frame of two records
+     - 2 x 640 = 5 x 256
+     - 5 flits
+   * - frame closed by a filler
+     - 640 + 128 = 3 x 256
+     - 3 flits
+
+A padded record would need more link time than five core cycles give, so
+records must be packed, two to a frame. When no further record is in the
+streamer, CRC or log stage and the dirty queue is empty, the packer closes
+the frame after one record with the 128-bit filler, so that the tail of the
+last record never waits for traffic. The filler costs half a flit, and only
+when the streamer has nothing to send.
+
+Log window
+~~~~~~~~~~
+
+The log holds 256 records, and at full rate the streamer writes one every
+3.70 ns, so 256 x 3.70 ns = 948 ns of acknowledgment latency is covered
+before the streamer must wait for a free entry.
+
+Release latency
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - the acknowledgment is registered from the RX crossing
+   * - 1
+     - the acknowledged sequence is updated
+   * - 2
+     - the head descriptor's tag is compared
+   * - 3
+     - desc_out_valid is high
+
+Three cycles meet the five-cycle limit with two to spare, provided that the
+head descriptor and its tag are read from the regfile ahead of time.
+
+Slot budget per bank
+~~~~~~~~~~~~~~~~~~~~
+
+The sustained workload makes one host access per cycle, and one write in
+five finds its line clean. Clean writes then come at the record rate of one
+per five cycles, and every record brings one streamer read and one retire.
+One descriptor lookup per record is assumed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Per bank and cycle at 4 banks
+     - Slots
+   * - clean writes
+     - 0.2 / 4 = 0.05
+     - 0.10
+   * - streamer reads
+     - 0.05
+     - 0.10
+   * - retires
+     - 0.05
+     - 0.10
+   * - lookups
+     - 0.05
+     - 0.05
+   * - total
+     -
+     - 0.35
+
+About a third of the state slots are used at 4 banks. At 2 banks every rate
+per bank doubles and 0.70 of the slots, about two thirds, are used.
+
+Resend timeout
+~~~~~~~~~~~~~~
+
+A timeout is 4,096 cycles, or 4,096 x 0.7407 ns = 3.03 us, which is 3.2
+times the 948 ns log window. A peer that acknowledges within the window
+advances the acknowledged sequence long before the timeout, so only a lost
+acknowledgment or a silent link reaches it, and the resend then starts
+within 3.03 us.
+
+Hold cost of the offsets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At FF a macro input needs its data held for the macro's 50 ps hold time plus
+8 ps of uncertainty plus the group's delay, counted from the mean flip-flop
+clock. A scan flip-flop (SDFHx1) launches after about 32 ps at FF (33 to 35
+ps less the 5% early derate), so without wire a pin is 26 ps short before any
+offset. The hold buffer is BUFx2 (0.27 um x 0.27 um, 0.0729 um2), which adds
+about 13 ps at FF. The cap
+is 7% of 13,000 um2, or 910 um2 (12,480 buffers). Input pins are counted
+from the LEF files, clock pins left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Input pins
+     - Offset
+     - Short by
+     - Buffers
+     - Area (um2)
+     - Share of cells
+   * - state
+     - 4 x 44 = 176
+     - 60 ps early
+     - none (34 ps spare)
+     - 0
+     - 0
+     - 0
+   * - bank
+     - 8 x 266 + 4 x 74 = 2,424
+     - 40 ps early
+     - none (14 ps spare)
+     - 0
+     - 0
+     - 0
+   * - log
+     - 4 x 138 + 2 x 74 = 700
+     - 40 ps late
+     - 66 ps
+     - 5 x 700 = 3,500
+     - 255
+     - 2.0%
+   * - queues
+     - 4 x 144 = 576
+     - 0
+     - 26 ps
+     - 2 x 576 = 1,152
+     - 84
+     - 0.6%
+
+The planned offsets cost about 339 um2, 2.6% of the cells, and leave about
+570 um2 of the cap for flip-flop paths across the 60 ps skew. The log's
+delay alone accounts for three buffers per pin (2,100 buffers, 1.2%). Without
+the bank group's advance its 2,424 pins would be 26 ps short and need about
+4,850 buffers (353 um2, 2.7%), which would bring the macros' share to 5.3%.
+An achieved offset 15 ps later than plan adds about one buffer per pin. The
+count takes every path as a bare flip-flop-to-pin connection, which
+overstates it, and leaves out the early derate on the buffers, which
+understates it. It rests on the typical-only macro view, and the hold-buffer
+report of the routed design gives the real share.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+BANKS is 4 as planned and 2 is accepted. At 2 the same 26 macros serve two
+banks of twice the depth, the bank logic halves to give about 55,000 cells,
+streamer conflicts double and about two thirds of the state slots are used.
+The first synthesis counts the cells, and BANKS is then set to the value
+whose count comes nearest to 85,000. The count and the choice are recorded
+in the run records, and the sustained workload is measured at the chosen
+value.
+
+Sign-off
+--------
+
+There is one sign-off level, maglic_cce, whose configuration includes the
+locked limits. The modes are func and shift, and the corners are ASAP7's SS,
+TT and FF. The sign-off command judges the testbench on the RTL and the
+netlists, coverage and mutants, equivalence, clock-domain crossings, setup
+and hold in both modes at the slow and fast corners with extracted
+parasitics and 5% OCV, port budgets and skew at the port registers, slew,
+capacitance and fanout, placement, routing, the power grid, static IR drop,
+DRC and LVS, and the record interval (at most 5.0 cycles per line).
+
+The project's own scripts measure the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Limit
+   * - utilization of cells and macros over the L-shaped core
+     - 63% at floorplan
+   * - core_clk insertion delay at SS
+     - at most 380 ps
+   * - skew among core flip-flops outside the offset groups
+     - at most 60 ps
+   * - achieved offset of every macro clock pin
+     - within 15 ps of plan at SS
+   * - hold-buffer area
+     - under 7% of standard-cell area
+   * - SLVT cells
+     - at most 25% of cells
+   * - scan shift simulation
+     - a pattern flushed through every chain
+   * - four-state reset simulation
+     - no control output unknown after reset
+
+A miss that is not yet closed stands in the pending list with its figure
+until it is.
