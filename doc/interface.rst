@@ -237,7 +237,8 @@ Epoch
 -----
 
 The epoch is an 8-bit register that no reset clears. It is advanced by one
-in the cycle after core_rst_n rises, so every core reset starts a new epoch.
+within two cycles after core_rst_n rises, so every core reset starts a new
+epoch.
 Every record carries the epoch, and the mirror echoes it in every
 acknowledgment. Its value after power-up is arbitrary. A four-state
 simulation therefore sees it unknown until a value is deposited, so
@@ -255,7 +256,8 @@ a filler in three flits. A frame is a vector ``{B, A}`` of 1,280 bits, or
 three-flit frame has its frame-end bit set.
 
 A frame is closed after one record only when no further record is in the
-streamer, CRC or log stage and the dirty queue is empty, so the last record
+streamer, CRC or log stage and none can start at once (the dirty queue is
+empty, the log is full or CONTROL.stream_enable is 0), so the last record
 is never held back. link_tx_valid stays high from the first to the last flit
 of a frame. Frames can follow one another with no idle flit between them.
 After every core reset, link reset, NAK and timeout the next frame follows at
@@ -284,6 +286,11 @@ The mirror sends acknowledgment flits on link_rx. Only bits 95:0 are read.
      - zero
    * - 95:64
      - CRC-32 of bits 63:0, by the function above over bits 0 to 63
+
+The mirror takes records in sequence order. A record whose sequence it
+already holds is a duplicate (a resend can overlap records that the mirror
+has acknowledged meanwhile) and is dropped without a NAK. A resend can
+therefore skip forward over records that are acknowledged while it runs.
 
 ACK s says that every record up to and including s arrived intact and in
 order. NAK s says that every record before s arrived and that s did not (a
