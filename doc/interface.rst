@@ -424,6 +424,11 @@ a packet that it has not passed on.
      - read, write clears
      - new records built, 16 bits, wrapping
 
+Writes to read-only registers are ignored without an error. Where a
+clearing write and an event meet in one cycle, the event counts, so the
+counter reads 1 afterwards (and UE_LINE keeps the new line). A write to
+ECC_INJECT in the cycle in which a host write takes it arms it again.
+
 An armed ECC_INJECT is taken by the next host write that any bank takes.
 That write stores the check bits of the true data, with bit 0 (mode 1) or bits 0
 and 1 (mode 2) of its word inverted, so that the stored word reads back with
