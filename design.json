@@ -28,17 +28,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.7407, "target_ns": 0.7407},
-    {"port": "link_tx_clk", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "link_rx_clk", "period_ns": 1.2798, "target_ns": 1.2798},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "link_tx_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "link_rx_clk",
+      "period_ns": 1.2798,
+      "target_ns": 1.2798
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "link_tx_rst_n", "active": "low", "sync": true},
-    {"port": "link_rx_rst_n", "active": "low", "sync": true},
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "link_tx_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "link_rx_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "maglic_cce_tb",
@@ -51,16 +87,47 @@
       "tb/maglic_cce_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1 +rx_period_ns=1.280128",
+      "+test=random +seed=2",
+      "+test=hotline",
+      "+test=replay",
+      "+test=core_reset",
+      "+test=link_reset",
+      "+test=ecc",
+      "+test=ring",
+      "+test=release",
+      "+test=cases"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/cce_model.py",
-  "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram_256x64", "fakeram7_256x34", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x34",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_line", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_line",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

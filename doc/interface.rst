@@ -430,15 +430,24 @@ counter reads 1 afterwards (and UE_LINE keeps the new line). A write to
 ECC_INJECT in the cycle in which a host write takes it arms it again.
 
 An armed ECC_INJECT is taken by the next host write that any bank takes.
-That write stores the check bits of the true data, with bit 0 (mode 1) or bits 0
-and 1 (mode 2) of its word inverted, so that the stored word reads back with
-one or two bit errors.
+That write stores the line with bit 0 (mode 1) or bits 0 and 1 (mode 2)
+of that word inverted, beside the check bits of the true data, so that the
+word reads back with one or two bit errors. A single error is returned
+corrected, and a double error returns the word as stored, with its bits
+inverted.
 
 Resets
 ------
 
 Each reset is synchronous to its own clock and reaches other clocks only
-through synchronizers, into FIFO and handshake control.
+through synchronizers, into FIFO and handshake control. Every reset input
+is registered once at the block's edge, so the logic behind it is in reset
+from the cycle after the input is first sampled low to the cycle in which
+it is first sampled high, inclusive. Every ready and valid output of that
+clock is low in those cycles. A transfer that completes in the cycle in
+which the reset input is first low is lost with the rest of the state, as
+if it had come just before the reset. A link_rx flit is taken from the
+second link_rx_clk cycle after link_rx_rst_n rises.
 
 .. list-table::
    :header-rows: 1

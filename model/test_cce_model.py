@@ -1,0 +1,215 @@
+import os
+import sys
+import zlib
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cce_model as m  # noqa: E402
+import gen_cases  # noqa: E402
+
+
+def bits_of(value, width):
+    return [(value >> i) & 1 for i in range(width)]
+
+
+def reverse32(value):
+    return int("{:032b}".format(value)[::-1], 2)
+
+
+# crc
+
+def test_crc_hand_values():
+    assert m.crc32([]) == 0x00000000
+    assert m.crc32([0]) == 0x04C11DB6
+    assert m.crc32([1]) == 0x00000001
+    assert m.crc32([1, 1]) == 0x00000003
+
+
+def test_crc_check_value():
+    # CRC-32/BZIP2 of "123456789" is 0xFC891918, with each byte taken from its top bit
+    stream = []
+    for byte in b"123456789":
+        stream += [(byte >> (7 - i)) & 1 for i in range(8)]
+    assert m.crc32(stream) == 0xFC891918
+
+
+def test_crc_against_zlib():
+    # the reflected CRC-32 of zlib, fed bit 0 first, is our CRC bit-reversed
+    for value in (0, 1, 0x123456789ABCDEF, (1 << 64) - 1, 0xA5 << 40):
+        data = value.to_bytes(8, "little")
+        assert m.crc32_of(value, 64) == reverse32(zlib.crc32(data))
+    record = m.make_record(m.line_data(77, 12), 3, 12, 2, 0x41)
+    body = record & ((1 << 607) - 1)
+    assert m.record_crc(record) == reverse32(zlib.crc32(body.to_bytes(76, "little")))
+
+
+def test_frame_end_outside_crc():
+    record = m.make_record(m.line_data(5, 5), 1, 5, 1, 0x22)
+    marked = m.set_frame_end(record, 1)
+    assert m.record_crc(marked) == m.record_crc(record)
+    assert m.record_crc_ok(marked)
+
+
+def test_epoch_delta():
+    base = m.make_record(m.line_data(3, 8), 17, 8, 4, 0)
+    for epoch in (1, 0x80, 0xFF):
+        moved = m.make_record(m.line_data(3, 8), 17, 8, 4, epoch)
+        assert m.parse_record(moved)["crc"] == m.parse_record(base)["crc"] ^ m.epoch_crc_delta(epoch)
+
+
+# header and frames
+
+def test_header_layout():
+    header = m.make_header(seq=1, line=5, version=1, epoch=0x12, start=1, ue=1, frame_end=1, crc=0xDEADBEEF)
+    assert header == 1 | (5 << 20) | (1 << 30) | (0x12 << 42) | (1 << 50) | (1 << 51) | (1 << 95) | (0xDEADBEEF << 96)
+    record = m.make_record(0, 0xABCDE, 0x3FF, 0xFFF, 0xFF, start=1, ue=1)
+    fields = m.parse_record(record)
+    assert (fields["seq"], fields["line"], fields["version"], fields["epoch"]) == (0xABCDE, 0x3FF, 0xFFF, 0xFF)
+    assert (fields["start"], fields["ue"], fields["zero"], fields["frame_end"]) == (1, 1, 0, 0)
+    assert (record >> 531) & 1 == 1 and (record >> 532) & 1 == 1
+
+
+def test_lone_frame():
+    record = m.make_record(m.line_data(1, 2), 0, 2, 1, 0, start=1)
+    flits = m.pack_frame(record)
+    assert len(flits) == 3
+    assert flits[0] == record & ((1 << 256) - 1)
+    assert flits[2] >> 128 == int("5a" * 16, 16)
+    assert (flits[2] >> 95) & 1 == 1
+    assert m.unpack_frame(flits) == [m.set_frame_end(record, 1)]
+
+
+def test_pair_frame():
+    first = m.make_record(m.line_data(1, 2), 0, 2, 1, 0, start=1)
+    second = m.make_record(m.line_data(2, 3), 1, 3, 1, 0)
+    flits = m.pack_frame(first, second)
+    assert len(flits) == 5
+    assert flits[2] == ((second & ((1 << 128) - 1)) << 128) | (first >> 512)
+    assert flits[4] == second >> 384
+    assert m.unpack_frame(flits) == [first, second]
+
+
+def test_frame_stream():
+    records = [m.make_record(0, s, s, 1, 0) for s in range(4)]
+    assert len(m.frame_stream(records, [3, 1])) == 5 + 3 + 3
+
+
+# acknowledgments
+
+def test_ack_flit_layout():
+    flit = m.ack_flit(m.KIND_NAK, 0x5A, 0x12345)
+    assert flit & ((1 << 64) - 1) == 2 | (0x5A << 8) | (0x12345 << 16)
+    assert m.parse_ack(flit) == {"kind": 2, "epoch": 0x5A, "seq": 0x12345, "crc_ok": True, "zero_ok": True}
+    assert not m.parse_ack(m.ack_flit(m.KIND_ACK, 0, 0, corrupt_bit=70))["crc_ok"]
+    assert not m.parse_ack(m.ack_flit(m.KIND_ACK, 0, 0, corrupt_bit=3))["crc_ok"]
+
+
+def test_seq_compare():
+    assert m.seq_after(0, m.SEQ_MOD - 1)
+    assert m.seq_after(5, 4)
+    assert not m.seq_after(4, 4)
+    assert not m.seq_after(4, 5)
+    assert m.seq_after(m.SEQ_HALF - 1, 0)
+    assert not m.seq_after(m.SEQ_HALF, 0)
+
+
+def started_engine(epoch=0x30):
+    engine = m.Engine(epoch=epoch - 1)
+    engine.reset()
+    return engine
+
+
+def test_start_record_and_versions():
+    engine = started_engine()
+    assert engine.write(5, m.line_data(1, 5)) == 0
+    assert engine.write(5, m.line_data(2, 5)) is None
+    record = m.parse_record(engine.stream())
+    assert (record["seq"], record["line"], record["version"], record["start"]) == (0, 5, 1, 1)
+    assert m.data_serial(record["data"]) == 2
+    assert engine.write(5, m.line_data(3, 5)) == 1
+    second = m.parse_record(engine.stream())
+    assert (second["seq"], second["version"], second["start"]) == (1, 2, 0)
+
+
+def test_version_wraps():
+    engine = started_engine()
+    engine.lines[7].version = 4095
+    engine.write(7, 1)
+    assert m.parse_record(engine.stream())["version"] == 0
+
+
+def test_acceptance_after_reset():
+    engine = started_engine(epoch=0x30)
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0)) is None
+    engine.write(1, 1)
+    engine.stream()
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x2F, 0)) is None
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 1)) is None
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0, corrupt_bit=80)) is None
+    assert engine.take_ack(m.ack_flit(3, 0x30, 0)) is None
+    assert engine.take_ack(m.ack_flit(m.KIND_NAK, 0x30, 0)) == "nak"
+    assert engine.acked == m.SEQ_MOD - 1
+    assert len(engine.resend()) == 1
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0)) == "ack"
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0)) is None
+    assert (engine.ack_drops, engine.naks) == (6, 1)
+
+
+def test_release_waits_for_ack():
+    engine = started_engine()
+    engine.descriptor(0x1000 | 9)
+    engine.write(9, 1)
+    engine.descriptor(0x2000 | 9)
+    engine.descriptor(0x3000 | 10)
+    assert engine.releasable() == [0x1009]
+    engine.stream()
+    assert engine.releasable() == []
+    engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, 0))
+    assert engine.releasable() == [0x2009, 0x300A]
+
+
+def test_retire_keeps_newer_version_in_flight():
+    engine = started_engine()
+    engine.write(4, 1)
+    engine.stream()
+    engine.write(4, 2)
+    engine.stream()
+    engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, 0))
+    assert engine.lines[4].in_flight
+    engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, 1))
+    assert not engine.lines[4].in_flight
+
+
+def test_log_full():
+    engine = started_engine()
+    for line in range(300):
+        engine.write(line, line + 1)
+    sent = [engine.stream() for _ in range(300)]
+    assert sum(record is not None for record in sent) == m.LOG_ENTRIES
+    assert engine.stream() is None
+
+
+def test_data_word():
+    assert m.line_data(0, 12) == 0
+    assert m.data_serial(m.line_data(0x12345678, 3)) == 0x12345678
+    # 0x9E3779B1 ^ 0x13C6E = 0x9E3645DF, times 0x2C1B3C6D is 0xC80103F3, ^ 0xC8010 gives 0xC80D83E3
+    assert m.data_word(1, 0, 0) == (1 << 32) | 0xC80D83E3
+
+
+# case files
+
+def test_cases_are_current(tmp_path):
+    for name, text in gen_cases.generate():
+        committed = os.path.join(gen_cases.CASES, name)
+        assert os.path.exists(committed), name + " is missing"
+        with open(committed) as handle:
+            assert handle.read() == text, name + " differs from what the generator writes"
+
+
+def test_unreadable_case_rejected(tmp_path, monkeypatch):
+    (tmp_path / "bad.txt").write_text("write 1024\n")
+    monkeypatch.setattr(gen_cases, "CASES", str(tmp_path))
+    with pytest.raises(SystemExit):
+        gen_cases.directed("bad")
