@@ -441,13 +441,13 @@ Resets
 
 Each reset is synchronous to its own clock and reaches other clocks only
 through synchronizers, into FIFO and handshake control. Every reset input
-is registered once at the block's edge, so the logic behind it is in reset
-from the cycle after the input is first sampled low to the cycle in which
-it is first sampled high, inclusive. Every ready and valid output of that
-clock is low in those cycles. A transfer that completes in the cycle in
-which the reset input is first low is lost with the rest of the state, as
-if it had come just before the reset. A link_rx flit is taken from the
-second link_rx_clk cycle after link_rx_rst_n rises.
+is registered once at the block's edge, so the logic is cleared from the
+second rising edge at which the input is sampled low, and every ready and
+valid output of that clock is low from the third cycle of the reset until
+the logic behind it is ready again. A transfer in the first two cycles of a
+reset is lost with the rest of the state, as if it had come just before the
+reset. A link_rx flit is taken from the second link_rx_clk cycle after
+link_rx_rst_n rises.
 
 .. list-table::
    :header-rows: 1

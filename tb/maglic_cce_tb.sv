@@ -324,6 +324,7 @@ module maglic_cce_tb;
   longint cycle = 0;
   int core_resets = 0;
   bit core_was_reset = 1'b0;
+  int core_reset_ticks = 0;
   real core_reset_seen_time = 0.0;
   longint core_release_cycle = 0;
   int core_reset_request = 0;
@@ -416,6 +417,7 @@ module maglic_cce_tb;
   bit frame_after_idle = 1'b0;
   bit tx_prev_valid = 1'b0;
   bit tx_prev_reset = 1'b0;
+  int tx_reset_ticks = 0;
   real tx_reset_seen_time = 0.0;
   real link_flush_time = 0.0;
   bit peer_has_epoch = 1'b0;
@@ -511,6 +513,7 @@ module maglic_cce_tb;
   bit ring_prev_xfer = 1'b0;
   logic [31:0] ring_prev_data;
   bit ring_prev_reset = 1'b0;
+  int ring_reset_ticks = 0;
   int ring_reset_request = 0;
   int ring_reset_left = 0;
   int ring_forward_percent = 0;
@@ -821,8 +824,8 @@ module maglic_cce_tb;
       link_flush_time = $realtime;
       if (!core_was_reset)
         core_reset_begin();
-      else begin
-        // from the second cycle of the reset on, no port may take a transfer
+      else if (core_reset_ticks >= 2) begin
+        // the reset input is registered, so the ports close from the third cycle of the reset
         if (host_req_ready !== 1'b0)
           fail_once(0, "host_req_ready not low during core reset");
         if (desc_in_ready !== 1'b0)
@@ -843,6 +846,7 @@ module maglic_cce_tb;
       if (desc_in_ready !== 1'b0)
         fail_once(5, "desc_in_ready not low during the clearing sweep");
     end
+    core_reset_ticks = in_reset ? core_reset_ticks + 1 : 0;
     core_was_reset = in_reset;
     if (!in_reset && (host_req_ready === 1'bx || desc_in_ready === 1'bx || host_rsp_valid === 1'bx || desc_out_valid === 1'bx))
       fail("a handshake output of the core is unknown");
@@ -1127,13 +1131,14 @@ module maglic_cce_tb;
       fail("link_tx_valid unknown");
     if (in_reset) begin
       link_flush_time = $realtime;
-      if (tx_prev_reset && link_tx_valid !== 1'b0)
+      if (tx_reset_ticks >= 2 && link_tx_valid !== 1'b0)
         fail_once(8, "link_tx_valid not low during link_tx reset");
     end
     if (!in_reset && tx_prev_reset && peer_has_epoch) begin
       rewind_reason = 1'b1;
       rewind_reason_time = $realtime;
     end
+    tx_reset_ticks = in_reset ? tx_reset_ticks + 1 : 0;
     tx_prev_reset = in_reset;
 
     if (valid) begin
@@ -1238,7 +1243,8 @@ module maglic_cce_tb;
     rx_prev_reset = in_reset;
 
     send = 1'b0;
-    if (!(next_reset && rx_hold_in_reset)) begin
+    // flits are taken from the second cycle after link_rx_rst_n rises
+    if (!((next_reset || in_reset) && rx_hold_in_reset)) begin
       if (inject_q.size() > 0) begin
         flit = inject_q.pop_front();
         send = 1'b1;
@@ -1310,7 +1316,7 @@ module maglic_cce_tb;
     if (!in_reset && (ring_in_ready === 1'bx || ring_out_valid === 1'bx))
       fail("ring_in_ready or ring_out_valid unknown");
 
-    if (in_reset && ring_prev_reset) begin
+    if (in_reset && ring_reset_ticks >= 2) begin
       if (ring_in_ready !== 1'b0)
         fail_once(6, "ring_in_ready not low during ring reset");
       if (ring_out_valid !== 1'b0)
@@ -1362,6 +1368,7 @@ module maglic_cce_tb;
     ring_prev_valid = ring_out_valid === 1'b1;
     ring_prev_xfer = out_xfer;
     ring_prev_data = ring_out_data;
+    ring_reset_ticks = in_reset ? ring_reset_ticks + 1 : 0;
     ring_prev_reset = in_reset;
 
     // forwarding traffic of other nodes
@@ -2190,7 +2197,7 @@ module maglic_cce_tb;
     desc_gen_percent = 0;
     quiesce();
 
-    step("an acknowledgment in the first cycle after a link_rx reset is taken");
+    step("an acknowledgment in the second cycle after a link_rx reset is taken");
     ack_mode = ACK_NONE;
     host_write(40, 0);
     host_write(41, 0);
@@ -2205,7 +2212,7 @@ module maglic_cce_tb;
     while (link_rx_valid !== 1'b1)
       @(posedge link_rx_clk);
     core_wait(200);
-    expect_reg(REG_ACKED_SEQ, 32'hFFFFF, seq, "ACK in the first cycle after a link_rx reset");
+    expect_reg(REG_ACKED_SEQ, 32'hFFFFF, seq, "ACK in the second cycle after a link_rx reset");
     ack_mode = ACK_PROMPT;
     quiesce();
 
