@@ -1,0 +1,18 @@
+# synthesis, layout, simulation and equivalence tools
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# synthesis: $(call synthesize,NETLIST,REPORTS,BANKS,SOURCES), and the summary line of its log
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4)
+synthesis_summary = grep -E 'FLOW-04[06]' $(1)
+
+# one layout stage: $(call layout,SCRIPT)
+layout = $(PNR) -exit $(1)
+
+# simulation: $(call simulate,FILE_LIST,TOP,SEED)
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+# equivalence: $(call prove,JOB)
+prove = $(EQUIV) --config $(1)
