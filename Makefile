@@ -1,0 +1,29 @@
+SHELL := /bin/bash
+CONFIG := signoff/maglic_cce.toml
+SIGNOFF_JOBS ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: all ci test-model function early-check model signoff clean
+
+all: place
+
+# what CI runs on every landing
+ci: test-model function place early-check check-floorplan
+
+test-model:
+	python3 -m pytest -q model
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+early-check: $(FLOW_BUILD)/place/placed.def
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/place/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+signoff:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf build/flow build/signoff build/model

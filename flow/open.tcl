@@ -1,0 +1,61 @@
+set platform $env(FLOW_HOME)/platforms/asap7
+set build $env(FLOW_BUILD)
+set masters {fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeregfile_128x64}
+set_thread_count 6
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $masters {
+  read_lef $platform/lef/$master.lef
+}
+
+# slow corner
+foreach vt {RVT LVT} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+foreach master $masters {
+  read_liberty $platform/lib/NLDM/$master.lib
+}
+
+# clock domain of a clock net, by the clock mux it comes from
+proc driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return {}
+}
+
+proc clock_domain {net} {
+  global domain_of_net
+  set name [$net getName]
+  if {[info exists domain_of_net($name)]} {
+    return $domain_of_net($name)
+  }
+  set term [driver $net]
+  if {$term eq ""} {
+    return [set domain_of_net($name) port]
+  }
+  set inst [$term getInst]
+  if {[regexp {^(u_[a-z_]+_clock_mux)[./]} [$inst getName] -> mux]} {
+    set domain $mux
+  } else {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      error "clock net $name is driven by [$inst getName], which is neither a clock gate nor a buffer"
+    }
+    set domain [clock_domain [$input getNet]]
+  }
+  set domain_of_net($name) $domain
+}

@@ -1,0 +1,142 @@
+source [file dirname [info script]]/open.tcl
+read_db $build/place/global.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# scan units
+# a synchronizer's stages stay together in stage order, so that each stage but the last feeds only the next one
+# and no chain ends on a first stage
+set units {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set domain [clock_domain [[$inst findITerm CLK] getNet]]
+  set name [$inst getName]
+  if {[regexp {^(.*sync_stage)[^0-9]*([0-9]+)} $name -> group stage]} {
+    dict set synchronizers $domain $group $stage $inst
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend units $domain [list $x $y [list $inst]]
+}
+if {[info exists synchronizers]} {
+  dict for {domain groups} $synchronizers {
+    dict for {group stages} $groups {
+      set members [lmap stage [lsort -integer [dict keys $stages]] { dict get $stages $stage }]
+      lassign [[lindex $members 0] getLocation] x y
+      dict lappend units $domain [list $x $y $members]
+    }
+  }
+}
+
+# chains per domain
+set chain_count [llength [lsearch -all -glob [lmap term [$block getBTerms] { $term getName }] {scan_in*}]]
+set longest 800
+set flops {}
+set chains {}
+dict for {domain list} $units {
+  set count 0
+  foreach unit $list {
+    incr count [llength [lindex $unit 2]]
+  }
+  dict set flops $domain $count
+  dict set chains $domain [expr {max(1, int(ceil(double($count) / $longest)))}]
+}
+set spare [expr {$chain_count - [tcl::mathop::+ {*}[dict values $chains]]}]
+if {$spare < 0} {
+  error "[dict size $units] clock domains need more than the $chain_count scan chains: $chains"
+}
+while {$spare > 0} {
+  set worst [lindex [lsort -real -decreasing -stride 2 -index 1 [concat {*}[lmap {domain count} $flops {
+    list $domain [expr {double($count) / [dict get $chains $domain]}]
+  }]]] 0]
+  dict incr chains $worst
+  incr spare -1
+}
+
+# chains by location
+# each chain takes a vertical strip of its domain's flops, climbs the strip's western half and comes back down the
+# eastern half, so that both ends lie near the scan pins on the south edge
+set stitched {}
+dict for {domain list} $units {
+  set count [dict get $chains $domain]
+  set list [lsort -integer -index 0 $list]
+  set per_chain [expr {int(ceil(double([llength $list]) / $count))}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set strip [lrange $list [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    if {![llength $strip]} continue
+    set middle [lindex [lindex $strip [expr {[llength $strip] / 2}]] 0]
+    set up {}
+    set down {}
+    foreach unit $strip {
+      if {[lindex $unit 0] < $middle} {
+        lappend up $unit
+      } else {
+        lappend down $unit
+      }
+    }
+    set order [concat [lsort -integer -index 1 $up] [lsort -integer -decreasing -index 1 $down]]
+    set members [concat {*}[lmap unit $order { lindex $unit 2 }]]
+    lappend stitched [list [lindex [lindex $order 0] 0] $domain $members]
+  }
+}
+if {[llength $stitched] != $chain_count} {
+  error "[llength $stitched] chains made for $chain_count scan ports"
+}
+
+# scan ports
+# the RTL ties each scan output low, and the buffer and tie cell that drove it go once the chain drives the port
+proc remove_dangling {net} {
+  while {$net ne "NULL"} {
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} return
+    }
+    if {[llength [$net getBTerms]]} return
+    set next NULL
+    set term [driver $net]
+    if {$term ne ""} {
+      set inst [$term getInst]
+      if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} return
+      set input [$inst findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set term [$block findBTerm $name]
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $term connect $net
+  }
+  return $net
+}
+
+set report [open $build/place/scan_chains.txt w]
+set index 0
+foreach chain [lsort -integer -index 0 $stitched] {
+  lassign $chain x domain members
+  set previous [port_net "scan_in\[$index\]"]
+  foreach inst $members {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set output [$block findBTerm "scan_out\[$index\]"]
+  set tie [$output getNet]
+  $output disconnect
+  $output connect $previous
+  remove_dangling $tie
+  puts $report "$index $domain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
+  incr index
+}
+close $report
+puts "scan: [llength $stitched] chains, [dict size $units] clock domains, flops $flops, chains $chains"
+
+write_db $build/place/stitched.odb
+write_def $build/place/stitched.def
