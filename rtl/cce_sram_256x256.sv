@@ -7,4 +7,13 @@ module cce_sram_256x256 (
   output logic [255:0] read_data
 );
 
+  fakeram7_256x256 u_macro (
+    .clk     (clk),
+    .ce_in   (select),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
 endmodule

@@ -7,4 +7,13 @@ module cce_sram_256x34 (
   output logic [33:0] read_data
 );
 
+  fakeram7_256x34 u_macro (
+    .clk     (clk),
+    .ce_in   (select),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
 endmodule

@@ -297,15 +297,16 @@ module maglic_cce #(
     .empty         (queue_empty)
   );
 
-  // a frame closes early when no record can start, so a queued line never waits on a paused or full stream
-  assign stream_stopped = queue_empty || !stream_enable || log_full;
-
   // streamer
   logic         stream_enable;
   logic [7:0]   epoch;
   logic         entry_freed;
   logic         log_full;
   logic         stream_stopped;
+
+  // a frame closes early when no record can start, so a queued line never waits on a paused or full stream
+  assign stream_stopped = queue_empty || !stream_enable || log_full;
+
   logic         log_write;
   logic [7:0]   log_address;
   logic [639:0] log_data;
