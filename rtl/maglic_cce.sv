@@ -1,5 +1,5 @@
 module maglic_cce #(
-  parameter int BANKS = 4,
+  parameter int BANKS = 2,
   parameter int SCAN_CHAINS = 40
 ) (
   input  logic                   core_clk,

@@ -3,7 +3,7 @@
 module maglic_cce_tb;
 
   localparam int LINES = 1024;
-  localparam int BANKS = 4;
+  localparam int BANKS = 2;
   localparam int SERIALS = 1 << 18;
   localparam int SLOTS = 4096;
   localparam logic [5:0] NODE = 6'h2C;
