@@ -1,7 +1,7 @@
 flow_default_goal := $(.DEFAULT_GOAL)
 
 FLOW_BUILD ?= build/flow
-BANKS ?= 4
+BANKS ?= 2
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 NETLIST := $(FLOW_BUILD)/synth/maglic_cce.v
