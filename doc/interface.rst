@@ -287,10 +287,10 @@ The mirror sends acknowledgment flits on link_rx. Only bits 95:0 are read.
    * - 95:64
      - CRC-32 of bits 63:0, by the function above over bits 0 to 63
 
-The mirror takes records in sequence order. A record whose sequence it
-already holds is a duplicate (a resend can overlap records that the mirror
-has acknowledged meanwhile) and is dropped without a NAK. A resend can
-therefore skip forward over records that are acknowledged while it runs.
+A resend can overlap records that the mirror acknowledges while it runs.
+An ACK taken during a resend moves the resend to the first unacknowledged
+record, so a resend never reads a log entry that has been freed, and the
+link can then show a forward step in sequence without an idle flit.
 
 ACK s says that every record up to and including s arrived intact and in
 order. NAK s says that every record before s arrived and that s did not (a
@@ -298,7 +298,9 @@ bad CRC or a gap), so it also acknowledges s - 1.
 
 An acknowledgment is taken only when its CRC is correct, its kind is ACK or
 NAK, its epoch is the current one, and its sequence lies after the
-acknowledged sequence and no later than the last sequence sent. Every other
+acknowledged sequence and no later than the highest sequence sent in the
+epoch (a resend does not lower that bound). A NAK of the highest sequence
+sent plus one is therefore dropped. Every other
 one is dropped and counted in ACK_DROPS. After a core reset the acknowledged
 sequence is 2^20 - 1 and nothing has been sent, so only acknowledgments of
 the new epoch's records can be taken.
@@ -307,13 +309,38 @@ On a NAK s, on a timeout, and at the end of a link_tx or link_rx reset, the
 block resends every record from the first unacknowledged one onward
 (go-back-N) out of the replication log, in sequence order, and then goes on
 with new records. A timeout is 4,096 cycles in which records are
-outstanding and the acknowledged sequence does not advance.
+outstanding and the acknowledged sequence does not advance. It is longer
+than sending all 256 records of a full log (819 ns) and a round trip.
+A damaged start record is resent through the timeout, because the mirror's
+NAK of it carries the mirror's earlier epoch and is dropped.
 
 The replication log holds 256 records, at sequence modulo 256. A record's
 entry is free once the acknowledged sequence has passed it and the retire
 walk has read its header. The walk clears the line's in_flight bit where the
 line's version still equals the record's. While the log is full the
 streamer waits.
+
+Mirror
+------
+
+The block relies on the mirror to follow these rules, and the testbench's
+mirror peer keeps them:
+
+- records are taken in sequence order, and the epoch and sequence of every
+  record are checked
+- a start record begins a new sequence only when its epoch differs from the
+  mirror's own
+- a record whose sequence the mirror already holds is a duplicate, which is
+  dropped and answered with an ACK of the last sequence taken
+- a damaged record or a gap is answered with one NAK of the expected
+  sequence in the mirror's epoch, after which records are ignored until the
+  expected one arrives
+- a good record of another epoch that is not a start record is answered with
+  NAK 0 in that record's epoch
+- a record with the uncorrectable bit is acknowledged in sequence, and the
+  mirror keeps its earlier copy of the line
+- the mirror forgets its epoch when its own link restarts, so that the
+  block's arbitrary first epoch cannot match a stale one
 
 Descriptors
 -----------
@@ -323,6 +350,9 @@ other bits pass through unchanged. Descriptors leave in arrival order. A
 descriptor covers every host write to its line that was accepted in an
 earlier cycle. It leaves once every record that carries such a write has
 been acknowledged, and at once if its line was clean and not in flight. A
+descriptor whose tag is at or behind the acknowledged sequence is free to
+leave, which covers a line still marked in flight whose record is already
+acknowledged but not yet retired. A
 write accepted in the same cycle as the descriptor may or may not be
 covered. When desc_out_ready is high and the descriptor at the head is
 waiting only for an acknowledgment, it leaves within five cycles of the

@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. The first review
+gave ten faults (R1 to R10) and a later review of the plan gave six more
+(S1 to S6). Every fault is fixed in the plan or the specification, and each
+row names the test or run that shows the fix.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Every host write read and wrote the single-port state macro, so one line written every cycle ran at half rate and an all-write load gave about 0.8 accesses per cycle with four banks (0.6 with two).
+     - high
+     - Dirty bits also in flip-flops, so a write to a dirty line needs no state access. The version advances when a line turns dirty. An eight-entry write-back buffer with same-line merge and the compare in R. A run of writes to different clean lines of one bank is taken at one every two cycles.
+     - testbench run workload; a directed run of one line written every cycle; pipeline model
+   * - R2
+     - Three host writes to bank 0 filled the write-back buffer, the streamer's slot slipped two cycles and the record rate fell to 263 M/s.
+     - high
+     - The streamer has the first claim on the state port and one buffer entry is kept for its write-back.
+     - testbench run workload with all-write traffic (at most 5.0 cycles per record)
+   * - R3
+     - A 15-bit release tag compared within half its range ages out after 16,384 records. With desc_out_ready low for longer, a releasable descriptor waited another 61 us, or for ever once writes stopped.
+     - high
+     - 256 wait flags in flip-flops, cleared by a background scan once the acknowledged sequence has passed the tag.
+     - testbench run backpressure holding desc_out_ready low for more than 16,384 records; message model (no_wait_scan)
+   * - R4
+     - A write to line 5 waited behind a stalled write to bank 0 while the descriptor for line 5 found the line clean in bank 1 and left before the write was stored.
+     - high
+     - A descriptor covers every write accepted in an earlier cycle. Its lookup waits while such a write to its line has not reached M, and host requests win over lookups.
+     - tests/cases protocol_write_then_descriptor; pipeline model
+   * - R5
+     - With the log full, the streamer reused entry S on the acknowledgment and wrote record S+256 as the walk read header S, so the walk cleared in_flight of the wrong line and released its descriptor early.
+     - high
+     - A log entry is free only once the retire walk has read its header.
+     - tests/cases protocol_log_entry_reuse; message model
+   * - R6
+     - With dense packing the last 128 bits of a lone record waited for the next record, so on an idle engine its descriptor was never released.
+     - high
+     - Frames of two records in five flits, closed after one record by a 128-bit filler when no further record is coming.
+     - tests/cases protocol_lone_record; message model
+   * - R7
+     - Valid dropped inside frames, so after a core reset in mid-frame the peer read every record 128 bits off and NAKed for ever.
+     - high
+     - A frame starts only with all its flits in the TX FIFO, every flush, rewind, resend and reset is followed by an idle flit, and the peer aligns on the first valid flit after an idle.
+     - testbench runs reset_core and reset_link with resets in each flit of a frame
+   * - R8
+     - An acknowledgment from before a core reset (ACK 299,900) was ahead of the cleared acknowledged sequence, released descriptors at once and stalled the log.
+     - high
+     - An acknowledgment is taken only between the acknowledged sequence and the last one sent, and dropped ones are counted. The epoch of S2 replaces the start-flag rule of the first fix.
+     - testbench run reset_core with acknowledgments in flight; tests/cases protocol_stale_start_ack; message model
+   * - R9
+     - The kit's SRAM models OR each write into the old word and start as X, so the clearing sweep left X, the first read returned X and a rewritten line read as a double error.
+     - high
+     - The project's own model for all five macro types, which overwrites the word and gives X only for an unknown address or enable, used in every simulation.
+     - every testbench run; the four-state reset check
+   * - R10
+     - The sizing rule picks two banks whenever four give about 103,000 to 110,000 cells, and two banks gave at most 0.6 host writes per cycle under the first slot budget.
+     - medium
+     - With R1 the slots at two banks are about two thirds used, so the rule stands, and the workload is measured at the chosen bank count.
+     - testbench run workload at the chosen BANKS
+
+The review found sound the macro area, the outline at 63% utilization, the
+macro power, the input pin counts behind the skew groups, the periods and
+uncertainties, the state loop budget, the packing arithmetic, the log's
+acknowledgment window, the dirty queue capacity, the RX FIFO depth at
+100 ppm, the three-cycle release, the log's hold cost at the fast corner and
+the pin counts on each edge.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a core reset the start record was damaged. Every NAK was dropped until the start record was acknowledged, so replication hung.
+     - high
+     - NAKs of the current epoch are taken from the first record on, and a record is resent after 4,096 cycles without progress.
+     - tests/cases protocol_damaged_start_record and protocol_lost_last_ack; testbench run replay; message model (no_timeout)
+   * - S2
+     - After two core resets the acknowledgment of an earlier start record, still on the link, released descriptors early.
+     - high
+     - An 8-bit epoch that no reset clears, advanced at every core reset, carried in every record and echoed in every acknowledgment. A mismatch is dropped.
+     - tests/cases protocol_stale_start_ack; testbench run reset_core; message model (plan_start_gate)
+   * - S3
+     - ACK and NAK flits had no error check, so one bit error could retire records and release descriptors wrongly.
+     - high
+     - CRC-32 on every acknowledgment flit, with the resend timeout for a dropped one.
+     - tests/cases protocol_damaged_ack; testbench run replay; message model (no_ack_crc)
+   * - S4
+     - Lookups every cycle kept the write-back buffer from draining, leaving no entry for the streamer's write-back.
+     - high
+     - A drain wins over host writes, retires and lookups while no more than the reserved entry is free.
+     - testbench runs backpressure and workload; the pipeline model holds the rule but did not show the fault at its size
+   * - S5
+     - A line with an uncorrectable ECC error was replicated as good data.
+     - high
+     - The record is sent in sequence with its uncorrectable bit set, the mirror keeps its older copy and acknowledges it, UE_LINE reports the line, and its descriptors are released as usual.
+     - testbench run ecc
+   * - S6
+     - The register ring had no ready signals, so a node could not hold back a word.
+     - medium
+     - ring_in_ready and ring_out_ready.
+     - testbench run ring

@@ -1,0 +1,315 @@
+Protocol models
+===============
+
+The replication protocol and the bank's state pipeline are checked with two
+Murphi models (model/murphi), run by Rumur. ``make model`` builds and runs
+both and fails if either finds an error. ``make model-variants`` runs the
+broken variants listed below, each of which must fail. Neither runs in CI.
+Outputs are placed in build/model.
+
+Message model
+-------------
+
+messages.m holds the block (line state, dirty queue, replication log,
+retire walk, transmit and resend pointers, release queue), the two link
+directions as FIFOs, and a mirror peer. Host writes and descriptors arrive
+at any time. The block builds records in queue order and sends them in frames
+of two records, or of one record and a filler when the dirty queue is empty.
+It takes ACK and NAK messages, resends go-back-N from the log on a NAK, on a
+timeout and after a link reset, and releases descriptors by tag. Faults are
+a damaged record, a damaged acknowledgment, a link_tx or link_rx reset that
+empties its direction, and a core reset that clears the block and advances
+the epoch while the flits on the wire survive. A frame enters the link whole.
+
+The mirror checks every record and answers as follows. These rules are part
+of what the block relies on, and the testbench's mirror must keep them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record at the mirror
+     - Mirror action
+   * - bad CRC
+     - one NAK of its expected sequence in its own epoch, until a record is taken in order
+   * - start bit, epoch other than its own (or no epoch yet)
+     - takes the epoch, applies the record, expects the next sequence, sends ACK
+   * - no start bit, epoch other than its own
+     - discards it, sends one NAK 0 in the record's epoch
+   * - own epoch, expected sequence
+     - applies it, sends ACK
+   * - own epoch, later sequence
+     - discards it, sends one NAK of its expected sequence
+   * - own epoch, earlier sequence (a start record included)
+     - discards it, sends ACK of the last sequence taken
+
+The model checks these properties:
+
+* An acknowledgment is taken only for records that the mirror holds.
+* A descriptor leaves only after every write to its line that was accepted
+  before it has been acknowledged.
+* Once the newest data of a line has been acknowledged, the mirror holds it.
+* No record is sent from a freed log entry, the streamer pops only dirty
+  lines, and the sequence of every record is the one its line took.
+* An acknowledgment of the current epoch with a correct CRC is never ahead
+  of the last record sent, except a NAK of the next sequence.
+* Once faults, resets and traffic stop, replication completes: every record
+  is acknowledged and walked and every descriptor has left. A state in which
+  nothing can happen short of that is reported as a deadlock, and a second
+  timeout without progress is an error, since the timeout is then longer
+  than any send and round trip.
+
+Pipeline model
+--------------
+
+bank_pipeline.m is one bank, cycle by cycle. In R the arbiter picks the
+state port's user and the address compare is made against the request in M,
+the write-data register and the write-back buffer. In M the select takes the
+state from the write-data register, the buffer or the macro's read data, and
+the merge result goes into the write-data register. In C that register goes
+into the buffer, merging with an entry of the same line. The dirty flip-flops
+decide whether a host write needs the state port. The arbiter order is the
+stream read, a drain while no more than the reserved entry is free, the host
+write, a retire and a lookup, and a drain in any cycle that leaves the state
+port free. Every state update is also applied, in R order, to a reference
+array, and each result in M must equal the reference's.
+
+The properties are that every merge result and every lookup equal the
+reference, the line state outside the pipeline equals the reference, a write
+that the dirty flip-flop treats as a write to a dirty line finds the line
+dirty, a lookup never issues ahead of a write that its descriptor covers, the
+streamer issues in every cycle that it asks and its write-back always finds
+a buffer entry, and a bank with pending work issues a request or a drain
+within four cycles once new requests stop.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Parameter
+     - Value
+     - Reason
+   * - messages
+     - lines
+     - 2
+     - two lines make the dirty queue, the log and the version compare collide
+   * - messages
+     - log entries
+     - 2
+     - the log wraps after two records; four did not finish in five minutes
+   * - messages
+     - sequence range
+     - 10
+     - the log (2) and the dirty queue (2) put the newest tag at most 4 ahead of the acknowledged sequence, below half the range
+   * - messages
+     - epochs
+     - 3
+     - at most two core resets, so three epochs are live and all differ
+   * - messages
+     - link
+     - 2 records, 1 acknowledgment
+     - one frame on the way out and one message back, enough for stale messages to outlive two core resets
+   * - messages
+     - descriptors
+     - 1
+     - descriptors leave in order, so a second one only waits behind the first
+   * - messages
+     - resets
+     - 2 core, 1 link
+     - the stale-acknowledgment cases need two epochs behind the current one
+   * - pipeline
+     - lines
+     - 3
+     - two buffer entries and a third line for the streamer
+   * - pipeline
+     - buffer
+     - 2, one kept for the streamer
+     - the threshold structure of the eight-entry buffer with one shared entry
+   * - pipeline
+     - version range
+     - 2
+     - with one record kept for retiring, a line advances at most once while its record waits
+   * - pipeline
+     - sequence range
+     - 2
+     - the bank only copies the sequence, so parity shows a lost or doubled update
+   * - pipeline
+     - records kept for retiring
+     - 1
+     - later records of the bank are not retired in the model
+   * - pipeline
+     - streamer period
+     - 5 cycles
+     - as specified
+
+Sequence numbers in the message model are held relative to the acknowledged
+sequence, which is always the last value of the range. Every comparison that
+the protocol makes is a difference, and two epochs are never compared by
+sequence, so the shift changes no outcome and removes the range from the
+state count. The version compare of the retire walk is modelled as a flag
+that a new version clears, which assumes the 12-bit version never wraps while
+a record is in the log. With 256 log entries a line can advance at most 257
+times in that time, well inside 4,096.
+
+What the models leave out
+-------------------------
+
+* Flits, frame alignment and the crossing FIFOs (a frame is atomic on the link).
+* Records of uncorrectable lines, the ECC path and the data itself (data is
+  tracked as "newest or not").
+* Tag ageing beyond half the sequence range (the wait-flag scan is modelled
+  as clearing at every acknowledgment).
+* CONTROL stream enable, the register ring and every counter.
+* More than one bank, the shared sequence counter and the order of pushes
+  into the dirty queue from different banks.
+* Host reads, the data macros' port and the one-cycle wait of a host access
+  behind the streamer.
+* A log of four entries, an eight-entry write-back buffer and more than one
+  record retired per bank.
+* At the pipeline model's size no counterexample was found with the drain
+  priority removed, with the reserved entry removed, with retires allowed to
+  take the reserved entry, or with the host threshold counting only entries
+  already in the buffer. A run of the drain variant with three entries and four
+  lines found none in 150 s and did not finish. These buffer rules are
+  therefore not shown by the models, and rest on the sustained workload and
+  backpressure runs of the testbench.
+
+Rules that the specification must hold
+--------------------------------------
+
+These rules came out of the models. Each counterexample named is a broken
+variant of ``make model-variants``.
+
+#. An acknowledgment that passes the resend position moves it to the first
+   unacknowledged record, so a resend never reads a freed log entry
+   (send_behind_ack).
+#. A log entry is free only after the retire walk has read its header
+   (entry_freed_on_ack).
+#. The walk clears in_flight only where the line's version equals the
+   record's (no_version_check).
+#. The upper bound of the acknowledgment window is the highest sequence sent
+   in the epoch, not the resend position.
+#. A NAK of the sequence after the last one sent is legal (the mirror NAKs a
+   damaged duplicate when it already holds every record). It is dropped and
+   counted, and the timeout covers a lost acknowledgment.
+#. A lookup can find a line in flight whose record is already acknowledged,
+   because the walk has not reached it. Its tag is then at or behind the
+   acknowledged sequence, and its wait flag must be cleared at the next
+   acknowledgment or scan, not only when the acknowledged sequence moves past
+   it (no_wait_scan).
+#. The resend timeout is required even with epoch-checked NAKs. A NAK of a
+   damaged start record carries the mirror's old epoch and is dropped, and a
+   lost ACK of the last record is followed by nothing (no_timeout).
+#. The timeout must be longer than the time to send every outstanding record
+   and receive the acknowledgment of the last one.
+#. An acknowledgment flit with a bad CRC is dropped before any field is read
+   (no_ack_crc), and so is one of another epoch (plan_start_gate).
+#. A frame of one record closes when the dirty queue is empty. When the log is
+   full the lone record waits for a partner, which is safe because the earlier
+   records' acknowledgments or the timeout free the log.
+#. The mirror takes a start record as a new start only when its epoch differs
+   from the mirror's own. Taken again in its own epoch, a resent start record
+   rolls the mirror back after the block has counted later records as
+   acknowledged (mirror_restarts_on_start).
+#. In the bank, the address compare in R matches only requests that write
+   back, since a lookup leaves the write-data register empty
+   (compare_lookups_too).
+#. A lookup or state request in the cycle after a write to its line takes the
+   state from the write-data register or the buffer (no_bypass).
+#. The streamer clears a line's dirty flip-flop in R, in the cycle of its
+   read, so a host write in the next cycle finds the line clean
+   (dirty_cleared_in_m).
+#. A lookup waits while a host write to its line, accepted before its
+   descriptor, has not left R, even when that write is held by another bank
+   (lookup_passes_write).
+#. Retires keep the reserved buffer entry free as host writes do, and the
+   thresholds count write-backs in M and in the write-data register. The
+   model holds these rules but does not show that they are needed.
+#. A drain and a write-back may use the same entry on one edge.
+
+Results
+-------
+
+Both models were run with Rumur 2025.02.02 (Debian package), four threads,
+``--deadlock-detection stuck``, compiled with ``cc -std=c11 -O2 -mcx16``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Result
+     - States
+     - Rules fired
+     - Time
+   * - messages
+     - no error
+     - 10,768,804
+     - 64,595,446
+     - 32 s
+   * - bank_pipeline
+     - no error
+     - 6,792,749
+     - 23,273,463
+     - 17 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Mechanism removed
+     - Counterexample
+     - Directed test
+   * - plan_start_gate
+     - epoch check; every acknowledgment dropped until the start ACK with its start bit echoed
+     - the ACK of the previous epoch's start record, still on the link, is taken after a core reset before the new start record reaches the mirror
+     - protocol_stale_start_ack
+   * - no_timeout
+     - resend timeout
+     - the ACK of the only record is damaged and nothing follows, so replication stops
+     - protocol_lost_last_ack, protocol_damaged_start_record
+   * - no_ack_crc
+     - CRC on acknowledgments
+     - a damaged ACK 0 reads as ACK 1 and is taken while the mirror holds only record 0
+     - protocol_damaged_ack
+   * - entry_freed_on_ack
+     - walk before reuse
+     - the streamer writes a new record into the entry that the walk has not read, the walk frees the new one, and it is later sent from the freed entry
+     - protocol_log_entry_reuse
+   * - no_version_check
+     - version compare in the walk
+     - ACK of the first record of a line clears in_flight while its second record is out, and a descriptor leaves at once
+     - protocol_retire_version
+   * - no_filler
+     - frame closed by a filler
+     - one write on an idle engine, its record is never sent
+     - protocol_lone_record
+   * - send_behind_ack
+     - resend position follows acknowledgments
+     - after a timeout an ACK passes the resend position and the next frame is read from a freed entry
+     - protocol_ack_during_resend
+   * - no_wait_scan
+     - wait-flag clearing
+     - a descriptor tagged with an already acknowledged record waits at the head while the acknowledged sequence moves more than half the range, and is never released
+     - protocol_stale_tag_at_lookup
+   * - mirror_restarts_on_start
+     - mirror's epoch test on start records
+     - a resent start record reaches the mirror after the block took ACK of a later record, and rolls the mirror's line back
+     - protocol_duplicate_start
+   * - lookup_passes_write
+     - lookup waits for covered writes
+     - a write held by another bank, then a descriptor for its line, and the lookup issues first
+     - protocol_write_then_descriptor
+   * - no_bypass
+     - bypass select
+     - a lookup one cycle behind a write to a clean line reads the stale state
+     - protocol_lookup_after_clean_write
+   * - compare_lookups_too
+     - compare only against write-backs
+     - a request behind a lookup of its line selects the empty write-data register
+     - protocol_request_behind_lookup
+   * - dirty_cleared_in_m
+     - dirty flip-flop cleared in R
+     - a write in the cycle after the streamer's read finds the flip-flop still set and skips the state update, so its data misses the record
+     - protocol_write_after_stream_read

@@ -1,0 +1,612 @@
+-- replication messages between the block and the mirror
+
+const
+  LINES: 2;
+  LOG: 2;
+  SEQS: 10;
+  EPOCHS: 3;
+  LINK_RECORDS: 2;
+  LINK_ACKS: 1;
+  DESCS: 1;
+  CORE_RESETS: 2;
+  LINK_RESETS: 1;
+
+  -- mechanisms; each broken variant clears one of them
+  EPOCH_CHECK: true;
+  ACK_CRC: true;
+  RESEND_TIMEOUT: true;
+  ACKS_BEFORE_START: true;
+  SEND_FOLLOWS_ACK: true;
+  WAIT_FLAG_SCAN: true;
+  WALK_FREES_ENTRY: true;
+  WALK_VERSION_CHECK: true;
+  FILLER_CLOSE: true;
+  MIRROR_START_BY_EPOCH: true;
+
+  -- every sequence number is held relative to the acknowledged one
+  ACKED: SEQS - 1;
+
+type
+  line_t: 0..LINES-1;
+  seq_t: 0..SEQS-1;
+  epoch_t: 0..EPOCHS-1;
+  log_index_t: 0..LOG-1;
+  kind_t: enum {ACK, NAK};
+
+  line_state_t: record
+    seq: seq_t;
+    dirty: boolean;
+    in_flight: boolean;
+  end;
+
+  -- same_version stands for the retire walk's version compare
+  log_entry_t: record
+    line: line_t;
+    same_version: boolean;
+    start: boolean;
+  end;
+
+  record_t: record
+    seq: seq_t;
+    line: line_t;
+    epoch: epoch_t;
+    start: boolean;
+    damaged: boolean;
+  end;
+
+  ack_t: record
+    kind: kind_t;
+    seq: seq_t;
+    epoch: epoch_t;
+    start: boolean;
+  end;
+
+  desc_t: record
+    line: line_t;
+    wait: boolean;
+    tag: seq_t;
+    owed: boolean;
+    owed_seq: seq_t;
+  end;
+
+var
+  lines: array [line_t] of line_state_t;
+  queue: array [0..LINES-1] of line_t;
+  queue_count: 0..LINES;
+  log: array [log_index_t] of log_entry_t;
+  next_seq: seq_t;
+  retired: seq_t;
+  send: seq_t;
+  sent: seq_t;
+  epoch: epoch_t;
+  start_pending: boolean;
+  start_acked: boolean;
+  descs: array [0..DESCS-1] of desc_t;
+  desc_count: 0..DESCS;
+
+  records: array [0..LINK_RECORDS-1] of record_t;
+  record_count: 0..LINK_RECORDS;
+  acks: array [0..LINK_ACKS-1] of ack_t;
+  ack_count: 0..LINK_ACKS;
+
+  mirror_synced: boolean;
+  mirror_epoch: epoch_t;
+  mirror_expected: seq_t;
+  mirror_naked: boolean;
+
+  -- reference: has the newest data of each line been acknowledged, is it on the mirror
+  written: array [line_t] of boolean;
+  newest_acked: array [line_t] of boolean;
+  mirror_newest: array [line_t] of boolean;
+
+  core_resets_left: 0..CORE_RESETS;
+  link_resets_left: 0..LINK_RESETS;
+
+  -- no more faults, resets or traffic; used to check that replication then completes
+  calm: boolean;
+  stalled: boolean;
+
+function distance(first: seq_t; last: seq_t): seq_t;
+begin
+  return (last + SEQS - first) % SEQS;
+end;
+
+function offset(seq: seq_t): seq_t;
+begin
+  return distance(ACKED, seq);
+end;
+
+function later(a: seq_t; b: seq_t): boolean;
+begin
+  return distance(b, a) > 0 & distance(b, a) < SEQS / 2;
+end;
+
+function built(): seq_t;
+begin
+  return (next_seq + SEQS - queue_count) % SEQS;
+end;
+
+function can_build(): boolean;
+begin
+  return queue_count > 0
+         & (WALK_FREES_ENTRY -> distance(retired, built()) < LOG)
+         & (!WALK_FREES_ENTRY -> offset(built()) <= LOG);
+end;
+
+function can_send(): boolean;
+begin
+  return distance(send, built()) >= 2
+         | (FILLER_CLOSE & distance(send, built()) = 1 & queue_count = 0);
+end;
+
+function quiescent(): boolean;
+begin
+  return queue_count = 0 & next_seq = 0 & retired = 0 & desc_count = 0;
+end;
+
+procedure shift(var seq: seq_t; amount: seq_t);
+begin
+  if !isundefined(seq) then
+    seq := (seq + SEQS - amount) % SEQS;
+  end;
+end;
+
+-- a uniform shift changes nothing that the protocol compares
+procedure shift_sequences(amount: seq_t);
+var
+  old_log: array [log_index_t] of log_entry_t;
+begin
+  for l: line_t do
+    shift(lines[l].seq, amount);
+  end;
+  shift(next_seq, amount);
+  shift(retired, amount);
+  shift(send, amount);
+  shift(sent, amount);
+  for i := 0 to DESCS - 1 do
+    shift(descs[i].tag, amount);
+    shift(descs[i].owed_seq, amount);
+  end;
+  for i := 0 to LINK_RECORDS - 1 do
+    shift(records[i].seq, amount);
+  end;
+  for i := 0 to LINK_ACKS - 1 do
+    shift(acks[i].seq, amount);
+  end;
+  shift(mirror_expected, amount);
+
+  old_log := log;
+  for i: log_index_t do
+    log[i] := old_log[(i + amount) % LOG];
+  end;
+end;
+
+procedure send_ack(kind: kind_t; seq: seq_t; ack_epoch: epoch_t; start: boolean);
+begin
+  -- a full return link loses the message, as a damaged one would be lost
+  if ack_count < LINK_ACKS then
+    acks[ack_count].kind := kind;
+    acks[ack_count].epoch := ack_epoch;
+    acks[ack_count].start := start;
+    -- the block never reads the sequence of another epoch's acknowledgment
+    if !EPOCH_CHECK | ack_epoch = epoch then
+      acks[ack_count].seq := seq;
+    end;
+    ack_count := ack_count + 1;
+  end;
+end;
+
+procedure pop_ack();
+begin
+  for i := 0 to LINK_ACKS - 1 do
+    if i + 1 < ack_count then
+      acks[i] := acks[i + 1];
+    end;
+  end;
+  ack_count := ack_count - 1;
+  undefine acks[ack_count];
+end;
+
+procedure push_record(seq: seq_t);
+begin
+  assert !isundefined(log[seq % LOG].line) "record sent from a freed log entry";
+  records[record_count].seq := seq;
+  records[record_count].line := log[seq % LOG].line;
+  records[record_count].epoch := epoch;
+  records[record_count].start := log[seq % LOG].start;
+  records[record_count].damaged := false;
+  record_count := record_count + 1;
+  if offset(seq) > offset(sent) then
+    sent := seq;
+  end;
+end;
+
+procedure pop_record();
+begin
+  for i := 0 to LINK_RECORDS - 1 do
+    if i + 1 < record_count then
+      records[i] := records[i + 1];
+    end;
+  end;
+  record_count := record_count - 1;
+  undefine records[record_count];
+end;
+
+procedure mirror_apply(r: record_t);
+begin
+  mirror_expected := (r.seq + 1) % SEQS;
+  mirror_naked := false;
+  if !isundefined(r.line) then
+    mirror_newest[r.line] := r.epoch = epoch & written[r.line]
+                             & !isundefined(lines[r.line].seq) & r.seq = lines[r.line].seq;
+  end;
+  send_ack(ACK, r.seq, mirror_epoch, r.start & !ACKS_BEFORE_START);
+end;
+
+procedure advance(upto: seq_t);
+var
+  count: seq_t;
+begin
+  assert mirror_synced & mirror_epoch = epoch & later(mirror_expected, upto)
+    "acknowledgment taken for a record that the mirror does not hold";
+  count := offset(upto);
+  for l: line_t do
+    if written[l] & !isundefined(lines[l].seq) then
+      if offset(lines[l].seq) > 0 & offset(lines[l].seq) <= count then
+        newest_acked[l] := true;
+      end;
+    end;
+  end;
+  for i := 0 to DESCS - 1 do
+    if i < desc_count then
+      if descs[i].owed & offset(descs[i].owed_seq) > 0 & offset(descs[i].owed_seq) <= count then
+        descs[i].owed := false;
+      end;
+      if WAIT_FLAG_SCAN & descs[i].wait then
+        if !later(descs[i].tag, upto) then
+          descs[i].wait := false;
+          undefine descs[i].tag;
+        end;
+      end;
+    end;
+  end;
+  if SEND_FOLLOWS_ACK & offset(send) <= count then
+    send := (upto + 1) % SEQS;
+  end;
+  stalled := false;
+  shift_sequences(count);
+end;
+
+procedure clear_core();
+begin
+  for l: line_t do
+    undefine lines[l].seq;
+    lines[l].dirty := false;
+    lines[l].in_flight := false;
+    written[l] := false;
+    newest_acked[l] := false;
+  end;
+  undefine queue;
+  queue_count := 0;
+  undefine log;
+  next_seq := 0;
+  retired := 0;
+  send := 0;
+  sent := ACKED;
+  start_pending := true;
+  start_acked := false;
+  undefine descs;
+  desc_count := 0;
+end;
+
+startstate "after the first core reset"
+begin
+  clear_core();
+  epoch := 0;
+  undefine records;
+  record_count := 0;
+  undefine acks;
+  ack_count := 0;
+  mirror_synced := false;
+  undefine mirror_epoch;
+  undefine mirror_expected;
+  mirror_naked := false;
+  for l: line_t do
+    mirror_newest[l] := false;
+  end;
+  core_resets_left := CORE_RESETS;
+  link_resets_left := LINK_RESETS;
+  calm := false;
+  stalled := false;
+end;
+
+-- host and descriptors
+
+ruleset l: line_t do
+  rule "host write"
+    !calm
+  ==>
+  begin
+    if !lines[l].dirty then
+      for i: log_index_t do
+        if !isundefined(log[i].line) then
+          if log[i].line = l then
+            log[i].same_version := false;
+          end;
+        end;
+      end;
+      lines[l].dirty := true;
+      lines[l].seq := next_seq;
+      next_seq := (next_seq + 1) % SEQS;
+      queue[queue_count] := l;
+      queue_count := queue_count + 1;
+    end;
+    written[l] := true;
+    newest_acked[l] := false;
+    mirror_newest[l] := false;
+  end;
+
+  rule "descriptor arrives"
+    !calm & desc_count < DESCS
+  ==>
+  begin
+    descs[desc_count].line := l;
+    descs[desc_count].wait := lines[l].dirty | lines[l].in_flight;
+    if lines[l].dirty | lines[l].in_flight then
+      descs[desc_count].tag := lines[l].seq;
+    end;
+    descs[desc_count].owed := written[l] & !newest_acked[l];
+    if written[l] & !newest_acked[l] then
+      descs[desc_count].owed_seq := lines[l].seq;
+    end;
+    desc_count := desc_count + 1;
+  end;
+end;
+
+rule "descriptor leaves"
+  desc_count > 0 & (!descs[0].wait | !later(descs[0].tag, ACKED))
+==>
+begin
+  assert !descs[0].owed "descriptor left before its writes were acknowledged";
+  for i := 0 to DESCS - 1 do
+    if i + 1 < desc_count then
+      descs[i] := descs[i + 1];
+    end;
+  end;
+  desc_count := desc_count - 1;
+  undefine descs[desc_count];
+end;
+
+-- streamer and log
+
+rule "streamer builds record"
+  can_build()
+==>
+var
+  l: line_t;
+  seq: seq_t;
+begin
+  l := queue[0];
+  seq := built();
+  assert lines[l].dirty "streamer popped a clean line";
+  assert lines[l].seq = seq "record sequence differs from the line's";
+  for i := 0 to LINES - 1 do
+    if i + 1 < queue_count then
+      queue[i] := queue[i + 1];
+    end;
+  end;
+  queue_count := queue_count - 1;
+  undefine queue[queue_count];
+
+  lines[l].dirty := false;
+  lines[l].in_flight := true;
+  log[seq % LOG].line := l;
+  log[seq % LOG].same_version := true;
+  log[seq % LOG].start := start_pending;
+  start_pending := false;
+end;
+
+rule "retire walk reads header"
+  retired != 0
+==>
+var
+  entry: log_entry_t;
+begin
+  entry := log[retired % LOG];
+  if !WALK_VERSION_CHECK | entry.same_version then
+    lines[entry.line].in_flight := false;
+    if !lines[entry.line].dirty & newest_acked[entry.line] then
+      undefine lines[entry.line].seq;
+    end;
+  end;
+  undefine log[retired % LOG];
+  retired := (retired + 1) % SEQS;
+end;
+
+-- transmit side; a frame enters the link whole
+
+rule "send frame of two records"
+  distance(send, built()) >= 2 & record_count + 2 <= LINK_RECORDS
+==>
+begin
+  push_record(send);
+  push_record((send + 1) % SEQS);
+  send := (send + 2) % SEQS;
+end;
+
+rule "send record with filler"
+  FILLER_CLOSE & distance(send, built()) = 1 & queue_count = 0
+  & record_count < LINK_RECORDS
+==>
+begin
+  push_record(send);
+  send := (send + 1) % SEQS;
+end;
+
+-- on a calm link the timeout is longer than any send and round trip
+rule "resend timeout"
+  RESEND_TIMEOUT & sent != ACKED
+  & (calm -> (record_count = 0 & ack_count = 0 & retired = 0 & !can_build() & !can_send()))
+==>
+begin
+  assert !(calm & stalled) "no progress after a resend on a calm link";
+  stalled := calm;
+  send := 0;
+end;
+
+-- acknowledgments at the block
+
+rule "take acknowledgment"
+  ack_count > 0
+==>
+var
+  m: ack_t;
+begin
+  m := acks[0];
+  pop_ack();
+
+  if EPOCH_CHECK & m.epoch != epoch then
+    -- stale, from an earlier epoch
+  elsif !ACKS_BEFORE_START & !start_acked & !(m.kind = ACK & m.start) then
+    -- dropped until the start record is acknowledged
+  elsif offset(m.seq) > 0 & offset(m.seq) <= offset(sent) then
+    if m.kind = ACK then
+      if m.start then
+        start_acked := true;
+      end;
+      advance(m.seq);
+    else
+      if m.seq != 0 then
+        advance((m.seq + SEQS - 1) % SEQS);
+      end;
+      send := 0;
+    end;
+  elsif EPOCH_CHECK & ACK_CRC & later(m.seq, ACKED)
+        & !(m.kind = NAK & m.seq = (sent + 1) % SEQS) then
+    error "acknowledgment of a record never sent";
+  end;
+end;
+
+-- mirror
+
+rule "mirror takes record"
+  record_count > 0
+==>
+var
+  r: record_t;
+begin
+  r := records[0];
+  pop_record();
+
+  if r.damaged then
+    if mirror_synced & !mirror_naked then
+      send_ack(NAK, mirror_expected, mirror_epoch, false);
+      mirror_naked := true;
+    end;
+  elsif r.start & (!mirror_synced | r.epoch != mirror_epoch | !MIRROR_START_BY_EPOCH) then
+    mirror_synced := true;
+    mirror_epoch := r.epoch;
+    mirror_apply(r);
+  elsif !mirror_synced then
+    -- waits for a start record
+  elsif r.epoch != mirror_epoch then
+    -- the start record of this epoch was lost, and it is the first one
+    if !mirror_naked then
+      send_ack(NAK, 0, r.epoch, false);
+      mirror_naked := true;
+    end;
+  elsif r.seq = mirror_expected then
+    mirror_apply(r);
+  elsif later(r.seq, mirror_expected) then
+    if !mirror_naked then
+      send_ack(NAK, mirror_expected, mirror_epoch, false);
+      mirror_naked := true;
+    end;
+  else
+    send_ack(ACK, (mirror_expected + SEQS - 1) % SEQS, mirror_epoch, false);
+  end;
+end;
+
+-- faults and resets
+
+rule "record damaged on the link"
+  !calm & record_count > 0 & !records[0].damaged
+==>
+begin
+  records[0].damaged := true;
+  undefine records[0].seq;
+  undefine records[0].line;
+  undefine records[0].epoch;
+  undefine records[0].start;
+end;
+
+ruleset new_seq: seq_t; new_kind: kind_t do
+  rule "acknowledgment damaged on the link"
+    !calm & ack_count > 0 & (ACK_CRC -> (new_seq = 0 & new_kind = ACK))
+  ==>
+  begin
+    if ACK_CRC then
+      -- dropped by its CRC
+      pop_ack();
+    else
+      acks[0].seq := new_seq;
+      acks[0].kind := new_kind;
+    end;
+  end;
+end;
+
+rule "link_tx reset"
+  !calm & link_resets_left > 0
+==>
+begin
+  link_resets_left := link_resets_left - 1;
+  undefine records;
+  record_count := 0;
+  send := 0;
+end;
+
+rule "link_rx reset"
+  !calm & link_resets_left > 0
+==>
+begin
+  link_resets_left := link_resets_left - 1;
+  undefine acks;
+  ack_count := 0;
+  send := 0;
+end;
+
+-- flits already on the wire survive a core reset
+rule "core reset"
+  !calm & core_resets_left > 0
+==>
+begin
+  core_resets_left := core_resets_left - 1;
+  clear_core();
+  epoch := (epoch + 1) % EPOCHS;
+  for i := 0 to LINK_RECORDS - 1 do
+    undefine records[i].line;
+  end;
+  if EPOCH_CHECK then
+    for i := 0 to LINK_ACKS - 1 do
+      undefine acks[i].seq;
+    end;
+  end;
+end;
+
+rule "faults and traffic stop"
+  !calm
+==>
+begin
+  calm := true;
+end;
+
+rule "replication complete"
+  calm & quiescent()
+==>
+begin
+end;
+
+invariant "acknowledged data is on the mirror"
+  forall l: line_t do
+    (written[l] & newest_acked[l]) -> mirror_newest[l]
+  end;
