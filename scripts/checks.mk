@@ -1,0 +1,35 @@
+MEASURE_DIR ?= build/measure
+MEASURE_LAYOUT ?= $(if $(ROUTED),$(ROUTED).def,$(FLOW_BUILD)/route/maglic_cce.def)
+LAYOUT_NETLIST_FILE := $(MEASURE_DIR)/layout/maglic_cce.v
+SCAN_CHAINS ?= $(FLOW_BUILD)/place/scan_chains.txt
+
+include tools/equiv.mk
+
+# the checks read the layout as it stands and build none of it, so that a missing file fails them
+.PHONY: measure scan-flush four-state equiv
+
+# clock tree, skew schedule, hold buffers, SLVT and utilization of the routed layout
+measure:
+	python3 scripts/measure_layout.py --layout $(MEASURE_LAYOUT) --floorplan $(FLOW_BUILD)/floorplan/floorplan.def \
+	  --out $(MEASURE_DIR)
+
+# scan shift through every chain of the routed layout's netlist
+scan-flush:
+	@mkdir -p $(MEASURE_DIR)/layout
+	LAYOUT_DEF=$(MEASURE_LAYOUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST_FILE) openroad -no_splash -exit scripts/layout_netlist.tcl \
+	  > $(MEASURE_DIR)/layout/netlist.log 2>&1 || { tail -20 $(MEASURE_DIR)/layout/netlist.log; exit 1; }
+	python3 scripts/scan_flush.py --simulate '$(call simulate,{files},{top},{seed})' --netlist $(LAYOUT_NETLIST_FILE) \
+	  --chains $(SCAN_CHAINS) --out $(MEASURE_DIR)/scan
+
+# resets from an unknown start, on the RTL and on the synthesized netlist
+four-state:
+	status=0; \
+	python3 scripts/four_state_reset.py --simulate '$(call simulate,{files},{top},{seed})' --out $(MEASURE_DIR)/four_state \
+	  || status=1; \
+	python3 scripts/four_state_reset.py --simulate '$(call simulate,{files},{top},{seed})' --netlist $(NETLIST) \
+	  --out $(MEASURE_DIR)/four_state || status=1; \
+	exit $$status
+
+# the layout's netlist against the RTL
+equiv:
+	$(prove_layout)

@@ -1,0 +1,283 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import fnmatch
+import glob
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+CORNERS = ["SS", "TT", "FF"]
+INSERTION_PS = 380.0
+SKEW_PS = 60.0
+SCHEDULE_TOLERANCE_PS = 15.0
+HOLD_SHARE_PCT = 7.0
+SLVT_SHARE_PCT = 25.0
+UTILIZATION_PCT = 63.0
+UTILIZATION_TOLERANCE_PCT = 1.0
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+FILL = re.compile(r"^(FILLER|DECAP)")
+HOLD_BUFFER = re.compile(r"^hold\d+$")
+LEF_FOLDER = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+
+
+class Misses:
+    def __init__(self):
+        self.rows = []
+
+    def check(self, key, passed, figure):
+        if not passed:
+            self.rows.append((key, figure))
+        return "pass" if passed else "MISS"
+
+
+def session(corner, layout, spef, from_signoff, out):
+    environment = dict(os.environ, MEASURE_CORNER=corner, MEASURE_LAYOUT=str(layout), MEASURE_SPEF=str(spef),
+                       MEASURE_OWN_SPEF="0" if from_signoff else "1", MEASURE_OUTPUT=str(out / f"{corner}.tsv"))
+    log = open(out / f"{corner}.log", "w")
+    return subprocess.Popen(["openroad", "-no_splash", "-exit", "scripts/measure_layout.tcl"],
+                            env=environment, stdout=log, stderr=subprocess.STDOUT)
+
+
+def read_session(path):
+    data = {"flops": {}, "macros": {}, "cells": [], "missing": [], "end": None}
+    if not path.exists():
+        return data
+    for line in open(path):
+        words = line.rstrip("\n").split("\t")
+        kind = words[0]
+        if kind == "flop":
+            data["flops"][words[1]] = (float(words[2]) + float(words[3])) / 2
+        elif kind == "macro":
+            data["macros"][words[1].replace("\\", "")] = (float(words[2]) + float(words[3])) / 2
+        elif kind == "cell":
+            data["cells"].append((words[1], words[2], words[3], float(words[4])))
+        elif kind == "missing":
+            data["missing"].append(words[1])
+        elif kind in ("die", "core"):
+            data[kind] = [int(word) for word in words[1:]]
+        elif kind in ("corner", "parasitics"):
+            data[kind] = words[1]
+        elif kind == "end":
+            data["end"] = int(words[1])
+        else:
+            raise SystemExit(f"FAIL: {path}: unread line {line.strip()[:80]}")
+    return data
+
+
+def l_core_area(die, core):
+    """Area of the die's outline drawn in by the core margin (A - P m + 4 m^2 for a rectilinear outline)."""
+    dbu, points = die[0], die[1:]
+    corners = list(zip(points[0::2], points[1::2]))
+    if corners[0] == corners[-1]:
+        corners = corners[:-1]
+    area = 0.0
+    perimeter = 0.0
+    for (x1, y1), (x2, y2) in zip(corners, corners[1:] + corners[:1]):
+        area += x1 * y2 - x2 * y1
+        perimeter += abs(x2 - x1) + abs(y2 - y1)
+    margin = core[1] - min(x for x, _ in corners)
+    return (abs(area) / 2 - perimeter * margin + 4 * margin * margin) / dbu / dbu
+
+
+def read_schedule(path):
+    rows = list(csv.DictReader(open(path)))
+    if not rows or set(rows[0]) != {"group", "pins", "planned_ps", "reason"}:
+        raise SystemExit(f"FAIL: {path} needs the columns group,pins,planned_ps,reason")
+    for row in rows:
+        row["planned_ps"] = float(row["planned_ps"])
+    return rows
+
+
+def lef_sizes():
+    sizes = {}
+    for path in LEF_FOLDER.glob("*.lef"):
+        cell = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                cell = words[1]
+            elif words[:1] == ["SIZE"] and cell:
+                sizes[cell] = float(words[1]) * float(words[3])
+    return sizes
+
+
+def starting_utilization(floorplan):
+    """Cells, taps and macros over the L-shaped core, from the floorplan's DEF."""
+    sizes = lef_sizes()
+    text = open(floorplan).read()
+    dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    die = [int(value) for value in re.findall(r"-?\d+", re.search(r"^DIEAREA (.*);", text, re.M).group(1))]
+    rows = [int(value) for value in re.findall(r"^ROW \S+ \S+ (-?\d+) ", text, re.M)]
+    components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+    area = 0.0
+    for master in re.findall(r"^\s*- \S+ (\S+)", components, re.M):
+        if master not in sizes:
+            raise SystemExit(f"FAIL: {floorplan}: no LEF gives {master}")
+        if not FILL.match(master):
+            area += sizes[master]
+    core = l_core_area([dbu] + die, [dbu, min(rows)])
+    return 100 * area / core, core
+
+
+def find_spef(layout, out):
+    """The sign-off run's SPEF if it is newer than the layout, else this script's own extraction."""
+    found = [Path(path) for path in glob.glob("build/signoff/maglic_cce/**/*.spef", recursive=True)]
+    found = [path for path in found if path.stat().st_mtime > layout.stat().st_mtime]
+    if found:
+        return max(found, key=lambda path: path.stat().st_mtime), True
+    own = out / "maglic_cce.spef"
+    if own.exists() and own.stat().st_mtime < layout.stat().st_mtime:
+        own.unlink()
+    return own, False
+
+
+def main():
+    parser = argparse.ArgumentParser(description="clock tree, skew schedule, hold buffers, SLVT and utilization")
+    parser.add_argument("--layout", required=True, help="routed or clock-tree DEF")
+    parser.add_argument("--floorplan", help="the floorplan's DEF, for the starting utilization")
+    parser.add_argument("--schedule", default="flow/skew_schedule.csv")
+    parser.add_argument("--out", default="build/measure")
+    args = parser.parse_args()
+
+    layout = Path(args.layout)
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for path in [layout, Path(args.schedule), Path("scripts/measure_layout.tcl")] + (
+            [Path(args.floorplan)] if args.floorplan else []):
+        if not path.exists():
+            sys.exit(f"FAIL: missing {path}")
+    schedule = read_schedule(args.schedule)
+
+    # one openroad session a corner, the slow one first when it has to extract
+    spef, from_signoff = find_spef(layout, out)
+    for corner in CORNERS:
+        (out / f"{corner}.tsv").unlink(missing_ok=True)
+    if not spef.exists():
+        first = session("SS", layout, spef, from_signoff, out)
+        first.wait()
+        rest = [session(corner, layout, spef, from_signoff, out) for corner in CORNERS[1:]]
+        codes = [first.returncode] + [process.wait() for process in rest]
+    else:
+        codes = [process.wait() for process in [session(corner, layout, spef, from_signoff, out) for corner in CORNERS]]
+    sessions = {corner: read_session(out / f"{corner}.tsv") for corner in CORNERS}
+    for corner in CORNERS:
+        sessions[corner]["unread"] = open(out / f"{corner}.log").read().count("STA-1652")
+    broken = [corner for corner, code in zip(CORNERS, codes)
+              if code or sessions[corner]["end"] is None or sessions[corner]["missing"]
+              or not sessions[corner]["flops"] or sessions[corner]["unread"]]
+    if broken:
+        for corner in broken:
+            print(f"FAIL: the {corner} session ended with exit {codes[CORNERS.index(corner)]}, "
+                  f"{len(sessions[corner]['missing'])} clock pins without an arrival, "
+                  f"{sessions[corner]['unread']} SPEF nodes not found; see {out / (corner + '.log')}")
+        sys.exit(1)
+
+    misses = Misses()
+    table = []
+    parasitics = f"SPEF of the sign-off run, {spef}" if from_signoff else sessions["SS"]["parasitics"]
+
+    # insertion delay and skew at the core flops
+    spread = {}
+    mean = {}
+    for corner in CORNERS:
+        times = list(sessions[corner]["flops"].values())
+        mean[corner] = sum(times) / len(times)
+        spread[corner] = (min(times), max(times))
+    flops = len(sessions["SS"]["flops"])
+    latest = spread["SS"][1]
+    table.append(("insertion_delay_ps", f"{latest:.1f}", f"<= {INSERTION_PS:.0f} at SS",
+                  misses.check("insertion_delay_ps", latest <= INSERTION_PS,
+                               f"{latest:.1f} ps at SS, limit {INSERTION_PS:.0f}")))
+    skews = {corner: spread[corner][1] - spread[corner][0] for corner in CORNERS}
+    for corner in CORNERS:
+        table.append((f"clock_skew_ps {corner}", f"{skews[corner]:.1f}", f"<= {SKEW_PS:.0f}",
+                      "pass" if skews[corner] <= SKEW_PS else "MISS"))
+    widest = max(CORNERS, key=skews.get)
+    misses.check("clock_skew_ps", skews[widest] <= SKEW_PS,
+                 f"{skews[widest]:.1f} ps at {widest} over {flops} core flops, limit {SKEW_PS:.0f}")
+
+    # skew schedule
+    lines = [f"{'pin':48} {'group':7} {'plan':>6} " + " ".join(f"{corner:>6}" for corner in CORNERS) + "  error at SS",
+             "mean core flop arrival " + ", ".join(f"{corner} {mean[corner]:.1f} ps" for corner in CORNERS)]
+    worst = 0.0
+    unmatched = []
+    reasons = []
+    for pin in sorted(sessions["SS"]["macros"]):
+        instance = pin.rsplit("/", 1)[0]
+        rows = [row for row in schedule if fnmatch.fnmatchcase(instance, row["pins"])]
+        if len(rows) != 1:
+            unmatched.append(f"{pin} matches {len(rows)} rows")
+            continue
+        row = rows[0]
+        if (row["group"], row["reason"]) not in reasons:
+            reasons.append((row["group"], row["reason"]))
+        achieved = {corner: sessions[corner]["macros"][pin] - mean[corner] for corner in CORNERS}
+        error = achieved["SS"] - row["planned_ps"]
+        worst = max(worst, abs(error))
+        lines.append(f"{pin:48} {row['group']:7} {row['planned_ps']:6.0f} "
+                     + " ".join(f"{achieved[corner]:6.1f}" for corner in CORNERS)
+                     + f"  {error:+6.1f}{'  MISS' if abs(error) > SCHEDULE_TOLERANCE_PS else ''}")
+    lines.append("")
+    lines += [f"{group}: {reason}" for group, reason in reasons]
+    (out / "skew_schedule.rpt").write_text("\n".join(lines) + "\n")
+    macros = len(sessions["SS"]["macros"])
+    table.append(("skew_schedule_ps", f"{worst:.1f}", f"<= {SCHEDULE_TOLERANCE_PS:.0f} of plan at SS",
+                  misses.check("skew_schedule_ps", worst <= SCHEDULE_TOLERANCE_PS and not unmatched,
+                               f"{worst:.1f} ps off plan at SS over {macros} macro clock pins"
+                               + (f", {len(unmatched)} pins in no single group" if unmatched else ""))))
+
+    # hold buffers, SLVT and utilization
+    cells = [cell for cell in sessions["SS"]["cells"] if cell[2] != "BLOCK"]
+    logic = [cell for cell in cells if not PHYSICAL.match(cell[1])]
+    holds = [cell for cell in logic if HOLD_BUFFER.match(cell[0])]
+    logic_area = sum(cell[3] for cell in logic)
+    hold_area = sum(cell[3] for cell in holds)
+    hold_share = 100 * hold_area / logic_area
+    (out / "hold_buffers.rpt").write_text(
+        f"hold buffers {len(holds)}, {hold_area:.1f} um2 of {logic_area:.1f} um2 standard cells "
+        f"(fill, decap and tap cells left out), {hold_share:.2f}%\n")
+    table.append(("hold_buffer_area_pct", f"{hold_share:.2f}", f"< {HOLD_SHARE_PCT:.0f}",
+                  misses.check("hold_buffer_area_pct", hold_share < HOLD_SHARE_PCT,
+                               f"{hold_share:.2f}% of standard-cell area, limit {HOLD_SHARE_PCT:.0f}")))
+    slvt = sum(cell[1].endswith("_SL") for cell in logic)
+    slvt_share = 100 * slvt / len(logic)
+    table.append(("slvt_cells_pct", f"{slvt_share:.2f}", f"<= {SLVT_SHARE_PCT:.0f}",
+                  misses.check("slvt_cells_pct", slvt_share <= SLVT_SHARE_PCT,
+                               f"{slvt_share:.2f}% of {len(logic)} cells, limit {SLVT_SHARE_PCT:.0f}")))
+    core = l_core_area(sessions["SS"]["die"], sessions["SS"]["core"])
+    placed = sum(cell[3] for cell in sessions["SS"]["cells"] if not FILL.match(cell[1]))
+    table.append(("utilization_pct final", f"{100 * placed / core:.1f}", "none after the floorplan", "info"))
+    if args.floorplan:
+        start, _ = starting_utilization(args.floorplan)
+        table.append(("utilization_pct", f"{start:.1f}", f"{UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}",
+                      misses.check("utilization_pct", abs(start - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+                                   f"{start:.1f}% at the floorplan, target {UTILIZATION_PCT:.0f}")))
+
+    # clock-path slew is measured only where the constraints limit it
+    limited = [path for path in glob.glob("constraints/*.sdc")
+               if re.search(r"set_max_transition\b[^\n]*-clock_path", open(path).read())]
+    table.append(("clock_slew_ps", "-", "not limited by the SDC" if not limited else "set in " + ", ".join(limited),
+                  "n/a" if not limited else misses.check(
+                      "clock_slew_ps", False, "the SDC limits clock-path slew, which this script does not measure")))
+
+    # summary
+    report = [f"layout {layout}", f"parasitics {parasitics}",
+              f"core flops {flops}, macro clock pins {macros}, L-shaped core {core:.0f} um2", ""]
+    report += [f"{key:24} {figure:>9}  {limit:28} {verdict}" for key, figure, limit, verdict in table]
+    report += [""] + [f"unmatched: {text}" for text in unmatched]
+    (out / "measure.rpt").write_text("\n".join(report) + "\n")
+    (out / "pending.txt").write_text("".join(f"{key}  {figure}\n" for key, figure in misses.rows))
+    print("\n".join(report))
+    if misses.rows:
+        print("misses (rows for the pending list):")
+        for key, figure in misses.rows:
+            print(f"  {key}  {figure}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
