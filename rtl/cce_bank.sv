@@ -13,6 +13,8 @@ module cce_bank #(
   input  logic                  host_write,
   input  logic [INDEX_BITS-1:0] host_index,
   input  logic [511:0]          host_wdata,
+  input  logic                  host_advance,
+  input  logic [INDEX_BITS-1:0] host_next_index,
   input  logic [1:0]            inject_mode,
   input  logic [2:0]            inject_word,
   output logic                  inject_taken,
@@ -34,6 +36,7 @@ module cce_bank #(
   output logic [19:0]           stream_rsp_sequence,
 
   input  logic                  retire_valid,
+  input  logic                  retire_first,
   output logic                  retire_ready,
   input  logic [INDEX_BITS-1:0] retire_index,
   input  logic [11:0]           retire_version,
@@ -75,10 +78,24 @@ module cce_bank #(
   end
 
   // dirty flags of the lines
+  // the flag of the next host request is looked up a cycle ahead, for the line that stays at the head of the
+  // host port and for the one behind it, and corrected for that cycle's own updates
   logic [LINES-1:0] dirty;
   logic             host_clean;
+  logic             stay_clean;
+  logic             next_clean;
+  logic             advanced;
+  logic             stream_go;
+  logic             host_go;
 
-  assign host_clean = host_write & ~dirty[host_index];
+  always_ff @(posedge clk) begin
+    advanced <= host_advance;
+    stay_clean <= ~dirty[host_index] | (stream_go & (stream_index == host_index));
+    next_clean <= (~dirty[host_next_index] & ~(host_go & host_write & (host_index == host_next_index)))
+                | (stream_go & (stream_index == host_next_index));
+  end
+
+  assign host_clean = host_write & (advanced ? next_clean : stay_clean);
 
   // write-back buffer
   logic [ENTRIES-1:0]    entry_valid;
@@ -105,33 +122,26 @@ module cce_bank #(
   assign m_read = m_stream | m_host_read;
 
   // arbitration
-  logic lookup_first;
-  logic stream_go;
-  logic host_go;
+  // retires and lookups use the state port beside host reads and writes to dirty lines. a retire goes after a
+  // write to a clean line until half the log waits for the retire walk (retire_first) and ahead of it from then
+  // on, so that a run of clean writes to one bank neither fills the log nor empties the dirty queue.
   logic retire_go;
   logic lookup_go;
-  logic retire_picked;
+  logic retire_urgent;
+  logic host_state;
+
+  assign retire_urgent = retire_first & retire_valid;
+  assign host_state = host_valid & host_clean & ~retire_urgent;
 
   assign stream_ready = sweep_done;
-  assign host_ready = sweep_done & ~stream_valid & ~(host_write & nearly_full);
-  assign retire_ready = sweep_done & ~stream_valid & ~host_valid & ~nearly_full & (~lookup_valid | ~lookup_first);
-  assign lookup_ready = sweep_done & ~stream_valid & ~host_valid & ~nearly_full & (~retire_valid | lookup_first);
+  assign host_ready = sweep_done & ~stream_valid & ~(host_write & (nearly_full | retire_urgent));
+  assign retire_ready = sweep_done & ~stream_valid & ~nearly_full & ~host_state;
+  assign lookup_ready = sweep_done & ~stream_valid & ~retire_valid & ~host_state & ~nearly_full;
 
   assign stream_go = stream_valid & stream_ready;
   assign host_go = host_valid & host_ready;
   assign retire_go = retire_valid & retire_ready;
   assign lookup_go = lookup_valid & lookup_ready;
-  assign retire_picked = retire_valid & (~lookup_valid | ~lookup_first);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup_first <= 1'b0;
-    end else if (retire_go) begin
-      lookup_first <= 1'b1;
-    end else if (lookup_go) begin
-      lookup_first <= 1'b0;
-    end
-  end
 
   // request line
   logic [INDEX_BITS-1:0] request_index;
@@ -139,9 +149,9 @@ module cce_bank #(
   always_comb begin
     if (stream_valid) begin
       request_index = stream_index;
-    end else if (host_valid) begin
+    end else if (host_state) begin
       request_index = host_index;
-    end else if (retire_picked) begin
+    end else if (retire_valid) begin
       request_index = retire_index;
     end else begin
       request_index = lookup_index;
@@ -176,9 +186,9 @@ module cce_bank #(
   always_comb begin
     if (stream_valid) begin
       hit_vector = stream_match;
-    end else if (host_valid) begin
+    end else if (host_state) begin
       hit_vector = host_match;
-    end else if (retire_picked) begin
+    end else if (retire_valid) begin
       hit_vector = retire_match;
     end else begin
       hit_vector = lookup_match;
@@ -272,6 +282,7 @@ module cce_bank #(
   logic [ROWS-1:0] data_row;
   logic [ROWS-1:0] state_row;
   logic [ROWS-1:0] m_row;
+  logic [ROWS-1:0] m_data_row;
   logic [INDEX_BITS-1:0] data_index;
   logic [INDEX_BITS-1:0] state_index;
 
@@ -425,6 +436,7 @@ module cce_bank #(
     m_hit <= request_hit;
     m_target <= request_target;
     m_index <= request_index;
+    m_data_row <= data_row;
     m_retire_version <= retire_version;
   end
 
@@ -548,7 +560,7 @@ module cce_bank #(
   always_ff @(posedge clk) begin
     if (m_read) begin
       for (int r = 0; r < ROWS; r++) begin
-        if (m_row[r]) begin
+        if (m_data_row[r]) begin
           c_data <= {data_high_read[r], data_low_read[r]};
           c_check <= check_read[r];
         end

@@ -43,19 +43,29 @@ module cce_host_port (
   logic                request_pop;
   logic [2:0]          request_count_next;
 
-  // response queue, entry 0 is offered to the host
-  logic                 response_head_valid;
-  logic [511:0]         response_data [RESPONSES];
-  logic [1:0]           response_error [RESPONSES];
-  logic [2:0]           response_count;
-  logic [2:0]           response_count_next;
-  logic                 response_push;
-  logic                 response_pop;
+  // responses wait in a ring and then in one of two output registers, which the host reads in turn, so that
+  // host_rsp_ready moves only the output select and the counts
+  localparam int WAITING = RESPONSES - 2;
+
+  logic [511:0]       waiting_data [WAITING];
+  logic [1:0]         waiting_error [WAITING];
+  logic [WAITING-1:0] waiting_write_slot;
+  logic [WAITING-1:0] waiting_read_slot;
+  logic [1:0]         waiting_count;
+  logic [511:0]       waiting_head_data;
+  logic [1:0]         waiting_head_error;
+  logic [511:0]       output_data [2];
+  logic [1:0]         output_error [2];
+  logic [1:0]         output_valid;
+  logic               output_read;
+  logic               output_fill;
+  logic               output_load;
+  logic               response_push;
+  logic               response_pop;
 
   // read credits
   logic [2:0] reads_outstanding;
   logic [2:0] reads_outstanding_next;
-  logic       read_credit;
 
   assign request_push = host_req_valid & host_req_ready;
   assign request_pop = bank_valid & bank_ready;
@@ -75,9 +85,11 @@ module cce_host_port (
     end
   end
 
+  // the first free entry takes the input in every cycle, which is harmless without a push, so that the late
+  // host_req_valid reaches only the counts and not the entries
   always_ff @(posedge clk) begin
     for (int i = 0; i < REQUESTS; i++) begin
-      if (request_push && i == int'(request_count) - int'(request_pop)) begin
+      if (i == int'(request_count) - int'(request_pop)) begin
         request_write[i] <= host_req_write;
         request_line[i] <= host_req_line;
         request_data[i] <= host_req_wdata;
@@ -90,21 +102,52 @@ module cce_host_port (
   end
 
   // issue
-  assign bank_valid = request_valid[0] & (request_write[0] | read_credit);
+  // bank_valid is registered from the next head, so that the banks see it early in the cycle. a write that
+  // entered an empty queue waits one cycle, in which the banks look up its dirty flag, and a read waits for
+  // room for its response, so the host can hold responses back.
+  logic head_fresh_next;
+  logic head_write_next;
+  logic read_credit_next;
+
+  assign head_fresh_next = request_push & (int'(request_count) == int'(request_pop));
+
+  always_comb begin
+    if (head_fresh_next) begin
+      head_write_next = host_req_write;
+    end else if (request_pop) begin
+      head_write_next = request_write[1];
+    end else begin
+      head_write_next = request_write[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_valid <= 1'b0;
+    end else begin
+      bank_valid <= (request_count_next != 3'd0) & (head_write_next ? ~head_fresh_next : read_credit_next);
+    end
+  end
+
   assign bank_write = request_write[0];
   assign bank_line = request_line[0];
   assign bank_wdata = request_data[0];
 
-  // a read issues only with room for its response, so the host can hold responses back
-  assign reads_outstanding_next = reads_outstanding + {2'd0, request_pop & ~bank_write} - {2'd0, response_pop};
+  // read credits
+  // both outcomes of the late response pop are formed ahead of it
+  logic [2:0] reads_kept;
+  logic [2:0] reads_popped;
+
+  assign reads_kept = reads_outstanding + {2'd0, request_pop & ~bank_write};
+  assign reads_popped = reads_kept - 3'd1;
+  assign reads_outstanding_next = response_pop ? reads_popped : reads_kept;
+  assign read_credit_next = response_pop ? (reads_popped < 3'(RESPONSES)) : (reads_kept < 3'(RESPONSES));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_outstanding <= 3'd0;
-      read_credit <= 1'b0;
     end else begin
       reads_outstanding <= reads_outstanding_next;
-      read_credit <= reads_outstanding_next < 3'(RESPONSES);
     end
   end
 
@@ -118,36 +161,78 @@ module cce_host_port (
   assign response_push = bank_rsp_valid;
   assign response_pop = host_rsp_valid & host_rsp_ready;
 
-  assign response_count_next = response_count + {2'd0, response_push} - {2'd0, response_pop};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_count <= 3'd0;
-      response_head_valid <= 1'b0;
-    end else begin
-      response_count <= response_count_next;
-      response_head_valid <= response_count_next != 3'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < RESPONSES; i++) begin
-      if (response_push && i == int'(response_count) - int'(response_pop)) begin
-        response_data[i] <= bank_rsp_rdata;
-        response_error[i] <= bank_rsp_error;
-      end else if (response_pop && i < RESPONSES - 1) begin
-        response_data[i] <= response_data[i + 1];
-        response_error[i] <= response_error[i + 1];
+  always_comb begin
+    waiting_head_data = '0;
+    waiting_head_error = '0;
+    for (int i = 0; i < WAITING; i++) begin
+      if (waiting_read_slot[i]) begin
+        waiting_head_data = waiting_head_data | waiting_data[i];
+        waiting_head_error = waiting_head_error | waiting_error[i];
       end
     end
   end
 
-  assign host_rsp_valid = response_head_valid;
-  assign host_rsp_rdata = response_data[0];
-  assign host_rsp_error = response_error[0];
+  // an output register is refilled from the cycle after it was read, never in the cycle of the pop
+  assign output_load = (waiting_count != 2'd0) & ~output_valid[output_fill];
 
-  // error counts
-  assign read_corrected = response_pop & host_rsp_error[0];
-  assign read_uncorrectable = response_pop & host_rsp_error[1];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_count <= 2'd0;
+      waiting_write_slot <= WAITING'(1);
+      waiting_read_slot <= WAITING'(1);
+      output_valid <= 2'b00;
+      output_read <= 1'b0;
+      output_fill <= 1'b0;
+    end else begin
+      waiting_count <= waiting_count + {1'b0, response_push} - {1'b0, output_load};
+      if (response_push) begin
+        waiting_write_slot <= {waiting_write_slot[WAITING-2:0], waiting_write_slot[WAITING-1]};
+      end
+      if (output_load) begin
+        waiting_read_slot <= {waiting_read_slot[WAITING-2:0], waiting_read_slot[WAITING-1]};
+        output_fill <= ~output_fill;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (output_load && output_fill == k[0]) begin
+          output_valid[k] <= 1'b1;
+        end else if (response_pop && output_read == k[0]) begin
+          output_valid[k] <= 1'b0;
+        end
+      end
+      if (response_pop) begin
+        output_read <= ~output_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WAITING; i++) begin
+      if (response_push && waiting_write_slot[i]) begin
+        waiting_data[i] <= bank_rsp_rdata;
+        waiting_error[i] <= bank_rsp_error;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (output_load && output_fill == k[0]) begin
+        output_data[k] <= waiting_head_data;
+        output_error[k] <= waiting_head_error;
+      end
+    end
+  end
+
+  assign host_rsp_valid = output_valid[output_read];
+  assign host_rsp_rdata = output_read ? output_data[1] : output_data[0];
+  assign host_rsp_error = output_read ? output_error[1] : output_error[0];
+
+  // error counts, one cycle after the response leaves
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_corrected <= 1'b0;
+      read_uncorrectable <= 1'b0;
+    end else begin
+      read_corrected <= response_pop & host_rsp_error[0];
+      read_uncorrectable <= response_pop & host_rsp_error[1];
+    end
+  end
 
 endmodule

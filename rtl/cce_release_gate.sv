@@ -120,17 +120,43 @@ module cce_release_gate (
   end
 
   // lookup, held back while an earlier host write to the line is still in the host port
-  logic conflict;
-  logic lookup_held;
-
-  always_comb begin
-    conflict = 1'b0;
+  // both arrivals are compared a cycle ahead, which sees every such write, because the writes that a
+  // descriptor covers can only leave the host port after it arrives. an arrival that went straight to the
+  // head waits one cycle for its compare.
+  function automatic logic in_host_port(input logic [9:0] line, input logic [3:0] valid, input logic [39:0] lines);
+    logic found;
+    found = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      if (pending_write_valid[k] && pending_write_line[10 * k +: 10] == arrival_data[0][9:0]) begin
-        conflict = 1'b1;
+      if (valid[k] && lines[10 * k +: 10] == line) begin
+        found = 1'b1;
       end
     end
+    return found;
+  endfunction
+
+  logic conflict;
+  logic head_conflict;
+  logic next_conflict;
+  logic arrival_advanced;
+  logic arrival_fresh;
+  logic lookup_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_advanced <= 1'b0;
+      arrival_fresh <= 1'b0;
+    end else begin
+      arrival_advanced <= arrival_pop;
+      arrival_fresh <= arrival_push & (arrival_count == {1'b0, arrival_pop});
+    end
   end
+
+  always_ff @(posedge clk) begin
+    head_conflict <= in_host_port(arrival_data[0][9:0], pending_write_valid, pending_write_line);
+    next_conflict <= in_host_port(arrival_data[1][9:0], pending_write_valid, pending_write_line);
+  end
+
+  assign conflict = arrival_fresh | (arrival_advanced ? next_conflict : head_conflict);
 
   // once offered, a lookup stays valid until it is taken
   always_ff @(posedge clk) begin

@@ -19,6 +19,7 @@ module cce_streamer (
 
   input  logic         entry_freed,
   output logic         log_full,
+  output logic         log_half,
   output logic         log_write,
   output logic [7:0]   log_address,
   output logic [639:0] log_data,
@@ -91,6 +92,7 @@ module cce_streamer (
   end
 
   assign log_full = claimed[8];
+  assign log_half = claimed[8] | claimed[7];
 
   // lines of reads in flight, answered in order
   always_ff @(posedge clk) begin

@@ -151,6 +151,8 @@ module maglic_cce #(
   );
 
   // banks
+  // the banks look up the dirty flag of the write behind the host port's head a cycle ahead
+  logic                  log_half;
   logic [19:0]           next_sequence;
   logic [1:0]            inject_mode;
   logic [2:0]            inject_word;
@@ -207,6 +209,8 @@ module maglic_cce #(
       .host_write          (host_bank_write),
       .host_index          (host_bank_line[9:BANK_BITS]),
       .host_wdata          (host_bank_wdata),
+      .host_advance        (host_bank_valid && host_bank_ready),
+      .host_next_index     (pending_write_line[19:10+BANK_BITS]),
       .inject_mode         (inject_mode),
       .inject_word         (inject_word),
       .inject_taken        (bank_inject_taken[b]),
@@ -225,6 +229,7 @@ module maglic_cce #(
       .stream_rsp_version  (bank_stream_rsp_version[b]),
       .stream_rsp_sequence (bank_stream_rsp_sequence[b]),
       .retire_valid        (retire_valid && retire_line[BANK_BITS-1:0] == b),
+      .retire_first        (log_half),
       .retire_ready        (bank_retire_ready[b]),
       .retire_index        (retire_line[9:BANK_BITS]),
       .retire_version      (retire_version),
@@ -334,6 +339,7 @@ module maglic_cce #(
     .stream_rsp_sequence (stream_rsp_sequence),
     .entry_freed         (entry_freed),
     .log_full            (log_full),
+    .log_half            (log_half),
     .log_write           (log_write),
     .log_address         (log_address),
     .log_data            (log_data),
