@@ -4,6 +4,7 @@ SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 -include model/model.mk
 
 .PHONY: all ci test-model function early-check model signoff clean
@@ -23,7 +24,10 @@ early-check: $(FLOW_BUILD)/place/placed.def
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k measure scan-flush four-state equiv || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/model

@@ -215,7 +215,20 @@ module cce_host_port (
     for (int k = 0; k < 2; k++) begin
       if (output_load && output_fill == k[0]) begin
         output_data[k] <= waiting_head_data;
-        output_error[k] <= waiting_head_error;
+      end
+    end
+  end
+
+  // error bits are reset, so the error outputs are known from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_error[0] <= 2'b00;
+      output_error[1] <= 2'b00;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (output_load && output_fill == k[0]) begin
+          output_error[k] <= waiting_head_error;
+        end
       end
     end
   end
