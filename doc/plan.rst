@@ -154,7 +154,21 @@ full buffer never stalls it. A host access that meets the streamer's read in
 its bank waits one cycle, and a write to a clean line also waits when the
 seven other entries are in use. A descriptor lookup is issued only when no
 host write to its line that was accepted in an earlier cycle is still ahead
-of M, and host requests win over lookups.
+of M.
+
+The arbiter takes, in this order: the streamer's read; the drain of the
+write-back buffer while no more than the reserved entry is free; then the
+host request, with retires and lookups. Host reads and writes to dirty lines
+use no state slot, so a retire or a lookup goes beside them in the same
+cycle. A retire waits behind a host write to a clean line while fewer than
+128 log entries are claimed and goes ahead of it from then on, so a bank
+under a constant stream of clean writes still retires records before the
+log fills. A lookup waits behind a clean write. With two banks and every
+request on one bank, each record can cost that bank six state accesses
+(the clean write's read and write-back, the streamer's and the retire's),
+so the rate falls to one record in six cycles in that case only, and the
+dirty queue then runs empty instead of the log filling (testbench run
+hotline measures 4.987 cycles a record under its bank load).
 
 After a core reset every bank writes zeros into its data, check and state
 words (zero check bits are correct for zero data) before its ports accept
