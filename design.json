@@ -103,7 +103,8 @@
       "+test=ecc",
       "+test=ring",
       "+test=release",
-      "+test=cases"
+      "+test=cases",
+      "+test=aging"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,7 +3,7 @@
 from collections import deque
 
 LINES = 1024
-BANKS = 4
+BANKS = 2
 WORDS = 8
 SEQ_BITS = 20
 SEQ_MOD = 1 << SEQ_BITS
@@ -326,6 +326,10 @@ class Engine:
             state = self.lines[header["line"]]
             if state.version == header["version"]:
                 state.in_flight = False
+        # a tag left waiting would compare as ahead again after 2^19 more records
+        self.descriptors = deque(
+            (value, None if tag is not None and not seq_after(tag, self.acked) else tag)
+            for value, tag in self.descriptors)
 
     def resend(self):
         """Records for go-back-N, from the first unacknowledged one on."""

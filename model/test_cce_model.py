@@ -170,6 +170,20 @@ def test_release_waits_for_ack():
     assert engine.releasable() == [0x2009, 0x300A]
 
 
+def test_held_descriptor_outlives_half_the_sequence_range():
+    engine = started_engine()
+    engine.write(4, 1)
+    engine.stream()
+    engine.descriptor(0x1000 | 4)
+    engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, 0))
+    # stands for 2^19 + 1 further records, each acknowledged in turn
+    engine.acked = engine.next_seq = m.SEQ_HALF + 1
+    engine.write(5, 2)
+    engine.stream()
+    engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, m.SEQ_HALF + 1))
+    assert engine.releasable() == [0x1004]
+
+
 def test_retire_keeps_newer_version_in_flight():
     engine = started_engine()
     engine.write(4, 1)

@@ -4,7 +4,7 @@ module maglic_cce_tb;
 
   localparam int LINES = 1024;
   localparam int BANKS = 2;
-  localparam int SERIALS = 1 << 18;
+  localparam int SERIALS = 1 << 20;
   localparam int SLOTS = 4096;
   localparam logic [5:0] NODE = 6'h2C;
   localparam logic [127:0] FILLER = {16{8'h5A}};
@@ -31,6 +31,7 @@ module maglic_cce_tb;
   // many core cycles on top of the five-cycle release bound, because the
   // cycle in which the block registers an acknowledgment is not visible
   localparam int CROSSING_CYCLES = 12;
+  localparam int LOOKUP_CYCLES = 32;
 
   // generator modes
   localparam int GEN_NONE = 0;
@@ -455,6 +456,21 @@ module maglic_cce_tb;
   bit damage_start = 1'b0;
   int damage_permille = 0;
   bit measure_on = 1'b0;
+  real last_rewind_time = 0.0;
+  real frame_start_time = 0.0;
+  real frame_progress_time = 0.0;
+  int frame_acked = -1;
+  int watch_seq = -1;
+  real watch_last_time = 0.0;
+  int watch_late = 0;
+  real watch_after = 0.0;
+  bit start_trap = 1'b0;
+  bit start_trapped = 1'b0;
+  real start_trap_time = 0.0;
+  int trap_max_seq = -1;
+  int trap_naks = 0;
+  real trap_nak_time = 0.0;
+  real start_adopt_time = 0.0;
   int measure_records = 0;
   real measure_first = 0.0;
   real measure_last = 0.0;
@@ -488,6 +504,7 @@ module maglic_cce_tb;
   int tx_reset_left = 0;
   int rx_reset_request = 0;
   int rx_reset_left = 0;
+  longint rx_reset_cycle = -1000;
 
   // ring master
   typedef struct packed {
@@ -517,6 +534,7 @@ module maglic_cce_tb;
   int ring_reset_request = 0;
   int ring_reset_left = 0;
   int ring_forward_percent = 0;
+  int ring_gap_percent = 0;
   int ring_forwarded = 0;
   int ring_responses = 0;
   bit core_in_long_reset = 1'b0;
@@ -786,11 +804,13 @@ module maglic_cce_tb;
         head_was_waiting = 1'b1;
         head_cover_cycle = -1;
       end else if (head_was_waiting && head_cover_cycle < 0 && desc_expect_q[0].bounded) begin
-        head_cover_cycle = cycle;
+        // a lookup waits behind host requests to its bank, so the bound starts no earlier than LOOKUP_CYCLES after arrival
+        head_cover_cycle = cycle > desc_expect_q[0].accept_cycle + LOOKUP_CYCLES ? cycle : desc_expect_q[0].accept_cycle + LOOKUP_CYCLES;
         head_ready_held = desc_out_ready;
       end
       if (head_cover_cycle >= 0) begin
-        if (!desc_out_ready)
+        // a link_rx reset flushes an acknowledgment that is still in the RX crossing
+        if (!desc_out_ready || rx_reset_cycle >= head_cover_cycle - CROSSING_CYCLES)
           head_ready_held = 1'b0;
         if (head_ready_held && cycle - head_cover_cycle > 5 + CROSSING_CYCLES) begin
           fail($sformatf("descriptor %h not released %0d cycles after its acknowledgment was sent",
@@ -850,7 +870,7 @@ module maglic_cce_tb;
     core_was_reset = in_reset;
     if (!in_reset && (host_req_ready === 1'bx || desc_in_ready === 1'bx || host_rsp_valid === 1'bx || desc_out_valid === 1'bx))
       fail("a handshake output of the core is unknown");
-    if (next_serial >= 32'h30000 && !case_active)
+    if (next_serial >= SERIALS - 4 && !case_active)
       fail("serial numbers exhausted");
 
     generate_host();
@@ -1076,9 +1096,28 @@ module maglic_cce_tb;
 
     // epoch
     if (core_resets > peer_resets_mark) begin
+      // a trapped start record is taken as damaged, so the mirror stays in its old epoch and asks for its own next record
+      if (start_trap && first[562] && seq_of(first) == 0 && epoch_pending(first[561:554], mark)) begin
+        start_trap = 1'b0;
+        start_trapped = 1'b1;
+        start_trap_time = $realtime;
+        trap_max_seq = count == 5 ? seq_of(second) : 0;
+        records_damaged++;
+        inject_q.push_back(ack_flit(KIND_NAK, peer_epoch, peer_expect));
+        return;
+      end
+      if (start_trapped && !first[562] && dut_epoch_known && first[561:554] == dut_epoch) begin
+        trap_max_seq = count == 5 ? seq_of(second) : seq_of(first);
+        trap_naks++;
+        trap_nak_time = $realtime;
+        inject_q.push_back(ack_flit(KIND_NAK, dut_epoch, 0));
+        return;
+      end
       if (first[562] && seq_of(first) == 0 && epoch_pending(first[561:554], mark)) begin
         if (!frame_after_idle)
           fail("first frame after a core reset follows no idle flit");
+        start_trapped = 1'b0;
+        start_adopt_time = $realtime;
         peer_resets_mark = mark;
         peer_new_epoch(first[561:554]);
       end else if (peer_has_epoch && first[561:554] == peer_epoch && $realtime - core_reset_seen_time < 40.0) begin
@@ -1096,10 +1135,18 @@ module maglic_cce_tb;
 
     // continuity, and go-back-N after a NAK, a timeout or a link reset
     seq = seq_of(first);
+    if ((count == 5 ? seq_of(second) : seq) > model_acked + 256)
+      fail($sformatf("record %0d sent while record %0d is unacknowledged, with a log of 256", count == 5 ? seq_of(second) : seq, model_acked + 1));
+    if (watch_seq >= 0 && seq <= watch_seq) begin
+      watch_last_time = $realtime;
+      if ($realtime > watch_after)
+        watch_late++;
+    end
     if (seq > peer_last_seq + 1)
       report_gap(peer_last_seq + 1, seq - 1);
     else if (seq != peer_last_seq + 1) begin
       rewinds++;
+      last_rewind_time = $realtime;
       if (!frame_after_idle)
         fail($sformatf("resend from record %0d follows no idle flit", seq));
       if (seq > model_acked + 1)
@@ -1108,8 +1155,10 @@ module maglic_cce_tb;
         rewind_reason = 1'b0;
       else begin
         timeouts_seen++;
-        first_seen = slot_seq[(model_acked + 1) % SLOTS] == model_acked + 1 ? slot_first_seen[(model_acked + 1) % SLOTS] : 0.0;
-        since = $realtime - ((first_seen - 30.0 * core_period > last_progress_time) ? first_seen - 30.0 * core_period : last_progress_time);
+        first_seen = slot_seq[(frame_acked + 1) % SLOTS] == frame_acked + 1 ? slot_first_seen[(frame_acked + 1) % SLOTS] : 0.0;
+        // progress made while this frame was on the link came after the block decided to resend, and a record
+        // is outstanding some cycles before it is seen
+        since = frame_start_time - ((first_seen > frame_progress_time) ? first_seen : frame_progress_time) + 30.0 * core_period;
         if (since < 4096.0 * core_period)
           fail($sformatf("resend from record %0d with no NAK or reset, %0.0f cycles after progress", seq, since / core_period));
       end
@@ -1146,6 +1195,9 @@ module maglic_cce_tb;
         in_frame = 1'b1;
         frame_count = 0;
         frame_after_idle = !tx_prev_valid;
+        frame_start_time = $realtime;
+        frame_progress_time = last_progress_time;
+        frame_acked = model_acked;
       end
       frame_flits[frame_count] = link_tx_data;
       frame_count++;
@@ -1199,8 +1251,8 @@ module maglic_cce_tb;
       return;
     end
     good = ack_crc(flit[63:0]) == flit[95:64] && (kind == KIND_ACK || kind == KIND_NAK)
-           && dut_epoch_known && flit[15:8] == dut_epoch && peer_has_epoch && peer_epoch == dut_epoch
-           && seq > model_acked && seq <= peer_max_seq;
+           && dut_epoch_known && flit[15:8] == dut_epoch && seq > model_acked
+           && (start_trapped ? seq <= trap_max_seq : peer_has_epoch && peer_epoch == dut_epoch && seq <= peer_max_seq);
     if (!good) begin
       model_drops++;
       return;
@@ -1228,6 +1280,8 @@ module maglic_cce_tb;
     logic [255:0] word;
     bit send;
     in_reset = link_rx_rst_n !== 1'b1;
+    if (in_reset)
+      rx_reset_cycle = cycle;
     if (rx_reset_request > 0) begin
       rx_reset_left = rx_reset_request;
       rx_reset_request = 0;
@@ -1385,7 +1439,10 @@ module maglic_cce_tb;
     end
 
     // drive
-    if (ring_q.size() > 0) begin
+    if (ring_q.size() > 0 && ring_second_word && ring_gap_percent > 0 && chance(ring_gap_percent)) begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= rnd();
+    end else if (ring_q.size() > 0) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= ring_second_word ? ring_q[0].data : ring_q[0].header;
     end else begin
@@ -1674,6 +1731,8 @@ module maglic_cce_tb;
   function automatic real test_watchdog_us(input string name);
     case (name)
       "release": return 140.0;
+      "ecc": return 200.0;
+      "aging": return 2400.0;
       "replay", "core_reset": return 90.0;
       default: return 60.0;
     endcase
@@ -1711,6 +1770,63 @@ module maglic_cce_tb;
         return;
       end
     end
+  endtask
+
+  task automatic wait_rewind(input int rewinds_before, input string what);
+    for (int waited = 0; waited < 4096 + 800 && rewinds == rewinds_before; waited++)
+      core_wait(1);
+    if (rewinds == rewinds_before)
+      fail($sformatf("%s: no resend 4,096 cycles after the last acknowledgment", what));
+  endtask
+
+  // a resend reads the log ahead of the link, so records already read may still leave after an ACK
+  localparam int RESEND_AFTER_ACK = 64;
+
+  // a timeout resend leaves within this many cycles of 4,096 after the record was first seen
+  localparam int TIMEOUT_SLACK = 64;
+
+  task automatic expect_timeout_span(input real from_time, input real to_time, input string what);
+    real span;
+    span = (to_time - from_time) / core_period;
+    note($sformatf("%s: resent %0.0f cycles after it was first seen", what, span));
+    if (span < 4096.0 - 30.0 || span > 4096.0 + TIMEOUT_SLACK)
+      fail($sformatf("%s: resent %0.0f cycles after it was first seen, not 4,096", what, span));
+  endtask
+
+  task automatic wait_link_valid(input int limit_cycles, input string what);
+    int waited;
+    waited = 0;
+    while (link_tx_valid !== 1'b1) begin
+      @(posedge link_tx_clk);
+      waited++;
+      if (waited > limit_cycles) begin
+        fail($sformatf("%s: link_tx_valid stayed low", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_flit_now(input logic [95:0] flit);
+    inject_q.push_back(flit);
+    while (inject_q.size() > 0)
+      @(posedge link_rx_clk);
+  endtask
+
+  // a descriptor of a clean line that is not in flight leaves as soon as its lookup is done
+  localparam int PROMPT_RELEASE_CYCLES = 12;
+
+  task automatic expect_prompt_release(input int line, input string what);
+    longint released;
+    longint start_cycle;
+    released = descriptors_released;
+    send_descriptor(line, 1'b0);
+    while (desc_q.size() > 0 || desc_in_valid !== 1'b1 || desc_in_ready !== 1'b1)
+      core_wait(1);
+    start_cycle = cycle;
+    while (descriptors_released == released && cycle - start_cycle < 200)
+      core_wait(1);
+    if (cycle - start_cycle > PROMPT_RELEASE_CYCLES)
+      fail($sformatf("%s: descriptor of a clean line left %0d cycles after it was taken", what, cycle - start_cycle));
   endtask
 
   task automatic expect_waiting(input int count, input string what);
@@ -1849,11 +1965,25 @@ module maglic_cce_tb;
       line = 128 + 9 * gap;
       host_write(line, 0);
       host_write(line, gap);
+      send_descriptor(line, 1'b1);
       host_read(line, 0);
       host_drain();
       link_settle(4000);
       if (mirror[line] != shadow[line])
         fail($sformatf("race at gap %0d: mirror of line %0d holds serial %0d, last write %0d", gap, line, mirror[line], shadow[line]));
+    end
+
+    step("a rewrite and a lookup of a line in the cycles around the streamer's read");
+    for (int gap = 0; gap < 10; gap++) begin
+      host_write(8, 0);
+      host_write(8, gap);
+      send_descriptor(8, 1'b1);
+      host_drain();
+      link_settle(4000);
+      wait_released(100, "descriptor of line 8 behind its rewrite");
+      if (mirror[8] != shadow[8])
+        fail($sformatf("lookup at gap %0d: mirror of line 8 holds serial %0d, last write %0d", gap, mirror[8], shadow[8]));
+      expect_prompt_release(8, "line 8 acknowledged");
     end
     gen_mode = GEN_WRITES;
     gen_gap_percent = 50;
@@ -1891,7 +2021,9 @@ module maglic_cce_tb;
     int base;
     int records_before;
     int rewinds_before;
+    int serial;
     bit saw_resend;
+    real ack_time;
     logic [31:0] value;
     logic [95:0] flit;
 
@@ -2003,6 +2135,94 @@ module maglic_cce_tb;
     schedule_ack(1'b1);
     quiesce();
 
+    step("an ACK in the middle of a resend after a timeout");
+    ack_mode = ACK_NONE;
+    base = model_acked;
+    rewinds_before = rewinds;
+    for (int i = 0; i < 4; i++)
+      host_write(i, 0);
+    send_descriptor(3, 1'b1);
+    host_drain();
+    wait_records(base + 5, 2000, "four records before a resend");
+    core_wait(100);
+    wait_link_valid(4096 * 2, "resend of four records");
+    watch_after = 1.0e12;
+    watch_late = 0;
+    watch_seq = base + 3;
+    send_flit_now(ack_flit(KIND_ACK, peer_epoch, base + 3));
+    ack_time = $realtime;
+    watch_after = ack_time + RESEND_AFTER_ACK * core_period;
+    wait_rewind(rewinds_before, "four records");
+    core_wait(300);
+    expect_waiting(1, "ACK in the middle of a resend");
+    ack_mode = ACK_PROMPT;
+    schedule_ack(1'b1);
+    quiesce();
+    note($sformatf("last record at or before the ACK sent %0.0f cycles after it", (watch_last_time - ack_time) / core_period));
+    watch_seq = -1;
+    if (watch_late > 0)
+      fail($sformatf("%0d frames resent records already acknowledged, %0d cycles after the ACK", watch_late, RESEND_AFTER_ACK));
+
+    step("an ACK in the middle of a resend of a full log, with new records waiting");
+    ack_mode = ACK_NONE;
+    base = model_acked;
+    rewinds_before = rewinds;
+    for (int i = 0; i < 300; i++)
+      host_write(i * 3 + 2, 0);
+    host_drain();
+    wait_records(base + 1 + 256, 3000, "full log before a resend");
+    core_wait(100);
+    wait_link_valid(4096 * 2, "resend of a full log");
+    watch_after = 1.0e12;
+    watch_late = 0;
+    watch_seq = base + 100;
+    send_flit_now(ack_flit(KIND_ACK, peer_epoch, base + 100));
+    ack_time = $realtime;
+    watch_after = ack_time + RESEND_AFTER_ACK * core_period;
+    core_wait(1500);
+    ack_mode = ACK_PROMPT;
+    schedule_ack(1'b1);
+    quiesce();
+    watch_seq = -1;
+    note($sformatf("last record at or before the ACK sent %0.0f cycles after it", (watch_last_time - ack_time) / core_period));
+    if (watch_late > 0)
+      fail($sformatf("%0d frames resent records already acknowledged, %0d cycles after the ACK", watch_late, RESEND_AFTER_ACK));
+
+    step("log entries reused after one cumulative ACK");
+    ack_mode = ACK_NONE;
+    base = model_acked;
+    for (int i = 0; i < 200 && peer_max_seq < base + 256; i++) begin
+      host_write(20, 0);
+      host_write(22, 0);
+      host_drain();
+      seq = peer_max_seq;
+      for (int waited = 0; waited < 200 && peer_max_seq < seq + 2 && peer_max_seq < base + 256; waited++)
+        core_wait(1);
+    end
+    if (peer_max_seq != base + 256)
+      fail($sformatf("%0d records from lines 20 and 22 outstanding, expected 256", peer_max_seq - base));
+    host_write(20, 0);
+    host_drain();
+    core_wait(100);
+    expect_reg(REG_STATUS, 32'h4, 32'h4, "log full with line 20 queued");
+    inject_q.push_back(ack_flit(KIND_ACK, peer_epoch, base + 256));
+    host_write(22, 0);
+    serial = next_serial - 1;
+    send_descriptor(22, 1'b1);
+    host_drain();
+    core_wait(300);
+    expect_waiting(1, "descriptor of line 22 after one cumulative ACK");
+    seq = -1;
+    for (int s = base + 257; s <= peer_max_seq; s++)
+      if (slot_seq[s % SLOTS] == s && slot_serial[s % SLOTS] == serial)
+        seq = s;
+    if (seq < base + 257)
+      fail($sformatf("the rewrite of line 22 after one cumulative ACK left with sequence %0d", seq - base - 1));
+    ack_mode = ACK_PROMPT;
+    schedule_ack(1'b1);
+    wait_released(400, "descriptor of line 22 once its record is acknowledged");
+    quiesce();
+
     step("resend in progress");
     ack_mode = ACK_NONE;
     base = model_acked;
@@ -2031,6 +2251,7 @@ module maglic_cce_tb;
     logic [7:0] epoch_one;
     logic [7:0] epoch_zero;
     int rewinds_before;
+    int repeated_before;
     logic [31:0] value;
     logic [31:0] result;
     bit error;
@@ -2083,18 +2304,24 @@ module maglic_cce_tb;
       fail("no start record to damage");
     expect_counters("start record NAKed");
 
-    step("every acknowledgment of the start record lost: the timeout resends it");
+    step("the only ACK of a lone start record damaged: the timeout resends it");
     reset_core(24);
     wait_sweep();
+    clear_counters();
     ack_mode = ACK_NONE;
     rewinds_before = rewinds;
     host_write(701, 0);
     send_descriptor(701, 1'b1);
     host_drain();
-    for (int waited = 0; waited < 4096 + 800 && rewinds == rewinds_before; waited++)
-      core_wait(1);
-    if (rewinds == rewinds_before)
-      fail("start record not resent after the timeout");
+    wait_records(1, 2000, "lone start record");
+    send_flit_now(ack_flit(KIND_ACK, peer_epoch, 0) ^ (96'd1 << 64));
+    core_wait(200);
+    expect_reg(REG_ACK_DROPS, 32'hFFFF, model_drops, "ACK of the start record with a bad CRC");
+    expect_reg(REG_ACKED_SEQ, 32'hFFFFF, 32'hFFFFF, "ACK of the start record with a bad CRC");
+    expect_waiting(1, "ACK of the start record with a bad CRC");
+    wait_rewind(rewinds_before, "start record");
+    if (rewinds != rewinds_before)
+      expect_timeout_span(slot_first_seen[0], last_rewind_time, "lone start record");
     ack_mode = ACK_PROMPT;
     schedule_ack(1'b1);
     quiesce();
@@ -2122,15 +2349,125 @@ module maglic_cce_tb;
     inject_q.push_back(ack_flit(KIND_ACK, epoch_zero, 0));
     inject_q.push_back(ack_flit(KIND_NAK, epoch_one, 0));
     inject_q.push_back(ack_flit(KIND_ACK, epoch_one, 1));
-    core_wait(300);
+    core_wait(2000);
     expect_waiting(1, "after stale acknowledgments");
     expect_counters("stale acknowledgments");
     expect_reg(REG_STATUS, 32'h2, 32'h0, "start not yet acknowledged");
+    expect_reg(REG_ACKED_SEQ, 32'hFFFFF, 32'hFFFFF, "acknowledged sequence after stale acknowledgments");
+    expect_reg(REG_EPOCH, 32'hFF, epoch_zero + 8'd2, "epoch two core resets on");
     ack_mode = ACK_PROMPT;
     schedule_ack(1'b1);
     wait_released(400, "ACK of the start record");
     quiesce();
     expect_reg(REG_STATUS, 32'h2, 32'h2, "start acknowledged");
+
+    step("an ACK with a sequence bit flipped and the CRC of the ACK before it");
+    reset_core(24);
+    wait_sweep();
+    clear_counters();
+    ack_mode = ACK_NONE;
+    rewinds_before = rewinds;
+    host_write(0, 0);
+    host_write(1, 0);
+    send_descriptor(1, 1'b1);
+    host_drain();
+    wait_records(2, 2000, "records 0 and 1");
+    core_wait(50);
+    send_flit_now(ack_flit(KIND_ACK, peer_epoch, 0) ^ (96'd1 << 16));
+    core_wait(200);
+    expect_reg(REG_ACK_DROPS, 32'hFFFF, model_drops, "ACK 0 read as ACK 1");
+    expect_reg(REG_ACKED_SEQ, 32'hFFFFF, 32'hFFFFF, "ACK 0 read as ACK 1");
+    expect_waiting(1, "ACK 0 read as ACK 1");
+    wait_rewind(rewinds_before, "records 0 and 1");
+    ack_mode = ACK_PROMPT;
+    schedule_ack(1'b1);
+    wait_released(400, "descriptor after an intact ACK 1");
+    quiesce();
+    expect_counters("ACK 0 read as ACK 1");
+
+    step("a damaged start record answered with a NAK of the old epoch");
+    reset_core(24);
+    wait_sweep();
+    clear_counters();
+    start_trap = 1'b1;
+    host_write(1, 0);
+    send_descriptor(1, 1'b1);
+    host_drain();
+    for (int waited = 0; waited < 2000 && !start_trapped; waited++)
+      core_wait(1);
+    if (!start_trapped)
+      fail("no start record after the core reset");
+    core_wait(200);
+    expect_reg(REG_ACK_DROPS, 32'hFFFF, model_drops, "NAK of the old epoch");
+    expect_reg(REG_NAKS, 32'hFFFF, 0, "NAK of the old epoch");
+    expect_waiting(1, "NAK of the old epoch");
+    for (int waited = 0; waited < 4096 + 800 && start_trapped; waited++)
+      core_wait(1);
+    if (start_trapped)
+      fail("start record not resent after the timeout");
+    else begin
+      expect_timeout_span(start_trap_time, start_adopt_time, "damaged start record");
+      timeouts_seen++;
+    end
+    wait_released(400, "descriptor after the resent start record");
+    expect_reg(REG_STATUS, 32'h2, 32'h2, "start acknowledged after the resent start record");
+    quiesce();
+    expect_counters("damaged start record");
+
+    step("the damaged start record's successor answered with NAK 0 of the new epoch");
+    reset_core(24);
+    wait_sweep();
+    clear_counters();
+    trap_naks = 0;
+    start_trap = 1'b1;
+    host_write(1, 0);
+    send_descriptor(1, 1'b1);
+    host_drain();
+    for (int waited = 0; waited < 2000 && !start_trapped; waited++)
+      core_wait(1);
+    core_wait(100);
+    host_write(2, 0);
+    host_drain();
+    for (int waited = 0; waited < 2000 && start_trapped; waited++)
+      core_wait(1);
+    if (start_trapped || trap_naks != 1)
+      fail($sformatf("start record not resent after NAK 0 of the new epoch (%0d NAKs sent)", trap_naks));
+    else if ((start_adopt_time - trap_nak_time) / core_period > 200.0)
+      fail($sformatf("start record resent %0.0f cycles after NAK 0", (start_adopt_time - trap_nak_time) / core_period));
+    wait_released(400, "descriptor after the start record resent on a NAK");
+    quiesce();
+    expect_counters("NAK 0 of the new epoch");
+    expect_reg(REG_NAKS, 32'hFFFF, 1, "NAK 0 of the new epoch");
+
+    step("a resent start record crossing its acknowledgment");
+    reset_core(24);
+    wait_sweep();
+    clear_counters();
+    ack_mode = ACK_NONE;
+    rewinds_before = rewinds;
+    host_write(0, 0);
+    send_descriptor(0, 1'b1);
+    host_drain();
+    wait_records(1, 2000, "start record");
+    wait_rewind(rewinds_before, "start record");
+    send_flit_now(ack_flit(KIND_ACK, peer_epoch, 0));
+    wait_released(400, "descriptor after ACK 0 behind the resent start record");
+    host_write(0, 0);
+    host_drain();
+    wait_records(2, 2000, "record 1 behind the resent start record");
+    send_flit_now(ack_flit(KIND_ACK, peer_epoch, 1));
+    core_wait(100);
+    // the copy reaches the mirror after record 1, and its answer repeats ACK 1, which must be dropped
+    repeated_before = records_repeated;
+    peer_record(slot_record[0]);
+    if (records_repeated != repeated_before + 1 || mirror[0] != shadow[0])
+      fail("the late copy of the start record was not taken as a duplicate");
+    send_flit_now(ack_flit(KIND_ACK, peer_epoch, peer_expect - 1));
+    core_wait(100);
+    expect_reg(REG_ACKED_SEQ, 32'hFFFFF, 1, "repeated ACK 1");
+    expect_counters("resent start record");
+    ack_mode = ACK_PROMPT;
+    quiesce();
 
     step("a core reset in each flit of a frame");
     for (int flit = 1; flit <= 5; flit++) begin
@@ -2285,6 +2622,9 @@ module maglic_cce_tb;
     int uncorrectable;
     logic [31:0] ue_line;
     logic [31:0] value;
+    int line;
+    int word;
+    int mode;
     lines = '{40, 41, 42, 1023};
     modes = '{1, 2, 1, 2};
     words = '{3, 6, 0, 7};
@@ -2337,6 +2677,56 @@ module maglic_cce_tb;
     host_drain();
     quiesce();
     expect_reg(REG_CORRECTED, 32'hFFFF, 0, "CORRECTED after rewrites");
+
+    step("single and double errors in every word of both banks");
+    clear_counters();
+    corrected = 0;
+    uncorrectable = 0;
+    for (int i = 0; i < 32; i++) begin
+      line = 600 + i;
+      word = (i / 2) % 8;
+      mode = i < 16 ? 1 : 2;
+      reg_write(REG_ECC_INJECT, (word << 2) | mode);
+      inject_arm_mode = mode;
+      inject_arm_word = word;
+      inject_armed = 1'b1;
+      host_write(line, 0);
+      host_read(line, 0);
+      host_drain();
+      link_settle(3000);
+      // one host read and the streamer's read of the line
+      if (mode == 1)
+        corrected += 2;
+      else
+        uncorrectable += 2;
+    end
+    expect_reg(REG_CORRECTED, 32'hFFFF, corrected, "CORRECTED after errors in every word");
+    expect_reg(REG_UNCORRECTABLE, 32'hFFFF, uncorrectable, "UNCORRECTABLE after errors in every word");
+    expect_reg(REG_UE_LINE, 32'h800003FF, 32'h80000000 | 631, "UE_LINE after errors in every word");
+
+    step("error counters past 128 and at saturation");
+    reg_write(REG_CORRECTED, 0);
+    reg_write(REG_UNCORRECTABLE, 0);
+    for (int i = 0; i < 150; i++) begin
+      host_read(600, 0);
+      host_read(617, 0);
+    end
+    host_drain();
+    expect_reg(REG_CORRECTED, 32'hFFFF, 150, "CORRECTED after 150 reads");
+    expect_reg(REG_UNCORRECTABLE, 32'hFFFF, 150, "UNCORRECTABLE after 150 reads");
+    for (int i = 0; i < 65536; i++) begin
+      host_read(600, 0);
+      host_read(617, 0);
+      if (host_q.size() > 64)
+        core_wait(60);
+    end
+    host_drain();
+    expect_reg(REG_CORRECTED, 32'hFFFF, 32'hFFFF, "CORRECTED saturated");
+    expect_reg(REG_UNCORRECTABLE, 32'hFFFF, 32'hFFFF, "UNCORRECTABLE saturated");
+    reg_write(REG_CORRECTED, 0);
+    reg_write(REG_UNCORRECTABLE, 0);
+    expect_reg(REG_CORRECTED, 32'hFFFF, 0, "CORRECTED cleared after saturation");
+    expect_reg(REG_UNCORRECTABLE, 32'hFFFF, 0, "UNCORRECTABLE cleared after saturation");
 
     step("an uncorrectable line in the middle of traffic");
     gen_write_percent = 60;
@@ -2393,14 +2783,18 @@ module maglic_cce_tb;
     if (records_new != records_earlier)
       fail("records built with stream enable clear");
     expect_reg(REG_NEXT_SEQ, 32'hFFFFF, peer_expect + 10, "NEXT_SEQ with the streamer stopped");
+    reg_write(REG_RECORDS, 0);
+    expect_reg(REG_RECORDS, 32'hFFFF, 0, "RECORDS after a clearing write");
     reg_write(REG_CONTROL, 1);
     link_settle(3000);
+    expect_reg(REG_RECORDS, 32'hFFFF, 10, "RECORDS after stream enable");
     if (records_new != records_earlier + 10)
       fail($sformatf("%0d records after stream enable, expected 10", records_new - records_earlier));
 
-    step("forwarding of other nodes' packets among register accesses");
+    step("forwarding of other nodes' packets among register accesses, with gaps inside packets");
     ring_forward_percent = 40;
     ring_ready_percent = 50;
+    ring_gap_percent = 30;
     gen_mode = GEN_RANDOM;
     gen_write_percent = 50;
     for (int i = 0; i < 20; i++) begin
@@ -2410,6 +2804,7 @@ module maglic_cce_tb;
       ring_post({2'd3, NODE, REG_EPOCH, 16'h8000}, 32'hBEEF0000 | i, 1'b0, 2'd0, ticket);
     end
     ring_forward_percent = 0;
+    ring_gap_percent = 0;
 
     step("back-to-back packets with ring_out_ready low");
     ring_ready_percent = 0;
@@ -2483,6 +2878,42 @@ module maglic_cce_tb;
     ack_delay_ns = 0.0;
     quiesce();
 
+    step("a descriptor behind a rewrite whose record is not yet acknowledged");
+    ack_mode = ACK_NONE;
+    host_write(7, 0);
+    host_drain();
+    wait_records(peer_expect + 1, 2000, "first record of line 7");
+    host_write(7, 0);
+    host_drain();
+    wait_records(peer_expect + 1, 2000, "second record of line 7");
+    send_flit_now(ack_flit(KIND_ACK, peer_epoch, peer_expect - 2));
+    core_wait(200);
+    send_descriptor(7, 1'b1);
+    host_drain();
+    core_wait(300);
+    expect_waiting(1, "descriptor of line 7 with its second record unacknowledged");
+    send_flit_now(ack_flit(KIND_ACK, peer_epoch, peer_expect - 1));
+    wait_released(5 + CROSSING_CYCLES, "descriptor of line 7 after the ACK of its second record");
+    ack_mode = ACK_PROMPT;
+    quiesce();
+
+    // every line holds version 1, so each retire matches the version of whatever line the streamer reads beside it
+    step("descriptors of lines in flight while the retire walk and the streamer share bank 1");
+    reset_core(24);
+    wait_sweep();
+    ack_mode = ACK_BATCH;
+    ack_batch = 64;
+    for (int i = 0; i < 320; i++) begin
+      host_write(2 * i + 1, 4);
+      if (i >= 8)
+        send_descriptor(2 * (i - 8) + 1, 1'b0);
+      core_wait(5);
+    end
+    host_drain();
+    ack_mode = ACK_PROMPT;
+    schedule_ack(1'b1);
+    quiesce();
+
     step("descriptors held across more than 16,384 records");
     desc_ready_percent = 0;
     for (int i = 0; i < 8; i++) begin
@@ -2509,6 +2940,74 @@ module maglic_cce_tb;
     if (desc_expect_q.size() == count)
       fail("no descriptor released within 64 cycles of desc_out_ready after 16,384 records");
     wait_released(64 + 2 * count, "descriptors held across 16,384 records");
+  endtask
+
+  // descriptors tagged around the acknowledgment of their line, held while the sequence moves on by half its range
+  task automatic test_aging();
+    int first;
+    int held;
+    int target;
+    int line;
+    longint ready_cycle;
+
+    step("descriptors of an acknowledged line taken in each cycle around its retire walk");
+    desc_ready_percent = 0;
+    first = desc_expect_q.size();
+    for (int offset = 0; offset < 24; offset++) begin
+      ack_mode = ACK_NONE;
+      host_write(4, 0);
+      host_drain();
+      wait_records(peer_expect + 1, 2000, "record of line 4");
+      send_flit_now(ack_flit(KIND_ACK, peer_epoch, peer_expect - 1));
+      core_wait(offset);
+      send_descriptor(4, 1'b0);
+      host_drain();
+    end
+    expect_waiting(first + 24, "descriptors of line 4 with desc_out_ready low");
+
+    // every slot of the queue then holds a descriptor whose wait flag only the background scan can clear
+    step("the release queue filled with descriptors of lines in flight");
+    target = peer_expect + 250;
+    for (int i = 0; i < 250; i++)
+      host_write(100 + i, 0);
+    host_drain();
+    wait_records(target, 4000, "records of 250 lines");
+    for (int i = 0; i < 250; i++)
+      send_descriptor(100 + i, 1'b0);
+    core_wait(600);
+    if (desc_in_ready !== 1'b0)
+      fail("desc_in_ready high with the release queue full");
+    ack_mode = ACK_PROMPT;
+    schedule_ack(1'b1);
+    link_settle(4000);
+    held = desc_expect_q.size();
+
+    // the extra 24,576 records put the held tags three quarters of the way round a 15-bit count as well
+    step("2^19 + 24,576 further records acknowledged with desc_out_ready low");
+    target = peer_expect + (1 << 19) + 24576;
+    line = 5;
+    while (peer_expect < target) begin
+      if (host_q.size() == 0) begin
+        host_write(line, 4);
+        line = line == 1023 ? 5 : line + 1;
+      end
+      core_wait(1);
+    end
+    host_drain(1'b0);
+    link_settle(20000);
+    expect_waiting(held, "descriptors after 2^19 records");
+
+    desc_ready_percent = 100;
+    while (desc_out_ready !== 1'b1)
+      core_wait(1);
+    ready_cycle = cycle;
+    while (desc_expect_q.size() == held && cycle - ready_cycle < 64)
+      core_wait(1);
+    if (desc_expect_q.size() == held)
+      fail("no descriptor released within 64 cycles of desc_out_ready after 2^19 records");
+    else if (cycle - ready_cycle > 5)
+      fail($sformatf("first descriptor released %0d cycles after desc_out_ready rose", cycle - ready_cycle));
+    wait_released(64 + 2 * (held + desc_q.size()), "descriptors held across 2^19 records");
   endtask
 
   // model-generated cases
@@ -2610,6 +3109,7 @@ module maglic_cce_tb;
       "ecc": test_ecc();
       "ring": test_ring();
       "release": test_release();
+      "aging": test_aging();
       "cases": test_cases();
       default: begin
         fail($sformatf("no test named %s", name));
