@@ -1,5 +1,9 @@
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the block's timing views leave the driver out, because the parent's own cells drive the pins there and a driver
+# here would be counted twice
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # on-chip variation
@@ -16,13 +20,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 source /opt/signoff/sdc.tcl
 
-proc port_budget {reference delay inputs outputs} {
+proc port_budget {reference delay inputs outputs {options {}}} {
   if {[llength $inputs]} {
-    set_input_delay {*}$reference -max $delay $inputs
-    set_input_delay {*}$reference -min 0 $inputs
+    set_input_delay {*}$reference {*}$options -max $delay $inputs
+    set_input_delay {*}$reference {*}$options -min 0 $inputs
   }
   if {[llength $outputs]} {
-    set_output_delay {*}$reference -max $delay $outputs
-    set_output_delay {*}$reference -min 0 $outputs
+    set_output_delay {*}$reference {*}$options -max $delay $outputs
+    set_output_delay {*}$reference {*}$options -min 0 $outputs
   }
 }

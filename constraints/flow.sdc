@@ -17,7 +17,8 @@ set_disable_inferred_clock_gating [get_cells u_*_clock_mux*]
 source $constraints/boundary.sdc
 source $constraints/interfaces.sdc
 
-# scan ports, active in shift only
+# scan ports, active in shift
+# the layout times them against scan_clk alone, and their idle budgets in func are the sign-off's to check
 port_budget [at_mean_arrival scan_clk] 2000.0 \
   [get_ports -filter "direction == input" {scan_mode scan_en scan_in*}] \
   [get_ports -filter "direction == output" {scan_*}]

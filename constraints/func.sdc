@@ -11,8 +11,7 @@ source $constraints/boundary.sdc
 source $constraints/interfaces.sdc
 
 # scan ports, idle in this mode
-port_budget [at_mean_arrival core_clk] 300.0 \
-  [get_ports -filter "direction == input" {scan_*}] \
-  [get_ports -filter "direction == output" {scan_*}]
+port_budget [at_mean_arrival core_clk] 300.0 [get_ports {scan_mode scan_en}] {}
+source $constraints/scan.sdc
 
 source $constraints/crossings.sdc

@@ -1,240 +1,330 @@
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/clocks.tcl
 read_db $build/place/placed.odb
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
 
-set_dont_use {*DFFHQx4* *DFFLQx4* *DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use [concat $barred $slvt]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # clock wires priced on M5
 set_wire_rc -clock -layer M5
 
-# macro clock pins off the tree
-# the macros are hung on branches of their own after the tree is built, at the arrivals of the skew schedule
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set notch_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set notch_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set reports $build/cts/reports
+file mkdir $reports
+
+proc quadrant {x y} {
+  if {$x >= $::notch_x} {
+    return south_east
+  }
+  expr {$y >= $::notch_y ? "north_west" : "south_west"}
+}
+
+# macro clock pins off the tree
+# the macros hang on branches of their own once the tree stands, at the arrivals of the skew schedule
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach term [$inst getITerms] {
     if {[[$term getMTerm] getName] in {clk rclk wclk}} {
-      dict lappend macro_pins $inst [list $term [$term getNet]]
+      dict lappend macro_pins $inst $term
       $term disconnect
     }
   }
 }
 
+# core trunk
+# the root buffer stands beside the core clock mux at the west edge. One branch runs to the middle of the flops of
+# each quadrant, with a repeater at most every 80 um, and ends in a tap buffer whose net the tree builder takes. A
+# quadrant of more than 6,000 flops is split in two along its longer side, which keeps its tree one level shallower.
+set mux [$block findInst u_core_clock_mux.u_mux]
+$mux swapMaster [$db findMaster AO22x2_ASAP7_75t_L]
+set root_net [[$mux findITerm Y] getNet]
+lassign [$mux getLocation] mux_x mux_y
+set quadrants {}
+foreach term [$root_net getITerms] {
+  if {![$term isInputSignal]} continue
+  lassign [[$term getInst] getLocation] x y
+  dict lappend quadrants [quadrant $x $y] [list $term $x $y]
+}
+
+set groups {}
+dict for {name list} $quadrants {
+  if {[llength $list] <= 6000} {
+    dict set groups $name $list
+    continue
+  }
+  set xs [lmap sink $list { lindex $sink 1 }]
+  set ys [lmap sink $list { lindex $sink 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $list]
+  set half [expr {[llength $sorted] / 2}]
+  dict set groups ${name}_1 [lrange $sorted 0 [expr {$half - 1}]]
+  dict set groups ${name}_2 [lrange $sorted $half end]
+}
+
+set root [add_buffer BUFx24_ASAP7_75t_L clktrunk_root [expr {$mux_x + 2 * $dbu}] $mux_y]
+[$root findITerm A] connect $root_net
+
+set spacing [expr {80.0 * $dbu}]
+set taps {}
+set trunk_ends {}
+set tap_of {}
+dict for {name list} $groups {
+  set tap_x [mean [lmap sink $list { lindex $sink 1 }]]
+  set tap_y [mean [lmap sink $list { lindex $sink 2 }]]
+  lassign [$root getLocation] x y
+  set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+  set steps [expr {int(ceil($length / $spacing))}]
+  set feed [[$root findITerm Y] getNet]
+  for {set step 1} {$step < $steps} {incr step} {
+    # along x first, then along y
+    set along [expr {$length * $step / $steps}]
+    set run_x [expr {min($along, abs($tap_x - $x))}]
+    set point_x [expr {$x + ($tap_x >= $x ? $run_x : -$run_x)}]
+    set run_y [expr {$along - $run_x}]
+    set point_y [expr {$y + ($tap_y >= $y ? $run_y : -$run_y)}]
+    set repeater [add_buffer BUFx12f_ASAP7_75t_L clktrunk_${name}_$step $point_x $point_y]
+    [$repeater findITerm A] connect $feed
+    set feed [[$repeater findITerm Y] getNet]
+  }
+  dict set trunk_ends [quadrant $tap_x $tap_y] $feed
+  set tap [add_buffer BUFx16f_ASAP7_75t_L clktrunk_${name}_tap $tap_x $tap_y]
+  [$tap findITerm A] connect $feed
+  set tap_net [[$tap findITerm Y] getNet]
+  foreach sink $list {
+    set term [lindex $sink 0]
+    $term disconnect
+    $term connect $tap_net
+    dict set tap_of [[$term getInst] getName] $name
+  }
+  dict set taps $name $tap
+  puts [format "trunk: %s, %d flops, tap at %.1f %.1f um, %d repeaters" $name [llength $list] \
+    [expr {$tap_x / $dbu}] [expr {$tap_y / $dbu}] [expr {$steps - 1}]]
+}
+detailed_placement
+
 # clock trees
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40
+# the core leaves grow from the trunk's taps, and the other clocks from their muxes at their pins. scan_clk runs
+# from its south-edge pin to the four muxes.
+set tree_nets [lmap tap [dict values $taps] { [[$tap findITerm Y] getNet] getName }]
+foreach mux {u_link_tx_clock_mux u_link_rx_clock_mux u_ring_clock_mux} {
+  lappend tree_nets [[[[$block findInst $mux.u_mux] findITerm Y] getNet] getName]
+}
+lappend tree_nets [[[$block findBTerm scan_clk] getNet] getName]
+clock_tree_synthesis -clk_nets $tree_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -max_slew 50 -max_sink_slew 60 -max_skew 20 -useful_skew 0
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+detailed_placement
 estimate_parasitics -placement
 
-proc arrival {pin} {
-  with_output_to_variable text [list report_arrival $pin]
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no core_clk arrival at [get_full_name $pin]"
+# core flop arrivals
+set flops [core_flops]
+
+# every fifth flop of each tap, which is close enough for the balance
+proc tap_means {} {
+  set times {}
+  foreach pin [lmap {a b c d e} $::flops { set a }] {
+    set tap [dict get $::tap_of [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]
+    dict lappend times $tap [arrival $pin slow]
   }
-  expr {($early + $late) / 2}
+  dict map {name list} $times { mean $list }
 }
 
-# skew schedule, against the mean arrival at the core flops
-# group offset in ps: state macros early for the state loop, data and check macros early for hold at their inputs,
-# log macros late behind the CRC stage, queues on time
-set schedule {state -60.0 bank -40.0 log 40.0 queue 0.0}
-set mean [mean_clock_arrival core_clk]
-
-proc group_of {inst} {
-  set master [[$inst getMaster] getName]
-  set name [$inst getName]
-  if {$master eq "fakeram7_256x34"} { return state }
-  if {[string match *g_bank* $name]} { return bank }
-  if {[string match *u_log* $name]} { return log }
-  if {$master eq "fakeregfile_128x64"} { return queue }
-  error "macro $name belongs to no group of the skew schedule"
-}
-
-# leaf nets of the core tree, by the place of their buffer
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
-  set output [[$inst findITerm Y] getNet]
-  if {[clock_domain $output] ne "u_core_clock_mux"} continue
-  set flops 0
-  foreach term [$output getITerms] {
-    if {[[[$term getInst] getMaster] isSequential]} {
-      incr flops
-    }
+# tap balance
+# each tap but the latest is held back by delay buffers in front of it. BUFx4 steps come first while the gap is over
+# half a step, then the size of the last delay buffer, or of a new small one, is chosen for the least gap.
+set means [tap_means]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+puts "balance: [dict map {name value} $means { format %.1f $value }]"
+for {set round 0} {$round < 8} {incr round} {
+  set changed 0
+  dict for {name value} $means {
+    if {$latest - $value < 13.0} continue
+    set tap [dict get $taps $name]
+    set delay($name) [insert_before [$tap findITerm A] BUFx4_ASAP7_75t_L clktrunk_${name}_delay[incr delays($name)]]
+    incr changed
   }
-  if {!$flops} continue
-  lassign [$inst getLocation] x y
-  lappend leaves [list $output $x $y]
+  if {!$changed} break
+  estimate_parasitics -placement
+  set means [tap_means]
+  puts "balance: [dict map {name value} $means { format %.1f $value }]"
 }
-puts "schedule: mean core flop arrival [format %.1f $mean] ps, [llength $leaves] leaf nets"
-
-# each macro gets a driver of its own in front of its pin edge. The driver hangs on the nearest leaf net of the
-# tree, or on a net further up the path from that leaf to the root where the plan asks for an earlier clock, and
-# delay buffers go in series where the branch still comes early.
-set dbu [$block getDbUnitsPerMicron]
-set branch_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-
-proc path_to_root {x y} {
+dict for {name value} [tap_means] {
+  if {abs($latest - $value) < 4.0} continue
+  if {![info exists delay($name)]} {
+    set tap [dict get $taps $name]
+    set delay($name) [insert_before [$tap findITerm A] BUFx2_ASAP7_75t_L clktrunk_${name}_delay[incr delays($name)]]
+  }
   set best {}
-  foreach leaf $::leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $net $distance]
+  foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+    $delay($name) swapMaster [$db findMaster $size]
+    estimate_parasitics -placement
+    set gap [expr {abs($latest - [dict get [tap_means] $name])}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $size]
     }
   }
-  set path {}
-  set net [lindex $best 0]
-  while {$net ne "" && $net ne "NULL"} {
-    lappend path $net
-    set term [driver $net]
-    if {$term eq "" || ![string match clkbuf* [[$term getInst] getName]]} break
-    set net [[[$term getInst] findITerm A] getNet]
+  if {[lindex $best 0] > abs($latest - $value) && $delays($name) == 1} {
+    remove_before [[dict get $taps $name] findITerm A]
+  } else {
+    $delay($name) swapMaster [$db findMaster [lindex $best 1]]
   }
-  return $path
 }
+detailed_placement
+estimate_parasitics -placement
+puts "balance: [dict map {name value} [tap_means] { format %.1f $value }]"
 
-proc insert_delay {driver name step} {
-  lassign [$driver getLocation] x y
-  set delay [odb::dbInst_create [ord::get_db_block] $::delay_master "clkmacro_${name}_delay$step"]
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  set between [odb::dbNet_create [ord::get_db_block] "clkmacro_${name}_delay$step"]
-  $between setSigType CLOCK
-  set input [[$driver findITerm A] getNet]
-  [$driver findITerm A] disconnect
-  [$delay findITerm A] connect $input
-  [$delay findITerm Y] connect $between
-  [$driver findITerm A] connect $between
+# skew schedule against the mean arrival at the core flops
+set schedule [read_schedule flow/skew_schedule.csv]
+
+# macro branches
+# each quadrant's trunk also feeds a macro tap beside its macros. Every macro gets a driver in front of its pin
+# edge, fed from that tap through a chain of delay buffers whose length sets the macro's arrival.
+set macro_taps {}
+dict for {inst pins} $macro_pins {
+  set box [$inst getBBox]
+  dict lappend macro_quadrants [quadrant [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]] $inst
 }
-
-proc remove_delays {driver} {
-  while {1} {
-    set term [driver [[$driver findITerm A] getNet]]
-    if {$term eq "" || ![string match clkmacro_* [[$term getInst] getName]]} return
-    set delay [$term getInst]
-    set input [[$delay findITerm A] getNet]
-    set between [[$delay findITerm Y] getNet]
-    [$driver findITerm A] disconnect
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $between
-    [$driver findITerm A] connect $input
-  }
+dict for {name insts} $macro_quadrants {
+  set tap_x [mean [lmap inst $insts { expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2} }]]
+  set tap_y [mean [lmap inst $insts { expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2} }]]
+  set tap [add_buffer BUFx12f_ASAP7_75t_L clkmacro_${name}_tap $tap_x $tap_y]
+  [$tap findITerm A] connect [dict get $trunk_ends $name]
+  dict set macro_taps $name $tap
 }
 
 set branches {}
 dict for {inst pins} $macro_pins {
-  set pin_box [[lindex $pins 0 0] getBBox]
-  set macro_box [$inst getBBox]
-  set front [expr {round(3.0 * $dbu)}]
+  set pin_box [[lindex $pins 0] getBBox]
+  set box [$inst getBBox]
+  set front [expr {3.0 * $dbu}]
   if {[$inst getOrient] eq "R0"} {
-    set x [expr {[$macro_box xMin] - $front}]
+    set x [expr {[$box xMin] - $front}]
   } else {
-    set x [expr {[$macro_box xMax] + $front}]
+    set x [expr {[$box xMax] + $front}]
   }
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set name [string map {\\ "" [ "_" ] "_" . "_"} [$inst getName]]
-  set driver [odb::dbInst_create $block $branch_master "clkmacro_$name"]
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block "clkmacro_$name"]
-  $branch setSigType CLOCK
-  [$driver findITerm Y] connect $branch
-  foreach pin $pins {
-    [lindex $pin 0] connect $branch
+  set driver [add_buffer BUFx4_ASAP7_75t_L clkmacro_$name $x $y]
+  foreach term $pins {
+    $term connect [[$driver findITerm Y] getNet]
   }
-  set path [path_to_root $x $y]
-  [$driver findITerm A] connect [lindex $path 0]
-  set pin [get_pins [$inst getName]/[[[lindex $pins 0 0] getMTerm] getName]]
-  lappend branches [list $inst $driver $pin $name $path]
+  set quadrant [quadrant [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  [$driver findITerm A] connect [[[dict get $macro_taps $quadrant] findITerm Y] getNet]
+  set pin [get_pins [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]
+  lappend branches [list $inst $driver $pin $name]
 }
 
-# tuning against the mean, which moves as the branches load the tree and the drivers are legalized. A branch
-# climbs its path while it is late and takes delay buffers while it is early.
-proc tune {} {
-  set mean [mean_clock_arrival core_clk]
-  foreach branch $::branches {
-    lassign $branch inst driver pin name path
-    set target [expr {$mean + [dict get $::schedule [group_of $inst]]}]
-    remove_delays $driver
-    set level 0
-    foreach net $path {
-      [$driver findITerm A] disconnect
-      [$driver findITerm A] connect $net
-      estimate_parasitics -placement
-      set error [expr {[arrival $pin] - $target}]
-      if {$error <= 8.0} break
-      incr level
-    }
-    for {set step 0} {$error < -8.0 && $step < 8} {incr step} {
-      insert_delay $driver $name $step
-      estimate_parasitics -placement
-      set error [expr {[arrival $pin] - $target}]
-    }
-  }
-}
-
-detailed_placement
-estimate_parasitics -placement
-tune
-detailed_placement
-estimate_parasitics -placement
-tune
-detailed_placement
-estimate_parasitics -placement
-
-set reports $build/cts/reports
-file mkdir $reports
-set mean [mean_clock_arrival core_clk]
-set report [open $reports/schedule.rpt w]
-puts $report [format "mean core flop arrival %.1f ps" $mean]
-foreach branch $branches {
+# branch tuning
+# the chain grows while the branch is early and shrinks while it is late, then the driver's size takes up the rest
+proc branch_error {branch mean} {
   lassign $branch inst driver pin
-  set group [group_of $inst]
-  puts $report [format "%-6s %7.1f %7.1f  %s" $group [dict get $schedule $group] [expr {[arrival $pin] - $mean}] [$inst getName]]
+  expr {[arrival $pin slow] - $mean - [lindex [group_of [$inst getName]] 1]}
 }
-close $report
+
+set step 17.0
+for {set round 0} {$round < 6} {incr round} {
+  set changed 0
+  set mean [flop_mean slow]
+  foreach branch $branches {
+    lassign $branch inst driver pin name
+    set error [branch_error $branch $mean]
+    set length [chain_length $driver]
+    set wanted [expr {max(0, $length + int(round(-$error / $step)))}]
+    while {$length < $wanted} {
+      insert_before [$driver findITerm A] BUFx2_ASAP7_75t_L clkmacro_${name}_delay[incr serial($name)]
+      incr length
+      incr changed
+    }
+    while {$length > $wanted} {
+      remove_before [$driver findITerm A]
+      incr length -1
+      incr changed
+    }
+  }
+  puts "schedule: round $round, $changed chain changes"
+  detailed_placement
+  estimate_parasitics -placement
+  if {!$changed} break
+}
+
+set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set mean [flop_mean slow]
+foreach branch $branches {
+  lassign $branch inst driver pin name
+  set best [list [expr {abs([branch_error $branch $mean])}] [[$driver getMaster] getName]]
+  foreach size $sizes {
+    $driver swapMaster [$db findMaster $size]
+    estimate_parasitics -placement
+    set error [expr {abs([branch_error $branch $mean])}]
+    if {$error < [lindex $best 0]} {
+      set best [list $error $size]
+    }
+  }
+  $driver swapMaster [$db findMaster [lindex $best 1]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# the tree stands
+# repair and legalization leave every clock cell and net as it is, so the schedule holds
+set clock_cells {}
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lappend clock_nets [$net getName]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal] && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
+      lappend clock_cells [$inst getName]
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+set_dont_touch [get_nets $clock_nets]
+set_dont_touch [get_cells $clock_cells]
+puts "tree: [llength $clock_cells] cells and [llength $clock_nets] nets held"
+
+file mkdir $reports/before_repair
+clock_reports $reports/before_repair
 
 # timing with the tree, the port budgets now against the mean arrival
 read_sdc constraints/flow.sdc
 estimate_parasitics -placement
 report_worst_slack -max > $reports/slack_before_repair.rpt
 report_worst_slack -min >> $reports/slack_before_repair.rpt
+report_tns >> $reports/slack_before_repair.rpt
 
-# repair with propagated clocks
+# setup repair
+# RVT and LVT first, then SLVT for the paths that are still late, so that SLVT goes only where it is needed
 repair_timing -setup -setup_margin 10
 detailed_placement
 estimate_parasitics -placement
-set before_hold {}
-foreach inst [$block getInsts] {
-  dict set before_hold [$inst getName] 1
-}
+unset_dont_use $slvt
+repair_timing -setup -setup_margin 5
+detailed_placement
+estimate_parasitics -placement
+
+# hold repair at both corners
 repair_timing -hold -hold_margin 5
 detailed_placement
 estimate_parasitics -placement
 
-# hold buffers' share of the standard-cell area
-set hold_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + $area}]
-  if {![dict exists $before_hold [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
-set report [open $reports/hold_area.rpt w]
-puts $report [format "hold buffers %.1f um2 of %.1f um2 standard cells, %.2f%%" $hold_area $cell_area [expr {100 * $hold_area / $cell_area}]]
-close $report
-report_clock_latency -clock core_clk > $reports/latency.rpt
+# reports
+cell_report $reports/cells.rpt
+clock_reports $reports
 report_worst_slack -max > $reports/slack.rpt
 report_worst_slack -min >> $reports/slack.rpt
 report_tns >> $reports/slack.rpt
@@ -245,19 +335,8 @@ foreach clock [all_clocks] {
   report_checks -path_delay min -path_group $name -group_path_count 10 -endpoint_path_count 1 -format end \
     > $reports/$name.hold.rpt
 }
-
-# insertion delay and skew at the core flops, offset groups aside
-set times {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-  lappend times [arrival $pin]
-}
-set times [lsort -real $times]
-set report [open $reports/insertion.rpt w]
-puts $report [format "core flops %d, arrival mean %.1f ps, earliest %.1f ps, latest %.1f ps, skew %.1f ps" \
-  [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times 0] [lindex $times end] \
-  [expr {[lindex $times end] - [lindex $times 0]}]]
-close $report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
+  > $reports/paths.rpt
 
 write_db $build/cts/cts.odb
 write_def $build/cts/cts.def

@@ -166,11 +166,16 @@ put_macro [lindex $log_data 2] $column3_x $log_y MY
 put_macro [lindex $log_data 3] $column4_x $log_y R0
 
 # dirty and release queues
+# a regfile's signal pins are 24 nm squares 24 nm from its M4 supply stripes. On the west edge of an unmirrored
+# regfile they would centre on M5 tracks, where the router drops a via into each pin whose enclosure touches the
+# stripe. That regfile stands 32 nm east of the column step, so that its pins lie between tracks and are entered
+# from the side, as those of the mirrored regfile are.
 set queue_width 8.36
 set queue_channel 8.0
 set queue_x [snap [expr {$notch_x + $halo}] $column_step]
+set queue_x2 [expr {[snap [expr {$queue_x + $queue_width + 2 * $halo + $queue_channel}] $column_step] + 0.032}]
 set queue_y $log_y
-set queue_east [expr {$queue_x + 2 * $queue_width + 2 * $halo + $queue_channel}]
+set queue_east [expr {$queue_x2 + $queue_width}]
 if {$queue_east + $halo > $column1_x - $halo} {
   error "the queue regfiles reach $queue_east um, into the log columns at $column1_x um"
 }
@@ -180,7 +185,7 @@ foreach pattern {*u_dirty_queue* *u_release_gate*} {
     error "expected two regfiles matching $pattern"
   }
   put_macro [lindex $pair 0] $queue_x $queue_y MY
-  put_macro [lindex $pair 1] [snap [expr {$queue_x + $queue_width + 2 * $halo + $queue_channel}] $column_step] $queue_y R0
+  put_macro [lindex $pair 1] $queue_x2 $queue_y R0
   set queue_y [snap [expr {$queue_y + 33.6 + 2 * $halo}] $row_step]
 }
 
@@ -259,8 +264,24 @@ place_edge [port_names {ring_*}] south [expr {$x0 + 0.35 * $width}] [expr {$x0 +
 place_edge [port_names {desc_*}] south [expr {$x0 + 0.45 * $width}] [expr {$x0 + 0.62 * $width}] {M5 M7}
 
 # mirror link on the notch edges
-place_edge [port_names {link_tx_*}] notch_south [expr {$notch_x + 2.0}] [expr {$x1 - 2.0}] {M5 M7}
-place_edge [port_names {link_rx_*}] notch_west [expr {$notch_y + 2.0}] [expr {$y1 - 2.0}] {M4 M6}
+# each link clock enters in the middle of the data bits that have loads, with its reset and valid beside it, so
+# that the tree from the clock pin to the first registers stays short
+proc link_ports {prefix} {
+  set data [port_names ${prefix}_data*]
+  set loaded {}
+  foreach port $data {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    if {[llength [$net getITerms]]} {
+      lappend loaded $port
+    }
+  }
+  set middle [lsearch -exact $data [lindex $loaded [expr {[llength $loaded] / 2}]]]
+  concat [lrange $data 0 [expr {$middle - 1}]] [port_names [list ${prefix}_clk ${prefix}_rst_n ${prefix}_valid]] \
+    [lrange $data $middle end]
+}
+
+place_edge [link_ports link_tx] notch_south [expr {$notch_x + 2.0}] [expr {$x1 - 2.0}] {M5 M7}
+place_edge [link_ports link_rx] notch_west [expr {$notch_y + 2.0}] [expr {$y1 - 2.0}] {M4 M6}
 
 # every port placed
 set unplaced {}

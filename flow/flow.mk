@@ -7,12 +7,14 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 NETLIST := $(FLOW_BUILD)/synth/maglic_cce.v
 FLOORPLAN := $(FLOW_BUILD)/floorplan/scan.odb
 PLACED := $(FLOW_BUILD)/place/placed.odb
+ROUTED := $(FLOW_BUILD)/eco/maglic_cce
+HANDOFF ?= build/handoff
 STAMPS := $(FLOW_BUILD)/stamps
 LAYOUT_ENV := FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(NETLIST)
 FLOW_SCRIPTS := flow/open.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route early check-floorplan flow-stamps-force
+.PHONY: synth floorplan place cts global-route route eco gds handoff flow-ci early check-floorplan flow-stamps-force
 
 # content stamps
 # each stamp holds the sha256 of a stage's inputs and is rewritten only when that sum changes, so a stage runs
@@ -32,9 +34,16 @@ $(eval $(call content_stamp,scan_swap,$(FLOW_BUILD)/floorplan/power.odb $(FLOW_S
 $(eval $(call content_stamp,global_place,$(FLOORPLAN) $(FLOW_SCRIPTS) flow/global_place.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,scan_stitch,$(FLOW_BUILD)/place/global.odb $(FLOW_SCRIPTS) flow/scan_stitch.tcl))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/place/stitched.odb $(FLOW_SCRIPTS) flow/place.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,cts,$(PLACED) $(FLOW_SCRIPTS) flow/cts.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,route,$(FLOW_BUILD)/cts/cts.odb $(FLOW_SCRIPTS) flow/route.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,cts,$(PLACED) $(FLOW_SCRIPTS) flow/clocks.tcl flow/cts.tcl flow/skew_schedule.csv $(CONSTRAINTS)))
+$(eval $(call content_stamp,global_route,$(FLOW_BUILD)/cts/cts.odb $(FLOW_SCRIPTS) flow/global_route.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,route,$(FLOW_BUILD)/route/global.odb $(FLOW_SCRIPTS) flow/route.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/route/maglic_cce.odb $(FLOW_SCRIPTS) flow/clocks.tcl flow/eco.tcl \
+  flow/skew_schedule.csv $(CONSTRAINTS)))
+$(eval $(call content_stamp,gds,$(ROUTED).def flow/merge_gds.py))
 $(eval $(call content_stamp,image,$(FLOW_BUILD)/place/placed.def flow/image.tcl))
+$(eval $(call content_stamp,image_routed,$(ROUTED).def flow/image.tcl))
+$(eval $(call content_stamp,handoff,$(ROUTED).odb $(ROUTED).gds $(FLOW_SCRIPTS) flow/handoff.tcl flow/view.tcl \
+  $(CONSTRAINTS)))
 
 flow-stamps-force:
 
@@ -82,14 +91,59 @@ $(FLOW_BUILD)/cts/cts.odb: $(STAMPS)/cts.sha256
 	@mkdir -p $(dir $@)
 	$(LAYOUT_ENV) $(call layout,flow/cts.tcl) > $(FLOW_BUILD)/cts/cts.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/cts/cts.log; exit 1; }
-	cat $(FLOW_BUILD)/cts/reports/insertion.rpt $(FLOW_BUILD)/cts/reports/schedule.rpt $(FLOW_BUILD)/cts/reports/slack.rpt
+	cat $(FLOW_BUILD)/cts/reports/insertion.rpt $(FLOW_BUILD)/cts/reports/cells.rpt $(FLOW_BUILD)/cts/reports/slack.rpt
 
-# routing and fill
+# global routing with repair, judged before the detailed route
+global-route: $(FLOW_BUILD)/route/global.odb
+$(FLOW_BUILD)/route/global.odb: $(STAMPS)/global_route.sha256
+	@mkdir -p $(dir $@)
+	$(LAYOUT_ENV) $(call layout,flow/global_route.tcl) > $(FLOW_BUILD)/route/global.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/route/global.log; exit 1; }
+	cat $(FLOW_BUILD)/route/reports/global_repaired_slack.rpt
+
+# detailed routing and fill
 route: $(FLOW_BUILD)/route/maglic_cce.odb
 $(FLOW_BUILD)/route/maglic_cce.odb: $(STAMPS)/route.sha256
-	@mkdir -p $(dir $@)
 	$(LAYOUT_ENV) $(call layout,flow/route.tcl) > $(FLOW_BUILD)/route/route.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/route/route.log; exit 1; }
+
+# repair on extracted parasitics, a pass-through when nothing fails
+eco: $(ROUTED).odb
+$(ROUTED).odb $(ROUTED).def &: $(STAMPS)/eco.sha256
+	@mkdir -p $(FLOW_BUILD)/eco
+	$(LAYOUT_ENV) $(call layout,flow/eco.tcl) > $(FLOW_BUILD)/eco/eco.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/eco/eco.log; exit 1; }
+	cat $(FLOW_BUILD)/eco/reports/summary.txt $(FLOW_BUILD)/eco/reports/cells.rpt $(FLOW_BUILD)/eco/reports/insertion.rpt
+
+# GDS merged from the routed DEF and the cells' layouts
+gds: $(ROUTED).gds runs/maglic_cce_routed.png
+$(ROUTED).gds: $(STAMPS)/gds.sha256
+	MERGE_DEF=$(ROUTED).def MERGE_GDS=$@ QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py \
+	  > $(FLOW_BUILD)/eco/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/eco/gds.log; exit 1; }
+
+# full flow through detailed routing, failing on router violations, unrouted nets and slack that is not pending
+flow-ci: $(ROUTED).odb
+	python3 flow/check_routed.py --reports $(FLOW_BUILD) --pending signoff/pending
+
+# hand-off views
+# each Liberty view and each mode's SDC is written in a session of its own, with one corner loaded
+handoff: $(HANDOFF)/maglic_cce.lef
+$(HANDOFF)/maglic_cce.lef: $(STAMPS)/handoff.sha256
+	@mkdir -p $(HANDOFF)
+	$(LAYOUT_ENV) HANDOFF=$(HANDOFF) $(call layout,flow/handoff.tcl) > $(HANDOFF)/handoff.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/handoff.log; exit 1; }
+	for corner in SS TT FF; do \
+	  $(LAYOUT_ENV) VIEW_CORNER=$$corner VIEW_MODE=func VIEW_KIND=lib \
+	    VIEW_FILE=$(HANDOFF)/maglic_cce_$$(echo $$corner | tr A-Z a-z).lib $(call layout,flow/view.tcl) \
+	    > $(HANDOFF)/view_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/view_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  $(LAYOUT_ENV) VIEW_CORNER=SS VIEW_MODE=$$mode VIEW_KIND=sdc VIEW_FILE=$(HANDOFF)/maglic_cce_$$mode.sdc \
+	    $(call layout,flow/view.tcl) > $(HANDOFF)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
+	done
+	cp $(ROUTED).gds $(FLOW_BUILD)/eco/final.spef flow/skew_schedule.csv $(HANDOFF)/
+	cp $(FLOW_BUILD)/eco/reports/schedule.rpt $(FLOW_BUILD)/eco/reports/cells.rpt $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # placed layout picture
 # drawn large enough for the cells to show, then reduced
@@ -98,6 +152,13 @@ runs/maglic_cce_placed.png: $(STAMPS)/image.sha256
 	  openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/place/image.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/place/image.log; exit 1; }
 	magick $(FLOW_BUILD)/place/placed.png -resize 480x -colors 32 $@
+
+# routed layout picture
+runs/maglic_cce_routed.png: $(STAMPS)/image_routed.sha256
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ROUTED).def IMAGE=$(abspath $(FLOW_BUILD))/eco/routed.png \
+	  openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/eco/image.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/eco/image.log; exit 1; }
+	magick $(FLOW_BUILD)/eco/routed.png -resize 480x -colors 32 $@
 
 # checks of the placed design
 early: $(FLOW_BUILD)/place/placed.def

@@ -4,25 +4,32 @@ set masters {fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_256x34 fak
 set_thread_count 6
 
 # technology and cells
+# SLVT is read everywhere but barred until the repair after the clock tree
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach master $masters {
   read_lef $platform/lef/$master.lef
 }
 
-# slow corner
-foreach vt {RVT LVT} {
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+# slow corner for setup, fast corner for hold
+# the macros have a typical view only, which both corners take
+define_corners slow fast
+foreach {corner suffix} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz
+  }
+  foreach master $masters {
+    read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+  }
 }
-foreach master $masters {
-  read_liberty $platform/lib/NLDM/$master.lib
-}
+set barred {*DFFHQx4* *DFFLQx4* *DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set slvt {*_ASAP7_75t_SL}
 
 # clock domain of a clock net, by the clock mux it comes from
 proc driver {net} {

@@ -3,7 +3,7 @@ read_db $build/place/stitched.odb
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
 
-set_dont_use {*DFFHQx4* *DFFLQx4* *DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use [concat $barred $slvt]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # scan_en buffering from global placement removed

@@ -118,9 +118,26 @@ proc port_net {name} {
   return $net
 }
 
+# port numbers
+# the core chains take the ports from west to east, and the other domains the last four ports in a fixed order,
+# which the constraints name to time each idle scan port in func against its chain's clock
+set last {u_link_rx_clock_mux 2 u_link_tx_clock_mux 1 u_ring_clock_mux 1}
+set ordered [lsort -integer -index 0 [lmap chain $stitched {
+  expr {[dict exists $last [lindex $chain 1]] ? [continue] : $chain}
+}]]
+dict for {domain count} $last {
+  set found [lsort -integer -index 0 [lmap chain $stitched {
+    expr {[lindex $chain 1] eq $domain ? $chain : [continue]}
+  }]]
+  if {[llength $found] != $count} {
+    error "$domain has [llength $found] scan chains, and the constraints expect $count"
+  }
+  lappend ordered {*}$found
+}
+
 set report [open $build/place/scan_chains.txt w]
 set index 0
-foreach chain [lsort -integer -index 0 $stitched] {
+foreach chain $ordered {
   lassign $chain x domain members
   set previous [port_net "scan_in\[$index\]"]
   foreach inst $members {

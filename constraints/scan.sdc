@@ -1,0 +1,17 @@
+# idle scan ports in func
+# every chain stays in one clock domain. The layout stitches the link_rx_clk chains to ports 36 and 37, the
+# link_tx_clk chain to port 38, the ring_clk chain to port 39 and the core_clk chains to the others, so each idle
+# port is timed against its own chain's clock.
+set chain_clocks {36 link_rx_clk 37 link_rx_clk 38 link_tx_clk 39 ring_clk}
+foreach clock {core_clk link_rx_clk link_tx_clk ring_clk} {
+  set inputs {}
+  set outputs {}
+  for {set index 0} {$index < 40} {incr index} {
+    set chain_clock [expr {[dict exists $chain_clocks $index] ? [dict get $chain_clocks $index] : "core_clk"}]
+    if {$chain_clock eq $clock} {
+      lappend inputs [get_ports "scan_in\\\[$index\\\]"]
+      lappend outputs [get_ports "scan_out\\\[$index\\\]"]
+    }
+  }
+  port_budget [at_mean_arrival $clock] 300.0 $inputs $outputs
+}

@@ -1,0 +1,34 @@
+source [file dirname [info script]]/open.tcl
+read_db $build/cts/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+source $platform/setRC.tcl
+
+set_dont_use $barred
+set_routing_layers -signal M2-M7 -clock M4-M7
+set reports $build/route/reports
+file mkdir $reports
+
+# global routing
+# the router fails on overflow, so a layout that reaches detailed routing has none
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max > $reports/global_slack.rpt
+report_worst_slack -min >> $reports/global_slack.rpt
+report_tns >> $reports/global_slack.rpt
+
+# repair on global routes
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+report_worst_slack -max > $reports/global_repaired_slack.rpt
+report_worst_slack -min >> $reports/global_repaired_slack.rpt
+report_tns >> $reports/global_repaired_slack.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $reports/global_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end > $reports/global_hold.rpt
+
+write_db $build/route/global.odb

@@ -1,0 +1,26 @@
+run,commit_or_tree,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
+layout-1,e28fdcb with working tree,place,-76.0,-68106,-6.8,,,
+layout-2,e28fdcb with working tree,cts,-56.7,-102393,5.3,,,14840
+layout-3,e28fdcb with working tree,cts,-60.1,-70634,5.4,,,14828
+layout-4,e28fdcb with working tree,cts,-5.9,-25,4.7,,,14642
+layout-4,e28fdcb with working tree,global_route,7.3,0,5.5,0,,
+layout-4,e28fdcb with working tree,route,,,,0,652,
+layout-5,e28fdcb with working tree,route,,,,0,644,
+layout-6,e28fdcb with working tree,cts,-1.3,-2,5.4,,,14440
+layout-6,e28fdcb with working tree,global_route,7.4,0,6.5,0,,
+layout-6,e28fdcb with working tree,eco,8.6,0,5.5,0,0,14582
+layout-7,e28fdcb with working tree,eco,0.3,0,5.9,0,0,14777
+layout-8,e28fdcb with working tree,place,23.4,0,-6.5,,,
+layout-8,e28fdcb with working tree,cts,-0.8,-2,5.1,,,14287
+layout-8,e28fdcb with working tree,global_route,5.1,0,6.3,0,,
+layout-8,e28fdcb with working tree,route,,,,0,0,
+layout-8,e28fdcb with working tree,eco,8.6,0,3.0,0,0,14670
+layout-9,e28fdcb with working tree,cts,-493.4,-1719098,0.9,,,
+layout-10,e28fdcb with working tree,cts,-0.7,-1,-418.0,,,14787
+layout-10,e28fdcb with working tree,global_route,-2.9,-8,-29.2,0,,
+layout-10,e28fdcb with working tree,eco,-7.7,-17,-24.9,0,0,15373
+layout-11,e28fdcb with working tree,cts,0.7,0,-505.7,,,14348
+layout-12,e28fdcb with working tree,cts,0.3,0,6.5,,,14250
+layout-12,e28fdcb with working tree,global_route,4.2,0,-5.4,0,,
+layout-12,e28fdcb with working tree,route,,,,0,0,
+layout-12,e28fdcb with working tree,eco,8.5,0,-2.7,0,0,14592
