@@ -12,13 +12,13 @@ include scripts/checks.mk
 all: place
 
 # what CI runs on every landing
-ci: test-model function place early-check check-floorplan
+ci: test-model function place early-check check-floorplan flow-ci equiv
 
 test-model:
 	python3 -m pytest -q model
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 early-check: $(FLOW_BUILD)/place/placed.def
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
