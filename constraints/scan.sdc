@@ -6,11 +6,19 @@ set chain_clocks {36 link_rx_clk 37 link_rx_clk 38 link_tx_clk 39 ring_clk}
 foreach clock {core_clk link_rx_clk link_tx_clk ring_clk} {
   set inputs {}
   set outputs {}
-  for {set index 0} {$index < 40} {incr index} {
+  # ports are taken by their index in the name, because an escaped bus-bit pattern misses them in a database read from DEF
+  foreach port [get_ports {scan_in* scan_out*}] {
+    if {![regexp {^(scan_in|scan_out)\[([0-9]+)\]$} [get_full_name $port] whole bus index]} {
+      error "scan port [get_full_name $port] has no index"
+    }
     set chain_clock [expr {[dict exists $chain_clocks $index] ? [dict get $chain_clocks $index] : "core_clk"}]
-    if {$chain_clock eq $clock} {
-      lappend inputs [get_ports "scan_in\\\[$index\\\]"]
-      lappend outputs [get_ports "scan_out\\\[$index\\\]"]
+    if {$chain_clock ne $clock} {
+      continue
+    }
+    if {$bus eq "scan_in"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
     }
   }
   port_budget [at_mean_arrival $clock] 300.0 $inputs $outputs

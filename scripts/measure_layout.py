@@ -64,6 +64,11 @@ def read_session(path):
             data["end"] = int(words[1])
         else:
             raise SystemExit(f"FAIL: {path}: unread line {line.strip()[:80]}")
+
+    # macro clock pins belong to their offset groups, not to the core flops
+    for pin in data["macros"]:
+        data["flops"].pop(pin, None)
+        data["flops"].pop(pin.replace("[", "\\[").replace("]", "\\]"), None)
     return data
 
 
