@@ -478,6 +478,22 @@ lists the planned and achieved offset of every macro clock pin. The link
 trees are rooted at their notch-edge pins and kept short, and the ring tree
 stays near the south edge.
 
+As built, a root buffer at the core clock mux (the LVT cell) drives one
+trunk branch to each quadrant, with repeaters every 80 um, and the
+south-east quadrant, which holds more than 6,000 flip-flops, is split
+between two taps. Delay buffers ahead of the earlier taps bring the four
+within about 4 ps of each other. The macro clock pins hang from a macro tap
+in each quadrant through delay chains sized from the schedule
+(flow/skew_schedule.csv), and the ECO stage re-times each pin on the routed
+and extracted layout and re-tunes any chain that has drifted. The first
+plan's offsets were kept. Each link clock pin sits among the data bits that
+it clocks, with its clock mux and the 355 first link registers at the notch
+edges. The scan chains of link_rx_clk are on scan ports 36 and 37, that of
+link_tx_clk on port 38 and that of ring_clk on port 39. On layout 12
+(runs/layout-12.rst) the core flip-flops arrive at 354.0 ps at most at SS,
+within 35.4 ps of one another, and every macro clock pin within 11.7 ps of
+plan.
+
 Power grid
 ----------
 
@@ -770,12 +786,15 @@ Sizing parameter
 ~~~~~~~~~~~~~~~~
 
 BANKS is 4 as planned and 2 is accepted. At 2 the same 26 macros serve two
-banks of twice the depth, the bank logic halves to give about 55,000 cells,
-streamer conflicts double and about two thirds of the state slots are used.
-The first synthesis counts the cells, and BANKS is then set to the value
-whose count comes nearest to 85,000. The count and the choice are recorded
-in the run records, and the sustained workload is measured at the chosen
-value.
+banks of twice the depth, streamer conflicts double and about two thirds of
+the state slots are used. The first synthesis counted 97,019 cells at 4
+banks and 81,396 at 2 (runs/sizing.rst), so BANKS is 2, which comes nearer
+to 85,000. The bank logic does not halve as first estimated, because most
+of the cells lie outside the banks. The sustained workload at 2 banks keeps
+4.999 cycles a record and takes 0.876 host accesses a cycle.
+
+The RTL is frozen at commit 457c5ac. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 Sign-off
 --------
