@@ -9,7 +9,7 @@ include scripts/checks.mk
 
 .PHONY: all ci test-model function early-check model signoff clean
 
-all: place
+all: gds handoff
 
 # what CI runs on every landing
 ci: test-model function place early-check check-floorplan flow-ci equiv
@@ -23,7 +23,7 @@ function:
 early-check: $(FLOW_BUILD)/place/placed.def
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-signoff:
+signoff: gds
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k measure scan-flush four-state equiv || status=1; \
