@@ -81,10 +81,36 @@ four_state_reset.py    copy of cce_ring.sv without the reset of ring_out_valid  
 equivalence job        netlist copy with one NAND2x1 replaced by an AND2x2              exit 1, not equivalent
 =====================  ===============================================================  ==========================
 
+Layout 12
+---------
+
+Layout 12 (commit ee37f8d, the ECO stage's DEF, parasitics extracted by the
+script with the platform's rules) was measured after two fixes. The
+measure counted the macro clock pins among the core flops, which gave an
+insertion delay of 387.1 ps and a skew of 113.8 ps that were the extremes of
+the state and log offset groups. With the pins taken out, and after the
+host port's error bits were given a reset for the four-state check::
+
+    insertion_delay_ps           354.0  <= 380 at SS                 pass
+    clock_skew_ps SS              35.4  <= 60                        pass
+    clock_skew_ps TT              30.1  <= 60                        pass
+    clock_skew_ps FF              27.8  <= 60                        pass
+    skew_schedule_ps              11.7  <= 15 of plan at SS          pass
+    hold_buffer_area_pct          5.13  < 7                          pass
+    slvt_cells_pct               21.52  <= 25                        pass
+    utilization_pct               63.3  63 +/- 1                     pass
+    SCAN FLUSH PASS: 40 chains, 552 shift cycles, lengths 107 to 488
+    four-state rtl: PASS
+    four-state netlist: PASS
+    equivalence: PASS, build/flow/eco/maglic_cce.def against the RTL at BANKS=2
+
+The equivalence proof of the routed layout ran in a clean checkout of
+commit 2d8fdb8, which rebuilt layout 12 with the same figures.
+
 Not run
 -------
 
-The scripts were not run on a layout after the ECO stage, and not with a SPEF of the sign-off command. The
+The scripts were not run with a SPEF of the sign-off command. The
 scan chain list of the first route had been rewritten by a later placement, so its chain lengths were taken
 from a copy of the list printed before that. The utilization at the floorplan of the first route is the
 floorplan log's figure, since its floorplan DEF had been rewritten as well. The four-state run covers the
