@@ -24,17 +24,17 @@ First review
      - Every host write read and wrote the single-port state macro, so one line written every cycle ran at half rate and an all-write load gave about 0.8 accesses per cycle with four banks (0.6 with two).
      - high
      - Dirty bits also in flip-flops, so a write to a dirty line needs no state access. The version advances when a line turns dirty. An eight-entry write-back buffer with same-line merge and the compare in R. A run of writes to different clean lines of one bank is taken at one every two cycles.
-     - testbench run workload; a directed run of one line written every cycle; pipeline model
+     - testbench runs workload and hotline (one line written every cycle); pipeline model
    * - R2
      - Three host writes to bank 0 filled the write-back buffer, the streamer's slot slipped two cycles and the record rate fell to 263 M/s.
      - high
      - The streamer has the first claim on the state port and one buffer entry is kept for its write-back.
-     - testbench run workload with all-write traffic (at most 5.0 cycles per record)
+     - testbench runs workload (at most 5.0 cycles per record) and hotline (4.987 under writes and lookups to the streamer's bank)
    * - R3
      - A 15-bit release tag compared within half its range ages out after 16,384 records. With desc_out_ready low for longer, a releasable descriptor waited another 61 us, or for ever once writes stopped.
      - high
      - 256 wait flags in flip-flops, cleared by a background scan once the acknowledged sequence has passed the tag.
-     - testbench run backpressure holding desc_out_ready low for more than 16,384 records; message model (no_wait_scan)
+     - testbench runs release (desc_out_ready low across 16,484 records) and aging (across 2^19 + 24,576 records); message model (no_wait_scan)
    * - R4
      - A write to line 5 waited behind a stalled write to bank 0 while the descriptor for line 5 found the line clean in bank 1 and left before the write was stored.
      - high
@@ -54,12 +54,12 @@ First review
      - Valid dropped inside frames, so after a core reset in mid-frame the peer read every record 128 bits off and NAKed for ever.
      - high
      - A frame starts only with all its flits in the TX FIFO, every flush, rewind, resend and reset is followed by an idle flit, and the peer aligns on the first valid flit after an idle.
-     - testbench runs reset_core and reset_link with resets in each flit of a frame
+     - testbench runs core_reset and link_reset with resets in each flit of a frame
    * - R8
      - An acknowledgment from before a core reset (ACK 299,900) was ahead of the cleared acknowledged sequence, released descriptors at once and stalled the log.
      - high
      - An acknowledgment is taken only between the acknowledged sequence and the last one sent, and dropped ones are counted. The epoch of S2 replaces the start-flag rule of the first fix.
-     - testbench run reset_core with acknowledgments in flight; tests/cases protocol_stale_start_ack; message model
+     - testbench run core_reset with acknowledgments in flight; tests/cases protocol_stale_start_ack; message model
    * - R9
      - The kit's SRAM models OR each write into the old word and start as X, so the clearing sweep left X, the first read returned X and a rewritten line read as a double error.
      - high
@@ -94,22 +94,22 @@ Second review
      - After a core reset the start record was damaged. Every NAK was dropped until the start record was acknowledged, so replication hung.
      - high
      - NAKs of the current epoch are taken from the first record on, and a record is resent after 4,096 cycles without progress.
-     - tests/cases protocol_damaged_start_record and protocol_lost_last_ack; testbench run replay; message model (no_timeout)
+     - tests/cases protocol_damaged_start_record and protocol_lost_last_ack; testbench run core_reset; message model (no_timeout)
    * - S2
      - After two core resets the acknowledgment of an earlier start record, still on the link, released descriptors early.
      - high
      - An 8-bit epoch that no reset clears, advanced at every core reset, carried in every record and echoed in every acknowledgment. A mismatch is dropped.
-     - tests/cases protocol_stale_start_ack; testbench run reset_core; message model (plan_start_gate)
+     - tests/cases protocol_stale_start_ack; testbench run core_reset; message model (plan_start_gate)
    * - S3
      - ACK and NAK flits had no error check, so one bit error could retire records and release descriptors wrongly.
      - high
      - CRC-32 on every acknowledgment flit, with the resend timeout for a dropped one.
-     - tests/cases protocol_damaged_ack; testbench run replay; message model (no_ack_crc)
+     - tests/cases protocol_damaged_ack; testbench runs core_reset and replay; message model (no_ack_crc)
    * - S4
      - Lookups every cycle kept the write-back buffer from draining, leaving no entry for the streamer's write-back.
      - high
      - A drain wins over host writes, retires and lookups while no more than the reserved entry is free.
-     - testbench runs backpressure and workload; the pipeline model holds the rule but did not show the fault at its size
+     - testbench run hotline (lookups every cycle to one bank); the pipeline model holds the rule but did not show the fault at its size
    * - S5
      - A line with an uncorrectable ECC error was replicated as good data.
      - high
