@@ -17,7 +17,7 @@ outline whose north-east quarter is left to the mirror-link PCS.
 The design is **not signed off**. The RTL is frozen at commit 457c5ac,
 and the figures below come from layout 12, built from commit ee37f8d
 (rebuilt identically from a clean checkout of commit 2d8fdb8), and from the
-whole sign-off run of it recorded in runs/signoff-full.rst. Timing is flat,
+whole sign-off run of it recorded in runs/signoff-full.rst (SIGNOFF FAIL: ir, sdc and record failed, slack and electrical open). Timing is flat,
 because the block is one level.
 
 | Target | Limit | Measured | Source | State |
@@ -41,6 +41,9 @@ because the block is one level.
 | four-state reset check | no unknown control output | passes (RTL and netlist) | make four-state | met |
 | equivalence of layout and RTL | proved | proved | make equiv | met |
 | router DRC, LVS | clean | 0 violations, LVS passes | sign-off routing, lvs | met |
+| KLayout DRC | clean | passes | sign-off drc | met |
+| buffer at every switching port | every port | host_rsp_ready has none | sign-off electrical | open |
+| SDC read in every mode | clean | scan.sdc fixed after the whole run | sign-off sdc | open |
 
 The frozen outline is an L: a bounding rectangle of 283.39 x 358.56 um
 (101,613 um2) with a 139.54 x 177.12 um notch at the north-east corner, an
