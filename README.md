@@ -84,3 +84,20 @@ ImageMagick where they are missing.
 | runs/ | the run table and the records of the runs that decided something |
 | tests/cases/ | directed cases written by the project |
 | tools/ | everything that names the team's tools |
+
+## Known weaknesses
+
+- Four mutants survive the testbench while both bars are met: a syndrome
+  bit of one SEC-DED decoder (ECC_INJECT flips only bits 0 and 1 of a
+  word), the scan leg of the core clock mux (no run toggles scan_clk), the
+  15-bit release-window constant and a stale-slot guard of the release
+  gate's scan (both visible only for a tag older than 16,384 records).
+- The bank pipeline model did not reproduce the write-back buffer hazards at
+  its size (doc/protocol_models.rst), so the drain priority is held by the
+  testbench run hotline alone.
+- The message model runs with a two-entry log, and frames are atomic in it.
+- The epoch has no reset by design, so four-state simulations start it from
+  a random two-state value.
+- The layout's own timing reads setup +8.5 ps where the sign-off reads
+  -0.17 ps at one endpoint. The layout's hold figure is -2.7 ps on the
+  scan_en tree in shift.
