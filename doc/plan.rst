@@ -573,8 +573,23 @@ about 0.10 um2.
      - 142.8 x 177.1
      - 25,300 um2
 
-At BANKS of 2 the cells fall to about 55,000 and 8,400 um2, and the same rule
-gives a core of 68,600 um2 and a narrower rectangle.
+At BANKS of 2 the estimate was about 55,000 cells and 8,400 um2. The
+measured size is larger. The first synthesis at 2 banks gave 81,396 cells
+(runs/sizing.rst), and the netlist of the RTL freeze, which the sign-off
+reads, has 77,065 cells and 11,788 um2 of standard cells with taps left out
+(runs/signoff-full.rst). The estimate took the bank controllers for most of
+the logic, but halving the banks removed only 15,600 cells. Most of the
+logic follows the datapath width, which does not change with the bank
+count: the streamer's 640-bit record registers and CRC, the host port's
+512-bit buffers, the link FIFOs and the log and release queue registers,
+with about 18,700 registers in all, each kept by the synthesis script.
+
+The outline is frozen from the measured netlist by the same rule: a core of
+(11,788 + 34,799) / 0.63 = 73,948 um2 over the L, a height of 354.24 um and a
+width of 279.072 um on the 0.864 um column step. With taps the starting
+utilization is 63.3%. The bounding rectangle is 283.392 x 358.56 um
+(101,613 um2), and the notch is 139.54 x 177.12 um. The floorplan stops if
+a netlist's own width at 63% moves more than 2% from the frozen width.
 
 State loop
 ~~~~~~~~~~

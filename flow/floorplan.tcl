@@ -31,8 +31,10 @@ foreach inst [$block getInsts] {
 
 # outline
 # the core is the bounding rectangle less its north-east quarter. Its height holds four bank slices of one data
-# macro each, and its width follows from the starting utilization over the three quarters that remain. Macros sit
-# on a 2.16 um step in y, common to the 0.27 um rows and the 0.048 um M4 tracks of their pins.
+# macro each, and its width came from 63% starting utilization over the three quarters that remain, for the netlist
+# of the RTL freeze. The outline is frozen at that width. A netlist whose own width at 63% is more than 2% away
+# from it no longer fits the frozen outline, and the floorplan stops. Macros sit on a 2.16 um step in y, common
+# to the 0.27 um rows and the 0.048 um M4 tracks of their pins.
 set utilization 0.63
 set halo 2.0
 set margin 2.16
@@ -40,8 +42,16 @@ set row_step 2.16
 set column_step 0.432
 set slice [snap [expr {84.0 + 2 * $halo}] $row_step]
 set height [expr {4 * $slice}]
+set width 279.072
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [snap [expr {$core_area * 4.0 / 3.0 / $height}] [expr {2 * $column_step}]]
+set derived_width [snap [expr {$core_area * 4.0 / 3.0 / $height}] [expr {2 * $column_step}]]
+set width_tolerance 0.02
+if {abs($derived_width - $width) > $width_tolerance * $width} {
+  error [format "the netlist needs a core %.3f um wide at %.0f%% utilization, against the frozen %.3f um" \
+    $derived_width [expr {100 * $utilization}] $width]
+}
+puts [format "outline: frozen width %.3f um, the netlist's own width at %.0f%% utilization %.3f um" \
+  $width [expr {100 * $utilization}] $derived_width]
 set half_width [expr {$width / 2}]
 set half_height [expr {$height / 2}]
 

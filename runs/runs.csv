@@ -20,7 +20,7 @@ layout-10,e28fdcb with working tree,cts,-0.7,-1,-418.0,,,14787
 layout-10,e28fdcb with working tree,global_route,-2.9,-8,-29.2,0,,
 layout-10,e28fdcb with working tree,eco,-7.7,-17,-24.9,0,0,15373
 layout-11,e28fdcb with working tree,cts,0.7,0,-505.7,,,14348
-layout-12,e28fdcb with working tree,cts,0.3,0,6.5,,,14250
-layout-12,e28fdcb with working tree,global_route,4.2,0,-5.4,0,,
-layout-12,e28fdcb with working tree,route,,,,0,0,
-layout-12,e28fdcb with working tree,eco,8.5,0,-2.7,0,0,14592
+layout-12,4b536ca,cts,0.3,0,6.5,,,14250
+layout-12,4b536ca,global_route,4.2,0,-5.4,0,,
+layout-12,4b536ca,route,,,,0,0,
+layout-12,4b536ca,eco,8.5,0,-2.7,0,0,14592

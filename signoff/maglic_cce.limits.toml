@@ -95,3 +95,8 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_cycles_per_line"
 max = 5.0
+
+# frozen outline: the bounding rectangle of the L, 283.392 x 358.56 um, from 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 101614
