@@ -50,7 +50,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -79,6 +79,7 @@
   "bench": {
     "top": "maglic_cce_tb",
     "files": [
+      "tb/sram/sram_faults.sv",
       "tb/sram/fakeram7_256x256.v",
       "tb/sram/fakeram_256x128.v",
       "tb/sram/fakeram_256x64.v",

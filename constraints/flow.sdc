@@ -18,9 +18,19 @@ source $constraints/boundary.sdc
 source $constraints/interfaces.sdc
 
 # scan ports, active in shift
-# the layout times them against scan_clk alone, and their idle budgets in func are the sign-off's to check
 port_budget [at_mean_arrival scan_clk] 2000.0 \
   [get_ports -filter "direction == input" {scan_mode scan_en scan_in*}] \
   [get_ports -filter "direction == output" {scan_*}]
+
+# the other ports in shift, beside their functional budgets
+# the outputs' hold against the mean scan_clk arrival is what the scan_clk balance serves. The inputs' hold at the
+# flops' D pins is checked in shift as well, and the scan_clk paths to those flops part from the reference flop's
+# early, so the inputs that go straight to a flop need hold delay.
+port_budget [at_mean_arrival scan_clk] 2000.0 \
+  [get_ports {host_req_* host_rsp_ready desc_in_valid desc_in_data* desc_out_ready link_rx_valid link_rx_data* ring_in_* ring_out_ready *_rst_n}] \
+  [get_ports -filter "direction == output" {host_* desc_* link_tx_* ring_*}] {-add_delay}
+
+# idle scan ports in func, against their chains' clocks
+source $constraints/scan.sdc
 
 source $constraints/crossings.sdc

@@ -1,4 +1,5 @@
 # idle scan ports in func
+# the delays are added, because the layout's constraints also time these ports against scan_clk
 # every chain stays in one clock domain. The layout stitches the link_rx_clk chains to ports 36 and 37, the
 # link_tx_clk chain to port 38, the ring_clk chain to port 39 and the core_clk chains to the others, so each idle
 # port is timed against its own chain's clock.
@@ -21,5 +22,5 @@ foreach clock {core_clk link_rx_clk link_tx_clk ring_clk} {
       lappend outputs $port
     }
   }
-  port_budget [at_mean_arrival $clock] 300.0 $inputs $outputs
+  port_budget [at_mean_arrival $clock] 300.0 $inputs $outputs {-add_delay}
 }

@@ -44,10 +44,10 @@ proc chain_length {driver} {
   return $count
 }
 
-proc arrival {pin scene} {
+proc arrival {pin scene {clock core_clk}} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no core_clk arrival at [get_full_name $pin]"
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no $clock arrival at [get_full_name $pin]"
   }
   expr {($early + $late) / 2}
 }
@@ -110,6 +110,28 @@ proc macro_clock_pins {} {
   lsort -unique $found
 }
 
+# mean scan_clk arrival at the flops of each clock mux
+# scan_mode is held at 1 while they are read, as in shift, because with scan_mode free the timer also carries its
+# data arrival through each mux and reports that as a scan_clk arrival at the flops
+proc scan_means {scene} {
+  set_case_analysis 1 [get_ports scan_mode]
+  set means {}
+  foreach {domain clock} {u_core_clock_mux core_clk u_link_tx_clock_mux link_tx_clk u_link_rx_clock_mux link_rx_clk
+                          u_ring_clock_mux ring_clk} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[on_macro $pin]} continue
+      lappend pins $pin
+    }
+    if {$clock eq "core_clk"} {
+      set pins [lmap {a b c d e} $pins { set a }]
+    }
+    dict set means $domain [mean [lmap pin $pins { arrival $pin $scene scan_clk }]]
+  }
+  unset_case_analysis [get_ports scan_mode]
+  return $means
+}
+
 # planned and achieved offset of every macro clock pin, and the insertion delay and skew of the core flops
 proc clock_reports {directory} {
   set schedule [open $directory/schedule.rpt w]
@@ -130,6 +152,11 @@ proc clock_reports {directory} {
   }
   close $schedule
   close $insertion
+  set scan [open $directory/scan_clock.rpt w]
+  foreach scene {slow fast} {
+    puts $scan "$scene [dict map {name value} [scan_means $scene] { format %.1f $value }]"
+  }
+  close $scan
 }
 
 # hold buffers and SLVT cells among the standard cells, fill and taps aside
@@ -169,4 +196,41 @@ proc worst_slack {side} {
 proc total_negative_slack {} {
   with_output_to_variable text [list report_tns]
   lindex $text end
+}
+
+# the scan_en distribution, from the port through its buffers and inverters to the scan flops
+proc scan_enable_nets {} {
+  set block [ord::get_db_block]
+  set pending [list [[$block findBTerm scan_en] getNet]]
+  set nets {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets [$net getName]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  get_nets $nets
+}
+
+# every port but the clocks must meet a buffer or an inverter, and nothing else, on its side of the port net
+proc check_port_buffers {} {
+  set missing {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match *_clk [$term getName]]} continue
+    set cells [$net getITerms]
+    if {![llength $cells]} continue
+    foreach cell $cells {
+      if {![regexp {^(BUF|HB|INV)} [[[$cell getInst] getMaster] getName]]} {
+        lappend missing [$term getName]
+        break
+      }
+    }
+  }
+  return $missing
 }

@@ -185,6 +185,42 @@ detailed_placement
 estimate_parasitics -placement
 puts "balance: [dict map {name value} [tap_means] { format %.1f $value }]"
 
+# scan_clk balance
+# in shift every domain takes scan_clk through its clock mux, behind which the core trunk is far deeper than the
+# link and ring trees. Delay buffers in front of each shallower mux's scan input bring the mean scan_clk arrival at
+# its flops to the core's, so that the outputs that those flops launch keep their hold against the mean arrival.
+# The functional legs of the muxes are left as they are.
+set scan_step 16.0
+set means [scan_means slow]
+puts "scan_clk: [dict map {name value} $means { format %.1f $value }]"
+set scan_target [dict get $means u_core_clock_mux]
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  dict for {domain value} $means {
+    if {$domain eq "u_core_clock_mux"} continue
+    set steps [expr {int(round(($scan_target - $value) / $scan_step))}]
+    if {[incr scan_count($domain) 0] + $steps > 40} {
+      error "the scan_clk leg of $domain would need more than 40 delay buffers"
+    }
+    set input [[$block findInst $domain.u_mux] findITerm B1]
+    for {set step 0} {$step < $steps} {incr step} {
+      insert_before $input BUFx2_ASAP7_75t_L clkscan_${domain}_delay[incr scan_serial($domain)]
+      incr scan_count($domain)
+      incr changed
+    }
+    for {set step 0} {$step < -$steps && [incr scan_count($domain) 0] > 0} {incr step} {
+      remove_before $input
+      incr scan_count($domain) -1
+      incr changed
+    }
+  }
+  if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+  set means [scan_means slow]
+  puts "scan_clk: [dict map {name value} $means { format %.1f $value }]"
+}
+
 # skew schedule against the mean arrival at the core flops
 set schedule [read_schedule flow/skew_schedule.csv]
 
@@ -318,7 +354,11 @@ detailed_placement
 estimate_parasitics -placement
 
 # hold repair at both corners
+# the scan_en distribution is held against setup repair, which would rebuild it for area, but hold repair
+# reaches it
+unset_dont_touch [scan_enable_nets]
 repair_timing -hold -hold_margin 5
+set_dont_touch [scan_enable_nets]
 detailed_placement
 estimate_parasitics -placement
 

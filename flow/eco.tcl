@@ -65,10 +65,13 @@ proc hold_branch {driver held} {
 }
 
 # repair round
-# a routed layout that meets setup and hold and the schedule passes through unchanged
+# a routed layout that meets setup with the 10 ps guard band, hold and the schedule passes through unchanged. The
+# guard band covers the largest gap seen between this extraction and the sign-off's over the worst 200 endpoints
+# of each clock.
+set guard_band 10.0
 set setup [worst_slack max]
 set hold [worst_slack min]
-if {$setup < 0 || $hold < 0 || [dict size $retune]} {
+if {$setup < $guard_band || $hold < 0 || [dict size $retune]} {
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
@@ -91,8 +94,10 @@ if {$setup < 0 || $hold < 0 || [dict size $retune]} {
     hold_branch $driver 1
     puts "eco: [$inst getName] chain [expr {-$steps > 0 ? "+" : ""}][expr {-$steps}]"
   }
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $guard_band
+  unset_dont_touch [scan_enable_nets]
   repair_timing -hold -hold_margin 2
+  set_dont_touch [scan_enable_nets]
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/drc.rpt
@@ -103,7 +108,7 @@ if {$setup < 0 || $hold < 0 || [dict size $retune]} {
     }
   }
   filler_placement $fillers
-  global_connect
+  connect_supplies
   set added 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $before [$inst getName]] && ![string match FILLER_* [$inst getName]]} {
@@ -148,6 +153,11 @@ foreach net [[ord::get_db_block] getNets] {
     incr unrouted
   }
 }
+set missing [check_port_buffers]
+if {[llength $missing]} {
+  error "ports that meet logic without a buffer: $missing"
+}
+
 set summary [open $reports/summary.txt w]
 puts $summary "setup_ps [worst_slack max]"
 puts $summary "hold_ps [worst_slack min]"

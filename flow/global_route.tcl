@@ -1,4 +1,5 @@
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/clocks.tcl
 read_db $build/cts/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
@@ -18,9 +19,13 @@ report_worst_slack -min >> $reports/global_slack.rpt
 report_tns >> $reports/global_slack.rpt
 
 # repair on global routes
+# setup keeps a guard band of 10 ps, the largest gap seen between the layout's extraction and the sign-off's
+# over the worst 200 endpoints of each clock
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 10
+unset_dont_touch [scan_enable_nets]
 repair_timing -hold -hold_margin 5
+set_dont_touch [scan_enable_nets]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -31,6 +31,26 @@ foreach {corner suffix} {slow SS fast FF} {
 set barred {*DFFHQx4* *DFFLQx4* *DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 set slvt {*_ASAP7_75t_SL}
 
+# supply connections
+# cells that the scripts create (scan flops, clock buffers, fill) join no supply net on their own, and the rules
+# are not kept in the database, so every stage that adds cells connects them again and stops on any left over
+proc connect_supplies {} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$term getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins on no net, first [lrange $open 0 4]"
+  }
+}
+
 # clock domain of a clock net, by the clock mux it comes from
 proc driver {net} {
   foreach term [$net getITerms] {

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/clocks.tcl
 read_db $build/place/stitched.odb
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
@@ -47,6 +48,23 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# port buffers kept
+# timing repair would otherwise remove a port's buffer and drive the port from logic. Holding each port's net
+# keeps the buffer and its place at the pin, and leaves it free to be sized.
+set port_nets {}
+foreach term [[ord::get_db_block] getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match *_clk [$term getName]]} continue
+  if {![llength [$net getITerms]]} continue
+  lappend port_nets [$net getName]
+}
+set_dont_touch [get_nets $port_nets]
+set missing [check_port_buffers]
+if {[llength $missing]} {
+  error "ports that meet logic without a buffer: $missing"
+}
+puts "ports: [llength $port_nets] port nets held"
 
 # scan_en tree kept as built
 # timing repair would otherwise rebuild it for area into long chains of small cells, since shift has slack to spare

@@ -2,9 +2,7 @@ source [file dirname [info script]]/open.tcl
 read_db $build/floorplan/floorplan.odb
 
 # supply nets
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard-cell grid
@@ -25,8 +23,20 @@ add_pdn_connect -grid core -layers {M7 M8}
 # V8 cuts at the default pitch break the GDS wires check
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# regfile grid
+# a regfile is only 8.36 um wide, so the core grid's M5 straps at 5.4 um cross it once or twice a net, and its
+# 2 mW went up through one strap and a few M5 to M6 vias, the highest static drop of the block. Its own M5 straps
+# at 1.44 um give each net five or six straps over the regfile, and its own M6 straps at 2.7 um take them to the
+# core grid's M7. The grid keeps no halo, so that the core grid still reaches the rails beside the regfile.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0.0 0.0 0.0 0.0}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.3
+add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.6 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.08
+
 # macro grid
-# the core grid's M5 straps pass over the macros and drop onto their M4 supply stripes
+# the core grid's M5 straps pass over the other macros and drop onto their M4 supply stripes
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 

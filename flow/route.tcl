@@ -19,7 +19,7 @@ foreach vt {R L SL} {
   }
 }
 filler_placement $fillers
-global_connect
+connect_supplies
 
 check_antennas -report_file $reports/antenna.rpt
 

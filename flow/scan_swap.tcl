@@ -36,6 +36,7 @@ foreach inst [$block getInsts] {
 if {[llength $plain]} {
   error "flops without a scan cell: [lrange $plain 0 9]"
 }
+connect_supplies
 puts "scan: $swapped flops swapped"
 
 write_db $build/floorplan/scan.odb
