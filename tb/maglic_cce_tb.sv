@@ -136,6 +136,9 @@ module maglic_cce_tb;
   real ring_period = 4.0;
   real watchdog_us = 50.0;
   bit clocks_on = 1'b0;
+  bit functional_clocks_held = 1'b0;
+  bit scan_clock_on = 1'b0;
+  real scan_period = 5.0;
   bit trace = 1'b0;
 
   task automatic finish_run();
@@ -276,7 +279,7 @@ module maglic_cce_tb;
     forever begin
       edge_time = edge_time + core_period / 2.0;
       #(edge_time - $realtime);
-      core_clk = ~core_clk;
+      core_clk = functional_clocks_held ? 1'b0 : ~core_clk;
     end
   end
 
@@ -287,7 +290,7 @@ module maglic_cce_tb;
     forever begin
       edge_time = edge_time + tx_period / 2.0;
       #(edge_time - $realtime);
-      link_tx_clk = ~link_tx_clk;
+      link_tx_clk = functional_clocks_held ? 1'b0 : ~link_tx_clk;
     end
   end
 
@@ -298,7 +301,7 @@ module maglic_cce_tb;
     forever begin
       edge_time = edge_time + rx_period / 2.0;
       #(edge_time - $realtime);
-      link_rx_clk = ~link_rx_clk;
+      link_rx_clk = functional_clocks_held ? 1'b0 : ~link_rx_clk;
     end
   end
 
@@ -309,7 +312,15 @@ module maglic_cce_tb;
     forever begin
       edge_time = edge_time + ring_period / 2.0;
       #(edge_time - $realtime);
-      ring_clk = ~ring_clk;
+      ring_clk = functional_clocks_held ? 1'b0 : ~ring_clk;
+    end
+  end
+
+  initial begin : scan_clock
+    forever begin
+      wait (scan_clock_on);
+      #(scan_period / 2.0);
+      scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
     end
   end
 
@@ -370,6 +381,9 @@ module maglic_cce_tb;
   bit inject_armed = 1'b0;
   logic [1:0] inject_arm_mode;
   logic [2:0] inject_arm_word;
+  int fault_line = -1;
+  logic [511:0] fault_data;
+  logic [1:0] fault_error;
   bit rsp_prev_valid = 1'b0;
   bit rsp_prev_xfer = 1'b0;
   logic [513:0] rsp_prev_value;
@@ -666,6 +680,11 @@ module maglic_cce_tb;
       expect_error = 2'b10;
       expect_data = stored_data(expect_rsp.serial, expect_rsp.line, expect_rsp.word);
     end
+    if (expect_rsp.mode == 2'd3) begin
+      expect_error = fault_error;
+      expect_data = fault_data;
+      other_data = fault_data;
+    end
     if (host_rsp_error !== expect_error)
       fail($sformatf("read of line %0d: host_rsp_error %b, expected %b", expect_rsp.line, host_rsp_error, expect_error));
     if (host_rsp_rdata !== expect_data && host_rsp_rdata !== other_data)
@@ -696,6 +715,8 @@ module maglic_cce_tb;
           expect_rsp.mode = inject_mode[host_cur.line];
           expect_rsp.word = inject_word[host_cur.line];
         end
+        if (int'(host_cur.line) == fault_line)
+          expect_rsp.mode = 2'd3;
         rsp_q.push_back(expect_rsp);
       end
     end
@@ -1730,7 +1751,7 @@ module maglic_cce_tb;
 
   function automatic real test_watchdog_us(input string name);
     case (name)
-      "release": return 140.0;
+      "release": return 240.0;
       "ecc": return 200.0;
       "aging": return 2400.0;
       "replay", "core_reset": return 90.0;
@@ -2752,6 +2773,87 @@ module maglic_cce_tb;
       if (inject_serial[line] != 0 && inject_serial[line] == shadow[line])
         host_write(line, 0);
     host_drain();
+
+    test_error_positions();
+  endtask
+
+  // errors at every bit position
+  // ECC_INJECT reaches only bits 0 and 1 of a word, so the bench inverts bits of the macros' read data instead.
+  // a data macro holds four words of a line, so a data error lands in word k and in word k + 4 alike.
+  task automatic fault_read(input int line, input logic [255:0] data_flip, input logic [63:0] check_flip,
+                            input bit double, inout int corrected, inout int uncorrectable);
+    int address;
+    address = (line / BANKS) % 256;
+    sram_faults::flip_256x256[address] = data_flip;
+    sram_faults::flip_256x64[address] = check_flip;
+    fault_line = line;
+    fault_error = double ? 2'b10 : 2'b01;
+    fault_data = line_data(shadow[line], line[9:0]) ^ (double ? {data_flip, data_flip} : 512'd0);
+    host_read(line, 0);
+    host_drain();
+    fault_line = -1;
+    sram_faults::flip_256x256[address] = '0;
+    sram_faults::flip_256x64[address] = '0;
+    if (double)
+      uncorrectable++;
+    else
+      corrected++;
+  endtask
+
+  task automatic test_error_positions();
+    int lines [4];
+    int corrected;
+    int uncorrectable;
+    int next;
+    logic [255:0] data_flip;
+    logic [63:0] check_flip;
+
+    step("single and double errors at every bit of the data and check words, in both banks and both macro rows");
+    quiesce();
+
+    // one line in each bank and macro row, at separate addresses because a flip reaches every instance of its macro
+    lines = '{2 * 40, 2 * 41 + 1, 2 * (256 + 42), 2 * (256 + 43) + 1};
+    for (int i = 0; i < 4; i++)
+      host_write(lines[i], 0);
+    quiesce();
+
+    foreach (lines[i]) begin
+      reg_write(REG_CORRECTED, 0);
+      reg_write(REG_UNCORRECTABLE, 0);
+      corrected = 0;
+      uncorrectable = 0;
+
+      // data bits, alone, in adjacent pairs and beside a check bit of the same word
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int b = 0; b < 64; b++) begin
+          next = (b + 1) % 64;
+          data_flip = '0;
+          data_flip[64 * lane + b] = 1'b1;
+          fault_read(lines[i], data_flip, '0, 1'b0, corrected, uncorrectable);
+          data_flip[64 * lane + next] = 1'b1;
+          fault_read(lines[i], data_flip, '0, 1'b1, corrected, uncorrectable);
+          data_flip[64 * lane + next] = 1'b0;
+          check_flip = '0;
+          check_flip[8 * lane + b % 8] = 1'b1;
+          check_flip[8 * (lane + 4) + b % 8] = 1'b1;
+          fault_read(lines[i], data_flip, check_flip, 1'b1, corrected, uncorrectable);
+        end
+      end
+
+      // check bits, alone and in adjacent pairs
+      for (int word = 0; word < 8; word++) begin
+        for (int b = 0; b < 8; b++) begin
+          check_flip = '0;
+          check_flip[8 * word + b] = 1'b1;
+          fault_read(lines[i], '0, check_flip, 1'b0, corrected, uncorrectable);
+          check_flip[8 * word + (b + 1) % 8] = 1'b1;
+          fault_read(lines[i], '0, check_flip, 1'b1, corrected, uncorrectable);
+        end
+      end
+
+      expect_reg(REG_CORRECTED, 32'hFFFF, corrected, $sformatf("CORRECTED after the single errors of line %0d", lines[i]));
+      expect_reg(REG_UNCORRECTABLE, 32'hFFFF, uncorrectable, $sformatf("UNCORRECTABLE after the double errors of line %0d", lines[i]));
+    end
   endtask
 
   // register ring
@@ -2854,6 +2956,159 @@ module maglic_cce_tb;
       core_wait(1);
     wait_sweep();
     gen_mode = GEN_NONE;
+
+    test_scan_clock();
+  endtask
+
+  // test mode
+  // scan_mode hands every clock domain to scan_clk through its clock mux. scan_en stays low, so no flip-flop
+  // shifts and the block keeps its function, while the functional clocks stand still.
+  localparam int SCAN_WAIT_CYCLES = 200;
+
+  task automatic enter_test_mode();
+    functional_clocks_held = 1'b1;
+    #(2.0 * ring_period);
+    if (core_clk !== 1'b0 || link_tx_clk !== 1'b0 || link_rx_clk !== 1'b0 || ring_clk !== 1'b0)
+      fail("functional clocks did not stop");
+    if (link_rx_valid !== 1'b0 || ring_in_valid !== 1'b0 || host_req_valid !== 1'b0 || desc_in_valid !== 1'b0)
+      fail("an input was still valid when the functional clocks stopped");
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    scan_clock_on = 1'b1;
+    repeat (4) @(posedge scan_clk);
+  endtask
+
+  task automatic leave_test_mode();
+    scan_clock_on = 1'b0;
+    #(2.0 * scan_period);
+    scan_mode = 1'b0;
+    functional_clocks_held = 1'b0;
+    core_wait(4);
+  endtask
+
+  task automatic scan_host_request(input bit write, input int line);
+    rsp_expect_t expect_rsp;
+    logic [31:0] serial;
+    int waited;
+    serial = 32'd0;
+    if (write) begin
+      serial = next_serial;
+      next_serial++;
+    end
+    @(negedge scan_clk);
+    host_req_valid = 1'b1;
+    host_req_write = write;
+    host_req_line = line[9:0];
+    host_req_wdata = write ? line_data(serial, line[9:0]) : '0;
+    waited = 0;
+    do begin
+      @(posedge scan_clk);
+      waited++;
+    end while (host_req_ready !== 1'b1 && waited < SCAN_WAIT_CYCLES);
+    if (host_req_ready !== 1'b1)
+      fail($sformatf("test mode: host_req_ready stayed low for %0d scan_clk cycles", SCAN_WAIT_CYCLES));
+    else begin
+      host_accepted++;
+      if (write)
+        accept_write(line[9:0], serial);
+      else begin
+        expect_rsp.line = line[9:0];
+        expect_rsp.serial = shadow[line];
+        expect_rsp.mode = 2'd0;
+        expect_rsp.word = 3'd0;
+        rsp_q.push_back(expect_rsp);
+      end
+    end
+    @(negedge scan_clk);
+    host_req_valid = 1'b0;
+  endtask
+
+  task automatic scan_host_responses();
+    int waited;
+    host_rsp_ready = 1'b1;
+    waited = 0;
+    while (rsp_q.size() > 0 && waited < SCAN_WAIT_CYCLES) begin
+      @(posedge scan_clk);
+      waited++;
+      if (host_rsp_valid === 1'b1)
+        check_response();
+    end
+    if (rsp_q.size() > 0) begin
+      fail($sformatf("test mode: %0d host reads not answered in %0d scan_clk cycles", rsp_q.size(), SCAN_WAIT_CYCLES));
+      rsp_q.delete();
+    end
+  endtask
+
+  task automatic scan_expect_reg(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] request [2];
+    logic [31:0] response [2];
+    int sent;
+    int received;
+    int waited;
+    request[0] = {2'd1, NODE, address, 16'h0000};
+    request[1] = 32'h0;
+    sent = 0;
+    received = 0;
+    waited = 0;
+    ring_out_ready = 1'b1;
+    @(negedge scan_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = request[0];
+    while (received < 2 && waited < SCAN_WAIT_CYCLES) begin
+      @(posedge scan_clk);
+      waited++;
+      if (ring_in_valid && ring_in_ready === 1'b1)
+        sent++;
+      if (ring_out_valid === 1'b1) begin
+        response[received] = ring_out_data;
+        received++;
+      end
+      @(negedge scan_clk);
+      ring_in_valid = sent < 2;
+      ring_in_data = sent < 2 ? request[sent] : 32'h0;
+    end
+    ring_in_valid = 1'b0;
+    if (received < 2)
+      fail($sformatf("test mode: no ring response to a read of %s in %0d scan_clk cycles", what, SCAN_WAIT_CYCLES));
+    else if (response[0] !== {2'd3, NODE, address, 16'h0000})
+      fail($sformatf("test mode: ring response header %h to a read of %s", response[0], what));
+    else if ((response[1] & mask) !== (value & mask))
+      fail($sformatf("test mode: %s reads %h, expected %h under mask %h", what, response[1], value, mask));
+  endtask
+
+  // host and register accesses with every domain on scan_clk
+  task automatic test_scan_clock();
+    int dirty_line;
+    int clean_line;
+    int next_seq;
+
+    step("host and register accesses in test mode, clocked by scan_clk alone");
+    quiesce();
+    reg_write(REG_CONTROL, 0);
+    dirty_line = 21;
+    clean_line = 333;
+    host_write(dirty_line, 0);
+    host_drain();
+    core_wait(20);
+    next_seq = expected_next_seq() + 2;
+
+    enter_test_mode();
+    scan_host_request(1'b1, clean_line);
+    scan_host_request(1'b0, clean_line);
+    scan_host_request(1'b0, dirty_line);
+    scan_host_responses();
+    scan_expect_reg(REG_NEXT_SEQ, 32'hFFFFF, next_seq, "NEXT_SEQ after a write to a clean line");
+    scan_expect_reg(REG_ID, 32'hFFFFFFFF, 32'h4D434345, "ID");
+    leave_test_mode();
+
+    step("records of the lines written around test mode");
+    reg_write(REG_CONTROL, 1);
+    link_settle(3000);
+    if (expected_next_seq() != next_seq)
+      fail($sformatf("%0d records after test mode, expected %0d", expected_next_seq(), next_seq));
+    host_read(clean_line, 0);
+    host_read(dirty_line, 0);
+    host_drain();
   endtask
 
   // descriptor release: the aging tag, a write behind a stalled bank, and the bound
@@ -2940,6 +3195,113 @@ module maglic_cce_tb;
     if (desc_expect_q.size() == count)
       fail("no descriptor released within 64 cycles of desc_out_ready after 16,384 records");
     wait_released(64 + 2 * count, "descriptors held across 16,384 records");
+
+    test_stale_scan();
+    test_aged_tags();
+  endtask
+
+  // the wait-flag scan of the release queue reads a slot in the cycle in which a new descriptor is written
+  // into it, or in the cycle before. that result belongs to the old entry, so the new entry must keep waiting.
+  task automatic stale_scan_round(input int first_line);
+    int base_seq;
+    longint released;
+    longint start_cycle;
+
+    ack_mode = ACK_NONE;
+    reg_write(REG_CONTROL, 0);
+    base_seq = expected_next_seq();
+    for (int i = 0; i < 256; i++)
+      host_write(first_line + i, 0);
+    host_drain();
+
+    // the first three fill the head and stop its reads, so the scan then moves one slot every cycle. a
+    // descriptor every second cycle moves the write pointer at half that speed, and the scan meets it at
+    // every offset within 256 writes.
+    for (int i = 0; i < 256; i++) begin
+      send_descriptor(first_line + i, 1'b0);
+      core_wait(2);
+    end
+    host_drain();
+    core_wait(40);
+    expect_waiting(256, "descriptors of dirty lines with the streamer stopped");
+
+    // one ACK at a time, so that a descriptor that lost its wait flag leaves before its own ACK
+    reg_write(REG_CONTROL, 1);
+    wait_records(base_seq + 256, 4000, "records of the 256 dirty lines");
+    for (int i = 0; i < 256; i++) begin
+      released = descriptors_released;
+      send_flit_now(ack_flit(KIND_ACK, peer_epoch, base_seq + i));
+      start_cycle = cycle;
+      while (descriptors_released == released && cycle - start_cycle < 64)
+        core_wait(1);
+      if (descriptors_released == released) begin
+        fail($sformatf("descriptor of line %0d not released after the ACK of record %0d", first_line + i, base_seq + i));
+        break;
+      end
+    end
+    ack_mode = ACK_PROMPT;
+    quiesce();
+  endtask
+
+  task automatic test_stale_scan();
+    step("descriptors written into the slot that the wait-flag scan is reading");
+    quiesce();
+    for (int i = 0; i < 8; i++)
+      host_write(900 + i, 0);
+    quiesce();
+    for (int i = 0; i < 256; i++)
+      send_descriptor(900 + i % 8, 1'b0);
+    wait_released(2000, "descriptors of clean lines ahead of the scan rounds");
+    stale_scan_round(256);
+    stale_scan_round(512);
+  endtask
+
+  // eight descriptors wait for their own records behind desc_out_ready, with tags eight records apart. they reach
+  // the head when their tags are 16,388 to 16,444 records behind the acknowledged sequence, so only the wait-flag
+  // scan, which cleared them while their tags were in reach, lets them leave.
+  task automatic test_aged_tags();
+    int first_seq;
+    int target;
+    int line;
+    int count;
+
+    step("descriptors that reach the head with tags 16,388 to 16,444 records old");
+    quiesce();
+    desc_ready_percent = 0;
+    for (int i = 0; i < 5; i++)
+      send_descriptor(960 + i, 1'b0);
+    host_drain();
+    first_seq = expected_next_seq();
+    for (int i = 0; i < 8; i++) begin
+      host_write(970 + i, 0);
+      send_descriptor(970 + i, 1'b1);
+      for (int k = 0; k < 7; k++)
+        host_write(100 + 7 * i + k, 0);
+    end
+    host_drain();
+    link_settle(4000);
+
+    // every write to a clean line is one record, so the count is topped up until it is exact
+    target = first_seq + 16384 + 61;
+    line = 0;
+    for (int attempt = 0; attempt < 4 && expected_next_seq() < target; attempt++) begin
+      count = target - expected_next_seq() - host_q.size();
+      for (int n = 0; n < count; n++) begin
+        host_write(line, 4);
+        line = (line + 1) % 960;
+        while (host_q.size() > 1)
+          core_wait(1);
+      end
+      host_drain(1'b0);
+      link_settle(4000);
+    end
+    if (expected_next_seq() != target)
+      fail($sformatf("%0d records after the aged descriptors' own, expected %0d", expected_next_seq() - first_seq, target - first_seq));
+    expect_reg(REG_ACKED_SEQ, 32'hFFFFF, target - 1, "acknowledged sequence with the aged descriptors held");
+    expect_waiting(13, "descriptors held by desc_out_ready");
+
+    desc_ready_percent = 100;
+    wait_released(64 + 2 * 13, "descriptors whose tags are 16,388 to 16,444 records old");
   endtask
 
   // descriptors tagged around the acknowledgment of their line, held while the sequence moves on by half its range

@@ -17,10 +17,10 @@ module fakeram_256x64 (
   reg [63:0] memory [0:255];
   integer   word;
 
-  // read data is unknown after any cycle without a read
+  // read data is unknown after any cycle without a read, and carries the bench's injected errors
   always @(posedge clk) begin
     if (ce_in === 1'b1 && we_in === 1'b0 && ^addr_in !== 1'bx) begin
-      rd_out <= memory[addr_in];
+      rd_out <= memory[addr_in] ^ sram_faults::flip_256x64[addr_in];
     end else begin
       rd_out <= {64{1'bx}};
     end
