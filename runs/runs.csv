@@ -24,3 +24,13 @@ layout-12,4b536ca,cts,0.3,0,6.5,,,14250
 layout-12,4b536ca,global_route,4.2,0,-5.4,0,,
 layout-12,4b536ca,route,,,,0,0,
 layout-12,4b536ca,eco,8.5,0,-2.7,0,0,14592
+layout-13a,c3ea58e with working tree,cts,0.0,0,5.9,,,14327
+layout-13a,c3ea58e with working tree,global_route,18.3,0,5.0,0,,
+layout-13a,c3ea58e with working tree,route,,,,0,1036,
+layout-13a,c3ea58e with working tree,eco,19.5,0,5.7,0,1036,14618
+layout-13b,c3ea58e with working tree,route,,,,0,0,
+layout-13b,c3ea58e with working tree,eco,24.2,0,6.3,0,0,
+layout-13c,ab778cb,cts,3.0,0,-11.2,,,14590
+layout-13c,ab778cb,global_route,3.2,0,5.0,0,,
+layout-13c,ab778cb,route,,,,0,0,
+layout-13c,ab778cb,eco,10.7,0,2.1,0,0,14933
