@@ -16,3 +16,7 @@ simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
 # equivalence: $(call prove,JOB)
 prove = $(EQUIV) --config $(1)
+
+# the layout tool's log lines of hold repair, which the hold-buffer report counts against the layout
+hold_repair_log := --inserted-pattern '\bRSZ-0032\] Inserted (\d+) hold buffers' \
+  --resized-pattern '\bRSZ-0132\] Resized (\d+) instances'
