@@ -12,7 +12,7 @@ include scripts/checks.mk
 all: gds handoff
 
 # what CI runs on every landing
-ci: test-model function place early-check check-floorplan flow-ci equiv
+ci: test-model function place early-check check-floorplan flow-ci check-abstract-case check-abstract equiv
 
 test-model:
 	python3 -m pytest -q model

@@ -153,6 +153,14 @@ one (modulo 4,096), the line takes the next sequence number, and the line is
 queued for the streamer. A write to a dirty line changes only the data, and
 the record that is still to come carries it.
 
+The streamer's read of a line goes ahead of a host write that reaches the
+line's bank in the same cycle. The write then waits one cycle, and finds the
+line clean. The record carries the data from before the write, and the write
+dirties the line again under the next version and sequence number, so a
+second record of the line follows with the new data. The retire of a line's
+earlier record and a host write to that line can be served in either order,
+because neither order changes what is seen at the ports.
+
 Sustained throughput is one request per cycle. A run of writes to different
 clean lines of one bank is taken at one every two cycles, because each such
 write reads and writes the line state. A write to a clean line also waits
@@ -243,8 +251,8 @@ Every record carries the epoch, and the mirror echoes it in every
 acknowledgment. Its value after power-up is arbitrary. A four-state
 simulation therefore sees it unknown until a value is deposited, so
 simulations of the whole block start it from a random two-state value.
-STATUS bit 1 (start acknowledged) rises when the first acknowledgment of the
-current epoch is taken.
+STATUS bit 1 (start acknowledged) rises when the first ACK of the current
+epoch is taken, or the first NAK of a sequence other than 0.
 
 Frames and flits
 ----------------
@@ -262,7 +270,9 @@ is never held back. link_tx_valid stays high from the first to the last flit
 of a frame. Frames can follow one another with no idle flit between them.
 After every core reset, link reset, NAK and timeout the next frame follows at
 least one idle flit (link_tx_valid low), and the mirror aligns on the first
-valid flit after an idle.
+valid flit after an idle. On a NAK, a timeout or the end of a link_rx reset,
+the frame that is still being built is dropped, while frames already
+complete in the TX FIFO are sent whole ahead of the idle flit.
 
 Acknowledgments
 ---------------
@@ -308,9 +318,13 @@ the new epoch's records can be taken.
 On a NAK s, on a timeout, and at the end of a link_tx or link_rx reset, the
 block resends every record from the first unacknowledged one onward
 (go-back-N) out of the replication log, in sequence order, and then goes on
-with new records. A timeout is 4,096 cycles in which records are
+with new records. A NAK, a timeout or the end of a link reset that comes
+during a resend starts the resend again from the first unacknowledged record.
+A timeout is 4,096 cycles in which records are
 outstanding and the acknowledged sequence does not advance. It is longer
-than sending all 256 records of a full log (819 ns) and a round trip.
+than sending all 256 records of a full log (819 ns) and a round trip. An
+acknowledgment taken in the cycle in which the timeout would expire wins, and
+the count starts again.
 A damaged start record is resent through the timeout, because the mirror's
 NAK of it carries the mirror's earlier epoch and is dropped.
 
@@ -350,6 +364,8 @@ other bits pass through unchanged. Descriptors leave in arrival order. A
 descriptor covers every host write to its line that was accepted in an
 earlier cycle. It leaves once every record that carries such a write has
 been acknowledged, and at once if its line was clean and not in flight. A
+lookup that meets the streamer's read of its line takes the same sequence
+number as its tag whichever goes first. A
 descriptor whose tag is at or behind the acknowledged sequence is free to
 leave, which covers a line still marked in flight whose record is already
 acknowledged but not yet retired. A
@@ -388,7 +404,8 @@ data (or the written data). Every other packet is passed on unchanged, in
 order. The error bit is set for an address that is not in the table below,
 and for an access that arrives while the core is in reset, which is then not
 carried out. ring_in_ready is low during a ring reset and while the node holds
-a packet that it has not passed on.
+a packet that it has not passed on. The response leaves in the place of its
+request, so the node keeps the order of the packets.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +421,7 @@ a packet that it has not passed on.
    * - 0x01
      - CONTROL
      - read, write
-     - bit 0 stream enable (1 after reset); at 0 the streamer starts no record
+     - bit 0 stream enable (1 after reset); at 0 the streamer starts no record, and a line that it took in the cycle of the write still becomes a record
    * - 0x02
      - STATUS
      - read
@@ -454,9 +471,12 @@ a packet that it has not passed on.
      - read, write clears
      - new records built, 16 bits, wrapping
 
-Writes to read-only registers are ignored without an error. Where a
+Writes to read-only registers are ignored without an error. A read returns
+the value from before any event of the same cycle. Where a
 clearing write and an event meet in one cycle, the event counts, so the
-counter reads 1 afterwards (and UE_LINE keeps the new line). A write to
+counter reads 1 afterwards (and UE_LINE keeps the new line). A host read and
+a streamer read that find errors in the same cycle count twice in CORRECTED
+or UNCORRECTABLE. A write to
 ECC_INJECT in the cycle in which a host write takes it arms it again.
 
 An armed ECC_INJECT is taken by the next host write that any bank takes.

@@ -33,17 +33,19 @@ $(eval $(call content_stamp,power,$(FLOW_BUILD)/floorplan/floorplan.odb $(FLOW_S
 $(eval $(call content_stamp,scan_swap,$(FLOW_BUILD)/floorplan/power.odb $(FLOW_SCRIPTS) flow/scan_swap.tcl))
 $(eval $(call content_stamp,global_place,$(FLOORPLAN) $(FLOW_SCRIPTS) flow/global_place.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,scan_stitch,$(FLOW_BUILD)/place/global.odb $(FLOW_SCRIPTS) flow/scan_stitch.tcl))
-$(eval $(call content_stamp,place,$(FLOW_BUILD)/place/stitched.odb $(FLOW_SCRIPTS) flow/place.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,place,$(FLOW_BUILD)/place/stitched.odb $(FLOW_SCRIPTS) flow/clocks.tcl flow/place.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,cts,$(PLACED) $(FLOW_SCRIPTS) flow/clocks.tcl flow/cts.tcl flow/skew_schedule.csv $(CONSTRAINTS)))
-$(eval $(call content_stamp,global_route,$(FLOW_BUILD)/cts/cts.odb $(FLOW_SCRIPTS) flow/global_route.tcl $(CONSTRAINTS)))
+$(eval $(call content_stamp,global_route,$(FLOW_BUILD)/cts/cts.odb $(FLOW_SCRIPTS) flow/clocks.tcl flow/global_route.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/route/global.odb $(FLOW_SCRIPTS) flow/route.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco,$(FLOW_BUILD)/route/maglic_cce.odb $(FLOW_SCRIPTS) flow/clocks.tcl flow/eco.tcl \
   flow/skew_schedule.csv $(CONSTRAINTS)))
 $(eval $(call content_stamp,gds,$(ROUTED).def flow/merge_gds.py))
 $(eval $(call content_stamp,image,$(FLOW_BUILD)/place/placed.def flow/image.tcl))
 $(eval $(call content_stamp,image_routed,$(ROUTED).def flow/image.tcl))
-$(eval $(call content_stamp,handoff,$(ROUTED).odb $(ROUTED).gds $(FLOW_SCRIPTS) flow/handoff.tcl flow/view.tcl \
-  $(CONSTRAINTS)))
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/one_corner.tcl flow/view.tcl flow/clock_arrivals.tcl flow/skew_report.py \
+  flow/hold_report.py flow/skew_schedule.csv
+$(eval $(call content_stamp,handoff,$(ROUTED).odb $(ROUTED).gds $(FLOW_BUILD)/eco/final.spef $(FLOW_SCRIPTS) \
+  $(HANDOFF_SCRIPTS) $(CONSTRAINTS)))
 
 flow-stamps-force:
 
@@ -126,24 +128,120 @@ flow-ci: $(ROUTED).odb
 	python3 flow/check_routed.py --reports $(FLOW_BUILD) --pending signoff/pending
 
 # hand-off views
-# each Liberty view and each mode's SDC is written in a session of its own, with one corner loaded
-handoff: $(HANDOFF)/maglic_cce.lef
-$(HANDOFF)/maglic_cce.lef: $(STAMPS)/handoff.sha256
-	@mkdir -p $(HANDOFF)
-	$(LAYOUT_ENV) HANDOFF=$(HANDOFF) $(call layout,flow/handoff.tcl) > $(HANDOFF)/handoff.log 2>&1 \
-	  || { tail -20 $(HANDOFF)/handoff.log; exit 1; }
-	for corner in SS TT FF; do \
-	  $(LAYOUT_ENV) VIEW_CORNER=$$corner VIEW_MODE=func VIEW_KIND=lib \
-	    VIEW_FILE=$(HANDOFF)/maglic_cce_$$(echo $$corner | tr A-Z a-z).lib $(call layout,flow/view.tcl) \
-	    > $(HANDOFF)/view_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/view_$$corner.log; exit 1; }; \
-	done
-	for mode in func shift; do \
-	  $(LAYOUT_ENV) VIEW_CORNER=SS VIEW_MODE=$$mode VIEW_KIND=sdc VIEW_FILE=$(HANDOFF)/maglic_cce_$$mode.sdc \
-	    $(call layout,flow/view.tcl) > $(HANDOFF)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF)/sdc_$$mode.log; exit 1; }; \
-	done
-	cp $(ROUTED).gds $(FLOW_BUILD)/eco/final.spef flow/skew_schedule.csv $(HANDOFF)/
-	cp $(FLOW_BUILD)/eco/reports/schedule.rpt $(FLOW_BUILD)/eco/reports/cells.rpt $(HANDOFF)/
+# each Liberty view, each mode's SDC and each corner's clock arrivals come from a session of its own, with one
+# corner loaded
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/maglic_cce,.v .lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc) \
+  $(addprefix $(HANDOFF)/maglic_cce,.odb .def .gds .spef) $(HANDOFF)/scan_chains.txt
+HANDOFF_REPORTS := $(HANDOFF)/skew_schedule.rpt $(HANDOFF)/hold_buffers.rpt
+
+.PHONY: check-abstract check-abstract-case abstract-case
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) check-abstract-case check-abstract
 	ls -l $(HANDOFF)
+
+# routed netlist, abstract and the instance list
+$(HANDOFF)/maglic_cce.lef $(HANDOFF)/maglic_cce.v $(HANDOFF)/reports/instances.tsv &: $(STAMPS)/handoff.sha256
+	@mkdir -p $(HANDOFF)/reports
+	$(LAYOUT_ENV) HANDOFF=$(HANDOFF) $(call layout,flow/handoff.tcl) > $(HANDOFF)/reports/handoff.log 2>&1 \
+	  || { rm -f $(HANDOFF)/maglic_cce.lef; tail -20 $(HANDOFF)/reports/handoff.log; exit 1; }
+	grep '^abstract:' $(HANDOFF)/reports/handoff.log
+
+# Liberty in func mode at SS, TT and FF
+$(HANDOFF)/maglic_cce_%.lib: $(STAMPS)/handoff.sha256
+	@mkdir -p $(HANDOFF)/reports
+	$(LAYOUT_ENV) VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_MODE=func VIEW_KIND=lib VIEW_FILE=$@ \
+	  $(call layout,flow/view.tcl) > $(HANDOFF)/reports/lib_$*.log 2>&1 \
+	  || { rm -f $@; tail -20 $(HANDOFF)/reports/lib_$*.log; exit 1; }
+
+# constraints of each mode, with the port budgets resolved on the final clock tree
+$(HANDOFF)/maglic_cce_%.sdc: $(STAMPS)/handoff.sha256
+	@mkdir -p $(HANDOFF)/reports
+	$(LAYOUT_ENV) VIEW_CORNER=SS VIEW_MODE=$* VIEW_KIND=sdc VIEW_FILE=$@ $(call layout,flow/view.tcl) \
+	  > $(HANDOFF)/reports/sdc_$*.log 2>&1 || { rm -f $@; tail -20 $(HANDOFF)/reports/sdc_$*.log; exit 1; }
+
+# routed database, GDS and the parasitics extracted from the final database
+$(addprefix $(HANDOFF)/maglic_cce.,odb def gds): $(HANDOFF)/maglic_cce.%: $(ROUTED).%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/maglic_cce.spef: $(ROUTED).odb
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_BUILD)/eco/final.spef $@
+
+# scan chain order
+$(HANDOFF)/scan_chains.txt: $(PLACED)
+	@mkdir -p $(HANDOFF)
+	cp $(FLOW_BUILD)/place/scan_chains.txt $@
+
+# skew schedule, planned against achieved
+# the arrivals are read with the parasitics of the last whole sign-off run where it has left them
+SIGNOFF_PARASITICS ?= build/signoff/maglic_cce/parasitics
+$(HANDOFF)/reports/arrivals_%.tsv: $(STAMPS)/handoff.sha256
+	@mkdir -p $(HANDOFF)/reports
+	$(LAYOUT_ENV) VIEW_CORNER=$* VIEW_FILE=$@ SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) \
+	  $(call layout,flow/clock_arrivals.tcl) \
+	  > $(HANDOFF)/reports/arrivals_$*.log 2>&1 || { rm -f $@; tail -20 $(HANDOFF)/reports/arrivals_$*.log; exit 1; }
+$(HANDOFF)/skew_schedule.rpt: $(addprefix $(HANDOFF)/reports/arrivals_,SS.tsv TT.tsv FF.tsv)
+	python3 flow/skew_report.py --arrivals $(HANDOFF)/reports --database $(ROUTED).odb --out $@
+
+# hold buffers, counted in the final database and against the repair logs of every stage
+$(HANDOFF)/hold_buffers.rpt: $(HANDOFF)/reports/instances.tsv
+	python3 flow/hold_report.py --instances $< --build $(FLOW_BUILD) --database $(ROUTED).odb --out $@ \
+	  $(hold_repair_log)
+
+# the abstract in a parent, with a stand-in for the PCS on the notch
+check-abstract: $(HANDOFF)/maglic_cce.lef $(HANDOFF)/maglic_cce.v $(ROUTED).def
+	@mkdir -p $(HANDOFF)/abstract
+	rm -f $(HANDOFF)/abstract/abstract_check.rpt
+	ABSTRACT_LEF=$(HANDOFF)/maglic_cce.lef ABSTRACT_OUTLINE=$(ROUTED).def ABSTRACT_NETLIST=$(HANDOFF)/maglic_cce.v \
+	  ABSTRACT_OUT=$(HANDOFF)/abstract ABSTRACT_PENDING=signoff/pending $(call layout,scripts/check_abstract.tcl) \
+	  > $(HANDOFF)/abstract/check.log 2>&1 \
+	  || { cat $(HANDOFF)/abstract/abstract_check.rpt 2>/dev/null || tail -20 $(HANDOFF)/abstract/check.log; exit 1; }
+	cat $(HANDOFF)/abstract/abstract_check.rpt
+
+# the same check must fail on an abstract whose obstructions cover the notch, and on nothing that does not follow
+# from that. The trimmed case also routes through a window trimmed to the minimum spacing.
+check-abstract-case:
+	@mkdir -p $(HANDOFF)/abstract_case
+	rm -f $(HANDOFF)/abstract_case/abstract_check.rpt
+	if ABSTRACT_LEF=tests/cases/abstract_full_obstruction.lef ABSTRACT_OUTLINE=tests/cases/abstract_full_obstruction.def \
+	  ABSTRACT_OUT=$(HANDOFF)/abstract_case $(call layout,scripts/check_abstract.tcl) \
+	  > $(HANDOFF)/abstract_case/check.log 2>&1; then \
+	  echo "FAIL: the abstract check passed tests/cases/abstract_full_obstruction.lef"; exit 1; fi
+	grep '^FAIL abstract_notch:' $(HANDOFF)/abstract_case/abstract_check.rpt
+	! grep '^FAIL' $(HANDOFF)/abstract_case/abstract_check.rpt | grep -v '^FAIL abstract_\(notch\|placement\|route\):'
+	@echo "the abstract check fails on tests/cases/abstract_full_obstruction.lef, as expected"
+	@mkdir -p $(HANDOFF)/abstract_windows
+	rm -f $(HANDOFF)/abstract_windows/abstract_check.rpt
+	if ABSTRACT_LEF=tests/cases/abstract_bad_windows.lef ABSTRACT_OUTLINE=tests/cases/abstract_bad_windows.def \
+	  ABSTRACT_OUT=$(HANDOFF)/abstract_windows $(call layout,scripts/check_abstract.tcl) \
+	  > $(HANDOFF)/abstract_windows/check.log 2>&1; then \
+	  echo "FAIL: the abstract check passed tests/cases/abstract_bad_windows.lef"; exit 1; fi
+	grep '^FAIL abstract_pin_reach: link_tx_.* with no open window to it: link_tx_valid$$' \
+	  $(HANDOFF)/abstract_windows/abstract_check.rpt
+	grep '^FAIL abstract_cover: open over the L outside the [0-9]* pin windows: M4 [0-9.]* um2$$' \
+	  $(HANDOFF)/abstract_windows/abstract_check.rpt
+	! grep '^FAIL' $(HANDOFF)/abstract_windows/abstract_check.rpt | grep -v '^FAIL abstract_\(pin_reach\|cover\):'
+	@echo "the abstract check fails on tests/cases/abstract_bad_windows.lef, as expected"
+	@mkdir -p $(HANDOFF)/abstract_trimmed
+	rm -f $(HANDOFF)/abstract_trimmed/abstract_check.rpt
+	if ABSTRACT_LEF=tests/cases/abstract_trimmed_windows.lef ABSTRACT_OUTLINE=tests/cases/abstract_trimmed_windows.def \
+	  ABSTRACT_OUT=$(HANDOFF)/abstract_trimmed $(call layout,scripts/check_abstract.tcl) \
+	  > $(HANDOFF)/abstract_trimmed/check.log 2>&1; then \
+	  echo "FAIL: the abstract check passed tests/cases/abstract_trimmed_windows.lef"; exit 1; fi
+	grep '^FAIL abstract_pin_reach: link_tx_.* no open window to it: link_tx_valid, 1 of them trimmed .*(link_tx_clk)$$' \
+	  $(HANDOFF)/abstract_trimmed/abstract_check.rpt
+	grep '^FAIL abstract_pin_reach: link_rx_.* with no open window to it: link_rx_valid$$' \
+	  $(HANDOFF)/abstract_trimmed/abstract_check.rpt
+	grep '^PASS abstract_route: .*(link_tx_clk, .* 0 router violations$$' $(HANDOFF)/abstract_trimmed/abstract_check.rpt
+	! grep '^FAIL' $(HANDOFF)/abstract_trimmed/abstract_check.rpt | grep -v '^FAIL abstract_pin_reach:'
+	@echo "the abstract check fails on tests/cases/abstract_trimmed_windows.lef, as expected, and routes link_tx_clk"
+
+# regenerates the cases from the current abstract
+abstract-case: $(HANDOFF)/maglic_cce.lef $(ROUTED).def
+	for case in full_obstruction bad_windows trimmed_windows; do \
+	  python3 scripts/abstract_case.py --case $$case --lef $(HANDOFF)/maglic_cce.lef --def $(ROUTED).def \
+	    --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --out tests/cases/abstract_$$case || exit 1; \
+	done
 
 # placed layout picture
 # drawn large enough for the cells to show, then reduced

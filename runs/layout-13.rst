@@ -92,7 +92,7 @@ its 13 M9 pin shapes.
 ============================  ====================  ====================
 Rail                          Layout 12             Build 13c
 ============================  ====================  ====================
-VDD                           passed, not kept      2.164% (15.1 mV)
+VDD                           2.20% (15.4 mV)       2.164% (15.1 mV)
 VSS                           3.066% (21.5 mV)      2.366% (16.6 mV)
 worst place                   u_release_gate.u_     u_dirty_queue.u_
                               queue0                ring0
