@@ -109,7 +109,7 @@ Second review
      - Lookups every cycle kept the write-back buffer from draining, leaving no entry for the streamer's write-back.
      - high
      - A drain wins over host writes, retires and lookups while no more than the reserved entry is free.
-     - testbench run hotline (lookups every cycle to one bank); the pipeline model holds the rule but did not show the fault at its size
+     - testbench run hotline (lookups every cycle to one bank); pipeline model (no_drain_priority)
    * - S5
      - A line with an uncorrectable ECC error was replicated as good data.
      - high

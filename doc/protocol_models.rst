@@ -61,25 +61,44 @@ The model checks these properties:
 Pipeline model
 --------------
 
-bank_pipeline.m is one bank, cycle by cycle. In R the arbiter picks the
-state port's user and the address compare is made against the request in M,
-the write-data register and the write-back buffer. In M the select takes the
-state from the write-data register, the buffer or the macro's read data, and
-the merge result goes into the write-data register. In C that register goes
-into the buffer, merging with an entry of the same line. The dirty flip-flops
-decide whether a host write needs the state port. The arbiter order is the
-stream read, a drain while no more than the reserved entry is free, the host
-write, a retire and a lookup, and a drain in any cycle that leaves the state
-port free. Every state update is also applied, in R order, to a reference
-array, and each result in M must equal the reference's.
+bank_pipeline.m is one bank, cycle by cycle, and follows the bank's RTL. In
+R the arbiter picks the state port's user, the address is compared with the
+request in M and with the write-back buffer, and a request that writes back
+is given its entry: the entry of its line, or a free one. In M the select
+takes the state from that entry or from the macro's read data, and the merge
+result is written into the entry at the end of the cycle. The dirty
+flip-flops decide whether a host write needs the state port. The arbiter
+order is the stream read, a drain while no more than the reserved entry is
+free, the host write, a retire and a lookup, and a drain in any cycle that
+leaves the state port free. The used count behind both thresholds includes
+the entry that the write-back in M will take. A drain takes the oldest entry
+that M is not writing. The bank takes the lowest-numbered one instead, which
+changes only the order in which lines reach the macro. Every state update is
+also applied, in R order, to a reference array, and each result in M must
+equal the reference's.
 
 The properties are that every merge result and every lookup equal the
 reference, the line state outside the pipeline equals the reference, a write
 that the dirty flip-flop treats as a write to a dirty line finds the line
 dirty, a lookup never issues ahead of a write that its descriptor covers, the
-streamer issues in every cycle that it asks and its write-back always finds
-a buffer entry, and a bank with pending work issues a request or a drain
+streamer issues in every cycle that it asks, every write-back finds an entry
+when it leaves R, and a bank with pending work issues a request or a drain
 within four cycles once new requests stop.
+
+Lookups in every cycle keep the state port busy, so without the drain
+priority the buffer stops draining once it is nearly full (Design review,
+Second review, S4). The model shows this at four lines and three entries,
+the smallest size at which it can happen. Two entries hold write-backs, the
+streamer's write-back takes the reserved entry, lookups take the state port
+in each of the next four cycles, and the streamer's next read finds no free
+entry (no_drain_priority). With two entries a write to a clean line needs an
+empty buffer, so the dirty queue never gets ahead of the streamer, and with
+three lines every write-back finds the entry of its own line or a free one.
+Runs with the drain priority removed at three lines and three entries, and at
+five lines and two entries, find no error. The starvation shows as a write-back
+without an entry, so no bounded wait is needed to catch it. A bound on the age
+of the oldest entry would not hold in the design, because an entry stays in a
+buffer below the threshold for as long as lookups take every cycle.
 
 Sizes
 -----
@@ -121,20 +140,20 @@ Sizes
      - the stale-acknowledgment cases need two epochs behind the current one
    * - pipeline
      - lines
-     - 3
-     - two buffer entries and a third line for the streamer
+     - 4
+     - a full buffer of three lines and a fourth for the streamer's next read
    * - pipeline
      - buffer
-     - 2, one kept for the streamer
-     - the threshold structure of the eight-entry buffer with one shared entry
+     - 3, one kept for the streamer
+     - the threshold structure of the eight-entry buffer, and the smallest at which lookups can starve the drain
    * - pipeline
      - version range
      - 2
      - with one record kept for retiring, a line advances at most once while its record waits
    * - pipeline
      - sequence range
-     - 2
-     - the bank only copies the sequence, so parity shows a lost or doubled update
+     - 1 (not followed)
+     - a range of 2 finds no error but takes 87,812,932 states and 422 s, past the time limit
    * - pipeline
      - records kept for retiring
      - 1
@@ -168,13 +187,17 @@ What the models leave out
   behind the streamer.
 * A log of four entries, an eight-entry write-back buffer and more than one
   record retired per bank.
-* At the pipeline model's size no counterexample was found with the drain
-  priority removed, with the reserved entry removed, with retires allowed to
-  take the reserved entry, or with the host threshold counting only entries
-  already in the buffer. A run of the drain variant with three entries and four
-  lines found none in 150 s and did not finish. These buffer rules are
-  therefore not shown by the models, and rest on the sustained workload and
-  backpressure runs of the testbench.
+* Sequence numbers in the pipeline model. A clean write sets a line's
+  sequence number and advances its version in the same update, and both pass
+  through the same select and merge, so a stale or lost state still shows in
+  the version, dirty and in_flight bits. A state that is stale by two clean
+  writes of the line has the right version, and is caught only where its
+  dirty or in_flight bit differs.
+* The need for the reserved entry and for the retire threshold. While the
+  drain priority holds, a nearly full buffer keeps host writes and retires off
+  the state port anyway, so the variants that clear RESERVE_FOR_STREAMER or
+  RETIRE_KEEPS_RESERVE explore exactly the normal model's states. These rules
+  rest on the testbench runs workload and hotline.
 
 Rules that the specification must hold
 --------------------------------------
@@ -214,26 +237,32 @@ variant of ``make model-variants``.
    rolls the mirror back after the block has counted later records as
    acknowledged (mirror_restarts_on_start).
 #. In the bank, the address compare in R matches only requests that write
-   back, since a lookup leaves the write-data register empty
-   (compare_lookups_too).
-#. A lookup or state request in the cycle after a write to its line takes the
-   state from the write-data register or the buffer (no_bypass).
+   back, since a lookup writes no buffer entry (compare_lookups_too).
+#. A request to a line whose newest state is in M or in the buffer takes the
+   state from the line's buffer entry, not from the macro (no_bypass).
 #. The streamer clears a line's dirty flip-flop in R, in the cycle of its
    read, so a host write in the next cycle finds the line clean
    (dirty_cleared_in_m).
 #. A lookup waits while a host write to its line, accepted before its
    descriptor, has not left R, even when that write is held by another bank
    (lookup_passes_write).
-#. Retires keep the reserved buffer entry free as host writes do, and the
-   thresholds count write-backs in M and in the write-data register. The
-   model holds these rules but does not show that they are needed.
-#. A drain and a write-back may use the same entry on one edge.
+#. While no more than the reserved entry is free, a drain goes ahead of host
+   writes, retires and lookups, so lookups in every cycle cannot keep the
+   buffer full (no_drain_priority).
+#. The thresholds count the entry that the write-back in M will take, because
+   every write-back's entry is chosen in R (count_buffer_only).
+#. Retires keep the reserved buffer entry free as host writes do. The model
+   holds this rule but does not show that it is needed.
+#. A drain never takes the entry that the write-back in M is writing.
 
 Results
 -------
 
 Both models were run with Rumur 2025.02.02 (Debian package), four threads,
 ``--deadlock-detection stuck``, compiled with ``cc -std=c11 -O2 -mcx16``.
+Times are wall-clock times on a machine shared with other jobs. The state
+count of a failing variant changes from run to run with the order in which
+the four threads reach the error.
 
 .. list-table::
    :header-rows: 1
@@ -247,12 +276,12 @@ Both models were run with Rumur 2025.02.02 (Debian package), four threads,
      - no error
      - 10,768,804
      - 64,595,446
-     - 32 s
+     - 38 s
    * - bank_pipeline
      - no error
-     - 6,792,749
-     - 23,273,463
-     - 17 s
+     - 33,234,157
+     - 104,817,140
+     - 167 s
 
 .. list-table::
    :header-rows: 1
@@ -261,55 +290,95 @@ Both models were run with Rumur 2025.02.02 (Debian package), four threads,
      - Mechanism removed
      - Counterexample
      - Directed test
+     - States
+     - Time
    * - plan_start_gate
      - epoch check; every acknowledgment dropped until the start ACK with its start bit echoed
      - the ACK of the previous epoch's start record, still on the link, is taken after a core reset before the new start record reaches the mirror
      - protocol_stale_start_ack
+     - 10,520
+     - <1 s
    * - no_timeout
      - resend timeout
      - the ACK of the only record is damaged and nothing follows, so replication stops
      - protocol_lost_last_ack, protocol_damaged_start_record
+     - 1,379
+     - <1 s
    * - no_ack_crc
      - CRC on acknowledgments
      - a damaged ACK 0 reads as ACK 1 and is taken while the mirror holds only record 0
      - protocol_damaged_ack
+     - 821
+     - <1 s
    * - entry_freed_on_ack
      - walk before reuse
      - the streamer writes a new record into the entry that the walk has not read, the walk frees the new one, and it is later sent from the freed entry
      - protocol_log_entry_reuse
+     - 1,666
+     - <1 s
    * - no_version_check
      - version compare in the walk
      - ACK of the first record of a line clears in_flight while its second record is out, and a descriptor leaves at once
      - protocol_retire_version
+     - 14,589
+     - <1 s
    * - no_filler
      - frame closed by a filler
      - one write on an idle engine, its record is never sent
      - protocol_lone_record
+     - 159
+     - <1 s
    * - send_behind_ack
      - resend position follows acknowledgments
      - after a timeout an ACK passes the resend position and the next frame is read from a freed entry
      - protocol_ack_during_resend
+     - 2,017
+     - <1 s
    * - no_wait_scan
      - wait-flag clearing
      - a descriptor tagged with an already acknowledged record waits at the head while the acknowledged sequence moves more than half the range, and is never released
      - protocol_stale_tag_at_lookup
+     - 7,023,835
+     - 23 s
    * - mirror_restarts_on_start
      - mirror's epoch test on start records
      - a resent start record reaches the mirror after the block took ACK of a later record, and rolls the mirror's line back
      - protocol_duplicate_start
+     - 4,233
+     - <1 s
    * - lookup_passes_write
      - lookup waits for covered writes
      - a write held by another bank, then a descriptor for its line, and the lookup issues first
      - protocol_write_then_descriptor
+     - 25
+     - <1 s
    * - no_bypass
      - bypass select
-     - a lookup one cycle behind a write to a clean line reads the stale state
+     - a read of a line whose clean write still waits in the buffer takes the stale state from the macro
      - protocol_lookup_after_clean_write
+     - 61
+     - <1 s
    * - compare_lookups_too
      - compare only against write-backs
-     - a request behind a lookup of its line selects the empty write-data register
+     - a write behind a lookup of its line selects a buffer entry that the lookup never wrote
      - protocol_request_behind_lookup
+     - 109
+     - <1 s
    * - dirty_cleared_in_m
      - dirty flip-flop cleared in R
      - a write in the cycle after the streamer's read finds the flip-flop still set and skips the state update, so its data misses the record
      - protocol_write_after_stream_read
+     - 218
+     - <1 s
+   * - no_drain_priority
+     - drain ahead of host writes, retires and lookups while no more than the reserved entry is free
+     - two entries hold write-backs, the streamer's write-back takes the reserved one, lookups in the next four cycles keep the drain out, and the streamer's next read finds no free entry
+     - testbench run hotline (writes and a lookup every cycle to one bank)
+     - 3,594,236
+     - 14 s
+   * - count_buffer_only
+     - the write-back in M counted in the thresholds
+     - with one entry held and a clean write in M, a second clean write is taken, and the streamer's read in the next cycle finds no free entry
+     - none
+     - 7,797
+     - <1 s

@@ -23,7 +23,9 @@ PIPELINE_VARIANTS := \
   lookup_passes_write:LOOKUP_WAITS_FOR_WRITE \
   no_bypass:BYPASS \
   compare_lookups_too:COMPARE_WRITEBACKS_ONLY \
-  dirty_cleared_in_m:DIRTY_CLEARED_IN_R
+  dirty_cleared_in_m:DIRTY_CLEARED_IN_R \
+  no_drain_priority:DRAIN_PRIORITY \
+  count_buffer_only:COUNT_PENDING_WRITEBACKS
 
 .PHONY: model model-variants
 
@@ -55,6 +57,7 @@ model-variants:
 	  timeout $(MODEL_TIME_LIMIT) $(MODEL_DIR)/variants/$$name > $(MODEL_DIR)/variants/$$name.log 2>&1; \
 	  if grep -q "error(s) found" $(MODEL_DIR)/variants/$$name.log; then \
 	    echo "$$name: $$(grep -A2 'error trace for' $(MODEL_DIR)/variants/$$name.log | tail -n 1 | sed 's/^[[:space:]]*//')"; \
+	    echo "  $$(grep 'states, .* rules fired' $(MODEL_DIR)/variants/$$name.log | tail -n 1 | sed 's/^[[:space:]]*//')"; \
 	  else \
 	    echo "$$name: no counterexample"; return 1; \
 	  fi; \

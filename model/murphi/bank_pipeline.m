@@ -1,11 +1,12 @@
 -- one bank's state pipeline; each firing of "clock" is one core cycle
 
 const
-  LINES: 3;
-  BUFFER: 2;
+  LINES: 4;
+  BUFFER: 3;
   RESERVED: 1;
   VERSIONS: 2;
-  SEQS: 2;
+  -- sequence numbers are not followed, because a range of 2 runs past the time limit
+  SEQS: 1;
   RECORDS: 1;
   STREAM_PERIOD: 5;
   STALL_LIMIT: 4;
@@ -21,12 +22,12 @@ const
   DIRTY_CLEARED_IN_R: true;
 
 type
-  line_t: 0..LINES-1;
+  line_t: scalarset(LINES);
   version_t: 0..VERSIONS-1;
   seq_t: 0..SEQS-1;
   buffer_index_t: 0..BUFFER-1;
   kind_t: enum {STREAM, HOST, RETIRE, LOOKUP};
-  source_t: enum {MACRO, WRITE_DATA, BUFFER_ENTRY};
+  source_t: enum {MACRO, BUFFER_ENTRY};
 
   state_t: record
     version: version_t;
@@ -60,9 +61,6 @@ var
   dirty_ff: array [line_t] of boolean;
   buffer: array [buffer_index_t] of entry_t;
   buffer_count: 0..BUFFER;
-  write_data: entry_t;
-  write_data_valid: boolean;
-  write_data_stream: boolean;
   m_stage: stage_t;
   m_valid: boolean;
   next_seq: seq_t;
@@ -99,41 +97,36 @@ begin
   return BUFFER;
 end;
 
--- buffer entries held, and those that write-backs already issued will take
-function entries_used(): 0..BUFFER + 2;
-var
-  used: 0..BUFFER + 2;
+function m_writes(): boolean;
 begin
-  used := buffer_count;
-  if COUNT_PENDING_WRITEBACKS then
-    if write_data_valid & buffer_slot(write_data.line) = BUFFER then
-      used := used + 1;
-    end;
-    if m_valid & m_stage.kind != LOOKUP & buffer_slot(m_stage.line) = BUFFER
-       & !(write_data_valid & write_data.line = m_stage.line) then
-      used := used + 1;
-    end;
-  end;
-  return used;
+  return m_valid & m_stage.kind != LOOKUP;
 end;
 
-function room_for_writeback(keep_reserve: boolean): boolean;
+-- the write-back in M needs a new entry
+function m_allocates(): boolean;
+begin
+  return m_writes() & buffer_slot(m_stage.line) = BUFFER;
+end;
+
+-- the bank drains the oldest entry that M is not writing
+function drain_candidate(): 0..BUFFER;
+begin
+  for i: buffer_index_t do
+    if i < buffer_count then
+      if !(m_writes() & buffer[i].line = m_stage.line) then
+        return i;
+      end;
+    end;
+  end;
+  return BUFFER;
+end;
+
+function room_for_writeback(used: 0..BUFFER + 1; keep_reserve: boolean): boolean;
 begin
   if keep_reserve & RESERVE_FOR_STREAMER then
-    return entries_used() + RESERVED < BUFFER;
+    return used + RESERVED < BUFFER;
   else
-    return entries_used() < BUFFER;
-  end;
-end;
-
-function newest(l: line_t): state_t;
-begin
-  if write_data_valid & write_data.line = l then
-    return write_data.state;
-  elsif buffer_slot(l) < BUFFER then
-    return buffer[buffer_slot(l)].state;
-  else
-    return macro[l];
+    return used < BUFFER;
   end;
 end;
 
@@ -159,23 +152,30 @@ begin
   return result;
 end;
 
--- R stage: macro read, address compare, reference update
-procedure issue(var next_m: stage_t; kind: kind_t; l: line_t; retire_version: version_t);
+-- R stage: macro read, address compare, entry choice, reference update
+procedure issue(var next_m: stage_t; kind: kind_t; l: line_t; retire_version: version_t; taken: 0..BUFFER + 1);
+var
+  hit: boolean;
 begin
   next_m.kind := kind;
   next_m.line := l;
   next_m.read_data := macro[l];
   next_m.retire_version := retire_version;
 
-  if BYPASS & m_valid & m_stage.line = l & (COMPARE_WRITEBACKS_ONLY -> m_stage.kind != LOOKUP) then
-    next_m.source := WRITE_DATA;
-  elsif BYPASS & ((write_data_valid & write_data.line = l) | buffer_slot(l) < BUFFER) then
+  -- the write-back's entry is chosen here, so a full buffer loses it
+  hit := (m_writes() & m_stage.line = l) | buffer_slot(l) < BUFFER;
+  if kind = STREAM then
+    assert hit | taken < BUFFER "streamer write-back finds the buffer full";
+  elsif kind != LOOKUP then
+    assert hit | taken < BUFFER "write-back finds the buffer full";
+  end;
+
+  if BYPASS & ((m_valid & m_stage.line = l & (COMPARE_WRITEBACKS_ONLY -> m_stage.kind != LOOKUP))
+               | buffer_slot(l) < BUFFER) then
     next_m.source := BUFFER_ENTRY;
+    undefine next_m.read_data;
   else
     next_m.source := MACRO;
-  end;
-  if next_m.source != MACRO then
-    undefine next_m.read_data;
   end;
 
   next_m.expected := update(kind, reference[l], retire_version, reference_seq);
@@ -184,6 +184,7 @@ begin
   end;
   if kind != LOOKUP then
     reference[l] := next_m.expected;
+    undefine macro[l];
   end;
 end;
 
@@ -210,16 +211,30 @@ begin
   undefine records[record_count];
 end;
 
-procedure drain_oldest();
+procedure drain(index: buffer_index_t);
 begin
-  macro[buffer[0].line] := buffer[0].state;
+  macro[buffer[index].line] := buffer[index].state;
   for i: buffer_index_t do
-    if i + 1 < buffer_count then
+    if i >= index & i + 1 < buffer_count then
       buffer[i] := buffer[i + 1];
     end;
   end;
   buffer_count := buffer_count - 1;
   undefine buffer[buffer_count];
+end;
+
+procedure write_back(l: line_t; s: state_t);
+var
+  slot: 0..BUFFER;
+begin
+  slot := buffer_slot(l);
+  if slot < BUFFER then
+    buffer[slot].state := s;
+  else
+    buffer[buffer_count].line := l;
+    buffer[buffer_count].state := s;
+    buffer_count := buffer_count + 1;
+  end;
 end;
 
 startstate "after the clearing sweep"
@@ -234,9 +249,6 @@ begin
   end;
   undefine buffer;
   buffer_count := 0;
-  undefine write_data;
-  write_data_valid := false;
-  write_data_stream := false;
   undefine m_stage;
   m_valid := false;
   next_seq := 0;
@@ -290,7 +302,7 @@ ruleset l: line_t do
 end;
 
 rule "acknowledgment arrives"
-  acked_count < record_count
+  !calm & acked_count < record_count
 ==>
 begin
   acked_count := acked_count + 1;
@@ -314,10 +326,12 @@ var
   next_m_valid: boolean;
   state_port_busy: boolean;
   data_port_busy: boolean;
-  drain: boolean;
+  taken: 0..BUFFER + 1;
+  used: 0..BUFFER + 1;
+  drain_index: 0..BUFFER;
+  slot: 0..BUFFER;
   source: state_t;
   result: state_t;
-  issued: boolean;
   stream_issued: boolean;
   data_write: boolean;
   pending: boolean;
@@ -325,20 +339,30 @@ begin
   if calm then
     acked_count := record_count;
   end;
-  pending := host_valid | lookup_valid | dirty_count > 0 | record_count > 0 | buffer_count > 0
-             | m_valid | write_data_valid;
+  pending := host_valid | lookup_valid | dirty_count > 0 | record_count > 0 | buffer_count > 0 | m_valid;
+
+  -- occupancy seen by R
+  taken := buffer_count;
+  if m_allocates() then
+    taken := taken + 1;
+  end;
+  if COUNT_PENDING_WRITEBACKS then
+    used := taken;
+  else
+    used := buffer_count;
+  end;
 
   -- R: arbiter, in priority order
   undefine next_m;
   next_m_valid := false;
   state_port_busy := false;
   data_port_busy := false;
-  drain := false;
+  drain_index := BUFFER;
   stream_issued := false;
   data_write := false;
 
   if dirty_count > 0 & stream_wait = 0 then
-    issue(next_m, STREAM, dirty_queue[0], 0);
+    issue(next_m, STREAM, dirty_queue[0], 0, taken);
     next_m_valid := true;
     if DIRTY_CLEARED_IN_R then
       dirty_ff[dirty_queue[0]] := false;
@@ -349,31 +373,36 @@ begin
     stream_issued := true;
   end;
 
-  if DRAIN_PRIORITY & !state_port_busy & buffer_count > 0 & BUFFER - buffer_count <= RESERVED then
-    drain := true;
+  -- retires and lookups wait while no more than the reserved entry is free
+  if DRAIN_PRIORITY & !state_port_busy & used + RESERVED >= BUFFER then
+    drain_index := drain_candidate();
     state_port_busy := true;
   end;
 
   if host_valid & host_at_bank & !data_port_busy then
     if dirty_ff[host_line] then
       assert reference[host_line].dirty "write skipped the state update of a clean line";
+      lookup_covers_write := lookup_covers_write & lookup_line != host_line;
       host_valid := false;
+      undefine host_line;
+      host_at_bank := false;
       data_port_busy := true;
       data_write := true;
-      lookup_covers_write := lookup_covers_write & lookup_line != host_line;
-    elsif !state_port_busy & room_for_writeback(true) then
-      issue(next_m, HOST, host_line, 0);
+    elsif !state_port_busy & room_for_writeback(used, true) then
+      issue(next_m, HOST, host_line, 0, taken);
       next_m_valid := true;
       dirty_ff[host_line] := true;
+      lookup_covers_write := lookup_covers_write & lookup_line != host_line;
       host_valid := false;
+      undefine host_line;
+      host_at_bank := false;
       state_port_busy := true;
       data_port_busy := true;
-      lookup_covers_write := lookup_covers_write & lookup_line != host_line;
     end;
   end;
 
-  if !state_port_busy & acked_count > 0 & room_for_writeback(RETIRE_KEEPS_RESERVE) then
-    issue(next_m, RETIRE, records[0].line, records[0].version);
+  if !state_port_busy & acked_count > 0 & room_for_writeback(used, RETIRE_KEEPS_RESERVE) then
+    issue(next_m, RETIRE, records[0].line, records[0].version, taken);
     next_m_valid := true;
     pop_record();
     state_port_busy := true;
@@ -382,15 +411,15 @@ begin
   if !state_port_busy & lookup_valid
      & (LOOKUP_WAITS_FOR_WRITE -> !(host_valid & host_line = lookup_line)) then
     assert !lookup_covers_write "lookup issued ahead of a write that its descriptor covers";
-    issue(next_m, LOOKUP, lookup_line, 0);
+    issue(next_m, LOOKUP, lookup_line, 0, taken);
     next_m_valid := true;
     lookup_valid := false;
+    undefine lookup_line;
     state_port_busy := true;
   end;
 
-  if !state_port_busy & buffer_count > 0 then
-    drain := true;
-    state_port_busy := true;
+  if !state_port_busy then
+    drain_index := drain_candidate();
   end;
 
   -- M: select and merge
@@ -398,12 +427,10 @@ begin
     switch m_stage.source
     case MACRO:
       source := m_stage.read_data;
-    case WRITE_DATA:
-      assert write_data_valid & write_data.line = m_stage.line "bypass from an empty write-data register";
-      source := write_data.state;
     case BUFFER_ENTRY:
-      assert buffer_slot(m_stage.line) < BUFFER "bypass from a missing buffer entry";
-      source := buffer[buffer_slot(m_stage.line)].state;
+      slot := buffer_slot(m_stage.line);
+      assert slot < BUFFER "bypass from a missing buffer entry";
+      source := buffer[slot].state;
     end;
     result := update(m_stage.kind, source, m_stage.retire_version, next_seq);
     assert result = m_stage.expected "line state differs from the reference";
@@ -426,34 +453,13 @@ begin
     end;
   end;
 
-  -- C and drain: the drained entry is free for the write-back of the same edge
-  if drain then
-    drain_oldest();
+  -- edge: drain, and the merge result into its entry
+  if drain_index < BUFFER then
+    drain(drain_index);
   end;
-  if write_data_valid then
-    if buffer_slot(write_data.line) < BUFFER then
-      buffer[buffer_slot(write_data.line)].state := write_data.state;
-    elsif buffer_count < BUFFER then
-      buffer[buffer_count] := write_data;
-      buffer_count := buffer_count + 1;
-    elsif write_data_stream then
-      error "streamer write-back finds the buffer full";
-    else
-      error "write-back finds the buffer full";
-    end;
+  if m_writes() then
+    write_back(m_stage.line, result);
   end;
-
-  if m_valid & m_stage.kind != LOOKUP then
-    write_data.line := m_stage.line;
-    write_data.state := result;
-    write_data_valid := true;
-    write_data_stream := m_stage.kind = STREAM;
-  else
-    undefine write_data;
-    write_data_valid := false;
-    write_data_stream := false;
-  end;
-  issued := next_m_valid | drain | data_write;
   m_stage := next_m;
   m_valid := next_m_valid;
 
@@ -464,7 +470,7 @@ begin
   end;
 
   -- a calm bank with work must issue something at least every few cycles
-  if calm & pending & !issued & stream_wait = 0 then
+  if calm & pending & !next_m_valid & drain_index = BUFFER & !data_write & stream_wait = 0 then
     assert stall_cycles + 1 < STALL_LIMIT "calm bank makes no progress";
     stall_cycles := stall_cycles + 1;
   else
@@ -472,15 +478,22 @@ begin
   end;
 end;
 
+-- the newest copy of every line outside M
 function agrees(l: line_t): boolean;
 var
-  view: state_t;
+  slot: 0..BUFFER;
 begin
-  view := newest(l);
-  return view = reference[l];
+  if m_writes() & m_stage.line = l then
+    return true;
+  end;
+  slot := buffer_slot(l);
+  if slot < BUFFER then
+    return buffer[slot].state = reference[l];
+  end;
+  return macro[l] = reference[l];
 end;
 
 invariant "line state agrees with the reference"
   forall l: line_t do
-    (m_valid & m_stage.kind != LOOKUP & m_stage.line = l) | agrees(l)
+    agrees(l)
   end;
