@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 CONFIG := signoff/maglic_cce.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -25,7 +26,7 @@ early-check: $(FLOW_BUILD)/place/placed.def
 
 signoff: gds
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k measure scan-flush four-state equiv || status=1; \
 	exit $$status
 

@@ -1,6 +1,10 @@
 include = "signoff/maglic_cce.limits.toml"
 design = "design.json"
 
+# the constraint audit traces every port on one thread, and on layout 13 it had reached port 1,573 of 1,647 of its
+# second pass when the 60 minutes of a patience of 3 ran out
+patience = 5
+
 [files]
 synth = "build/flow/synth/maglic_cce.v"
 def = "build/flow/eco/maglic_cce.def"
