@@ -1,0 +1,54 @@
+Whole sign-off runs of layout 13
+================================
+
+Layout 13 was built from clean checkouts with an empty build folder, and every build gave the same routed DEF
+(sha256 5eaf6724...) as the build 13c of runs/layout-13.rst. Each run below was alone on the machine apart from
+short hand-off jobs.
+
+Run 1: commit 6eb216b, with --record
+-------------------------------------
+
+The checkout lay outside the project's workspace, so the lock check had no locked limits to compare with and
+was not applicable. ``make gds`` took 7 minutes, ``signoff run signoff/maglic_cce.toml -j 8 --record`` 73
+minutes, and ``make -k measure scan-flush four-state equiv`` 3 minutes on the same build. ::
+
+   ERROR sdc          error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+   ERROR exceptions   (the same)
+   ERROR clocks       (the same)
+   ERROR constrained  (the same)
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_line=4.999 bench_host_accesses_per_cycle=0.876 synth_cells=81755
+     die_area_um2=1.0161e+05 cell_area_um2=14944 power_mw=274.09 period_ns=0.7407
+     setup_slack_ns=0.008537 hold_slack_ns=0.005499
+   SIGNOFF FAIL maglic_cce (not signed off): 23 passed; failed: clocks, sdc, constrained, exceptions;
+     not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The four failures are one time-out. The sdc, clocks, constrained and exceptions checks share one audit of the
+constraints, which traces the paths of every port in both modes on one thread. In func mode it had reached
+port 1,573 of 1,647 of its second pass when its 60 minutes ran out, so it needs about 65. Layout 12's run
+had finished it in time, when the idle scan ports were not yet constrained in func. The configuration now
+sets patience = 5, which gives the audit 100 minutes. No limit or constraint changed.
+
+Every other check passed, among them slack (setup +8.5 ps at func/SS, hold +5.5 ps at shift/FF), electrical
+(every port buffered), ir (VDD 2.164%, VSS 2.366%), drc, lvs, equiv, gatesim, bench (19 runs), coverage
+(100% of lines and branches) and mutants (29 of 30, and 19 of 20 control mutants). The project's own checks
+passed:
+
+::
+
+   insertion_delay_ps           361.7  <= 380 at SS                 pass
+   clock_skew_ps SS              36.3  <= 60                        pass
+   clock_skew_ps TT              31.2  <= 60                        pass
+   clock_skew_ps FF              29.0  <= 60                        pass
+   skew_schedule_ps              12.6  <= 15 of plan at SS          pass
+   hold_buffer_area_pct          4.66  < 7                          pass
+   slvt_cells_pct               15.43  <= 25                        pass
+   utilization_pct               63.3  63 +/- 1                     pass
+   SCAN FLUSH PASS: 40 chains, 553 shift cycles, lengths 107 to 489
+   four-state rtl: PASS, four-state netlist: PASS
+   equivalence: PASS, build/flow/eco/maglic_cce.def against the RTL at BANKS=2
+
+``make handoff`` on the same build, with the hand-off scripts of commit f753955, wrote the views and the
+reports copied to runs/handoff: the skew schedule with the run's own SS, TT and FF parasitics (30 macro
+clock pins within 11.9 ps of plan at SS, core flops 361.4 ps latest at SS), the hold buffers (8,188 cells,
+695.8 um2, 4.66% of 14,944.1 um2) and the abstract check (22 of 22 items passed).
