@@ -52,3 +52,25 @@ passed:
 reports copied to runs/handoff: the skew schedule with the run's own SS, TT and FF parasitics (30 macro
 clock pins within 11.9 ps of plan at SS, core flops 361.4 ps latest at SS), the hold buffers (8,188 cells,
 695.8 um2, 4.66% of 14,944.1 um2) and the abstract check (22 of 22 items passed).
+
+Run 2: commit f753955, make signoff SIGNOFF_ARGS=--release
+----------------------------------------------------------
+
+The checkout lay beside the project's workspace, so the lock check compared the locked limits and passed.
+``make signoff SIGNOFF_ARGS=--release`` took 80 minutes in all: the layout from synthesis, the whole
+sign-off run with the release bars (69 minutes) and the project's own checks. ::
+
+   PASS  exceptions   3 of 3 items passed, 4112 s
+   PASS  constrained  19 of 19 items passed, 4113 s
+   PASS  clocks       19 of 19 items passed, 4113 s
+   PASS  sdc          24 of 24 items passed, 4115 s
+   FAIL  record       14 of 15 items passed, 0 s
+           fail listed: 4 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints,
+           exceptions, max_delays_ns, timed_endpoints
+   SIGNOFF FAIL maglic_cce (not signed off): 28 passed; failed: record;
+     not applicable: frozen, antenna, rebuilt, levels, faults
+
+With 100 minutes the constraint audit finished in about 61, and sdc, clocks, constrained and exceptions passed,
+which also confirms the scan port fix of commit 2d8fdb8 in a whole run. The one failure is the record
+itself: run 1 could not write the four figures of the audit, because its audit had timed out. Every figure
+that both runs wrote agreed within the record's tolerance. The project's own checks gave the same lines as in run 1.
