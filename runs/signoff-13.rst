@@ -74,3 +74,18 @@ With 100 minutes the constraint audit finished in about 61, and sdc, clocks, con
 which also confirms the scan port fix of commit 2d8fdb8 in a whole run. The one failure is the record
 itself: run 1 could not write the four figures of the audit, because its audit had timed out. Every figure
 that both runs wrote agreed within the record's tolerance. The project's own checks gave the same lines as in run 1.
+
+Run 3: the build of run 2, with --record
+----------------------------------------
+
+``signoff run signoff/maglic_cce.toml -j 6 --record`` on the build that run 2 had made took 73 minutes, while
+CI ran beside it. It wrote the four missing figures into runs/signoff.csv (timed_endpoints 83,830,
+exceptions 16, excepted_endpoints 882 and max_delays_ns), and every check passed or had nothing to judge. ::
+
+   PASS  slack        36 of 36 items passed
+   PASS  sdc          24 of 24 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS maglic_cce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A run of ``make signoff`` with the completed record, which would compare the figures rather than write them,
+has not been made yet.

@@ -14,42 +14,56 @@ outline whose north-east quarter is left to the mirror-link PCS.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 457c5ac,
-and the figures below come from layout 12, built from commit ee37f8d
-(rebuilt identically from a clean checkout of commit 2d8fdb8), and from the
-whole sign-off run of it recorded in runs/signoff-full.rst (SIGNOFF FAIL: ir, sdc and record failed, slack and electrical open). Timing is flat,
-because the block is one level.
+The block is **signed off** by run 3 below (SIGNOFF PASS), and nothing is
+open in signoff/pending. The RTL is frozen at commit 457c5ac.
+Layout 13 is built from commit ab778cb onward, and every clean build since
+has given the same routed DEF. Timing is flat, because the block is one
+level. The figures below come from whole sign-off runs of clean
+checkouts, recorded in runs/signoff-13.rst:
 
-| Target | Limit | Measured | Source | State |
+- run 1: commit 6eb216b, `signoff run ... --record` and the project's own
+  checks on the same build, with `make handoff` after it (SIGNOFF FAIL:
+  the constraint audit ran out of time, all else passed);
+- run 2: commit f753955, `make signoff SIGNOFF_ARGS=--release` (SIGNOFF
+  FAIL: only the record check, which missed the four audit figures that
+  run 1 could not write; the project's own checks passed);
+- run 3: the build of run 2, `signoff run ... --record`, which completed
+  runs/signoff.csv and gave SIGNOFF PASS with every check passed or not
+  applicable (lock, design, bench, slack, electrical, sdc, ir, drc, lvs,
+  equiv and the rest).
+
+| Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| setup, func, SS with 5% OCV | >= 0 | -0.17 ps, 1 of 40,978 endpoints | sign-off slack | open |
-| setup and hold, other modes and corners | >= 0 | met, except shift output hold | sign-off slack | met |
-| hold at the outputs in shift | >= 0 | -85.5 ps (SS), -81.2 ps (FF) | sign-off slack | open |
-| port budgets (host 300, descriptors 370, link 450, ring 2,000 ps) | as stated | in the SDC, judged | sign-off sdc | met |
-| core_clk insertion delay at SS | <= 380 ps | 354.0 ps | make measure | met |
-| skew outside offset groups | <= 60 ps | 35.4 / 30.1 / 27.8 ps (SS / TT / FF) | make measure | met |
-| achieved offsets against plan at SS | within 15 ps | within 11.7 ps, 30 pins | make measure | met |
-| hold buffers, share of cell area | < 7% | 5.13% | make measure | met |
-| SLVT share of cells | <= 25% | 21.52% | make measure | met |
-| starting utilization over the L | 63% | 63.3% | make measure | met |
-| static IR drop per rail | <= 3% | VSS 3.066% | sign-off ir | open |
-| record interval | <= 5.0 cycles | 4.999 | testbench run workload | met |
-| host accesses per cycle | 1, less stream conflicts | 0.876 | testbench run workload | met |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | sign-off mutants | met |
-| coverage | 90% lines and branches | 99.8% / 99.8% | sign-off coverage | met |
-| scan flush, 40 chains | every chain | passes | make scan-flush | met |
-| four-state reset check | no unknown control output | passes (RTL and netlist) | make four-state | met |
-| equivalence of layout and RTL | proved | proved | make equiv | met |
-| router DRC, LVS | clean | 0 violations, LVS passes | sign-off routing, lvs | met |
-| KLayout DRC | clean | passes | sign-off drc | met |
-| buffer at every switching port | every port | host_rsp_ready has none | sign-off electrical | open |
-| SDC read in every mode | clean | scan.sdc fixed after the whole run | sign-off sdc | open |
+| setup, every mode and corner, SS with 5% OCV | >= 0 | +8.5 ps (func/SS, desc_out_ready to u_release_gate.output_data) | sign-off slack, runs 1 and 2 | met |
+| hold, every mode and corner | >= 0 | +5.5 ps (shift/FF) | sign-off slack, runs 1 and 2 | met |
+| port budgets (host 300, descriptors 370, link 450, ring 2,000 ps) | as stated | read in both modes, 24 of 24 items, audit passed | sign-off sdc, run 2 | met |
+| core_clk insertion delay at SS | <= 380 ps | 361.7 ps | make measure, run 1 | met |
+| skew outside offset groups | <= 60 ps | 36.3 / 31.2 / 29.0 ps (SS / TT / FF) | make measure, run 1 | met |
+| achieved offsets against plan at SS | within 15 ps | within 12.6 ps, 30 pins | make measure, run 1 | met |
+| hold buffers, share of cell area | < 7% | 4.66% (8,188 cells, 695.8 um2) | make measure and make handoff, run 1 | met |
+| SLVT share of cells | <= 25% | 15.43% | make measure, run 1 | met |
+| starting utilization over the L | 63% | 63.3% | make measure, run 1 | met |
+| static IR drop per rail | <= 3% | VDD 2.164%, VSS 2.366% | sign-off ir, runs 1 and 2 | met |
+| record interval | <= 5.0 cycles | 4.999 | testbench run workload, runs 1 and 2 | met |
+| host accesses per cycle | 1, less stream conflicts | 0.876 | testbench run workload, runs 1 and 2 | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants, runs 1 and 2 | met |
+| coverage | 90% lines and branches | 100% / 100% | sign-off coverage, runs 1 and 2 | met |
+| scan flush, 40 chains | every chain | passes | make scan-flush, run 1 | met |
+| four-state reset check | no unknown control output | passes (RTL and netlist) | make four-state, run 1 | met |
+| equivalence of layout and RTL | proved | proved | make equiv and sign-off equiv, run 1 | met |
+| router DRC, LVS | clean | 0 violations, LVS passes | sign-off routing, lvs, runs 1 and 2 | met |
+| KLayout DRC | clean | passes | sign-off drc, runs 1 and 2 | met |
+| buffer at every switching port | every port | every port | sign-off electrical, runs 1 and 2 | met |
+| abstract with the notch | usable by a parent | 22 of 22 items | make check-abstract, run 1 | met |
 
 The frozen outline is an L: a bounding rectangle of 283.39 x 358.56 um
 (101,613 um2) with a 139.54 x 177.12 um notch at the north-east corner, an
 L-shaped die of 76,898 um2 and an L-shaped core of 74,144 um2. BANKS is 2
-(runs/sizing.rst). Every open item stands in signoff/pending with its
-figure and cause.
+(runs/sizing.rst). The hand-off views are described in
+doc/integration.rst and release 1.0 in doc/release-1.0.rst.
+No item is open. The release bars (--release) were applied in run 2,
+whose only failure was the record that run 3 completed; no run with
+--release has been made since.
 
 ## Using the repository
 
@@ -59,11 +73,15 @@ The test command, which CI runs on every landing:
 
 It runs the reference model's tests, the sign-off command's lock, design,
 testbench and mutant checks, the layout flow at full size, the sign-off
-command's early run on the placed design, and the floorplan check.
+command's early run on the placed design, the floorplan check, the abstract
+check with its bad cases, and equivalence of the layout with the RTL.
 `make signoff` rebuilds everything from a clean checkout to the GDS and
-runs the whole sign-off and the project's own checks; `make model` runs the
-two protocol models (outside CI); `make handoff` writes the hand-off views
-under build/handoff/.
+runs the whole sign-off and the project's own checks (about 100 minutes on
+eight cores), and `make signoff SIGNOFF_ARGS=--release` applies the release
+bars. `make handoff` writes the hand-off views and reports under
+build/handoff/, and reads the sign-off's own parasitics for the skew
+schedule when a whole run has left them. `make model` runs the two protocol
+models outside CI, and needs rumur (Debian package rumur).
 
 The project needs the installed sign-off command `signoff`, whose verdict
 alone signs the design off, and the synthesis, layout, simulation and
@@ -87,17 +105,44 @@ ImageMagick where they are missing.
 
 ## Known weaknesses
 
-- Four mutants survive the testbench while both bars are met: a syndrome
-  bit of one SEC-DED decoder (ECC_INJECT flips only bits 0 and 1 of a
-  word), the scan leg of the core clock mux (no run toggles scan_clk), the
-  15-bit release-window constant and a stale-slot guard of the release
-  gate's scan (both visible only for a tag older than 16,384 records).
-- The bank pipeline model did not reproduce the write-back buffer hazards at
-  its size (doc/protocol_models.rst), so the drain priority is held by the
-  testbench run hotline alone.
+- Two mutants survive the testbench while both bars are met: the 15-bit
+  release-window constant and the stale-slot guard of the release gate's
+  scan. The release run keeps directed tests for both (tags 16,388 to
+  16,444 records old, and descriptors written into the slot under scan),
+  but a tag that old has always had its wait flag cleared by earlier scan
+  visits, so no sequence at the ports is known to tell either mutant apart.
+- The SEC-DED injection of the ecc run inverts the read data of every
+  instance of a memory type at one address, so it is used only while the
+  link is idle. Test mode runs host and register accesses on scan_clk, but
+  no record or ACK crosses the link there, so the scan legs of the link_tx
+  and link_rx clock muxes are not exercised by function.
+- A bank holds back every host write while its write-back buffer is nearly
+  full or a retire is urgent, writes to dirty lines included, which shows at
+  host_req_ready, where Maglic-CCE
+  interface says that only writes to clean lines wait. The RTL is frozen
+  and the difference is listed, not changed. The pipeline model follows the
+  interface here.
+- The bank pipeline model shows the drain priority and the used count of
+  the write-back buffer, but not the need for the reserved entry or the
+  retire threshold, and it does not follow sequence numbers (Protocol
+  models, What the models leave out).
 - The message model runs with a two-entry log, and frames are atomic in it.
 - The epoch has no reset by design, so four-state simulations start it from
   a random two-state value.
-- The layout's own timing reads setup +8.5 ps where the sign-off reads
-  -0.17 ps at one endpoint. The layout's hold figure is -2.7 ps on the
-  scan_en tree in shift.
+- Setup closes by 8.5 ps at func/SS on desc_out_ready, whose input budget
+  leaves about 350 ps for nine levels of release logic. The layout closes
+  setup with a 10 ps guard band, the largest flow-to-sign-off gap measured
+  (runs/layout-13.rst). A port register would be the fix at the cause.
+- The scan_clk balance matches the domains' mean arrival at SS. At FF the
+  link and ring domains arrive 19 to 30 ps ahead of the core, and shift
+  hold passes there by 29.8 ps at the outputs.
+- The link pins stay 0.1 um inside the notch edges, because the router
+  counts the notch as an obstruction. The abstract gives a window to each,
+  and the window of link_tx_data[8] is trimmed to the minimum spacing beside
+  a wire of the block.
+- The repair's own log lines count 32 fewer hold buffers at global routing
+  than the layout holds, so the hold-buffer report counts from the layout.
+- The SRAM macros have typical views only, so every figure that passes
+  through a macro, the Liberty views and the macro power are estimates.
+- The constraint audit of the sign-off takes about 65 minutes on one
+  thread, and the configuration sets patience = 5 for it.
