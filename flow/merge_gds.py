@@ -53,5 +53,9 @@ if missing:
     print(f"no layout for cells: {', '.join(sorted(missing)[:10])}")
     sys.exit(1)
 
-layout.write(output)
+# no time stamps in the library and structure headers, so that equal layouts give equal bytes
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(output, save)
 print(f"merged {routed_def} into {output}")
