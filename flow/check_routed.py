@@ -24,17 +24,18 @@ def main():
     parser = argparse.ArgumentParser(description="Judge the routed layout of the flow.")
     parser.add_argument("--reports", required=True, help="the flow's build folder")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--stage", default="eco", help="the stage folder that holds the last reports")
     args = parser.parse_args()
 
     summary = {}
-    with open(os.path.join(args.reports, "eco", "reports", "summary.txt")) as lines:
+    with open(os.path.join(args.reports, args.stage, "reports", "summary.txt")) as lines:
         for line in lines:
             name, value = line.split()
             summary[name] = float(value)
 
     # the ECO's route replaces the first one's where it ran
-    drc = os.path.join(args.reports, "eco", "reports", "drc.rpt")
-    if not os.path.exists(drc):
+    drc = os.path.join(args.reports, args.stage, "reports", "drc.rpt")
+    if not os.path.exists(drc) and args.stage == "eco":
         drc = os.path.join(args.reports, "route", "reports", "drc.rpt")
     found = {
         "flow_router_drc": (violations(drc), f"{violations(drc)} router violations"),

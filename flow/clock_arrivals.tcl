@@ -3,6 +3,9 @@ read_sdc constraints/func.sdc
 
 # the sign-off's own extraction of this corner where a sign-off run has left one, else the layout's
 set spef $build/eco/final.spef
+if {[info exists env(HANDOFF_SPEF)]} {
+  set spef $env(HANDOFF_SPEF)
+}
 if {[info exists env(SIGNOFF_PARASITICS)] && [file exists $env(SIGNOFF_PARASITICS)/$corner.spef]} {
   set spef $env(SIGNOFF_PARASITICS)/$corner.spef
 }

@@ -1,5 +1,10 @@
 source [file dirname [info script]]/open.tcl
-read_db $build/eco/maglic_cce.odb
+# the release layout, or the one named by HANDOFF_LAYOUT (the ECO's)
+set layout $build/eco/maglic_cce
+if {[info exists env(HANDOFF_LAYOUT)]} {
+  set layout $env(HANDOFF_LAYOUT)
+}
+read_db $layout.odb
 set handoff $env(HANDOFF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

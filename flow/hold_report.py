@@ -74,8 +74,14 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--inserted-pattern", required=True, help="log line of hold buffers inserted, count as group 1")
     parser.add_argument("--resized-pattern", required=True, help="log line of instances resized, count as group 1")
+    parser.add_argument("--functional-eco", help="log of a functional ECO on the release's routed database, which is "
+                                                 "then the final database")
     args = parser.parse_args()
     build = Path(args.build)
+    stages = list(STAGES)
+    if args.functional_eco:
+        stages[-1] = ("ECO", ["eco/eco.log"], "eco/maglic_cce.def")
+        stages.append(("functional ECO", [str(Path(args.functional_eco).resolve())], None))
 
     instances = read_instances(Path(args.instances))
     macros = [cell for cell in instances if cell[2] == "BLOCK"]
@@ -99,7 +105,7 @@ def main():
     earlier = set()
     final_names = {cell[0] for cell in holds}
     resized_total = 0
-    for stage, logs, layout in STAGES:
+    for stage, logs, layout in stages:
         inserted, resized = logged([build / log for log in logs], re.compile(args.inserted_pattern),
                                    re.compile(args.resized_pattern))
         resized_total += resized

@@ -27,5 +27,9 @@ foreach master $masters {
   read_liberty $platform/lib/NLDM/$master.lib
 }
 
-read_db $build/eco/maglic_cce.odb
+set layout $build/eco/maglic_cce
+if {[info exists env(HANDOFF_LAYOUT)]} {
+  set layout $env(HANDOFF_LAYOUT)
+}
+read_db $layout.odb
 set ::clock_tree_built 1

@@ -25,7 +25,7 @@ scan-flush:
 four-state:
 	status=0; \
 	python3 scripts/four_state_reset.py --simulate '$(call simulate,{files},{top},{seed})' --out $(MEASURE_DIR)/four_state \
-	  || status=1; \
+	  $(FOUR_STATE_ARGS) || status=1; \
 	python3 scripts/four_state_reset.py --simulate '$(call simulate,{files},{top},{seed})' --netlist $(NETLIST) \
 	  --out $(MEASURE_DIR)/four_state || status=1; \
 	exit $$status
