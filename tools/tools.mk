@@ -14,6 +14,9 @@ layout = $(PNR) -exit $(1)
 # simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
+# simulation from a random two-state start of one module: $(call simulate_random,FILE_LIST,TOP,SEED,MODULE)
+simulate_random = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads 1 --two-state=random:$(3) --two-state-module $(4)
+
 # equivalence: $(call prove,JOB)
 prove = $(EQUIV) --config $(1)
 
