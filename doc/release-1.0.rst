@@ -105,6 +105,10 @@ so that a rebuild can be compared with it.
 Three builds of the same layout gave the same DEF but three different GDS
 sums, so a rebuilt GDS is compared with the release through its DEF and the
 sign-off's checks of the GDS against the database, not by its sum.
+The cause was the time stamps that the merge wrote into the library and
+structure headers. Since commit f0d9aa4 it writes none, and two merges of
+the release DEF give the same GDS, with sha256
+f958650135de224ccb092be81869aa964769effde71ba454d69c361043be2da7.
 
 Targets and results
 -------------------

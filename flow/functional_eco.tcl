@@ -279,7 +279,7 @@ legalize
 repair_round $start_state
 extract
 set round 1
-while {$round < 4 && ([worst_slack max] < 10.0 || [worst_slack min] < 0)} {
+while {$round < 8 && ([worst_slack max] < 10.0 || [worst_slack min] < 0)} {
   puts "eco: setup [worst_slack max] ps and hold [worst_slack min] ps after round $round"
   set before [snapshot]
   remove_fillers

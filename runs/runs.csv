@@ -34,3 +34,5 @@ layout-13c,ab778cb,cts,3.0,0,-11.2,,,14590
 layout-13c,ab778cb,global_route,3.2,0,5.0,0,,
 layout-13c,ab778cb,route,,,,0,0,
 layout-13c,ab778cb,eco,10.7,0,2.1,0,0,14933
+eco1-a,working tree before f6c6878 (value-paired patch),eco,8.58,0,2.16,,0,15105
+eco1-b,f6c6878 (cone copy; four rounds),eco,-34.86,-4600,-0.68,,0,15381

@@ -1,0 +1,201 @@
+ECO 1: host writes to dirty lines
+=================================
+
+Release 1.1 changes one term of the bank's arbitration. Release 1.0 holds back
+every host write while the bank's write-back buffer is nearly full or a retire
+is urgent. Maglic-CCE interface, section Host port, holds back only writes to
+clean lines, because a write to a dirty line takes no state slot and no buffer
+entry. The change is made as an ECO on the release 1.0 routed database
+(layout 13, DEF sha256 5eaf6724...), with rtl/ and tb/ left as locked.
+
+The patch
+---------
+
+eco/rtl.patch replaces ``host_write`` by ``host_clean`` in the hold-back term
+of ``host_ready`` in the bank. ``host_clean`` already exists, so the change
+needs no new register. eco/tb.patch adds a phase to the hotline run. The peer
+withholds acknowledgments until 256 records of bank 0 wait, streaming is
+switched off with eight lines of bank 0 left dirty, and one acknowledgment
+then starts the retire walk, whose retires stay urgent while half the log
+waits. Runs of 16 writes to fresh clean lines, which fill the buffer, alternate
+with runs of 16 writes to the dirty lines. At the ports, a write to a dirty
+line must be taken in the cycle after the write before it from the fifth write
+of its run on, and no two writes to clean lines may be taken in consecutive
+cycles from the twelfth on. Every line is read back and the records are
+checked by the existing scoreboard.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.0 RTL
+     - Patched RTL
+   * - hotline, directed phase
+     - fails (line below)
+     - passes
+   * - FIGURE dirty_writes_per_cycle
+     - 0.571
+     - 1.000
+   * - FIGURE host_accesses_per_cycle (workload)
+     - 0.876
+     - 0.880
+   * - FIGURE cycles_per_line (workload)
+     - 4.999
+     - 4.999
+
+The failing line on the release 1.0 RTL, from ``make eco-bench-release``,
+which CI runs and which fails if the run passes::
+
+   BENCH FAIL hotline at 13699.617 ns: 35 of 60 writes to dirty lines of bank 0
+   were held back beside a full write-back buffer and urgent retires, first line
+   994 taken 4 cycles after the write before it, at 13446.297 ns
+
+On the patched copies, the sign-off's lock, design, bench, coverage and
+mutant checks pass (build/signoff/eco1_function): 12 runs and 19 of 19 bench
+items, coverage as in release 1.0, mutants 29 of 30 and 19 of 20, and the
+goals' figures bench_host_accesses_per_cycle 0.88 and
+bench_dirty_writes_per_cycle 1. Both protocol models pass unchanged
+(``make model``). In the simulator the core_reset run of the patched RTL
+fails one check of the testbench's own (a release-gate lookup waited 45
+cycles behind a stream of clean writes, where the testbench allows 32); it
+passes in Verilator and with seeds 1 to 16, and the specification states no
+lookup bound. This is listed as a miss.
+
+Metal-only or not
+-----------------
+
+Release 1.0 has no spare cells, so no patch that needs a cell can be made in
+metal alone. The patch needs new cells in every form tried below (12 at the
+least), so the ECO places and routes new cells.
+
+First patch: nets paired by simulated values
+--------------------------------------------
+
+The first form of flow/eco_patch.py paired nets of the release layout with
+nets of the resynthesized netlist by their values on random words, and
+replaced six layout nets by copies of new logic: 12 cells added, 18 removed.
+With three rounds of repair the ECO layout reached setup +10.3 ps and hold
++1.0 ps on its own extraction, with no router violation, but the repair
+resized 6,737 cells and moved 685. The sign-off's frozen check then passed
+ports, pins, pin order, outline and clock tree and failed placement on the
+moved cells. The equivalence checker failed it::
+
+   Verdict: NOT-EQUIVALENT (exit 1)
+   the designs differ at u_dirty_queue.u_ring0.u_macro.wdata_in[60] in frame 536
+
+The cause is the pairing. A change that needs a rare condition, such as the
+dirty flag of one line, which changes only when the host index selects that
+line, looks like the old value on random words. A check of the patched layout
+on a second set of words showed it at once (for example the next value of
+``g_bank[0].u_bank.dirty[113]`` paired with its own old input net). Biased
+words and a second confirming set narrowed the pairs but did not remove such
+cases, so the method was dropped.
+
+Second patch: cone copy back to named sources
+---------------------------------------------
+
+The patch now copies the whole input cone of every register whose next value
+changed, back to the registers, macros and input buffers that both netlists
+name alike, and pairs no net by value. Registers are found changed by
+simulation, every bit of a vector goes with a changed bit, and a check on
+fresh words adds any register that it finds still different and makes the
+patch again. On the release 1.0 layout this gives 10,574 cells added and
+14,379 removed for 3,136 register inputs (the host port's request queue,
+the banks' dirty flags and the arbitration registers), and the second
+attempt's check on fresh words finds no difference at 19,557 endpoints. The
+patch is correct by construction up to the register set, and the layout's
+equivalence proof against the patched RTL is the check that stands.
+
+ECO stage
+---------
+
+flow/functional_eco.tcl reads the release routed database and the release
+extraction, removes fill, applies the patch, places each new cell at the mean
+of the placed cells on its nets, and legalizes with every unchanged release
+cell held. Each repair round then repairs setup with the release's guard band
+of 10 ps and hold, without cell moves, logic rebuilds, buffer removal or
+clock-tree changes, legalizes new and resized cells only, routes every net
+whose pins, cells or places changed, routes again the nets that the router
+reports, and restores fill and supply connections. Rounds repeat on extracted
+parasitics until setup reaches the guard band, seven times at most. The stage
+writes the cells it removed and the release cells that moved, and
+scripts/eco_except.py writes them into the frozen table's except list.
+
+Result
+------
+
+The cone-copy ECO routes clean but does not close timing. The run of the
+stage at commit f6c6878, whose limit was four rounds, gave the figures below
+(the flow's own extraction, func and shift modes at SS and FF). The limit is
+now seven repair rounds after the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup
+     - Hold
+     - Router violations
+   * - release 1.0 (eco stage of layout 13)
+     - +10.7 ps
+     - +2.1 ps
+     - 0
+   * - round 1 (repair on the release extraction)
+     - -336.5 ps
+     - -10.9 ps
+     - 0 after two reroutes
+   * - round 2
+     - -88.7 ps
+     - -11.2 ps
+     - 0
+   * - round 3
+     - -96.1 ps
+     - -3.3 ps
+     - 0
+   * - round 4
+     - -34.9 ps, TNS -4.6 ns
+     - -0.7 ps (scan_clk, a request_data input)
+     - 0
+
+The worst setup paths end at the host port's request queue
+(``u_host_port.request_data[0][410]``, -34.9 ps), through the copied select
+logic that synthesis mapped without the layout's repair. The figures of that
+run, as the stage reports them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells_added
+     - 18,421 (10,574 of the patch, 7,847 of the repair)
+   * - cells_removed
+     - 14,379
+   * - cells_resized
+     - 4,580
+   * - cells_moved
+     - 285 (moved by the repair to make room)
+   * - nets_rerouted
+     - 24,908
+   * - hold buffers
+     - 746.3 um2, 4.85% of the standard-cell area
+   * - SLVT
+     - 19.08% of the cells
+
+The GDS merge
+-------------
+
+The merge wrote time stamps into the GDS library and structure headers, so
+equal layouts gave different bytes. Since commit f0d9aa4 it writes none.
+Two merges of the release 1.0 DEF in the working build and the GDS of the
+clean CI build of commit f022ffc, whose DEF was again 5eaf6724..., all have
+sha256 f958650135de224ccb092be81869aa964769effde71ba454d69c361043be2da7.
+
+What was not run
+----------------
+
+No whole sign-off of the ECO configuration was made, the ECO layout has no
+equivalence proof, and no hand-off views of an ECO layout were written. CI
+runs the patched function checks and the directed run against the release 1.0
+RTL, and leaves the ECO layout stage out until it closes. The release 1.0
+configuration was not run again in this session.

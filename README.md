@@ -14,8 +14,14 @@ outline whose north-east quarter is left to the mirror-link PCS.
 
 ## Status
 
-The block is **signed off** by run 3 below (SIGNOFF PASS), and nothing is
-open in signoff/pending. The RTL is frozen at commit 457c5ac.
+Release 1.0 (commit fc7d07b, layout 13) is **signed off** by run 3 below
+(SIGNOFF PASS). Release 1.1, a functional ECO on that database, is **not
+signed off**: its patched RTL and testbench pass the function checks, but its
+ECO layout has not closed timing and has had no whole sign-off run or
+equivalence proof (runs/eco-1.rst, section Result). The table below is
+therefore release 1.0's, and the ECO's open items follow it.
+
+The RTL of release 1.0 is frozen at commit 457c5ac.
 Layout 13 is built from commit ab778cb onward, and every clean build since
 has given the same routed DEF. Timing is flat, because the block is one
 level. The figures below come from whole sign-off runs of clean
@@ -65,6 +71,27 @@ No item is open. The release bars (--release) were applied in run 2,
 whose only failure was the record that run 3 completed; no run with
 --release has been made since.
 
+Release 1.1 makes a bank hold back only writes to clean lines while its
+write-back buffer is nearly full or a retire is urgent, as Maglic-CCE
+interface, Host port, states. Its state, from the runs of commit f022ffc
+recorded in runs/eco-1.rst:
+
+| Item | State |
+| --- | --- |
+| directed run (hotline) on the release 1.0 RTL | fails, as it must: 35 of 60 writes to dirty lines held back |
+| directed run on the patched RTL | passes, dirty_writes_per_cycle 1.000 (0.571 on release 1.0) |
+| workload on the patched RTL | host accesses 0.880 per cycle, 4.999 cycles per line |
+| lock, design, bench, coverage, mutants on the patched copies | pass (29 of 30, 19 of 20 mutants) |
+| protocol models | pass, unchanged |
+| patch without spare cells | not metal-only: the correct patch adds 10,574 cells and removes 14,379 |
+| ECO layout | open: setup and hold not closed after the repair rounds |
+| equivalence of the ECO layout, frozen check, whole sign-off | not run on a closed ECO layout |
+
+The GDS merge writes no time stamps since commit f0d9aa4, so equal layouts
+now give equal GDS bytes: two merges of the release 1.0 DEF gave the same
+sha256 (f9586501...). Release 1.0's own GDS sum in doc/release-1.0.rst was
+taken before that change.
+
 ## Using the repository
 
 The test command, which CI runs on every landing:
@@ -72,14 +99,19 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the reference model's tests, the sign-off command's lock, design,
-testbench and mutant checks, the layout flow at full size, the sign-off
-command's early run on the placed design, the floorplan check, the abstract
+testbench and mutant checks on release 1.0 and on the patched copies of
+release 1.1, the directed run of release 1.1 against the release 1.0 RTL,
+the layout flow at full size, the sign-off command's early run on the placed design, the floorplan check, the abstract
 check with its bad cases, and equivalence of the layout with the RTL.
-`make signoff` rebuilds everything from a clean checkout to the GDS and
-runs the whole sign-off and the project's own checks (about 100 minutes on
-eight cores), and `make signoff SIGNOFF_ARGS=--release` applies the release
-bars. `make handoff` writes the hand-off views and reports under
-build/handoff/, and reads the sign-off's own parasitics for the skew
+`make signoff` rebuilds everything from a clean checkout to the GDS,
+the release 1.1 ECO included, and runs the whole sign-off of the ECO
+configuration (signoff/maglic_cce_eco1.toml) and the project's own checks on
+the ECO layout. `make signoff-1.0` does the same for release 1.0 on its own
+build (about 100 minutes on eight cores), and `SIGNOFF_ARGS=--release`
+applies the release bars to either. `make eco-layout` runs the ECO stage on
+the release 1.0 database, and `make eco-except` writes the frozen table's
+list of removed and moved cells from its reports. `make handoff` writes the
+hand-off views and reports under build/handoff/, and reads the sign-off's own parasitics for the skew
 schedule when a whole run has left them. `make model` runs the two protocol
 models outside CI, and needs rumur (Debian package rumur).
 
@@ -101,6 +133,7 @@ ImageMagick where they are missing.
 | signoff/ | the sign-off configuration, the locked limits and the open items |
 | runs/ | the run table and the records of the runs that decided something |
 | tests/cases/ | directed cases written by the project |
+| eco/ | the release 1.1 patches of the RTL and the testbench, the patched design list and the ECO's make rules |
 | tools/ | everything that names the team's tools |
 
 ## Known weaknesses
@@ -116,12 +149,21 @@ ImageMagick where they are missing.
   link is idle. Test mode runs host and register accesses on scan_clk, but
   no record or ACK crosses the link there, so the scan legs of the link_tx
   and link_rx clock muxes are not exercised by function.
-- A bank holds back every host write while its write-back buffer is nearly
-  full or a retire is urgent, writes to dirty lines included, which shows at
-  host_req_ready, where Maglic-CCE
-  interface says that only writes to clean lines wait. The RTL is frozen
-  and the difference is listed, not changed. The pipeline model follows the
-  interface here.
+- A bank of release 1.0 holds back every host write while its write-back
+  buffer is nearly full or a retire is urgent, writes to dirty lines
+  included, which shows at host_req_ready, where Maglic-CCE interface says
+  that only writes to clean lines wait. Release 1.1 patches this in
+  eco/rtl.patch, but its ECO layout has not closed, so the released layout
+  still has the difference. The bank pipeline model follows the interface.
+- The release 1.1 ECO layout does not close: the correct patch copies the
+  whole input cones of 3,136 register inputs (10,574 cells), whose
+  synthesized logic misses setup by far once placed, and an earlier patch
+  of 12 cells, whose nets were paired by simulated values, was proved not
+  equivalent (runs/eco-1.rst).
+- In the simulator, the core_reset run of release 1.1 fails the testbench's
+  own 32-cycle allowance for a release-gate lookup (45 cycles behind a
+  stream of clean writes). It passes in Verilator and with seeds 1 to 16,
+  and the specification gives no lookup bound.
 - The bank pipeline model shows the drain priority and the used count of
   the write-back buffer, but not the need for the reserved entry or the
   retire threshold, and it does not follow sequence numbers (Protocol
