@@ -182,6 +182,55 @@ run, as the stage reports them:
    * - SLVT
      - 19.08% of the cells
 
+With the limit at seven rounds after the first (commit 17a485f), the same
+stage repeats rounds 1 to 4 exactly and then stalls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup
+     - Hold
+   * - round 5
+     - -33.4 ps
+     - +2.0 ps
+   * - round 6
+     - -33.6 ps
+     - +2.0 ps
+   * - round 7
+     - -33.5 ps
+     - +1.4 ps
+   * - round 8 (final)
+     - -33.9 ps, TNS -4.6 ns
+     - +1.8 ps
+
+Final figures: 18,487 cells added, 14,379 removed, 4,578 resized, 292 moved,
+24,984 nets rerouted, no router violation, hold buffers 4.88% of the
+standard-cell area, SLVT 19.07%. The worst path, from the flow's report::
+
+   g_bank[0].u_bank.stay_clean$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)    455.55
+   eco1_cell_2671/Y (OAI22x1_ASAP7_75t_SL) ... eco1_cell_5308/Y    583.52
+   eco1_cell_5980/Y (OR2x6_ASAP7_75t_SL) ... eco1_cell_5983/Y      714.68
+   seven BUFx12f of the select tree                               943.91
+   eco1_cell_8121/Y (AO32x1_ASAP7_75t_SL)                         1087.69
+   u_host_port.request_data[1][19]$_DFFE_PP_/D, required 1072.69   slack -15.0
+
+The endpoint report gives this endpoint the worst slack, -33.9 ps, and the
+path report through the patch's cells gives -15.0 ps for the same path,
+because it takes off 31.9 ps of clock reconvergence pessimism. Both are the
+flow's own figures, and no sign-off timing was run on this layout.
+
+The cause is in the change itself as much as in the patch. ``host_clean``
+brings the bank's clean-lookup registers (``stay_clean``, ``next_clean``,
+``advanced``) into ``host_ready``, which reaches the host port's request
+queue through the pop select, 2,048 flops wide. In release 1.0 that path
+started at the host port's own head register and closed by about 10 ps. The
+copied logic has twelve levels from ``stay_clean`` to the select tree,
+synthesized without the layout, and the repair, which may not move release
+cells or change the clock tree, only sizes and buffers it. A fix at the
+cause would register the clean lookup for the arbitration one cycle earlier
+in the RTL, which is beyond a one-term patch and was not tried.
+
 The GDS merge
 -------------
 

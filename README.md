@@ -84,7 +84,7 @@ recorded in runs/eco-1.rst:
 | lock, design, bench, coverage, mutants on the patched copies | pass (29 of 30, 19 of 20 mutants) |
 | protocol models | pass, unchanged |
 | patch without spare cells | not metal-only: the correct patch adds 10,574 cells and removes 14,379 |
-| ECO layout | open: setup and hold not closed after the repair rounds |
+| ECO layout | open: routes clean, hold +1.8 ps, setup -33.9 ps (TNS -4.6 ns) in the flow's extraction after eight rounds, on the host port's request queue |
 | equivalence of the ECO layout, frozen check, whole sign-off | not run on a closed ECO layout |
 
 The GDS merge writes no time stamps since commit f0d9aa4, so equal layouts
@@ -156,10 +156,11 @@ ImageMagick where they are missing.
   eco/rtl.patch, but its ECO layout has not closed, so the released layout
   still has the difference. The bank pipeline model follows the interface.
 - The release 1.1 ECO layout does not close: the correct patch copies the
-  whole input cones of 3,136 register inputs (10,574 cells), whose
-  synthesized logic misses setup by far once placed, and an earlier patch
-  of 12 cells, whose nets were paired by simulated values, was proved not
-  equivalent (runs/eco-1.rst).
+  whole input cones of 3,136 register inputs (10,574 cells), and setup stays
+  33.9 ps short at the host port's request queue, where ``host_clean`` brings
+  the bank's clean-lookup registers into the queue's pop select. An earlier
+  patch of 12 cells, whose nets were paired by simulated values, was proved
+  not equivalent (runs/eco-1.rst).
 - In the simulator, the core_reset run of release 1.1 fails the testbench's
   own 32-cycle allowance for a release-gate lookup (45 cycles behind a
   stream of clean writes). It passes in Verilator and with seeds 1 to 16,
