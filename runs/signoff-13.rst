@@ -89,3 +89,22 @@ exceptions 16, excepted_endpoints 882 and max_delays_ns), and every check passed
 
 A run of ``make signoff`` with the completed record, which would compare the figures rather than write them,
 has not been made yet.
+
+Run 4: release 1.0 after the GDS merge change
+---------------------------------------------
+
+``make signoff-1.0 SIGNOFF_JOBS=8`` at commit ce6285b, on a working build whose routed DEF is the release's
+(5eaf6724...) and whose GDS the merge without time stamps had written again (f9586501...), took 68 minutes for
+the sign-off and compared the figures with runs/signoff.csv for the first time. Every check passed or had
+nothing to judge, and the project's own checks gave the same figures as in run 1. ::
+
+   PASS  slack        36 of 36 items passed, 484 s
+   PASS  drc          3 of 3 items passed, 3006 s
+   PASS  sdc          24 of 24 items passed, 4106 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS maglic_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SCAN FLUSH PASS: 40 chains, 553 shift cycles, lengths 107 to 489
+   four-state rtl: PASS; four-state netlist: PASS
+   equivalence: PASS, build/flow/eco/maglic_cce.def against the RTL at BANKS=2
+
+The build was not a clean checkout, and the run used the default arguments, not --release.

@@ -87,6 +87,11 @@ recorded in runs/eco-1.rst:
 | ECO layout | open: routes clean, hold +1.8 ps, setup -33.9 ps (TNS -4.6 ns) in the flow's extraction after eight rounds, on the host port's request queue |
 | equivalence of the ECO layout, frozen check, whole sign-off | not run on a closed ECO layout |
 
+Release 1.0's own configuration still passes on its build: run 4 of
+runs/signoff-13.rst (commit ce6285b, a working build with the release DEF)
+gave SIGNOFF PASS with 29 checks passed, the record compared 19 of 19
+figures, and the project's own checks passed.
+
 The GDS merge writes no time stamps since commit f0d9aa4, so equal layouts
 now give equal GDS bytes: two merges of the release 1.0 DEF gave the same
 sha256 (f9586501...). Release 1.0's own GDS sum in doc/release-1.0.rst was
