@@ -220,6 +220,11 @@ path report through the patch's cells gives -15.0 ps for the same path,
 because it takes off 31.9 ps of clock reconvergence pessimism. Both are the
 flow's own figures, and no sign-off timing was run on this layout.
 
+A third run, with the repair also allowed to rebuild logic (without
+``-skip_remap``, not committed), gave the same setup and hold figures round
+by round (-336.5, -88.7, -96.1, -34.9, -33.4, -33.6, -33.5 ps), so the flag
+stays.
+
 The cause is in the change itself as much as in the patch. ``host_clean``
 brings the bank's clean-lookup registers (``stay_clean``, ``next_clean``,
 ``advanced``) into ``host_ready``, which reaches the host port's request
@@ -243,8 +248,10 @@ sha256 f958650135de224ccb092be81869aa964769effde71ba454d69c361043be2da7.
 What was not run
 ----------------
 
-No whole sign-off of the ECO configuration was made, the ECO layout has no
+The release 1.0 configuration was run again on its own build (run 4 of
+runs/signoff-13.rst, SIGNOFF PASS). No whole sign-off of the ECO
+configuration was made, the ECO layout has no
 equivalence proof, and no hand-off views of an ECO layout were written. CI
 runs the patched function checks and the directed run against the release 1.0
-RTL, and leaves the ECO layout stage out until it closes. The release 1.0
-configuration was not run again in this session.
+RTL, and leaves the ECO layout stage out until it closes. The Poppy
+core_reset miss above was seen in the simulator only and is not run by CI.
