@@ -253,5 +253,5 @@ runs/signoff-13.rst, SIGNOFF PASS). No whole sign-off of the ECO
 configuration was made, the ECO layout has no
 equivalence proof, and no hand-off views of an ECO layout were written. CI
 runs the patched function checks and the directed run against the release 1.0
-RTL, and leaves the ECO layout stage out until it closes. The Poppy
+RTL, and leaves the ECO layout stage out until it closes. The
 core_reset miss above was seen in the simulator only and is not run by CI.
