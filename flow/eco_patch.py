@@ -166,15 +166,6 @@ def read_netlist(path):
     return ports, instances
 
 
-def polarity(cell):
-    """True where the state variable holds the complement of the value clocked in."""
-    first, second, function = cell["state"]
-    zero = np.zeros(1, dtype=np.uint64)
-    ones = ~zero
-    probe = {pin: (ones if pin == "D" else zero) for pin in cell["inputs"]}
-    return not bool(eval(function, {"ZERO": zero, "ONES": ones, "v": probe})[0] & np.uint64(1))
-
-
 def register_key(name):
     return name.split("$", 1)[0]
 
@@ -311,20 +302,6 @@ class Design:
                 result["port:" + port] = self.values.get(port, zero)
         return result
 
-    def endpoint_nets(self, key):
-        """Nets read by an endpoint."""
-        kind, name = key.split(":", 1)
-        if kind == "port":
-            return [name]
-        if kind == "input":
-            instance, pin = name.rsplit("/", 1)
-            return [self.instances[instance][1].get(pin)]
-        if not hasattr(self, "registers"):
-            self.registers = {register_key(instance): pins for instance, (master, pins) in self.instances.items()
-                              if self.kind(instance) in ("flop", "latch")}
-        pins = self.registers.get(name, {})
-        return [pins["D"]] if "D" in pins else []
-
     def cone(self, net, stop):
         """Combinational cells behind a net, up to nets that stop() accepts."""
         cells = []
@@ -346,6 +323,43 @@ class Design:
         return cells
 
 
+# release 1.1's netlist patch on the release 1.0 layout
+# The patch is written at the terms that the RTL change reaches, on the layout's own nets, so that the release
+# logic around them, which the layout's repair has sized and buffered, stays as it is. Synthesis leaves no net
+# names inside the logic, so each term is found by its values: the release 1.0 term is computed here from the
+# registers that both netlists name alike, and a layout net that carries it (or its complement) on every word
+# takes the change. The patched layout netlist must then equal the synthesized patched netlist at every
+# register, macro input and output port on fresh words, and the equivalence proof of the ECO layout against the
+# patched RTL is the check that stands.
+#
+# host_ready of bank b, release 1.0 (the bank's arbitration):
+#   sweep_done & ~stream_valid & ~(host_write & (nearly_full | retire_urgent))
+# release 1.1 puts host_clean = host_write & clean, clean = advanced ? next_clean : stay_clean, in place of
+# host_write. With S = sweep_done & ~stream_valid the new term is the old one OR'd with S & ~clean: where S holds
+# and the line is dirty the new term is 1, and elsewhere the two agree. The hold-back term itself,
+# host_write & (nearly_full | retire_urgent), is AND'ed with clean.
+BANKS = 2
+
+
+def bank_terms(state, bank):
+    """The release 1.0 host_ready of a bank, its added term S & ~clean, and its hold-back term, on register
+    words."""
+    prefix = f"g_bank[{bank}].u_bank."
+    stream_line = state("u_streamer.stream_line[0]")
+    stream_here = state("u_streamer.stream_valid") & (stream_line if bank else ~stream_line)
+    retire_line = state("u_commit.retire_line[0]")
+    log_half = state("u_streamer.claimed[8]") | state("u_streamer.claimed[7]")
+    retire_urgent = log_half & state("u_commit.retire_valid") & (retire_line if bank else ~retire_line)
+    nearly_full = state(prefix + "occupancy_seven") | (state(prefix + "occupancy_six") & state(prefix + "m_allocates"))
+    enabled = state(prefix + "sweep_done") & ~stream_here
+    host_write = state("u_host_port.request_write[0]")
+    hold_back = host_write & (nearly_full | retire_urgent)
+    old = enabled & ~hold_back
+    advanced = state(prefix + "advanced")
+    clean = (advanced & state(prefix + "next_clean")) | (~advanced & state(prefix + "stay_clean"))
+    return old, enabled & ~clean, hold_back
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", required=True, help="netlist of the routed database")
@@ -355,6 +369,7 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--checks", type=int, default=8, help="sets of fresh words for the check")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -376,207 +391,250 @@ def main():
         return source
 
     random_source = random_words(arguments.seed)
+    layout_netlist = read_netlist(arguments.layout)
+    layout = Design(None, cells, random_source, netlist=layout_netlist)
+    patched = Design(None, cells, random_source, netlist=patched_netlist(arguments.patched))
+    log = []
 
-    layout = Design(arguments.layout, cells, random_source)
-    patched = Design(arguments.patched, cells, random_source)
+    def state_of(source):
+        def state(name):
+            return source("register:" + name)
+        return state
 
     old_endpoints = layout.endpoints()
     new_endpoints = patched.endpoints()
-    only_old = sorted(set(old_endpoints) - set(new_endpoints))
-    only_new = sorted(set(new_endpoints) - set(old_endpoints))
-    if only_new:
-        raise SystemExit(f"{len(only_new)} endpoints of the patched netlist are not in the layout, "
-                         f"first {only_new[:5]}")
+    if set(new_endpoints) - set(old_endpoints):
+        raise SystemExit("endpoints of the patched netlist are not in the layout")
     changed = sorted(key for key in new_endpoints if not np.array_equal(old_endpoints[key], new_endpoints[key]))
-    log = [f"endpoints: {len(new_endpoints)} compared, {len(changed)} changed, {len(only_old)} only in the layout"]
-    log += [f"changed endpoint: {key}" for key in changed]
+    log.append(f"endpoints: {len(new_endpoints)} compared, {len(changed)} changed")
     if not changed:
         raise SystemExit("the patched netlist changes no endpoint")
 
-    # the patch takes as inputs only what both netlists name alike: registers, macro outputs and input ports
-    # (behind the layout's input buffer), so that no net is paired by its simulated values alone
-    layout_registers = {register_key(name): name for name in layout.instances if layout.kind(name) in ("flop", "latch")}
-
-    def representative(net):
-        if net in patched.ports and patched.ports[net] == "input":
-            for name, pin in layout.loads.get(net, []):
-                master, pins = layout.instances[name]
-                if re.match(r"(BUF|HB)", master) and "Y" in pins:
-                    return pins["Y"]
-            return None
-        if net not in patched.driver:
-            return None
-        name, pin = patched.driver[net]
-        kind = patched.kind(name)
-        if kind in ("flop", "latch"):
-            old = layout_registers.get(register_key(name))
-            if old is None or polarity(cells[layout.instances[old][0]]) != polarity(cells[patched.instances[name][0]]):
-                return None
-            return layout.instances[old][1].get(pin)
-        if kind in ("macro", "clock_gate") and name in layout.instances:
-            return layout.instances[name][1].get(pin)
-        return None
-
-    # endpoints whose change is rare can look unchanged on the words above, so those that the check on fresh
-    # words finds are added and the patch is made again
-    # every bit of a register vector goes with the bits that changed, since the bits share their logic
-    def vector(key):
-        return re.sub(r"\[\d+\]", "[]", key)
-
-    by_vector = {}
-    for key in new_endpoints:
-        if key.startswith("register:"):
-            by_vector.setdefault(vector(key), []).append(key)
-    more = {key for changed_key in changed for key in by_vector.get(vector(changed_key), [])}
-    for attempt in range(6):
-        # the changed registers' input cones are copied from the patched netlist back to the registers, macros
-        # and input ports, and each register's D pin is moved to its copy
-        patched_registers = {register_key(name): name for name in patched.instances
-                             if patched.kind(name) in ("flop", "latch")}
-        targets = []
-        for key in sorted(set(changed) | more):
-            kind, name = key.split(":", 1)
-            if kind != "register":
-                raise SystemExit(f"changed endpoint {key} is no register, which this patch does not move")
-            old_cell, new_cell = layout_registers[name], patched_registers[name]
-            old_master, new_master = layout.instances[old_cell][0], patched.instances[new_cell][0]
-            if polarity(cells[old_master]) != polarity(cells[new_master]):
-                raise SystemExit(f"register {name} stores opposite values in the two netlists")
-            targets.append((old_cell, patched.instances[new_cell][1]["D"]))
-
-        copied = []
-        seen = set()
-        for _, net in targets:
-            for name in patched.cone(net, lambda current: representative(current) is not None):
-                if name not in seen:
-                    seen.add(name)
-                    copied.append(name)
-        copied = [name for name in patched.order if name in seen]
-        log.append(f"cone copy: {len(copied)} cells for {len(targets)} register inputs")
+    # the patch points: layout nets that carry, on every word, one of the release 1.0 terms that the change
+    # reaches: a bank's hold-back term or host_ready, its grant (host_valid & host_ready, host_valid = bank_valid
+    # and the line's bank bit) or write grant (the grant of a write), the host port's bank_ready (host_ready of the
+    # addressed bank) or its pop (bank_valid & bank_ready), or the complement of one. Each such net takes the term's added part: a net whose cone holds no other patch
+    # point is patched, and those behind it follow. A pairing by values alone is no proof: the check on fresh
+    # words below and the equivalence proof of the ECO layout against the patched RTL stand behind it
+    state = state_of(random_source)
+    bank_valid = state("u_host_port.bank_valid")
+    line = state("u_host_port.request_line[0][0]")
+    terms = {}
+    old_ready = []
+    hold_backs = []
+    for bank in range(BANKS):
+        old, added_part, hold_back = bank_terms(state, bank)
+        old_ready.append(old)
+        hold_backs.append(hold_back)
+        here = line if bank else ~line
+        terms[f"host_ready[{bank}]"] = old
+        terms[f"host_grant[{bank}]"] = bank_valid & here & old
+        terms[f"write_grant[{bank}]"] = bank_valid & here & old & state("u_host_port.request_write[0]")
+        terms[f"hold_back[{bank}]"] = hold_backs[bank]
+    terms["bank_ready"] = (line & old_ready[1]) | (~line & old_ready[0])
+    terms["request_pop"] = bank_valid & terms["bank_ready"]
+    for name, value in terms.items():
+        if not value.any() or not (~value).any():
+            raise SystemExit(f"{name}: the words never vary it")
+    by_value = {}
+    for name, value in terms.items():
+        by_value.setdefault(value.tobytes(), []).append((name, True))
+        by_value.setdefault((~value).tobytes(), []).append((name, False))
+    matches = {}
+    for net, value in layout.values.items():
+        if net in layout.driver and layout.kind(layout.driver[net][0]) == "logic":
+            for name, positive in by_value.get(value.tobytes(), []):
+                matches[net] = (name, positive)
+    if not matches:
+        raise SystemExit("no layout net carries host_ready or a term that it reaches")
+    first = []
+    for net, (name, positive) in sorted(matches.items()):
+        behind = layout.cone(net, lambda current: False)
+        behind_nets = {layout.instances[cell][1][pin] for cell in behind
+                       for pin in cells[layout.instances[cell][0]]["outputs"] if pin in layout.instances[cell][1]}
+        if not (behind_nets - {net}) & set(matches):
+            first.append((net, name, positive))
+    counts = {}
+    for name, _ in matches.values():
+        counts[name] = counts.get(name, 0) + 1
+    log.append("terms on layout nets: " + ", ".join(f"{name} {count}" for name, count in sorted(counts.items())))
+    print(log[-1], flush=True)
+    for net, name, positive in first:
+        log.append(f"patch point {net}: {name}{'' if positive else ' complement'}, driven by "
+                   f"{layout.instances[layout.driver[net][0]][0]}")
         print(log[-1], flush=True)
 
-        edits = []
-        created = {}
-        net_names = {}
-        for index, name in enumerate(copied):
-            master, pins = patched.instances[name]
-            created[name] = f"{arguments.prefix}_cell_{index}"
-            edits.append(f"eco_cell {created[name]} {master}")
-            for pin in cells[master]["outputs"]:
-                if pin in pins:
-                    net_names[pins[pin]] = f"{arguments.prefix}_net_{len(net_names)}"
-                    edits.append(f"eco_net {net_names[pins[pin]]}")
-        for name in copied:
-            master, pins = patched.instances[name]
-            for pin, net in sorted(pins.items()):
-                joined = net_names.get(net) or representative(net)
-                if joined is None:
-                    raise SystemExit(f"no layout net for input {pin} of {name}")
-                edits.append(f"eco_connect {created[name]} {pin} {{{joined}}}")
-        old_inputs = []
-        for cell, net in targets:
-            joined = net_names.get(net) or representative(net)
-            if joined is None:
-                raise SystemExit(f"no net for the input of {cell}")
-            old_inputs.append(layout.instances[cell][1]["D"])
-            edits.append(f"eco_disconnect {{{cell}}} D")
-            edits.append(f"eco_connect {{{cell}}} D {{{joined}}}")
+    # register outputs as literals, with an inverter where the register gives only the other polarity
+    registers = {register_key(name): name for name in layout.instances if layout.kind(name) in ("flop", "latch")}
+    edits = []
+    added = []
+    literal_cache = {}
+    count = {"cell": 0, "net": 0}
 
-        # old cells that drive nothing any more
-        removed = []
-        loads = {net: list(users) for net, users in layout.loads.items()}
-        for cell, _ in targets:
-            old = layout.instances[cell][1]["D"]
-            loads[old] = [user for user in loads.get(old, []) if user[0] != cell]
-        for name in copied:
-            master, pins = patched.instances[name]
-            for pin, net in pins.items():
-                if pin not in cells[master]["outputs"] and net not in net_names:
-                    loads.setdefault(representative(net), []).append((created[name], pin))
-        for cell, net in targets:
-            if net not in net_names:
-                loads.setdefault(representative(net), []).append((cell, "D"))
-        queue = [layout.driver[net][0] for net in old_inputs if net in layout.driver]
-        while queue:
-            name = queue.pop()
-            if name in removed or layout.kind(name) != "logic":
-                continue
-            master, pins = layout.instances[name]
-            outputs = [pins[pin] for pin in cells[master]["outputs"] if pin in pins]
-            if any(loads.get(net) or net in layout.ports for net in outputs):
-                continue
-            removed.append(name)
-            for pin in cells[master]["inputs"]:
-                net = pins.get(pin)
-                if net is None:
-                    continue
-                loads[net] = [user for user in loads.get(net, []) if user[0] != name]
-                if not loads[net] and net not in layout.ports and net in layout.driver:
-                    queue.append(layout.driver[net][0])
-        for name in removed:
-            edits.append(f"eco_remove {{{name}}}")
-        extra = []
+    def new_net():
+        name = f"{arguments.prefix}_net_{count['net']}"
+        count["net"] += 1
+        edits.append(f"eco_net {name}")
+        return name
 
-        # the patch applied to the layout's netlist, against the patched netlist on words never used above
-        ports, instances = read_netlist(arguments.layout)
-        for edit in edits:
-            words = edit.replace("{", "").replace("}", "").split()
-            if words[0] == "eco_cell":
-                instances[words[1]] = (words[2], {})
-            elif words[0] == "eco_connect":
-                instances[words[1]][1][words[2]] = words[3]
-            elif words[0] == "eco_disconnect":
-                del instances[words[1]][1][words[2]]
-            elif words[0] == "eco_remove":
-                del instances[words[1]]
+    def new_cell(master, pins):
+        name = f"{arguments.prefix}_cell_{count['cell']}"
+        count["cell"] += 1
+        edits.append(f"eco_cell {name} {master}")
+        output = new_net()
+        for pin, net in pins.items():
+            edits.append(f"eco_connect {name} {pin} {{{net}}}")
+        out_pin = next(iter(cells[master]["outputs"]))
+        edits.append(f"eco_connect {name} {out_pin} {{{output}}}")
+        added.append((name, master, pins, out_pin, output))
+        return output
+
+    def literal(register, positive):
+        key = (register, positive)
+        if key in literal_cache:
+            return literal_cache[key]
+        cell = registers.get(register)
+        if cell is None:
+            raise SystemExit(f"no register {register} in the layout")
+        master, pins = layout.instances[cell]
+        value = random_source("register:" + register)
+        found = {}
+        for pin in cells[master]["outputs"]:
+            net = pins.get(pin)
+            if net is None:
+                continue
+            if np.array_equal(layout.values[net], value):
+                found[True] = net
+            elif np.array_equal(layout.values[net], ~value):
+                found[False] = net
+        if positive in found:
+            literal_cache[key] = found[positive]
+        elif (not positive) in found:
+            literal_cache[key] = new_cell("INVx1_ASAP7_75t_R", {"A": found[not positive]})
+        else:
+            raise SystemExit(f"register {register}: no output carries its state")
+        return literal_cache[key]
+
+    # the added parts, built once each from register outputs
+    parts = {}
+
+    def dirty_of(bank):
+        """advanced ? ~next_clean : ~stay_clean: the line at the head of the host port is dirty."""
+        key = ("dirty", bank)
+        if key not in parts:
+            prefix = f"g_bank[{bank}].u_bank."
+            parts[key] = new_cell("AO22x1_ASAP7_75t_R", {"A1": literal(prefix + "advanced", True),
+                                                         "A2": literal(prefix + "next_clean", False),
+                                                         "B1": literal(prefix + "advanced", False),
+                                                         "B2": literal(prefix + "stay_clean", False)})
+        return parts[key]
+
+    def added_part(bank):
+        """S & dirty of a bank: sweep_done & ~stream_here & dirty."""
+        key = ("bank", bank)
+        if key not in parts:
+            prefix = f"g_bank[{bank}].u_bank."
+            not_here = new_cell("OR2x2_ASAP7_75t_R", {"A": literal("u_streamer.stream_valid", False),
+                                                       "B": literal("u_streamer.stream_line[0]", bank == 0)})
+            parts[key] = new_cell("AND3x1_ASAP7_75t_R", {"A": literal(prefix + "sweep_done", True), "B": not_here,
+                                                          "C": dirty_of(bank)})
+        return parts[key]
+
+    def part_of(name):
+        """How a term changes: ("or", net) where the new term is the old one OR'd with the net, ("and", net)
+        where it is the old one AND'ed with it."""
+        if name not in parts:
+            bank = int(name[-2]) if name.endswith("]") else None
+            if name.startswith("host_ready"):
+                parts[name] = ("or", added_part(bank))
+            elif name.startswith("host_grant"):
+                parts[name] = ("or", new_cell("AND3x1_ASAP7_75t_R", {
+                    "A": literal("u_host_port.bank_valid", True),
+                    "B": literal("u_host_port.request_line[0][0]", bank == 1), "C": added_part(bank)}))
+            elif name.startswith("write_grant"):
+                parts[name] = ("or", new_cell("AND4x1_ASAP7_75t_R", {
+                    "A": literal("u_host_port.bank_valid", True),
+                    "B": literal("u_host_port.request_line[0][0]", bank == 1),
+                    "C": literal("u_host_port.request_write[0]", True), "D": added_part(bank)}))
+            elif name.startswith("hold_back"):
+                # host_write & (nearly_full | retire_urgent) becomes host_clean & (...): AND'ed with clean
+                parts[name] = ("and", new_cell("INVx1_ASAP7_75t_R", {"A": dirty_of(bank)}))
+            elif name == "bank_ready":
+                parts[name] = ("or", new_cell("AO22x1_ASAP7_75t_R", {
+                    "A1": literal("u_host_port.request_line[0][0]", True), "A2": added_part(1),
+                    "B1": literal("u_host_port.request_line[0][0]", False), "B2": added_part(0)}))
+            elif name == "request_pop":
+                parts[name] = ("or", new_cell("AND2x2_ASAP7_75t_R", {
+                    "A": literal("u_host_port.bank_valid", True), "B": part_of("bank_ready")[1]}))
+        return parts[name]
+
+    def inverse(net):
+        if ("not", net) not in parts:
+            parts[("not", net)] = new_cell("INVx1_ASAP7_75t_R", {"A": net})
+        return parts[("not", net)]
+
+    point_loads = []
+    for net, name, positive in first:
+        kind, part = part_of(name)
+        # a complement takes the dual gate: ~(a | b) = ~a & ~b, ~(a & b) = ~a | ~b
+        if (kind == "or") == positive:
+            gate, other = "OR2x2_ASAP7_75t_SL", (part if positive else inverse(part))
+        else:
+            gate, other = "AND2x2_ASAP7_75t_SL", (part if positive else inverse(part))
+        patched_net = new_cell(gate, {"A": net, "B": other})
+        point_loads.append((net, patched_net))
+
+    # every load of a patch point moves to the patched net; the patch's own gate keeps the old one
+    own = {name for name, *_ in added}
+    for net, patched_net in point_loads:
+        loads = [(name, pin) for name, pin in layout.loads.get(net, []) if name not in own]
+        if net in layout.ports:
+            raise SystemExit(f"patch point {net} is a port")
+        for name, pin in loads:
+            edits.append(f"eco_disconnect {{{name}}} {pin}")
+            edits.append(f"eco_connect {{{name}}} {pin} {{{patched_net}}}")
+        log.append(f"patch point {net}: {len(loads)} loads moved to {patched_net}")
+
+    # the patch applied to the layout's netlist, against the patched netlist on fresh words
+    ports, instances = read_netlist(arguments.layout)
+    for edit in edits:
+        words = edit.replace("{", "").replace("}", "").split()
+        if words[0] == "eco_cell":
+            instances[words[1]] = (words[2], {})
+        elif words[0] == "eco_connect":
+            instances[words[1]][1][words[2]] = words[3]
+        elif words[0] == "eco_disconnect":
+            del instances[words[1]][1][words[2]]
+    wrong_total = 0
+    for attempt in range(arguments.checks):
         check_source = random_words(arguments.seed + 7919 * (attempt + 1))
-        checked_design = Design(None, cells, check_source, netlist=(ports, instances))
-        reference_design = Design(arguments.patched, cells, check_source)
-        checked = checked_design.endpoints()
-        reference = reference_design.endpoints()
+        checked = Design(None, cells, check_source, netlist=(ports, instances)).endpoints()
+        reference = Design(None, cells, check_source, netlist=patched_netlist(arguments.patched)).endpoints()
         wrong = sorted(key for key in reference if not np.array_equal(checked[key], reference[key]))
-        log.append(f"check on fresh words, attempt {attempt + 1}: {len(reference)} endpoints, {len(wrong)} differ")
+        log.append(f"check on fresh words, set {attempt + 1}: {len(reference)} endpoints, {len(wrong)} differ"
+                   + (f", first {wrong[:3]}" if wrong else ""))
         print(log[-1], flush=True)
-        if not wrong:
-            break
-        # the first copied net that differs, traced from the first endpoint that does
-        key = wrong[0]
-        new_net = patched.endpoint_nets(key)[0]
-        trail = []
-        while True:
-            old_net = net_names.get(new_net) or representative(new_net)
-            same = old_net is not None and np.array_equal(checked_design.values.get(old_net),
-                                                          reference_design.values[new_net])
-            trail.append(f"{new_net}->{old_net}:{'same' if same else 'differs'}")
-            if same or new_net not in net_names or new_net not in patched.driver:
-                break
-            name, _ = patched.driver[new_net]
-            master, pins = patched.instances[name]
-            inputs = [pins[pin] for pin in cells[master]["inputs"] if pin in pins]
-            differing = [net for net in inputs
-                         if not np.array_equal(checked_design.values.get(net_names.get(net) or representative(net)),
-                                               reference_design.values[net])]
-            if not differing:
-                trail.append(f"inputs of {name} {master} agree")
-                break
-            new_net = differing[0]
-        log.append(f"trace of {key}: " + ", ".join(trail))
-        print(log[-1], flush=True)
-        more |= {key for wrong_key in wrong for key in by_vector.get(vector(wrong_key), [wrong_key])}
-
-    else:
+        wrong_total += len(wrong)
+    if wrong_total:
         Path(arguments.report).write_text("\n".join(log) + "\n")
-        raise SystemExit(f"the patched layout still differs from the patched netlist on fresh words at "
-                         f"{len(wrong)} endpoints, first {wrong[:5]}")
+        raise SystemExit("the patched layout netlist differs from the patched netlist on fresh words")
 
     Path(arguments.tcl).write_text("\n".join(edits) + "\n")
-    log.append(f"cells added: {len(copied) + len(extra)}")
-    log.append(f"cells removed: {len(removed)}")
-    log += [f"added: {created[name]} {patched.instances[name][0]}" for name in copied]
-    log += [f"added: {name} {master}" for name, master in extra]
-    log += [f"removed: {name} {layout.instances[name][0]}" for name in removed]
+    log.append(f"cells added: {len(added)}")
+    log.append("cells removed: 0")
+    log += [f"added: {name} {master} " + " ".join(f"{pin}={net}" for pin, net in pins.items()) + f" -> {output}"
+            for name, master, pins, _, output in added]
     Path(arguments.report).write_text("\n".join(log) + "\n")
-    print("\n".join(line for line in log if not line.startswith(("added:", "removed:", "changed endpoint:"))))
+    print("\n".join(line for line in log if not line.startswith("added:")))
+
+
+_patched_cache = {}
+
+
+def patched_netlist(path):
+    if path not in _patched_cache:
+        _patched_cache[path] = read_netlist(path)
+    return _patched_cache[path]
 
 
 def hash_key(key):
