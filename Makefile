@@ -14,10 +14,10 @@ include eco/eco.mk
 all: gds handoff eco-gds
 
 # what CI runs on every landing
-# release 1.1's function checks run on the patched copies. Its layout stage (eco-ci, eco-equiv) is left out while
-# the ECO layout does not close, as runs/eco-1.rst records.
+# release 1.1's function checks run on the patched copies, its ECO stage on the routed database that CI builds,
+# and the ECO layout's netlist is proved against the patched RTL beside the release 1.0 proof
 ci: test-model function eco-function eco-bench-release place early-check check-floorplan flow-ci \
-  check-abstract-case check-abstract equiv
+  check-abstract-case check-abstract equiv eco-ci eco-equiv
 
 test-model:
 	python3 -m pytest -q model

@@ -17,8 +17,27 @@ start = "build/flow/eco/maglic_cce.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # scripts/eco_except.py writes the list from the ECO stage's reports of removed and moved cells
 except = [
+  "_118319_",
+  "_129655_",
+  "_129805_",
+  "rebuffer11220",
+  "rebuffer14420",
+  "rebuffer14743",
+  "rebuffer14871",
+  "rebuffer14938",
+  "rebuffer14950",
+  "rebuffer19298",
+  "rebuffer19317",
+  "rebuffer19318",
+  "rebuffer24372",
+  "rebuffer24389",
+  "rebuffer24399",
+  "rebuffer25900",
+  "rebuffer25952",
+  "rebuffer26812",
+  "rebuffer27554",
 ]
-reason = "the ECO removes the release logic of the changed registers' input cones, and its repair resizes cells in place and moves some"
+reason = "the patch removes no release cell; the repair upsized 18 release cells on the paths that the patch lengthens, which legalization then moved off their neighbours, and moved one more cell beside them"
 
 # release 1.1 keeps the release 1.0 throughput, and takes every write to a dirty line in the cycle after the
 # write before it
