@@ -41,7 +41,8 @@ signoff: gds eco-gds
 # the project's own checks on the ECO layout
 eco-checks:
 	status=0; \
-	$(MAKE) -k measure scan-flush MEASURE_LAYOUT=$(ECO_LAYOUT).def MEASURE_DIR=build/measure_eco1 || status=1; \
+	$(MAKE) -k measure scan-flush MEASURE_LAYOUT=$(ECO_LAYOUT).def MEASURE_DIR=build/measure_eco1 \
+	  MEASURE_SIGNOFF=build/signoff/maglic_cce_eco1 || status=1; \
 	$(MAKE) four-state NETLIST=$(ECO_NETLIST) MEASURE_DIR=build/measure_eco1 \
 	  FOUR_STATE_ARGS=--replace=rtl/cce_bank.sv=$(ECO_SOURCES)/rtl/cce_bank.sv || status=1; \
 	$(MAKE) eco-equiv || status=1; \

@@ -1,5 +1,6 @@
 MEASURE_DIR ?= build/measure
 MEASURE_LAYOUT ?= $(if $(ROUTED),$(ROUTED).def,$(FLOW_BUILD)/route/maglic_cce.def)
+MEASURE_SIGNOFF ?= build/signoff/maglic_cce
 LAYOUT_NETLIST_FILE := $(MEASURE_DIR)/layout/maglic_cce.v
 SCAN_CHAINS ?= $(FLOW_BUILD)/place/scan_chains.txt
 
@@ -11,7 +12,7 @@ include tools/equiv.mk
 # clock tree, skew schedule, hold buffers, SLVT and utilization of the routed layout
 measure:
 	python3 scripts/measure_layout.py --layout $(MEASURE_LAYOUT) --floorplan $(FLOW_BUILD)/floorplan/floorplan.def \
-	  --out $(MEASURE_DIR)
+	  --signoff $(MEASURE_SIGNOFF) --out $(MEASURE_DIR)
 
 # scan shift through every chain of the routed layout's netlist
 scan-flush:

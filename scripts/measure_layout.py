@@ -127,9 +127,9 @@ def starting_utilization(floorplan):
     return 100 * area / core, core
 
 
-def find_spef(layout, out):
+def find_spef(layout, out, signoff):
     """The sign-off run's SPEF if it is newer than the layout, else this script's own extraction."""
-    found = [Path(path) for path in glob.glob("build/signoff/maglic_cce/**/*.spef", recursive=True)]
+    found = [Path(path) for path in glob.glob(f"{signoff}/**/*.spef", recursive=True)]
     found = [path for path in found if path.stat().st_mtime > layout.stat().st_mtime]
     if found:
         return max(found, key=lambda path: path.stat().st_mtime), True
@@ -145,6 +145,8 @@ def main():
     parser.add_argument("--floorplan", help="the floorplan's DEF, for the starting utilization")
     parser.add_argument("--schedule", default="flow/skew_schedule.csv")
     parser.add_argument("--out", default="build/measure")
+    parser.add_argument("--signoff", default="build/signoff/maglic_cce",
+                        help="folder of the sign-off run of this layout, whose SPEF is read when it is newer")
     args = parser.parse_args()
 
     layout = Path(args.layout)
@@ -157,7 +159,7 @@ def main():
     schedule = read_schedule(args.schedule)
 
     # one openroad session a corner, the slow one first when it has to extract
-    spef, from_signoff = find_spef(layout, out)
+    spef, from_signoff = find_spef(layout, out, args.signoff)
     for corner in CORNERS:
         (out / f"{corner}.tsv").unlink(missing_ok=True)
     if not spef.exists():
