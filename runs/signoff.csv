@@ -16,3 +16,21 @@ maglic_cce,setup_slack_ns,0.008537
 maglic_cce,synth_cells,81755
 maglic_cce,timed_endpoints,83830
 maglic_cce,wire_length_um,1.47921e+06
+maglic_cce_eco1,bench_bank_cycles_per_line,4.987
+maglic_cce_eco1,bench_cycles_per_line,4.999
+maglic_cce_eco1,bench_dirty_writes_per_cycle,1
+maglic_cce_eco1,bench_host_accesses_per_cycle,0.88
+maglic_cce_eco1,bench_hot_line_accesses_per_cycle,0.8
+maglic_cce_eco1,cell_area_um2,14947.7
+maglic_cce_eco1,core_area_um2,98858.5
+maglic_cce_eco1,die_area_um2,101613
+maglic_cce_eco1,excepted_endpoints,882
+maglic_cce_eco1,exceptions,16
+maglic_cce_eco1,hold_slack_ns,0.005198
+maglic_cce_eco1,max_delays_ns,0.7407
+maglic_cce_eco1,period_ns,0.7407
+maglic_cce_eco1,power_mw,274.013
+maglic_cce_eco1,setup_slack_ns,0.008237
+maglic_cce_eco1,synth_cells,81434
+maglic_cce_eco1,timed_endpoints,83830
+maglic_cce_eco1,wire_length_um,1.4795e+06
