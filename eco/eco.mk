@@ -79,10 +79,18 @@ $(ECO_LAYOUT).odb $(ECO_LAYOUT).def &: $(STAMPS)/eco_layout.sha256
 	  > $(ECO_BUILD)/layout/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/layout/eco.log; exit 1; }
 	cat $(ECO_BUILD)/layout/reports/summary.txt $(ECO_BUILD)/layout/reports/cells.rpt
 
-eco-gds: $(ECO_LAYOUT).gds
+eco-gds: $(ECO_LAYOUT).gds runs/maglic_cce_eco1.png
 $(ECO_LAYOUT).gds: $(STAMPS)/eco_gds.sha256
 	MERGE_DEF=$(ECO_LAYOUT).def MERGE_GDS=$@ QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py \
 	  > $(ECO_BUILD)/layout/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/layout/gds.log; exit 1; }
+
+# the picture of the ECO's cells on the layout, committed with the records
+ECO_MACRO_LEFS := $(foreach master,fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeregfile_128x64, \
+  $(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+$(eval $(call content_stamp,eco_image,$(ECO_LAYOUT).def $(ROUTED).def flow/eco_figure.py))
+runs/maglic_cce_eco1.png: $(STAMPS)/eco_image.sha256
+	python3 flow/eco_figure.py --start $(ROUTED).def --eco $(ECO_LAYOUT).def --moved $(ECO_BUILD)/layout/reports/moved.txt \
+	  --lef $(ECO_MACRO_LEFS) --png $@
 
 # what CI runs: the stage on the routed database it builds, with the router's checks on the result
 eco-ci: $(ECO_LAYOUT).odb
