@@ -65,8 +65,9 @@ Metal-only or not
 -----------------
 
 Release 1.0 has no spare cells, so no patch that needs a cell can be made in
-metal alone. The patch needs new cells in every form tried below (12 at the
-least), so the ECO places and routes new cells.
+metal alone. Every form of the patch tried below needs new cells: the one
+that was built adds 26 cells and removes none (section Third patch), so the
+ECO places and routes new cells and is not metal-only.
 
 First patch: nets paired by simulated values
 --------------------------------------------
@@ -103,8 +104,59 @@ patch again. On the release 1.0 layout this gives 10,574 cells added and
 14,379 removed for 3,136 register inputs (the host port's request queue,
 the banks' dirty flags and the arbitration registers), and the second
 attempt's check on fresh words finds no difference at 19,557 endpoints. The
-patch is correct by construction up to the register set, and the layout's
-equivalence proof against the patched RTL is the check that stands.
+patch is correct by construction up to the register set, but it replaces the
+release logic of those cones, which the release layout had sized and
+buffered, with logic that synthesis mapped without the layout. Its layout did
+not close (section Result of the cone copy), and the method was dropped.
+
+Third patch: the terms that the change reaches
+----------------------------------------------
+
+The patch that was built changes the release layout's own logic only where
+the RTL change reaches it. flow/eco_patch.py computes, on random words of
+the registers that both netlists name alike, the release 1.0 terms that the
+change touches in each bank: the hold-back term ``host_write & (nearly_full |
+retire_urgent)``, ``host_ready``, the grant (``host_valid & host_ready``),
+the grant of a write, and the host port's ``bank_ready`` and pop. A layout
+net that carries one of these terms, or its complement, on every word is a
+patch point, and each first such net on the way from the registers takes the
+term's change; those behind it follow. With ``S = sweep_done &
+~stream_valid`` and ``dirty = advanced ? ~next_clean : ~stay_clean``, the new
+``host_ready`` is the old one OR'd with ``S & dirty`` (where S holds and the
+line is dirty the new term is 1, elsewhere the two agree), a grant is OR'd
+with the grant of that term, and the hold-back term is AND'ed with
+``~dirty``. The added parts are built from register outputs.
+
+On the release 1.0 layout the terms lie on 133 nets (79 of them the pop and
+its buffer tree, 47 the write grants), and six are first on their way::
+
+   endpoints: 19557 compared, 2205 changed
+   patch point _024619_: hold_back[0] complement, driven by OAI21x1_ASAP7_75t_SL
+   patch point _024620_: host_ready[0], driven by O2A1O1Ixp33_ASAP7_75t_SL
+   patch point _025199_: hold_back[1], driven by AO32x1_ASAP7_75t_R
+   patch point _025200_: host_ready[1] complement, driven by OAI221xp5_ASAP7_75t_SL
+   patch point _025203_: write_grant[1], driven by AND2x4_ASAP7_75t_SL
+   patch point net25722: host_grant[1], driven by AOI21xp5_ASAP7_75t_SL
+   check on fresh words, set 1: 19557 endpoints, 0 differ
+   ...
+   check on fresh words, set 8: 19557 endpoints, 0 differ
+   cells added: 26
+   cells removed: 0
+
+The patch adds 26 cells (an OR2 or AND2 at each patch point, the added parts,
+and inverters where a register gives only the other polarity) and removes
+none. The layout netlist with the patch must equal the synthesized patched
+netlist at all 19,557 register, macro and port endpoints on eight sets of
+fresh words, or the script fails. It was seen to fail while the method was
+written: with only the ``host_ready`` points, 2,219 endpoints differed (the
+pop also takes bank 1's grant on a net of its own), and with the grants
+added, 115 differed (bank 0's dirty flags take the hold-back term directly).
+A pairing by values is no proof, as the first patch showed, so the check
+that stands is the equivalence proof of the ECO layout against the patched
+RTL, which passes (section Result). One weakness is left in the patch: for
+bank 0's hold-back term the script builds ``~dirty`` by an inverter and then
+inverts it again, so two inverters stand in series on a branch from the
+registers; they are correct and were not removed.
 
 ECO stage
 ---------
@@ -117,17 +169,18 @@ of 10 ps and hold, without cell moves, logic rebuilds, buffer removal or
 clock-tree changes, legalizes new and resized cells only, routes every net
 whose pins, cells or places changed, routes again the nets that the router
 reports, and restores fill and supply connections. Rounds repeat on extracted
-parasitics until setup reaches the guard band, seven times at most. The stage
-writes the cells it removed and the release cells that moved, and
-scripts/eco_except.py writes them into the frozen table's except list.
+parasitics until setup reaches the guard band and hold is met, eight rounds
+at most. The stage writes the cells it removed and the release cells that
+moved, and scripts/eco_except.py writes them into the frozen table's except
+list.
 
-Result
-------
+Result of the cone copy
+-----------------------
 
 The cone-copy ECO routes clean but does not close timing. The run of the
 stage at commit f6c6878, whose limit was four rounds, gave the figures below
-(the flow's own extraction, func and shift modes at SS and FF). The limit is
-now seven repair rounds after the first.
+(the flow's own extraction, func and shift modes at SS and FF). The limit was
+then raised to seven repair rounds after the first.
 
 .. list-table::
    :header-rows: 1
@@ -225,16 +278,117 @@ A third run, with the repair also allowed to rebuild logic (without
 by round (-336.5, -88.7, -96.1, -34.9, -33.4, -33.6, -33.5 ps), so the flag
 stays.
 
-The cause is in the change itself as much as in the patch. ``host_clean``
-brings the bank's clean-lookup registers (``stay_clean``, ``next_clean``,
+The cause was the copied logic, not the change. ``host_clean`` brings the
+bank's clean-lookup registers (``stay_clean``, ``next_clean``,
 ``advanced``) into ``host_ready``, which reaches the host port's request
-queue through the pop select, 2,048 flops wide. In release 1.0 that path
-started at the host port's own head register and closed by about 10 ps. The
-copied logic has twelve levels from ``stay_clean`` to the select tree,
-synthesized without the layout, and the repair, which may not move release
-cells or change the clock tree, only sizes and buffers it. A fix at the
-cause would register the clean lookup for the arbitration one cycle earlier
-in the RTL, which is beyond a one-term patch and was not tried.
+queue through the pop select, 2,048 flops wide, but in the release logic
+that adds only a gate or two to a path that closed by about 10 ps. The copied
+logic had twelve levels from ``stay_clean`` to the select tree, synthesized
+without the layout, and the repair, which may not move release cells or
+change the clock tree, could only size and buffer it. The third patch keeps
+the release logic and closes (next section).
+
+Result
+------
+
+The ECO stage with the third patch (commit 1c6d29c, run in the working build
+of that commit) closes in two repair rounds, on the flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Setup
+     - Hold
+     - Router violations
+   * - release 1.0 (eco stage of layout 13)
+     - +10.7 ps
+     - +2.1 ps
+     - 0
+   * - round 1 (repair on the release extraction)
+     - -1.70 ps
+     - +1.80 ps
+     - 0
+   * - round 2 (final)
+     - +10.23 ps, TNS 0
+     - +2.21 ps
+     - 0
+
+The worst path through the patch is ``g_bank[0].u_bank.stay_clean`` to
+``u_host_port.request_data[0][408]`` at +10.23 ps, the path that the cone copy
+missed by 33.9 ps. The ECO stage's own report gives 54 cells added (26 of the
+patch and 28 hold buffers of the repair), none removed, 273 release cells
+with a new master, 19 release cells moved and 488 nets routed again. The
+sign-off's frozen check counts, from the DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells_added
+     - 54
+   * - cells_removed
+     - 0
+   * - cells_resized
+     - 192
+   * - cells_moved
+     - 19
+   * - nets_rerouted
+     - 449
+
+The two counts of resized cells and rerouted nets differ because the stage
+counts every master change, threshold-voltage swaps included, and every net
+that it gave to the router, while the sign-off counts what it compares; the
+difference was not traced further. The except list names the 19 moved cells:
+18 release cells that the repair upsized on the paths that the patch
+lengthens, which legalization then moved off their neighbours, and one
+(``_129805_``) moved beside them. runs/maglic_cce_eco1.png shows where they
+lie: the patch cells in one cluster in the lower half of the die, the moved
+cells and most repair cells near its west edge. The picture is drawn by
+flow/eco_figure.py from the DEFs of the working build of commit b4eb674.
+
+.. image:: maglic_cce_eco1.png
+
+Sign-off of the ECO layout (runs/signoff-eco1.rst), against release 1.0's
+run 1 of runs/signoff-13.rst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 (ECO)
+   * - setup, worst (func/SS)
+     - +8.5 ps, desc_out_ready
+     - +8.2 ps, desc_out_ready
+   * - hold, worst (shift/FF)
+     - +5.5 ps
+     - +5.2 ps, host_req_wdata[48] to u_host_port.request_data[0][48]
+   * - static drop, VDD and VSS
+     - 2.164%, 2.366%
+     - 2.164%, 2.366%
+   * - power on the workload at TT
+     - 274.09 mW
+     - 274.01 mW
+   * - standard-cell area
+     - 14,944 um2
+     - 14,947.7 um2
+   * - hold buffers
+     - 8,188, 695.8 um2, 4.66%
+     - 8,216, 695.9 um2, 4.66%
+   * - SLVT share of cells
+     - 15.43%
+     - 15.44%
+   * - core_clk insertion delay at SS
+     - 361.7 ps
+     - 361.8 ps
+   * - skew at SS, TT, FF
+     - 36.3, 31.2, 29.0 ps
+     - 36.3, 31.2, 29.1 ps
+   * - macro clock pins against plan at SS
+     - within 12.6 ps
+     - within 12.7 ps
 
 The GDS merge
 -------------
@@ -248,10 +402,7 @@ sha256 f958650135de224ccb092be81869aa964769effde71ba454d69c361043be2da7.
 What was not run
 ----------------
 
-The release 1.0 configuration was run again on its own build (run 4 of
-runs/signoff-13.rst, SIGNOFF PASS). No whole sign-off of the ECO
-configuration was made, the ECO layout has no
-equivalence proof, and no hand-off views of an ECO layout were written. CI
-runs the patched function checks and the directed run against the release 1.0
-RTL, and leaves the ECO layout stage out until it closes. The
+The ECO layout's sign-off runs are recorded in runs/signoff-eco1.rst. The
 core_reset miss above was seen in the simulator only and is not run by CI.
+Both protocol models were run again at commit b4eb674 (``make model``) and pass:
+the bank pipeline model explored 33,234,157 states with no error.

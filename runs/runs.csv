@@ -37,3 +37,4 @@ layout-13c,ab778cb,eco,10.7,0,2.1,0,0,14933
 eco1-a,working tree before f6c6878 (value-paired patch),eco,8.58,0,2.16,,0,15105
 eco1-b,f6c6878 (cone copy; four rounds),eco,-34.86,-4600,-0.68,,0,15381
 eco1-c,17a485f (cone copy; eight rounds),eco,-33.86,-4615,1.83,,0,15386
+eco1-d,1c6d29c (patch at the terms that the change reaches; two rounds),eco,10.23,0,2.21,,0,14936
