@@ -249,14 +249,14 @@ runs/maglic_cce_placed.png: $(STAMPS)/image.sha256
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_BUILD)/place/placed.def IMAGE=$(abspath $(FLOW_BUILD))/place/placed.png \
 	  openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/place/image.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/place/image.log; exit 1; }
-	magick $(FLOW_BUILD)/place/placed.png -resize 480x -colors 32 $@
+	magick $(FLOW_BUILD)/place/placed.png -resize 480x -colors 32 -strip $@
 
 # routed layout picture
 runs/maglic_cce_routed.png: $(STAMPS)/image_routed.sha256
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ROUTED).def IMAGE=$(abspath $(FLOW_BUILD))/eco/routed.png \
 	  openroad -no_splash -exit flow/image.tcl > $(FLOW_BUILD)/eco/image.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/eco/image.log; exit 1; }
-	magick $(FLOW_BUILD)/eco/routed.png -resize 480x -colors 32 $@
+	magick $(FLOW_BUILD)/eco/routed.png -resize 480x -colors 32 -strip $@
 
 # checks of the placed design
 early: $(FLOW_BUILD)/place/placed.def
