@@ -292,7 +292,9 @@ Result
 ------
 
 The ECO stage with the third patch (commit 1c6d29c, run in the working build
-of that commit) closes in two repair rounds, on the flow's own extraction:
+of that commit, and again in the clean build of sign-off run 2 of
+runs/signoff-eco1.rst, which gave the same ECO DEF, sha256 cdf9a242...)
+closes in two repair rounds, on the flow's own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -398,11 +400,19 @@ equal layouts gave different bytes. Since commit f0d9aa4 it writes none.
 Two merges of the release 1.0 DEF in the working build and the GDS of the
 clean CI build of commit f022ffc, whose DEF was again 5eaf6724..., all have
 sha256 f958650135de224ccb092be81869aa964769effde71ba454d69c361043be2da7.
+The ECO layout's GDS is 4f66d1ca8a91487f8a645c05cc614650b7f418fbceb7bf02f719362f414ed0b4
+in the working build and in the clean build of sign-off run 2 of
+runs/signoff-eco1.rst.
 
 What was not run
 ----------------
 
-The ECO layout's sign-off runs are recorded in runs/signoff-eco1.rst. The
+The ECO layout's sign-off runs are recorded in runs/signoff-eco1.rst: run 1
+on the working build with --record and run 2 from a clean checkout with
+--release, both SIGNOFF PASS. The
 core_reset miss above was seen in the simulator only and is not run by CI.
 Both protocol models were run again at commit b4eb674 (``make model``) and pass:
-the bank pipeline model explored 33,234,157 states with no error.
+the bank pipeline model explored 33,234,157 states with no error. The release
+1.0 configuration was not signed off again after the ECO; the clean build of
+run 2 gave release 1.0's DEF (5eaf6724...), and its last run is run 4 of
+runs/signoff-13.rst.

@@ -70,3 +70,46 @@ and the 30 macro clock pins within 12.0 ps of plan; the hold-buffer report gives
 4.66% of 14,947.7 um2, 28 of them from the functional ECO.
 
 The build was not a clean checkout, and the run used --record, not --release.
+
+Run 2: clean checkout of commit 70acb17, make signoff SIGNOFF_ARGS=--release
+---------------------------------------------------------------------------
+
+A clone of commit 70acb17 beside the project's workspace, with an empty build folder and an empty home
+folder, so that the lock check compared the locked limits. ``make signoff SIGNOFF_ARGS=--release`` took 76
+minutes in all: the release 1.0 layout from synthesis to the routed DEF in 6 minutes, the ECO from the
+patched RTL's synthesis to its GDS in 7, the sign-off of the ECO configuration 60, and the project's own checks
+on the ECO layout 4. The sign-off compared the figures with those that run 1 recorded. ::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 284 s
+   PASS  bench        19 of 19 items passed, 348 s
+   PASS  frozen       7 of 7 items passed, 354 s
+           note: placement: frozen.except allows 19 changes
+   PASS  slack        36 of 36 items passed, 428 s
+   PASS  ir           2 of 2 items passed, 2133 s
+   PASS  gatesim      24 of 24 items passed, 2496 s
+   PASS  drc          3 of 3 items passed, 2823 s
+   PASS  mutants      2 of 2 items passed, 2903 s
+   PASS  sdc          24 of 24 items passed, 3612 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS maglic_cce_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   insertion_delay_ps           361.8  <= 380 at SS                 pass
+   clock_skew_ps SS              36.3  <= 60                        pass
+   clock_skew_ps TT              31.2  <= 60                        pass
+   clock_skew_ps FF              29.1  <= 60                        pass
+   skew_schedule_ps              12.7  <= 15 of plan at SS          pass
+   hold_buffer_area_pct          4.66  < 7                          pass
+   slvt_cells_pct               15.44  <= 25                        pass
+   utilization_pct               63.3  63 +/- 1                     pass
+   SCAN FLUSH PASS: 40 chains, 553 shift cycles, lengths 107 to 489
+   four-state rtl: PASS, four-state netlist: PASS
+   equivalence: PASS, build/eco1/layout/maglic_cce.def against the RTL at BANKS=2
+
+The build gave the same bytes as the working build of run 1 at every stage that was compared: the release
+1.0 DEF 5eaf6724... (release 1.0's own) and its GDS f9586501..., the patched netlist 634fa549..., the patch
+a5617b6f..., the ECO DEF cdf9a242... and the ECO GDS 4f66d1ca.... ``make eco-handoff`` in the same clone then
+wrote hand-off views whose sha256 sums all equal those of the working build (listed in doc/release-1.1.rst).
+The clean build also rewrote the committed routed picture with equal pixels but new date chunks; since
+commit 491b34c the pictures are written without them.

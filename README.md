@@ -14,88 +14,74 @@ outline whose north-east quarter is left to the mirror-link PCS.
 
 ## Status
 
-Release 1.0 (commit fc7d07b, layout 13) is **signed off** by run 3 below
-(SIGNOFF PASS). Release 1.1, a functional ECO on that database, is **not
-signed off**: its patched RTL and testbench pass the function checks, but its
-ECO layout has not closed timing and has had no whole sign-off run or
-equivalence proof (runs/eco-1.rst, section Result). The table below is
-therefore release 1.0's, and the ECO's open items follow it.
+Release 1.1 is **signed off**. It is a functional ECO on the release 1.0
+routed database (layout 13): a bank holds back only writes to clean lines
+while its write-back buffer is nearly full or a retire is urgent, as
+Maglic-CCE interface, Host port, states, where release 1.0 held back every
+host write. The RTL and testbench changes are patches in eco/, the netlist
+patch adds 26 cells and removes none, and the ECO stage closes in two repair
+rounds (runs/eco-1.rst). Its configuration, signoff/maglic_cce_eco1.toml,
+gave SIGNOFF PASS in the runs of runs/signoff-eco1.rst:
 
-The RTL of release 1.0 is frozen at commit 457c5ac.
-Layout 13 is built from commit ab778cb onward, and every clean build since
-has given the same routed DEF. Timing is flat, because the block is one
-level. The figures below come from whole sign-off runs of clean
-checkouts, recorded in runs/signoff-13.rst:
+- run 1: working build of commit 8e7aabb, `make signoff
+  SIGNOFF_ARGS=--record` (SIGNOFF PASS, 29 passed, record written), and the
+  project's own checks on the ECO layout;
+- run 2: clean checkout of commit 70acb17, `make signoff
+  SIGNOFF_ARGS=--release`: "SIGNOFF PASS maglic_cce_eco1: 30 passed; not
+  applicable: antenna, rebuilt, levels, faults", with the record compared
+  (20 of 20) and the project's own checks passing with the same figures.
+  Its release 1.0 DEF equalled release 1.0's (5eaf6724...), and its ECO DEF,
+  GDS and hand-off views equalled run 1's byte for byte.
 
-- run 1: commit 6eb216b, `signoff run ... --record` and the project's own
-  checks on the same build, with `make handoff` after it (SIGNOFF FAIL:
-  the constraint audit ran out of time, all else passed);
-- run 2: commit f753955, `make signoff SIGNOFF_ARGS=--release` (SIGNOFF
-  FAIL: only the record check, which missed the four audit figures that
-  run 1 could not write; the project's own checks passed);
-- run 3: the build of run 2, `signoff run ... --record`, which completed
-  runs/signoff.csv and gave SIGNOFF PASS with every check passed or not
-  applicable (lock, design, bench, slack, electrical, sdc, ir, drc, lvs,
-  equiv and the rest).
+The figures below are those of the ECO layout, from run 1 unless the row
+says otherwise; run 2 repeated every one of them. The ECO layout was built
+from commit 1c6d29c onward, and no later commit changes it (both runs built
+the same ECO DEF).
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| setup, every mode and corner, SS with 5% OCV | >= 0 | +8.5 ps (func/SS, desc_out_ready to u_release_gate.output_data) | sign-off slack, runs 1 and 2 | met |
-| hold, every mode and corner | >= 0 | +5.5 ps (shift/FF) | sign-off slack, runs 1 and 2 | met |
-| port budgets (host 300, descriptors 370, link 450, ring 2,000 ps) | as stated | read in both modes, 24 of 24 items, audit passed | sign-off sdc, run 2 | met |
-| core_clk insertion delay at SS | <= 380 ps | 361.7 ps | make measure, run 1 | met |
-| skew outside offset groups | <= 60 ps | 36.3 / 31.2 / 29.0 ps (SS / TT / FF) | make measure, run 1 | met |
-| achieved offsets against plan at SS | within 15 ps | within 12.6 ps, 30 pins | make measure, run 1 | met |
-| hold buffers, share of cell area | < 7% | 4.66% (8,188 cells, 695.8 um2) | make measure and make handoff, run 1 | met |
-| SLVT share of cells | <= 25% | 15.43% | make measure, run 1 | met |
-| starting utilization over the L | 63% | 63.3% | make measure, run 1 | met |
-| static IR drop per rail | <= 3% | VDD 2.164%, VSS 2.366% | sign-off ir, runs 1 and 2 | met |
-| record interval | <= 5.0 cycles | 4.999 | testbench run workload, runs 1 and 2 | met |
-| host accesses per cycle | 1, less stream conflicts | 0.876 | testbench run workload, runs 1 and 2 | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants, runs 1 and 2 | met |
-| coverage | 90% lines and branches | 100% / 100% | sign-off coverage, runs 1 and 2 | met |
+| setup, every mode and corner, SS with 5% OCV | >= 0 | +8.2 ps (func/SS, desc_out_ready to u_release_gate.output_count[0]) | sign-off slack, run 1 | met |
+| hold, every mode and corner | >= 0 | +5.2 ps (shift/FF, host_req_wdata[48]) | sign-off slack, run 1 | met |
+| port budgets (host 300, descriptors 370, link 450, ring 2,000 ps) | as stated | read in both modes, 24 of 24 items, audit passed | sign-off sdc, run 1 | met |
+| core_clk insertion delay at SS | <= 380 ps | 361.8 ps | make measure with the sign-off SPEF, run 1's build, commit 6342f8b | met |
+| skew outside offset groups | <= 60 ps | 36.3 / 31.2 / 29.1 ps (SS / TT / FF) | the same | met |
+| achieved offsets against plan at SS | within 15 ps | within 12.7 ps, 30 pins (12.0 in the skew schedule report) | the same, and make eco-handoff | met |
+| hold buffers, share of cell area, counted on the ECO database | < 7% | 4.66% (8,216 cells, 695.9 um2, 28 from the ECO) | make measure and make eco-handoff | met |
+| SLVT share of cells | <= 25% | 15.44% | make measure | met |
+| static IR drop per rail | <= 3% | VDD 2.164%, VSS 2.366% | sign-off ir, run 1 | met |
+| record interval | <= 5.0 cycles | 4.999 | testbench run workload, run 1 | met |
+| host accesses per cycle (goal: release 1.0's 0.876) | >= 0.876 | 0.880 | testbench run workload, sign-off goals, run 1 | met |
+| writes to dirty lines per cycle beside a full buffer (goal) | >= 1.0 | 1.000 (release 1.0 RTL: 0.571, and the directed run fails) | testbench run hotline, run 1; make eco-bench-release | met |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants, run 1 | met |
+| coverage | 90% lines and branches | 100% / 100% | sign-off coverage, run 1 | met |
+| testbench on the patched RTL and on both netlists | every run | bench 19 of 19, gatesim 24 of 24 | sign-off bench and gatesim, run 1 | met |
+| frozen: ports, pins, order, outline, clock tree, placement | unchanged but the except list | passed; 54 added, 0 removed, 192 resized, 19 moved (listed), 449 nets rerouted | sign-off frozen, run 1 | met |
 | scan flush, 40 chains | every chain | passes | make scan-flush, run 1 | met |
-| four-state reset check | no unknown control output | passes (RTL and netlist) | make four-state, run 1 | met |
-| equivalence of layout and RTL | proved | proved | make equiv and sign-off equiv, run 1 | met |
-| router DRC, LVS | clean | 0 violations, LVS passes | sign-off routing, lvs, runs 1 and 2 | met |
-| KLayout DRC | clean | passes | sign-off drc, runs 1 and 2 | met |
-| buffer at every switching port | every port | every port | sign-off electrical, runs 1 and 2 | met |
-| abstract with the notch | usable by a parent | 22 of 22 items | make check-abstract, run 1 | met |
+| four-state reset check | no unknown control output | passes (patched RTL and netlist) | make four-state, run 1 | met |
+| equivalence of the ECO layout and the patched RTL | proved | proved, by the sign-off and by the project's own proof | sign-off equiv, make eco-equiv, run 1 | met |
+| router DRC, LVS | clean | 0 violations, LVS passes | sign-off routing, lvs, run 1 | met |
+| KLayout DRC | clean | passes | sign-off drc, run 1 | met |
+| bank pipeline model | passes | passes, 33,234,157 states | make model, commit b4eb674 | met |
 
 The frozen outline is an L: a bounding rectangle of 283.39 x 358.56 um
 (101,613 um2) with a 139.54 x 177.12 um notch at the north-east corner, an
 L-shaped die of 76,898 um2 and an L-shaped core of 74,144 um2. BANKS is 2
 (runs/sizing.rst). The hand-off views are described in
-doc/integration.rst and release 1.0 in doc/release-1.0.rst.
-No item is open. The release bars (--release) were applied in run 2,
-whose only failure was the record that run 3 completed; no run with
---release has been made since.
+doc/integration.rst, release 1.1 in doc/release-1.1.rst and release 1.0 in
+doc/release-1.0.rst.
 
-Release 1.1 makes a bank hold back only writes to clean lines while its
-write-back buffer is nearly full or a retire is urgent, as Maglic-CCE
-interface, Host port, states. Its state, from the runs of commit f022ffc
-recorded in runs/eco-1.rst:
+![Cells of the ECO](runs/maglic_cce_eco1.png)
 
-| Item | State |
-| --- | --- |
-| directed run (hotline) on the release 1.0 RTL | fails, as it must: 35 of 60 writes to dirty lines held back |
-| directed run on the patched RTL | passes, dirty_writes_per_cycle 1.000 (0.571 on release 1.0) |
-| workload on the patched RTL | host accesses 0.880 per cycle, 4.999 cycles per line |
-| lock, design, bench, coverage, mutants on the patched copies | pass (29 of 30, 19 of 20 mutants) |
-| protocol models | pass, unchanged |
-| patch without spare cells | not metal-only: the correct patch adds 10,574 cells and removes 14,379 |
-| ECO layout | open: routes clean, hold +1.8 ps, setup -33.9 ps (TNS -4.6 ns) in the flow's extraction after eight rounds, on the host port's request queue |
-| equivalence of the ECO layout, frozen check, whole sign-off | not run on a closed ECO layout |
+The picture shows where the ECO's 26 patch cells (red), 28 repair cells
+(orange) and 19 moved release cells (blue) lie beside the SRAM macros; it is
+drawn by flow/eco_figure.py from the working build of commit b4eb674.
 
-Release 1.0's own configuration still passes on its build: run 4 of
-runs/signoff-13.rst (commit ce6285b, a working build with the release DEF)
-gave SIGNOFF PASS with 29 checks passed, the record compared 19 of 19
-figures, and the project's own checks passed.
-
-The GDS merge writes no time stamps since commit f0d9aa4, so equal layouts
-now give equal GDS bytes: two merges of the release 1.0 DEF gave the same
-sha256 (f9586501...). Release 1.0's own GDS sum in doc/release-1.0.rst was
-taken before that change.
+Release 1.0 (commit fc7d07b, layout 13) stays signed off by run 3 of
+runs/signoff-13.rst, and its configuration still passes on its own build:
+run 4 there (commit ce6285b) gave SIGNOFF PASS with the record compared,
+19 of 19. `make signoff-1.0` runs it. The GDS merge writes no time stamps
+since commit f0d9aa4, so equal layouts give equal GDS bytes (release 1.0's
+DEF gives GDS sha256 f9586501... in every build since).
 
 ## Using the repository
 
@@ -106,16 +92,20 @@ The test command, which CI runs on every landing:
 It runs the reference model's tests, the sign-off command's lock, design,
 testbench and mutant checks on release 1.0 and on the patched copies of
 release 1.1, the directed run of release 1.1 against the release 1.0 RTL,
-the layout flow at full size, the sign-off command's early run on the placed design, the floorplan check, the abstract
-check with its bad cases, and equivalence of the layout with the RTL.
+the layout flow at full size, the sign-off command's early run on the placed
+design, the floorplan check, the abstract check with its bad cases,
+equivalence of the release 1.0 layout with the RTL, the ECO stage on the
+routed database that it builds, and equivalence of the ECO layout with the
+patched RTL.
 `make signoff` rebuilds everything from a clean checkout to the GDS,
 the release 1.1 ECO included, and runs the whole sign-off of the ECO
 configuration (signoff/maglic_cce_eco1.toml) and the project's own checks on
 the ECO layout. `make signoff-1.0` does the same for release 1.0 on its own
 build (about 100 minutes on eight cores), and `SIGNOFF_ARGS=--release`
 applies the release bars to either. `make eco-layout` runs the ECO stage on
-the release 1.0 database, and `make eco-except` writes the frozen table's
-list of removed and moved cells from its reports. `make handoff` writes the
+the release 1.0 database, `make eco-except` writes the frozen table's
+list of removed and moved cells from its reports, and `make eco-handoff`
+writes the ECO layout's hand-off views under build/handoff_eco1/. `make handoff` writes the
 hand-off views and reports under build/handoff/, and reads the sign-off's own parasitics for the skew
 schedule when a whole run has left them. `make model` runs the two protocol
 models outside CI, and needs rumur (Debian package rumur).
@@ -154,18 +144,17 @@ ImageMagick where they are missing.
   link is idle. Test mode runs host and register accesses on scan_clk, but
   no record or ACK crosses the link there, so the scan legs of the link_tx
   and link_rx clock muxes are not exercised by function.
-- A bank of release 1.0 holds back every host write while its write-back
-  buffer is nearly full or a retire is urgent, writes to dirty lines
-  included, which shows at host_req_ready, where Maglic-CCE interface says
-  that only writes to clean lines wait. Release 1.1 patches this in
-  eco/rtl.patch, but its ECO layout has not closed, so the released layout
-  still has the difference. The bank pipeline model follows the interface.
-- The release 1.1 ECO layout does not close: the correct patch copies the
-  whole input cones of 3,136 register inputs (10,574 cells), and setup stays
-  33.9 ps short at the host port's request queue, where ``host_clean`` brings
-  the bank's clean-lookup registers into the queue's pop select. An earlier
-  patch of 12 cells, whose nets were paired by simulated values, was proved
-  not equivalent (runs/eco-1.rst).
+- The netlist patch of release 1.1 finds its patch points by the values of
+  release 1.0 terms on random words, which alone proves nothing. It is
+  backed by a check on eight sets of fresh words at every endpoint and by
+  the equivalence proofs of the ECO layout against the patched RTL (the
+  sign-off's and the project's own), both of which pass. The patch keeps
+  two inverters in series on one branch from the registers (runs/eco-1.rst).
+- The ECO stage and the sign-off count resized cells and rerouted nets
+  differently (273 and 488 against 192 and 449), and the difference was not
+  traced.
+- Release 1.0's layout itself still holds back writes to dirty lines; the
+  fix exists only in the release 1.1 ECO layout.
 - In the simulator, the core_reset run of release 1.1 fails the testbench's
   own 32-cycle allowance for a release-gate lookup (45 cycles behind a
   stream of clean writes). It passes in Verilator and with seeds 1 to 16,
@@ -177,8 +166,9 @@ ImageMagick where they are missing.
 - The message model runs with a two-entry log, and frames are atomic in it.
 - The epoch has no reset by design, so four-state simulations start it from
   a random two-state value.
-- Setup closes by 8.5 ps at func/SS on desc_out_ready, whose input budget
-  leaves about 350 ps for nine levels of release logic. The layout closes
+- Setup closes by 8.2 ps at func/SS on desc_out_ready (8.5 ps in release
+  1.0), whose input budget leaves about 350 ps for nine levels of release
+  logic. The layout closes
   setup with a 10 ps guard band, the largest flow-to-sign-off gap measured
   (runs/layout-13.rst). A port register would be the fix at the cause.
 - The scan_clk balance matches the domains' mean arrival at SS. At FF the
