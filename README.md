@@ -14,29 +14,26 @@ outline whose north-east quarter is left to the mirror-link PCS.
 
 ## Status
 
-Release 1.1 is **signed off**. It is a functional ECO on the release 1.0
-routed database (layout 13): a bank holds back only writes to clean lines
-while its write-back buffer is nearly full or a retire is urgent, as
-Maglic-CCE interface, Host port, states, where release 1.0 held back every
-host write. The RTL and testbench changes are patches in eco/, the netlist
-patch adds 26 cells and removes none, and the ECO stage closes in two repair
-rounds (runs/eco-1.rst). Its configuration, signoff/maglic_cce_eco1.toml,
-gave SIGNOFF PASS in the runs of runs/signoff-eco1.rst:
+Release 1.1 (commit 1495179) is the **signed-off** release. It is a
+functional ECO on the release 1.0 routed database (layout 13): a bank holds
+back only writes to clean lines while its write-back buffer is nearly full
+or a retire is urgent, as Maglic-CCE interface, Host port, states, where
+release 1.0 held back every host write (runs/eco-1.rst). Its configuration
+gave SIGNOFF PASS in run 2 of runs/signoff-eco1.rst, a clean checkout of
+commit 70acb17 with `make signoff SIGNOFF_ARGS=--release`: "SIGNOFF PASS
+maglic_cce_eco1: 30 passed; not applicable: antenna, rebuilt, levels,
+faults", with the record compared (20 of 20) and the project's own checks
+passing.
 
-- run 1: working build of commit 8e7aabb, `make signoff
-  SIGNOFF_ARGS=--record` (SIGNOFF PASS, 29 passed, record written), and the
-  project's own checks on the ECO layout;
-- run 2: clean checkout of commit 70acb17, `make signoff
-  SIGNOFF_ARGS=--release`: "SIGNOFF PASS maglic_cce_eco1: 30 passed; not
-  applicable: antenna, rebuilt, levels, faults", with the record compared
-  (20 of 20) and the project's own checks passing with the same figures.
-  Its release 1.0 DEF equalled release 1.0's (5eaf6724...), and its ECO DEF,
-  GDS and hand-off views equalled run 1's byte for byte.
+Release 2.0 is in progress on main. Its RTL now carries release 1.1's
+change (rtl/cce_bank.sv), and tb/ is release 1.1's testbench, so the
+release 1.1 patches, its ECO configuration and its ECO scripts have left
+main. Release 2.0 is not signed off yet: the layout that main builds is a
+new layout of the folded RTL and has had no sign-off run.
 
-The figures below are those of the ECO layout, from run 1 unless the row
-says otherwise; run 2 repeated every one of them. The ECO layout was built
-from commit 1c6d29c onward, and no later commit changes it (both runs built
-the same ECO DEF).
+The table gives release 1.1's figures on its ECO layout, from run 1 of
+runs/signoff-eco1.rst unless the row says otherwise, with the make targets
+of commit 1495179; run 2 repeated every one of them.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -70,18 +67,19 @@ L-shaped die of 76,898 um2 and an L-shaped core of 74,144 um2. BANKS is 2
 doc/integration.rst, release 1.1 in doc/release-1.1.rst and release 1.0 in
 doc/release-1.0.rst.
 
-![Cells of the ECO](runs/maglic_cce_eco1.png)
+Releases 1.0 and 1.1 are rebuilt and signed off from clean checkouts of
+their own commits, beside the locked files of their time (the lock check
+compares the testbench with them):
 
-The picture shows where the ECO's 26 patch cells (red), 28 repair cells
-(orange) and 19 moved release cells (blue) lie beside the SRAM macros; it is
-drawn by flow/eco_figure.py from the working build of commit b4eb674.
+| Release | Commit | Command | Sign-off record |
+| --- | --- | --- | --- |
+| 1.0 (layout 13) | fc7d07b | `make signoff SIGNOFF_ARGS=--release` | run 3 of runs/signoff-13.rst |
+| 1.1 (ECO on layout 13) | 1495179 | `make signoff SIGNOFF_ARGS=--release` | run 2 of runs/signoff-eco1.rst |
 
-Release 1.0 (commit fc7d07b, layout 13) stays signed off by run 3 of
-runs/signoff-13.rst, and its configuration still passes on its own build:
-run 4 there (commit ce6285b) gave SIGNOFF PASS with the record compared,
-19 of 19. `make signoff-1.0` runs it. The GDS merge writes no time stamps
-since commit f0d9aa4, so equal layouts give equal GDS bytes (release 1.0's
-DEF gives GDS sha256 f9586501... in every build since).
+At commit 1495179, `make signoff-1.0` signs off release 1.0 on the same
+build. The GDS merge writes no time stamps since commit f0d9aa4, so equal
+layouts give equal GDS bytes (release 1.0's DEF gives GDS sha256
+f9586501..., release 1.1's 4f66d1ca...).
 
 ## Using the repository
 
@@ -90,25 +88,16 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the reference model's tests, the sign-off command's lock, design,
-testbench and mutant checks on release 1.0 and on the patched copies of
-release 1.1, the directed run of release 1.1 against the release 1.0 RTL,
-the layout flow at full size, the sign-off command's early run on the placed
-design, the floorplan check, the abstract check with its bad cases,
-equivalence of the release 1.0 layout with the RTL, the ECO stage on the
-routed database that it builds, and equivalence of the ECO layout with the
-patched RTL.
-`make signoff` rebuilds everything from a clean checkout to the GDS,
-the release 1.1 ECO included, and runs the whole sign-off of the ECO
-configuration (signoff/maglic_cce_eco1.toml) and the project's own checks on
-the ECO layout. `make signoff-1.0` does the same for release 1.0 on its own
-build (about 100 minutes on eight cores), and `SIGNOFF_ARGS=--release`
-applies the release bars to either. `make eco-layout` runs the ECO stage on
-the release 1.0 database, `make eco-except` writes the frozen table's
-list of removed and moved cells from its reports, and `make eco-handoff`
-writes the ECO layout's hand-off views under build/handoff_eco1/. `make handoff` writes the
-hand-off views and reports under build/handoff/, and reads the sign-off's own parasitics for the skew
-schedule when a whole run has left them. `make model` runs the two protocol
-models outside CI, and needs rumur (Debian package rumur).
+testbench, coverage and mutant checks, the layout flow at full size, the
+sign-off command's early run on the placed design, the floorplan check, the
+abstract check with its bad cases, and equivalence of the layout with the
+RTL. `make signoff` rebuilds everything from a clean checkout to the GDS and
+runs the whole sign-off of signoff/maglic_cce.toml and the project's own
+checks (`SIGNOFF_ARGS=--release` applies the release bars). `make handoff`
+writes the hand-off views and reports under build/handoff/, and reads the
+sign-off's own parasitics for the skew schedule when a whole run has left
+them. `make model` runs the two protocol models outside CI, and needs rumur
+(Debian package rumur).
 
 The project needs the installed sign-off command `signoff`, whose verdict
 alone signs the design off, and the synthesis, layout, simulation and
@@ -128,7 +117,6 @@ ImageMagick where they are missing.
 | signoff/ | the sign-off configuration, the locked limits and the open items |
 | runs/ | the run table and the records of the runs that decided something |
 | tests/cases/ | directed cases written by the project |
-| eco/ | the release 1.1 patches of the RTL and the testbench, the patched design list and the ECO's make rules |
 | tools/ | everything that names the team's tools |
 
 ## Known weaknesses
