@@ -135,6 +135,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/maglic_cce,.v .lef _ss.lib _tt.lib _ff.l
 HANDOFF_REPORTS := $(HANDOFF)/skew_schedule.rpt $(HANDOFF)/hold_buffers.rpt
 
 .PHONY: check-abstract check-abstract-case abstract-case
+RELEASE_PINS := tests/cases/pins_release_1.1.tsv
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS) check-abstract-case check-abstract
 	ls -l $(HANDOFF)
@@ -193,6 +194,7 @@ check-abstract: $(HANDOFF)/maglic_cce.lef $(HANDOFF)/maglic_cce.v $(ROUTED).def
 	@mkdir -p $(HANDOFF)/abstract
 	rm -f $(HANDOFF)/abstract/abstract_check.rpt
 	ABSTRACT_LEF=$(HANDOFF)/maglic_cce.lef ABSTRACT_OUTLINE=$(ROUTED).def ABSTRACT_NETLIST=$(HANDOFF)/maglic_cce.v \
+	  ABSTRACT_PINS=$(RELEASE_PINS) \
 	  ABSTRACT_OUT=$(HANDOFF)/abstract ABSTRACT_PENDING=signoff/pending $(call layout,scripts/check_abstract.tcl) \
 	  > $(HANDOFF)/abstract/check.log 2>&1 \
 	  || { cat $(HANDOFF)/abstract/abstract_check.rpt 2>/dev/null || tail -20 $(HANDOFF)/abstract/check.log; exit 1; }
@@ -204,15 +206,18 @@ check-abstract-case:
 	@mkdir -p $(HANDOFF)/abstract_case
 	rm -f $(HANDOFF)/abstract_case/abstract_check.rpt
 	if ABSTRACT_LEF=tests/cases/abstract_full_obstruction.lef ABSTRACT_OUTLINE=tests/cases/abstract_full_obstruction.def \
+	  ABSTRACT_PINS=$(RELEASE_PINS) \
 	  ABSTRACT_OUT=$(HANDOFF)/abstract_case $(call layout,scripts/check_abstract.tcl) \
 	  > $(HANDOFF)/abstract_case/check.log 2>&1; then \
 	  echo "FAIL: the abstract check passed tests/cases/abstract_full_obstruction.lef"; exit 1; fi
 	grep '^FAIL abstract_notch:' $(HANDOFF)/abstract_case/abstract_check.rpt
+	grep '^PASS abstract_pin_table:' $(HANDOFF)/abstract_case/abstract_check.rpt
 	! grep '^FAIL' $(HANDOFF)/abstract_case/abstract_check.rpt | grep -v '^FAIL abstract_\(notch\|placement\|route\):'
 	@echo "the abstract check fails on tests/cases/abstract_full_obstruction.lef, as expected"
 	@mkdir -p $(HANDOFF)/abstract_windows
 	rm -f $(HANDOFF)/abstract_windows/abstract_check.rpt
 	if ABSTRACT_LEF=tests/cases/abstract_bad_windows.lef ABSTRACT_OUTLINE=tests/cases/abstract_bad_windows.def \
+	  ABSTRACT_PINS=$(RELEASE_PINS) \
 	  ABSTRACT_OUT=$(HANDOFF)/abstract_windows $(call layout,scripts/check_abstract.tcl) \
 	  > $(HANDOFF)/abstract_windows/check.log 2>&1; then \
 	  echo "FAIL: the abstract check passed tests/cases/abstract_bad_windows.lef"; exit 1; fi
@@ -220,11 +225,13 @@ check-abstract-case:
 	  $(HANDOFF)/abstract_windows/abstract_check.rpt
 	grep '^FAIL abstract_cover: open over the L outside the [0-9]* pin windows: M4 [0-9.]* um2$$' \
 	  $(HANDOFF)/abstract_windows/abstract_check.rpt
+	grep '^PASS abstract_pin_table:' $(HANDOFF)/abstract_windows/abstract_check.rpt
 	! grep '^FAIL' $(HANDOFF)/abstract_windows/abstract_check.rpt | grep -v '^FAIL abstract_\(pin_reach\|cover\):'
 	@echo "the abstract check fails on tests/cases/abstract_bad_windows.lef, as expected"
 	@mkdir -p $(HANDOFF)/abstract_trimmed
 	rm -f $(HANDOFF)/abstract_trimmed/abstract_check.rpt
 	if ABSTRACT_LEF=tests/cases/abstract_trimmed_windows.lef ABSTRACT_OUTLINE=tests/cases/abstract_trimmed_windows.def \
+	  ABSTRACT_PINS=$(RELEASE_PINS) \
 	  ABSTRACT_OUT=$(HANDOFF)/abstract_trimmed $(call layout,scripts/check_abstract.tcl) \
 	  > $(HANDOFF)/abstract_trimmed/check.log 2>&1; then \
 	  echo "FAIL: the abstract check passed tests/cases/abstract_trimmed_windows.lef"; exit 1; fi
@@ -233,6 +240,7 @@ check-abstract-case:
 	grep '^FAIL abstract_pin_reach: link_rx_.* with no open window to it: link_rx_valid$$' \
 	  $(HANDOFF)/abstract_trimmed/abstract_check.rpt
 	grep '^PASS abstract_route: .*(link_tx_clk, .* 0 router violations$$' $(HANDOFF)/abstract_trimmed/abstract_check.rpt
+	grep '^PASS abstract_pin_table:' $(HANDOFF)/abstract_trimmed/abstract_check.rpt
 	! grep '^FAIL' $(HANDOFF)/abstract_trimmed/abstract_check.rpt | grep -v '^FAIL abstract_pin_reach:'
 	@echo "the abstract check fails on tests/cases/abstract_trimmed_windows.lef, as expected, and routes link_tx_clk"
 

@@ -142,6 +142,7 @@ foreach mterm [$master getMTerms] {
     continue
   }
   lappend signal_pins $name
+  dict set pin_shapes $name $shapes
   set rule {}
   foreach {pattern edge layers} $rules {
     if {[string match $pattern $name]} {
@@ -227,6 +228,86 @@ foreach {pattern edge layers} $rules {
   } else {
     result abstract_pin_reach 1 "$text, each with an open window to it$note"
   }
+}
+
+# pins against release 1.1's table
+# each pin keeps its edge, layer, order and place along the edge. Across the edge it may move or grow only
+# outward, between its old inner end and the edge itself, so that a pin that ended short of a notch edge may
+# now reach it. Pins that the abstract lacks are left to the pin list check.
+if {[info exists env(ABSTRACT_PINS)] && $env(ABSTRACT_PINS) ne ""} {
+  set file [open $env(ABSTRACT_PINS)]
+  set table {}
+  while {[gets $file line] >= 0} {
+    if {[string match #* $line] || [string match "pin\t*" $line] || $line eq ""} continue
+    lassign [split $line \t] name edge order layer x1 y1 x2 y2
+    dict set table $name [list $edge $order $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {
+      expr {round($value * $dbu)}
+    }]]
+  }
+  close $file
+
+  set placed {}
+  set faults {}
+  dict for {name shapes} $pin_shapes {
+    if {![dict exists $table $name]} {
+      lappend faults "$name is not in the table"
+      continue
+    }
+    if {[llength $shapes] != 1} {
+      lappend faults "$name has [llength $shapes] shapes"
+      continue
+    }
+    lassign [lindex $shapes 0] layer x1 y1 x2 y2
+    lassign [dict get $table $name] old_edge old_order old_layer ox1 oy1 ox2 oy2
+    set gap [edge_gap $old_edge [list $x1 $y1 $x2 $y2]]
+    if {$gap eq "" || $layer ne $old_layer} {
+      lappend faults "$name on $layer, off its $old_edge edge or its layer $old_layer"
+      continue
+    }
+    switch $old_edge {
+      west        { set ok [expr {$y1 == $oy1 && $y2 == $oy2 && $x1 >= 0 && $x2 <= $ox2}] }
+      south       { set ok [expr {$x1 == $ox1 && $x2 == $ox2 && $y1 >= 0 && $y2 <= $oy2}] }
+      notch_west  { set ok [expr {$y1 == $oy1 && $y2 == $oy2 && $x1 >= $ox1 && $x2 <= $notch_x}] }
+      notch_south { set ok [expr {$x1 == $ox1 && $x2 == $ox2 && $y1 >= $oy1 && $y2 <= $notch_y}] }
+    }
+    if {!$ok} {
+      lappend faults "$name at [microns $x1] [microns $y1] [microns $x2] [microns $y2], against\
+        [microns $ox1] [microns $oy1] [microns $ox2] [microns $oy2]"
+      continue
+    }
+    set along [expr {$old_edge in {west notch_west} ? $y1 + $y2 : $x1 + $x2}]
+    dict lappend placed $old_edge [list $along $old_order $name]
+  }
+
+  # order along each edge
+  set moved 0
+  set farthest 0
+  dict for {edge pins} $placed {
+    set last -1
+    foreach pin [lsort -integer -index 0 $pins] {
+      lassign $pin along order name
+      if {$order <= $last} {
+        lappend faults "$name out of order on $edge"
+      }
+      set last $order
+      lassign [lindex [dict get $pin_shapes $name] 0] layer x1 y1 x2 y2
+      lassign [lrange [dict get $table $name] 3 end] ox1 oy1 ox2 oy2
+      if {$x1 != $ox1 || $y1 != $oy1 || $x2 != $ox2 || $y2 != $oy2} {
+        incr moved
+        set farthest [expr {max($farthest, abs($x1 - $ox1), abs($y1 - $oy1), abs($x2 - $ox2), abs($y2 - $oy2))}]
+      }
+    }
+  }
+  set text "[dict size $pin_shapes] pins against the [dict size $table] of $env(ABSTRACT_PINS)"
+  if {$moved} {
+    append text ", $moved of them moved or grown toward their edge by up to [microns $farthest] um"
+  }
+  if {[llength $faults]} {
+    append text ", [llength $faults] differ: [join [lrange $faults 0 4] {, }][expr {[llength $faults] > 5 ? ", ..." : ""}]"
+  } else {
+    append text ", on the table's edges and layers, in its order and at its places along the edges"
+  }
+  result abstract_pin_table [expr {![llength $faults]}] $text
 }
 
 # supply pins on M8 and M9 over the L
