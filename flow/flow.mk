@@ -5,7 +5,7 @@ BANKS ?= 2
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 NETLIST := $(FLOW_BUILD)/synth/maglic_cce.v
-FLOORPLAN := $(FLOW_BUILD)/floorplan/scan.odb
+FLOORPLAN := $(FLOW_BUILD)/floorplan/spares.odb
 PLACED := $(FLOW_BUILD)/place/placed.odb
 ROUTED := $(FLOW_BUILD)/eco/maglic_cce
 HANDOFF ?= build/handoff
@@ -31,6 +31,7 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),BA
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(FLOW_SCRIPTS) flow/floorplan.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,power,$(FLOW_BUILD)/floorplan/floorplan.odb $(FLOW_SCRIPTS) flow/power.tcl))
 $(eval $(call content_stamp,scan_swap,$(FLOW_BUILD)/floorplan/power.odb $(FLOW_SCRIPTS) flow/scan_swap.tcl))
+$(eval $(call content_stamp,spare_cells,$(FLOW_BUILD)/floorplan/scan.odb $(FLOW_SCRIPTS) flow/spare_cells.tcl))
 $(eval $(call content_stamp,global_place,$(FLOORPLAN) $(FLOW_SCRIPTS) flow/global_place.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,scan_stitch,$(FLOW_BUILD)/place/global.odb $(FLOW_SCRIPTS) flow/scan_stitch.tcl))
 $(eval $(call content_stamp,place,$(FLOW_BUILD)/place/stitched.odb $(FLOW_SCRIPTS) flow/clocks.tcl flow/place.tcl $(CONSTRAINTS)))
@@ -57,7 +58,7 @@ $(NETLIST): $(STAMPS)/synth.sha256
 	  || { tail -20 $(FLOW_BUILD)/synth/synth.log; exit 1; }
 	$(call synthesis_summary,$(FLOW_BUILD)/synth/synth.log)
 
-# floorplan, power grid and scan swap
+# floorplan, power grid, scan swap and spare cells
 floorplan: $(FLOORPLAN)
 $(FLOW_BUILD)/floorplan/floorplan.odb: $(STAMPS)/floorplan.sha256
 	@mkdir -p $(dir $@)
@@ -67,10 +68,14 @@ $(FLOW_BUILD)/floorplan/floorplan.odb: $(STAMPS)/floorplan.sha256
 $(FLOW_BUILD)/floorplan/power.odb: $(STAMPS)/power.sha256
 	$(LAYOUT_ENV) $(call layout,flow/power.tcl) > $(FLOW_BUILD)/floorplan/power.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/floorplan/power.log; exit 1; }
-$(FLOORPLAN): $(STAMPS)/scan_swap.sha256
+$(FLOW_BUILD)/floorplan/scan.odb: $(STAMPS)/scan_swap.sha256
 	$(LAYOUT_ENV) $(call layout,flow/scan_swap.tcl) > $(FLOW_BUILD)/floorplan/scan.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/floorplan/scan.log; exit 1; }
 	grep -E '^scan:' $(FLOW_BUILD)/floorplan/scan.log
+$(FLOORPLAN): $(STAMPS)/spare_cells.sha256
+	$(LAYOUT_ENV) $(call layout,flow/spare_cells.tcl) > $(FLOW_BUILD)/floorplan/spares.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/floorplan/spares.log; exit 1; }
+	grep -E '^spares:' $(FLOW_BUILD)/floorplan/spares.log
 
 # global placement, scan stitching and placement with repair
 place: $(PLACED) runs/maglic_cce_placed.png

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/open.tcl
-read_db $build/floorplan/scan.odb
+read_db $build/floorplan/spares.odb
 read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
 
