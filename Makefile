@@ -17,7 +17,7 @@ all: gds handoff eco-gds
 # release 1.1's function checks run on the patched copies, its ECO stage on the routed database that CI builds,
 # and the ECO layout's netlist is proved against the patched RTL beside the release 1.0 proof
 ci: test-model function eco-function eco-bench-release place early-check check-floorplan flow-ci \
-  check-abstract-case check-abstract equiv eco-ci eco-equiv
+  check-spares-case check-spares check-abstract-case check-abstract equiv eco-ci eco-equiv
 
 test-model:
 	python3 -m pytest -q model

@@ -7,7 +7,7 @@ SCAN_CHAINS ?= $(FLOW_BUILD)/place/scan_chains.txt
 include tools/equiv.mk
 
 # the checks read the layout as it stands and build none of it, so that a missing file fails them
-.PHONY: measure scan-flush four-state equiv
+.PHONY: measure scan-flush four-state equiv check-spares check-spares-case
 
 # clock tree, skew schedule, hold buffers, SLVT and utilization of the routed layout
 measure:
@@ -34,3 +34,22 @@ four-state:
 # the layout's netlist against the RTL
 equiv:
 	$(prove_layout)
+
+# spare-cell islands of the layout: cells, ties, chain pins and the distance from every cell
+check-spares:
+	python3 scripts/check_spares.py --layout $(MEASURE_LAYOUT) --out $(MEASURE_DIR)/spares
+
+# the same check must fail on a layout with untied spare inputs and a cell too far from the island, and on
+# nothing else
+check-spares-case:
+	@mkdir -p $(MEASURE_DIR)/spares_case
+	if python3 scripts/check_spares.py --layout tests/cases/spares_untied.def --out $(MEASURE_DIR)/spares_case \
+	  > $(MEASURE_DIR)/spares_case/check.log 2>&1; then \
+	  echo "FAIL: the spare check passed tests/cases/spares_untied.def"; exit 1; fi
+	grep '^FAIL spare_ties: 2 spare inputs without a tie cell: spare_000_flop/D, spare_000_nand0/B$$' \
+	  $(MEASURE_DIR)/spares_case/check.log
+	grep '^FAIL spare_distance: nand2: 2 unused, farthest cell [0-9.]* um away (u_gate), limit 30$$' \
+	  $(MEASURE_DIR)/spares_case/check.log
+	grep '^PASS spare_chain:' $(MEASURE_DIR)/spares_case/check.log
+	! grep '^FAIL' $(MEASURE_DIR)/spares_case/check.log | grep -v '^FAIL spare_\(ties\|distance\):'
+	@echo "the spare check fails on tests/cases/spares_untied.def, as expected"
