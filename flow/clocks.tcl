@@ -159,7 +159,7 @@ proc clock_reports {directory} {
   close $scan
 }
 
-# hold buffers and SLVT cells among the standard cells, fill and taps aside
+# hold buffers and SLVT cells among the standard cells, fill, taps and spares aside
 proc cell_report {path} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -167,10 +167,17 @@ proc cell_report {path} {
   set cell_area 0.0
   set cells 0
   set slvt_cells 0
+  set spares 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
+    if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
@@ -185,6 +192,7 @@ proc cell_report {path} {
   puts $report [format "hold buffers %.1f um2, %.2f%% of the standard-cell area" $hold_area \
     [expr {100 * $hold_area / $cell_area}]]
   puts $report [format "SLVT cells %d, %.2f%% of the cells" $slvt_cells [expr {100.0 * $slvt_cells / $cells}]]
+  puts $report [format "spare cells %d, %.1f um2, left out of the figures above" $spares $spare_area]
   close $report
 }
 

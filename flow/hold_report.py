@@ -89,6 +89,9 @@ def main():
                 for name, pattern in LEFT_OUT}
     cells = [cell for cell in instances
              if cell[2] != "BLOCK" and not any(pattern.match(cell[1]) for _, pattern in LEFT_OUT)]
+    # spare cells serve no function until an ECO takes them, so they leave the area that the share counts against
+    left_out["spare"] = [cell for cell in cells if cell[0].startswith("spare_")]
+    cells = [cell for cell in cells if not cell[0].startswith("spare_")]
     holds = [cell for cell in cells if HOLD_BUFFER.match(cell[0])]
     odd = [cell[0] for cell in cells if cell[0].startswith("hold") and not HOLD_BUFFER.match(cell[0])]
     not_buffers = [cell for cell in holds if not cell[1].startswith(("BUF", "HB"))]

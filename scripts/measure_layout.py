@@ -20,6 +20,7 @@ UTILIZATION_TOLERANCE_PCT = 1.0
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 FILL = re.compile(r"^(FILLER|DECAP)")
 HOLD_BUFFER = re.compile(r"^hold\d+$")
+SPARE = re.compile(r"^spare_")
 LEF_FOLDER = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
 
 
@@ -237,23 +238,35 @@ def main():
                                + (f", {len(unmatched)} pins in no single group" if unmatched else ""))))
 
     # hold buffers, SLVT and utilization
+    # spare cells are neither hold buffers nor SLVT, so both shares are judged without them, which gives the larger
+    # figure, and given with them beside it
     cells = [cell for cell in sessions["SS"]["cells"] if cell[2] != "BLOCK"]
-    logic = [cell for cell in cells if not PHYSICAL.match(cell[1])]
+    everything = [cell for cell in cells if not PHYSICAL.match(cell[1])]
+    spares = [cell for cell in everything if SPARE.match(cell[0])]
+    logic = [cell for cell in everything if not SPARE.match(cell[0])]
     holds = [cell for cell in logic if HOLD_BUFFER.match(cell[0])]
     logic_area = sum(cell[3] for cell in logic)
+    spare_area = sum(cell[3] for cell in spares)
     hold_area = sum(cell[3] for cell in holds)
     hold_share = 100 * hold_area / logic_area
+    hold_share_all = 100 * hold_area / (logic_area + spare_area)
     (out / "hold_buffers.rpt").write_text(
         f"hold buffers {len(holds)}, {hold_area:.1f} um2 of {logic_area:.1f} um2 standard cells "
-        f"(fill, decap and tap cells left out), {hold_share:.2f}%\n")
-    table.append(("hold_buffer_area_pct", f"{hold_share:.2f}", f"< {HOLD_SHARE_PCT:.0f}",
+        f"(fill, decap, tap and spare cells left out), {hold_share:.2f}%\n"
+        f"with the {len(spares)} spare cells ({spare_area:.1f} um2) counted, {hold_share_all:.2f}%\n")
+    table.append(("hold_buffer_area_pct", f"{hold_share:.2f}", f"< {HOLD_SHARE_PCT:.0f}, spares out",
                   misses.check("hold_buffer_area_pct", hold_share < HOLD_SHARE_PCT,
                                f"{hold_share:.2f}% of standard-cell area, limit {HOLD_SHARE_PCT:.0f}")))
+    table.append(("hold_buffer_area_pct all", f"{hold_share_all:.2f}", "spares in", "info"))
     slvt = sum(cell[1].endswith("_SL") for cell in logic)
     slvt_share = 100 * slvt / len(logic)
-    table.append(("slvt_cells_pct", f"{slvt_share:.2f}", f"<= {SLVT_SHARE_PCT:.0f}",
-                  misses.check("slvt_cells_pct", slvt_share <= SLVT_SHARE_PCT,
+    slvt_all = sum(cell[1].endswith("_SL") for cell in everything)
+    slvt_share_all = 100 * slvt_all / len(everything)
+    table.append(("slvt_cells_pct", f"{slvt_share:.2f}", f"<= {SLVT_SHARE_PCT:.0f}, spares out",
+                  misses.check("slvt_cells_pct", slvt_share <= SLVT_SHARE_PCT and slvt_share_all <= SLVT_SHARE_PCT,
                                f"{slvt_share:.2f}% of {len(logic)} cells, limit {SLVT_SHARE_PCT:.0f}")))
+    table.append(("slvt_cells_pct all", f"{slvt_share_all:.2f}", "spares in", "info"))
+    table.append(("spare_cells", f"{len(spares)}", f"{spare_area:.1f} um2", "info"))
     core = l_core_area(sessions["SS"]["die"], sessions["SS"]["core"])
     placed = sum(cell[3] for cell in sessions["SS"]["cells"] if not FILL.match(cell[1]))
     table.append(("utilization_pct final", f"{100 * placed / core:.1f}", "none after the floorplan", "info"))
