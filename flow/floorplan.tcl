@@ -75,15 +75,25 @@ puts [format "outline: rectangle %.2f x %.2f um, notch %.2f x %.2f um, core %.0f
   $width $height $half_width $half_height [expr {0.75 * $width * $height}] $cell_area $macro_area]
 
 # notch
-# every layer is blocked over the mirror-link PCS. The blockage stands 0.1 um off the notch's edges, because the
-# link pins end on those edges and would otherwise touch it.
+# the floorplan command blocks the notch on every layer itself, flush with the notch edges, and the link pins that
+# end on those edges would touch that blockage (one short and one end-of-line violation a pin). Its metal and cut
+# layers go, and the block's own obstruction on each metal layer stands one wide-metal spacing off the edges
+# instead, so that a pin keeps the router's spacing to it and no wire fits between it and the die.
 set tech [ord::get_db_tech]
-set notch_box [list [expr {round(($die_notch_x + 0.1) * $dbu)}] [expr {round(($die_notch_y + 0.1) * $dbu)}] \
-  [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}]]
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$notch_box
+foreach obstruction [$block getObstructions] {
+  set layer [[$obstruction getBBox] getTechLayer]
+  if {[$obstruction isSystemReserved] && [$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_destroy $obstruction
+  }
 }
-odb::dbBlockage_create $block {*}$notch_box
+foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  set layer [$tech findLayer $name]
+  set spacing [$layer getSpacing [expr {round($die_x1 * $dbu)}]]
+  odb::dbObstruction_create $block $layer [expr {round($die_notch_x * $dbu) + $spacing}] \
+    [expr {round($die_notch_y * $dbu) + $spacing}] [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}]
+}
+odb::dbBlockage_create $block [expr {round($die_notch_x * $dbu)}] [expr {round($die_notch_y * $dbu)}] \
+  [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}]
 
 # macros by role
 proc find_macros {master pattern} {
@@ -211,8 +221,6 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 
 # pins by edge
-# the router takes the notch for a blockage, so pins on the notch edges stop 0.1 um short of it
-set notch_recess 0.1
 set pin_length 0.4
 set track_offset {M4 0.012 M5 0.012 M6 0.016 M7 0.016}
 set track_pitch {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
@@ -235,11 +243,11 @@ proc place_edge {ports edge from to layers} {
       west        { set location [list $inward $along]; set size [list $::pin_length $width] }
       south       { set location [list $along $inward]; set size [list $width $::pin_length] }
       notch_south {
-        set location [list $along [expr {$::die_notch_y - $::notch_recess - $inward}]]
+        set location [list $along [expr {$::die_notch_y - $inward}]]
         set size [list $width $::pin_length]
       }
       notch_west {
-        set location [list [expr {$::die_notch_x - $::notch_recess - $inward}] $along]
+        set location [list [expr {$::die_notch_x - $inward}] $along]
         set size [list $::pin_length $width]
       }
     }

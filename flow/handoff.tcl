@@ -93,10 +93,10 @@ proc subtract {boxes cut} {
 }
 
 # pin-access windows
-# the router takes the notch for a blockage, so the link pins end short of the notch edges. Each such pin gets a
-# window in the obstruction of its layer, from its end to the edge, as wide as the pin plus the layer's spacing to
-# an obstruction on each side. The parent's router takes an obstruction for wide metal, so that spacing is the wide
-# one of the layer's table (0.072 um on M4 to M7), and a window with only the minimum spacing fails its route.
+# the link pins end on the notch edges, and need none. A pin that ends short of a notch edge gets a window in the
+# obstruction of its layer, from its end to the edge, as wide as the pin plus the layer's spacing to an obstruction
+# on each side. The parent's router takes an obstruction for wide metal, so that spacing is the wide one of the
+# layer's table (0.072 um on M4 to M7), and a window with only the minimum spacing fails its route.
 set windows {}
 set paths {}
 set pin_names {}
