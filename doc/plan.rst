@@ -430,6 +430,73 @@ and M6, and pins on the south edge and the notch's south edge use M5 and M7.
 Signals route on M1 to M7, and M8 and M9 carry power. Above the macros M5 to
 M7 stay free for routing. No rows, grid or routing lie in the notch.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the layout is a base for metal-only changes, so the core
+holds islands of spare cells that a change can wire in without moving a
+cell. An island is two rows high and 2.81 um wide and holds the cells
+below, 13 cells and 1.41 um2 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - SDFHx1_ASAP7_75t_R
+     - 1
+     - D tied low; SI, SE and CLK from the scan chain
+   * - NAND2x1_ASAP7_75t_L
+     - 2
+     - tied high
+   * - NOR2x1_ASAP7_75t_L
+     - 2
+     - tied low
+   * - AOI21x1_ASAP7_75t_L, OAI21x1_ASAP7_75t_L
+     - 1 each
+     - tied low
+   * - XOR2x1_ASAP7_75t_L
+     - 1
+     - tied low
+   * - INVx2_ASAP7_75t_L
+     - 2
+     - tied high
+   * - BUFx3_ASAP7_75t_L
+     - 1
+     - tied low
+   * - TIEHIx1_ASAP7_75t_L, TIELOx1_ASAP7_75t_L
+     - 1 each
+     - none
+
+Each island's inputs are tied by its own two tie cells, and every gate output
+is left open. The gates are LVT, the flavor that most repaired paths end in,
+so that a fix on a late path needs no change of threshold, which would be a
+base-layer change. No spare is SLVT. The flop is the design's own scan cell.
+In scan shift every flop must shift on scan_clk, so each spare flop is
+clocked from the core tree and stitched into a core chain like any other
+flop: SI comes from the chain, SE from scan_en, and QN feeds the next scan
+input. Only D is tied. With scan_en at 0 the spare flops load a constant and
+reach no output, and the open gates reach nothing, so the equivalence checks
+of the layout against the RTL are unaffected by the spares.
+
+Every standard cell must lie within 30 um of a spare of each kind, counted as
+the Manhattan distance between cell centers, which is the length that a fix
+adds to a wire. The islands are first put on a grid of 36 um, each on the
+nearest free rows, and a node with no row within 18 um (over a macro) is
+dropped. Islands are then added at the row point farthest from any island
+until every point lies within 27 um of one. The bank channels, where the bank
+arbiters lie, the area within 15 um of the release queue regfiles, where the
+release gate lies, and the host strip along the west edge get islands until
+every point there lies within 15 um of one. The 3 um between 27 and 30 um
+covers the spread of the cells within an island. The spares are placed before
+global placement and are fixed.
+
+On layout 14 this gives 114 islands, 50 of them on the grid, with 1,482 cells
+and 161.2 um2 (114 x 1.414 um2). That is 1.1% of the other standard cells
+(14,356 um2 at placement, 14,850 um2 when routed), and 0.2 points of
+utilization of the L-shaped core.
+
 Clock tree and skew schedule
 ----------------------------
 
