@@ -22,24 +22,27 @@ objects at the notch are the link pins on its two inner edges.
 
 The LEF abstract gives the bounding rectangle as its SIZE and cuts every
 obstruction to the L. The block obstructs M1 to M9 and the device layers over
-the whole L, except for a small access window at each link pin (see Pins),
-and leaves Pad free so that the chip can land vias on the M9 supply pins. The
-L is also given as OVERLAP shapes. The kit's technology LEF has its OVERLAP
-layer commented out, so a parent that reads the stock file skips these shapes
-with a warning, and its placement check then sees the bounding rectangle and
-reports the PCS as overlapping the block. A parent that enables the layer
-(the three lines LAYER OVERLAP, TYPE OVERLAP and END OVERLAP) places the PCS
-in the notch without that report.
+the whole L, and leaves Pad free so that the chip can land vias on the M9
+supply pins. The L is also given as OVERLAP shapes. The kit's technology LEF
+has its OVERLAP layer commented out, so a parent that reads the stock file
+skips these shapes with a warning, and its placement check then sees the
+bounding rectangle and reports the PCS as overlapping the block. A parent
+that enables the layer (the three lines LAYER OVERLAP, TYPE OVERLAP and END
+OVERLAP) places the PCS in the notch without that report.
 
 The abstract is checked as a parent reads it by ``make handoff``. The block
 is placed in a small parent with a stand-in for the PCS on the notch, and the
 check requires the following:
 
 * no shape of the block lies in the notch,
-* M1 to M7 are closed over the L except for the link pins' access windows,
+* M1 to M7 are closed over the L except for the access window of any pin
+  that ends short of its edge,
 * every pin lies on its edge and layers, and either ends on the edge or has
   an open access window to it, at least the minimum spacing wide beside the
   pin where the window is trimmed,
+* every pin keeps release 1.1's edge, layer, order and place along the edge,
+  as tests/cases/pins_release_1.1.tsv gives them, and has moved, if at all,
+  only outward onto its edge,
 * the pin list equals the netlist's ports, and the supply pins lie on M8 and
   M9,
 * the router reaches one pin of each outer edge, and one pin of each layer
@@ -85,23 +88,14 @@ M4 and M5, 0.032 um on M6 and M7), and lies on a routing track of the block.
 An offset of a multiple of 8.64 um in x and y keeps those tracks on the
 kit's tracks of the parent, and on its rows.
 
-The link pins end 0.1 um inside the outline, short of the notch edges. The
-block's router treats the notch as a blockage, and pins that end on the edge
-gave a short and an end-of-line spacing violation at every link pin.
-The abstract therefore has an access window at each link pin, cut out of the
-obstruction of the pin's layer. The window runs from the pin's end to the
-notch edge and is as wide as the pin plus 0.072 um on each side, which is
-0.168 um on M4 and M5 and 0.176 um on M6 and M7. The 0.072 um is the kit's
-spacing to wide metal on these layers. A router takes an obstruction for wide
-metal, so a window with only the minimum spacing leaves the parent's wire too
-close to its sides. The chip routes to a link pin straight into its window
-from the notch. ``make handoff`` looks at every wire, via, special wire and
-pin of the block on M4 to M7, and at the cells near the notch. Metal of the
-block that lies in a window stays obstructed as its own shapes, so that the
-router keeps only the spacing that this metal needs, and the hand-off stops
-if it comes closer to the pin's path than the minimum spacing (0.024 um on M4
-and M5, 0.032 um on M6 and M7). On this layout that trims one window, at
-link_tx_data[8] on M5, where a neighboring wire ends 0.016 um inside it.
+The link pins end on the notch edges, so the chip routes to them across the
+notch edge as it does to the pins of the outer edges, and the abstract has no
+access window. Up to release 1.1 they ended 0.1 um inside the outline, with a
+window in the abstract at each of them. Release 2.0 moved each link pin 0.1
+um outward and kept its layer, size, order and place along the edge. The
+block's own obstruction over the notch stands one wide-metal spacing off the
+notch edges (0.072 um on M4 to M7), so that a pin on the edge keeps that
+spacing to it.
 
 Supply
 ------
