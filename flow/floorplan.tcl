@@ -75,23 +75,8 @@ puts [format "outline: rectangle %.2f x %.2f um, notch %.2f x %.2f um, core %.0f
   $width $height $half_width $half_height [expr {0.75 * $width * $height}] $cell_area $macro_area]
 
 # notch
-# the floorplan command blocks the notch on every layer itself, flush with the notch edges, and the link pins that
-# end on those edges would touch that blockage (one short and one end-of-line violation a pin). Its metal and cut
-# layers go, and the block's own obstruction on each metal layer stands one wide-metal spacing off the edges
-# instead, so that a pin keeps the router's spacing to it and no wire fits between it and the die.
+# rows, cells and the grid stay out of the notch, and its routing obstruction is drawn once the link pins stand
 set tech [ord::get_db_tech]
-foreach obstruction [$block getObstructions] {
-  set layer [[$obstruction getBBox] getTechLayer]
-  if {[$obstruction isSystemReserved] && [$layer getType] in {ROUTING CUT}} {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
-foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  set layer [$tech findLayer $name]
-  set spacing [$layer getSpacing [expr {round($die_x1 * $dbu)}]]
-  odb::dbObstruction_create $block $layer [expr {round($die_notch_x * $dbu) + $spacing}] \
-    [expr {round($die_notch_y * $dbu) + $spacing}] [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}]
-}
 odb::dbBlockage_create $block [expr {round($die_notch_x * $dbu)}] [expr {round($die_notch_y * $dbu)}] \
   [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}]
 
@@ -300,6 +285,74 @@ proc link_ports {prefix} {
 
 place_edge [link_ports link_tx] notch_south [expr {$notch_x + 2.0}] [expr {$x1 - 2.0}] {M5 M7}
 place_edge [link_ports link_rx] notch_west [expr {$notch_y + 2.0}] [expr {$y1 - 2.0}] {M4 M6}
+
+# notch obstruction
+# the floorplan command obstructs the notch itself, flush with its edges, and a link pin that ends on an edge
+# touches that obstruction (a short and an end-of-line violation each). Its metal layers are drawn again here,
+# flush with the edges like the sign-off's own reading of the outline, so that other wires keep a wide-metal
+# spacing off the edges, but with a window at each link pin on the pin's layer, as deep as that spacing and that
+# much wider than the pin on each side.
+proc free_intervals {low high windows} {
+  set pieces {}
+  set start $low
+  foreach window [lsort -integer -index 0 $windows] {
+    lassign $window from to
+    if {$to <= $low || $from >= $high} continue
+    if {$from > $start} {
+      lappend pieces [list $start $from]
+    }
+    set start [expr {max($start, $to)}]
+  }
+  if {$start < $high} {
+    lappend pieces [list $start $high]
+  }
+  return $pieces
+}
+
+foreach obstruction [$block getObstructions] {
+  if {[$obstruction isSystemReserved] && [[[$obstruction getBBox] getTechLayer] getType] eq "ROUTING"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+set edge_x [expr {round($die_notch_x * $dbu)}]
+set edge_y [expr {round($die_notch_y * $dbu)}]
+set right [expr {round($die_x1 * $dbu)}]
+set top [expr {round($die_y1 * $dbu)}]
+set windows 0
+foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  set layer [$tech findLayer $name]
+  set gap [$layer getSpacing $right]
+  set west {}
+  set south {}
+  foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] ne $layer} continue
+        if {[$box xMax] == $edge_x && [$box yMin] >= $edge_y} {
+          lappend west [list [expr {[$box yMin] - $gap}] [expr {[$box yMax] + $gap}]]
+        } elseif {[$box yMax] == $edge_y && [$box xMin] >= $edge_x} {
+          lappend south [list [expr {[$box xMin] - $gap}] [expr {[$box xMax] + $gap}]]
+        }
+      }
+    }
+  }
+  incr windows [expr {[llength $west] + [llength $south]}]
+  odb::dbObstruction_create $block $layer [expr {$edge_x + $gap}] [expr {$edge_y + $gap}] $right $top
+  foreach span [free_intervals [expr {$edge_y + $gap}] $top $west] {
+    odb::dbObstruction_create $block $layer $edge_x [lindex $span 0] [expr {$edge_x + $gap}] [lindex $span 1]
+  }
+  foreach span [free_intervals [expr {$edge_x + $gap}] $right $south] {
+    odb::dbObstruction_create $block $layer [lindex $span 0] $edge_y [lindex $span 1] [expr {$edge_y + $gap}]
+  }
+
+  # the corner square keeps what the windows of both edges leave of it
+  foreach across [free_intervals $edge_x [expr {$edge_x + $gap}] $south] {
+    foreach along [free_intervals $edge_y [expr {$edge_y + $gap}] $west] {
+      odb::dbObstruction_create $block $layer [lindex $across 0] [lindex $along 0] [lindex $across 1] [lindex $along 1]
+    }
+  }
+}
+puts "notch: obstructed on M1 to M9 from its edges, with $windows pin windows"
 
 # every port placed
 set unplaced {}
