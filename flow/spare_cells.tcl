@@ -67,54 +67,57 @@ foreach y [lsort -integer [dict keys $rows]] {
 }
 
 # unit areas
-# the bank arbiters lie in the channel between the two data columns of their bank, the release gate beside its
-# queue regfiles and the host port along the west edge, so those areas get islands at a smaller distance
+# a bank's arbiter and state-slot logic lies in the channel that its check and state macros face, east of them up
+# to the middle of the core, the release gate beside its queue regfiles and the host port along the west edge, so
+# those areas get islands at a smaller distance
 set core [$block getCoreArea]
-proc macro_box {pattern master} {
+proc macro_boxes {pattern master} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $master || ![string match $pattern [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne $master || ![regexp $pattern [$inst getName]]} continue
     set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
   }
   if {![llength $boxes]} {
     error "no $master matches $pattern"
   }
+  return $boxes
+}
+proc bounds {boxes} {
   list [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] \
     [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] \
     [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] \
     [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
 }
-set areas {}
-set bank 0
-while {![catch {macro_box "g_bank?$bank?.u_bank.*" fakeram7_256x256} box]} {
-  lassign $box x1 y1 x2 y2
-  set west {}
-  set east {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_256x256" || ![string match "g_bank?$bank?.u_bank.*" [$inst getName]]} continue
-    if {[$inst getOrient] eq "MY"} {
-      lappend west [[$inst getBBox] xMax]
-    } else {
-      lappend east [[$inst getBBox] xMin]
-    }
+set stacks {}
+foreach master {fakeram_256x64 fakeram7_256x34} {
+  foreach box [macro_boxes {^g_bank\\?\[[0-9]+\\?\]\.u_bank\.} $master] {
+    regexp {^g_bank\\?\[([0-9]+)} [lindex $box 4] -> bank
+    dict lappend stacks $bank $box
   }
-  lappend areas "u_bank $bank" [list [tcl::mathfunc::max {*}$west] $y1 [tcl::mathfunc::min {*}$east] $y2]
-  incr bank
+}
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set areas {}
+dict for {bank boxes} $stacks {
+  lassign [bounds $boxes] x1 y1 x2 y2
+  lappend areas "u_bank $bank" [list $x2 $y1 $middle $y2]
 }
 set reach [expr {round(15.0 * $dbu)}]
-lassign [macro_box *u_release_gate* fakeregfile_128x64] x1 y1 x2 y2
+lassign [bounds [macro_boxes {^u_release_gate\.} fakeregfile_128x64]] x1 y1 x2 y2
 lappend areas u_release_gate [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
-lassign [macro_box *u_data0* fakeram7_256x256] x1
+lassign [bounds [macro_boxes {\.u_data0\.} fakeram7_256x256]] x1
 lappend areas u_host_port [list [$core xMin] [$core yMin] $x1 [$core yMax]]
+foreach {unit box} $areas {
+  puts [format "spares: %s area %s um" $unit [join [lmap value $box { format %.1f [expr {$value / double($dbu)}] }] " "]]
+}
 
 # distance rule
 # an island stands at every node of a 36 um grid that has a row within half a pitch, and more are added at the
-# point farthest from any island until every point lies within 27 um of one, 15 um in the unit areas. The
+# point farthest from any island until every point lies within 27 um of one, 18 um in the unit areas. The
 # check allows 30 um, which leaves 3 um for the cells' spread within an island.
 set pitch [expr {round(36.0 * $dbu)}]
 set general [expr {27.0 * $dbu}]
-set near [expr {15.0 * $dbu}]
+set near [expr {18.0 * $dbu}]
 set limits {}
 foreach point $points {
   lassign $point x y
