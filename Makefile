@@ -13,7 +13,8 @@ include scripts/checks.mk
 all: gds handoff
 
 # what CI runs on every landing
-ci: test-model function place early-check check-floorplan flow-ci check-abstract-case check-abstract equiv
+ci: test-model function place early-check check-floorplan flow-ci check-spares-case check-spares \
+  check-abstract-case check-abstract equiv
 
 test-model:
 	python3 -m pytest -q model

@@ -75,15 +75,10 @@ puts [format "outline: rectangle %.2f x %.2f um, notch %.2f x %.2f um, core %.0f
   $width $height $half_width $half_height [expr {0.75 * $width * $height}] $cell_area $macro_area]
 
 # notch
-# every layer is blocked over the mirror-link PCS. The blockage stands 0.1 um off the notch's edges, because the
-# link pins end on those edges and would otherwise touch it.
+# rows, cells and the grid stay out of the notch, and its routing obstruction is drawn once the link pins stand
 set tech [ord::get_db_tech]
-set notch_box [list [expr {round(($die_notch_x + 0.1) * $dbu)}] [expr {round(($die_notch_y + 0.1) * $dbu)}] \
-  [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}]]
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$notch_box
-}
-odb::dbBlockage_create $block {*}$notch_box
+odb::dbBlockage_create $block [expr {round($die_notch_x * $dbu)}] [expr {round($die_notch_y * $dbu)}] \
+  [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}]
 
 # macros by role
 proc find_macros {master pattern} {
@@ -211,8 +206,6 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 
 # pins by edge
-# the router takes the notch for a blockage, so pins on the notch edges stop 0.1 um short of it
-set notch_recess 0.1
 set pin_length 0.4
 set track_offset {M4 0.012 M5 0.012 M6 0.016 M7 0.016}
 set track_pitch {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
@@ -235,11 +228,11 @@ proc place_edge {ports edge from to layers} {
       west        { set location [list $inward $along]; set size [list $::pin_length $width] }
       south       { set location [list $along $inward]; set size [list $width $::pin_length] }
       notch_south {
-        set location [list $along [expr {$::die_notch_y - $::notch_recess - $inward}]]
+        set location [list $along [expr {$::die_notch_y - $inward}]]
         set size [list $width $::pin_length]
       }
       notch_west {
-        set location [list [expr {$::die_notch_x - $::notch_recess - $inward}] $along]
+        set location [list [expr {$::die_notch_x - $inward}] $along]
         set size [list $::pin_length $width]
       }
     }
@@ -292,6 +285,74 @@ proc link_ports {prefix} {
 
 place_edge [link_ports link_tx] notch_south [expr {$notch_x + 2.0}] [expr {$x1 - 2.0}] {M5 M7}
 place_edge [link_ports link_rx] notch_west [expr {$notch_y + 2.0}] [expr {$y1 - 2.0}] {M4 M6}
+
+# notch obstruction
+# the floorplan command obstructs the notch itself, flush with its edges, and a link pin that ends on an edge
+# touches that obstruction (a short and an end-of-line violation each). Its metal layers are drawn again here,
+# flush with the edges like the sign-off's own reading of the outline, so that other wires keep a wide-metal
+# spacing off the edges, but with a window at each link pin on the pin's layer, as deep as that spacing and that
+# much wider than the pin on each side.
+proc free_intervals {low high windows} {
+  set pieces {}
+  set start $low
+  foreach window [lsort -integer -index 0 $windows] {
+    lassign $window from to
+    if {$to <= $low || $from >= $high} continue
+    if {$from > $start} {
+      lappend pieces [list $start $from]
+    }
+    set start [expr {max($start, $to)}]
+  }
+  if {$start < $high} {
+    lappend pieces [list $start $high]
+  }
+  return $pieces
+}
+
+foreach obstruction [$block getObstructions] {
+  if {[$obstruction isSystemReserved] && [[[$obstruction getBBox] getTechLayer] getType] eq "ROUTING"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+set edge_x [expr {round($die_notch_x * $dbu)}]
+set edge_y [expr {round($die_notch_y * $dbu)}]
+set right [expr {round($die_x1 * $dbu)}]
+set top [expr {round($die_y1 * $dbu)}]
+set windows 0
+foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  set layer [$tech findLayer $name]
+  set gap [$layer getSpacing $right]
+  set west {}
+  set south {}
+  foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] ne $layer} continue
+        if {[$box xMax] == $edge_x && [$box yMin] >= $edge_y} {
+          lappend west [list [expr {[$box yMin] - $gap}] [expr {[$box yMax] + $gap}]]
+        } elseif {[$box yMax] == $edge_y && [$box xMin] >= $edge_x} {
+          lappend south [list [expr {[$box xMin] - $gap}] [expr {[$box xMax] + $gap}]]
+        }
+      }
+    }
+  }
+  incr windows [expr {[llength $west] + [llength $south]}]
+  odb::dbObstruction_create $block $layer [expr {$edge_x + $gap}] [expr {$edge_y + $gap}] $right $top
+  foreach span [free_intervals [expr {$edge_y + $gap}] $top $west] {
+    odb::dbObstruction_create $block $layer $edge_x [lindex $span 0] [expr {$edge_x + $gap}] [lindex $span 1]
+  }
+  foreach span [free_intervals [expr {$edge_x + $gap}] $right $south] {
+    odb::dbObstruction_create $block $layer [lindex $span 0] $edge_y [lindex $span 1] [expr {$edge_y + $gap}]
+  }
+
+  # the corner square keeps what the windows of both edges leave of it
+  foreach across [free_intervals $edge_x [expr {$edge_x + $gap}] $south] {
+    foreach along [free_intervals $edge_y [expr {$edge_y + $gap}] $west] {
+      odb::dbObstruction_create $block $layer [lindex $across 0] [lindex $along 0] [lindex $across 1] [lindex $along 1]
+    }
+  }
+}
+puts "notch: obstructed on M1 to M9 from its edges, with $windows pin windows"
 
 # every port placed
 set unplaced {}
