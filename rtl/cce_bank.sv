@@ -42,6 +42,8 @@ module cce_bank #(
   input  logic [11:0]           retire_version,
 
   input  logic                  lookup_valid,
+  input  logic                  lookup_aged,
+  input  logic                  lookup_first,
   output logic                  lookup_ready,
   input  logic [INDEX_BITS-1:0] lookup_index,
   output logic                  lookup_rsp_valid,
@@ -127,18 +129,25 @@ module cce_bank #(
   // on, so that a run of clean writes to one bank neither fills the log nor empties the dirty queue. only a
   // write to a clean line takes a state slot and a buffer entry, so only such a write waits on a nearly full
   // buffer or an urgent retire.
+  // a lookup goes after both until its descriptor has waited long. lookup_aged puts it ahead of a retire that is
+  // not urgent, which the log can afford, and lookup_first also ahead of clean writes and urgent retires, which
+  // bounds its wait by the streamer's read and the drain. both are only set with lookup_valid.
   logic retire_go;
   logic lookup_go;
   logic retire_urgent;
+  logic retire_state;
   logic host_state;
+  logic lookup_over_retire;
 
   assign retire_urgent = retire_first & retire_valid;
-  assign host_state = host_valid & host_clean & ~retire_urgent;
+  assign lookup_over_retire = lookup_first | (lookup_aged & ~retire_first);
+  assign host_state = host_valid & host_clean & ~retire_urgent & ~lookup_first;
+  assign retire_state = retire_valid & ~lookup_over_retire;
 
   assign stream_ready = sweep_done;
-  assign host_ready = sweep_done & ~stream_valid & ~(host_clean & (nearly_full | retire_urgent));
-  assign retire_ready = sweep_done & ~stream_valid & ~nearly_full & ~host_state;
-  assign lookup_ready = sweep_done & ~stream_valid & ~retire_valid & ~host_state & ~nearly_full;
+  assign host_ready = sweep_done & ~stream_valid & ~(host_clean & (nearly_full | retire_urgent | lookup_first));
+  assign retire_ready = sweep_done & ~stream_valid & ~nearly_full & ~host_state & ~lookup_over_retire;
+  assign lookup_ready = sweep_done & ~stream_valid & ~nearly_full & ~host_state & (lookup_over_retire | ~retire_valid);
 
   assign stream_go = stream_valid & stream_ready;
   assign host_go = host_valid & host_ready;
@@ -153,7 +162,7 @@ module cce_bank #(
       request_index = stream_index;
     end else if (host_state) begin
       request_index = host_index;
-    end else if (retire_valid) begin
+    end else if (retire_state) begin
       request_index = retire_index;
     end else begin
       request_index = lookup_index;
@@ -190,7 +199,7 @@ module cce_bank #(
       hit_vector = stream_match;
     end else if (host_state) begin
       hit_vector = host_match;
-    end else if (retire_valid) begin
+    end else if (retire_state) begin
       hit_vector = retire_match;
     end else begin
       hit_vector = lookup_match;

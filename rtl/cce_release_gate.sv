@@ -12,8 +12,12 @@ module cce_release_gate (
 
   input  logic [3:0]  pending_write_valid,
   input  logic [39:0] pending_write_line,
+  input  logic        host_advance,
+  output logic        write_wait,
 
   output logic        lookup_valid,
+  output logic        lookup_aged,
+  output logic        lookup_first,
   input  logic        lookup_ready,
   output logic [9:0]  lookup_line,
   input  logic        lookup_rsp_valid,
@@ -28,6 +32,10 @@ module cce_release_gate (
   localparam int HEADS = 3;
   localparam int OUTPUTS = 2;
   localparam int SLOTS = 256;
+  localparam int REQUESTS = 4;
+  localparam int AGED_AGE = 16;
+  localparam int FIRST_AGE = 28;
+  localparam int PAUSE = 255;
 
   // a tag is reached once the acknowledged sequence is at or past it, within half the range
   function automatic logic reached(input logic [14:0] acked, input logic [14:0] tag);
@@ -41,6 +49,9 @@ module cce_release_gate (
   logic [1:0]          arrival_count_next;
   logic                arrival_push;
   logic                arrival_pop;
+  logic [ARRIVALS-1:0] arrival_new;
+  logic [5:0]          arrival_age [ARRIVALS];
+  logic [REQUESTS-1:0] write_hold [ARRIVALS];
 
   // lookups in flight, answered in order
   logic [47:0] lookup_data [LOOKUPS];
@@ -51,6 +62,8 @@ module cce_release_gate (
   // every descriptor held, from arrival to release
   logic [8:0] reserved;
   logic [8:0] reserved_next;
+  logic [7:0] pause;
+  logic [7:0] pause_next;
   logic [7:0] write_pointer;
   logic [7:0] read_pointer;
   logic [8:0] stored;
@@ -68,17 +81,20 @@ module cce_release_gate (
   logic             head_release;
 
   // released descriptors
-  logic               output_present;
   logic [47:0]        output_data [OUTPUTS];
-  logic [1:0]         output_count;
-  logic [1:0]         output_count_next;
+  logic [OUTPUTS-1:0] output_valid;
+  logic               output_fill;
+  logic               output_read;
   logic               output_push;
   logic               output_pop;
+  logic               output_popped;
 
   // arrivals
   assign arrival_push = desc_in_valid & desc_in_ready;
   assign arrival_count_next = arrival_count + {1'b0, arrival_push} - {1'b0, arrival_pop};
-  // both handshakes arrive late from the ports, so the sums are formed ahead of them
+
+  // desc_in_valid arrives late from its port, so the sums are formed ahead of it. a release is counted one cycle
+  // after it leaves, so that desc_out_ready ends at one flip-flop here.
   logic [8:0] reserved_more;
   logic [8:0] reserved_less;
 
@@ -86,9 +102,9 @@ module cce_release_gate (
   assign reserved_less = reserved - 9'd1;
 
   always_comb begin
-    if (arrival_push & ~output_pop) begin
+    if (arrival_push & ~output_popped) begin
       reserved_next = reserved_more;
-    end else if (output_pop & ~arrival_push) begin
+    end else if (output_popped & ~arrival_push) begin
       reserved_next = reserved_less;
     end else begin
       reserved_next = reserved;
@@ -99,13 +115,22 @@ module cce_release_gate (
     if (!rst_n) begin
       arrival_count <= 2'd0;
       arrival_present <= 1'b0;
+      arrival_new <= '0;
       reserved <= 9'd0;
+      pause <= 8'd0;
+      output_popped <= 1'b0;
       desc_in_ready <= 1'b0;
     end else begin
       arrival_count <= arrival_count_next;
       arrival_present <= arrival_count_next != 2'd0;
+      for (int i = 0; i < ARRIVALS; i++) begin
+        arrival_new[i] <= arrival_push && i == int'(arrival_count) - int'(arrival_pop);
+      end
       reserved <= reserved_next;
-      desc_in_ready <= sweep_done & (arrival_count_next < 2'(ARRIVALS)) & (reserved_next < 9'(SLOTS));
+      pause <= pause_next;
+      output_popped <= output_pop;
+      desc_in_ready <= sweep_done & (arrival_count_next < 2'(ARRIVALS)) & (reserved_next < 9'(SLOTS))
+                     & (pause_next == 8'd0);
     end
   end
 
@@ -119,59 +144,92 @@ module cce_release_gate (
     end
   end
 
-  // lookup, held back while an earlier host write to the line is still in the host port
-  // both arrivals are compared a cycle ahead, which sees every such write, because the writes that a
-  // descriptor covers can only leave the host port after it arrives. an arrival that went straight to the
-  // head waits one cycle for its compare.
-  function automatic logic in_host_port(input logic [9:0] line, input logic [3:0] valid, input logic [39:0] lines);
-    logic found;
-    found = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      if (valid[k] && lines[10 * k +: 10] == line) begin
-        found = 1'b1;
-      end
+  // host writes that each arrival covers
+  // in the cycle after its arrival, a descriptor is compared with the host port's queue, which then holds exactly
+  // the writes accepted before it and not yet taken by a bank. the matching entries are followed down the queue
+  // as the banks take them, so writes accepted later never hold the lookup back.
+  function automatic logic [REQUESTS-1:0] queued_writes(input logic [9:0] line, input logic [REQUESTS-1:0] valid,
+                                                         input logic [10*REQUESTS-1:0] lines);
+    logic [REQUESTS-1:0] found;
+    for (int k = 0; k < REQUESTS; k++) begin
+      found[k] = valid[k] && lines[10 * k +: 10] == line;
     end
     return found;
   endfunction
 
-  logic conflict;
-  logic head_conflict;
-  logic next_conflict;
-  logic arrival_advanced;
-  logic arrival_fresh;
-  logic lookup_held;
+  logic [REQUESTS-1:0] hold_now [ARRIVALS];
+  logic [REQUESTS-1:0] hold_kept [ARRIVALS];
+  logic [REQUESTS-1:0] hold_next [ARRIVALS];
+  logic [5:0]          age_kept [ARRIVALS];
+  logic [5:0]          age_next [ARRIVALS];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrival_advanced <= 1'b0;
-      arrival_fresh <= 1'b0;
-    end else begin
-      arrival_advanced <= arrival_pop;
-      arrival_fresh <= arrival_push & (arrival_count == {1'b0, arrival_pop});
+  for (genvar i = 0; i < ARRIVALS; i++) begin : g_hold
+    assign hold_now[i] = arrival_new[i] ? queued_writes(arrival_data[i][9:0], pending_write_valid, pending_write_line)
+                                        : write_hold[i];
+    assign hold_kept[i] = host_advance ? (hold_now[i] >> 1) : hold_now[i];
+    assign age_kept[i] = (arrival_age[i] == 6'(FIRST_AGE)) ? arrival_age[i] : arrival_age[i] + 6'd1;
+  end
+
+  // an arrival moves down a place when the lookup ahead of it is taken
+  always_comb begin
+    for (int i = 0; i < ARRIVALS; i++) begin
+      if (arrival_pop && i < ARRIVALS - 1) begin
+        hold_next[i] = hold_kept[i + 1];
+        age_next[i] = age_kept[i + 1];
+      end else begin
+        hold_next[i] = hold_kept[i];
+        age_next[i] = age_kept[i];
+      end
+      if (arrival_push && i == int'(arrival_count) - int'(arrival_pop)) begin
+        hold_next[i] = '0;
+        age_next[i] = 6'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    head_conflict <= in_host_port(arrival_data[0][9:0], pending_write_valid, pending_write_line);
-    next_conflict <= in_host_port(arrival_data[1][9:0], pending_write_valid, pending_write_line);
-  end
-
-  assign conflict = arrival_fresh | (arrival_advanced ? next_conflict : head_conflict);
-
-  // once offered, a lookup stays valid until it is taken
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lookup_held <= 1'b0;
-    end else begin
-      lookup_held <= lookup_valid & ~lookup_ready;
+    for (int i = 0; i < ARRIVALS; i++) begin
+      write_hold[i] <= hold_next[i];
+      arrival_age[i] <= age_next[i];
     end
   end
 
-  assign lookup_valid = arrival_present & (lookup_held | ~conflict) & (lookup_count < 3'(LOOKUPS));
+  // intake pause
+  // a lookup taken ahead of clean writes costs its bank a state slot, and a bank that clean writes keep busy has
+  // none to spare, so no descriptor is taken for PAUSE cycles after such a lookup. descriptors then wait at the
+  // port instead of slowing the records of that bank.
+  assign pause_next = (lookup_first & arrival_pop) ? 8'(PAUSE) : ((pause == 8'd0) ? pause : pause - 8'd1);
+
+  // lookup
+  // an arrival waits one cycle for its compare. a lookup stays valid until it is taken, because its hold only
+  // clears and nothing else can be taken ahead of it.
+  logic lookup_valid_next;
+
+  assign lookup_valid = arrival_present & ~arrival_new[0] & (write_hold[0] == '0) & (lookup_count < 3'(LOOKUPS));
   assign lookup_line = arrival_data[0][9:0];
   assign arrival_pop = lookup_valid & lookup_ready;
   assign lookup_push = arrival_pop;
   assign lookup_pop = lookup_rsp_valid;
+
+  // a lookup goes ahead of retires at its bank once its descriptor has waited AGED_AGE cycles, and also ahead of
+  // clean writes and urgent retires once it has waited FIRST_AGE cycles. while a descriptor waits for a covered
+  // write, retires lose their lead over host writes.
+  assign lookup_valid_next = (arrival_count_next != 2'd0) & ~(arrival_push & (arrival_count == {1'b0, arrival_pop}))
+                           & (hold_next[0] == '0)
+                           & ({1'b0, lookup_count} + {3'd0, lookup_push} - {3'd0, lookup_pop} < 4'(LOOKUPS));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_aged <= 1'b0;
+      lookup_first <= 1'b0;
+      write_wait <= 1'b0;
+    end else begin
+      lookup_aged <= lookup_valid_next & (age_next[0] >= 6'(AGED_AGE));
+      lookup_first <= lookup_valid_next & (age_next[0] == 6'(FIRST_AGE));
+      write_wait <= ((arrival_count_next != 2'd0) & (hold_next[0] != '0))
+                  | ((arrival_count_next == 2'd2) & (hold_next[1] != '0));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -297,7 +355,7 @@ module cce_release_gate (
   // head entries
   assign head_push = read_pending;
   assign head_release = head_present & (~head_wait[0] | reached(acked_sequence[14:0], head_tag[0]));
-  assign head_pop = head_release & (output_count < 2'(OUTPUTS));
+  assign head_pop = head_release & ~output_valid[output_fill];
 
   assign head_count_next = head_count + {1'b0, head_push} - {1'b0, head_pop};
 
@@ -329,32 +387,42 @@ module cce_release_gate (
   end
 
   // released descriptors
+  // two output registers are filled and read in turn, so that desc_out_ready moves only the read select and the
+  // valid flags, and a head entry leaves only into a register that is already free
   assign output_push = head_pop;
   assign output_pop = desc_out_valid & desc_out_ready;
 
-  assign output_count_next = output_count + {1'b0, output_push} - {1'b0, output_pop};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_count <= 2'd0;
-      output_present <= 1'b0;
+      output_valid <= '0;
+      output_fill <= 1'b0;
+      output_read <= 1'b0;
     end else begin
-      output_count <= output_count_next;
-      output_present <= output_count_next != 2'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < OUTPUTS; i++) begin
-      if (output_push && i == int'(output_count) - int'(output_pop)) begin
-        output_data[i] <= head_data[0];
-      end else if (output_pop && i < OUTPUTS - 1) begin
-        output_data[i] <= output_data[i + 1];
+      for (int k = 0; k < OUTPUTS; k++) begin
+        if (output_push && output_fill == k[0]) begin
+          output_valid[k] <= 1'b1;
+        end else if (output_pop && output_read == k[0]) begin
+          output_valid[k] <= 1'b0;
+        end
+      end
+      if (output_push) begin
+        output_fill <= ~output_fill;
+      end
+      if (output_pop) begin
+        output_read <= ~output_read;
       end
     end
   end
 
-  assign desc_out_valid = output_present;
-  assign desc_out_data = output_data[0];
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < OUTPUTS; k++) begin
+      if (output_push && output_fill == k[0]) begin
+        output_data[k] <= head_data[0];
+      end
+    end
+  end
+
+  assign desc_out_valid = output_valid[output_read];
+  assign desc_out_data = output_read ? output_data[1] : output_data[0];
 
 endmodule

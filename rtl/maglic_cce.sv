@@ -153,6 +153,7 @@ module maglic_cce #(
   // banks
   // the banks look up the dirty flag of the write behind the host port's head a cycle ahead
   logic                  log_half;
+  logic                  write_wait;
   logic [19:0]           next_sequence;
   logic [1:0]            inject_mode;
   logic [2:0]            inject_word;
@@ -169,6 +170,8 @@ module maglic_cce #(
   logic [9:0]            retire_line;
   logic [11:0]           retire_version;
   logic                  lookup_valid;
+  logic                  lookup_aged;
+  logic                  lookup_first;
   logic                  lookup_ready;
   logic [9:0]            lookup_line;
   logic                  lookup_rsp_valid;
@@ -229,11 +232,13 @@ module maglic_cce #(
       .stream_rsp_version  (bank_stream_rsp_version[b]),
       .stream_rsp_sequence (bank_stream_rsp_sequence[b]),
       .retire_valid        (retire_valid && retire_line[BANK_BITS-1:0] == b),
-      .retire_first        (log_half),
+      .retire_first        (log_half && !write_wait),
       .retire_ready        (bank_retire_ready[b]),
       .retire_index        (retire_line[9:BANK_BITS]),
       .retire_version      (retire_version),
       .lookup_valid        (lookup_valid && lookup_line[BANK_BITS-1:0] == b),
+      .lookup_aged         (lookup_aged && lookup_line[BANK_BITS-1:0] == b),
+      .lookup_first        (lookup_first && lookup_line[BANK_BITS-1:0] == b),
       .lookup_ready        (bank_lookup_ready[b]),
       .lookup_index        (lookup_line[9:BANK_BITS]),
       .lookup_rsp_valid    (bank_lookup_rsp_valid[b]),
@@ -510,7 +515,11 @@ module maglic_cce #(
     .desc_out_data       (desc_out_data),
     .pending_write_valid (pending_write_valid),
     .pending_write_line  (pending_write_line),
+    .host_advance        (host_bank_valid && host_bank_ready),
+    .write_wait          (write_wait),
     .lookup_valid        (lookup_valid),
+    .lookup_aged         (lookup_aged),
+    .lookup_first        (lookup_first),
     .lookup_ready        (lookup_ready),
     .lookup_line         (lookup_line),
     .lookup_rsp_valid    (lookup_rsp_valid),
