@@ -64,6 +64,48 @@ proc hold_branch {driver held} {
   }
 }
 
+# hold buffers on the desc_out_ready paths
+# hold repair ahead of routing leaves these paths about 40 ps of hold slack on the extracted wires, in up to five
+# buffers, and each buffer costs about 30 ps of the 50 ps of setup slack that they must keep at the slow corner. A
+# buffer is taken off while every endpoint behind it keeps 15 ps of hold slack, counting the fast delay of each
+# buffer taken off against every endpoint that it reaches.
+set trim_keep 15.0
+set trim_target 60.0
+set hold_budget {}
+foreach pin [get_fanout -from [get_ports desc_out_ready] -endpoints_only] {
+  dict set hold_budget [get_full_name $pin] [get_property $pin slack_min]
+}
+set candidates {}
+foreach cell [get_fanout -from [get_ports desc_out_ready] -only_cells] {
+  set name [get_full_name $cell]
+  if {![string match hold* $name]} continue
+  set setup [get_property [get_pins $name/Y] slack_max]
+  if {$setup >= $trim_target} continue
+  set delay 0.0
+  foreach edge {rise fall} {
+    set through [expr {[get_property [get_pins $name/Y] arrival_min_$edge] - [get_property [get_pins $name/A] arrival_min_$edge]}]
+    set delay [expr {max($delay, $through)}]
+  }
+  lappend candidates [list $name $setup $delay]
+}
+set trimmed {}
+foreach candidate [lsort -real -index 1 $candidates] {
+  lassign $candidate name setup delay
+  set ends [lmap pin [get_fanout -from [get_pins $name/Y] -endpoints_only] {get_full_name $pin}]
+  set fits 1
+  foreach end $ends {
+    if {![dict exists $hold_budget $end] || [dict get $hold_budget $end] - $delay < $trim_keep} {
+      set fits 0
+    }
+  }
+  if {!$fits} continue
+  foreach end $ends {
+    dict set hold_budget $end [expr {[dict get $hold_budget $end] - $delay}]
+  }
+  lappend trimmed $name
+  puts [format "eco: %s off the desc_out_ready paths, setup %.1f ps, fast delay %.1f ps" $name $setup $delay]
+}
+
 # repair round
 # a routed layout that meets setup with the 10 ps guard band, hold and the schedule passes through unchanged. The
 # guard band covers the largest gap seen between this extraction and the sign-off's over the worst 200 endpoints
@@ -71,7 +113,7 @@ proc hold_branch {driver held} {
 set guard_band 10.0
 set setup [worst_slack max]
 set hold [worst_slack min]
-if {$setup < $guard_band || $hold < 0 || [dict size $retune]} {
+if {$setup < $guard_band || $hold < 0 || [dict size $retune] || [llength $trimmed]} {
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
@@ -94,10 +136,27 @@ if {$setup < $guard_band || $hold < 0 || [dict size $retune]} {
     hold_branch $driver 1
     puts "eco: [$inst getName] chain [expr {-$steps > 0 ? "+" : ""}][expr {-$steps}]"
   }
+  foreach name $trimmed {
+    remove_buffers [get_cells $name]
+  }
+  # the repair below times these paths on global-route estimates, which show them about 35 ps short of hold where
+  # the extraction above does not, so their cells and nets are held while it runs
+  if {[llength $trimmed]} {
+    set held_cells [lmap cell [get_fanout -from [get_ports desc_out_ready] -only_cells] {
+      expr {[get_full_name $cell] eq "" || [get_property $cell is_sequential] ? [continue] : $cell}
+    }]
+    set held_nets [get_nets -of_objects [get_pins -of_objects $held_cells]]
+    set_dont_touch $held_cells
+    set_dont_touch $held_nets
+  }
   repair_timing -setup -setup_margin $guard_band
   unset_dont_touch [scan_enable_nets]
   repair_timing -hold -hold_margin 2
   set_dont_touch [scan_enable_nets]
+  if {[llength $trimmed]} {
+    unset_dont_touch $held_cells
+    unset_dont_touch $held_nets
+  }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/drc.rpt
@@ -139,6 +198,10 @@ foreach clock [all_clocks] {
 }
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
   > $reports/paths.rpt
+report_checks -from [get_ports desc_out_ready] -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -format end > $reports/desc_out_ready.rpt
+report_checks -from [get_ports desc_out_ready] -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+  -format end >> $reports/desc_out_ready.rpt
 
 set flops [core_flops]
 set schedule [read_schedule flow/skew_schedule.csv]
