@@ -25,7 +25,8 @@ PIPELINE_VARIANTS := \
   compare_lookups_too:COMPARE_WRITEBACKS_ONLY \
   dirty_cleared_in_m:DIRTY_CLEARED_IN_R \
   no_drain_priority:DRAIN_PRIORITY \
-  count_buffer_only:COUNT_PENDING_WRITEBACKS
+  count_buffer_only:COUNT_PENDING_WRITEBACKS \
+  lookup_not_first:LOOKUP_FIRST
 
 .PHONY: model model-variants
 

@@ -10,6 +10,8 @@ const
   RECORDS: 1;
   STREAM_PERIOD: 5;
   STALL_LIMIT: 4;
+  -- cycles that a lookup with the first claim may still wait, for the streamer's read and the drain
+  FIRST_WAIT_LIMIT: 3;
 
   -- mechanisms; each broken variant clears one of them
   DRAIN_PRIORITY: true;
@@ -20,6 +22,7 @@ const
   BYPASS: true;
   COMPARE_WRITEBACKS_ONLY: true;
   DIRTY_CLEARED_IN_R: true;
+  LOOKUP_FIRST: true;
 
 type
   line_t: scalarset(LINES);
@@ -74,6 +77,8 @@ var
   lookup_valid: boolean;
   lookup_line: line_t;
   lookup_covers_write: boolean;
+  -- cycles in a row that an offered lookup waited with the first claim or for the streamer's read and the drain
+  first_wait: 0..FIRST_WAIT_LIMIT;
   dirty_queue: array [0..LINES-1] of line_t;
   dirty_count: 0..LINES;
   stream_wait: 0..STREAM_PERIOD-1;
@@ -188,6 +193,15 @@ begin
   end;
 end;
 
+procedure issue_lookup(var next_m: stage_t; taken: 0..BUFFER + 1);
+begin
+  assert !lookup_covers_write "lookup issued ahead of a write that its descriptor covers";
+  issue(next_m, LOOKUP, lookup_line, 0, taken);
+  lookup_valid := false;
+  undefine lookup_line;
+  lookup_covers_write := false;
+end;
+
 procedure pop_dirty_queue();
 begin
   for i := 0 to LINES - 1 do
@@ -259,6 +273,7 @@ begin
   lookup_valid := false;
   undefine lookup_line;
   lookup_covers_write := false;
+  first_wait := 0;
   undefine dirty_queue;
   dirty_count := 0;
   stream_wait := 0;
@@ -317,164 +332,189 @@ begin
 end;
 
 -- one core cycle
+-- whether an offered lookup has the first claim is chosen in every cycle, which covers every age at which the
+-- design gives it. the claim ahead of retires alone orders nothing that the first claim does not, because a
+-- retire and a lookup meet only where no clean write takes the slot. the claim is only chosen where a request
+-- that it passes may be waiting.
 
-rule "clock"
-  true
-==>
-var
-  next_m: stage_t;
-  next_m_valid: boolean;
-  state_port_busy: boolean;
-  data_port_busy: boolean;
-  taken: 0..BUFFER + 1;
-  used: 0..BUFFER + 1;
-  drain_index: 0..BUFFER;
-  slot: 0..BUFFER;
-  source: state_t;
-  result: state_t;
-  stream_issued: boolean;
-  data_write: boolean;
-  pending: boolean;
-begin
-  if calm then
-    acked_count := record_count;
-  end;
-  pending := host_valid | lookup_valid | dirty_count > 0 | record_count > 0 | buffer_count > 0 | m_valid;
-
-  -- occupancy seen by R
-  taken := buffer_count;
-  if m_allocates() then
-    taken := taken + 1;
-  end;
-  if COUNT_PENDING_WRITEBACKS then
-    used := taken;
-  else
-    used := buffer_count;
-  end;
-
-  -- R: arbiter, in priority order
-  undefine next_m;
-  next_m_valid := false;
-  state_port_busy := false;
-  data_port_busy := false;
-  drain_index := BUFFER;
-  stream_issued := false;
-  data_write := false;
-
-  if dirty_count > 0 & stream_wait = 0 then
-    issue(next_m, STREAM, dirty_queue[0], 0, taken);
-    next_m_valid := true;
-    if DIRTY_CLEARED_IN_R then
-      dirty_ff[dirty_queue[0]] := false;
+ruleset first: boolean do
+  rule "clock"
+    first -> (lookup_valid & (LOOKUP_WAITS_FOR_WRITE -> !lookup_covers_write)
+              & (acked_count > 0 | (calm & record_count > 0) | (host_valid & host_at_bank & !dirty_ff[host_line])))
+  ==>
+  var
+    next_m: stage_t;
+    next_m_valid: boolean;
+    state_port_busy: boolean;
+    data_port_busy: boolean;
+    taken: 0..BUFFER + 1;
+    used: 0..BUFFER + 1;
+    offered: boolean;
+    passed: boolean;
+    drain_index: 0..BUFFER;
+    slot: 0..BUFFER;
+    source: state_t;
+    result: state_t;
+    stream_issued: boolean;
+    data_write: boolean;
+    pending: boolean;
+  begin
+    if calm then
+      acked_count := record_count;
     end;
-    pop_dirty_queue();
-    state_port_busy := true;
-    data_port_busy := true;
-    stream_issued := true;
-  end;
+    pending := host_valid | lookup_valid | dirty_count > 0 | record_count > 0 | buffer_count > 0 | m_valid;
 
-  -- retires and lookups wait while no more than the reserved entry is free
-  if DRAIN_PRIORITY & !state_port_busy & used + RESERVED >= BUFFER then
-    drain_index := drain_candidate();
-    state_port_busy := true;
-  end;
+    -- occupancy seen by R
+    taken := buffer_count;
+    if m_allocates() then
+      taken := taken + 1;
+    end;
+    if COUNT_PENDING_WRITEBACKS then
+      used := taken;
+    else
+      used := buffer_count;
+    end;
 
-  if host_valid & host_at_bank & !data_port_busy then
-    if dirty_ff[host_line] then
-      assert reference[host_line].dirty "write skipped the state update of a clean line";
-      lookup_covers_write := lookup_covers_write & lookup_line != host_line;
-      host_valid := false;
-      undefine host_line;
-      host_at_bank := false;
-      data_port_busy := true;
-      data_write := true;
-    elsif !state_port_busy & room_for_writeback(used, true) then
-      issue(next_m, HOST, host_line, 0, taken);
+    -- R: arbiter, in priority order
+    undefine next_m;
+    next_m_valid := false;
+    state_port_busy := false;
+    data_port_busy := false;
+    drain_index := BUFFER;
+    stream_issued := false;
+    data_write := false;
+
+    if dirty_count > 0 & stream_wait = 0 then
+      issue(next_m, STREAM, dirty_queue[0], 0, taken);
       next_m_valid := true;
-      dirty_ff[host_line] := true;
-      lookup_covers_write := lookup_covers_write & lookup_line != host_line;
-      host_valid := false;
-      undefine host_line;
-      host_at_bank := false;
+      if DIRTY_CLEARED_IN_R then
+        dirty_ff[dirty_queue[0]] := false;
+      end;
+      pop_dirty_queue();
       state_port_busy := true;
       data_port_busy := true;
+      stream_issued := true;
     end;
-  end;
 
-  if !state_port_busy & acked_count > 0 & room_for_writeback(used, RETIRE_KEEPS_RESERVE) then
-    issue(next_m, RETIRE, records[0].line, records[0].version, taken);
-    next_m_valid := true;
-    pop_record();
-    state_port_busy := true;
-  end;
-
-  if !state_port_busy & lookup_valid
-     & (LOOKUP_WAITS_FOR_WRITE -> !(host_valid & host_line = lookup_line)) then
-    assert !lookup_covers_write "lookup issued ahead of a write that its descriptor covers";
-    issue(next_m, LOOKUP, lookup_line, 0, taken);
-    next_m_valid := true;
-    lookup_valid := false;
-    undefine lookup_line;
-    state_port_busy := true;
-  end;
-
-  if !state_port_busy then
-    drain_index := drain_candidate();
-  end;
-
-  -- M: select and merge
-  if m_valid then
-    switch m_stage.source
-    case MACRO:
-      source := m_stage.read_data;
-    case BUFFER_ENTRY:
-      slot := buffer_slot(m_stage.line);
-      assert slot < BUFFER "bypass from a missing buffer entry";
-      source := buffer[slot].state;
+    -- retires and lookups wait while no more than the reserved entry is free
+    if DRAIN_PRIORITY & !state_port_busy & used + RESERVED >= BUFFER then
+      drain_index := drain_candidate();
+      state_port_busy := true;
     end;
-    result := update(m_stage.kind, source, m_stage.retire_version, next_seq);
-    assert result = m_stage.expected "line state differs from the reference";
 
-    if m_stage.kind = STREAM then
-      if !DIRTY_CLEARED_IN_R then
-        dirty_ff[m_stage.line] := false;
-      end;
-      -- records beyond the last one kept are never retired here
-      if record_count < RECORDS then
-        records[record_count].line := m_stage.line;
-        records[record_count].version := source.version;
-        record_count := record_count + 1;
+    -- a lookup with the first claim goes ahead of host writes and retires
+    offered := lookup_valid & (LOOKUP_WAITS_FOR_WRITE -> !lookup_covers_write);
+    passed := false;
+    if LOOKUP_FIRST & first & offered & !state_port_busy then
+      issue_lookup(next_m, taken);
+      next_m_valid := true;
+      state_port_busy := true;
+    end;
+
+    if host_valid & host_at_bank & !data_port_busy then
+      if dirty_ff[host_line] then
+        assert reference[host_line].dirty "write skipped the state update of a clean line";
+        lookup_covers_write := lookup_covers_write & lookup_line != host_line;
+        host_valid := false;
+        undefine host_line;
+        host_at_bank := false;
+        data_port_busy := true;
+        data_write := true;
+      elsif !state_port_busy & room_for_writeback(used, true) then
+        passed := lookup_valid;
+        issue(next_m, HOST, host_line, 0, taken);
+        next_m_valid := true;
+        dirty_ff[host_line] := true;
+        lookup_covers_write := lookup_covers_write & lookup_line != host_line;
+        host_valid := false;
+        undefine host_line;
+        host_at_bank := false;
+        state_port_busy := true;
+        data_port_busy := true;
       end;
     end;
-    if m_stage.kind = HOST then
-      dirty_queue[dirty_count] := m_stage.line;
-      dirty_count := dirty_count + 1;
-      next_seq := (next_seq + 1) % SEQS;
+
+    if !state_port_busy & acked_count > 0 & room_for_writeback(used, RETIRE_KEEPS_RESERVE) then
+      passed := lookup_valid;
+      issue(next_m, RETIRE, records[0].line, records[0].version, taken);
+      next_m_valid := true;
+      pop_record();
+      state_port_busy := true;
     end;
-  end;
 
-  -- edge: drain, and the merge result into its entry
-  if drain_index < BUFFER then
-    drain(drain_index);
-  end;
-  if m_writes() then
-    write_back(m_stage.line, result);
-  end;
-  m_stage := next_m;
-  m_valid := next_m_valid;
+    if !state_port_busy & offered & lookup_valid then
+      issue_lookup(next_m, taken);
+      next_m_valid := true;
+      state_port_busy := true;
+    end;
 
-  if stream_issued then
-    stream_wait := STREAM_PERIOD - 1;
-  elsif stream_wait > 0 then
-    stream_wait := stream_wait - 1;
-  end;
+    -- a lookup with the first claim waits only for the streamer's read and the drain, and no offered lookup may
+    -- be held by those alone for longer than that
+    if offered & lookup_valid & (first | !passed) then
+      assert first_wait < FIRST_WAIT_LIMIT "lookup waits past its bound";
+      first_wait := first_wait + 1;
+    else
+      first_wait := 0;
+    end;
 
-  -- a calm bank with work must issue something at least every few cycles
-  if calm & pending & !next_m_valid & drain_index = BUFFER & !data_write & stream_wait = 0 then
-    assert stall_cycles + 1 < STALL_LIMIT "calm bank makes no progress";
-    stall_cycles := stall_cycles + 1;
-  else
-    stall_cycles := 0;
+    if !state_port_busy then
+      drain_index := drain_candidate();
+    end;
+
+    -- M: select and merge
+    if m_valid then
+      switch m_stage.source
+      case MACRO:
+        source := m_stage.read_data;
+      case BUFFER_ENTRY:
+        slot := buffer_slot(m_stage.line);
+        assert slot < BUFFER "bypass from a missing buffer entry";
+        source := buffer[slot].state;
+      end;
+      result := update(m_stage.kind, source, m_stage.retire_version, next_seq);
+      assert result = m_stage.expected "line state differs from the reference";
+
+      if m_stage.kind = STREAM then
+        if !DIRTY_CLEARED_IN_R then
+          dirty_ff[m_stage.line] := false;
+        end;
+        -- records beyond the last one kept are never retired here
+        if record_count < RECORDS then
+          records[record_count].line := m_stage.line;
+          records[record_count].version := source.version;
+          record_count := record_count + 1;
+        end;
+      end;
+      if m_stage.kind = HOST then
+        dirty_queue[dirty_count] := m_stage.line;
+        dirty_count := dirty_count + 1;
+        next_seq := (next_seq + 1) % SEQS;
+      end;
+    end;
+
+    -- edge: drain, and the merge result into its entry
+    if drain_index < BUFFER then
+      drain(drain_index);
+    end;
+    if m_writes() then
+      write_back(m_stage.line, result);
+    end;
+    m_stage := next_m;
+    m_valid := next_m_valid;
+
+    if stream_issued then
+      stream_wait := STREAM_PERIOD - 1;
+    elsif stream_wait > 0 then
+      stream_wait := stream_wait - 1;
+    end;
+
+    -- a calm bank with work must issue something at least every few cycles
+    if calm & pending & !next_m_valid & drain_index = BUFFER & !data_write & stream_wait = 0 then
+      assert stall_cycles + 1 < STALL_LIMIT "calm bank makes no progress";
+      stall_cycles := stall_cycles + 1;
+    else
+      stall_cycles := 0;
+    end;
   end;
 end;
 
