@@ -213,7 +213,8 @@ module cce_release_gate (
 
   // a lookup goes ahead of retires at its bank once its descriptor has waited AGED_AGE cycles, and also ahead of
   // clean writes and urgent retires once it has waited FIRST_AGE cycles. while a descriptor waits for a covered
-  // write, retires lose their lead over host writes.
+  // write, retires lose their lead over host writes. write_wait is taken from the holds before this cycle's
+  // shifts, because the bank grants come late, and so stays set one cycle after the last covered write leaves.
   assign lookup_valid_next = (arrival_count_next != 2'd0) & ~(arrival_push & (arrival_count == {1'b0, arrival_pop}))
                            & (hold_next[0] == '0)
                            & ({1'b0, lookup_count} + {3'd0, lookup_push} - {3'd0, lookup_pop} < 4'(LOOKUPS));
@@ -226,8 +227,7 @@ module cce_release_gate (
     end else begin
       lookup_aged <= lookup_valid_next & (age_next[0] >= 6'(AGED_AGE));
       lookup_first <= lookup_valid_next & (age_next[0] == 6'(FIRST_AGE));
-      write_wait <= ((arrival_count_next != 2'd0) & (hold_next[0] != '0))
-                  | ((arrival_count_next == 2'd2) & (hold_next[1] != '0));
+      write_wait <= ((arrival_count != 2'd0) & (hold_now[0] != '0)) | ((arrival_count == 2'd2) & (hold_now[1] != '0));
     end
   end
 
