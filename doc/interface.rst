@@ -164,7 +164,8 @@ because neither order changes what is seen at the ports.
 Sustained throughput is one request per cycle. A run of writes to different
 clean lines of one bank is taken at one every two cycles, because each such
 write reads and writes the line state. A write to a clean line also waits
-while its bank's write-back buffer holds seven entries.
+while its bank's write-back buffer holds seven entries, and for one cycle
+when a descriptor lookup of its bank goes ahead of it (see Descriptors).
 
 host_rsp_error is 0 for a clean read, bit 0 is set when at least one word
 was corrected, and bit 1 when at least one word had an uncorrectable error.
@@ -374,7 +375,22 @@ covered. When desc_out_ready is high and the descriptor at the head is
 waiting only for an acknowledgment, it leaves within five cycles of the
 cycle in which that acknowledgment is registered from the RX crossing.
 Up to 256 descriptors wait, and desc_in_ready is low while the queue is
-full.
+full. A release frees its place in the cycle after its transfer, so after a
+release from a full queue desc_in_ready rises two cycles after the transfer.
+
+The state of a descriptor's line is looked up at most 34 cycles after the
+cycle of its desc_in handshake, counting the descriptor ahead of it, the
+host writes that it covers and the wait at the bank. A descriptor that
+needs no wait is presented on desc_out_valid exactly 7 cycles after its
+lookup when desc_out_ready is high and every earlier descriptor has left, so
+it is presented between 9 and 41 cycles after its handshake. The bound
+holds while host_rsp_ready is high, because a read that waits for room for
+its response holds the host writes behind it.
+
+A lookup whose descriptor was accepted 28 or more cycles ago goes ahead of a
+host write to a clean line of its bank, which then waits one cycle. After
+such a lookup desc_in_ready stays low for 255 cycles, so at most two such
+lookups fall in any 284 cycles.
 
 Register ring
 -------------

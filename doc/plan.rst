@@ -152,9 +152,7 @@ in R, the M-stage loop holds only the select. The streamer is served first
 at the state slot, and one buffer entry is reserved for its write-back, so a
 full buffer never stalls it. A host access that meets the streamer's read in
 its bank waits one cycle, and a write to a clean line also waits when the
-seven other entries are in use. A descriptor lookup is issued only when no
-host write to its line that was accepted in an earlier cycle is still ahead
-of M.
+seven other entries are in use.
 
 The arbiter takes, in this order: the streamer's read; the drain of the
 write-back buffer while no more than the reserved entry is free; then the
@@ -163,12 +161,127 @@ use no state slot, so a retire or a lookup goes beside them in the same
 cycle. A retire waits behind a host write to a clean line while fewer than
 128 log entries are claimed and goes ahead of it from then on, so a bank
 under a constant stream of clean writes still retires records before the
-log fills. A lookup waits behind a clean write. With two banks and every
-request on one bank, each record can cost that bank six state accesses
-(the clean write's read and write-back, the streamer's and the retire's),
-so the rate falls to one record in six cycles in that case only, and the
-dirty queue then runs empty instead of the log filling (testbench run
-hotline measures 4.987 cycles a record under its bank load).
+log fills. A lookup waits behind both until its descriptor is old, as given
+below. With two banks and every request on one bank, each record can cost
+that bank six state accesses (the clean write's read and write-back, the
+streamer's and the retire's), so the rate falls to one record in six cycles
+in that case only, and the dirty queue then runs empty instead of the log
+filling (testbench run hotline measures 4.987 cycles a record under its bank
+load in release 1.1, with every lookup held back).
+
+Descriptor lookups
+~~~~~~~~~~~~~~~~~~
+
+A descriptor covers every host write accepted in an earlier cycle. In the
+cycle after its desc_in handshake the release gate compares its line with
+the four entries of the host port's queue, which then hold exactly the
+writes accepted up to the handshake's cycle and not yet taken by a bank, so
+a write of the same cycle is waited for as well. The matching entries are
+kept as a mask that shifts down with the queue each time a bank takes its
+head, and the lookup is offered once the mask is empty. Writes accepted
+later never hold it back, so a host that rewrites the line in every cycle
+cannot starve it. The lookup is offered at the earliest two cycles after
+the handshake. A bank can take it in the cycle after the last covered write,
+and the bypass then gives it that write's state.
+
+Lookups issue in arrival order from a two-entry arrival buffer, and each
+arrival counts the cycles since its handshake. The count gives the lookup a
+claim at its bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Age of the descriptor
+     - Claim of its lookup
+   * - below 16 cycles
+     - after host writes to clean lines and after retires
+   * - 16 cycles
+     - ahead of retires that are not urgent
+   * - 28 cycles
+     - ahead of writes to clean lines and of every retire (the first claim)
+
+A lookup with the first claim waits only for the streamer's read and the
+drain. A nearly full buffer holds seven entries or eight after the
+streamer's write-back, nothing else takes an entry while the lookup waits,
+and the streamer reads a bank at most once in five cycles. So the lookup is
+held by at most one streamer read and two drains, and is taken at the
+latest in the third cycle after it gets the first claim. While a descriptor
+in the arrival buffer waits for a covered write, retires lose their lead
+over host writes, so that the covered writes are held only by the streamer,
+the drain and a lookup ahead.
+
+The wait from the handshake (cycle t) to the grant is derived with these
+terms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Cycles
+     - Reason
+   * - compare
+     - 1
+     - the lookup is offered no earlier than t + 2
+   * - host queue
+     - at most 18
+     - the last covered write leaves by t + 18, see below
+   * - first claim
+     - 28
+     - from t + 28 the lookup goes ahead of clean writes and retires
+   * - bank, with the first claim
+     - at most 3
+     - one streamer read and two drains
+   * - descriptor ahead
+     - at most 3
+     - the descriptor ahead is taken at most two cycles after this one's
+       first claim, and the buffer moves up in the next cycle
+
+The host queue term is counted cycle by cycle for the worst case, in which
+the last covered write is the fourth of four writes to clean lines of one
+bank whose buffer is one entry short of nearly full. Each write after the
+first finds the buffer nearly full and waits one drain (3 cycles), the
+streamer reads the bank three times in that span and each read costs its
+own cycle and a drain (6), an urgent retire can still take the slot in the
+first cycle, before the mask is registered, and costs a drain (2), and the
+four writes take a cycle each (4), which gives 15 cycles from t + 1. A write
+that entered an empty queue waits one more cycle, a read waits at most one
+cycle for room for its response while host_rsp_ready is high, and the lookup
+ahead takes one slot with the first claim. Counting each of these once, the
+last covered write leaves by t + 18.
+
+A descriptor alone in the buffer is then taken by max(t + 2, t + 19,
+t + 28) + 3 = t + 31. A descriptor behind another waits for that one, which
+was accepted at t - 1 or earlier and is taken by max(t + 19, t + 27) + 3 =
+t + 30. It moves to the head in the next cycle, already past its first
+claim, and is taken by t + 31 + 3 = t + 34. The bound is therefore 34 cycles
+from the handshake to the grant. The age term sets it, so each cycle added
+to the first claim adds one to the bound. From the grant a descriptor that
+needs no wait is presented on desc_out_valid 7 cycles later (three for the
+bank's response, then one each for the queue write, the regfile read, the
+head register and the output register), so it leaves by t + 41. That fits the
+testbench's allowance of 32 cycles before the five-cycle release bound and
+twelve crossing cycles (49).
+
+The bound holds while host_rsp_ready is high, because a read that waits for
+room for its response holds every later request of the host port, covered
+writes included.
+
+A lookup that takes the first claim holds a write to a clean line of its
+bank for one cycle, and the host port then stops for that cycle. A bank
+that clean writes keep busy has no spare slot, so each such lookup slows its
+records. In the hotline run a descriptor arrives in every cycle for the busy
+bank, and without a limit 100 lookups took the first claim in that step and
+the record interval rose to 5.335 cycles in the simulator, past the
+testbench's 5.05. After a lookup is taken with the first claim, the
+release gate therefore takes no new descriptor for 255 cycles. Lookups with
+the first claim are then at most two in any 284 cycles, and the records of a
+busy bank slow by less than 1% (5.005 cycles a record in the simulator and
+5.010 in Verilator for the hotline run). The 16-cycle claim ahead of retires
+that are not urgent costs no host cycle, because the log absorbs the delayed
+retires, and it keeps most lookups of the sustained workload from reaching
+the first claim (0.882 host accesses per cycle in Verilator, against 0.876
+in release 1.1). Under a bank that clean writes keep busy, descriptors
+therefore wait at the port rather than slow the records.
 
 After a core reset every bank writes zeros into its data, check and state
 words (zero check bits are correct for zero data) before its ports accept
@@ -682,16 +795,20 @@ Release latency
    * - Cycle
      - Step
    * - 0
-     - the acknowledgment is registered from the RX crossing
+     - the acknowledgment is registered by the ACK parser
    * - 1
-     - the acknowledged sequence is updated
+     - the acknowledged sequence is updated, the head descriptor's tag is
+       compared with it, and the head moves into a free output register
    * - 2
-     - the head descriptor's tag is compared
-   * - 3
      - desc_out_valid is high
 
-Three cycles meet the five-cycle limit with two to spare, provided that the
-head descriptor and its tag are read from the regfile ahead of time.
+Two cycles meet the five-cycle limit with three to spare, provided that the
+head descriptor and its tag are read from the regfile ahead of time. With
+desc_out_ready high, every earlier descriptor has left, so one of the two
+output registers is free. desc_out_ready moves only the read select and the
+valid flags of the output registers and one register that passes the
+release to the count of held descriptors a cycle later, so desc_in_ready can
+stay low one cycle longer when the queue was full.
 
 Slot budget per bank
 ~~~~~~~~~~~~~~~~~~~~

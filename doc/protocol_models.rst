@@ -69,13 +69,23 @@ takes the state from that entry or from the macro's read data, and the merge
 result is written into the entry at the end of the cycle. The dirty
 flip-flops decide whether a host write needs the state port. The arbiter
 order is the stream read, a drain while no more than the reserved entry is
-free, the host write, a retire and a lookup, and a drain in any cycle that
-leaves the state port free. The used count behind both thresholds includes
+free, a lookup with the first claim, the host write, a retire and a lookup,
+and a drain in any cycle that leaves the state port free. The used count behind both thresholds includes
 the entry that the write-back in M will take. A drain takes the oldest entry
 that M is not writing. The bank takes the lowest-numbered one instead, which
 changes only the order in which lines reach the macro. Every state update is
 also applied, in R order, to a reference array, and each result in M must
 equal the reference's.
+
+A lookup waits only for the host write that its descriptor covers, which is
+the write waiting when the descriptor arrives. Whether an offered lookup has
+the first claim, ahead of the host write and the retire, is chosen in every
+cycle, so the model covers every age at which the design gives it. The
+design's earlier claim ahead of retires alone is not modelled, because it
+orders nothing that the first claim does not: a retire and a lookup meet at
+the state port only in a cycle in which no clean write takes it. The claim
+is offered only in cycles in which a clean write or a retire is waiting,
+since it changes nothing in the others.
 
 The properties are that every merge result and every lookup equal the
 reference, the line state outside the pipeline equals the reference, a write
@@ -83,7 +93,13 @@ that the dirty flip-flop treats as a write to a dirty line finds the line
 dirty, a lookup never issues ahead of a write that its descriptor covers, the
 streamer issues in every cycle that it asks, every write-back finds an entry
 when it leaves R, and a bank with pending work issues a request or a drain
-within four cycles once new requests stop.
+within four cycles once new requests stop. The bound of the lookup is
+checked as an invariant on a count of cycles in a row: an offered lookup
+waits at most three cycles in a row while it has the first claim or while
+only the streamer's read and the drain hold the state port. With the
+threshold of the three-entry buffer and one entry kept for the streamer,
+those are one streamer read and two drains, as in the eight-entry buffer of
+the design.
 
 Lookups in every cycle keep the state port busy, so without the drain
 priority the buffer stops draining once it is nearly full (Design review,
@@ -162,6 +178,10 @@ Sizes
      - streamer period
      - 5 cycles
      - as specified
+   * - pipeline
+     - lookup claim
+     - chosen in every cycle
+     - a claim stored from the cycle in which it is gained took 61,882,733 to 94,283,681 states and 464 to 630 s, past the time limit
 
 Sequence numbers in the message model are held relative to the acknowledged
 sequence, which is always the last value of the range. Every comparison that
@@ -187,6 +207,10 @@ What the models leave out
   behind the streamer.
 * A log of four entries, an eight-entry write-back buffer and more than one
   record retired per bank.
+* The urgency of retires once half the log waits (retire_first), the claim
+  of a lookup ahead of retires alone, and the host port's queue of four
+  requests. The wait of the covered writes in that queue and the age of a
+  descriptor are derived in the plan, not modelled.
 * Sequence numbers in the pipeline model. A clean write sets a line's
   sequence number and advances its version in the same update, and both pass
   through the same select and merge, so a stale or lost state still shows in
@@ -254,13 +278,17 @@ variant of ``make model-variants``.
 #. Retires keep the reserved buffer entry free as host writes do. The model
    holds this rule but does not show that it is needed.
 #. A drain never takes the entry that the write-back in M is writing.
+#. A lookup that has the first claim goes ahead of clean writes and retires,
+   so that only the streamer's read and the drain hold it, for three cycles
+   at most (lookup_not_first).
 
 Results
 -------
 
 Both models were run with Rumur 2025.02.02 (Debian package), four threads,
 ``--deadlock-detection stuck``, compiled with ``cc -std=c11 -O2 -mcx16``.
-Times are wall-clock times on a machine shared with other jobs. The state
+The pipeline model and its variants were last run on three threads. Times
+are wall-clock times on a machine shared with other jobs. The state
 count of a failing variant changes from run to run with the order in which
 the four threads reach the error.
 
@@ -279,9 +307,9 @@ the four threads reach the error.
      - 38 s
    * - bank_pipeline
      - no error
-     - 33,234,157
-     - 104,817,140
-     - 167 s
+     - 39,259,889
+     - 140,756,048
+     - 299 s
 
 .. list-table::
    :header-rows: 1
@@ -350,35 +378,41 @@ the four threads reach the error.
      - lookup waits for covered writes
      - a write held by another bank, then a descriptor for its line, and the lookup issues first
      - protocol_write_then_descriptor
-     - 25
+     - 17
      - <1 s
    * - no_bypass
      - bypass select
      - a read of a line whose clean write still waits in the buffer takes the stale state from the macro
      - protocol_lookup_after_clean_write
-     - 61
+     - 88
      - <1 s
    * - compare_lookups_too
      - compare only against write-backs
      - a write behind a lookup of its line selects a buffer entry that the lookup never wrote
      - protocol_request_behind_lookup
-     - 109
+     - 266
      - <1 s
    * - dirty_cleared_in_m
      - dirty flip-flop cleared in R
      - a write in the cycle after the streamer's read finds the flip-flop still set and skips the state update, so its data misses the record
      - protocol_write_after_stream_read
-     - 218
+     - 285
      - <1 s
    * - no_drain_priority
      - drain ahead of host writes, retires and lookups while no more than the reserved entry is free
      - two entries hold write-backs, the streamer's write-back takes the reserved one, lookups in the next four cycles keep the drain out, and the streamer's next read finds no free entry
      - testbench run hotline (writes and a lookup every cycle to one bank)
-     - 3,594,236
-     - 14 s
+     - 2,129,507
+     - 13 s
    * - count_buffer_only
      - the write-back in M counted in the thresholds
      - with one entry held and a clean write in M, a second clean write is taken, and the streamer's read in the next cycle finds no free entry
      - none
-     - 7,797
+     - 10,335
+     - <1 s
+   * - lookup_not_first
+     - first claim of a lookup ahead of clean writes and retires
+     - a clean write passes the offered lookup, a write to the lookup's own line follows, and with their drains the lookup waits four cycles
+     - testbench run core_reset (clean writes after a core reset, with descriptors)
+     - 202
      - <1 s
