@@ -6,9 +6,9 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # island contents
-# one scan flop of the design's own kind and the gates of a one-term fix. The gates are LVT, the flavour that
-# most repaired paths end in, and the flop is the design's RVT scan cell. Each line is a cell, the ties of its
-# inputs and the row of the island that it takes.
+# one scan flop of the design's own kind and the gates of a one-term fix. The gates are LVT, faster than the
+# design's RVT, since a metal-only fix cannot change a threshold, and the flop is the design's RVT scan cell.
+# Each line is a cell, the ties of its inputs and the row of the island that it takes.
 set island_cells {
   flop  SDFHx1_ASAP7_75t_R  {D low}             0
   tiehi TIEHIx1_ASAP7_75t_L {}                  0
