@@ -470,13 +470,13 @@ below, 13 cells and 1.41 um2 in all.
      - none
 
 Each island's inputs are tied by its own two tie cells, and every gate output
-is left open. The gates are LVT, the flavor that most repaired paths end in,
-so that a fix on a late path needs no change of threshold, which would be a
-base-layer change. No spare is SLVT. The flop is the design's own scan cell.
-In scan shift every flop must shift on scan_clk, so each spare flop is
-clocked from the core tree and stitched into a core chain like any other
-flop: SI comes from the chain, SE from scan_en, and QN feeds the next scan
-input. Only D is tied. With scan_en at 0 the spare flops load a constant and
+is left open. The gates are LVT, faster than the RVT of most of the design,
+because a metal-only fix cannot change a threshold later, and none is SLVT,
+which the leakage budget keeps for the repair of late paths. The flop is the
+design's own scan cell. In scan shift every flop must shift on scan_clk, so
+each spare flop is clocked from the core tree and stitched into a core chain
+like any other flop: SI comes from the chain, SE from scan_en, and QN feeds
+the next scan input. Only D is tied. With scan_en at 0 the spare flops load a constant and
 reach no output, and the open gates reach nothing, so the equivalence checks
 of the layout against the RTL are unaffected by the spares.
 
@@ -485,16 +485,17 @@ the Manhattan distance between cell centers, which is the length that a fix
 adds to a wire. The islands are first put on a grid of 36 um, each on the
 nearest free rows, and a node with no row within 18 um (over a macro) is
 dropped. Islands are then added at the row point farthest from any island
-until every point lies within 27 um of one. The bank channels, where the bank
-arbiters lie, the area within 15 um of the release queue regfiles, where the
-release gate lies, and the host strip along the west edge get islands until
-every point there lies within 15 um of one. The 3 um between 27 and 30 um
-covers the spread of the cells within an island. The spares are placed before
-global placement and are fixed.
+until every point lies within 27 um of one. Three areas get islands until
+every point there lies within 18 um of one: the channel east of each bank's
+check and state macros up to the middle of the core, where the bank's arbiter
+and state-slot logic lies, the area within 15 um of the release queue
+regfiles, where the release gate lies, and the host strip along the west
+edge. The 3 um between 27 and 30 um covers the spread of the cells within an
+island. The spares are placed before global placement and are fixed.
 
-On layout 14 this gives 114 islands, 50 of them on the grid, with 1,482 cells
-and 161.2 um2 (114 x 1.414 um2). That is 1.1% of the other standard cells
-(14,356 um2 at placement, 14,850 um2 when routed), and 0.2 points of
+On layout 14 this gives 111 islands, 50 of them on the grid, with 1,443 cells
+and 157.0 um2 (111 x 1.414 um2). That is 1.1% of the other standard cells at
+placement (14,337 um2) and 1.05% when routed (14,948 um2), and 0.2 points of
 utilization of the L-shaped core.
 
 Clock tree and skew schedule
