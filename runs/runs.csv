@@ -38,3 +38,21 @@ eco1-a,working tree before f6c6878 (value-paired patch),eco,8.58,0,2.16,,0,15105
 eco1-b,f6c6878 (cone copy; four rounds),eco,-34.86,-4600,-0.68,,0,15381
 eco1-c,17a485f (cone copy; eight rounds),eco,-33.86,-4615,1.83,,0,15386
 eco1-d,1c6d29c (patch at the terms that the change reaches; two rounds),eco,10.23,0,2.21,,0,14936
+layout-14-base,e7998db,place,22.7,0,-4.6,,,
+layout-14-base,e7998db,cts,0.2,0,-8.5,,,14560
+layout-14-base,e7998db,global_route,7.9,0,4.8,0,,
+layout-14c,11f45cf,place,38.4,0,-6.5,,,
+layout-14c,11f45cf,cts,3.0,0,5.1,,,14693
+layout-14c,11f45cf,global_route,18.0,0,5.1,0,,
+layout-14c,11f45cf,route,,,,0,0,
+layout-14c,11f45cf,eco,18.3,0,5.6,0,0,15000
+layout-14d,5ac12d3 with working tree,place,23.2,0,-4.9,,,
+layout-14d,5ac12d3 with working tree,cts,1.6,0,5.1,,,14702
+layout-14d,5ac12d3 with working tree,global_route,16.8,0,5.0,0,,
+layout-14d,5ac12d3 with working tree,route,,,,0,0,
+layout-14d,5ac12d3 with working tree,eco,17.0,0,6.2,0,0,15063
+layout-14e,19e589c,place,23.2,0,-4.9,,,
+layout-14e,19e589c,cts,0.1,0,5.0,,,14770
+layout-14e,19e589c,global_route,-27.6,-936,2.5,0,,
+layout-14e,19e589c,route,,,,0,0,
+layout-14e,19e589c,eco,10.1,0,6.5,0,0,15094
