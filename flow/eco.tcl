@@ -65,11 +65,12 @@ proc hold_branch {driver held} {
 }
 
 # hold buffers on the desc_out_ready paths
-# hold repair ahead of routing leaves these paths about 40 ps of hold slack on the extracted wires, in up to five
+# hold repair ahead of routing leaves these paths 35 to 45 ps of hold slack on the extracted wires, in up to five
 # buffers, and each buffer costs about 30 ps of the 50 ps of setup slack that they must keep at the slow corner. A
-# buffer is taken off while every endpoint behind it keeps 15 ps of hold slack, counting the fast delay of each
-# buffer taken off against every endpoint that it reaches.
-set trim_keep 15.0
+# buffer is taken off while every endpoint behind it keeps 8 ps of hold slack, counting the fast delay of each
+# buffer taken off against every endpoint that it reaches. The sign-off's hold has come out 3 ps better than
+# this extraction's in every layout so far.
+set trim_keep 8.0
 set trim_target 60.0
 set hold_budget {}
 foreach pin [get_fanout -from [get_ports desc_out_ready] -endpoints_only] {
