@@ -12,7 +12,8 @@ route clean. The other RTL changes of release 2.0 are not in it.
 =========  ======================================  ==========================================================
 Build      Source                                  Content and last stage
 =========  ======================================  ==========================================================
-14-base    commit e7998db                          the flow as at release 1.1, global route
+14-base    commit e7998db                          the flow as at release 1.1, repair on extracted
+                                                   parasitics
 14a        working tree after commit 82a983d       spares that repair was free to change, stopped in the
                                                    clock tree stage
 14b        working tree before commit bf9f85c      spares held against repair, the notch obstruction one
@@ -26,7 +27,9 @@ Build      Source                                  Content and last stage
 =========  ======================================  ==========================================================
 
 14b and 14c gave the same figures up to global route, so only 14c is listed.
-14e is the layout of the commit that carries this record.
+14e is the layout of the commit that carries this record: the commits after
+19e589c change comments and documents only, and the flow's content stamps
+rebuilt nothing past the spare stage for them.
 
 Spare cells
 -----------
@@ -96,10 +99,9 @@ Scan, equivalence and LVS
 
 Each spare flop's clock is the core clock mux's output, which the clock tree
 stage hangs on the core trunk, so the spares are core flops (17,520 in 14e
-against 17,409 in 14-base).
-The stitching takes them into the 36 core chains by place like any other
-flop, and five chains end on a spare flop that drives its scan output.
-make scan-flush on the routed netlist of 14e:
+against 17,409 in 14-base). The stitching takes them into the 36 core chains
+by place like any other flop, and five chains end on a spare flop that
+drives its scan output. make scan-flush on the routed netlist of 14e:
 
 ::
 
@@ -107,11 +109,11 @@ make scan-flush on the routed netlist of 14e:
 
 With scan_en at 0 a spare flop loads a constant and reaches only the next
 scan input, and the gates drive nothing. The project's own proof (make
-equiv) passed on the placed DEF of 14b and on the routed DEF of 14c. The
-sign-off's equiv, rtl, structure and crossings checks passed on 14c, 14d and
-14e with no new entry in the configuration: the [[inserted]] entry for scan
-already holds scan_en at 0, under which the spare flops are compared like
-test points that the RTL lacks. LVS compares the GDS with the database's
+equiv) passed on the placed DEF of 14b and the routed DEFs of 14c and 14e.
+The sign-off's equiv, rtl, structure and crossings checks passed on 14c, 14d
+and 14e with no new entry in the configuration, because the [[inserted]]
+entry for scan already holds scan_en at 0, under which the spare flops are
+compared like test points that the RTL lacks. LVS compares the GDS with the database's
 own netlist, which holds the spares with their outputs on no net, and passed
 on all three.
 
@@ -245,17 +247,28 @@ for.
 
 After detailed routing and the repair on extracted parasitics:
 
-===========================================  ================  ================  ================
-Figure                                       14c               14d               14e
-===========================================  ================  ================  ================
-Setup and hold WNS (flow)                    +18.3, +5.6 ps    +17.0, +6.2 ps    +10.1, +6.5 ps
-Router violations, unrouted nets             0, 0              0, 0              0, 0
-Cells and area, spares out                   103,214,          103,637,          104,932,
-                                             14,839.0 um2      14,899.2 um2      14,936.5 um2
-Hold buffers                                 4.67%             4.62%             4.98%
-SLVT cells                                   19.77%            19.70%            20.04%
-Core flops, mean arrival and skew at SS      339.1, 41.8 ps    339.4, 31.9 ps    336.3, 26.1 ps
-===========================================  ================  ================  ================
+===========================================  ================  ================  ================  ================
+Figure                                       14-base           14c               14d               14e
+===========================================  ================  ================  ================  ================
+Setup and hold WNS (flow)                    +6.1, +1.9 ps     +18.3, +5.6 ps    +17.0, +6.2 ps    +10.1, +6.5 ps
+Router violations, unrouted nets             0, 0              0, 0              0, 0              0, 0
+Cells and area, spares out                   104,010,          103,214,          103,637,          104,932,
+                                             15,034.0 um2      14,839.0 um2      14,899.2 um2      14,936.5 um2
+Hold buffers                                 4.80%             4.67%             4.62%             4.98%
+SLVT cells                                   21.37%            19.77%            19.70%            20.04%
+Core flops, mean arrival and skew at SS      337.0, 23.5 ps    339.1, 41.8 ps    339.4, 31.9 ps    336.3, 26.1 ps
+===========================================  ================  ================  ================  ================
+
+14-base ends 3.9 ps short of the flow's 10 ps setup guard band, which the
+builds with spares meet. The SLVT share of every build lies four to six
+points above release 1.1's 15.4%, with or without spares, so it follows the
+folded RTL and not the spares. The spares themselves are no SLVT, and make
+measure gives 19.99% of the cells of 14e without them and 19.72% with them.
+No spare is a hold buffer either, and the hold-buffer share of 14e is
+4.98% of the standard-cell area without the spares and 4.93% with them.
+make measure judges both shares without the spares, which gives the larger
+figure. (The flow's cell report leaves the tie cells out of its count, so
+its SLVT share reads 20.04%.)
 
 Utilization
 -----------
@@ -265,5 +278,42 @@ the taps and the 26 macros it is 63.4% full at the floorplan, against the
 starting target of 63%. The scan swap brings it to 65.3% and the spares of
 14e to 65.5% before placement, and the placed design of 14e fills 67.0%.
 
+Checks of build 14e
+-------------------
+
+=========================================================  ==================================================
+Check                                                      Result
+=========================================================  ==================================================
+make check-spares, check-spares-case                       13 of 13 pass; the bad case fails as it must
+make scan-flush                                            passes, 40 chains
+make equiv                                                 passes
+make check-abstract, check-abstract-case                   23 of 23 pass; the three bad abstracts fail
+make check-floorplan, flow-ci                              pass (setup +10.09 ps, hold +6.49 ps)
+sign-off placement, macros, grid, routing, structure,      9 of 9 pass (--only, own output folder)
+equiv, rtl, crossings, lvs
+sign-off early run on the placed DEF                       lock, placement, exceptions, constrained and sdc
+                                                           pass
+make measure, own extraction                               insertion 345.4 ps, skew 25.0 / 19.1 / 18.4 ps,
+                                                           hold buffers 4.98%, SLVT 19.99%, skew schedule
+                                                           15.6 ps off plan (MISS)
+=========================================================  ==================================================
+
+make measure reads the skew schedule from its own extraction, since no whole
+sign-off run of 14e left a SPEF, and finds the clock pin of
+g_bank[1].u_bank.u_data0 15.6 ps late of its planned -40 ps against the
+allowed 15 ps. The flow's own report after the repair on extracted
+parasitics gives 8.8 ps for the same pin. The miss has not been taken to its
+cause, and 14-base was not measured this way.
+
 Not run or not checked
 ----------------------
+
+The whole sign-off was not run on layout 14, so its timing, electrical,
+power, drop, antenna and DRC checks, and the testbench on the final netlist,
+are still open. In particular the kit's DRC deck has not yet seen the link
+pins on the notch edges in the GDS. The hand-off views other than the
+abstract and the netlist were not built. Trial 1, with no obstruction over
+the notch at all, was routed with the link nets alone, and its result on the
+whole block is inferred from 14c, not measured. The spare check reads the
+connections of the DEF only: it does not check that the spares are fixed, or
+that each island's inputs hang on its own tie cells.

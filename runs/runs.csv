@@ -41,6 +41,8 @@ eco1-d,1c6d29c (patch at the terms that the change reaches; two rounds),eco,10.2
 layout-14-base,e7998db,place,22.7,0,-4.6,,,
 layout-14-base,e7998db,cts,0.2,0,-8.5,,,14560
 layout-14-base,e7998db,global_route,7.9,0,4.8,0,,
+layout-14-base,e7998db,route,,,,0,0,
+layout-14-base,e7998db,eco,6.1,0,1.9,0,0,15034
 layout-14c,11f45cf,place,38.4,0,-6.5,,,
 layout-14c,11f45cf,cts,3.0,0,5.1,,,14693
 layout-14c,11f45cf,global_route,18.0,0,5.1,0,,
