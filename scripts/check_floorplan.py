@@ -9,7 +9,6 @@ from collections import defaultdict
 UTILIZATION = 63.0
 UTILIZATION_TOLERANCE = 1.0
 HALO = 2.0
-NOTCH_RECESS = 0.2
 LONGEST_CHAIN = 800
 TOP_SIGNAL_LAYER = 7
 SUPPLY_PIN_LAYERS = {"M8", "M9"}
@@ -263,8 +262,8 @@ def check_placed(design, misses, report):
         found = {
             "west": abs(left - x0) < 1e-3,
             "south": abs(bottom - y0) < 1e-3,
-            "notch_south": notch_y - NOTCH_RECESS <= top <= notch_y and left >= notch_x,
-            "notch_west": notch_x - NOTCH_RECESS <= right <= notch_x and bottom >= notch_y,
+            "notch_south": abs(top - notch_y) < 1e-3 and left >= notch_x,
+            "notch_west": abs(right - notch_x) < 1e-3 and bottom >= notch_y,
         }[wanted]
         if not found:
             misses.append(f"port {name} is not on the {wanted.replace('_', ' ')} edge")
