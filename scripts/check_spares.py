@@ -23,6 +23,7 @@ UNITS = {"bank arbiters": r"(^|\.)u_bank\.", "release gate": r"^u_release_gate\.
 
 def read_lef():
     sizes = {}
+    blocks = set()
     directions = defaultdict(dict)
     for path in sorted(LEF_FOLDER.glob("*.lef")):
         cell = pin = None
@@ -32,6 +33,8 @@ def read_lef():
                 continue
             if words[0] == "MACRO":
                 cell = words[1]
+            elif words[0] == "CLASS" and cell and not pin and words[1] == "BLOCK":
+                blocks.add(cell)
             elif words[0] == "SIZE" and cell:
                 sizes[cell] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN" and cell:
@@ -42,7 +45,7 @@ def read_lef():
                 directions[cell][pin] = "SUPPLY"
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
-    return sizes, directions
+    return sizes, blocks, directions
 
 
 def read_def(path):
@@ -79,7 +82,7 @@ def main():
 
     if not Path(args.layout).exists():
         sys.exit(f"FAIL: missing {args.layout}")
-    sizes, directions = read_lef()
+    sizes, blocks, directions = read_lef()
     components, unplaced, ports, nets = read_def(args.layout)
     results = []
     report = [f"layout {args.layout}"]
@@ -174,8 +177,8 @@ def main():
                       + f"; inputs on {ties}")
 
     cells = [(name, entry) for name, entry in components.items()
-             if not name.startswith(PREFIX) and entry[0] in sizes and not PHYSICAL.match(entry[0])
-             and sizes[entry[0]][1] < 1.0]
+             if not name.startswith(PREFIX) and entry[0] in sizes and entry[0] not in blocks
+             and not PHYSICAL.match(entry[0])]
     cell_area = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for _, entry in cells)
     result("spare_cells", bool(spares) and not other_kinds and not unplaced_spares,
            f"{len(islands)} islands, {len(spares)} cells, {area:.1f} um2, {100 * area / max(cell_area, 1e-9):.2f}% "
