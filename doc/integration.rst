@@ -49,12 +49,13 @@ check requires the following:
   on each notch edge, from outside the block with no violation, and takes a
   pin with a trimmed window where there is one.
 
-The same check must fail on three abstracts kept as test cases. In the first
+The same check must fail on four abstracts kept as test cases. In the first
 the obstructions cover the notch. In the second, one link pin has no window
 and another pin's window runs along the whole notch edge. In the third, one
 link pin's window is trimmed to half the minimum spacing and another's is
 closed across, while a window trimmed to exactly the minimum spacing passes
-and is routed.
+and is routed. In the fourth, one link pin stands one track along its edge
+from release 1.1's place.
 
 Pins
 ----

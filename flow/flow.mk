@@ -206,7 +206,8 @@ check-abstract: $(HANDOFF)/maglic_cce.lef $(HANDOFF)/maglic_cce.v $(ROUTED).def
 	cat $(HANDOFF)/abstract/abstract_check.rpt
 
 # the same check must fail on an abstract whose obstructions cover the notch, and on nothing that does not follow
-# from that. The trimmed case also routes through a window trimmed to the minimum spacing.
+# from that. The trimmed case also routes through a window trimmed to the minimum spacing, and the moved case
+# fails the comparison with release 1.1's pin table alone.
 check-abstract-case:
 	@mkdir -p $(HANDOFF)/abstract_case
 	rm -f $(HANDOFF)/abstract_case/abstract_check.rpt
@@ -248,10 +249,23 @@ check-abstract-case:
 	grep '^PASS abstract_pin_table:' $(HANDOFF)/abstract_trimmed/abstract_check.rpt
 	! grep '^FAIL' $(HANDOFF)/abstract_trimmed/abstract_check.rpt | grep -v '^FAIL abstract_pin_reach:'
 	@echo "the abstract check fails on tests/cases/abstract_trimmed_windows.lef, as expected, and routes link_tx_clk"
+	@mkdir -p $(HANDOFF)/abstract_moved
+	rm -f $(HANDOFF)/abstract_moved/abstract_check.rpt
+	if ABSTRACT_LEF=tests/cases/abstract_moved_pin.lef ABSTRACT_OUTLINE=tests/cases/abstract_moved_pin.def \
+	  ABSTRACT_PINS=$(RELEASE_PINS) \
+	  ABSTRACT_OUT=$(HANDOFF)/abstract_moved $(call layout,scripts/check_abstract.tcl) \
+	  > $(HANDOFF)/abstract_moved/check.log 2>&1; then \
+	  echo "FAIL: the abstract check passed tests/cases/abstract_moved_pin.lef"; exit 1; fi
+	grep '^FAIL abstract_pin_table: .* 1 differ: link_rx_clk at ' $(HANDOFF)/abstract_moved/abstract_check.rpt
+	! grep '^FAIL' $(HANDOFF)/abstract_moved/abstract_check.rpt | grep -v '^FAIL abstract_pin_table:'
+	@echo "the abstract check fails on tests/cases/abstract_moved_pin.lef, as expected"
 
 # regenerates the cases from the current abstract
+# the window cases need link pins that end short of the notch edges, and were written from release 1.1's
+# abstract, so only the other two are written from an abstract whose link pins reach the edges
+ABSTRACT_CASES ?= full_obstruction moved_pin
 abstract-case: $(HANDOFF)/maglic_cce.lef $(ROUTED).def
-	for case in full_obstruction bad_windows trimmed_windows; do \
+	for case in $(ABSTRACT_CASES); do \
 	  python3 scripts/abstract_case.py --case $$case --lef $(HANDOFF)/maglic_cce.lef --def $(ROUTED).def \
 	    --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --out tests/cases/abstract_$$case || exit 1; \
 	done

@@ -22,12 +22,18 @@ CROSSED = "link_rx_valid"
 UNTRIMMED = "link_rx_clk"
 REACH = 0.016
 
+# link pin of the moved case, shifted one M4 track along the notch's west edge
+MOVED = "link_rx_clk"
+TRACK = 0.048
+
 NOTES = {
     "full_obstruction": "a few pins, and obstructions over the whole bounding rectangle, notch included",
     "bad_windows": (f"a few pins, obstructions over the L, {NO_WINDOW} with no window and {WIDE_WINDOW} with a "
                     "window along the whole notch edge"),
     "trimmed_windows": (f"a few pins, obstructions over the L, the window of {TRIMMED} trimmed to the minimum "
                         f"spacing, that of {TOO_CLOSE} to half of it and that of {CROSSED} closed across"),
+    "moved_pin": (f"a few pins on the edges, obstructions over the L, and {MOVED} one track along its edge from "
+                  "release 1.1's place"),
 }
 
 
@@ -177,6 +183,9 @@ def main():
                 shapes[layer].append(metal_beside(pin, notch, line, spacing / 2))
             elif name == CROSSED:
                 shapes[layer].append(metal_across(pin, window, notch, line))
+    elif args.case == "moved_pin":
+        shapes = {layer: list(shape_l) for layer in layers}
+        pins += ["link_tx_clk", MOVED]
     else:
         shapes = {layer: list(shape_l) for layer in layers}
         pins += GOOD_WINDOWS + [NO_WINDOW, WIDE_WINDOW]
@@ -190,7 +199,13 @@ def main():
     lines = [f"# {note}", "VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "UNITS",
              "    DATABASE MICRONS 1000 ;", "END UNITS", "", "MACRO maglic_cce", "  FOREIGN maglic_cce 0 0 ;",
              "  CLASS BLOCK ;", f"  SIZE {size.group(1)} BY {size.group(2)} ;"]
-    lines += [pin_block(text, name) for name in pins]
+    for name in pins:
+        block = pin_block(text, name)
+        if args.case == "moved_pin" and name == MOVED:
+            layer, (x1, y1, x2, y2) = pin_shape(block)
+            block = re.sub(r"RECT\s+\S+ \S+ \S+ \S+ ;", lambda match: (
+                f"RECT {number(x1)} {number(y1 + TRACK)} {number(x2)} {number(y2 + TRACK)} ;"), block)
+        lines.append(block)
     lines.append("  OBS")
     if args.case != "full_obstruction":
         lines.append("    LAYER OVERLAP ;")
