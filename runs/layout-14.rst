@@ -204,7 +204,13 @@ the whole L. make check-abstract passes 23 of 23 items, among them:
 Release 1.1's pin table was written by scripts/pin_table.py from the
 floorplan DEF of 14-base, whose pins are release 1.1's, and equals the table
 written from release 1.1's hand-off DEF. make check-abstract-case still
-fails on its three bad abstracts, which pass the new comparison.
+fails on its three bad abstracts, which pass the new comparison, and on a
+fourth, written from the abstract of 14e with link_rx_clk one M4 track along
+its edge, on the comparison alone:
+
+::
+
+   FAIL abstract_pin_table: 7 pins against the 1814 of tests/cases/pins_release_1.1.tsv, 1 of them moved or grown toward their edge by up to 0.100 um, 1 differ: link_rx_clk at 143.456 213.744 143.856 213.768, against 143.356 213.696 143.756 213.720
 
 Placement and global route
 --------------------------
@@ -287,7 +293,7 @@ Check                                                      Result
 make check-spares, check-spares-case                       13 of 13 pass; the bad case fails as it must
 make scan-flush                                            passes, 40 chains
 make equiv                                                 passes
-make check-abstract, check-abstract-case                   23 of 23 pass; the three bad abstracts fail
+make check-abstract, check-abstract-case                   23 of 23 pass; the four bad abstracts fail
 make check-floorplan, flow-ci                              pass (setup +10.09 ps, hold +6.49 ps)
 sign-off placement, macros, grid, routing, structure,      9 of 9 pass (--only, own output folder)
 equiv, rtl, crossings, lvs
@@ -316,4 +322,6 @@ abstract and the netlist were not built. Trial 1, with no obstruction over
 the notch at all, was routed with the link nets alone, and its result on the
 whole block is inferred from 14c, not measured. The spare check reads the
 connections of the DEF only: it does not check that the spares are fixed, or
-that each island's inputs hang on its own tie cells.
+that each island's inputs hang on its own tie cells. make abstract-case can
+no longer write the two window cases, which need link pins that end short of
+the notch edges, so those stay as written from release 1.1's abstract.
