@@ -446,7 +446,7 @@ below, 13 cells and 1.41 um2 in all.
      - Inputs
    * - SDFHx1_ASAP7_75t_R
      - 1
-     - D tied low; SI, SE and CLK from the scan chain
+     - D tied low, SI, SE and CLK on the scan chain
    * - NAND2x1_ASAP7_75t_L
      - 2
      - tied high
@@ -476,9 +476,10 @@ which the leakage budget keeps for the repair of late paths. The flop is the
 design's own scan cell. In scan shift every flop must shift on scan_clk, so
 each spare flop is clocked from the core tree and stitched into a core chain
 like any other flop: SI comes from the chain, SE from scan_en, and QN feeds
-the next scan input. Only D is tied. With scan_en at 0 the spare flops load a constant and
-reach no output, and the open gates reach nothing, so the equivalence checks
-of the layout against the RTL are unaffected by the spares.
+the next scan input. Only D is tied. With scan_en at 0 the spare flops load
+a constant and reach no output, and the open gates reach nothing, so the
+equivalence checks of the layout against the RTL are unaffected by the
+spares.
 
 Every standard cell must lie within 30 um of a spare of each kind, counted as
 the Manhattan distance between cell centers, which is the length that a fix
