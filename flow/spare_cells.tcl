@@ -144,11 +144,10 @@ proc nearest_point {x y} {
 }
 
 set centres {}
-set notch_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set notch_y [expr {([$core yMin] + [$core yMax]) / 2}]
 for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
   for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-    if {$x > $notch_x && $y > $notch_y} continue
+    if {$x > $middle && $y > $notch_y} continue
     lassign [nearest_point $x $y] distance px py
     if {$distance <= $pitch / 2} {
       lappend centres [list $px $py]
@@ -184,7 +183,8 @@ while 1 {
 }
 
 # island places
-# two rows, flop and ties in the lower, gates in the upper, as near to the centre as free sites allow
+# two rows, the flop, ties, inverters and buffer in the lower and the other gates in the upper, as near to the
+# centre as free sites allow
 proc free_in {y x1 x2} {
   global rows taken
   if {![dict exists $rows $y]} {
@@ -234,7 +234,7 @@ proc island_place {cx cy} {
     if {$best ne "" && [lindex $best 0] < $step * $row_height} break
   }
   if {$best eq ""} {
-    error "no free place for a spare island near [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] um"
+    error "no free place for a spare island near [expr {$cx / double($::dbu)}] [expr {$cy / double($::dbu)}] um"
   }
   lrange $best 1 2
 }
