@@ -93,10 +93,9 @@ The link pins end on the notch edges, so the chip routes to them across the
 notch edge as it does to the pins of the outer edges, and the abstract has no
 access window. Up to release 1.1 they ended 0.1 um inside the outline, with a
 window in the abstract at each of them. Release 2.0 moved each link pin 0.1
-um outward and kept its layer, size, order and place along the edge. The
-block's own obstruction over the notch stands one wide-metal spacing off the
-notch edges (0.072 um on M4 to M7), so that a pin on the edge keeps that
-spacing to it.
+um outward and kept its layer, size, order and place along the edge. Inside
+the block no wire but a link pin's own comes within the wide-metal spacing
+(0.072 um on M4 to M7) of a notch edge.
 
 Supply
 ------
