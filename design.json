@@ -77,7 +77,7 @@
     }
   ],
   "bench": {
-    "top": "maglic_cce_tb",
+    "top": "maglic_cce_directed_tb",
     "files": [
       "tb/sram/sram_faults.sv",
       "tb/sram/fakeram7_256x256.v",
@@ -85,7 +85,8 @@
       "tb/sram/fakeram_256x64.v",
       "tb/sram/fakeram7_256x34.v",
       "tb/sram/fakeregfile_128x64.v",
-      "tb/maglic_cce_tb.sv"
+      "tb/maglic_cce_tb.sv",
+      "tb/maglic_cce_directed_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -102,7 +103,7 @@
       "+test=core_reset",
       "+test=link_reset",
       "+test=ecc",
-      "+test=ring",
+      "+test=ring +lookup",
       "+test=release",
       "+test=cases",
       "+test=aging"
