@@ -1,0 +1,64 @@
+# release 1.1's RTL of the files that release 2.0 changes, and the runs and proofs that use it
+RELEASE_11 := tests/release-1.1
+TESTS_BUILD ?= build/tests
+TESTS_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+TESTS_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+.PHONY: lookup-release release-gate-proof release-gate-proof-1.1 release-gate-proof-bad
+
+# the directed lookup run on release 1.1's RTL, which must fail on a descriptor of a hot line
+LOOKUP_RELEASE := $(TESTS_BUILD)/lookup_release
+
+lookup-release:
+	@mkdir -p $(LOOKUP_RELEASE)
+	models=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import cell_models; print(cell_models.build("build/measure/cells"))') \
+	  || exit 1; \
+	{ echo "--timescale 1ns/1ps"; echo "-v $$models"; \
+	  for file in $(TESTS_BENCH_FILES) $(RTL_FILES); do \
+	    if [ -f $(RELEASE_11)/$$(basename $$file) ]; then echo $(RELEASE_11)/$$(basename $$file); else echo $$file; fi; \
+	  done; } > $(LOOKUP_RELEASE)/files.f
+	$(call simulate_random,$(LOOKUP_RELEASE)/files.f,$(TESTS_BENCH_TOP),1,maglic_cce) +test=ring +lookup +period_ns=0.7407 \
+	  > $(LOOKUP_RELEASE)/ring_lookup.log 2>&1 || true
+	grep -m1 'BENCH FAIL lookup at .* of hot line .* not released' $(LOOKUP_RELEASE)/ring_lookup.log \
+	  || { tail -5 $(LOOKUP_RELEASE)/ring_lookup.log; echo "FAIL: the directed lookup run passed release 1.1's RTL"; exit 1; }
+	@echo "the directed lookup run fails on release 1.1's RTL, as expected"
+
+# the wait-flag invariant of the release gate by k-induction: $(call prove_release_gate,GATE,DEFINES,FOLDER)
+define prove_release_gate
+	@mkdir -p $(3)
+	sed -e 's#^rtl/cce_release_gate.sv$$#$(1)#' -e 's#^read_slang #read_slang $(2) #' \
+	  tests/release_gate/release_gate.sby > $(3)/release_gate.sby
+	rm -rf $(3)/run
+	sby -f $(3)/release_gate.sby -d $(3)/run > $(3)/proof.log 2>&1 || true
+	grep -E 'summary: (engine|Elapsed clock)|failed assertion|DONE' $(3)/proof.log
+endef
+
+# only a proof passes, and an undecided one fails
+RELEASE_GATE ?= rtl/cce_release_gate.sv
+RELEASE_GATE_DEFINES ?=
+
+release-gate-proof:
+	$(call prove_release_gate,$(RELEASE_GATE),$(RELEASE_GATE_DEFINES),$(TESTS_BUILD)/release_gate)
+	grep -q 'DONE (PASS, rc=0)' $(TESTS_BUILD)/release_gate/proof.log \
+	  || { echo "FAIL: the release gate's wait-flag invariant is not proved"; exit 1; }
+
+# release 1.1's gate, whose released descriptors are counted in one register
+release-gate-proof-1.1:
+	$(call prove_release_gate,$(RELEASE_11)/cce_release_gate.sv,-D RELEASE_11,$(TESTS_BUILD)/release_gate_1.1)
+	grep -q 'DONE (PASS, rc=0)' $(TESTS_BUILD)/release_gate_1.1/proof.log \
+	  || { echo "FAIL: the wait-flag invariant of release 1.1's gate is not proved"; exit 1; }
+
+# the same proof on a copy of the gate whose written tag takes the wrong sequence bits, which must fail with a
+# trace from reset
+RELEASE_GATE_BAD := $(TESTS_BUILD)/release_gate_bad
+
+release-gate-proof-bad:
+	@mkdir -p $(RELEASE_GATE_BAD)/src
+	sed 's/lookup_rsp_sequence\[14:0\], lookup_data\[0\]}/lookup_rsp_sequence[15:1], lookup_data[0]}/' $(RELEASE_GATE) \
+	  > $(RELEASE_GATE_BAD)/src/cce_release_gate.sv
+	! cmp -s $(RELEASE_GATE) $(RELEASE_GATE_BAD)/src/cce_release_gate.sv || { echo "FAIL: the gate's tag write was not found"; exit 1; }
+	$(call prove_release_gate,$(RELEASE_GATE_BAD)/src/cce_release_gate.sv,$(RELEASE_GATE_DEFINES),$(RELEASE_GATE_BAD))
+	! grep -q 'DONE (PASS' $(RELEASE_GATE_BAD)/proof.log || { echo "FAIL: the proof passed a gate that stores the wrong tag"; exit 1; }
+	grep -q 'returned FAIL for basecase' $(RELEASE_GATE_BAD)/proof.log \
+	  || { echo "FAIL: the gate that stores the wrong tag was not refuted by a trace from reset"; exit 1; }
+	@echo "the proof fails on a gate that stores the wrong tag, as expected"
