@@ -4,9 +4,9 @@ module maglic_cce_directed_tb;
 
   maglic_cce_tb bench ();
 
-  // cycles from the desc_in handshake to the lookup's grant, and from the grant to desc_out_valid. the bound is the
-  // release allowance of the locked run (32 + 5 + 12 cycles) less the path from grant to desc_out_valid.
-  localparam int LOOKUP_BOUND = 42;
+  // a lookup is taken at most 34 cycles after the desc_in handshake, and a descriptor that needs no wait is presented
+  // on desc_out_valid 7 cycles after its lookup
+  localparam int LOOKUP_BOUND = 34;
   localparam int GRANT_TO_OUT = 7;
 
   // the specification's release bound after a registered acknowledgment
