@@ -23,7 +23,7 @@ module maglic_cce_directed_tb;
   typedef struct {
     logic [47:0] data;
     longint arrival;
-    bit hot;
+    bit written;
     logic [31:0] required;
     longint covered;
     bit reported;
@@ -34,12 +34,7 @@ module maglic_cce_directed_tb;
   longint tick = 0;
   int measured = 0;
   int wait_max = 0;
-  int hot_checked = 0;
-  int hot_line [2];
-
-  function automatic bit is_hot(input logic [9:0] line);
-    return int'(line) == hot_line[0] || int'(line) == hot_line[1];
-  endfunction
+  int written_checked = 0;
 
   task automatic released();
     lookup_t head;
@@ -47,8 +42,8 @@ module maglic_cce_directed_tb;
     if (waiting.size() == 0)
       return;
     head = waiting.pop_front();
-    if (head.hot) begin
-      hot_checked++;
+    if (head.written) begin
+      written_checked++;
       return;
     end
     wait_cycles = int'(tick - head.arrival) - GRANT_TO_OUT;
@@ -64,8 +59,9 @@ module maglic_cce_directed_tb;
                            bench.LOOKUP_CYCLES + RELEASE_CYCLES + bench.CROSSING_CYCLES));
   endtask
 
-  // a descriptor of a hot line covers the writes taken up to its grant, and then waits for their acknowledgment
-  task automatic check_hot(inout lookup_t entry);
+  // a descriptor of a written line may cover the writes taken up to its lookup, and then waits for their
+  // acknowledgment
+  task automatic check_written(inout lookup_t entry);
     logic [9:0] line;
     longint deadline;
     line = entry.data[9:0];
@@ -82,7 +78,7 @@ module maglic_cce_directed_tb;
       deadline = entry.arrival + LOOKUP_BOUND + GRANT_TO_OUT;
     if (tick > deadline) begin
       entry.reported = 1'b1;
-      bench.fail($sformatf("descriptor %h of hot line %0d not released %0d cycles after it was taken and %0d after write %0d was acknowledged",
+      bench.fail($sformatf("descriptor %h of written line %0d not released %0d cycles after it was taken and %0d after write %0d was acknowledged",
                            entry.data, line, tick - entry.arrival, tick - entry.covered, entry.required));
     end
   endtask
@@ -96,15 +92,15 @@ module maglic_cce_directed_tb;
       if (bench.desc_in_valid && bench.desc_in_ready === 1'b1) begin
         entry.data = bench.desc_in_data;
         entry.arrival = tick;
-        entry.hot = is_hot(bench.desc_in_data[9:0]);
+        entry.written = bench.last_write[bench.desc_in_data[9:0]] != 0;
         entry.required = 32'hFFFFFFFF;
         entry.covered = -1;
         entry.reported = 1'b0;
         waiting.push_back(entry);
       end
       foreach (waiting[i])
-        if (waiting[i].hot)
-          check_hot(waiting[i]);
+        if (waiting[i].written)
+          check_written(waiting[i]);
     end
   end
 
@@ -187,12 +183,10 @@ module maglic_cce_directed_tb;
     join_none
     watching = 1'b1;
 
-    hot_line[0] = 1 + bench.BANKS * 150;
-    hot_line[1] = 1 + bench.BANKS * 151;
     bench.step("hot line rewritten every cycle, with lookups of its bank two at a time");
-    hot_line_run(hot_line[0], 0);
+    hot_line_run(1 + bench.BANKS * 150, 0);
     bench.step("hot line rewritten every second cycle, with lookups of its bank two at a time");
-    hot_line_run(hot_line[1], 1);
+    hot_line_run(1 + bench.BANKS * 151, 1);
     bench.step("clean writes and urgent retires on bank 0, with lookups of that bank two at a time");
     retire_run(0);
     bench.link_settle(4000);
@@ -200,11 +194,11 @@ module maglic_cce_directed_tb;
 
     watching = 1'b0;
     disable fork;
-    if (measured == 0 || hot_checked == 0)
+    if (measured == 0 || written_checked == 0)
       bench.fail("no lookup was measured");
     $display("FIGURE lookup_wait_max %0d", wait_max);
-    bench.note($sformatf("lookup run: %0d descriptors measured, worst wait %0d cycles; %0d of hot lines released",
-                         measured, wait_max, hot_checked));
+    bench.note($sformatf("lookup run: %0d descriptors of clean lines measured, worst wait %0d cycles; %0d of written lines released",
+                         measured, wait_max, written_checked));
     bench.test_name = name;
     bench.ring_ready_percent = 100;
   endtask

@@ -6,7 +6,7 @@ TESTS_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(o
 
 .PHONY: lookup-release release-gate-proof release-gate-proof-1.1 release-gate-proof-bad
 
-# the directed lookup run on release 1.1's RTL, which must fail on a descriptor of a hot line
+# the directed lookup run on release 1.1's RTL, which must fail on a descriptor of a written line
 LOOKUP_RELEASE := $(TESTS_BUILD)/lookup_release
 
 lookup-release:
@@ -19,7 +19,7 @@ lookup-release:
 	  done; } > $(LOOKUP_RELEASE)/files.f
 	$(call simulate_random,$(LOOKUP_RELEASE)/files.f,$(TESTS_BENCH_TOP),1,maglic_cce) +test=ring +lookup +period_ns=0.7407 \
 	  > $(LOOKUP_RELEASE)/ring_lookup.log 2>&1 || true
-	grep -m1 'BENCH FAIL lookup at .* of hot line .* not released' $(LOOKUP_RELEASE)/ring_lookup.log \
+	grep -m1 'BENCH FAIL lookup at .* of written line .* not released' $(LOOKUP_RELEASE)/ring_lookup.log \
 	  || { tail -5 $(LOOKUP_RELEASE)/ring_lookup.log; echo "FAIL: the directed lookup run passed release 1.1's RTL"; exit 1; }
 	@echo "the directed lookup run fails on release 1.1's RTL, as expected"
 
