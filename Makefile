@@ -6,6 +6,7 @@ SIGNOFF_ARGS ?=
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include tests/tests.mk
 -include model/model.mk
 
 .PHONY: all ci test-model function early-check model signoff clean
@@ -13,8 +14,8 @@ include scripts/checks.mk
 all: gds handoff
 
 # what CI runs on every landing
-ci: test-model function place early-check check-floorplan flow-ci check-spares-case check-spares \
-  check-abstract-case check-abstract equiv
+ci: test-model function lookup-release release-gate-proof release-gate-proof-bad place early-check check-floorplan \
+  flow-ci check-spares-case check-spares check-abstract-case check-abstract equiv
 
 test-model:
 	python3 -m pytest -q model
