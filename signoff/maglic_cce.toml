@@ -96,3 +96,21 @@ reason = "acknowledgment flits use only the low 96 bits of the RX data"
 module = "cce_ring"
 text = ["default: begin"]
 reason = "the node's state has five codes in three bits and ring_rst_n sets it, so no input reaches codes 5 to 7"
+
+# release 2.0 keeps release 1.1's throughput and bounds the descriptor lookup (Maglic-CCE interface,
+# Descriptors); the cycles per record are also a locked goal
+[[goal]]
+figure = "bench_host_accesses_per_cycle"
+min = 0.876
+
+[[goal]]
+figure = "bench_dirty_writes_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_cycles_per_line"
+max = 5.0
+
+[[goal]]
+figure = "bench_lookup_wait_max"
+max = 34
