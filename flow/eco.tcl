@@ -24,15 +24,22 @@ report_tns >> $reports/routed_slack.rpt
 
 # macro branches against the schedule on extracted wires
 # a branch more than 8 ps off its planned arrival at the slow corner loses or gains delay buffers of its chain, at
-# about 18.7 ps each, counted from the routed timing
+# about 18.7 ps each, as the project's own measure of the routed layout reads the error with the sign-off's timer
 set flops [core_flops]
 set schedule [read_schedule flow/skew_schedule.csv]
-set mean [flop_mean slow]
+set errors {}
+set file [open $build/route/schedule/skew_schedule.rpt]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(\S+/[rw]?clk)\s+\S+\s+\S+\s+\S+\s+\S+\s+\S+\s+([-+][0-9.]+)} $line -> name error]} {
+    dict set errors $name $error
+  }
+}
+close $file
 set retune {}
 foreach pin [macro_clock_pins] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {[dict exists $retune $inst]} continue
-  set error [expr {[arrival $pin slow] - $mean - [lindex [group_of [$inst getName]] 1]}]
+  set error [dict get $errors [get_full_name $pin]]
   set steps [expr {int(round($error / 18.7))}]
   if {abs($error) > 8.0 && $steps != 0} {
     dict set retune $inst $steps
@@ -107,6 +114,22 @@ foreach candidate [lsort -real -index 1 $candidates] {
   puts [format "eco: %s off the desc_out_ready paths, setup %.1f ps, fast delay %.1f ps" $name $setup $delay]
 }
 
+# hold at the ports
+# the sign-off times each corner in a session of its own, and there the hold of two port paths in shift/FF came
+# out about 10 ps worse than this session gives them (scan_in[14] into u_ring.response_data[7] and
+# host_req_wdata[431], -4.9 and -1.5 ps against +5.0 and +4.8 ps here). Every endpoint within six cells of an
+# input port that has less than 12 ps of hold slack here gets one hold buffer at its pin, where it has 40 ps of
+# setup slack to spare.
+set port_keep 12.0
+set padded {}
+set port_inputs [get_ports -filter "direction == input" {host_* desc_* ring_* scan_in* link_rx_data* link_rx_valid}]
+foreach pin [get_fanout -from $port_inputs -endpoints_only -levels 6] {
+  set hold_slack [get_property $pin slack_min]
+  if {$hold_slack eq "" || $hold_slack >= $port_keep || [get_property $pin slack_max] < 40.0} continue
+  lappend padded [get_full_name $pin]
+  puts [format "eco: hold buffer at %s, hold %.1f ps" [get_full_name $pin] $hold_slack]
+}
+
 # repair round
 # a routed layout that meets setup with the 10 ps guard band, hold and the schedule passes through unchanged. The
 # guard band covers the largest gap seen between this extraction and the sign-off's over the worst 200 endpoints
@@ -114,7 +137,7 @@ foreach candidate [lsort -real -index 1 $candidates] {
 set guard_band 10.0
 set setup [worst_slack max]
 set hold [worst_slack min]
-if {$setup < $guard_band || $hold < 0 || [dict size $retune] || [llength $trimmed]} {
+if {$setup < $guard_band || $hold < 0 || [dict size $retune] || [llength $trimmed] || [llength $padded]} {
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
@@ -139,6 +162,16 @@ if {$setup < $guard_band || $hold < 0 || [dict size $retune] || [llength $trimme
   }
   foreach name $trimmed {
     remove_buffers [get_cells $name]
+  }
+  set count 0
+  foreach name $padded {
+    set load [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+    set inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name port_hold$count \
+      -net_name port_hold$count]
+    set buffer [[ord::get_db_block] findInst [get_full_name $inst]]
+    $buffer setLocation {*}[$load getLocation]
+    $buffer setPlacementStatus PLACED
+    incr count
   }
   # the repair below times these paths on global-route estimates, which show them about 35 ps short of hold where
   # the extraction above does not, so their cells and nets are held while it runs

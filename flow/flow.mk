@@ -14,7 +14,7 @@ LAYOUT_ENV := FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(NETLIST)
 FLOW_SCRIPTS := flow/open.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts global-route route eco gds handoff flow-ci early check-floorplan flow-stamps-force
+.PHONY: synth floorplan place cts global-route route macro-arrivals eco gds handoff flow-ci early check-floorplan flow-stamps-force
 
 # content stamps
 # each stamp holds the sha256 of a stage's inputs and is rewritten only when that sum changes, so a stage runs
@@ -38,8 +38,11 @@ $(eval $(call content_stamp,place,$(FLOW_BUILD)/place/stitched.odb $(FLOW_SCRIPT
 $(eval $(call content_stamp,cts,$(PLACED) $(FLOW_SCRIPTS) flow/clocks.tcl flow/cts.tcl flow/skew_schedule.csv $(CONSTRAINTS)))
 $(eval $(call content_stamp,global_route,$(FLOW_BUILD)/cts/cts.odb $(FLOW_SCRIPTS) flow/clocks.tcl flow/global_route.tcl $(CONSTRAINTS)))
 $(eval $(call content_stamp,route,$(FLOW_BUILD)/route/global.odb $(FLOW_SCRIPTS) flow/route.tcl $(CONSTRAINTS)))
-$(eval $(call content_stamp,eco,$(FLOW_BUILD)/route/maglic_cce.odb $(FLOW_SCRIPTS) flow/clocks.tcl flow/eco.tcl \
-  flow/skew_schedule.csv $(CONSTRAINTS)))
+$(eval $(call content_stamp,macro_arrivals,$(FLOW_BUILD)/route/maglic_cce.odb scripts/measure_layout.py \
+  scripts/measure_layout.tcl flow/skew_schedule.csv $(CONSTRAINTS)))
+$(eval $(call content_stamp,eco,$(FLOW_BUILD)/route/maglic_cce.odb $(FLOW_BUILD)/route/schedule/skew_schedule.rpt \
+  $(FLOW_SCRIPTS) \
+  flow/clocks.tcl flow/eco.tcl flow/skew_schedule.csv $(CONSTRAINTS)))
 $(eval $(call content_stamp,gds,$(ROUTED).def flow/merge_gds.py))
 $(eval $(call content_stamp,image,$(FLOW_BUILD)/place/placed.def flow/image.tcl))
 $(eval $(call content_stamp,image_routed,$(ROUTED).def flow/image.tcl))
@@ -113,6 +116,19 @@ route: $(FLOW_BUILD)/route/maglic_cce.odb
 $(FLOW_BUILD)/route/maglic_cce.odb: $(STAMPS)/route.sha256
 	$(LAYOUT_ENV) $(call layout,flow/route.tcl) > $(FLOW_BUILD)/route/route.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/route/route.log; exit 1; }
+
+# macro clock arrivals against the schedule, read by the sign-off's timer
+# the layout tool reads the macro clock pins of bank 0 up to 9 ps earlier against the flops than the sign-off's
+# timer, so the ECO stage takes them from the project's own measure of the routed layout, whose exit code tells
+# only whether the schedule was already met
+MACRO_ARRIVALS := $(FLOW_BUILD)/route/schedule/skew_schedule.rpt
+macro-arrivals: $(MACRO_ARRIVALS)
+$(MACRO_ARRIVALS): $(STAMPS)/macro_arrivals.sha256
+	rm -rf $(FLOW_BUILD)/route/schedule
+	python3 scripts/measure_layout.py --layout $(FLOW_BUILD)/route/maglic_cce.def \
+	  --signoff $(FLOW_BUILD)/route/schedule/none --out $(FLOW_BUILD)/route/schedule \
+	  > $(FLOW_BUILD)/route/schedule.log 2>&1 || true
+	test -s $@ || { tail -20 $(FLOW_BUILD)/route/schedule.log; exit 1; }
 
 # repair on extracted parasitics, a pass-through when nothing fails
 eco: $(ROUTED).odb
