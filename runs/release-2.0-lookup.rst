@@ -193,14 +193,45 @@ From ``make release-gate-proof`` on release 2.0's gate::
    summary: engine_0 (smtbmc yices) returned pass for induction
    DONE (PASS, rc=0)
 
-Mutant 31 is covered by the proof. Mutant 95 is not: its scan may skip a
-slot for more than one round, which breaks the one-round bound of the proof.
-Its outputs still equal the design's, because each skipped round needs a
-lookup answer in the cycle that the slot is scanned, at most 255 answers can
-arrive while a descriptor is stored, a round lasts at least 256 cycles, and
-records are made at most one in five cycles. A flag can therefore outlive its
-tag's arrival by under 13,200 records, inside the 16,384 of the window. That
-argument is not machine-checked.
+Mutant 31 is covered by this proof. Mutant 95 is not: its scan may skip a
+slot for more than one round, which breaks the one-round bound, and the proof
+fails on it. A second proof in tests/release_gate therefore states the
+invariant itself, that a set wait flag of a stored descriptor lies inside the
+release window, with records made at most one in five cycles. A scan of the
+slot is lost only to a lookup answer in the cycle of the scan, each answer
+adds one descriptor behind the slot, and at most 255 fit behind it, so the
+flag is cleared or read within 255 rounds of 256 scans and 255 reads. The
+proof carries that count as a sum that never grows: five times the records
+made since the tag, with the cycles until the next record may come, which
+grows by at most one a cycle, and the scans, reads and lost rounds still
+open, which fall by at least one a cycle. It bounds
+the age of a set flag to 14,000 sequences, inside the window of 16,384. The
+mutant's flags are a superset of the design's, and each extra one belongs to
+a tag that was already reached and stays inside the window, so the head's
+release compare decides as in the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window proof (``make release-gate-window-proof``)
+     - Result
+     - Time
+   * - release 2.0's gate
+     - PASS
+     - 580 s
+   * - mutant 95 applied to release 2.0's gate
+       (``make release-gate-window-proof-stale``)
+     - PASS
+     - 521 s
+   * - the copy that stores tag bits 15:1
+     - FAIL in the base case at step 6, from reset
+     - 2 s
+
+Both survivors are thus covered by proofs under the environment listed
+above, with the record rate added for the window proof. The environment
+itself is not proved from the rest of the block. A cross-check of the first
+proof with z3 instead of yices passed the base case and had not finished the
+induction step after 9 minutes, when it was stopped.
 
 The mutant run of release 2.0's RTL with this bench catches 28 of 30 and 19
 of 20. The stale-scan mutant survives again (96), and two mutants of the new

@@ -4,7 +4,8 @@ TESTS_BUILD ?= build/tests
 TESTS_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 TESTS_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: lookup-release release-gate-proof release-gate-proof-1.1 release-gate-proof-bad
+.PHONY: lookup-release release-gate-proof release-gate-proof-1.1 release-gate-proof-bad release-gate-window-proof \
+  release-gate-window-proof-stale
 
 # the directed lookup run on release 1.1's RTL, which must fail on a descriptor of a written line
 LOOKUP_RELEASE := $(TESTS_BUILD)/lookup_release
@@ -23,30 +24,32 @@ lookup-release:
 	  || { tail -5 $(LOOKUP_RELEASE)/ring_lookup.log; echo "FAIL: the directed lookup run passed release 1.1's RTL"; exit 1; }
 	@echo "the directed lookup run fails on release 1.1's RTL, as expected"
 
-# the wait-flag invariant of the release gate by k-induction: $(call prove_release_gate,GATE,DEFINES,FOLDER)
+# proofs of the release gate's wait flags by k-induction: $(call prove_release_gate,JOB,GATE,DEFINES,FOLDER). only
+# a proof passes, and an undecided one fails.
 define prove_release_gate
-	@mkdir -p $(3)
-	sed -e 's#^rtl/cce_release_gate.sv$$#$(1)#' -e 's#^read_slang #read_slang $(2) #' \
-	  tests/release_gate/release_gate.sby > $(3)/release_gate.sby
-	rm -rf $(3)/run
-	sby -f $(3)/release_gate.sby -d $(3)/run > $(3)/proof.log 2>&1 || true
-	grep -E 'summary: (engine|Elapsed clock)|failed assertion|DONE' $(3)/proof.log
+	@mkdir -p $(4)
+	sed -e 's#^rtl/cce_release_gate.sv$$#$(2)#' -e 's#^read_slang #read_slang $(3) #' $(1) > $(4)/job.sby
+	rm -rf $(4)/run
+	sby -f $(4)/job.sby -d $(4)/run > $(4)/proof.log 2>&1 || true
+	grep -E 'summary: (engine|Elapsed clock)|failed assertion|DONE' $(4)/proof.log
 endef
 
-# only a proof passes, and an undecided one fails
+proved = grep -q 'DONE (PASS, rc=0)' $(1)/proof.log || { echo "FAIL: $(2) is not proved"; exit 1; }
+
 RELEASE_GATE ?= rtl/cce_release_gate.sv
 RELEASE_GATE_DEFINES ?=
+GATE_JOB := tests/release_gate/release_gate.sby
+WINDOW_JOB := tests/release_gate/release_gate_window.sby
 
+# the scan clears a set wait flag within one round of its tag being reached
 release-gate-proof:
-	$(call prove_release_gate,$(RELEASE_GATE),$(RELEASE_GATE_DEFINES),$(TESTS_BUILD)/release_gate)
-	grep -q 'DONE (PASS, rc=0)' $(TESTS_BUILD)/release_gate/proof.log \
-	  || { echo "FAIL: the release gate's wait-flag invariant is not proved"; exit 1; }
+	$(call prove_release_gate,$(GATE_JOB),$(RELEASE_GATE),$(RELEASE_GATE_DEFINES),$(TESTS_BUILD)/release_gate)
+	$(call proved,$(TESTS_BUILD)/release_gate,the release gate's wait-flag invariant)
 
 # release 1.1's gate, whose released descriptors are counted in one register
 release-gate-proof-1.1:
-	$(call prove_release_gate,$(RELEASE_11)/cce_release_gate.sv,-D RELEASE_11,$(TESTS_BUILD)/release_gate_1.1)
-	grep -q 'DONE (PASS, rc=0)' $(TESTS_BUILD)/release_gate_1.1/proof.log \
-	  || { echo "FAIL: the wait-flag invariant of release 1.1's gate is not proved"; exit 1; }
+	$(call prove_release_gate,$(GATE_JOB),$(RELEASE_11)/cce_release_gate.sv,-D RELEASE_11,$(TESTS_BUILD)/release_gate_1.1)
+	$(call proved,$(TESTS_BUILD)/release_gate_1.1,the wait-flag invariant of release 1.1's gate)
 
 # the same proof on a copy of the gate whose written tag takes the wrong sequence bits, which must fail with a
 # trace from reset
@@ -57,8 +60,24 @@ release-gate-proof-bad:
 	sed 's/lookup_rsp_sequence\[14:0\], lookup_data\[0\]}/lookup_rsp_sequence[15:1], lookup_data[0]}/' $(RELEASE_GATE) \
 	  > $(RELEASE_GATE_BAD)/src/cce_release_gate.sv
 	! cmp -s $(RELEASE_GATE) $(RELEASE_GATE_BAD)/src/cce_release_gate.sv || { echo "FAIL: the gate's tag write was not found"; exit 1; }
-	$(call prove_release_gate,$(RELEASE_GATE_BAD)/src/cce_release_gate.sv,$(RELEASE_GATE_DEFINES),$(RELEASE_GATE_BAD))
+	$(call prove_release_gate,$(GATE_JOB),$(RELEASE_GATE_BAD)/src/cce_release_gate.sv,$(RELEASE_GATE_DEFINES),$(RELEASE_GATE_BAD))
 	! grep -q 'DONE (PASS' $(RELEASE_GATE_BAD)/proof.log || { echo "FAIL: the proof passed a gate that stores the wrong tag"; exit 1; }
 	grep -q 'returned FAIL for basecase' $(RELEASE_GATE_BAD)/proof.log \
 	  || { echo "FAIL: the gate that stores the wrong tag was not refuted by a trace from reset"; exit 1; }
 	@echo "the proof fails on a gate that stores the wrong tag, as expected"
+
+# a set wait flag stays inside the release window, with records at most one in five cycles, on the gate and on
+# the surviving mutant whose scan drops its result after any lookup answer. each run takes about ten minutes.
+RELEASE_GATE_STALE := $(TESTS_BUILD)/release_gate_stale
+
+release-gate-window-proof:
+	$(call prove_release_gate,$(WINDOW_JOB),$(RELEASE_GATE),$(RELEASE_GATE_DEFINES),$(TESTS_BUILD)/release_gate_window)
+	$(call proved,$(TESTS_BUILD)/release_gate_window,the release gate's window invariant)
+
+release-gate-window-proof-stale:
+	@mkdir -p $(RELEASE_GATE_STALE)/src
+	sed 's/scan_stale <= write & (write_pointer == read_address);/scan_stale <= write;/' $(RELEASE_GATE) \
+	  > $(RELEASE_GATE_STALE)/src/cce_release_gate.sv
+	! cmp -s $(RELEASE_GATE) $(RELEASE_GATE_STALE)/src/cce_release_gate.sv || { echo "FAIL: the scan's stale guard was not found"; exit 1; }
+	$(call prove_release_gate,$(WINDOW_JOB),$(RELEASE_GATE_STALE)/src/cce_release_gate.sv,$(RELEASE_GATE_DEFINES),$(RELEASE_GATE_STALE))
+	$(call proved,$(RELEASE_GATE_STALE),the window invariant of the stale-scan mutant)
