@@ -19,6 +19,16 @@ module maglic_cce_directed_tb;
   localparam int HELD_RECORDS = 240;
   localparam int STREAM_WRITES = 120;
 
+  // the last covered write leaves the host queue by 18 cycles after the descriptor's handshake
+  localparam int COVER_BOUND = 18;
+  localparam int COVER_START = 40;
+  localparam int COVER_AHEAD = 12;
+
+  // the port holds four requests and five read responses
+  localparam int PORT_REQUESTS = 4;
+  localparam int PORT_READS = 6;
+  localparam int PORT_WRITES = 300;
+
   // port monitor
   typedef struct {
     logic [47:0] data;
@@ -35,6 +45,14 @@ module maglic_cce_directed_tb;
   int measured = 0;
   int wait_max = 0;
   int written_checked = 0;
+
+  // covered write in a full host queue
+  longint accepted = 0;
+  int cover_line = -1;
+  longint cover_accepted = -1;
+  longint cover_arrival = -1;
+  int cover_checked = 0;
+  int cover_wait_max = 0;
 
   task automatic released();
     lookup_t head;
@@ -83,10 +101,42 @@ module maglic_cce_directed_tb;
     end
   endtask
 
+  // the port takes a request only when its queue has room, so with requests offered in every cycle the fourth one
+  // taken after the covered write shows the cycle after that write left
+  task automatic check_cover();
+    int left;
+    if (cover_arrival < 0) begin
+      bench.fail($sformatf("write of line %0d left the host queue before its descriptor arrived", cover_line));
+      return;
+    end
+    left = int'(tick - cover_arrival) - 1;
+    cover_checked++;
+    if (left > cover_wait_max)
+      cover_wait_max = left;
+    if (left > COVER_BOUND)
+      bench.fail($sformatf("covered write of line %0d left the host queue %0d cycles after the descriptor was taken, bound %0d",
+                           cover_line, left, COVER_BOUND));
+  endtask
+
   always @(posedge bench.core_clk) begin
     lookup_t entry;
     if (watching) begin
       tick++;
+      if (bench.host_req_valid && bench.host_req_ready === 1'b1) begin
+        accepted++;
+        if (cover_line >= 0 && cover_accepted < 0 && bench.host_req_write && int'(bench.host_req_line) == cover_line) begin
+          cover_accepted = accepted;
+          bench.send_descriptor(cover_line, 1'b0);
+        end else if (cover_accepted >= 0 && accepted == cover_accepted + PORT_REQUESTS) begin
+          check_cover();
+          cover_line = -1;
+          cover_accepted = -1;
+          cover_arrival = -1;
+        end
+      end
+      if (cover_accepted >= 0 && cover_arrival < 0 && bench.desc_in_valid && bench.desc_in_ready === 1'b1
+          && int'(bench.desc_in_data[9:0]) == cover_line)
+        cover_arrival = tick;
       if (bench.desc_out_valid === 1'b1 && bench.desc_out_ready)
         released();
       if (bench.desc_in_valid && bench.desc_in_ready === 1'b1) begin
@@ -157,11 +207,65 @@ module maglic_cce_directed_tb;
     for (int i = 0; i < STREAM_WRITES; i++)
       bench.host_write(bank + bench.BANKS * (HELD_RECORDS + i), 0);
     bench.send_flit_now(bench.ack_flit(bench.KIND_ACK, bench.peer_epoch, bench.peer_expect - 1));
+    covered_write(bank);
     pairs(bank, 1'b0, 0, 450);
     bench.host_drain();
     wait_released(2000, "descriptors beside the retire walk");
     bench.ack_mode = bench.ACK_PROMPT;
     bench.schedule_ack(1'b1);
+  endtask
+
+  // once the walk is urgent, a descriptor alone in the gate covers one of the clean writes of bank 0 with three more
+  // such writes ahead of it in the host queue. one acknowledgment of the records up to that write's own then lets
+  // the descriptor leave ahead of the pairs.
+  task automatic covered_write(input int bank);
+    longint start;
+    int line;
+    bench.core_wait(COVER_START);
+    if (bench.host_q.size() <= COVER_AHEAD + PORT_REQUESTS) begin
+      bench.fail("too few writes left for the covered write");
+      return;
+    end
+    line = bench.host_q[COVER_AHEAD].line;
+    cover_line = line;
+    start = tick;
+    while (cover_line >= 0) begin
+      bench.core_wait(1);
+      if (tick - start > 400) begin
+        bench.fail($sformatf("covered write of line %0d not timed", cover_line));
+        cover_line = -1;
+      end
+    end
+    start = tick;
+    while (bench.record_serial[line] < bench.last_write[line]) begin
+      bench.core_wait(1);
+      if (tick - start > 2000) begin
+        bench.fail($sformatf("no record of the covered write of line %0d", line));
+        return;
+      end
+    end
+    bench.send_flit_now(bench.ack_flit(bench.KIND_ACK, bench.peer_epoch, bench.peer_expect - 1));
+  endtask
+
+  // a read held at the port stops the host writes behind it, and a descriptor of such a write makes retires lose
+  // their lead while it waits. the log must still take the records of the writes ahead of the read, whatever the
+  // walk left behind in the steps before.
+  task automatic held_read(input int first_line);
+    int base;
+    int line;
+    base = bench.peer_expect;
+    bench.host_rsp_ready_percent = 0;
+    for (int i = 0; i < PORT_WRITES; i++)
+      bench.host_write(first_line + i, 0);
+    for (int i = 0; i < PORT_READS; i++)
+      bench.host_read(first_line + i, 0);
+    line = first_line + PORT_WRITES;
+    bench.host_write(line, 0);
+    bench.send_descriptor(line, 1'b1);
+    bench.wait_records(base + PORT_WRITES, 6 * PORT_WRITES, "records of the writes ahead of a held read");
+    bench.host_rsp_ready_percent = 100;
+    bench.host_drain();
+    wait_released(400, "descriptor of the write behind a held read");
   endtask
 
   task automatic lookup_run();
@@ -190,13 +294,19 @@ module maglic_cce_directed_tb;
     bench.step("clean writes and urgent retires on bank 0, with lookups of that bank two at a time");
     retire_run(0);
     bench.link_settle(4000);
+    bench.step("records of both banks while a read is held at the host port and a descriptor covers the write behind it");
+    held_read(600);
+    bench.link_settle(4000);
     wait_released(200, "lookup run");
 
     watching = 1'b0;
     disable fork;
     if (measured == 0 || written_checked == 0)
       bench.fail("no lookup was measured");
+    if (cover_checked == 0)
+      bench.fail("no covered write was timed");
     $display("FIGURE lookup_wait_max %0d", wait_max);
+    $display("FIGURE covered_write_wait_max %0d", cover_wait_max);
     bench.note($sformatf("lookup run: %0d descriptors of clean lines measured, worst wait %0d cycles; %0d of written lines released",
                          measured, wait_max, written_checked));
     bench.test_name = name;
