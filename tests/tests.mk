@@ -4,7 +4,7 @@ TESTS_BUILD ?= build/tests
 TESTS_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 TESTS_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: lookup-release release-gate-proof release-gate-proof-1.1 release-gate-proof-bad
+.PHONY: lookup-release lookup-mutants release-gate-proof release-gate-proof-1.1 release-gate-proof-bad
 
 # the directed lookup run on release 1.1's RTL, which must fail on a descriptor of a written line
 LOOKUP_RELEASE := $(TESTS_BUILD)/lookup_release
@@ -22,6 +22,34 @@ lookup-release:
 	grep -m1 'BENCH FAIL lookup at .* of written line .* not released' $(LOOKUP_RELEASE)/ring_lookup.log \
 	  || { tail -5 $(LOOKUP_RELEASE)/ring_lookup.log; echo "FAIL: the directed lookup run passed release 1.1's RTL"; exit 1; }
 	@echo "the directed lookup run fails on release 1.1's RTL, as expected"
+
+# the directed lookup run on copies of the RTL with the two lookup mutants that the testbench used to miss, each of
+# which must fail with its own line: bank 0's lookup_aged stuck at 1, which stops that bank's retires while the
+# log is less than half claimed or a descriptor waits for a covered write, and write_wait's term of the head
+# arrival stuck at 0, which leaves urgent retires ahead of the head's covered clean writes
+LOOKUP_MUTANTS := $(TESTS_BUILD)/lookup_mutants
+
+# $(call lookup_mutant,NAME,FILE,SED,EXPECTED)
+define lookup_mutant
+	@mkdir -p $(LOOKUP_MUTANTS)/$(1)
+	sed '$(3)' rtl/$(2) > $(LOOKUP_MUTANTS)/$(1)/$(2)
+	! cmp -s rtl/$(2) $(LOOKUP_MUTANTS)/$(1)/$(2) || { echo "FAIL: mutant $(1) was not applied"; exit 1; }
+	models=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import cell_models; print(cell_models.build("build/measure/cells"))') \
+	  || exit 1; \
+	{ echo "--timescale 1ns/1ps"; echo "-v $$models"; \
+	  for file in $(TESTS_BENCH_FILES) $(RTL_FILES); do \
+	    if [ $$file = rtl/$(2) ]; then echo $(LOOKUP_MUTANTS)/$(1)/$(2); else echo $$file; fi; \
+	  done; } > $(LOOKUP_MUTANTS)/$(1)/files.f
+	$(call simulate_random,$(LOOKUP_MUTANTS)/$(1)/files.f,$(TESTS_BENCH_TOP),1,maglic_cce) +test=ring +lookup +period_ns=0.7407 \
+	  > $(LOOKUP_MUTANTS)/$(1)/ring_lookup.log 2>&1 || true
+	grep -m1 '$(4)' $(LOOKUP_MUTANTS)/$(1)/ring_lookup.log \
+	  || { tail -5 $(LOOKUP_MUTANTS)/$(1)/ring_lookup.log; echo "FAIL: the directed lookup run missed mutant $(1)"; exit 1; }
+endef
+
+lookup-mutants:
+	$(call lookup_mutant,aged,maglic_cce.sv,s/(lookup_aged \&\& lookup_line\[BANK_BITS-1:0\] == b)/((b == 0 || lookup_aged) \&\& lookup_line[BANK_BITS-1:0] == b)/,BENCH FAIL lookup at .* records of the writes ahead of a held read)
+	$(call lookup_mutant,head,cce_release_gate.sv,s/(hold_now\[0\] != .0)/(hold_now[0] != hold_now[0])/,BENCH FAIL lookup at .* covered write of line .* left the host queue)
+	@echo "the directed lookup run fails on both lookup mutants, as expected"
 
 # the wait-flag invariant of the release gate by k-induction: $(call prove_release_gate,GATE,DEFINES,FOLDER)
 define prove_release_gate
