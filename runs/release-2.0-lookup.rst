@@ -26,16 +26,24 @@ the testbench's own tasks, so the testbench's scoreboard, release-order and
 mirror checks cover it, and it lets the ring go when every descriptor has
 left and the link has settled. A read that has waited 2,000 ring cycles fails
 once ring_out_ready returns, so the run fails by itself after 1,800 ring
-cycles. It takes about 3,900 ns (1,000 ring cycles).
+cycles. It takes about 5,300 ns (1,300 ring cycles).
 
-The run has three steps:
+The run has four steps:
 
 #. line 301 written in every cycle (800 writes), with descriptors of bank 1
    two at a time, a clean line with line 301 or two clean lines;
 #. line 303 written in every second cycle, with the same pairs;
 #. 240 records of bank 0 held without acknowledgment, one cumulative ACK,
    whose retire walk stays urgent while half the log waits, and 120 writes
-   to clean lines of bank 0 beside it, with pairs of clean lines of bank 0.
+   to clean lines of bank 0 beside it. Once the walk has started, one
+   descriptor alone in the gate covers the thirteenth of those writes, and an
+   acknowledgment of the records up to that write's own lets it leave. Pairs
+   of clean lines of bank 0 follow;
+#. 300 writes to clean lines of both banks (600 to 899), then six reads while
+   host_rsp_ready is held low, a write of line 900 behind them and a
+   descriptor of line 900. The fifth read fills the response buffer, so the
+   sixth read and the write wait in the host queue, and the descriptor waits
+   for that write until host_rsp_ready returns.
 
 A descriptor of a line that was never written needs no wait. Its lookup wait
 is the cycle of its desc_out transfer less the cycle of its handshake less
@@ -47,6 +55,22 @@ handshake + 35, and it is never required before handshake + 41. A descriptor tha
 no wait must also leave within the release allowance of the locked
 testbench, 32 + 5 + 12 cycles after its handshake. The run prints
 ``FIGURE lookup_wait_max``.
+
+The covered write of step 3 is the last of four writes to clean lines of
+bank 0 in the host queue when its descriptor arrives. Maglic-CCE plan,
+section Descriptor lookups, bounds the last covered write's departure at 18
+cycles after the handshake, because retires lose their lead while a
+descriptor waits for a covered write. The departure is not seen at the ports,
+but requests are offered in every cycle and the port takes one only when its
+queue has room, so the fourth request taken after the covered write is taken
+in the cycle after that write left. The run requires that cycle to be at most
+handshake + 19 and prints ``FIGURE covered_write_wait_max``.
+
+In step 4 every record of the 300 writes must arrive within 1,800 cycles
+while the read is held, with the link acknowledging promptly. The log holds
+256 records and an entry is free once its record is acknowledged and the walk
+has read it (Maglic-CCE interface, section Records and sequence numbers), so
+the log fills only if the walk stops.
 
 The measure was checked once against the gate's own lookup handshake, in a
 scratch build with a probe that was not kept: on release 1.1's RTL the
@@ -217,7 +241,80 @@ its lookup is not seen at the ports. A trial step with a descriptor of a
 clean write taken during the urgent walk and reads of bank 1 behind that
 write found the write held for a few cycles at most even on release 1.1's
 RTL, because the walk offers a retire to the bank in about one cycle of
-three, so the step was dropped. No test is known for either mutant.
+three, so the step was dropped. At that point no test was known for either
+mutant.
+
+Tests for mutants 8 and 25
+--------------------------
+
+The mutant run of release 2.0's RTL (b902052) names both survivors exactly::
+
+   survivor 8 (all): rtl/maglic_cce.sv:240: u_release_gate.lookup_aged stuck
+   at 1 in 'lookup_aged && lookup_line[BANK_BITS-1:0] == b', in the logic of
+   g_bank[0].u_bank.lookup_aged
+   survivor 25 (all): rtl/cce_release_gate.sv:230: 'hold_now[0] != '0' stuck
+   at 0, in the logic of u_release_gate.write_wait
+
+Mutant 8 does more than reorder a lookup and a retire. Bank 0's lookup_aged
+is then set whenever the line in the head arrival register is in bank 0, and
+that register keeps the last descriptor's line after its lookup. Bank 0 then
+takes no retire at all while retire_first is low, that is while fewer than
+128 log entries are claimed or a descriptor waits for a covered write. After
+the urgent walk of step 3 the walk stops at a retire of bank 0 with 127
+entries claimed, all of them acknowledged. Each new record then lets one
+retire go, so a log that keeps moving hides the loss. In step 4 the
+descriptor of the held write keeps write_wait set, the walk stays stopped and
+the log fills after 129 more records, while the design retires those entries
+as retires that are not urgent.
+
+Mutant 25 keeps urgent retires ahead of the head arrival's covered clean
+writes. In step 3 the four clean writes of bank 0 then leave at the pace of
+the walk, which offers bank 0 a retire in one cycle of three.
+
+Each mutant was applied by hand to a copy of its file in the build folder,
+and the same copies are made and run by ``make lookup-mutants``, which CI
+runs. The first failing lines, the same in Verilator and in the simulator::
+
+   mutant 8:  BENCH FAIL lookup at 5594.877 ns: records of the writes ahead of
+              a held read: only 1149 of 1180 records arrived
+   mutant 25: BENCH FAIL lookup at 3492.771 ns: covered write of line 540 left
+              the host queue 30 cycles after the descriptor was taken, bound 18
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run test=ring,lookup
+     - Release 2.0 RTL
+     - Mutant 8
+     - Mutant 25
+   * - Verilator
+     - passes
+     - fails
+     - fails
+   * - simulator, seed 1
+     - passes (seeds 2 to 4 too)
+     - fails
+     - fails
+   * - FIGURE covered_write_wait_max
+     - 12
+     - 12
+     - 30
+   * - records of step 4 within 1,800 cycles
+     - 300
+     - 269
+     - 300
+   * - FIGURE lookup_wait_max
+     - 29
+     - 29
+     - 29
+
+Two weaknesses remain. The 18-cycle bound for covered writes is the plan's
+term, not a statement of the interface, and Maglic-CCE interface, section
+Host port, lists the reasons for which a clean write waits without the
+urgent retires that hold it whenever no descriptor waits. The margins are
+6 cycles below the bound on the design and 31 records short on mutant 8, and
+the kill of mutant 8 needs the last descriptor before step 4 to name a line
+of bank 0, which the pairs of step 3 and the descriptor of line 900 do.
 
 Netlist and what was not run
 ----------------------------
