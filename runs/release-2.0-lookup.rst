@@ -308,6 +308,17 @@ runs. The first failing lines, the same in Verilator and in the simulator::
      - 29
      - 29
 
+With this bench the sign-off runs ``--only design,bench,coverage`` and
+``--only mutants`` on release 2.0's RTL pass. Every run passes, coverage
+stays at 100% of lines and branches, and the mutant check catches 30 of 30
+and 19 of 20 (28 and 19 before), with the same failing lines for 8 and 25 as
+above. The stale-scan mutant 96 still survives, as described above. Only the
+lookup run's figures move: it measures 100 descriptors of clean lines instead
+of 102, because the pairs of step 3 start after the covered write, and
+releases 34 of written lines instead of 32. The new figure
+``bench_covered_write_wait_max`` is 12, and ``bench_lookup_wait_max`` stays
+at 29.
+
 Two weaknesses remain. The 18-cycle bound for covered writes is the plan's
 term, not a statement of the interface, and Maglic-CCE interface, section
 Host port, lists the reasons for which a clean write waits without the
