@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. The first review
 gave ten faults (R1 to R10) and a later review of the plan gave six more
-(S1 to S6). Every fault is fixed in the plan or the specification, and each
-row names the test or run that shows the fix.
+(S1 to S6). Release 2.0 collected six findings on release 1.1 (T1 to T6),
+and its plan was reviewed in turn (V1 to V7). Every fault is fixed in the
+plan or the specification, or listed as open, and each row names the test or
+run that shows the fix.
 
 First review
 ------------
@@ -120,3 +122,81 @@ Second review
      - medium
      - ring_in_ready and ring_out_ready.
      - testbench run ring
+
+Release 2.0
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The signed-off function of release 1.1 existed only as a patch beside release 1.0's RTL and testbench.
+     - medium
+     - Release 1.1's change is folded into the RTL, and the testbench is release 1.1's.
+     - every testbench run on the RTL and both netlists; sign-off bench and gatesim
+   * - T2
+     - With no spare cells, release 1.1's one-term fix needed 26 new cells, 192 resized and 19 moved ones.
+     - medium
+     - 111 spare islands of 13 cells each (1.05% of the cell area), every cell within 30 um of a spare of each kind, spare flops in the scan chains with only D tied.
+     - make check-spares and its bad case; make scan-flush; sign-off equiv and lvs
+   * - T3
+     - A descriptor lookup had no bound on its wait. Behind clean writes and urgent retires of one bank it waited 45 cycles in release 1.1's core_reset run, and every later descriptor waited behind it.
+     - high
+     - Lookups gain a claim over retires after 16 cycles and over clean writes and urgent retires after 28 (the first claim). The wait from the desc_in handshake to the lookup is at most 34 cycles.
+     - testbench run ring with the lookup run (FIGURE lookup_wait_max), which fails on release 1.1's RTL (make lookup-release); bank pipeline model
+   * - T4
+     - desc_out_ready closed by 8.2 ps at func/SS through about nine levels into the output count and the reserved count.
+     - medium
+     - Two output registers filled and read in turn, and the release counted into reserved one cycle later, so the port reaches four flip-flops through at most four levels.
+     - sign-off slack at func/SS on the paths from desc_out_ready (at least 50 ps)
+   * - T5
+     - The link pins ended 0.1 um inside the notch edges, and the abstract's access windows stood in for the edge.
+     - low
+     - The floorplan's own notch obstruction is flush with the edges with a window at each link pin, and the pins end on the edges.
+     - make check-abstract against release 1.1's pin table; sign-off routing and drc
+   * - T6
+     - Two mutants of the release gate's scan survived, the release-window constant and the stale-slot guard.
+     - medium
+     - The release gate's wait-flag invariant (a tag whose wait flag is set lies within the release window) is proved by induction, which is the reason that no test at the ports can tell the two mutants apart.
+     - make release-gate-proof and release-gate-proof-bad
+   * - V1
+     - A lookup that wins as soon as it has waited costs throughput. In the hotline run's busy-bank step, back-to-back lookups would push the record interval past the testbench's 5.05.
+     - high
+     - The first claim at 28 cycles, and after each lookup with the first claim no descriptor is taken for 255 cycles. At 28 cycles without that pause the hotline interval was 5.335.
+     - testbench runs workload (0.882 host accesses per cycle) and hotline (5.010 cycles per record); bank pipeline model
+   * - V2
+     - The bound was to be stated at the bank, but the testbench times from the desc_in handshake, and lookups issue in order from a two-entry arrival buffer.
+     - high
+     - The bound is stated at the ports, from the handshake to the lookup, counting the arrival ahead, the covered host writes and the bank wait (34 cycles; 41 to desc_out_valid).
+     - testbench run ring with the lookup run; release-bound check of the testbench
+   * - V3
+     - The release gate re-compared every waiting arrival with every host-queue write in every cycle, so a line rewritten every cycle or every second cycle kept its lookup from being offered.
+     - high
+     - At arrival the gate records which host-queue entries hold earlier writes to the line, follows them down the queue and waits only for those.
+     - testbench run ring with the lookup run (lines written every cycle and every second cycle)
+   * - V4
+     - Spare flip-flops cannot be both tied off and in the scan chains.
+     - high
+     - Only D of a spare flop is tied. SI, SE, the clock and the chain output are the chain's, and the spare check exempts exactly those pins.
+     - make check-spares and its bad case; make scan-flush
+   * - V5
+     - desc_out_ready also reached the reserved count behind desc_in_ready, so a rule on the output buffer alone would not be met.
+     - medium
+     - The release is counted into reserved one cycle after it leaves, so desc_in_ready may rise one cycle later after a release from a full queue.
+     - sign-off slack from desc_out_ready at func/SS
+   * - V6
+     - A router limit at the notch pins may stay open only after three well-founded attempts at the cause.
+     - medium
+     - The cause was found in the second attempt: the floorplan's own notch obstruction, flush with the edges and kept out of the DEF.
+     - make check-abstract; sign-off routing
+   * - V7
+     - A surviving mutant cannot be proved equal by a register-by-register equivalence proof, since it differs only through a sequential invariant.
+     - medium
+     - The invariant is proved on the release gate by k-induction with a property checker, and the mutants are listed with that proof.
+     - make release-gate-proof; its log under build/tests
