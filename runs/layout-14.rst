@@ -311,6 +311,53 @@ allowed 15 ps. The flow's own report after the repair on extracted
 parasitics gives 8.8 ps for the same pin. The miss has not been taken to its
 cause, and 14-base was not measured this way.
 
+Build 14f: release 2.0
+----------------------
+
+Build 14f is the layout of release 2.0. It is 14e's floorplan, spares and
+pins with release 2.0's RTL (the bounded lookup and the rebuilt output
+buffer of the release gate), built in full from commit 33134d0. Synthesis
+gave 78,223 cells (18,730 registers). Through global route it behaved like
+14e, and three changes to the ECO stage close it:
+
+- Hold buffers off the desc_out_ready paths. Hold repair ahead of routing
+  left these paths 35 to 45 ps of hold slack on the extracted wires, in up
+  to five buffers, and each costs about 30 ps of setup at the slow corner.
+  The stage takes buffers off while every endpoint behind them keeps 8 ps of
+  extracted hold slack, and holds those paths while the following repair
+  times them on global-route estimates. Four buffers came off, and the path
+  into u_release_gate.output_popped went from +38.3 to +67.6 ps (flow).
+- One hold buffer at each endpoint within six cells of an input port that has
+  less than 12 ps of extracted hold slack, where 40 ps of setup slack allow
+  it (28 endpoints). Sign-off run 1 (below) failed hold in shift/FF at
+  scan_in[14] into u_ring.response_data[7] (-4.9 ps) and at
+  host_req_wdata[431] (-1.5 ps), where the layout tool's timer gave +5.0
+  and +4.8 ps.
+- The macro clock branches are retuned from errors read by the project's
+  measure of the routed layout (make macro-arrivals), which uses the
+  sign-off's timer. The layout tool's timer read the clock pins of bank 0's
+  u_data0 and u_data1 about 6 ps earlier against the flops, so those
+  branches were left 15.2 ps off plan by the sign-off's parasitics. Ten
+  branches are now retuned by one buffer each, against six before.
+
+=============================================  ====================  ====================
+Figure                                         14f, first ECO        14f, final ECO
+=============================================  ====================  ====================
+Setup and hold WNS (flow)                      +14.7, +4.8 ps        +14.7, +7.3 ps
+Worst path from desc_out_ready (flow, SS)      +38.3 ps              +67.6 ps
+Router violations, unrouted nets               0, 0                  0, 0
+Skew schedule, worst pin (own measure)         17.6 ps               8.9 ps
+Cells and area, spares out                     not kept              100,800, 14,662.7 um2
+Hold buffers, SLVT cells (spares out)          not kept              4.92%, 20.30%
+Core flops, mean arrival and skew at SS        334.6, 29.6 ps        334.6, 29.6 ps
+=============================================  ====================  ====================
+
+Sign-off run 1 of runs/signoff-14.rst judged the first ECO of 14f and was
+stopped after its slack check failed on the two hold paths above; the
+checks that had finished by then (placement, design, bench, lvs, equiv,
+coverage, power, ir and routing among them) passed. Its parasitics also gave
+the 15.2 ps schedule error. Sign-off run 2 judged the final ECO.
+
 Not run or not checked
 ----------------------
 

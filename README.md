@@ -121,54 +121,54 @@ ImageMagick where they are missing.
 
 ## Known weaknesses
 
-- Two mutants survive the testbench while both bars are met: the 15-bit
-  release-window constant and the stale-slot guard of the release gate's
-  scan. The release run keeps directed tests for both (tags 16,388 to
-  16,444 records old, and descriptors written into the slot under scan),
-  but a tag that old has always had its wait flag cleared by earlier scan
-  visits, so no sequence at the ports is known to tell either mutant apart.
+- After a lookup that takes the first claim, desc_in_ready stays low for 255
+  cycles. Without that pause the hotline run's record interval rose to
+  5.335 cycles, past the testbench's 5.05, so under a bank that clean writes
+  keep busy descriptors wait at the port. The pause also closed intake two
+  to three times in the workload run.
+- The lookup bound of 34 cycles holds only while host_rsp_ready is high.
+  The 15-cycle term of the host queue in its derivation was worked out by
+  hand and checked by a search outside the repository; the bank pipeline
+  model leaves out retire urgency, the four-entry host queue and the
+  descriptor's age. The bound of 18 cycles for a covered write, which the
+  lookup run checks, is given in the plan and not in the interface.
+- One control mutant survives the testbench: the stale-slot guard of the
+  release gate's scan (the compare of scan_stale held at 1). No sequence at
+  the ports is known to tell it apart, and a k-induction proof of the gate's
+  wait-flag window (make release-gate-window-proof, about 10 minutes,
+  outside CI) holds on the design and on the mutant alike. The release-window
+  constant that survived in release 1.1 is not in release 2.0's draw, and
+  the first proof (make release-gate-proof, in CI) covers it. The proofs
+  assume properties of the rest of the block that are not proved themselves
+  (runs/release-2.0-lookup.rst).
+- The lookup run relies on internals of the locked testbench (the six ring
+  accesses of its power-up, and a register read as the ring test's first
+  action), because the sign-off admits no further bench run.
+- The layout tool's timer and the sign-off's disagree by up to 10 ps on two
+  kinds of figures: the hold of port paths in shift/FF and the arrival of
+  some macro clock pins. The ECO stage pads port endpoints under 12 ps of
+  hold and retunes the macro branches from the project's own measure, which
+  uses the sign-off's timer (runs/layout-14.rst); the cause of the
+  difference was not traced.
+- The link pins end on the notch edges because the block's own notch
+  obstruction has a window at each pin. The sign-off does not count a pin
+  that ends on its own obstruction, which the flow's router does.
+- The spare check reads the DEF's connections only. It does not check that
+  the spares are fixed, or that each island's inputs hang on its own tie
+  cells.
 - The SEC-DED injection of the ecc run inverts the read data of every
   instance of a memory type at one address, so it is used only while the
   link is idle. Test mode runs host and register accesses on scan_clk, but
   no record or ACK crosses the link there, so the scan legs of the link_tx
   and link_rx clock muxes are not exercised by function.
-- The netlist patch of release 1.1 finds its patch points by the values of
-  release 1.0 terms on random words, which alone proves nothing. It is
-  backed by a check on eight sets of fresh words at every endpoint and by
-  the equivalence proofs of the ECO layout against the patched RTL (the
-  sign-off's and the project's own), both of which pass. The patch keeps
-  two inverters in series on one branch from the registers (runs/eco-1.rst).
-- The ECO stage and the sign-off count resized cells and rerouted nets
-  differently (273 and 488 against 192 and 449), and the difference was not
-  traced.
-- Release 1.0's layout itself still holds back writes to dirty lines; the
-  fix exists only in the release 1.1 ECO layout.
-- In the simulator, the core_reset run of release 1.1 fails the testbench's
-  own 32-cycle allowance for a release-gate lookup (45 cycles behind a
-  stream of clean writes). It passes in Verilator and with seeds 1 to 16,
-  and the specification gives no lookup bound.
-- The bank pipeline model shows the drain priority and the used count of
-  the write-back buffer, but not the need for the reserved entry or the
-  retire threshold, and it does not follow sequence numbers (Protocol
-  models, What the models leave out).
 - The message model runs with a two-entry log, and frames are atomic in it.
 - The epoch has no reset by design, so four-state simulations start it from
   a random two-state value.
-- Setup closes by 8.2 ps at func/SS on desc_out_ready (8.5 ps in release
-  1.0), whose input budget leaves about 350 ps for nine levels of release
-  logic. The layout closes
-  setup with a 10 ps guard band, the largest flow-to-sign-off gap measured
-  (runs/layout-13.rst). A port register would be the fix at the cause.
-- The scan_clk balance matches the domains' mean arrival at SS. At FF the
-  link and ring domains arrive 19 to 30 ps ahead of the core, and shift
-  hold passes there by 29.8 ps at the outputs.
-- The link pins stay 0.1 um inside the notch edges, because the router
-  counts the notch as an obstruction. The abstract gives a window to each,
-  and the window of link_tx_data[8] is trimmed to the minimum spacing beside
-  a wire of the block.
-- The repair's own log lines count 32 fewer hold buffers at global routing
-  than the layout holds, so the hold-buffer report counts from the layout.
+- The repair's own log lines count fewer hold buffers than the layout
+  holds, so the hold-buffer report counts from the layout.
 - The SRAM macros have typical views only, so every figure that passes
   through a macro, the Liberty views and the macro power are estimates.
-- The constraint audit of the sign-off takes about 65 minutes on one
-  thread, and the configuration sets patience = 5 for it.
+- The constraint audit of the sign-off takes about an hour on one thread,
+  and the configuration sets patience = 5 for it.
+- Releases 1.0 and 1.1 keep their own weaknesses, listed in the README of
+  commit 1495179.
