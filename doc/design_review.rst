@@ -143,7 +143,7 @@ Release 2.0
    * - T2
      - With no spare cells, release 1.1's one-term fix needed 26 new cells, 192 resized and 19 moved ones.
      - medium
-     - 111 spare islands of 13 cells each (1.05% of the cell area), every cell within 30 um of a spare of each kind, spare flops in the scan chains with only D tied.
+     - 111 spare islands of 13 cells each (1.07% of the cell area), every cell within 30 um of a spare of each kind, spare flops in the scan chains with only D tied.
      - make check-spares and its bad case; make scan-flush; sign-off equiv and lvs
    * - T3
      - A descriptor lookup had no bound on its wait. Behind clean writes and urgent retires of one bank it waited 45 cycles in release 1.1's core_reset run, and every later descriptor waited behind it.

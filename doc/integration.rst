@@ -416,63 +416,66 @@ database of the flow, and none of them is kept in the repository.
 Figures of the current layout
 -----------------------------
 
-The figures below are those of the release 1.1 ECO layout (layout 13 with
-the functional ECO of Release 1.1), read from its hand-off reports
-(``make eco-handoff``) and from the whole sign-off run 1 recorded in Whole
-sign-off runs of the release 1.1 ECO layout, with release 1.0's beside them
-where the ECO moved them. They are replaced with those of each new layout. Arrivals are midway between early and late and are counted from the
-clock pin, with the input's BUFx4 driver, on the sign-off's own parasitics
-of each corner.
+The figures below are those of layout 14, release 2.0's, read from its
+hand-off reports (``make handoff``) and from the whole sign-off run 2
+recorded in Whole sign-off runs of layout 14, with release 1.1's beside
+them where they moved. They are replaced with those of each new layout.
+Arrivals are midway between early and late and are counted from the clock
+pin, with the input's BUFx4 driver, on the sign-off's own parasitics of
+each corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.1 ECO layout
+     - Layout 14
      - Source
    * - bounding rectangle, notch
      - 283.392 x 358.56 um, 139.536 x 177.12 um from (143.856, 181.44),
-       unchanged: the ECO layout's abstract equals release 1.0's byte for
-       byte (sha256 07972041...)
-     - abstract check of release 1.0
+       unchanged
+     - abstract check
    * - L-shaped die, L-shaped core
      - 76,898 um2, 74,144 um2, unchanged
      - floorplan
    * - core_clk, mean and latest flip-flop arrival (SS, TT, FF)
-     - 342.5 and 361.4, 262.2 and 279.5, 216.6 and 233.3 ps (release 1.0:
-       342.6 at SS, the rest equal)
+     - 340.2 and 351.6, 260.4 and 270.7, 215.3 and 225.0 ps (release 1.1:
+       342.5 and 361.4 at SS)
      - skew schedule report
    * - core flip-flop skew (SS, TT, FF)
-     - 36.4, 31.2, 29.1 ps (release 1.0: 29.0 at FF)
+     - 29.0, 23.4, 20.0 ps (release 1.1: 36.4, 31.2, 29.1)
      - skew schedule report
    * - link_tx_clk, link_rx_clk, ring_clk mean arrival (SS)
-     - 139.3, 170.8, 109.0 ps, unchanged
+     - 132.5, 164.1, 108.1 ps (release 1.1: 139.3, 170.8, 109.0)
      - skew schedule report
    * - macro clock pins against plan at SS
-     - all 30 within 12.0 ps (release 1.0: 11.9; estimate)
-     - skew schedule report
+     - all 30 within 8.3 ps (estimate)
+     - make measure with the sign-off's parasitics
    * - hold buffers
-     - 8,216, 695.9 um2, 4.66% of 14,947.7 um2 (release 1.0: 8,188,
-       695.8 um2 of 14,944.1 um2)
+     - 8,470, 721.3 um2, 4.92% of 14,674.0 um2 of standard cells, spares
+       left out (release 1.1: 8,216, 695.9 um2, 4.66%)
      - hold-buffer report
+   * - spare cells
+     - 1,443 in 111 islands, 157.0 um2, every cell within 27.1 um of a spare
+       of each kind
+     - make check-spares
    * - static drop, VDD and VSS
      - 2.164% (15.1 mV) and 2.366% (16.6 mV), both at u_dirty_queue.u_ring0,
        unchanged
      - sign-off ir
    * - power on the sustained workload at TT
-     - 274 mW (274.01, release 1.0 274.09; estimate)
+     - 274 mW (274.14; estimate)
      - sign-off power
    * - worst setup and hold slack
-     - +8.2 ps (func/SS), +5.2 ps (shift/FF) (release 1.0: +8.5, +5.5 ps)
+     - +15.0 ps (func/SS), +3.6 ps (shift/FF) (release 1.1: +8.2, +5.2 ps)
      - sign-off slack
    * - scan chain lengths
-     - 455 to 489 (core_clk), 445 and 449 (link_rx_clk), 290 (link_tx_clk),
-       107 (ring_clk), unchanged
+     - 456 to 492 (core_clk, spare flops included), 445 and 449
+       (link_rx_clk), 290 (link_tx_clk), 107 (ring_clk)
      - chain list
    * - link pins against the notch edges
-     - 0.1 um short, each with an access window, one trimmed to the minimum
-       spacing (link_tx_data[8]), unchanged
-     - abstract check of release 1.0
+     - on the edges, with no access window (release 1.1: 0.1 um short, each
+       with a window)
+     - abstract check
 
 The block is not signed off until one sign-off run passes with every target
 met. The current status, the table of targets against measured results and
