@@ -58,3 +58,5 @@ layout-14e,19e589c,cts,0.1,0,5.0,,,14770
 layout-14e,19e589c,global_route,-27.6,-936,2.5,0,,
 layout-14e,19e589c,route,,,,0,0,
 layout-14e,19e589c,eco,10.1,0,6.5,0,0,15094
+layout-14f-a,b902052 (first ECO of release 2.0's RTL),eco,14.67,0,4.75,0,0,
+layout-14f,33134d0 (port hold buffers and the schedule read by the sign-off's timer),eco,14.67,0,7.34,0,0,14662.7
