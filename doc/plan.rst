@@ -666,15 +666,16 @@ south-east quadrant, which holds more than 6,000 flip-flops, is split
 between two taps. Delay buffers ahead of the earlier taps bring the four
 within about 4 ps of each other. The macro clock pins hang from a macro tap
 in each quadrant through delay chains sized from the schedule
-(flow/skew_schedule.csv), and the ECO stage re-times each pin on the routed
-and extracted layout and re-tunes any chain that has drifted. The first
+(flow/skew_schedule.csv). The ECO stage reads each pin's error on the
+routed and extracted layout with the sign-off's timer and re-tunes any chain
+that is more than 8 ps off plan by one or more buffers of about 18.7 ps. The first
 plan's offsets were kept. Each link clock pin sits among the data bits that
 it clocks, with its clock mux and the 355 first link registers at the notch
 edges. The scan chains of link_rx_clk are on scan ports 36 and 37, that of
-link_tx_clk on port 38 and that of ring_clk on port 39. On layout 12
-(runs/layout-12.rst) the core flip-flops arrive at 354.0 ps at most at SS,
-within 35.4 ps of one another, and every macro clock pin within 11.7 ps of
-plan.
+link_tx_clk on port 38 and that of ring_clk on port 39. On layout 14
+(runs/signoff-14.rst, run 2) the core flip-flops arrive at 351.6 ps at most
+at SS, within 29.0 ps of one another, and every macro clock pin within
+8.3 ps of plan.
 
 Power grid
 ----------
