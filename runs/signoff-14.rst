@@ -92,3 +92,26 @@ Worst slack of each port group over both modes and three corners, from the run's
                     +16.6  shift/TT ring_in_data[7] to u_ring.data[7]$_DFFE_PP_/D
    scan             +62.4  func/SS scan_in[19] to u_release_gate.lookup_data[1][39]$_DFFE_PP_/SI
                      +3.6  shift/FF scan_in[15] to u_ring.response_data[26]$_DFFE_PP_/SI
+
+Run 3: clean checkout of commit 4fda826, with --release
+-------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` and then ``make handoff`` in a fresh clone of commit 4fda826 (which
+adds run 2's record), with empty build and home folders and the locked files beside it. The build took 11
+minutes and the sign-off 63. Every check passed, the record compared 22 of 22 items with run 2's figures,
+and the layout's DEF (fbd0c267...) and GDS (c0c28b26...) equal run 2's byte for byte::
+
+   PASS  bench        19 of 19 items passed, 237 s
+   PASS  slack        36 of 36 items passed, 364 s
+   PASS  gatesim      24 of 24 items passed, 2392 s
+   PASS  drc          3 of 3 items passed, 2703 s
+   PASS  mutants      2 of 2 items passed, 2731 s
+   PASS  sdc          24 of 24 items passed, 3726 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS maglic_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks in the same checkout gave run 2's figures: insertion delay 352.0 ps, skew 29.0,
+23.4 and 20.1 ps, the schedule within 8.3 ps, hold buffers 4.92% and SLVT 20.25% (spares out), utilization
+63.3% at the floorplan, the scan flush of 40 chains, both four-state checks and the equivalence proof. Every
+hand-off view of ``make handoff`` equals the working build's byte for byte (sums in doc/release-2.0.rst).

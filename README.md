@@ -12,60 +12,63 @@ outline whose north-east quarter is left to the mirror-link PCS.
 
 ![Routed layout](runs/maglic_cce_routed.png)
 
+Layout 14, drawn by flow/image.tcl from the routed DEF of sign-off run 3
+(runs/signoff-14.rst).
+
 ## Status
 
-Release 1.1 (commit 1495179) is the **signed-off** release. It is a
-functional ECO on the release 1.0 routed database (layout 13): a bank holds
-back only writes to clean lines while its write-back buffer is nearly full
-or a retire is urgent, as Maglic-CCE interface, Host port, states, where
-release 1.0 held back every host write (runs/eco-1.rst). Its configuration
-gave SIGNOFF PASS in run 2 of runs/signoff-eco1.rst, a clean checkout of
-commit 70acb17 with `make signoff SIGNOFF_ARGS=--release`: "SIGNOFF PASS
-maglic_cce_eco1: 30 passed; not applicable: antenna, rebuilt, levels,
-faults", with the record compared (20 of 20) and the project's own checks
-passing.
+Release 2.0 (layout 14) is **signed off**. It is built from the RTL of record, which carries
+release 1.1's change, a bounded descriptor lookup and a rebuilt output
+buffer of the release gate. The layout adds 111 islands of spare cells for
+metal-only changes and puts the link pins on the notch edges, in release
+1.1's frozen outline and pins (doc/release-2.0.rst, runs/layout-14.rst).
+Its configuration, signoff/maglic_cce.toml, gave SIGNOFF PASS in run 2 of
+runs/signoff-14.rst, the working build of commit 33134d0 with
+`make signoff SIGNOFF_ARGS=--record`: "SIGNOFF PASS maglic_cce: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record". The
+project's own checks passed on the same build. Run 3 there, a clean checkout of commit 4fda826 with `make signoff
+SIGNOFF_ARGS=--release` beside the locked files, gave "SIGNOFF PASS maglic_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults", with the record compared (22 of
+22), the project's own checks passing and the same layout DEF and GDS
+bytes as run 2.
 
-Release 2.0 is in progress on main. Its RTL now carries release 1.1's
-change (rtl/cce_bank.sv), and tb/ is release 1.1's testbench, so the
-release 1.1 patches, its ECO configuration and its ECO scripts have left
-main. Release 2.0 is not signed off yet: the layout that main builds is a
-new layout of the folded RTL and has had no sign-off run.
-
-The table gives release 1.1's figures on its ECO layout, from run 1 of
-runs/signoff-eco1.rst unless the row says otherwise, with the make targets
-of commit 1495179; run 2 repeated every one of them.
+The figures below are from run 2 unless the row says otherwise. The
+layout is that of commit 33134d0; later commits change only documents, the
+record and a report script.
 
 | Target | Limit | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| setup, every mode and corner, SS with 5% OCV | >= 0 | +8.2 ps (func/SS, desc_out_ready to u_release_gate.output_count[0]) | sign-off slack, run 1 | met |
-| hold, every mode and corner | >= 0 | +5.2 ps (shift/FF, host_req_wdata[48]) | sign-off slack, run 1 | met |
-| port budgets (host 300, descriptors 370, link 450, ring 2,000 ps) | as stated | read in both modes, 24 of 24 items, audit passed | sign-off sdc, run 1 | met |
-| core_clk insertion delay at SS | <= 380 ps | 361.8 ps | make measure with the sign-off SPEF, run 1's build, commit 6342f8b | met |
-| skew outside offset groups | <= 60 ps | 36.3 / 31.2 / 29.1 ps (SS / TT / FF) | the same | met |
-| achieved offsets against plan at SS | within 15 ps | within 12.7 ps, 30 pins (12.0 in the skew schedule report) | the same, and make eco-handoff | met |
-| hold buffers, share of cell area, counted on the ECO database | < 7% | 4.66% (8,216 cells, 695.9 um2, 28 from the ECO) | make measure and make eco-handoff | met |
-| SLVT share of cells | <= 25% | 15.44% | make measure | met |
-| static IR drop per rail | <= 3% | VDD 2.164%, VSS 2.366% | sign-off ir, run 1 | met |
-| record interval | <= 5.0 cycles | 4.999 | testbench run workload, run 1 | met |
-| host accesses per cycle (goal: release 1.0's 0.876) | >= 0.876 | 0.880 | testbench run workload, sign-off goals, run 1 | met |
-| writes to dirty lines per cycle beside a full buffer (goal) | >= 1.0 | 1.000 (release 1.0 RTL: 0.571, and the directed run fails) | testbench run hotline, run 1; make eco-bench-release | met |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants, run 1 | met |
-| coverage | 90% lines and branches | 100% / 100% | sign-off coverage, run 1 | met |
-| testbench on the patched RTL and on both netlists | every run | bench 19 of 19, gatesim 24 of 24 | sign-off bench and gatesim, run 1 | met |
-| frozen: ports, pins, order, outline, clock tree, placement | unchanged but the except list | passed; 54 added, 0 removed, 192 resized, 19 moved (listed), 449 nets rerouted | sign-off frozen, run 1 | met |
-| scan flush, 40 chains | every chain | passes | make scan-flush, run 1 | met |
-| four-state reset check | no unknown control output | passes (patched RTL and netlist) | make four-state, run 1 | met |
-| equivalence of the ECO layout and the patched RTL | proved | proved, by the sign-off and by the project's own proof | sign-off equiv, make eco-equiv, run 1 | met |
-| router DRC, LVS | clean | 0 violations, LVS passes | sign-off routing, lvs, run 1 | met |
-| KLayout DRC | clean | passes | sign-off drc, run 1 | met |
-| bank pipeline model | passes | passes, 33,234,157 states | make model, commit b4eb674 | met |
+| setup, every mode and corner, SS with 5% OCV | >= 0 | +15.0 ps (func/SS, desc_in_valid to u_release_gate.reserved[6]) | sign-off slack, run 2 | met |
+| hold, every mode and corner | >= 0 | +3.6 ps (shift/FF, scan_in[15]) | sign-off slack, run 2 | met |
+| setup of every path from desc_out_ready at func/SS (goal) | >= 50 ps | +67.9 ps (into u_release_gate.output_popped) | sign-off endpoint table, run 2 | met |
+| port budgets (host 300, descriptors 370, link 450, ring 2,000 ps) | as stated | read in both modes, 24 of 24 items, audit passed | sign-off sdc, run 2 | met |
+| core_clk insertion delay at SS | <= 380 ps | 352.0 ps | make measure with the sign-off SPEF, run 2 | met |
+| skew outside offset groups | <= 60 ps | 29.0 / 23.4 / 20.1 ps (SS / TT / FF) | the same | met |
+| achieved offsets against plan at SS | within 15 ps | within 8.3 ps, 30 pins | the same | met |
+| hold buffers, share of cell area | < 7% | 4.92% without the spares, 4.86% with them | make measure, run 2 | met |
+| SLVT share of cells | <= 25% | 20.25% without the spares, 19.96% with them | make measure, run 2 | met |
+| static IR drop per rail | <= 3% | VDD 2.164%, VSS 2.366% | sign-off ir, run 2 | met |
+| utilization of the frozen outline (target 63%) | none after the floorplan | 63.3% at the floorplan, 67.4% routed | make measure, run 2 | met |
+| record interval | <= 5.0 cycles | 4.999 (hotline's busy bank 5.01, its check 5.05) | testbench runs workload and hotline, run 2 | met |
+| host accesses per cycle (goal) | >= 0.876 | 0.882 | sign-off goals, run 2 | met |
+| writes to dirty lines per cycle beside a full buffer (goal) | >= 1.0 | 1.000 | sign-off goals, run 2 | met |
+| lookup wait from the desc_in handshake (goal) | <= 34 cycles | 29 (release 1.1's RTL: fails, waits of 906 cycles) | sign-off goals, run 2; make lookup-release | met |
+| mutants | 85% and 70% | 30 of 30, 19 of 20 | sign-off mutants, run 2 | met |
+| coverage | 90% lines and branches | 100% / 100% | sign-off coverage, run 2 | met |
+| testbench on the RTL and on both netlists | every run | bench 19 of 19, gatesim 24 of 24 | sign-off bench and gatesim, run 2 | met |
+| spare cells | about 1%, every cell within 30 um | 1,443 cells in 111 islands, 1.07%, farthest cell 27.1 um | make check-spares, commit 33134d0 | met |
+| scan flush, 40 chains | every chain | passes, spare flops included | make scan-flush, run 2 | met |
+| four-state reset check | no unknown control output | passes (RTL and netlist) | make four-state, run 2 | met |
+| equivalence of layout and RTL | proved | proved, by the sign-off and by the project's own proof | sign-off equiv, make equiv, run 2 | met |
+| router DRC, LVS | clean | 0 violations, LVS passes | sign-off routing, lvs, run 2 | met |
+| KLayout DRC | clean | passes, link pins on the notch edges | sign-off drc, run 2 | met |
+| bank pipeline model | passes | passes, 39,259,889 states | make model, commit 9f25610 | met |
 
 The frozen outline is an L: a bounding rectangle of 283.39 x 358.56 um
 (101,613 um2) with a 139.54 x 177.12 um notch at the north-east corner, an
 L-shaped die of 76,898 um2 and an L-shaped core of 74,144 um2. BANKS is 2
 (runs/sizing.rst). The hand-off views are described in
-doc/integration.rst, release 1.1 in doc/release-1.1.rst and release 1.0 in
-doc/release-1.0.rst.
+doc/integration.rst, release 2.0 in doc/release-2.0.rst, release 1.1 in
+doc/release-1.1.rst and release 1.0 in doc/release-1.0.rst.
 
 Releases 1.0 and 1.1 are rebuilt and signed off from clean checkouts of
 their own commits, beside the locked files of their time (the lock check
