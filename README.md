@@ -91,10 +91,13 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the reference model's tests, the sign-off command's lock, design,
-testbench, coverage and mutant checks, the layout flow at full size, the
+testbench, coverage and mutant checks, the directed lookup run on release
+1.1's RTL and on the two lookup mutants (each must fail), the release
+gate's wait-flag proof with its bad case, the layout flow at full size, the
 sign-off command's early run on the placed design, the floorplan check, the
-abstract check with its bad cases, and equivalence of the layout with the
-RTL. `make signoff` rebuilds everything from a clean checkout to the GDS and
+spare check with its bad case, the abstract check with its bad cases, and
+equivalence of the layout with the RTL. `python3 scripts/port_groups.py`
+prints the worst slack of each port group from a whole sign-off run. `make signoff` rebuilds everything from a clean checkout to the GDS and
 runs the whole sign-off of signoff/maglic_cce.toml and the project's own
 checks (`SIGNOFF_ARGS=--release` applies the release bars). `make handoff`
 writes the hand-off views and reports under build/handoff/, and reads the
