@@ -350,77 +350,85 @@ module cce_bank #(
   logic [33:0]  state_read [ROWS];
 
   cce_sram_256x256 u_data0 (
-    .clk        (clk),
-    .select     (data_select[0]),
-    .write      (data_write),
-    .address    (data_address),
-    .write_data (data_wdata[255:0]),
-    .read_data  (data_low_read[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .select      (data_select[0]),
+    .write       (data_write),
+    .address     (data_address),
+    .write_data  (data_wdata[255:0]),
+    .read_data   (data_low_read[0])
   );
 
   cce_sram_256x256 u_data1 (
-    .clk        (clk),
-    .select     (data_select[0]),
-    .write      (data_write),
-    .address    (data_address),
-    .write_data (data_wdata[511:256]),
-    .read_data  (data_high_read[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .select      (data_select[0]),
+    .write       (data_write),
+    .address     (data_address),
+    .write_data  (data_wdata[511:256]),
+    .read_data   (data_high_read[0])
   );
 
   cce_sram_256x64 u_check (
-    .clk        (clk),
-    .select     (data_select[0]),
-    .write      (data_write),
-    .address    (data_address),
-    .write_data (check_wdata),
-    .read_data  (check_read[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .select      (data_select[0]),
+    .write       (data_write),
+    .address     (data_address),
+    .write_data  (check_wdata),
+    .read_data   (check_read[0])
   );
 
   cce_sram_256x34 u_state (
-    .clk        (clk),
-    .select     (state_select[0]),
-    .write      (state_write),
-    .address    (state_address),
-    .write_data (state_wdata),
-    .read_data  (state_read[0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .select      (state_select[0]),
+    .write       (state_write),
+    .address     (state_address),
+    .write_data  (state_wdata),
+    .read_data   (state_read[0])
   );
 
   // upper half of the lines with two banks
   if (ROWS == 2) begin : g_upper
     cce_sram_256x256 u_data2 (
-      .clk        (clk),
-      .select     (data_select[1]),
-      .write      (data_write),
-      .address    (data_address),
-      .write_data (data_wdata[255:0]),
-      .read_data  (data_low_read[1])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .select      (data_select[1]),
+      .write       (data_write),
+      .address     (data_address),
+      .write_data  (data_wdata[255:0]),
+      .read_data   (data_low_read[1])
     );
 
     cce_sram_256x256 u_data3 (
-      .clk        (clk),
-      .select     (data_select[1]),
-      .write      (data_write),
-      .address    (data_address),
-      .write_data (data_wdata[511:256]),
-      .read_data  (data_high_read[1])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .select      (data_select[1]),
+      .write       (data_write),
+      .address     (data_address),
+      .write_data  (data_wdata[511:256]),
+      .read_data   (data_high_read[1])
     );
 
     cce_sram_256x64 u_check (
-      .clk        (clk),
-      .select     (data_select[1]),
-      .write      (data_write),
-      .address    (data_address),
-      .write_data (check_wdata),
-      .read_data  (check_read[1])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .select      (data_select[1]),
+      .write       (data_write),
+      .address     (data_address),
+      .write_data  (check_wdata),
+      .read_data   (check_read[1])
     );
 
     cce_sram_256x34 u_state (
-      .clk        (clk),
-      .select     (state_select[1]),
-      .write      (state_write),
-      .address    (state_address),
-      .write_data (state_wdata),
-      .read_data  (state_read[1])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .select      (state_select[1]),
+      .write       (state_write),
+      .address     (state_address),
+      .write_data  (state_wdata),
+      .read_data   (state_read[1])
     );
   end
 

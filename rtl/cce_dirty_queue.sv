@@ -1,6 +1,7 @@
 module cce_dirty_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   output logic [19:0] next_sequence,
   input  logic        push_valid,
@@ -110,6 +111,7 @@ module cce_dirty_queue (
 
   cce_sram_128x64 u_ring0 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .write         (ring_write & ~write_pointer[7]),
     .write_address (write_pointer[6:0]),
     .write_data    (gather_word),
@@ -120,6 +122,7 @@ module cce_dirty_queue (
 
   cce_sram_128x64 u_ring1 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .write         (ring_write & write_pointer[7]),
     .write_address (write_pointer[6:0]),
     .write_data    (gather_word),

@@ -1,6 +1,7 @@
 module cce_log (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         write_valid,
   input  logic [7:0]   write_address,
@@ -44,58 +45,64 @@ module cce_log (
 
   // record bits 511:0
   cce_sram_256x128 u_data0 (
-    .clk        (clk),
-    .select     (data_select),
-    .write      (write_valid),
-    .address    (address),
-    .write_data (write_data[127:0]),
-    .read_data  (read_data[127:0])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .select      (data_select),
+    .write       (write_valid),
+    .address     (address),
+    .write_data  (write_data[127:0]),
+    .read_data   (read_data[127:0])
   );
 
   cce_sram_256x128 u_data1 (
-    .clk        (clk),
-    .select     (data_select),
-    .write      (write_valid),
-    .address    (address),
-    .write_data (write_data[255:128]),
-    .read_data  (read_data[255:128])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .select      (data_select),
+    .write       (write_valid),
+    .address     (address),
+    .write_data  (write_data[255:128]),
+    .read_data   (read_data[255:128])
   );
 
   cce_sram_256x128 u_data2 (
-    .clk        (clk),
-    .select     (data_select),
-    .write      (write_valid),
-    .address    (address),
-    .write_data (write_data[383:256]),
-    .read_data  (read_data[383:256])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .select      (data_select),
+    .write       (write_valid),
+    .address     (address),
+    .write_data  (write_data[383:256]),
+    .read_data   (read_data[383:256])
   );
 
   cce_sram_256x128 u_data3 (
-    .clk        (clk),
-    .select     (data_select),
-    .write      (write_valid),
-    .address    (address),
-    .write_data (write_data[511:384]),
-    .read_data  (read_data[511:384])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .select      (data_select),
+    .write       (write_valid),
+    .address     (address),
+    .write_data  (write_data[511:384]),
+    .read_data   (read_data[511:384])
   );
 
   // header, of which the retire walk reads only the low word
   cce_sram_256x64 u_header0 (
-    .clk        (clk),
-    .select     (header_select),
-    .write      (write_valid),
-    .address    (address),
-    .write_data (write_data[575:512]),
-    .read_data  (read_data[575:512])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .select      (header_select),
+    .write       (write_valid),
+    .address     (address),
+    .write_data  (write_data[575:512]),
+    .read_data   (read_data[575:512])
   );
 
   cce_sram_256x64 u_header1 (
-    .clk        (clk),
-    .select     (data_select),
-    .write      (write_valid),
-    .address    (address),
-    .write_data (write_data[639:576]),
-    .read_data  (read_data[639:576])
+    .clk         (clk),
+    .test_enable (test_enable),
+    .select      (data_select),
+    .write       (write_valid),
+    .address     (address),
+    .write_data  (write_data[639:576]),
+    .read_data   (read_data[639:576])
   );
 
 endmodule

@@ -1,6 +1,7 @@
 module cce_release_gate (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        sweep_done,
 
   input  logic        desc_in_valid,
@@ -317,6 +318,7 @@ module cce_release_gate (
 
   cce_sram_128x64 u_queue0 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .write         (write & ~write_pointer[7]),
     .write_address (write_pointer[6:0]),
     .write_data    (write_data),
@@ -327,6 +329,7 @@ module cce_release_gate (
 
   cce_sram_128x64 u_queue1 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .write         (write & write_pointer[7]),
     .write_address (write_pointer[6:0]),
     .write_data    (write_data),

@@ -1,5 +1,6 @@
 module cce_sram_256x34 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         select,
   input  logic         write,
   input  logic [7:0]   address,
@@ -7,8 +8,17 @@ module cce_sram_256x34 (
   output logic [33:0] read_data
 );
 
+  logic macro_clk;
+
+  cce_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (select),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x34 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (select),
     .we_in   (write),
     .addr_in (address),

@@ -298,6 +298,7 @@ module maglic_cce #(
   cce_dirty_queue u_dirty_queue (
     .clk           (core_clock),
     .rst_n         (core_reset_n),
+    .test_enable   (scan_en),
     .next_sequence (next_sequence),
     .push_valid    (push_valid),
     .push_line     (push_line),
@@ -368,6 +369,7 @@ module maglic_cce #(
   cce_log u_log (
     .clk             (core_clock),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .write_valid     (log_write),
     .write_address   (log_address),
     .write_data      (log_data),
@@ -506,6 +508,7 @@ module maglic_cce #(
   cce_release_gate u_release_gate (
     .clk                 (core_clock),
     .rst_n               (core_reset_n),
+    .test_enable         (scan_en),
     .sweep_done          (sweep_done),
     .desc_in_valid       (desc_in_valid),
     .desc_in_ready       (desc_in_ready),
