@@ -1,6 +1,7 @@
 module cce_link_tx (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         test_enable,
   input  logic         flit_valid,
   output logic         flit_ready,
   input  logic [255:0] flit_data,
@@ -159,10 +160,28 @@ module cce_link_tx (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (flit_taken) begin
-      flit_store[write_pointer[3:0]] <= flit_data;
+  // flit store, one gated clock per entry
+  // the entry at the write pointer loads whenever the FIFO has room, taken or not, because flit_valid comes
+  // through the packer's drain logic and is too late for the gate. an entry loaded without a take lies beyond
+  // the commit pointer, so it is never published before a taken flit overwrites it.
+  logic [15:0] flit_entry_clk;
+
+  for (genvar i = 0; i < 16; i++) begin : g_flit_gate
+    cce_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (flit_ready && write_pointer[3:0] == 4'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (flit_entry_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_flit_entry
+    always_ff @(posedge flit_entry_clk[i]) begin
+      flit_store[i] <= flit_data;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
     if (flit_taken && flit_last) begin
       frame_store[commit_pointer[3:0]] <= flit_frame;
     end
@@ -248,10 +267,18 @@ module cce_link_tx (
     end
   end
 
-  always_ff @(posedge tx_clk) begin
-    if (advance) begin
-      tx_data <= flit_store[read_pointer[3:0]];
-    end
+  // output data
+  logic tx_data_clk;
+
+  cce_clock_gate u_tx_data_gate (
+    .clk         (tx_clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clk   (tx_data_clk)
+  );
+
+  always_ff @(posedge tx_data_clk) begin
+    tx_data <= flit_store[read_pointer[3:0]];
   end
 
 endmodule

@@ -488,20 +488,21 @@ module maglic_cce #(
   );
 
   cce_link_tx u_link_tx (
-    .core_clk   (core_clock),
-    .core_rst_n (core_reset_n),
-    .flit_valid (flit_valid),
-    .flit_ready (flit_ready),
-    .flit_data  (flit_data),
-    .flit_last  (flit_last),
-    .flit_frame (flit_frame),
-    .flit_abort (flit_abort),
-    .flushing   (tx_flushing),
-    .flush_done (tx_flush_done),
-    .tx_clk     (link_tx_clock),
-    .tx_rst_n   (link_tx_reset_n),
-    .tx_valid   (link_tx_valid),
-    .tx_data    (link_tx_data)
+    .core_clk    (core_clock),
+    .core_rst_n  (core_reset_n),
+    .test_enable (scan_en),
+    .flit_valid  (flit_valid),
+    .flit_ready  (flit_ready),
+    .flit_data   (flit_data),
+    .flit_last   (flit_last),
+    .flit_frame  (flit_frame),
+    .flit_abort  (flit_abort),
+    .flushing    (tx_flushing),
+    .flush_done  (tx_flush_done),
+    .tx_clk      (link_tx_clock),
+    .tx_rst_n    (link_tx_reset_n),
+    .tx_valid    (link_tx_valid),
+    .tx_data     (link_tx_data)
   );
 
   // descriptors
