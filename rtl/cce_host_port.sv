@@ -205,17 +205,40 @@ module cce_host_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < WAITING; i++) begin
-      if (response_push && waiting_write_slot[i]) begin
-        waiting_data[i] <= bank_rsp_rdata;
-        waiting_error[i] <= bank_rsp_error;
-      end
+  // response ring entries
+  logic [WAITING-1:0] waiting_clk;
+
+  for (genvar i = 0; i < WAITING; i++) begin : g_waiting_gate
+    cce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (response_push & waiting_write_slot[i]),
+      .test_enable (test_enable),
+      .gated_clk   (waiting_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < WAITING; i++) begin : g_waiting_entry
+    always_ff @(posedge waiting_clk[i]) begin
+      waiting_data[i] <= bank_rsp_rdata;
+      waiting_error[i] <= bank_rsp_error;
     end
-    for (int k = 0; k < 2; k++) begin
-      if (output_load && output_fill == k[0]) begin
-        output_data[k] <= waiting_head_data;
-      end
+  end
+
+  // output data registers
+  logic [1:0] output_clk;
+
+  for (genvar k = 0; k < 2; k++) begin : g_output_gate
+    cce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (output_load & (output_fill == k[0])),
+      .test_enable (test_enable),
+      .gated_clk   (output_clk[k])
+    );
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_output_entry
+    always_ff @(posedge output_clk[k]) begin
+      output_data[k] <= waiting_head_data;
     end
   end
 
