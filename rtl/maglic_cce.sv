@@ -298,6 +298,7 @@ module maglic_cce #(
   cce_dirty_queue u_dirty_queue (
     .clk           (core_clock),
     .rst_n         (core_reset_n),
+    .test_enable   (scan_en),
     .next_sequence (next_sequence),
     .push_valid    (push_valid),
     .push_line     (push_line),
@@ -368,6 +369,7 @@ module maglic_cce #(
   cce_log u_log (
     .clk             (core_clock),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .write_valid     (log_write),
     .write_address   (log_address),
     .write_data      (log_data),
@@ -486,26 +488,28 @@ module maglic_cce #(
   );
 
   cce_link_tx u_link_tx (
-    .core_clk   (core_clock),
-    .core_rst_n (core_reset_n),
-    .flit_valid (flit_valid),
-    .flit_ready (flit_ready),
-    .flit_data  (flit_data),
-    .flit_last  (flit_last),
-    .flit_frame (flit_frame),
-    .flit_abort (flit_abort),
-    .flushing   (tx_flushing),
-    .flush_done (tx_flush_done),
-    .tx_clk     (link_tx_clock),
-    .tx_rst_n   (link_tx_reset_n),
-    .tx_valid   (link_tx_valid),
-    .tx_data    (link_tx_data)
+    .core_clk    (core_clock),
+    .core_rst_n  (core_reset_n),
+    .test_enable (scan_en),
+    .flit_valid  (flit_valid),
+    .flit_ready  (flit_ready),
+    .flit_data   (flit_data),
+    .flit_last   (flit_last),
+    .flit_frame  (flit_frame),
+    .flit_abort  (flit_abort),
+    .flushing    (tx_flushing),
+    .flush_done  (tx_flush_done),
+    .tx_clk      (link_tx_clock),
+    .tx_rst_n    (link_tx_reset_n),
+    .tx_valid    (link_tx_valid),
+    .tx_data     (link_tx_data)
   );
 
   // descriptors
   cce_release_gate u_release_gate (
     .clk                 (core_clock),
     .rst_n               (core_reset_n),
+    .test_enable         (scan_en),
     .sweep_done          (sweep_done),
     .desc_in_valid       (desc_in_valid),
     .desc_in_ready       (desc_in_ready),
