@@ -1,5 +1,6 @@
 module cce_crc32 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         first,
   input  logic         last,
@@ -62,11 +63,18 @@ module cce_crc32 (
   logic [31:0] tail_step;
 
   // data term of each chunk, one cycle ahead of the state
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      for (int i = 0; i < 32; i++) begin
-        data_term[i] <= last ? ^(data & TAIL_DATA[i]) : ^(data & FULL_DATA[i]);
-      end
+  logic term_clk;
+
+  cce_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    for (int i = 0; i < 32; i++) begin
+      data_term[i] <= last ? ^(data & TAIL_DATA[i]) : ^(data & FULL_DATA[i]);
     end
   end
 
@@ -85,10 +93,19 @@ module cce_crc32 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_valid && step_first) begin
+  logic state_clk;
+
+  cce_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (step_valid),
+    .test_enable (test_enable),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (step_first) begin
       state <= START ^ data_term;
-    end else if (step_valid) begin
+    end else begin
       state <= (step_last ? tail_step : full_step) ^ data_term;
     end
   end

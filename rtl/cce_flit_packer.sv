@@ -1,6 +1,7 @@
 module cce_flit_packer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         rewind,
   input  logic         flushing,
@@ -45,10 +46,17 @@ module cce_flit_packer (
   // log reads, one record ahead
   assign send_valid = send_available && !next_valid && !send_data_valid && !stop;
 
-  always_ff @(posedge clk) begin
-    if (send_data_valid) begin
-      next <= read_data;
-    end
+  logic next_clk;
+
+  cce_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (send_data_valid),
+    .test_enable (test_enable),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next <= read_data;
   end
 
   // no further record in the streamer, the crc or the log, and none queued
@@ -108,10 +116,22 @@ module cce_flit_packer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((flit_taken && !idle_pending && phase == 3'd2 && next_valid) || (!held_valid && next_valid)) begin
-      held <= next;
-    end
+  // the second record joins the frame when the third flit is taken, and a take there needs only held_valid,
+  // so the gate's enable is written without flit_valid, whose drain term comes late
+  logic held_load;
+  logic held_clk;
+
+  assign held_load = next_valid & ((held_valid & !idle_pending & phase == 3'd2 & !stop & flit_ready) | !held_valid);
+
+  cce_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held <= next;
   end
 
 endmodule

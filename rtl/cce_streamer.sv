@@ -1,6 +1,7 @@
 module cce_streamer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         stream_enable,
   input  logic [7:0]   epoch,
 
@@ -133,10 +134,19 @@ module cce_streamer (
 
   assign record_done = record_valid && chunk == 3'd4;
 
-  always_ff @(posedge clk) begin
+  logic record_clk;
+
+  cce_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (stream_rsp_valid | record_valid),
+    .test_enable (test_enable),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (stream_rsp_valid) begin
       record <= {32'd0, 1'b0, 43'd0, stream_rsp_error[1], first_record, epoch, stream_rsp_version, pending_line[pending_head], stream_rsp_sequence, stream_rsp_data};
-    end else if (record_valid) begin
+    end else begin
       record <= {record[127:0], record[639:128]};
     end
   end
@@ -155,19 +165,27 @@ module cce_streamer (
   end
 
   cce_crc32 u_crc32 (
-    .clk    (clk),
-    .enable (record_valid),
-    .first  (chunk == 3'd0),
-    .last   (chunk == 3'd4),
-    .data   (record[127:0]),
-    .crc    (crc)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (record_valid),
+    .first       (chunk == 3'd0),
+    .last        (chunk == 3'd4),
+    .data        (record[127:0]),
+    .crc         (crc)
   );
 
   // log write, two cycles after the last chunk
-  always_ff @(posedge clk) begin
-    if (record_done) begin
-      finished <= {record[95:0], record[639:128]};
-    end
+  logic finished_clk;
+
+  cce_clock_gate u_finished_gate (
+    .clk         (clk),
+    .enable      (record_done),
+    .test_enable (test_enable),
+    .gated_clk   (finished_clk)
+  );
+
+  always_ff @(posedge finished_clk) begin
+    finished <= {record[95:0], record[639:128]};
   end
 
   always_ff @(posedge clk) begin

@@ -330,6 +330,7 @@ module maglic_cce #(
   cce_streamer u_streamer (
     .clk                 (core_clock),
     .rst_n               (core_reset_n),
+    .test_enable         (scan_en),
     .stream_enable       (stream_enable),
     .epoch               (epoch),
     .pop_valid           (pop_valid),
@@ -471,6 +472,7 @@ module maglic_cce #(
   cce_flit_packer u_flit_packer (
     .clk             (core_clock),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .rewind          (rewind),
     .flushing        (tx_flushing),
     .send_available  (send_available),
