@@ -1,6 +1,7 @@
 module cce_link_rx (
   input  logic         rx_clk,
   input  logic         rx_rst_n,
+  input  logic         test_enable,
   input  logic         link_rx_valid,
   input  logic [255:0] link_rx_data,
 
@@ -96,9 +97,21 @@ module cce_link_rx (
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    if (fifo_write) begin
-      fifo_word[write_pointer[INDEX_BITS-1:0]] <= {generation, rx_data_q};
+  // FIFO words, one gated clock per word
+  logic [DEPTH-1:0] word_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word_gate
+    cce_clock_gate u_gate (
+      .clk         (rx_clk),
+      .enable      (fifo_write && write_pointer[INDEX_BITS-1:0] == INDEX_BITS'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    always_ff @(posedge word_clk[i]) begin
+      fifo_word[i] <= {generation, rx_data_q};
     end
   end
 
@@ -171,10 +184,17 @@ module cce_link_rx (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!fifo_empty) begin
-      flit_data <= head_word[95:0];
-    end
+  logic flit_data_clk;
+
+  cce_clock_gate u_flit_data_gate (
+    .clk         (core_clk),
+    .enable      (!fifo_empty),
+    .test_enable (test_enable),
+    .gated_clk   (flit_data_clk)
+  );
+
+  always_ff @(posedge flit_data_clk) begin
+    flit_data <= head_word[95:0];
   end
 
   // end of an rx reset

@@ -398,6 +398,7 @@ module maglic_cce #(
   cce_link_rx u_link_rx (
     .rx_clk        (link_rx_clock),
     .rx_rst_n      (link_rx_reset_n),
+    .test_enable   (scan_en),
     .link_rx_valid (link_rx_valid),
     .link_rx_data  (link_rx_data),
     .core_clk      (core_clock),
