@@ -240,12 +240,30 @@ module cce_release_gate (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LOOKUPS; i++) begin
-      if (lookup_push && i == int'(lookup_count) - int'(lookup_pop)) begin
+  // the first free entry takes the head arrival in every cycle, which is harmless without a push, so that the
+  // late lookup grant stays out of the gates' enables
+  logic [LOOKUPS-1:0] lookup_free;
+  logic [LOOKUPS-1:0] lookup_clk;
+
+  for (genvar i = 0; i < LOOKUPS; i++) begin : g_lookup_gate
+    assign lookup_free[i] = i == int'(lookup_count) - int'(lookup_pop);
+
+    cce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lookup_free[i] | (lookup_pop & (i < LOOKUPS - 1))),
+      .test_enable (test_enable),
+      .gated_clk   (lookup_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < LOOKUPS; i++) begin : g_lookup_entry
+    if (i < LOOKUPS - 1) begin : g_shift
+      always_ff @(posedge lookup_clk[i]) begin
+        lookup_data[i] <= lookup_free[i] ? arrival_data[0] : lookup_data[i + 1];
+      end
+    end else begin : g_last
+      always_ff @(posedge lookup_clk[i]) begin
         lookup_data[i] <= arrival_data[0];
-      end else if (lookup_pop && i < LOOKUPS - 1) begin
-        lookup_data[i] <= lookup_data[i + 1];
       end
     end
   end
