@@ -1,6 +1,7 @@
 module cce_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        access_valid,
   input  logic        access_write,
@@ -93,7 +94,8 @@ module cce_regs (
   end
 
   // counters
-  // a write clears a counter, and an event in the same cycle is counted after the clear.
+  // a write clears a counter, and an event in the same cycle is counted after the clear. each counter's gate
+  // opens on its events, its clearing write and the reset.
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
   logic [15:0] ack_drop_count;
@@ -106,7 +108,16 @@ module cce_regs (
   assign corrected_events = {1'b0, host_corrected} + {1'b0, stream_corrected};
   assign uncorrectable_events = {1'b0, host_uncorrectable} + {1'b0, stream_uncorrectable};
 
-  always_ff @(posedge clk) begin
+  logic corrected_clk;
+
+  cce_clock_gate u_corrected_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write && access_address == ADDRESS_CORRECTED) || corrected_events != 2'd0),
+    .test_enable (test_enable),
+    .gated_clk   (corrected_clk)
+  );
+
+  always_ff @(posedge corrected_clk) begin
     if (!rst_n) begin
       corrected_count <= '0;
     end else if (write && access_address == ADDRESS_CORRECTED) begin
@@ -116,7 +127,16 @@ module cce_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic uncorrectable_clk;
+
+  cce_clock_gate u_uncorrectable_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write && access_address == ADDRESS_UNCORRECTABLE) || uncorrectable_events != 2'd0),
+    .test_enable (test_enable),
+    .gated_clk   (uncorrectable_clk)
+  );
+
+  always_ff @(posedge uncorrectable_clk) begin
     if (!rst_n) begin
       uncorrectable_count <= '0;
     end else if (write && access_address == ADDRESS_UNCORRECTABLE) begin
@@ -126,7 +146,16 @@ module cce_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic ack_drop_clk;
+
+  cce_clock_gate u_ack_drop_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write && access_address == ADDRESS_ACK_DROPS) || ack_drop),
+    .test_enable (test_enable),
+    .gated_clk   (ack_drop_clk)
+  );
+
+  always_ff @(posedge ack_drop_clk) begin
     if (!rst_n) begin
       ack_drop_count <= '0;
     end else if (write && access_address == ADDRESS_ACK_DROPS) begin
@@ -136,7 +165,16 @@ module cce_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic nak_clk;
+
+  cce_clock_gate u_nak_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write && access_address == ADDRESS_NAKS) || nak_taken),
+    .test_enable (test_enable),
+    .gated_clk   (nak_clk)
+  );
+
+  always_ff @(posedge nak_clk) begin
     if (!rst_n) begin
       nak_count <= '0;
     end else if (write && access_address == ADDRESS_NAKS) begin
@@ -146,7 +184,16 @@ module cce_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic timeout_clk;
+
+  cce_clock_gate u_timeout_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write && access_address == ADDRESS_TIMEOUTS) || timeout),
+    .test_enable (test_enable),
+    .gated_clk   (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk) begin
     if (!rst_n) begin
       timeout_count <= '0;
     end else if (write && access_address == ADDRESS_TIMEOUTS) begin
@@ -156,12 +203,21 @@ module cce_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic record_clk;
+
+  cce_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (write && access_address == ADDRESS_RECORDS) || record_built),
+    .test_enable (test_enable),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (!rst_n) begin
       record_count <= '0;
     end else if (write && access_address == ADDRESS_RECORDS) begin
       record_count <= {15'd0, record_built};
-    end else if (record_built) begin
+    end else begin
       record_count <= record_count + 16'd1;
     end
   end
@@ -213,14 +269,27 @@ module cce_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_done <= 1'b0;
+    end else begin
+      access_done <= access_valid;
+    end
+  end
+
+  logic response_clk;
+
+  cce_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (access_valid || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
       access_read_data <= '0;
       access_error <= 1'b0;
     end else begin
-      access_done <= access_valid;
-      if (access_valid) begin
-        access_read_data <= read_data;
-        access_error <= unmapped;
-      end
+      access_read_data <= read_data;
+      access_error <= unmapped;
     end
   end
 

@@ -1,6 +1,7 @@
 module cce_ring (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        test_enable,
   input  logic        ring_in_valid,
   output logic        ring_in_ready,
   input  logic [31:0] ring_in_data,
@@ -127,27 +128,53 @@ module cce_ring (
   end
 
   // packet words
-  always_ff @(posedge ring_clk) begin
-    if (in_transfer && state == TAKE_HEADER) begin
-      header <= ring_in_data;
-    end
-    if (in_transfer && state == TAKE_DATA) begin
-      data <= ring_in_data;
-    end
-    if (finish) begin
-      data <= response_word;
-    end
+  logic take_header;
+  logic take_data;
+  logic send_data;
+  logic header_clk;
+  logic data_clk;
+  logic out_data_clk;
+
+  assign take_header = in_transfer && state == TAKE_HEADER;
+  assign take_data = in_transfer && state == TAKE_DATA;
+  assign send_data = out_transfer && state == SEND_HEADER;
+
+  cce_clock_gate u_header_gate (
+    .clk         (ring_clk),
+    .enable      (take_header),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= ring_in_data;
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (in_transfer && state == TAKE_DATA) begin
-      ring_out_data <= header;
-    end
-    if (finish) begin
-      ring_out_data <= {KIND_RESPONSE, NODE, header[23:16], response_flag, 15'd0};
-    end
-    if (out_transfer && state == SEND_HEADER) begin
+  cce_clock_gate u_data_gate (
+    .clk         (ring_clk),
+    .enable      (take_data || finish),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data <= finish ? response_word : ring_in_data;
+  end
+
+  cce_clock_gate u_out_data_gate (
+    .clk         (ring_clk),
+    .enable      (take_data || finish || send_data),
+    .test_enable (test_enable),
+    .gated_clk   (out_data_clk)
+  );
+
+  always_ff @(posedge out_data_clk) begin
+    if (send_data) begin
       ring_out_data <= data;
+    end else if (finish) begin
+      ring_out_data <= {KIND_RESPONSE, NODE, header[23:16], response_flag, 15'd0};
+    end else begin
+      ring_out_data <= header;
     end
   end
 
@@ -205,12 +232,22 @@ module cce_ring (
 
   // the request's header and data are held in the ring domain until the acknowledge returns,
   // so they are taken here once, when the synchronized request rises.
-  always_ff @(posedge core_clk) begin
+  // the gate also opens in reset, so that the access registers take their reset value
+  logic access_clk;
+
+  cce_clock_gate u_access_gate (
+    .clk         (core_clk),
+    .enable      (start || !core_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (!core_rst_n) begin
       access_write <= 1'b0;
       access_address <= '0;
       access_write_data <= '0;
-    end else if (start) begin
+    end else begin
       access_write <= header[31:30] == KIND_WRITE;
       access_address <= header[23:16];
       access_write_data <= data;
@@ -219,11 +256,18 @@ module cce_ring (
 
   // the response is held for the ring domain, which reads it only after the acknowledge is seen.
   // it has no reset, so that a core reset cannot change it while the ring domain takes it.
-  always_ff @(posedge core_clk) begin
-    if (busy && access_done) begin
-      response_data <= access_read_data;
-      response_error <= access_error;
-    end
+  logic response_clk;
+
+  cce_clock_gate u_response_gate (
+    .clk         (core_clk),
+    .enable      (busy && access_done),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_data <= access_read_data;
+    response_error <= access_error;
   end
 
 endmodule

@@ -547,6 +547,7 @@ module maglic_cce #(
   cce_ring u_ring (
     .ring_clk          (ring_clock),
     .ring_rst_n        (ring_reset_n),
+    .test_enable       (scan_en),
     .ring_in_valid     (ring_in_valid),
     .ring_in_ready     (ring_in_ready),
     .ring_in_data      (ring_in_data),
@@ -567,6 +568,7 @@ module maglic_cce #(
   cce_regs u_regs (
     .clk                  (core_clock),
     .rst_n                (core_reset_n),
+    .test_enable          (scan_en),
     .access_valid         (access_valid),
     .access_write         (access_write),
     .access_address       (access_address),
