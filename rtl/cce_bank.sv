@@ -541,12 +541,21 @@ module cce_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (m_writes & m_target[e]) begin
-        entry_index[e] <= m_index;
-        entry_state[e] <= merged_state;
-      end
+  logic [ENTRIES-1:0] entry_clk;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_gate
+    cce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (m_writes & m_target[e]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[e])
+    );
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    always_ff @(posedge entry_clk[e]) begin
+      entry_index[e] <= m_index;
+      entry_state[e] <= merged_state;
     end
   end
 
@@ -576,20 +585,47 @@ module cce_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (m_read) begin
-      for (int r = 0; r < ROWS; r++) begin
-        if (m_data_row[r]) begin
-          c_data <= {data_high_read[r], data_low_read[r]};
-          c_check <= check_read[r];
-        end
+  // read data of the row read in R
+  logic [511:0] row_data;
+  logic [63:0]  row_check;
+
+  always_comb begin
+    row_data = '0;
+    row_check = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (m_data_row[r]) begin
+        row_data = row_data | {data_high_read[r], data_low_read[r]};
+        row_check = row_check | check_read[r];
       end
     end
-    if (m_stream | m_lookup) begin
-      c_version <= source_state[VERSION_LSB +: 12];
-      c_sequence <= source_state[SEQUENCE_LSB +: 20];
-      c_wait <= source_state[DIRTY_BIT] | source_state[IN_FLIGHT_BIT];
-    end
+  end
+
+  logic c_data_clk;
+  logic c_state_clk;
+
+  cce_clock_gate u_c_data_gate (
+    .clk         (clk),
+    .enable      (m_read),
+    .test_enable (test_enable),
+    .gated_clk   (c_data_clk)
+  );
+
+  always_ff @(posedge c_data_clk) begin
+    c_data <= row_data;
+    c_check <= row_check;
+  end
+
+  cce_clock_gate u_c_state_gate (
+    .clk         (clk),
+    .enable      (m_stream | m_lookup),
+    .test_enable (test_enable),
+    .gated_clk   (c_state_clk)
+  );
+
+  always_ff @(posedge c_state_clk) begin
+    c_version <= source_state[VERSION_LSB +: 12];
+    c_sequence <= source_state[SEQUENCE_LSB +: 20];
+    c_wait <= source_state[DIRTY_BIT] | source_state[IN_FLIGHT_BIT];
   end
 
   // sec-ded per word
@@ -633,17 +669,33 @@ module cce_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (c_host | c_stream) begin
-      response_data <= corrected_data;
-      response_single <= word_single;
-      response_double <= word_double;
-    end
-    if (c_stream | c_lookup) begin
-      response_version <= c_version;
-      response_sequence <= c_sequence;
-      response_wait <= c_wait;
-    end
+  logic response_data_clk;
+  logic response_state_clk;
+
+  cce_clock_gate u_response_data_gate (
+    .clk         (clk),
+    .enable      (c_host | c_stream),
+    .test_enable (test_enable),
+    .gated_clk   (response_data_clk)
+  );
+
+  always_ff @(posedge response_data_clk) begin
+    response_data <= corrected_data;
+    response_single <= word_single;
+    response_double <= word_double;
+  end
+
+  cce_clock_gate u_response_state_gate (
+    .clk         (clk),
+    .enable      (c_stream | c_lookup),
+    .test_enable (test_enable),
+    .gated_clk   (response_state_clk)
+  );
+
+  always_ff @(posedge response_state_clk) begin
+    response_version <= c_version;
+    response_sequence <= c_sequence;
+    response_wait <= c_wait;
   end
 
   // the flags of the eight words are joined after the register to keep the check in one cycle
