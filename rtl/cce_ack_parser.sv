@@ -1,6 +1,7 @@
 module cce_ack_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        flit_valid,
   input  logic [95:0] flit_data,
@@ -70,18 +71,31 @@ module cce_ack_parser (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
+    end else begin
+      check_valid <= flit_valid;
+    end
+  end
+
+  logic check_clk;
+
+  cce_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (flit_valid || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    if (!rst_n) begin
       header_good <= 1'b0;
       check_nak <= 1'b0;
       check_sequence <= '0;
       check_acknowledged <= '0;
     end else begin
-      check_valid <= flit_valid;
-      if (flit_valid) begin
-        header_good <= crc == flit_data[95:64] && (flit_data[3:0] == KIND_ACK || flit_data[3:0] == KIND_NAK) && flit_data[15:8] == epoch;
-        check_nak <= flit_data[3:0] == KIND_NAK;
-        check_sequence <= flit_data[35:16];
-        check_acknowledged <= flit_data[3:0] == KIND_NAK ? flit_data[35:16] - 20'd1 : flit_data[35:16];
-      end
+      header_good <= crc == flit_data[95:64] && (flit_data[3:0] == KIND_ACK || flit_data[3:0] == KIND_NAK) && flit_data[15:8] == epoch;
+      check_nak <= flit_data[3:0] == KIND_NAK;
+      check_sequence <= flit_data[35:16];
+      check_acknowledged <= flit_data[3:0] == KIND_NAK ? flit_data[35:16] - 20'd1 : flit_data[35:16];
     end
   end
 
@@ -113,21 +127,34 @@ module cce_ack_parser (
     if (!rst_n) begin
       ack_valid <= 1'b0;
       drop <= 1'b0;
-      ack_nak <= 1'b0;
-      ack_sequence <= '0;
       taken_earlier <= 1'b0;
       taken_acknowledged <= '0;
     end else begin
       ack_valid <= take;
       drop <= check_valid && !take;
       taken_earlier <= ack_valid;
-      if (check_valid) begin
-        ack_nak <= check_nak;
-        ack_sequence <= check_sequence;
-      end
       if (take) begin
         taken_acknowledged <= check_acknowledged;
       end
+    end
+  end
+
+  logic ack_clk;
+
+  cce_clock_gate u_ack_gate (
+    .clk         (clk),
+    .enable      (check_valid || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (ack_clk)
+  );
+
+  always_ff @(posedge ack_clk) begin
+    if (!rst_n) begin
+      ack_nak <= 1'b0;
+      ack_sequence <= '0;
+    end else begin
+      ack_nak <= check_nak;
+      ack_sequence <= check_sequence;
     end
   end
 

@@ -1,6 +1,7 @@
 module cce_commit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   output logic [7:0]  epoch,
 
@@ -65,14 +66,23 @@ module cce_commit (
   // acknowledged sequence
   assign nak_taken = ack_valid && ack_nak;
 
-  always_ff @(posedge clk) begin
+  logic acked_clk;
+
+  cce_clock_gate u_acked_gate (
+    .clk         (clk),
+    .enable      (ack_valid || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (acked_clk)
+  );
+
+  always_ff @(posedge acked_clk) begin
     if (!rst_n) begin
       acked_sequence <= 20'hFFFFF;
       first_unacked <= 20'd0;
-    end else if (nak_taken) begin
+    end else if (ack_nak) begin
       acked_sequence <= ack_sequence - 20'd1;
       first_unacked <= ack_sequence;
-    end else if (ack_valid) begin
+    end else begin
       acked_sequence <= ack_sequence;
       first_unacked <= ack_sequence + 20'd1;
     end
@@ -142,10 +152,19 @@ module cce_commit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic written_clk;
+
+  cce_clock_gate u_written_gate (
+    .clk         (clk),
+    .enable      (record_written || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
     if (!rst_n) begin
       written_sequence <= 20'd0;
-    end else if (record_written) begin
+    end else begin
       written_sequence <= written_sequence + 20'd1;
     end
   end
@@ -185,11 +204,18 @@ module cce_commit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_in_flight) begin
-      retire_line <= walk_line;
-      retire_version <= walk_version;
-    end
+  logic retire_clk;
+
+  cce_clock_gate u_retire_gate (
+    .clk         (clk),
+    .enable      (walk_in_flight),
+    .test_enable (test_enable),
+    .gated_clk   (retire_clk)
+  );
+
+  always_ff @(posedge retire_clk) begin
+    retire_line <= walk_line;
+    retire_version <= walk_version;
   end
 
 endmodule

@@ -16,10 +16,19 @@ module cce_dirty_queue (
   localparam int SLOTS = 6;
 
   // sequence numbers
-  always_ff @(posedge clk) begin
+  logic sequence_clk;
+
+  cce_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (push_valid || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (!rst_n) begin
       next_sequence <= 20'd0;
-    end else if (push_valid) begin
+    end else begin
       next_sequence <= next_sequence + 20'd1;
     end
   end

@@ -411,6 +411,7 @@ module maglic_cce #(
   cce_ack_parser u_ack_parser (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .test_enable        (scan_en),
     .flit_valid         (rx_flit_valid),
     .flit_data          (rx_flit_data),
     .epoch              (epoch),
@@ -434,6 +435,7 @@ module maglic_cce #(
   cce_commit u_commit (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .test_enable        (scan_en),
     .epoch              (epoch),
     .ack_valid          (ack_valid),
     .ack_nak            (ack_nak),
