@@ -100,11 +100,11 @@ module cce_bank #(
   assign host_clean = host_write & (advanced ? next_clean : stay_clean);
 
   // write-back buffer
-  logic [ENTRIES-1:0]    entry_valid;
-  logic [INDEX_BITS-1:0] entry_index [ENTRIES];
-  logic [33:0]           entry_state [ENTRIES];
-  logic [3:0]            occupancy;
-  logic                  nearly_full;
+  logic [ENTRIES-1:0]                 entry_valid;
+  logic [ENTRIES-1:0][INDEX_BITS-1:0] entry_index;
+  logic [ENTRIES-1:0][33:0]           entry_state;
+  logic [3:0]                         occupancy;
+  logic                               nearly_full;
 
   // stage M registers
   logic                  m_valid;

@@ -47,21 +47,21 @@ module cce_host_port (
   // host_rsp_ready moves only the output select and the counts
   localparam int WAITING = RESPONSES - 2;
 
-  logic [511:0]       waiting_data [WAITING];
-  logic [1:0]         waiting_error [WAITING];
-  logic [WAITING-1:0] waiting_write_slot;
-  logic [WAITING-1:0] waiting_read_slot;
-  logic [1:0]         waiting_count;
-  logic [511:0]       waiting_head_data;
-  logic [1:0]         waiting_head_error;
-  logic [511:0]       output_data [2];
-  logic [1:0]         output_error [2];
-  logic [1:0]         output_valid;
-  logic               output_read;
-  logic               output_fill;
-  logic               output_load;
-  logic               response_push;
-  logic               response_pop;
+  logic [WAITING-1:0][511:0] waiting_data;
+  logic [WAITING-1:0][1:0]   waiting_error;
+  logic [WAITING-1:0]        waiting_write_slot;
+  logic [WAITING-1:0]        waiting_read_slot;
+  logic [1:0]                waiting_count;
+  logic [511:0]              waiting_head_data;
+  logic [1:0]                waiting_head_error;
+  logic [1:0][511:0]         output_data;
+  logic [1:0]                output_error [2];
+  logic [1:0]                output_valid;
+  logic                      output_read;
+  logic                      output_fill;
+  logic                      output_load;
+  logic                      response_push;
+  logic                      response_pop;
 
   // read credits
   logic [2:0] reads_outstanding;

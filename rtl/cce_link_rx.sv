@@ -81,7 +81,7 @@ module cce_link_rx (
   logic [POINTER_BITS-1:0] read_gray;
   logic                    fifo_full;
   logic                    fifo_write;
-  logic [96:0]             fifo_word [DEPTH];
+  logic [DEPTH-1:0][96:0]  fifo_word;
 
   assign fifo_full = write_gray == {~read_gray_rx[POINTER_BITS-1:POINTER_BITS-2], read_gray_rx[POINTER_BITS-3:0]};
   assign fifo_write = rx_valid_q && rx_rst_n && !core_reset_rx && !fifo_full;

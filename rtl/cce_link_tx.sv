@@ -37,7 +37,7 @@ module cce_link_tx (
   logic [4:0]   publish_gray;
   logic [4:0]   read_gray_seen;
   logic [4:0]   read_binary;
-  logic [255:0] flit_store [16];
+  logic [15:0][255:0] flit_store;
   logic [1:0]   frame_store [16];
 
   logic         stop_seen;

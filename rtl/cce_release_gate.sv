@@ -55,7 +55,7 @@ module cce_release_gate (
   logic [REQUESTS-1:0] write_hold [ARRIVALS];
 
   // lookups in flight, answered in order
-  logic [47:0] lookup_data [LOOKUPS];
+  logic [LOOKUPS-1:0][47:0] lookup_data;
   logic [2:0]  lookup_count;
   logic        lookup_push;
   logic        lookup_pop;
