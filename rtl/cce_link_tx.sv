@@ -23,22 +23,22 @@ module cce_link_tx (
   localparam logic [1:0] FRAME_ONE = 2'd2;
   localparam logic [1:0] FRAME_TWO = 2'd3;
 
-  logic [1:0]   state;
-  logic [1:0]   settle;
-  logic         request_seen;
-  logic         echo_seen;
-  logic         clear;
-  logic         flit_taken;
-  logic         full;
-  logic [4:0]   write_pointer;
-  logic [4:0]   commit_pointer;
-  logic [4:0]   publish_pointer;
-  logic [4:0]   publish_next;
-  logic [4:0]   publish_gray;
-  logic [4:0]   read_gray_seen;
-  logic [4:0]   read_binary;
+  logic [1:0]         state;
+  logic [1:0]         settle;
+  logic               request_seen;
+  logic               echo_seen;
+  logic               clear;
+  logic               flit_taken;
+  logic               full;
+  logic [4:0]         write_pointer;
+  logic [4:0]         commit_pointer;
+  logic [4:0]         publish_pointer;
+  logic [4:0]         publish_next;
+  logic [4:0]         publish_gray;
+  logic [4:0]         read_gray_seen;
+  logic [4:0]         read_binary;
   logic [15:0][255:0] flit_store;
-  logic [1:0]   frame_store [16];
+  logic [1:0]         frame_store [16];
 
   logic         stop_seen;
   logic         request;

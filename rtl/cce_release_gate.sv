@@ -56,9 +56,9 @@ module cce_release_gate (
 
   // lookups in flight, answered in order
   logic [LOOKUPS-1:0][47:0] lookup_data;
-  logic [2:0]  lookup_count;
-  logic        lookup_push;
-  logic        lookup_pop;
+  logic [2:0]               lookup_count;
+  logic                     lookup_push;
+  logic                     lookup_pop;
 
   // every descriptor held, from arrival to release
   logic [8:0] reserved;
