@@ -330,6 +330,7 @@ module maglic_cce #(
   cce_streamer u_streamer (
     .clk                 (core_clock),
     .rst_n               (core_reset_n),
+    .test_enable         (scan_en),
     .stream_enable       (stream_enable),
     .epoch               (epoch),
     .pop_valid           (pop_valid),
@@ -397,6 +398,7 @@ module maglic_cce #(
   cce_link_rx u_link_rx (
     .rx_clk        (link_rx_clock),
     .rx_rst_n      (link_rx_reset_n),
+    .test_enable   (scan_en),
     .link_rx_valid (link_rx_valid),
     .link_rx_data  (link_rx_data),
     .core_clk      (core_clock),
@@ -409,6 +411,7 @@ module maglic_cce #(
   cce_ack_parser u_ack_parser (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .test_enable        (scan_en),
     .flit_valid         (rx_flit_valid),
     .flit_data          (rx_flit_data),
     .epoch              (epoch),
@@ -432,6 +435,7 @@ module maglic_cce #(
   cce_commit u_commit (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .test_enable        (scan_en),
     .epoch              (epoch),
     .ack_valid          (ack_valid),
     .ack_nak            (ack_nak),
@@ -471,6 +475,7 @@ module maglic_cce #(
   cce_flit_packer u_flit_packer (
     .clk             (core_clock),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .rewind          (rewind),
     .flushing        (tx_flushing),
     .send_available  (send_available),
@@ -544,6 +549,7 @@ module maglic_cce #(
   cce_ring u_ring (
     .ring_clk          (ring_clock),
     .ring_rst_n        (ring_reset_n),
+    .test_enable       (scan_en),
     .ring_in_valid     (ring_in_valid),
     .ring_in_ready     (ring_in_ready),
     .ring_in_data      (ring_in_data),
@@ -564,6 +570,7 @@ module maglic_cce #(
   cce_regs u_regs (
     .clk                  (core_clock),
     .rst_n                (core_reset_n),
+    .test_enable          (scan_en),
     .access_valid         (access_valid),
     .access_write         (access_write),
     .access_address       (access_address),
