@@ -109,3 +109,44 @@ release-gate-window-proof-stale:
 	! cmp -s $(RELEASE_GATE) $(RELEASE_GATE_STALE)/src/cce_release_gate.sv || { echo "FAIL: the scan's stale guard was not found"; exit 1; }
 	$(call prove_release_gate,$(WINDOW_JOB),$(RELEASE_GATE_STALE)/src/cce_release_gate.sv,$(RELEASE_GATE_DEFINES),$(RELEASE_GATE_STALE))
 	$(call proved,$(RELEASE_GATE_STALE),the window invariant of the stale-scan mutant)
+
+# zero-delay order at the clock gates: a register or macro on a gated clock takes what its sources held before the
+# edge, in the simulator and in Verilator, on the RTL harness and on both netlists. The netlists are read as they
+# stand, so a missing one fails the run.
+CLOCK_GATE := $(TESTS_BUILD)/clock_gate
+CLOCK_GATE_NETLIST ?= $(NETLIST)
+CLOCK_GATE_LAYOUT ?= $(MEASURE_LAYOUT)
+CLOCK_GATE_LAYOUT_NETLIST := $(CLOCK_GATE)/layout_netlist/maglic_cce.v
+clock_gate_rtl = python3 tests/clock_gate/race.py --simulate '$(call simulate,{files},{top},{seed})'
+clock_gate_netlist = python3 tests/clock_gate/race.py --simulate '$(call simulate_random,{files},{top},{seed},maglic_cce)'
+
+.PHONY: clock-gate-race clock-gate-race-bad
+
+clock-gate-race:
+	@mkdir -p $(dir $(CLOCK_GATE_LAYOUT_NETLIST))
+	rm -f $(CLOCK_GATE_LAYOUT_NETLIST)
+	status=0; \
+	$(clock_gate_rtl) --name RTL --out $(CLOCK_GATE)/rtl || status=1; \
+	$(clock_gate_netlist) --netlist $(CLOCK_GATE_NETLIST) --name "synthesized netlist" --out $(CLOCK_GATE)/synth \
+	  || status=1; \
+	if [ -f $(CLOCK_GATE_LAYOUT) ]; then \
+	  LAYOUT_DEF=$(CLOCK_GATE_LAYOUT) LAYOUT_NETLIST=$(CLOCK_GATE_LAYOUT_NETLIST) openroad -no_splash -exit \
+	    scripts/layout_netlist.tcl > $(dir $(CLOCK_GATE_LAYOUT_NETLIST))/netlist.log 2>&1 \
+	    || tail -20 $(dir $(CLOCK_GATE_LAYOUT_NETLIST))/netlist.log; \
+	  $(clock_gate_netlist) --netlist $(CLOCK_GATE_LAYOUT_NETLIST) --name "layout netlist" --out $(CLOCK_GATE)/layout \
+	    || status=1; \
+	else \
+	  echo "layout netlist: FAIL, no routed layout at $(CLOCK_GATE_LAYOUT) to write it from"; status=1; \
+	fi; \
+	exit $$status
+
+# the RTL harness with a gate model whose output is set by a nonblocking assignment, so that the gated edge comes
+# after the source registers have taken their new values. This target must fail.
+clock-gate-race-bad:
+	@mkdir -p $(CLOCK_GATE)/bad
+	models=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import cell_models; print(cell_models.build("build/measure/cells"))') \
+	  || exit 1; \
+	sed 's/assign GCLK = CLK & open;/reg late; always @(CLK or open) late <= CLK \& open; assign GCLK = late;/' $$models \
+	  > $(CLOCK_GATE)/bad/cells.v; \
+	! cmp -s $$models $(CLOCK_GATE)/bad/cells.v || { echo "FAIL: the gate model was not found"; exit 1; }
+	$(clock_gate_rtl) --models $(CLOCK_GATE)/bad/cells.v --name "RTL with a late gate output" --out $(CLOCK_GATE)/bad
