@@ -150,3 +150,14 @@ clock-gate-race-bad:
 	  > $(CLOCK_GATE)/bad/cells.v; \
 	! cmp -s $$models $(CLOCK_GATE)/bad/cells.v || { echo "FAIL: the gate model was not found"; exit 1; }
 	$(clock_gate_rtl) --models $(CLOCK_GATE)/bad/cells.v --name "RTL with a late gate output" --out $(CLOCK_GATE)/bad
+
+# enable activity of every clock gate and every macro select on the sustained workload, on the RTL of the work tree
+# and on release 2.0's ungated RTL
+RELEASE_20 := 4ecc16f
+gate_activity = python3 tests/clock_gate/gate_activity.py --simulate '$(call simulate_random,{files},{top},{seed},maglic_cce)'
+
+.PHONY: gate-activity
+
+gate-activity:
+	$(gate_activity) --out $(TESTS_BUILD)/gate_activity
+	$(gate_activity) --revision $(RELEASE_20) --out $(TESTS_BUILD)/gate_activity_2.0
