@@ -1,6 +1,7 @@
 module cce_dirty_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   output logic [19:0] next_sequence,
   input  logic        push_valid,
@@ -15,10 +16,19 @@ module cce_dirty_queue (
   localparam int SLOTS = 6;
 
   // sequence numbers
-  always_ff @(posedge clk) begin
+  logic sequence_clk;
+
+  cce_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (push_valid || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (!rst_n) begin
       next_sequence <= 20'd0;
-    end else if (push_valid) begin
+    end else begin
       next_sequence <= next_sequence + 20'd1;
     end
   end
@@ -110,6 +120,7 @@ module cce_dirty_queue (
 
   cce_sram_128x64 u_ring0 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .write         (ring_write & ~write_pointer[7]),
     .write_address (write_pointer[6:0]),
     .write_data    (gather_word),
@@ -120,6 +131,7 @@ module cce_dirty_queue (
 
   cce_sram_128x64 u_ring1 (
     .clk           (clk),
+    .test_enable   (test_enable),
     .write         (ring_write & write_pointer[7]),
     .write_address (write_pointer[6:0]),
     .write_data    (gather_word),

@@ -298,6 +298,7 @@ module maglic_cce #(
   cce_dirty_queue u_dirty_queue (
     .clk           (core_clock),
     .rst_n         (core_reset_n),
+    .test_enable   (scan_en),
     .next_sequence (next_sequence),
     .push_valid    (push_valid),
     .push_line     (push_line),
@@ -329,6 +330,7 @@ module maglic_cce #(
   cce_streamer u_streamer (
     .clk                 (core_clock),
     .rst_n               (core_reset_n),
+    .test_enable         (scan_en),
     .stream_enable       (stream_enable),
     .epoch               (epoch),
     .pop_valid           (pop_valid),
@@ -368,6 +370,7 @@ module maglic_cce #(
   cce_log u_log (
     .clk             (core_clock),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .write_valid     (log_write),
     .write_address   (log_address),
     .write_data      (log_data),
@@ -395,6 +398,7 @@ module maglic_cce #(
   cce_link_rx u_link_rx (
     .rx_clk        (link_rx_clock),
     .rx_rst_n      (link_rx_reset_n),
+    .test_enable   (scan_en),
     .link_rx_valid (link_rx_valid),
     .link_rx_data  (link_rx_data),
     .core_clk      (core_clock),
@@ -407,6 +411,7 @@ module maglic_cce #(
   cce_ack_parser u_ack_parser (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .test_enable        (scan_en),
     .flit_valid         (rx_flit_valid),
     .flit_data          (rx_flit_data),
     .epoch              (epoch),
@@ -430,6 +435,7 @@ module maglic_cce #(
   cce_commit u_commit (
     .clk                (core_clock),
     .rst_n              (core_reset_n),
+    .test_enable        (scan_en),
     .epoch              (epoch),
     .ack_valid          (ack_valid),
     .ack_nak            (ack_nak),
@@ -469,6 +475,7 @@ module maglic_cce #(
   cce_flit_packer u_flit_packer (
     .clk             (core_clock),
     .rst_n           (core_reset_n),
+    .test_enable     (scan_en),
     .rewind          (rewind),
     .flushing        (tx_flushing),
     .send_available  (send_available),
@@ -486,26 +493,28 @@ module maglic_cce #(
   );
 
   cce_link_tx u_link_tx (
-    .core_clk   (core_clock),
-    .core_rst_n (core_reset_n),
-    .flit_valid (flit_valid),
-    .flit_ready (flit_ready),
-    .flit_data  (flit_data),
-    .flit_last  (flit_last),
-    .flit_frame (flit_frame),
-    .flit_abort (flit_abort),
-    .flushing   (tx_flushing),
-    .flush_done (tx_flush_done),
-    .tx_clk     (link_tx_clock),
-    .tx_rst_n   (link_tx_reset_n),
-    .tx_valid   (link_tx_valid),
-    .tx_data    (link_tx_data)
+    .core_clk    (core_clock),
+    .core_rst_n  (core_reset_n),
+    .test_enable (scan_en),
+    .flit_valid  (flit_valid),
+    .flit_ready  (flit_ready),
+    .flit_data   (flit_data),
+    .flit_last   (flit_last),
+    .flit_frame  (flit_frame),
+    .flit_abort  (flit_abort),
+    .flushing    (tx_flushing),
+    .flush_done  (tx_flush_done),
+    .tx_clk      (link_tx_clock),
+    .tx_rst_n    (link_tx_reset_n),
+    .tx_valid    (link_tx_valid),
+    .tx_data     (link_tx_data)
   );
 
   // descriptors
   cce_release_gate u_release_gate (
     .clk                 (core_clock),
     .rst_n               (core_reset_n),
+    .test_enable         (scan_en),
     .sweep_done          (sweep_done),
     .desc_in_valid       (desc_in_valid),
     .desc_in_ready       (desc_in_ready),
@@ -540,6 +549,7 @@ module maglic_cce #(
   cce_ring u_ring (
     .ring_clk          (ring_clock),
     .ring_rst_n        (ring_reset_n),
+    .test_enable       (scan_en),
     .ring_in_valid     (ring_in_valid),
     .ring_in_ready     (ring_in_ready),
     .ring_in_data      (ring_in_data),
@@ -560,6 +570,7 @@ module maglic_cce #(
   cce_regs u_regs (
     .clk                  (core_clock),
     .rst_n                (core_reset_n),
+    .test_enable          (scan_en),
     .access_valid         (access_valid),
     .access_write         (access_write),
     .access_address       (access_address),
