@@ -36,7 +36,7 @@ def sources(revision, out):
 
 
 def elaborate(design, files, models, out):
-    """The design's hierarchy, with kit cells and macros as black boxes."""
+    """The design's flattened hierarchy, with kit cells, macros, clock gates and clock muxes as black boxes."""
     text = "".join(Path(path).read_text() for path in files)
     cells = sorted(set(re.findall(r"\b([A-Z]\w*_ASAP7_75t_\w+)\b", text)))
     library = Path(models).read_text()
@@ -50,7 +50,7 @@ def elaborate(design, files, models, out):
     stub_file.write_text("\n\n".join(stubs) + "\n")
 
     memories = [path for path in design["bench"]["files"] if path.startswith("tb/sram/")]
-    boxes = " ".join(f"--blackboxed-module {name}" for name in cells + design["macros"])
+    boxes = " ".join(f"--blackboxed-module {name}" for name in cells + design["macros"] + [GATE, "cce_clock_mux"])
     netlist = out / "hierarchy.json"
     command = (f"read_slang --top {design['top']} {boxes} {' '.join(memories)} {stub_file} {' '.join(files)}; "
                f"write_json {netlist}")
@@ -65,56 +65,46 @@ def base(name):
 
 
 def walk(modules, top, macros):
-    """Every clock gate and macro below the top, with the top-level clock that reaches its clock pin."""
+    """Every clock gate and macro of the flattened top, with the clock input that reaches the gate."""
+    module = modules[next(name for name in modules if base(name) == top)]
+    names = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            if not net.get("hide_name") and (bit not in names or name.count(".") < names[bit].count(".")):
+                names[bit] = name
+    drivers = {}
+    for cell in module["cells"].values():
+        directions = dict(cell.get("port_directions", {}))
+        for port, details in modules.get(cell["type"], {}).get("ports", {}).items():
+            directions.setdefault(port, details["direction"])
+        for port, bits in cell["connections"].items():
+            if directions.get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = (cell, port)
+
+    def clock_name(bit):
+        # back through the buffers that join the ports of the flattened instances
+        while bit in drivers:
+            cell, port = drivers[bit]
+            kind = base(cell["type"])
+            if cell["type"] == "$buf" and port == "Y":
+                bit = cell["connections"]["A"][0]
+            elif kind == "cce_clock_mux" and port == "clk":
+                bit = cell["connections"]["functional_clk"][0]
+            elif kind == GATE and port == "gated_clk":
+                return "gated"
+            else:
+                break
+        return names.get(bit, "unknown")
+
     gates = []
     memories = []
-
-    def bit_names(module, bits):
-        names = {}
-        for name, net in modules[module]["netnames"].items():
-            if net.get("hide_name"):
-                continue
-            for index, bit in enumerate(net["bits"]):
-                names.setdefault(bit, (name, index))
-        return [names.get(bit) for bit in bits]
-
-    def source(stack, bit):
-        # follow a bit up through the ports of the instances that hold it, then name it at the top
-        for module, connections in reversed(stack):
-            found = None
-            for port, details in modules[module]["ports"].items():
-                if bit in details["bits"]:
-                    found = (port, details["bits"].index(bit))
-            if found is None or connections is None:
-                return module, bit
-            port, index = found
-            bit = connections[port][index]
-        return stack[0][0], bit
-
-    def clock_name(stack, bit):
-        module, bit = source(stack, bit)
-        for cell in modules[module]["cells"].values():
-            if base(cell["type"]) == "cce_clock_mux" and cell["connections"]["clk"] == [bit]:
-                name = bit_names(module, cell["connections"]["functional_clk"])[0]
-                return name[0] if name else "unknown"
-            if base(cell["type"]) == GATE and cell["connections"]["gated_clk"] == [bit]:
-                return "gated"
-        name = bit_names(module, [bit])[0]
-        return name[0] if name else "unknown"
-
-    def visit(module, path, stack):
-        for name, cell in sorted(modules[module]["cells"].items()):
-            kind = base(cell["type"])
-            full = f"{path}.{name}" if path else name
-            if kind == GATE:
-                gates.append((full, clock_name(stack, cell["connections"]["clk"][0])))
-            elif kind in macros:
-                memories.append((full, kind))
-            elif cell["type"] in modules and not kind.startswith("$"):
-                visit(cell["type"], full, stack + [(cell["type"], cell["connections"])])
-
-    top_name = next(name for name in modules if base(name) == top)
-    visit(top_name, "", [(top_name, None)])
+    for name, cell in sorted(module["cells"].items()):
+        kind = base(cell["type"])
+        if kind == GATE:
+            gates.append((name, clock_name(cell["connections"]["clk"][0])))
+        elif kind in macros:
+            memories.append((name, kind))
     return gates, memories
 
 
