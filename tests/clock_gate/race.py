@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 import cell_models  # noqa: E402
 
 RTL_HARNESS = ["tb/sram/sram_faults.sv", "tb/sram/fakeram_256x64.v", "rtl/cce_clock_mux.sv", "rtl/cce_clock_gate.sv",
-               "tests/clock_gate/race_tb.sv"]
+               "rtl/cce_sram_256x64.sv", "tests/clock_gate/race_tb.sv"]
 RTL_TOP = "clock_gate_race_tb"
 CHECKS = "tests/clock_gate/race_checks.sv"
 TOP = "clock_gate_netlist_race_tb"

@@ -40,7 +40,7 @@ module clock_gate_race_tb;
     write_data <= {pattern, ~pattern, count, ~count};
   end
 
-  // a register and a macro on gated clocks, as in the block
+  // a register and a macro on gated clocks
   cce_clock_gate u_register_gate (
     .clk         (clock),
     .enable      (load),
@@ -76,12 +76,27 @@ module clock_gate_race_tb;
     .rd_out  (read_data)
   );
 
+  // the same macro behind the project's wrapper, which gates its clock with the select
+  logic [63:0] wrapper_read_data;
+
+  cce_sram_256x64 u_wrapper (
+    .clk         (clock),
+    .test_enable (1'b0),
+    .select      (select),
+    .write       (write),
+    .address     (address),
+    .write_data  (write_data),
+    .read_data   (wrapper_read_data)
+  );
+
   // edges seen by each gated clock since the last check
   int register_edges = 0;
   int macro_edges = 0;
+  int wrapper_edges = 0;
 
   always @(posedge register_clock) register_edges++;
   always @(posedge macro_clock) macro_edges++;
+  always @(posedge u_wrapper.u_macro.clk) wrapper_edges++;
 
   // values before each edge
   logic [15:0] count_before;
@@ -92,6 +107,7 @@ module clock_gate_race_tb;
   logic [7:0]  address_before;
   logic [63:0] write_data_before;
   logic [63:0] word_before;
+  logic [63:0] wrapper_word_before;
 
   int failures = 0;
   int register_loads = 0;
@@ -109,6 +125,8 @@ module clock_gate_race_tb;
       fail($sformatf("cycle %0d: the register gate gave %0d edges with its enable at %b", cycle, register_edges, load_before));
     if (macro_edges != int'(select_before))
       fail($sformatf("cycle %0d: the macro gate gave %0d edges with its enable at %b", cycle, macro_edges, select_before));
+    if (wrapper_edges != int'(select_before))
+      fail($sformatf("cycle %0d: the wrapper's macro took %0d edges with its select at %b", cycle, wrapper_edges, select_before));
 
     if (register_edges == 1) begin
       register_loads++;
@@ -133,6 +151,16 @@ module clock_gate_race_tb;
         fail($sformatf("cycle %0d: the macro read %h at address %0d, which held %h (address after the edge %0d)",
                        cycle, read_data, address_before, word_before, address));
     end
+
+    if (wrapper_edges == 1 && write_before) begin
+      if (u_wrapper.u_macro.memory[address_before] !== write_data_before)
+        fail($sformatf("cycle %0d: word %0d behind the wrapper holds %h after a write of %h", cycle, address_before,
+                       u_wrapper.u_macro.memory[address_before], write_data_before));
+    end else if (wrapper_edges == 1) begin
+      if (wrapper_read_data !== wrapper_word_before)
+        fail($sformatf("cycle %0d: the wrapper read %h at address %0d, which held %h (address after the edge %0d)",
+                       cycle, wrapper_read_data, address_before, wrapper_word_before, address));
+    end
   endtask
 
   initial begin
@@ -146,8 +174,10 @@ module clock_gate_race_tb;
       address_before = address;
       write_data_before = write_data;
       word_before = u_macro.memory[address];
+      wrapper_word_before = u_wrapper.u_macro.memory[address];
       register_edges = 0;
       macro_edges = 0;
+      wrapper_edges = 0;
       #(STROBE);
       core_clk = 1'b1;
       #(STROBE);
