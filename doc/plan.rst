@@ -100,7 +100,9 @@ Units
      - control, status and error counters on core_clk
    * - wrappers
      - cce_sram_256x256, cce_sram_256x128, cce_sram_256x64, cce_sram_256x34,
-       cce_sram_128x64, cce_clock_gate, cce_clock_mux, cce_sync
+       cce_sram_128x64, cce_clock_gate, cce_clock_mux, cce_sync (every
+       macro clock pin and 83 register groups are clocked through
+       cce_clock_gate, see Clock gating)
 
 Bank pipeline and state slots
 -----------------------------
@@ -676,6 +678,355 @@ link_tx_clk on port 38 and that of ring_clk on port 39. On layout 14
 (runs/signoff-14.rst, run 2) the core flip-flops arrive at 351.6 ps at most
 at SS, within 29.0 ps of one another, and every macro clock pin within
 8.3 ps of plan.
+
+Clock gating
+------------
+
+On the sustained workload release 2.0 takes 274.14 mW at TT (power run 1 of
+runs/power.rst). Of this, 93 mW is the configuration's fixed per-macro
+estimate and 109.2 mW is internal power charged on every edge of the 30
+macro clock pins, whether or not the macro is selected. The 18,730
+registers take 31.7 mW, almost all of it on their clock pins, and the clock
+tree 14.3 mW. Release 3.0 stops the clock of a macro port in every cycle in
+which that port does not work, and the clock of every register group that
+loads rarely enough to repay its gate.
+
+Every gate is an instance of cce_clock_gate, the wrapper of the kit's
+integrated clock gate ICGx1_ASAP7_75t_R (a latch transparent while the clock
+is low, and an AND of the clock with the latched enable). Its test enable is
+scan_en, so every gate is open in scan shift and every flip-flop shifts on
+scan_clk. In func and in capture the gates follow their enables. A gated
+register loads on every edge of its gated clock, with no hold term in the
+RTL, so a fault in the enable changes what the register holds. Where a
+group has a synchronous reset, the gate's enable includes its domain's
+reset and the register takes its reset value on that edge.
+
+The gated clock is a continuous assignment of the source clock in the
+cell's model, with no delay, so in zero-delay simulation it rises in the
+same evaluation region as its source, before any nonblocking update of that
+edge. A register or macro on a gated clock therefore samples the value that
+a register on the source clock held before the edge, in the simulator and in
+Verilator, on the RTL and on the netlists. The wrapper holds nothing but the
+cell, to keep it so. make clock-gate-race shows it.
+
+Macro ports
+~~~~~~~~~~~
+
+Each macro wrapper gates its macro's clock pin by that macro's own select
+for that port: ce_in for the single-port macros, wen_in and ren_in for the
+two clocks of each register file. The locked SRAM models make the read data
+unknown after any edge without a read, so the RTL only reads a macro's
+output in the cycle after a selected read (bank data, check and state read
+data, the log's send and walk data, the dirty queue's read word and the
+release queue's read data, each loaded or used only after its read). With a
+stopped clock the output holds where it used to go unknown, so no value that
+was defined before changes.
+
+The fraction of core_clk cycles in which each port is selected comes from
+the RTL simulation of the sustained workload (make gate-activity). The
+saving of a port is its internal power in run 1 times the fraction of cycles
+in which its clock now stops, less about 3 uW for the gate, whose own clock
+pin carries 2.2 fF, about four flip-flops' clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Clock pins
+     - Enable
+     - Selected
+     - Run 1 (mW)
+     - Predicted saving (mW)
+   * - bank data and check (g_bank*.u_data0..3, u_check)
+     - 12
+     - data_select of the row
+     - 0.232
+     - 43.7
+     - 33.5
+   * - bank state (g_bank*.u_state)
+     - 4
+     - state_select of the row
+     - 0.311
+     - 14.6
+     - 10.0
+   * - log data and header 1 (u_log.u_data0..3, u_header1)
+     - 5
+     - data_select
+     - 0.375
+     - 18.2
+     - 11.4
+   * - log header 0 (u_log.u_header0)
+     - 1
+     - header_select
+     - 0.562
+     - 3.6
+     - 1.6
+   * - dirty queue (u_dirty_queue.u_ring0, u_ring1)
+     - 4
+     - ring write and read of the half
+     - 0.016
+     - 14.5
+     - 14.3
+   * - release queue writes (u_release_gate.u_queue0, u_queue1)
+     - 2
+     - write of the half
+     - 0.034
+     - 7.3
+     - 7.0
+   * - release queue reads
+     - 2
+     - read or scan of the half
+     - 0.500
+     - 7.3
+     - 3.6
+   * - all
+     - 30
+     -
+     - 0.253
+     - 109.2
+     - 81.5
+
+The release queue's tag scan reads whenever the head prefetch does not, so
+one of its two read pins runs in every cycle.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+A group is a set of registers of one clock domain that load together on one
+enable. A flip-flop's clock pin costs about 1.5 uW at TT and a gate whose
+clock runs about 3 uW, so at 20% enable a gate repays itself from about
+three flip-flops. Because each gate also takes a subtree and a place in the
+tree, groups of fewer than 16 flip-flops stay ungated. The gated groups of
+release 3.0 are below, with the fraction of their own clock's cycles in
+which they load, the enable's depth of logic from registers, and the saving
+predicted from run 1's table by scripts/gating_plan.py (each gate in runs/gating-plan.csv). The prediction for a
+register counts its whole internal power, so it is an upper bound, and it
+leaves out the hold multiplexers that the gates remove.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gates
+     - Flip-flops
+     - Enable (depth)
+     - Enabled
+     - Predicted saving (mW)
+   * - cce_link_tx
+     - flit_store, one gate per entry
+     - 16
+     - 4,096
+     - write pointer's entry while the FIFO has room (4)
+     - 0.062
+     - 5.88
+   * - cce_host_port
+     - waiting_data and waiting_error, per response slot
+     - 3
+     - 1,542
+     - response_push to the slot (2)
+     - 0.035
+     - 2.31
+   * - cce_host_port
+     - output_data, per output entry
+     - 2
+     - 1,024
+     - output_load to the entry (3)
+     - 0.052
+     - 1.52
+   * - cce_bank (x2)
+     - c_data, c_check
+     - 2
+     - 1,152
+     - m_read (1)
+     - 0.145
+     - 1.67
+   * - cce_bank (x2)
+     - response_data, response_single, response_double
+     - 2
+     - 1,056
+     - c_host or c_stream (1)
+     - 0.145
+     - 1.48
+   * - cce_bank (x2)
+     - entry_index and entry_state, per write-back entry
+     - 16
+     - 688
+     - m_writes to the entry (2)
+     - 0.035
+     - 1.00
+   * - cce_flit_packer
+     - held, next
+     - 2
+     - 1,280
+     - held_load (5), send_data_valid (0)
+     - 0.187
+     - 1.71
+   * - cce_streamer
+     - finished
+     - 1
+     - 608
+     - record_done (2)
+     - 0.187
+     - 0.81
+   * - cce_link_rx
+     - fifo_word, per entry (link_rx_clk)
+     - 8
+     - 776
+     - write pointer's entry on a write (4 to 5)
+     - 0.020
+     - 0.67
+   * - cce_release_gate
+     - lookup_data, per lookup entry
+     - 4
+     - 192
+     - free entry or pop (4)
+     - 0.284
+     - 0.21
+   * - cce_link_rx
+     - flit_data
+     - 1
+     - 96
+     - FIFO not empty (2 to 3)
+     - 0.094
+     - 0.14
+   * - cce_bank (x2)
+     - c_version, c_sequence, c_wait and the response's
+     - 4
+     - 132
+     - m_stream or m_lookup, c_stream or c_lookup (1)
+     - 0.127
+     - 0.17
+   * - cce_commit, cce_ack_parser, cce_dirty_queue
+     - sequences and acknowledgment registers (reset folded in)
+     - 6
+     - 165
+     - their valid or the domain's reset (1 to 2)
+     - 0.096 to 0.189
+     - 0.22
+   * - cce_regs, cce_ring (core_clk)
+     - counters, access and response registers (reset folded in where they reset)
+     - 9
+     - 176
+     - the event, a write to the counter, or the reset (1 to 4)
+     - 0.001 to 0.189
+     - 0.25
+   * - cce_ring (ring_clk)
+     - header, data, ring_out_data
+     - 3
+     - 96
+     - take_header, take_data, send (2 to 4)
+     - 0.046 to 0.098
+     - 0.02
+   * - cce_link_tx (link_tx_clk)
+     - tx_data
+     - 1
+     - 256
+     - advance (7 to 8, in a 1,280 ps cycle)
+     - 0.810
+     - 0.05
+   * - cce_streamer
+     - record, and the CRC's data_term and state
+     - 3
+     - 704
+     - record and CRC steps (0 to 2)
+     - 0.937
+     - 0.09
+   * - all registers
+     -
+     - 83
+     - 14,039
+     -
+     -
+     - 18.2
+
+record and the CRC registers load in 94% of cycles and save almost nothing.
+They are gated for the hold multiplexers that the gates take out of the
+record and CRC setup paths. Two enables open in more cycles than the load
+that they replace, with no change at the ports: a TX entry loads whenever
+the FIFO has room, ahead of the take, and is rewritten before it is
+published, and the first free lookup entry takes the head arrival in every
+cycle, which keeps the bank arbitration out of the enable. u_ring.u_access_gate
+drives 14 flip-flops after synthesis, below the 16 of the rule, since
+synthesis merged registers of constant value there.
+
+These candidates stay ungated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flip-flops
+     - Reason
+   * - cce_host_port
+     - request_write, request_line, request_data of the four request entries
+     - 2,092
+     - The entries shift on every bank take, in 88% of cycles, and the take
+       passes about 8 levels of bank arbitration. A ring buffer in their
+       place would put a 4:1 multiplexer on the bank's request data.
+   * - cce_release_gate
+     - arrival_data
+     - 96
+     - The enable starts at desc_in_valid, whose 370 ps input budget leaves
+       no time for the gate's setup, and passes the lookup grant.
+   * - cce_release_gate
+     - head_data, head_tag, output_data
+     - 285
+     - head_pop passes the 15-bit tag subtract, and a wider enable would
+       change desc_out_data while it is not valid.
+   * - cce_release_gate, cce_bank
+     - wait_flag, dirty
+     - 256, 1,024
+     - one enable per bit
+   * - cce_commit, cce_ack_parser
+     - next_unsent, last_sent_sequence, walk_sequence, send_sequence,
+       taken_acknowledged
+     - 120
+     - Each enable passes a 20-bit compare or subtract (about 7 levels).
+   * - cce_dirty_queue
+     - output_line
+     - 50
+     - The enable passes the streamer's pop handshake (6 to 7 levels) for
+       little gain.
+   * - cce_link_rx
+     - rx_data_q
+     - 96
+     - loads in every cycle
+   * - every unit
+     - synchronizers, Gray pointers, FIFO pointers and groups under 16
+     -
+     - crossings and size
+
+Prediction
+~~~~~~~~~~
+
+The 113 gates are predicted to save 99.7 mW, 81.5 mW of it at the macro
+clock pins, which would bring the sustained workload to about 174 mW, 36%
+below run 1. The macro gates alone exceed the 10% goal (power_mw at most
+246.7 mW, a goal of the sign-off configuration). The measured figures stand
+beside these in runs/power.rst.
+
+Gate timing
+~~~~~~~~~~~
+
+The gate's enable has a setup time of about 60 to 70 ps at SS, against a
+scan flip-flop's 25 ps, and is checked against the gate's own clock, which
+arrives ahead of the clock of what it drives. A register gate stands in the
+place of a tree level, fed from its quadrant's trunk and driving a subtree
+of its own, so the insertion delay at its flip-flops is tap, gate and
+subtree, balanced to the ungated flip-flops' mean. Its clock leads its
+flip-flops by the gate and subtree, about 80 to 100 ps, so its enable must
+arrive about 570 ps after the launching edge at the latest. A macro gate
+stands in place of the driver at the end of the macro's branch, so its
+clock leads the macro's by the gate's own delay, about 40 ps, and the
+branch's delay chain is shorter by as much. The state macros' clocks are
+scheduled 60 ps early, so their enable, state_select, must arrive about
+550 ps after its launch, through about 11 levels of logic, the deepest of
+all. The enables of register groups are registers or up to about 5 levels
+of logic from registers. The sign-off's gating-check slack of every mode and
+corner is in runs/signoff-15.rst and the worst of each clock domain in the
+release note.
 
 Power grid
 ----------
