@@ -32,9 +32,10 @@ foreach inst [$block getInsts] {
 # outline
 # the core is the bounding rectangle less its north-east quarter. Its height holds four bank slices of one data
 # macro each, and its width came from 63% starting utilization over the three quarters that remain, for the netlist
-# of the RTL freeze. The outline is frozen at that width. A netlist whose own width at 63% is more than 2% away
-# from it no longer fits the frozen outline, and the floorplan stops. Macros sit on a 2.16 um step in y, common
-# to the 0.27 um rows and the 0.048 um M4 tracks of their pins.
+# of the RTL freeze. The outline is frozen at that width. A smaller netlist is placed in it as it is, at a lower
+# utilization, and the floorplan stops only for a netlist whose own width at 63%, rounded up to the 0.864 um step
+# of the outline, is over the frozen width. Macros sit on a 2.16 um step in y, common to the 0.27 um rows and the
+# 0.048 um M4 tracks of their pins.
 set utilization 0.63
 set halo 2.0
 set margin 2.16
@@ -45,13 +46,14 @@ set height [expr {4 * $slice}]
 set width 279.072
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set derived_width [snap [expr {$core_area * 4.0 / 3.0 / $height}] [expr {2 * $column_step}]]
-set width_tolerance 0.02
-if {abs($derived_width - $width) > $width_tolerance * $width} {
-  error [format "the netlist needs a core %.3f um wide at %.0f%% utilization, against the frozen %.3f um" \
+if {$derived_width - $width > $column_step} {
+  error [format "the netlist needs a core %.3f um wide at %.0f%% utilization, more than the frozen %.3f um" \
     $derived_width [expr {100 * $utilization}] $width]
 }
 puts [format "outline: frozen width %.3f um, the netlist's own width at %.0f%% utilization %.3f um" \
   $width [expr {100 * $utilization}] $derived_width]
+puts [format "utilization: the netlist fills %.1f%% of the frozen core, taps aside, against %.0f%% at the start" \
+  [expr {100.0 * ($cell_area + $macro_area) / (0.75 * $width * $height)}] [expr {100 * $utilization}]]
 set half_width [expr {$width / 2}]
 set half_height [expr {$height / 2}]
 

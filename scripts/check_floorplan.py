@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import math
 import os
 import re
 import sys
 from collections import defaultdict
 
 UTILIZATION = 63.0
-UTILIZATION_TOLERANCE = 1.0
+COLUMN_STEP = 0.864
 HALO = 2.0
 LONGEST_CHAIN = 800
 TOP_SIGNAL_LAYER = 7
@@ -184,14 +185,26 @@ def check_floorplan(design, misses, report):
     core_area = ((x1 - x0 - 2 * margin_x) * (y1 - y0 - 2 * margin_y)
                  - (x1 - notch_x) * (y1 - notch_y))
     area = 0.0
+    taps = 0.0
     for name, (master, place, _) in design.instances.items():
         width, height = design.cells[master]["size"]
         area += width * height
+        if master.startswith("TAPCELL"):
+            taps += width * height
     utilization = 100.0 * area / core_area
     report.append(f"floorplan: die {x1 - x0:.2f} x {y1 - y0:.2f} um, notch {x1 - notch_x:.2f} x {y1 - notch_y:.2f} um, "
-                  f"L-shaped core {core_area:.0f} um2, utilization {utilization:.1f}%")
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        misses.append(f"utilization at the floorplan is {utilization:.1f}%, not {UTILIZATION}% +/- {UTILIZATION_TOLERANCE}")
+                  f"L-shaped core {core_area:.0f} um2, utilization {utilization:.1f}%, "
+                  f"{100.0 * (area - taps) / core_area:.1f}% with the taps aside")
+
+    # a smaller netlist stays in the frozen outline at a lower utilization, and only one whose own width at the
+    # starting utilization, rounded up to the outline's step, is over the outline's width fails
+    core_width = x1 - x0 - 2 * margin_x
+    core_height = y1 - y0 - 2 * margin_y
+    needed_width = (area - taps) / (UTILIZATION / 100) / core_area * core_width
+    needed_width = math.ceil(needed_width / COLUMN_STEP - 1e-6) * COLUMN_STEP
+    if needed_width - core_width > COLUMN_STEP / 2:
+        misses.append(f"the netlist needs a core {needed_width:.3f} um wide at {UTILIZATION:.0f}% utilization, "
+                      f"more than the outline's {core_width:.3f} um (core {core_width:.3f} x {core_height:.3f} um)")
 
 
 def check_placed(design, misses, report):
