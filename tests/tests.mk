@@ -1,5 +1,11 @@
-# release 1.1's RTL of the files that release 2.0 changes, and the runs and proofs that use it
+# release 1.1's RTL, every file an exact copy of rtl/ at the release commit 1495179 (git show 1495179:rtl/NAME),
+# in that release's compile order, and the runs and proofs that use it
 RELEASE_11 := tests/release-1.1
+RELEASE_11_FILES := $(addprefix $(RELEASE_11)/,cce_sync.sv cce_clock_gate.sv cce_clock_mux.sv cce_sram_256x256.sv \
+  cce_sram_256x128.sv cce_sram_256x64.sv cce_sram_256x34.sv cce_sram_128x64.sv cce_secded.sv cce_bank.sv \
+  cce_host_port.sv cce_dirty_queue.sv cce_release_gate.sv cce_crc32.sv cce_streamer.sv cce_log.sv \
+  cce_flit_packer.sv cce_link_tx.sv cce_link_rx.sv cce_ack_parser.sv cce_commit.sv cce_ring.sv cce_regs.sv \
+  maglic_cce.sv)
 TESTS_BUILD ?= build/tests
 TESTS_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 TESTS_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -15,9 +21,7 @@ lookup-release:
 	models=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import cell_models; print(cell_models.build("build/measure/cells"))') \
 	  || exit 1; \
 	{ echo "--timescale 1ns/1ps"; echo "-v $$models"; \
-	  for file in $(TESTS_BENCH_FILES) $(RTL_FILES); do \
-	    if [ -f $(RELEASE_11)/$$(basename $$file) ]; then echo $(RELEASE_11)/$$(basename $$file); else echo $$file; fi; \
-	  done; } > $(LOOKUP_RELEASE)/files.f
+	  for file in $(TESTS_BENCH_FILES) $(RELEASE_11_FILES); do echo $$file; done; } > $(LOOKUP_RELEASE)/files.f
 	$(call simulate_random,$(LOOKUP_RELEASE)/files.f,$(TESTS_BENCH_TOP),1,maglic_cce) +test=ring +lookup +period_ns=0.7407 \
 	  > $(LOOKUP_RELEASE)/ring_lookup.log 2>&1 || true
 	grep -m1 'BENCH FAIL lookup at .* of written line .* not released' $(LOOKUP_RELEASE)/ring_lookup.log \
