@@ -6,11 +6,21 @@ depth 8
 smtbmc yices
 
 [script]
-read_slang cce_sram_128x64.sv cce_release_gate.sv fakeregfile_128x64.sv release_gate_window_proof.sv --top release_gate_window_proof
+read_slang cce_clock_gate.sv cce_sram_128x64.sv cce_release_gate.sv fakeregfile_128x64.sv release_gate_window_proof.sv --top release_gate_window_proof
 setundef -undriven -anyseq
 prep -top release_gate_window_proof
 
+# every register and macro port behind a clock gate is moved to the core clock with the gate's enable as its load
+# enable, which is what the gate's latch and AND give when the enable settles within the cycle (clock_gate.sby
+# proves it of the model). the proof then keeps one step per core cycle. a gate left over would clock its registers
+# in every step, so no latch may remain.
+flatten
+formalff -declockgate
+opt_clean
+select -assert-none t:$dlatch
+
 [files]
+tests/release_gate/cce_clock_gate.sv
 rtl/cce_sram_128x64.sv
 rtl/cce_release_gate.sv
 tests/release_gate/fakeregfile_128x64.sv

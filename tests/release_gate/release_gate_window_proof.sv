@@ -44,6 +44,9 @@ module release_gate_window_proof (
   cce_release_gate u_gate (
     .clk                 (clk),
     .rst_n               (rst_n),
+`ifndef RELEASE_11
+    .test_enable         (1'b0),
+`endif
     .sweep_done          (sweep_done),
     .desc_in_valid       (desc_in_valid),
     .desc_in_ready       (desc_in_ready),
