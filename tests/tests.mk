@@ -161,3 +161,71 @@ gate_activity = python3 tests/clock_gate/gate_activity.py --simulate '$(call sim
 gate-activity:
 	$(gate_activity) --out $(TESTS_BUILD)/gate_activity
 	$(gate_activity) --revision $(RELEASE_20) --out $(TESTS_BUILD)/gate_activity_2.0
+
+# every clock gate passes each scan_clk edge while scan_en is high, whatever its enable
+clock_gate_shift = python3 tests/clock_gate/gate_shift.py --simulate '$(call simulate,{files},{top},{seed})'
+
+.PHONY: clock-gate-shift ring-burst gated-mutants
+
+clock-gate-shift:
+	$(clock_gate_shift) --out $(TESTS_BUILD)/clock_gate_shift
+
+# ring packets offered back to back: the node takes no word while it holds a packet, and answers or forwards each
+# one in order. $(call ring_burst,FOLDER,RING_NODE_FILE)
+define ring_burst
+	@mkdir -p $(1)
+	models=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import cell_models; print(cell_models.build("build/measure/cells"))') \
+	  || exit 1; \
+	{ echo "--timescale 1ns/1ps"; echo "-v $$models"; \
+	  for file in $(filter tb/sram/%,$(TESTS_BENCH_FILES)) $(RTL_FILES); do \
+	    if [ $$file = rtl/cce_ring.sv ]; then echo $(2); else echo $$file; fi; \
+	  done; echo tests/ring/ring_burst_tb.sv; } > $(1)/files.f
+endef
+
+ring-burst:
+	$(call ring_burst,$(TESTS_BUILD)/ring_burst,rtl/cce_ring.sv)
+	$(call simulate,$(TESTS_BUILD)/ring_burst/files.f,ring_burst_tb,1) > $(TESTS_BUILD)/ring_burst/run.log 2>&1 \
+	  || { tail -12 $(TESTS_BUILD)/ring_burst/run.log; exit 1; }
+	grep -x 'RING BURST PASS' $(TESTS_BUILD)/ring_burst/run.log
+
+# RTL forms of the sign-off's surviving mutants of the gated RTL, each of which must fail its test with its own
+# line: the ring node's TAKE_HEADER decode matching TAKE_DATA for ring_in_ready (3), the packer's phase-2 flit
+# decode matching phase 3 (11), the test enable of the dirty queue's second register file held low (14), and the
+# ack parser's gate enable stuck at 1 (100)
+GATED_MUTANTS := $(TESTS_BUILD)/gated_mutants
+
+# $(call gated_mutant,NAME,FILE,SED)
+define gated_mutant
+	@mkdir -p $(GATED_MUTANTS)/$(1)
+	sed '$(3)' rtl/$(2) > $(GATED_MUTANTS)/$(1)/$(2)
+	! cmp -s rtl/$(2) $(GATED_MUTANTS)/$(1)/$(2) || { echo "FAIL: mutant $(1) was not applied"; exit 1; }
+endef
+
+gated-mutants:
+	$(call gated_mutant,3,cce_ring.sv,/        TAKE_DATA: begin/$(comma)/        end/ s/ring_in_ready <= 1.b0;/ring_in_ready <= 1'"'"'b1;/)
+	$(call ring_burst,$(GATED_MUTANTS)/3,$(GATED_MUTANTS)/3/cce_ring.sv)
+	$(call simulate,$(GATED_MUTANTS)/3/files.f,ring_burst_tb,1) > $(GATED_MUTANTS)/3/run.log 2>&1 || true
+	grep -m1 'RING BURST FAIL .* taken while the node holds a packet' $(GATED_MUTANTS)/3/run.log \
+	  || { tail -5 $(GATED_MUTANTS)/3/run.log; echo "FAIL: the ring burst run missed mutant 3"; exit 1; }
+	$(call gated_mutant,11,cce_flit_packer.sv,s/      3.d2: flit_data = /      3'"'"'d2$(comma) 3'"'"'d3: flit_data = /)
+	models=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import cell_models; print(cell_models.build("build/measure/cells"))') \
+	  || exit 1; \
+	{ echo "--timescale 1ns/1ps"; echo "-v $$models"; \
+	  for file in $(TESTS_BENCH_FILES) $(RTL_FILES); do \
+	    if [ $$file = rtl/cce_flit_packer.sv ]; then echo $(GATED_MUTANTS)/11/cce_flit_packer.sv; else echo $$file; fi; \
+	  done; } > $(GATED_MUTANTS)/11/files.f
+	$(call simulate_random,$(GATED_MUTANTS)/11/files.f,$(TESTS_BENCH_TOP),1,maglic_cce) +test=workload +period_ns=0.7407 \
+	  > $(GATED_MUTANTS)/11/workload.log 2>&1 || true
+	grep -m1 'BENCH FAIL workload at .* CRC error on the link' $(GATED_MUTANTS)/11/workload.log \
+	  || { tail -5 $(GATED_MUTANTS)/11/workload.log; echo "FAIL: the workload run missed mutant 11"; exit 1; }
+	$(call gated_mutant,14,cce_dirty_queue.sv,/cce_sram_128x64 u_ring1 (/$(comma)/);/ s/(test_enable)/(1'"'"'b0)/)
+	! $(clock_gate_shift) --replace rtl/cce_dirty_queue.sv=$(GATED_MUTANTS)/14/cce_dirty_queue.sv \
+	  --out $(GATED_MUTANTS)/14/shift > $(GATED_MUTANTS)/14/shift.txt
+	grep '^FAIL u_dirty_queue.u_ring1.u_read_gate: ' $(GATED_MUTANTS)/14/shift.txt \
+	  || { cat $(GATED_MUTANTS)/14/shift.txt; echo "FAIL: the shift run missed mutant 14"; exit 1; }
+	$(call gated_mutant,100,cce_ack_parser.sv,/cce_clock_gate u_ack_gate (/$(comma)/);/ s/(check_valid || !rst_n)/(1'"'"'b1)/)
+	! $(gate_activity) --replace rtl/cce_ack_parser.sv=$(GATED_MUTANTS)/100/cce_ack_parser.sv \
+	  --out $(GATED_MUTANTS)/100/activity > $(GATED_MUTANTS)/100/activity.txt
+	grep '^FAIL u_ack_parser.u_ack_gate: enabled on every edge' $(GATED_MUTANTS)/100/activity.txt \
+	  || { tail -5 $(GATED_MUTANTS)/100/activity.txt; echo "FAIL: the gate activity run missed mutant 100"; exit 1; }
+	@echo "the ring burst, workload, shift and gate activity runs fail on mutants 3, 11, 14 and 100, as expected"

@@ -35,6 +35,14 @@ def sources(revision, out):
     return design, files
 
 
+def replaced(files, pairs):
+    copies = dict(pair.split("=", 1) for pair in pairs)
+    unknown = set(copies) - set(files)
+    if unknown:
+        raise SystemExit(f"FAIL: no design file {sorted(unknown)} to replace")
+    return [copies.get(path, path) for path in files]
+
+
 def elaborate(design, files, models, out):
     """The design's flattened hierarchy, with kit cells, macros, clock gates and clock muxes as black boxes."""
     text = "".join(Path(path).read_text() for path in files)
@@ -159,6 +167,8 @@ def main():
     parser.add_argument("--simulate", required=True,
                         help="simulator command with {files}, {top} and {seed} in place of the file list, top and seed")
     parser.add_argument("--revision", help="a commit whose RTL is measured in place of the work tree's")
+    parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
+                        help="simulate COPY in place of the design file FILE")
     parser.add_argument("--plusargs", default="+test=workload +period_ns=0.7407")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -168,6 +178,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     models = cell_models.build("build/measure/cells")
     design, files = sources(args.revision, out)
+    files = replaced(files, args.replace)
     modules = elaborate(design, files, models, out)
     gates, memories = walk(modules, design["top"], set(design["macros"]))
     text, rows = harness(gates, memories)
@@ -207,8 +218,14 @@ def main():
     report += [f"  {line}" for line in figures] + [""]
     report += table("Clock-gate enables", [row[1:] for row in results if row[0] == "gate"])
     report += table("Macro selects, counted at the wrapper's clock", [row[1:] for row in results if row[0] == "macro"])
+    # a gate that never closes on the workload saves nothing, which the testbench cannot see
+    open_gates = [path for kind, path, _, enabled, cycles in results if kind == "gate" and enabled == cycles]
+    report += [f"FAIL {path}: enabled on every edge of the workload" for path in open_gates]
     (out / "activity.txt").write_text("\n".join(report) + "\n")
     print("\n".join(report))
+    if open_gates:
+        print(f"gate activity: FAIL, {len(open_gates)} gates never close on the workload")
+        return 1
     return 0
 
 
