@@ -48,6 +48,7 @@ module release_gate_proof (
     .pending_write_valid (pending_write_valid),
     .pending_write_line  (pending_write_line),
 `ifndef RELEASE_11
+    .test_enable         (1'b0),
     .host_advance        (host_advance),
     .write_wait          (),
     .lookup_aged         (),
@@ -60,6 +61,11 @@ module release_gate_proof (
     .lookup_rsp_wait     (lookup_rsp_wait),
     .lookup_rsp_sequence (lookup_rsp_sequence),
     .acked_sequence      (acked_sequence)
+  );
+
+  // the gated registers and macro clocks need the proof's multiclock mode, in which a cycle takes two steps
+  clock_toggle u_clock_toggle (
+    .clk (clk)
   );
 
   // reset in the first cycle only, since a reset clears every pointer, count and wait flag
