@@ -1,5 +1,7 @@
-# release 1.1's RTL of the files that release 2.0 changes, and the runs and proofs that use it
+# release 1.1's RTL of the files that release 2.0 changes, and the runs and proofs that use it. The other files of
+# release 1.1 are those of release 2.0, taken from its commit, since release 3.0 changes them.
 RELEASE_11 := tests/release-1.1
+RELEASE_20 := 4ecc16f
 TESTS_BUILD ?= build/tests
 TESTS_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 TESTS_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -11,12 +13,15 @@ TESTS_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(o
 LOOKUP_RELEASE := $(TESTS_BUILD)/lookup_release
 
 lookup-release:
-	@mkdir -p $(LOOKUP_RELEASE)
+	@mkdir -p $(LOOKUP_RELEASE)/rtl
 	models=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import cell_models; print(cell_models.build("build/measure/cells"))') \
 	  || exit 1; \
 	{ echo "--timescale 1ns/1ps"; echo "-v $$models"; \
-	  for file in $(TESTS_BENCH_FILES) $(RTL_FILES); do \
-	    if [ -f $(RELEASE_11)/$$(basename $$file) ]; then echo $(RELEASE_11)/$$(basename $$file); else echo $$file; fi; \
+	  for file in $(TESTS_BENCH_FILES); do echo $$file; done; \
+	  for file in $(RTL_FILES); do \
+	    if [ -f $(RELEASE_11)/$$(basename $$file) ]; then echo $(RELEASE_11)/$$(basename $$file); continue; fi; \
+	    git show $(RELEASE_20):$$file > $(LOOKUP_RELEASE)/rtl/$$(basename $$file) || exit 1; \
+	    echo $(LOOKUP_RELEASE)/rtl/$$(basename $$file); \
 	  done; } > $(LOOKUP_RELEASE)/files.f
 	$(call simulate_random,$(LOOKUP_RELEASE)/files.f,$(TESTS_BENCH_TOP),1,maglic_cce) +test=ring +lookup +period_ns=0.7407 \
 	  > $(LOOKUP_RELEASE)/ring_lookup.log 2>&1 || true
@@ -153,7 +158,6 @@ clock-gate-race-bad:
 
 # enable activity of every clock gate and every macro select on the sustained workload, on the RTL of the work tree
 # and on release 2.0's ungated RTL
-RELEASE_20 := 4ecc16f
 gate_activity = python3 tests/clock_gate/gate_activity.py --simulate '$(call simulate_random,{files},{top},{seed},maglic_cce)'
 
 .PHONY: gate-activity
