@@ -14,7 +14,7 @@ include tests/tests.mk
 all: gds handoff
 
 # what CI runs on every landing
-ci: test-model function lookup-release lookup-mutants clock-gate-shift ring-burst gated-mutants release-gate-proof release-gate-proof-bad place early-check check-floorplan \
+ci: test-model function lookup-release lookup-mutants clock-gate-shift ring-burst register-reset gated-mutants release-gate-proof release-gate-proof-bad place early-check check-floorplan \
   flow-ci clock-gate-race check-spares-case check-spares check-abstract-case check-abstract equiv
 
 test-model:

@@ -174,23 +174,54 @@ clock_gate_shift = python3 tests/clock_gate/gate_shift.py --simulate '$(call sim
 clock-gate-shift:
 	$(clock_gate_shift) --out $(TESTS_BUILD)/clock_gate_shift
 
-# ring packets offered back to back: the node takes no word while it holds a packet, and answers or forwards each
-# one in order. $(call ring_burst,FOLDER,RING_NODE_FILE)
-define ring_burst
+# file list of a bench of the project's own around the block: $(call block_bench,FOLDER,BENCH,FILE,COPY) simulates
+# COPY in place of the design file FILE
+define block_bench
 	@mkdir -p $(1)
 	models=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import cell_models; print(cell_models.build("build/measure/cells"))') \
 	  || exit 1; \
 	{ echo "--timescale 1ns/1ps"; echo "-v $$models"; \
 	  for file in $(filter tb/sram/%,$(TESTS_BENCH_FILES)) $(RTL_FILES); do \
-	    if [ $$file = rtl/cce_ring.sv ]; then echo $(2); else echo $$file; fi; \
-	  done; echo tests/ring/ring_burst_tb.sv; } > $(1)/files.f
+	    if [ $$file = $(3) ]; then echo $(4); else echo $$file; fi; \
+	  done; echo $(2); } > $(1)/files.f
 endef
 
+# ring packets offered back to back: the node takes no word while it holds a packet, and answers or forwards each
+# one in order
 ring-burst:
-	$(call ring_burst,$(TESTS_BUILD)/ring_burst,rtl/cce_ring.sv)
+	$(call block_bench,$(TESTS_BUILD)/ring_burst,tests/ring/ring_burst_tb.sv,rtl/cce_ring.sv,rtl/cce_ring.sv)
 	$(call simulate,$(TESTS_BUILD)/ring_burst/files.f,ring_burst_tb,1) > $(TESTS_BUILD)/ring_burst/run.log 2>&1 \
 	  || { tail -12 $(TESTS_BUILD)/ring_burst/run.log; exit 1; }
 	grep -x 'RING BURST PASS' $(TESTS_BUILD)/ring_burst/run.log
+
+# every register reads its reset value after power-up and after a core reset that follows records, ECC errors, a
+# dropped acknowledgment and a timeout, in four states and from random two-state starts. It must fail on a copy
+# whose record counter is gated without the reset in its enable, so that the counter keeps its count.
+REGISTER_RESET := $(TESTS_BUILD)/register_reset
+REGISTER_RESET_SEEDS ?= 1 2 3
+
+.PHONY: register-reset
+
+register-reset:
+	$(call block_bench,$(REGISTER_RESET),tests/ring/register_reset_tb.sv,rtl/cce_regs.sv,rtl/cce_regs.sv)
+	status=0; \
+	$(call simulate,$(REGISTER_RESET)/files.f,register_reset_tb,1) > $(REGISTER_RESET)/four_state.log 2>&1 \
+	  && grep -qx 'REGISTER RESET PASS' $(REGISTER_RESET)/four_state.log && echo "four states: PASS" \
+	  || { grep 'REGISTER RESET FAIL' $(REGISTER_RESET)/four_state.log; echo "four states: FAIL"; status=1; }; \
+	for seed in $(REGISTER_RESET_SEEDS); do \
+	  $(call simulate_random,$(REGISTER_RESET)/files.f,register_reset_tb,$$seed,maglic_cce) > $(REGISTER_RESET)/seed$$seed.log 2>&1 \
+	    && grep -qx 'REGISTER RESET PASS' $(REGISTER_RESET)/seed$$seed.log && echo "random start $$seed: PASS" \
+	    || { grep 'REGISTER RESET FAIL' $(REGISTER_RESET)/seed$$seed.log; echo "random start $$seed: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+	@mkdir -p $(REGISTER_RESET)/ungated_reset
+	sed '/cce_clock_gate u_record_gate (/,/);/ s/(!rst_n || /(/' rtl/cce_regs.sv > $(REGISTER_RESET)/ungated_reset/cce_regs.sv
+	! cmp -s rtl/cce_regs.sv $(REGISTER_RESET)/ungated_reset/cce_regs.sv || { echo "FAIL: the record gate was not found"; exit 1; }
+	$(call block_bench,$(REGISTER_RESET)/ungated_reset,tests/ring/register_reset_tb.sv,rtl/cce_regs.sv,$(REGISTER_RESET)/ungated_reset/cce_regs.sv)
+	$(call simulate,$(REGISTER_RESET)/ungated_reset/files.f,register_reset_tb,1) > $(REGISTER_RESET)/ungated_reset/run.log 2>&1 || true
+	grep -m1 'REGISTER RESET FAIL .* after a core reset: RECORDS reads' $(REGISTER_RESET)/ungated_reset/run.log \
+	  || { tail -5 $(REGISTER_RESET)/ungated_reset/run.log; echo "FAIL: the register reset run missed the record counter"; exit 1; }
+	@echo "the register reset run fails on a record counter gated without its reset, as expected"
 
 # RTL forms of the sign-off's surviving mutants of the gated RTL, each of which must fail its test with its own
 # line: the ring node's TAKE_HEADER decode matching TAKE_DATA for ring_in_ready (3), the packer's phase-2 flit
@@ -207,7 +238,7 @@ endef
 
 gated-mutants:
 	$(call gated_mutant,3,cce_ring.sv,/        TAKE_DATA: begin/$(comma)/        end/ s/ring_in_ready <= 1.b0;/ring_in_ready <= 1'"'"'b1;/)
-	$(call ring_burst,$(GATED_MUTANTS)/3,$(GATED_MUTANTS)/3/cce_ring.sv)
+	$(call block_bench,$(GATED_MUTANTS)/3,tests/ring/ring_burst_tb.sv,rtl/cce_ring.sv,$(GATED_MUTANTS)/3/cce_ring.sv)
 	$(call simulate,$(GATED_MUTANTS)/3/files.f,ring_burst_tb,1) > $(GATED_MUTANTS)/3/run.log 2>&1 || true
 	grep -m1 'RING BURST FAIL .* taken while the node holds a packet' $(GATED_MUTANTS)/3/run.log \
 	  || { tail -5 $(GATED_MUTANTS)/3/run.log; echo "FAIL: the ring burst run missed mutant 3"; exit 1; }
@@ -233,3 +264,34 @@ gated-mutants:
 	grep '^FAIL u_ack_parser.u_ack_gate: enabled on every edge' $(GATED_MUTANTS)/100/activity.txt \
 	  || { tail -5 $(GATED_MUTANTS)/100/activity.txt; echo "FAIL: the gate activity run missed mutant 100"; exit 1; }
 	@echo "the ring burst, workload, shift and gate activity runs fail on mutants 3, 11, 14 and 100, as expected"
+
+# the core and link reset runs of the testbench from random two-state starts of the block, on the RTL and on the
+# synthesized netlist, whose gated registers must take their reset values on gated edges
+RESET_STARTS := $(TESTS_BUILD)/reset_starts
+RESET_SEEDS ?= 1 2 3 4
+
+.PHONY: reset-starts
+
+reset-starts:
+	@mkdir -p $(RESET_STARTS)
+	models=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import cell_models; print(cell_models.build("build/measure/cells"))') \
+	  || exit 1; \
+	{ echo "--timescale 1ns/1ps"; echo "-v $$models"; for file in $(TESTS_BENCH_FILES) $(RTL_FILES); do echo $$file; done; } \
+	  > $(RESET_STARTS)/rtl.f; \
+	{ echo "--timescale 1ns/1ps"; echo "-v $$models"; echo $(NETLIST); for file in $(TESTS_BENCH_FILES); do echo $$file; done; } \
+	  > $(RESET_STARTS)/netlist.f
+	status=0; \
+	for design in rtl netlist; do \
+	  if [ $$design = netlist ] && [ ! -f $(NETLIST) ]; then echo "netlist: FAIL, no netlist at $(NETLIST)"; status=1; continue; fi; \
+	  for test in core_reset link_reset; do for seed in $(RESET_SEEDS); do \
+	    log=$(RESET_STARTS)/$$design.$$test.$$seed.log; \
+	    $(call simulate_random,$(RESET_STARTS)/$$design.f,$(TESTS_BENCH_TOP),$$seed,maglic_cce) +test=$$test \
+	      +period_ns=0.7407 > $$log 2>&1; \
+	    if [ $$? = 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	      echo "$$design $$test seed $$seed: PASS"; \
+	    else \
+	      echo "$$design $$test seed $$seed: FAIL ($$log)"; grep -m3 'BENCH FAIL' $$log; status=1; \
+	    fi; \
+	  done; done; \
+	done; \
+	exit $$status
