@@ -58,7 +58,7 @@ module register_reset_tb;
   always #0.6399 link_rx_clk = ~link_rx_clk;
   always #2.0 ring_clk = ~ring_clk;
 
-  // register values after a core reset, from the interface's register table (EPOCH is not cleared)
+  // reset values from the register table of the Maglic-CCE interface, Register ring, where EPOCH keeps its value
   logic [7:0]  address [REGISTERS];
   logic [31:0] reset_value [REGISTERS];
   logic [31:0] reset_mask [REGISTERS];
