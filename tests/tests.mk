@@ -1,6 +1,7 @@
 # release 1.1's RTL, every file an exact copy of rtl/ at the release commit 1495179 (git show 1495179:rtl/NAME),
 # in that release's compile order, and the runs and proofs that use it
 RELEASE_11 := tests/release-1.1
+RELEASE_20 := 4ecc16f
 RELEASE_11_FILES := $(addprefix $(RELEASE_11)/,cce_sync.sv cce_clock_gate.sv cce_clock_mux.sv cce_sram_256x256.sv \
   cce_sram_256x128.sv cce_sram_256x64.sv cce_sram_256x34.sv cce_sram_128x64.sv cce_secded.sv cce_bank.sv \
   cce_host_port.sv cce_dirty_queue.sv cce_release_gate.sv cce_crc32.sv cce_streamer.sv cce_log.sv \
@@ -17,7 +18,7 @@ TESTS_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(o
 LOOKUP_RELEASE := $(TESTS_BUILD)/lookup_release
 
 lookup-release:
-	@mkdir -p $(LOOKUP_RELEASE)
+	@mkdir -p $(LOOKUP_RELEASE)/rtl
 	models=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import cell_models; print(cell_models.build("build/measure/cells"))') \
 	  || exit 1; \
 	{ echo "--timescale 1ns/1ps"; echo "-v $$models"; \
@@ -170,7 +171,6 @@ clock-gate-race-bad:
 
 # enable activity of every clock gate and every macro select on the sustained workload, on the RTL of the work tree
 # and on release 2.0's ungated RTL
-RELEASE_20 := 4ecc16f
 gate_activity = python3 tests/clock_gate/gate_activity.py --simulate '$(call simulate_random,{files},{top},{seed},maglic_cce)'
 
 .PHONY: gate-activity
@@ -178,3 +178,133 @@ gate_activity = python3 tests/clock_gate/gate_activity.py --simulate '$(call sim
 gate-activity:
 	$(gate_activity) --out $(TESTS_BUILD)/gate_activity
 	$(gate_activity) --revision $(RELEASE_20) --out $(TESTS_BUILD)/gate_activity_2.0
+
+# every clock gate passes each scan_clk edge while scan_en is high, whatever its enable
+clock_gate_shift = python3 tests/clock_gate/gate_shift.py --simulate '$(call simulate,{files},{top},{seed})'
+
+.PHONY: clock-gate-shift ring-burst gated-mutants
+
+clock-gate-shift:
+	$(clock_gate_shift) --out $(TESTS_BUILD)/clock_gate_shift
+
+# file list of a bench of the project's own around the block: $(call block_bench,FOLDER,BENCH,FILE,COPY) simulates
+# COPY in place of the design file FILE
+define block_bench
+	@mkdir -p $(1)
+	models=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import cell_models; print(cell_models.build("build/measure/cells"))') \
+	  || exit 1; \
+	{ echo "--timescale 1ns/1ps"; echo "-v $$models"; \
+	  for file in $(filter tb/sram/%,$(TESTS_BENCH_FILES)) $(RTL_FILES); do \
+	    if [ $$file = $(3) ]; then echo $(4); else echo $$file; fi; \
+	  done; echo $(2); } > $(1)/files.f
+endef
+
+# ring packets offered back to back: the node takes no word while it holds a packet, and answers or forwards each
+# one in order
+ring-burst:
+	$(call block_bench,$(TESTS_BUILD)/ring_burst,tests/ring/ring_burst_tb.sv,rtl/cce_ring.sv,rtl/cce_ring.sv)
+	$(call simulate,$(TESTS_BUILD)/ring_burst/files.f,ring_burst_tb,1) > $(TESTS_BUILD)/ring_burst/run.log 2>&1 \
+	  || { tail -12 $(TESTS_BUILD)/ring_burst/run.log; exit 1; }
+	grep -x 'RING BURST PASS' $(TESTS_BUILD)/ring_burst/run.log
+
+# every register reads its reset value after power-up and after a core reset that follows records, ECC errors, a
+# dropped acknowledgment and a timeout, in four states and from random two-state starts. It must fail on a copy
+# whose record counter is gated without the reset in its enable, so that the counter keeps its count.
+REGISTER_RESET := $(TESTS_BUILD)/register_reset
+REGISTER_RESET_SEEDS ?= 1 2 3
+
+.PHONY: register-reset
+
+register-reset:
+	$(call block_bench,$(REGISTER_RESET),tests/ring/register_reset_tb.sv,rtl/cce_regs.sv,rtl/cce_regs.sv)
+	status=0; \
+	$(call simulate,$(REGISTER_RESET)/files.f,register_reset_tb,1) > $(REGISTER_RESET)/four_state.log 2>&1 \
+	  && grep -qx 'REGISTER RESET PASS' $(REGISTER_RESET)/four_state.log && echo "four states: PASS" \
+	  || { grep 'REGISTER RESET FAIL' $(REGISTER_RESET)/four_state.log; echo "four states: FAIL"; status=1; }; \
+	for seed in $(REGISTER_RESET_SEEDS); do \
+	  $(call simulate_random,$(REGISTER_RESET)/files.f,register_reset_tb,$$seed,maglic_cce) > $(REGISTER_RESET)/seed$$seed.log 2>&1 \
+	    && grep -qx 'REGISTER RESET PASS' $(REGISTER_RESET)/seed$$seed.log && echo "random start $$seed: PASS" \
+	    || { grep 'REGISTER RESET FAIL' $(REGISTER_RESET)/seed$$seed.log; echo "random start $$seed: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+	@mkdir -p $(REGISTER_RESET)/ungated_reset
+	sed '/cce_clock_gate u_record_gate (/,/);/ s/(!rst_n || /(/' rtl/cce_regs.sv > $(REGISTER_RESET)/ungated_reset/cce_regs.sv
+	! cmp -s rtl/cce_regs.sv $(REGISTER_RESET)/ungated_reset/cce_regs.sv || { echo "FAIL: the record gate was not found"; exit 1; }
+	$(call block_bench,$(REGISTER_RESET)/ungated_reset,tests/ring/register_reset_tb.sv,rtl/cce_regs.sv,$(REGISTER_RESET)/ungated_reset/cce_regs.sv)
+	$(call simulate,$(REGISTER_RESET)/ungated_reset/files.f,register_reset_tb,1) > $(REGISTER_RESET)/ungated_reset/run.log 2>&1 || true
+	grep -m1 'REGISTER RESET FAIL .* after a core reset: RECORDS reads' $(REGISTER_RESET)/ungated_reset/run.log \
+	  || { tail -5 $(REGISTER_RESET)/ungated_reset/run.log; echo "FAIL: the register reset run missed the record counter"; exit 1; }
+	@echo "the register reset run fails on a record counter gated without its reset, as expected"
+
+# RTL forms of the sign-off's surviving mutants of the gated RTL, each of which must fail its test with its own
+# line: the ring node's TAKE_HEADER decode matching TAKE_DATA for ring_in_ready (3), the packer's phase-2 flit
+# decode matching phase 3 (11), the test enable of the dirty queue's second register file held low (14), and the
+# ack parser's gate enable stuck at 1 (100)
+GATED_MUTANTS := $(TESTS_BUILD)/gated_mutants
+
+# $(call gated_mutant,NAME,FILE,SED)
+define gated_mutant
+	@mkdir -p $(GATED_MUTANTS)/$(1)
+	sed '$(3)' rtl/$(2) > $(GATED_MUTANTS)/$(1)/$(2)
+	! cmp -s rtl/$(2) $(GATED_MUTANTS)/$(1)/$(2) || { echo "FAIL: mutant $(1) was not applied"; exit 1; }
+endef
+
+gated-mutants:
+	$(call gated_mutant,3,cce_ring.sv,/        TAKE_DATA: begin/$(comma)/        end/ s/ring_in_ready <= 1.b0;/ring_in_ready <= 1'"'"'b1;/)
+	$(call block_bench,$(GATED_MUTANTS)/3,tests/ring/ring_burst_tb.sv,rtl/cce_ring.sv,$(GATED_MUTANTS)/3/cce_ring.sv)
+	$(call simulate,$(GATED_MUTANTS)/3/files.f,ring_burst_tb,1) > $(GATED_MUTANTS)/3/run.log 2>&1 || true
+	grep -m1 'RING BURST FAIL .* taken while the node holds a packet' $(GATED_MUTANTS)/3/run.log \
+	  || { tail -5 $(GATED_MUTANTS)/3/run.log; echo "FAIL: the ring burst run missed mutant 3"; exit 1; }
+	$(call gated_mutant,11,cce_flit_packer.sv,s/      3.d2: flit_data = /      3'"'"'d2$(comma) 3'"'"'d3: flit_data = /)
+	models=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import cell_models; print(cell_models.build("build/measure/cells"))') \
+	  || exit 1; \
+	{ echo "--timescale 1ns/1ps"; echo "-v $$models"; \
+	  for file in $(TESTS_BENCH_FILES) $(RTL_FILES); do \
+	    if [ $$file = rtl/cce_flit_packer.sv ]; then echo $(GATED_MUTANTS)/11/cce_flit_packer.sv; else echo $$file; fi; \
+	  done; } > $(GATED_MUTANTS)/11/files.f
+	$(call simulate_random,$(GATED_MUTANTS)/11/files.f,$(TESTS_BENCH_TOP),1,maglic_cce) +test=workload +period_ns=0.7407 \
+	  > $(GATED_MUTANTS)/11/workload.log 2>&1 || true
+	grep -m1 'BENCH FAIL workload at .* CRC error on the link' $(GATED_MUTANTS)/11/workload.log \
+	  || { tail -5 $(GATED_MUTANTS)/11/workload.log; echo "FAIL: the workload run missed mutant 11"; exit 1; }
+	$(call gated_mutant,14,cce_dirty_queue.sv,/cce_sram_128x64 u_ring1 (/$(comma)/);/ s/(test_enable)/(1'"'"'b0)/)
+	! $(clock_gate_shift) --replace rtl/cce_dirty_queue.sv=$(GATED_MUTANTS)/14/cce_dirty_queue.sv \
+	  --out $(GATED_MUTANTS)/14/shift > $(GATED_MUTANTS)/14/shift.txt
+	grep '^FAIL u_dirty_queue.u_ring1.u_read_gate: ' $(GATED_MUTANTS)/14/shift.txt \
+	  || { cat $(GATED_MUTANTS)/14/shift.txt; echo "FAIL: the shift run missed mutant 14"; exit 1; }
+	$(call gated_mutant,100,cce_ack_parser.sv,/cce_clock_gate u_ack_gate (/$(comma)/);/ s/(check_valid || !rst_n)/(1'"'"'b1)/)
+	! $(gate_activity) --replace rtl/cce_ack_parser.sv=$(GATED_MUTANTS)/100/cce_ack_parser.sv \
+	  --out $(GATED_MUTANTS)/100/activity > $(GATED_MUTANTS)/100/activity.txt
+	grep '^FAIL u_ack_parser.u_ack_gate: enabled on every edge' $(GATED_MUTANTS)/100/activity.txt \
+	  || { tail -5 $(GATED_MUTANTS)/100/activity.txt; echo "FAIL: the gate activity run missed mutant 100"; exit 1; }
+	@echo "the ring burst, workload, shift and gate activity runs fail on mutants 3, 11, 14 and 100, as expected"
+
+# the core and link reset runs of the testbench from random two-state starts of the block, on the RTL and on the
+# synthesized netlist, whose gated registers must take their reset values on gated edges
+RESET_STARTS := $(TESTS_BUILD)/reset_starts
+RESET_SEEDS ?= 1 2 3 4
+
+.PHONY: reset-starts
+
+reset-starts:
+	@mkdir -p $(RESET_STARTS)
+	models=$$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import cell_models; print(cell_models.build("build/measure/cells"))') \
+	  || exit 1; \
+	{ echo "--timescale 1ns/1ps"; echo "-v $$models"; for file in $(TESTS_BENCH_FILES) $(RTL_FILES); do echo $$file; done; } \
+	  > $(RESET_STARTS)/rtl.f; \
+	{ echo "--timescale 1ns/1ps"; echo "-v $$models"; echo $(NETLIST); for file in $(TESTS_BENCH_FILES); do echo $$file; done; } \
+	  > $(RESET_STARTS)/netlist.f
+	status=0; \
+	for design in rtl netlist; do \
+	  if [ $$design = netlist ] && [ ! -f $(NETLIST) ]; then echo "netlist: FAIL, no netlist at $(NETLIST)"; status=1; continue; fi; \
+	  for test in core_reset link_reset; do for seed in $(RESET_SEEDS); do \
+	    log=$(RESET_STARTS)/$$design.$$test.$$seed.log; \
+	    $(call simulate_random,$(RESET_STARTS)/$$design.f,$(TESTS_BENCH_TOP),$$seed,maglic_cce) +test=$$test \
+	      +period_ns=0.7407 > $$log 2>&1; \
+	    if [ $$? = 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	      echo "$$design $$test seed $$seed: PASS"; \
+	    else \
+	      echo "$$design $$test seed $$seed: FAIL ($$log)"; grep -m3 'BENCH FAIL' $$log; status=1; \
+	    fi; \
+	  done; done; \
+	done; \
+	exit $$status
