@@ -53,9 +53,11 @@ def read_def(path):
     dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
     section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
     components = {}
-    for name, master, x, y, orient in re.findall(
-            r"^\s*- (\S+) (\S+)\s.*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", section, re.M):
+    status = {}
+    for name, master, placement, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+)\s.*?\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", section, re.M):
         components[name.replace("\\", "")] = (master, int(x) / dbu, int(y) / dbu, orient)
+        status[name.replace("\\", "")] = placement
     unplaced = [name for name in re.findall(r"^\s*- (\S+) \S+\s*;", section, re.M)]
     section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.S | re.M)
     ports = dict(re.findall(r"^\s*- (\S+) .*?\+ DIRECTION (\S+)", section.group(1), re.M)) if section else {}
@@ -70,7 +72,7 @@ def read_def(path):
         name = head.split()[0]
         pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
         nets[name] = pins
-    return components, unplaced, ports, nets
+    return components, status, unplaced, ports, nets
 
 
 def main():
@@ -83,7 +85,7 @@ def main():
     if not Path(args.layout).exists():
         sys.exit(f"FAIL: missing {args.layout}")
     sizes, blocks, directions = read_lef()
-    components, unplaced, ports, nets = read_def(args.layout)
+    components, status, unplaced, ports, nets = read_def(args.layout)
     results = []
     report = [f"layout {args.layout}"]
 
@@ -121,12 +123,16 @@ def main():
             (drivers if direction == "OUTPUT" else loads)[net].append(f"{inst}/{pin}")
 
     # islands, their cells and ties
+    def island_of(name):
+        return "_".join(name.split("_")[:2])
+
     islands = defaultdict(list)
     for name in spares:
-        islands["_".join(name.split("_")[:2])].append(name)
+        islands[island_of(name)].append(name)
     area = 0.0
     in_use = []
     untied = []
+    foreign = []
     chain = []
     tie_loads = defaultdict(int)
     report.append("")
@@ -167,6 +173,8 @@ def main():
                        TIES.match(components.get(driver.split("/")[0], ("?",))[0])] if net else []
                 if not tie:
                     untied.append(f"{name}/{pin}")
+                elif not all(island_of(driver.split("/")[0]) == island for driver in tie):
+                    foreign.append(f"{name}/{pin} on {', '.join(tie)}")
             if FLOP.match(master):
                 net = connected.get(CHAIN_OUTPUT)
                 if net is None or not loads[net]:
@@ -187,6 +195,14 @@ def main():
     result("spare_ties", not untied, f"{len(untied)} spare inputs without a tie cell"
            + (f": {', '.join(untied[:6])}{', ...' if len(untied) > 6 else ''}" if untied
               else ", the chain pins SI, SE, CLK and QN of the spare flops aside"))
+    result("spare_own_ties", not foreign, f"{len(foreign)} spare inputs on another island's tie cell"
+           + (f": {', '.join(foreign[:6])}{', ...' if len(foreign) > 6 else ''}" if foreign
+              else ", every tied input on the TIEHI or TIELO of its own island"))
+
+    # a spare that placement or repair may move is no longer where the islands were planned
+    loose = sorted(f"{name} {status[name]}" for name in spares if status[name] != "FIXED")
+    result("spare_fixed", not loose, f"{len(loose)} of {len(spares)} spares not FIXED: {', '.join(loose[:6])}"
+           f"{', ...' if len(loose) > 6 else ''}" if loose else f"{len(spares)} spares, all FIXED")
     flops = sum(1 for entry in spares.values() if FLOP.match(entry[0]))
     result("spare_chain", not chain, f"{flops} spare flops"
            + (f", {len(chain)} chain pins open: {', '.join(chain[:6])}" if chain

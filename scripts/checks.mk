@@ -39,8 +39,9 @@ equiv:
 check-spares:
 	python3 scripts/check_spares.py --layout $(MEASURE_LAYOUT) --out $(MEASURE_DIR)/spares
 
-# the same check must fail on a layout with untied spare inputs and a cell too far from the island, and on
-# nothing else
+# the same check must fail on a layout with untied spare inputs and a cell too far from the island, on one with a
+# spare that is only PLACED and on one with an input on another island's tie cell, each on its own fault alone, and
+# must pass the layout that the last two were changed from
 check-spares-case:
 	@mkdir -p $(MEASURE_DIR)/spares_case
 	if python3 scripts/check_spares.py --layout tests/cases/spares_untied.def --out $(MEASURE_DIR)/spares_case \
@@ -53,3 +54,21 @@ check-spares-case:
 	grep '^PASS spare_chain:' $(MEASURE_DIR)/spares_case/check.log
 	! grep '^FAIL' $(MEASURE_DIR)/spares_case/check.log | grep -v '^FAIL spare_\(ties\|distance\):'
 	@echo "the spare check fails on tests/cases/spares_untied.def, as expected"
+	@mkdir -p $(MEASURE_DIR)/spares_good
+	python3 scripts/check_spares.py --layout tests/cases/spares_good.def --out $(MEASURE_DIR)/spares_good \
+	  > $(MEASURE_DIR)/spares_good/check.log 2>&1 || { cat $(MEASURE_DIR)/spares_good/check.log; exit 1; }
+	@mkdir -p $(MEASURE_DIR)/spares_placed
+	if python3 scripts/check_spares.py --layout tests/cases/spares_placed.def --out $(MEASURE_DIR)/spares_placed \
+	  > $(MEASURE_DIR)/spares_placed/check.log 2>&1; then \
+	  echo "FAIL: the spare check passed tests/cases/spares_placed.def"; exit 1; fi
+	grep '^FAIL spare_fixed: 1 of 26 spares not FIXED: spare_001_xor PLACED$$' $(MEASURE_DIR)/spares_placed/check.log
+	! grep '^FAIL' $(MEASURE_DIR)/spares_placed/check.log | grep -v '^FAIL spare_fixed:'
+	@echo "the spare check fails on tests/cases/spares_placed.def, as expected"
+	@mkdir -p $(MEASURE_DIR)/spares_foreign_tie
+	if python3 scripts/check_spares.py --layout tests/cases/spares_foreign_tie.def --out $(MEASURE_DIR)/spares_foreign_tie \
+	  > $(MEASURE_DIR)/spares_foreign_tie/check.log 2>&1; then \
+	  echo "FAIL: the spare check passed tests/cases/spares_foreign_tie.def"; exit 1; fi
+	grep '^FAIL spare_own_ties: 2 spare inputs on another island.s tie cell: spare_001_nand0/A on spare_000_tiehi/H, spare_001_nand0/B on spare_000_tiehi/H$$' \
+	  $(MEASURE_DIR)/spares_foreign_tie/check.log
+	! grep '^FAIL' $(MEASURE_DIR)/spares_foreign_tie/check.log | grep -v '^FAIL spare_own_ties:'
+	@echo "the spare check fails on tests/cases/spares_foreign_tie.def, as expected"
