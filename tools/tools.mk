@@ -11,6 +11,9 @@ synthesis_summary = grep -E 'FLOW-04[06]' $(1)
 # one layout stage: $(call layout,SCRIPT)
 layout = $(PNR) -exit $(1)
 
+# timer settings of the layout tool's own, sourced by the stages that are judged against the sign-off's timer
+timing_settings := tools/timing.tcl
+
 # simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
