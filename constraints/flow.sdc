@@ -18,7 +18,11 @@ source $constraints/boundary.sdc
 source $constraints/interfaces.sdc
 
 # scan ports, active in shift
-port_budget [at_mean_arrival scan_clk] 2000.0 \
+# scan_clk's reference register is picked once, before scan_mode has an input delay. With scan_mode free, its data
+# arrival through the clock muxes would count as a scan_clk arrival at the registers, and a second pick moved the
+# other ports' budgets 4 ps early of the mean at the fast corner.
+set scan_reference [at_mean_arrival scan_clk]
+port_budget $scan_reference 2000.0 \
   [get_ports -filter "direction == input" {scan_mode scan_en scan_in*}] \
   [get_ports -filter "direction == output" {scan_*}]
 
@@ -26,7 +30,7 @@ port_budget [at_mean_arrival scan_clk] 2000.0 \
 # the outputs' hold against the mean scan_clk arrival is what the scan_clk balance serves. The inputs' hold at the
 # flops' D pins is checked in shift as well, and the scan_clk paths to those flops part from the reference flop's
 # early, so the inputs that go straight to a flop need hold delay.
-port_budget [at_mean_arrival scan_clk] 2000.0 \
+port_budget $scan_reference 2000.0 \
   [get_ports {host_req_* host_rsp_ready desc_in_valid desc_in_data* desc_out_ready link_rx_valid link_rx_data* ring_in_* ring_out_ready *_rst_n}] \
   [get_ports -filter "direction == output" {host_* desc_* link_tx_* ring_*}] {-add_delay}
 

@@ -1,8 +1,8 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/clocks.tcl
+source $env(TIMING_SETTINGS)
 read_db $build/route/maglic_cce.odb
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
 source $platform/setRC.tcl
 
 set_dont_use $barred
@@ -11,13 +11,22 @@ set reports $build/eco/reports
 file mkdir $reports
 
 # timing on extracted wires
-define_process_corner -ext_model_index 0 X
+# the open extractor of flow/extract.tcl writes the sign-off's own parasitics, where this tool's extraction read
+# bank 0's macro clock pins 6 ps early and port hold in shift at the fast corner 4 ps optimistic
 proc extract {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/eco/$name.spef
+  write_def $::build/eco/$name.def
+  set ::env(EXTRACT_DEF) $::build/eco/$name.def
+  set ::env(EXTRACT_SPEF) $::build/eco/$name.spef
+  exec openroad -no_splash -exit flow/extract.tcl > $::build/eco/$name.extract.log 2>@1
+  file delete $::build/eco/$name.def
   read_spef $::build/eco/$name.spef
 }
 extract routed
+
+# constraints after the parasitics
+# each port budget counts from the register nearest the mean clock arrival, which is picked when the constraints
+# are read. Read on bare pins, that pick reached the ports 5 ps late of the mean at the fast corner.
+read_sdc constraints/flow.sdc
 report_worst_slack -max > $reports/routed_slack.rpt
 report_worst_slack -min >> $reports/routed_slack.rpt
 report_tns >> $reports/routed_slack.rpt
@@ -25,6 +34,7 @@ report_tns >> $reports/routed_slack.rpt
 # macro branches against the schedule on extracted wires
 # a branch more than 8 ps off its planned arrival at the slow corner loses or gains delay buffers of its chain, at
 # about 18.7 ps each, as the project's own measure of the routed layout reads the error with the sign-off's timer
+# and parasitics
 set flops [core_flops]
 set schedule [read_schedule flow/skew_schedule.csv]
 set errors {}
@@ -75,8 +85,7 @@ proc hold_branch {driver held} {
 # hold repair ahead of routing leaves these paths 35 to 45 ps of hold slack on the extracted wires, in up to five
 # buffers, and each buffer costs about 30 ps of the 50 ps of setup slack that they must keep at the slow corner. A
 # buffer is taken off while every endpoint behind it keeps 8 ps of hold slack, counting the fast delay of each
-# buffer taken off against every endpoint that it reaches. The sign-off's hold has come out 3 ps better than
-# this extraction's in every layout so far.
+# buffer taken off against every endpoint that it reaches.
 set trim_keep 8.0
 set trim_target 60.0
 set hold_budget {}
@@ -115,12 +124,11 @@ foreach candidate [lsort -real -index 1 $candidates] {
 }
 
 # hold at the ports
-# the sign-off times each corner in a session of its own, and there the hold of two port paths in shift/FF came
-# out about 10 ps worse than this session gives them (scan_in[14] into u_ring.response_data[7] and
-# host_req_wdata[431], -4.9 and -1.5 ps against +5.0 and +4.8 ps here). Every endpoint within six cells of an
-# input port that has less than 12 ps of hold slack here gets one hold buffer at its pin, where it has 40 ps of
-# setup slack to spare.
-set port_keep 12.0
+# every endpoint within six cells of an input port that has less than 2 ps of hold slack gets one hold buffer at
+# its pin, where it has 40 ps of setup slack to spare. Note that this session leaves scan_en free, so in shift it
+# also times the scan flops' D inputs on the fastest arc of their load multiplexers, up to 12 ps below the
+# sign-off's figure.
+set port_keep 2.0
 set padded {}
 set port_inputs [get_ports -filter "direction == input" {host_* desc_* ring_* scan_in* link_rx_data* link_rx_valid}]
 foreach pin [get_fanout -from $port_inputs -endpoints_only -levels 6] {

@@ -10,7 +10,7 @@ PLACED := $(FLOW_BUILD)/place/placed.odb
 ROUTED := $(FLOW_BUILD)/eco/maglic_cce
 HANDOFF ?= build/handoff
 STAMPS := $(FLOW_BUILD)/stamps
-LAYOUT_ENV := FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(NETLIST)
+LAYOUT_ENV := FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(NETLIST) TIMING_SETTINGS=$(timing_settings)
 FLOW_SCRIPTS := flow/open.tcl
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
@@ -42,12 +42,12 @@ $(eval $(call content_stamp,macro_arrivals,$(FLOW_BUILD)/route/maglic_cce.odb sc
   scripts/measure_layout.tcl flow/skew_schedule.csv $(CONSTRAINTS)))
 $(eval $(call content_stamp,eco,$(FLOW_BUILD)/route/maglic_cce.odb $(FLOW_BUILD)/route/schedule/skew_schedule.rpt \
   $(FLOW_SCRIPTS) \
-  flow/clocks.tcl flow/eco.tcl flow/skew_schedule.csv $(CONSTRAINTS)))
+  flow/clocks.tcl flow/eco.tcl flow/extract.tcl $(timing_settings) flow/skew_schedule.csv $(CONSTRAINTS)))
 $(eval $(call content_stamp,gds,$(ROUTED).def flow/merge_gds.py))
 $(eval $(call content_stamp,image,$(FLOW_BUILD)/place/placed.def flow/image.tcl))
 $(eval $(call content_stamp,image_routed,$(ROUTED).def flow/image.tcl))
 HANDOFF_SCRIPTS := flow/handoff.tcl flow/one_corner.tcl flow/view.tcl flow/clock_arrivals.tcl flow/skew_report.py \
-  flow/hold_report.py flow/skew_schedule.csv
+  flow/hold_report.py flow/skew_schedule.csv $(timing_settings)
 $(eval $(call content_stamp,handoff,$(ROUTED).odb $(ROUTED).gds $(FLOW_BUILD)/eco/final.spef $(FLOW_SCRIPTS) \
   $(HANDOFF_SCRIPTS) $(CONSTRAINTS)))
 

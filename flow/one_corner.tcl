@@ -33,3 +33,11 @@ if {[info exists env(HANDOFF_LAYOUT)]} {
 }
 read_db $layout.odb
 set ::clock_tree_built 1
+source $env(TIMING_SETTINGS)
+
+# parasitics ahead of the constraints, whose port budgets take their reference registers from the clock arrivals
+set spef $build/eco/final.spef
+if {[info exists env(HANDOFF_SPEF)]} {
+  set spef $env(HANDOFF_SPEF)
+}
+read_spef $spef

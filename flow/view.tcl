@@ -5,11 +5,6 @@ if {$env(VIEW_KIND) eq "lib"} {
   set ::timing_view 1
 }
 read_sdc constraints/$env(VIEW_MODE).sdc
-set spef $build/eco/final.spef
-if {[info exists env(HANDOFF_SPEF)]} {
-  set spef $env(HANDOFF_SPEF)
-}
-read_spef $spef
 
 if {$env(VIEW_KIND) eq "lib"} {
   write_timing_model -library_name maglic_cce_[string tolower $corner] $env(VIEW_FILE)

@@ -50,6 +50,12 @@ if {[file exists $spef]} {
   read_spef $spef
   set source "read $spef"
 } else {
+  # the LEF gives the cut layers no resistance, so they take the platform's via values in ohms, as in the sign-off's
+  # own extraction, whose SPEF this one then equals
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
