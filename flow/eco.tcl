@@ -140,8 +140,9 @@ foreach pin [get_fanout -from $port_inputs -endpoints_only -levels 6] {
 
 # repair round
 # a routed layout that meets setup with the 10 ps guard band, hold and the schedule passes through unchanged. The
-# guard band covers the largest gap seen between this extraction and the sign-off's over the worst 200 endpoints
-# of each clock.
+# band was sized to the largest gap between the layout tool's own extraction and the sign-off over the worst 200
+# endpoints of each clock. On the sign-off's parasitics the worst 1,000 endpoints read within 0.4 ps of it, and
+# the band is kept as margin for the repair, which times the nets that it changes on estimates.
 set guard_band 10.0
 set setup [worst_slack max]
 set hold [worst_slack min]
