@@ -150,18 +150,21 @@ ImageMagick where they are missing.
 - The lookup run relies on internals of the locked testbench (the six ring
   accesses of its power-up, and a register read as the ring test's first
   action), because the sign-off admits no further bench run.
-- The layout tool's timer and the sign-off's disagree by up to 10 ps on two
-  kinds of figures: the hold of port paths in shift/FF and the arrival of
-  some macro clock pins. The ECO stage pads port endpoints under 12 ps of
-  hold and retunes the macro branches from the project's own measure, which
-  uses the sign-off's timer (runs/layout-14.rst); the cause of the
-  difference was not traced.
+- Release 2.0's ECO stage and the sign-off disagreed by up to 10 ps on the
+  hold of port paths in shift/FF and by 6 ps on some macro clock arrivals,
+  so its layout was closed with padding under 12 ps of port hold. The causes
+  were the layout tool's own extraction, constraints read before the
+  parasitics, and the layout tool's timing of two gate inputs on one net as
+  switching together. The ECO stage now reads the sign-off's own parasitics
+  and agrees with it within 0.6 ps on port hold and 0.1 ps on bank 0's
+  macro clock arrivals on release 2.0's layout (runs/timer-trace.rst). The
+  earlier layout stages are unchanged.
 - The link pins end on the notch edges because the block's own notch
   obstruction has a window at each pin. The sign-off does not count a pin
   that ends on its own obstruction, which the flow's router does.
-- The spare check reads the DEF's connections only. It does not check that
-  the spares are fixed, or that each island's inputs hang on its own tie
-  cells.
+- The spare check reads the DEF, where a FIRM spare is written as FIXED, so
+  it cannot tell the two apart. It checks that every spare is FIXED and tied
+  by its own island's tie cells, and release 2.0's routed DEF passes.
 - The SEC-DED injection of the ecc run inverts the read data of every
   instance of a memory type at one address, so it is used only while the
   link is idle. Test mode runs host and register accesses on scan_clk, but
