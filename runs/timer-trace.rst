@@ -103,7 +103,10 @@ Fix
   14f's final DEF its own extraction now equals the sign-off's SPEF net for net and gives the same schedule
   report.
 - The ECO stage reads constraints/flow.sdc after the parasitics, and the hand-off sessions (flow/one_corner.tcl)
-  read the parasitics before the constraints. flow.sdc picks scan_clk's reference register once.
+  read the parasitics before the constraints. flow.sdc picks scan_clk's reference register once. Release 2.0's
+  hand-off SDC of shift mode counts from g_bank[1].u_bank.c_sequence[12], which arrives 10.0 ps after the mean
+  of the core flops at SS on the sign-off's parasitics (1.8 ps for the func SDC's register). On the layout of
+  the new ECO stage the hand-off session picks a register 0.9 ps before the mean, as close as the sign-off's.
 - The stages that are judged against the sign-off (ECO and hand-off views) source the layout tool's timer
   setting of tools/timing.tcl, which times a gate's inputs one at a time.
 - With the ECO stage now reading the sign-off's figures, port endpoints are padded below 2 ps of hold, the
