@@ -27,31 +27,55 @@ proc quadrant {x y} {
 }
 
 # macro clock pins off the tree
-# the macros hang on branches of their own once the tree stands, at the arrivals of the skew schedule
+# a pin that its macro's own clock gate drives keeps the gate, which leaves the core clock instead. The gates and
+# the pins of ungated macros hang on branches of their own once the tree stands, at the arrivals of the skew
+# schedule.
 set macro_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach term [$inst getITerms] {
-    if {[[$term getMTerm] getName] in {clk rclk wclk}} {
+    if {[[$term getMTerm] getName] ni {clk rclk wclk}} continue
+    set net [$term getNet]
+    set source [driver $net]
+    if {$source ne "" && [is_gate [$source getInst]] && [llength [$net getITerms]] == 2} {
+      set gate [$source getInst]
+      [$gate findITerm CLK] disconnect
+      $net setSigType CLOCK
+      lappend macro_gates [list $term $gate]
+    } else {
       dict lappend macro_pins $inst $term
       $term disconnect
     }
   }
 }
+puts "macros: [llength $macro_gates] clock pins behind their own gates, [llength [concat {*}[dict values $macro_pins]]] without"
 
 # core trunk
 # the root buffer stands beside the core clock mux at the west edge. One branch runs to the middle of the flops of
-# each quadrant, with a repeater at most every 80 um, and ends in a tap buffer whose net the tree builder takes. A
-# quadrant of more than 6,000 flops is split in two along its longer side, which keeps its tree one level shallower.
+# each quadrant, with a repeater at most every 80 um, and ends in a tap buffer whose net the tree builder takes. The
+# middle counts every flop of the quadrant, those behind gates too. A quadrant of more than 6,000 flops is split in
+# two along its longer side, which keeps its tree one level shallower.
 set mux [$block findInst u_core_clock_mux.u_mux]
 $mux swapMaster [$db findMaster AO22x2_ASAP7_75t_L]
 set root_net [[$mux findITerm Y] getNet]
 lassign [$mux getLocation] mux_x mux_y
 set quadrants {}
+set register_gates {}
 foreach term [$root_net getITerms] {
   if {![$term isInputSignal]} continue
-  lassign [[$term getInst] getLocation] x y
-  dict lappend quadrants [quadrant $x $y] [list $term $x $y]
+  set inst [$term getInst]
+  if {[is_gate $inst]} {
+    lappend register_gates $inst
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [[$load getInst] getLocation] x y
+      dict lappend quadrants [quadrant $x $y] [list gate $x $y $inst $load]
+    }
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend quadrants [quadrant $x $y] [list pin $x $y $term]
 }
 
 set groups {}
@@ -76,7 +100,7 @@ set root [add_buffer BUFx24_ASAP7_75t_L clktrunk_root [expr {$mux_x + 2 * $dbu}]
 set spacing [expr {80.0 * $dbu}]
 set taps {}
 set trunk_ends {}
-set tap_of {}
+set tap_feeds {}
 dict for {name list} $groups {
   set tap_x [mean [lmap sink $list { lindex $sink 1 }]]
   set tap_y [mean [lmap sink $list { lindex $sink 2 }]]
@@ -96,28 +120,188 @@ dict for {name list} $groups {
     set feed [[$repeater findITerm Y] getNet]
   }
   dict set trunk_ends [quadrant $tap_x $tap_y] $feed
+  dict set tap_feeds $name $feed
   set tap [add_buffer BUFx16f_ASAP7_75t_L clktrunk_${name}_tap $tap_x $tap_y]
   [$tap findITerm A] connect $feed
   set tap_net [[$tap findITerm Y] getNet]
+  set ungated 0
   foreach sink $list {
-    set term [lindex $sink 0]
-    $term disconnect
-    $term connect $tap_net
-    dict set tap_of [[$term getInst] getName] $name
+    lassign $sink kind x y object load
+    if {$kind eq "gate"} {
+      incr gate_share($object,$name)
+      set area_of($load) $name
+      continue
+    }
+    $object disconnect
+    $object connect $tap_net
+    incr ungated
   }
   dict set taps $name $tap
-  puts [format "trunk: %s, %d flops, tap at %.1f %.1f um, %d repeaters" $name [llength $list] \
-    [expr {$tap_x / $dbu}] [expr {$tap_y / $dbu}] [expr {$steps - 1}]]
+  puts [format "trunk: %s, %d flops, %d of them ungated, tap at %.1f %.1f um, %d repeaters" $name [llength $list] \
+    $ungated [expr {$tap_x / $dbu}] [expr {$tap_y / $dbu}] [expr {$steps - 1}]]
+}
+
+# register gates
+# a gate of the core clock stands beside the tap of the area that holds most of its flops, on a gate tap fed from
+# the tap's input, and drives one root buffer from which the tree builder grows its subtree out to its flops. The
+# gate so takes the place of the tap on the way to its flops. Placed by its flops instead, the gates needed a tree
+# of their own ahead of them, which put their flops 100 to 250 ps later than the ungated ones. Every other area that
+# holds a quarter or more of a gate's flops gets a copy of the gate, on the same enable, for its own flops, because
+# a subtree reaching across areas from one gate came out up to 60 ps later than the trees inside an area, and a
+# part of more than 320 flops is halved between two copies for the same reason. The
+# gates of the other clocks stay on their muxes' nets, and the ungated flops there move to a tap of their own
+# beside the mux, which the balance below can delay like any other.
+proc gate_label {name} {
+  string map {\\ "" [ "_" ] "_" . "_"} $name
+}
+
+proc add_root {gate} {
+  lassign [$gate getLocation] x y
+  set root [add_buffer BUFx12f_ASAP7_75t_L clkgate_[gate_label [$gate getName]]_root $x $y]
+  set output [[$gate findITerm GCLK] getNet]
+  $output setSigType CLOCK
+  foreach term [$output getITerms] {
+    if {![$term isInputSignal]} continue
+    $term disconnect
+    $term connect [[$root findITerm Y] getNet]
+  }
+  [$root findITerm A] connect $output
+  [$root findITerm Y] getNet
+}
+
+# a copy of a gate on the same enable, with a clock net of its own
+proc copy_gate {gate name} {
+  set copy [odb::dbInst_create [ord::get_db_block] [$gate getMaster] $name]
+  # the scan enable tree is held since placement, and takes the copy's pin only while it is let go
+  foreach pin {ENA SE} {
+    set net [[$gate findITerm $pin] getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$copy findITerm $pin] connect $net
+    $net setDoNotTouch $held
+  }
+  [$copy findITerm GCLK] connect [odb::dbNet_create [ord::get_db_block] ${name}_clock]
+  return $copy
+}
+
+# every branch below a trunk: its input pin, its clock and the clock pins of its flops
+proc add_branch {name input clock pins} {
+  dict set ::tree_branches $name [list $input $clock $pins]
+}
+
+set tree_branches {}
+dict for {name tap} $taps {
+  add_branch $name [$tap findITerm A] core_clk [lmap term [[[$tap findITerm Y] getNet] getITerms] {
+    expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]}
+  }]
+}
+
+set tap_gates {}
+set root_nets {}
+set copies 0
+foreach gate $register_gates {
+  set shares {}
+  foreach name [dict keys $taps] {
+    if {[info exists gate_share($gate,$name)]} {
+      lappend shares [list $gate_share($gate,$name) $name]
+    }
+  }
+  set shares [lsort -integer -decreasing -index 0 $shares]
+  set total [tcl::mathop::+ {*}[lmap share $shares { lindex $share 0 }]]
+  set gate_of([lindex $shares 0 1]) $gate
+  foreach share [lrange $shares 1 end] {
+    lassign $share count name
+    if {4 * $count < $total} continue
+    set gate_of($name) [copy_gate $gate [$gate getName]_$name]
+    incr copies
+  }
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$load isInputSignal] || ![info exists gate_of($area_of($load))]} continue
+    set owner $gate_of($area_of($load))
+    if {$owner eq $gate} continue
+    $load disconnect
+    $load connect [[$owner findITerm GCLK] getNet]
+  }
+
+  # a part of more than 320 flops is halved along its longer side, and the second half gets a copy of its own
+  foreach {name owner} [array get gate_of] {
+    set loads [lmap load [[[$owner findITerm GCLK] getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    if {[llength $loads] <= 320} continue
+    set points [lmap load $loads { list $load {*}[[$load getInst] getLocation] }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set copy [copy_gate $gate [$owner getName]_half]
+    foreach point [lrange $sorted [expr {[llength $sorted] / 2}] end] {
+      set load [lindex $point 0]
+      $load disconnect
+      $load connect [[$copy findITerm GCLK] getNet]
+    }
+    set gate_of(${name}_half) $copy
+    set half_of(${name}_half) $name
+    incr copies
+  }
+  foreach {name owner} [array get gate_of] {
+    set area [expr {[info exists half_of($name)] ? $half_of($name) : $name}]
+    $owner setLocation {*}[[dict get $taps $area] getLocation]
+    $owner setPlacementStatus PLACED
+    add_branch [$owner getName] [$owner findITerm CLK] core_clk [lmap term [[[$owner findITerm GCLK] getNet] getITerms] {
+      expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]}
+    }]
+    lappend root_nets [[add_root $owner] getName]
+    dict lappend tap_gates $area $owner
+  }
+  array unset gate_of
+  array unset half_of
+}
+puts "gates: [llength $register_gates] register gates of the core clock, $copies copies"
+dict for {name gates} $tap_gates {
+  lassign [[dict get $taps $name] getLocation] x y
+  set gate_tap [add_buffer BUFx24_ASAP7_75t_L clktrunk_${name}_gates $x $y]
+  [$gate_tap findITerm A] connect [dict get $tap_feeds $name]
+  foreach gate $gates {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[$gate_tap findITerm Y] getNet]
+  }
+  puts "gates: $name, [llength $gates] register gates on the gate tap"
+}
+
+set domain_nets {}
+foreach {mux clock} {u_link_tx_clock_mux link_tx_clk u_link_rx_clock_mux link_rx_clk u_ring_clock_mux ring_clk} {
+  set net [[[$block findInst $mux.u_mux] findITerm Y] getNet]
+  set gates [lmap term [$net getITerms] { expr {[$term isInputSignal] && [is_gate [$term getInst]] ? [$term getInst] : [continue]} }]
+  if {![llength $gates]} {
+    lappend domain_nets [$net getName]
+    continue
+  }
+  lassign [[$block findInst $mux.u_mux] getLocation] x y
+  set tap [add_buffer BUFx16f_ASAP7_75t_L clk${clock}_tap $x $y]
+  set pins {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] || [is_gate [$term getInst]]} continue
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    $term disconnect
+    $term connect [[$tap findITerm Y] getNet]
+  }
+  [$tap findITerm A] connect $net
+  lappend domain_nets [[[$tap findITerm Y] getNet] getName]
+  add_branch clk${clock}_tap [$tap findITerm A] $clock $pins
+  foreach gate $gates {
+    add_branch [$gate getName] [$gate findITerm CLK] $clock [lmap term [[[$gate findITerm GCLK] getNet] getITerms] {
+      expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]}
+    }]
+    lappend root_nets [[add_root $gate] getName]
+  }
+  puts "gates: $clock, [llength $gates] register gates on the mux, [llength $pins] flops on its tap"
 }
 detailed_placement
 
 # clock trees
-# the core leaves grow from the trunk's taps, and the other clocks from their muxes at their pins. scan_clk runs
-# from its south-edge pin to the four muxes.
-set tree_nets [lmap tap [dict values $taps] { [[$tap findITerm Y] getNet] getName }]
-foreach mux {u_link_tx_clock_mux u_link_rx_clock_mux u_ring_clock_mux} {
-  lappend tree_nets [[[[$block findInst $mux.u_mux] findITerm Y] getNet] getName]
-}
+# the core leaves grow from the trunk's taps and the gates' root buffers, and the other clocks from their muxes or
+# taps at their pins. scan_clk runs from its south-edge pin to the four muxes.
+set tree_nets [concat [lmap tap [dict values $taps] { [[$tap findITerm Y] getNet] getName }] $root_nets $domain_nets]
 lappend tree_nets [[[$block findBTerm scan_clk] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
@@ -131,59 +315,120 @@ estimate_parasitics -placement
 # core flop arrivals
 set flops [core_flops]
 
-# every fifth flop of each tap, which is close enough for the balance
-proc tap_means {} {
-  set times {}
-  foreach pin [lmap {a b c d e} $::flops { set a }] {
-    set tap [dict get $::tap_of [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]
-    dict lappend times $tap [arrival $pin slow]
+# gate sizing
+# every register gate gets the smallest clock-gate cell that drives its root buffer within the tree's 50 ps of
+# slew at the slow corner
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set open [lmap name [dict keys $tree_branches] {
+  expr {[$block findInst $name] ne "NULL" && [is_gate [$block findInst $name]] ? $name : [continue]}
+}]
+set register_gate_names $open
+foreach size $gate_sizes {
+  foreach name $open {
+    [$block findInst $name] swapMaster [$db findMaster $size]
   }
-  dict map {name list} $times { mean $list }
+  estimate_parasitics -placement
+  set open [lmap name $open { expr {[get_property [get_pins $name/GCLK] slew_max] > 50.0 ? $name : [continue]} }]
 }
 
-# tap balance
-# each tap but the latest is held back by delay buffers in front of it. BUFx4 steps come first while the gap is over
-# half a step, then the size of the last delay buffer, or of a new small one, is chosen for the least gap.
-set means [tap_means]
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-puts "balance: [dict map {name value} $means { format %.1f $value }]"
-for {set round 0} {$round < 8} {incr round} {
-  set changed 0
-  dict for {name value} $means {
-    if {$latest - $value < 13.0} continue
-    set tap [dict get $taps $name]
-    set delay($name) [insert_before [$tap findITerm A] BUFx4_ASAP7_75t_L clktrunk_${name}_delay[incr delays($name)]]
-    incr changed
+# branch balance
+# within each clock, every tap and register gate is brought to the latest branch's mean arrival with BUFx4 delay
+# buffers in front of it while the gap is over half a step, then the size of the last delay buffer, or of a new
+# small one, takes up the rest. A gate that is late of the others is given a larger cell first. Up to 60 flops of
+# each branch are read.
+proc branch_mean {name} {
+  lassign [dict get $::tree_branches $name] input clock pins
+  set step [expr {max(1, [llength $pins] / 60)}]
+  set times {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend times [arrival [get_pins [lindex $pins $index]] slow $clock]
   }
-  if {!$changed} break
-  estimate_parasitics -placement
-  set means [tap_means]
-  puts "balance: [dict map {name value} $means { format %.1f $value }]"
+  mean $times
 }
-dict for {name value} [tap_means] {
-  if {abs($latest - $value) < 4.0} continue
-  if {![info exists delay($name)]} {
-    set tap [dict get $taps $name]
-    set delay($name) [insert_before [$tap findITerm A] BUFx2_ASAP7_75t_L clktrunk_${name}_delay[incr delays($name)]]
-  }
-  set best {}
-  foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
-    $delay($name) swapMaster [$db findMaster $size]
-    estimate_parasitics -placement
-    set gap [expr {abs($latest - [dict get [tap_means] $name])}]
-    if {$best eq "" || $gap < [lindex $best 0]} {
-      set best [list $gap $size]
+
+proc branch_means {clock} {
+  set means {}
+  dict for {name branch} $::tree_branches {
+    if {[lindex $branch 1] eq $clock} {
+      dict set means $name [branch_mean $name]
     }
   }
-  if {[lindex $best 0] > abs($latest - $value) && $delays($name) == 1} {
-    remove_before [[dict get $taps $name] findITerm A]
-  } else {
-    $delay($name) swapMaster [$db findMaster [lindex $best 1]]
-  }
+  return $means
 }
-detailed_placement
-estimate_parasitics -placement
-puts "balance: [dict map {name value} [tap_means] { format %.1f $value }]"
+
+proc spread {means} {
+  format "%d branches from %.1f to %.1f ps" [dict size $means] [tcl::mathfunc::min {*}[dict values $means]] \
+    [tcl::mathfunc::max {*}[dict values $means]]
+}
+
+proc branch_input_of {name} {
+  lindex [dict get $::tree_branches $name] 0
+}
+
+foreach clock {core_clk link_tx_clk link_rx_clk ring_clk} {
+  set means [branch_means $clock]
+  if {[dict size $means] < 2} continue
+  puts "balance: $clock, [spread $means]"
+
+  # late gates
+  set typical [lindex [lsort -real [dict values $means]] [expr {[dict size $means] / 2}]]
+  dict for {name value} $means {
+    if {$name ni $register_gate_names || $value - $typical < 20.0} continue
+    set gate [$block findInst $name]
+    set best [list $value [[$gate getMaster] getName]]
+    foreach size [lrange $gate_sizes [expr {[lsearch $gate_sizes [[$gate getMaster] getName]] + 1}] end] {
+      $gate swapMaster [$db findMaster $size]
+      estimate_parasitics -placement
+      set mean [branch_mean $name]
+      if {$mean < [lindex $best 0]} {
+        set best [list $mean $size]
+      }
+    }
+    $gate swapMaster [$db findMaster [lindex $best 1]]
+  }
+  estimate_parasitics -placement
+  set means [branch_means $clock]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  puts "balance: $clock, [spread $means] after gate sizing"
+
+  for {set round 0} {$round < 10} {incr round} {
+    set changed 0
+    dict for {name value} $means {
+      if {$latest - $value < 13.0} continue
+      set delay($name) [insert_before [branch_input_of $name] BUFx4_ASAP7_75t_L \
+        clkbalance_[gate_label $name]_delay[incr delays($name)]]
+      incr changed
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+    set means [branch_means $clock]
+    puts "balance: $clock, round $round, $changed delay buffers, [spread $means]"
+  }
+  dict for {name value} $means {
+    if {abs($latest - $value) < 4.0} continue
+    if {![info exists delay($name)]} {
+      set delay($name) [insert_before [branch_input_of $name] BUFx2_ASAP7_75t_L \
+        clkbalance_[gate_label $name]_delay[incr delays($name)]]
+    }
+    set best {}
+    foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+      $delay($name) swapMaster [$db findMaster $size]
+      estimate_parasitics -placement
+      set gap [expr {abs($latest - [branch_mean $name])}]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $size]
+      }
+    }
+    if {[lindex $best 0] > abs($latest - $value) && $delays($name) == 1} {
+      remove_before [branch_input_of $name]
+    } else {
+      $delay($name) swapMaster [$db findMaster [lindex $best 1]]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "balance: $clock, [spread [branch_means $clock]] at the end"
+}
 
 # scan_clk balance
 # in shift every domain takes scan_clk through its clock mux, behind which the core trunk is far deeper than the
@@ -225,10 +470,11 @@ for {set round 0} {$round < 4} {incr round} {
 set schedule [read_schedule flow/skew_schedule.csv]
 
 # macro branches
-# each quadrant's trunk also feeds a macro tap beside its macros. Every macro gets a driver in front of its pin
-# edge, fed from that tap through a chain of delay buffers whose length sets the macro's arrival.
-set macro_taps {}
-dict for {inst pins} $macro_pins {
+# each quadrant's trunk also feeds a macro tap beside its macros. Every macro clock pin gets a driver in front of its
+# pin edge, fed from that tap through a chain of delay buffers whose length sets the pin's arrival. The driver of a
+# gated pin is its own clock gate, so that the gate's delay is part of the branch instead of coming on top of it.
+set macro_insts [lsort -unique [concat [dict keys $macro_pins] [lmap entry $macro_gates { [lindex $entry 0] getInst }]]]
+foreach inst $macro_insts {
   set box [$inst getBBox]
   dict lappend macro_quadrants [quadrant [expr {([$box xMin] + [$box xMax]) / 2}] \
     [expr {([$box yMin] + [$box yMax]) / 2}]] $inst
@@ -241,30 +487,70 @@ dict for {name insts} $macro_quadrants {
   dict set macro_taps $name $tap
 }
 
-set branches {}
-dict for {inst pins} $macro_pins {
-  set pin_box [[lindex $pins 0] getBBox]
+# the place in front of a pin, and the tap of the macro's quadrant
+proc pin_front {inst term master} {
+  set pin_box [$term getBBox]
   set box [$inst getBBox]
-  set front [expr {3.0 * $dbu}]
+  set front [expr {3.0 * $::dbu}]
   if {[$inst getOrient] eq "R0"} {
-    set x [expr {[$box xMin] - $front}]
+    set x [expr {[$box xMin] - $front - [$master getWidth]}]
   } else {
     set x [expr {[$box xMax] + $front}]
   }
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set name [string map {\\ "" [ "_" ] "_" . "_"} [$inst getName]]
+  list $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+}
+
+proc macro_tap {inst} {
+  set box [$inst getBBox]
+  set tap [dict get $::macro_taps [quadrant [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  [$tap findITerm Y] getNet
+}
+
+set branches {}
+dict for {inst pins} $macro_pins {
+  set master [$db findMaster BUFx4_ASAP7_75t_L]
+  lassign [pin_front $inst [lindex $pins 0] $master] x y
+  set name [gate_label [$inst getName]]
   set driver [add_buffer BUFx4_ASAP7_75t_L clkmacro_$name $x $y]
   foreach term $pins {
     $term connect [[$driver findITerm Y] getNet]
   }
-  set quadrant [quadrant [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  [$driver findITerm A] connect [[[dict get $macro_taps $quadrant] findITerm Y] getNet]
+  [$driver findITerm A] connect [macro_tap $inst]
   set pin [get_pins [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]
   lappend branches [list $inst $driver $pin $name]
 }
+foreach entry $macro_gates {
+  lassign $entry term gate
+  set inst [$term getInst]
+  set pin_name [[$term getMTerm] getName]
+  lassign [pin_front $inst $term [$gate getMaster]] x y
+  $gate setLocation [expr {round($x)}] [expr {round($y)}]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect [macro_tap $inst]
+  set pin [get_pins [$inst getName]/$pin_name]
+  lappend branches [list $inst $gate $pin [gate_label [$inst getName]]_$pin_name]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# a macro's gate drives the macro's clock pin directly, where only the larger cells keep the slew within 50 ps at
+# the slow corner, so each gate starts at the smallest cell that does and is sized only among those
+set macro_gate_sizes [concat $gate_sizes [lmap size {2p67DC 4DC 5p33DC 6p67DC 8DC} { set size ICGx${size}_ASAP7_75t_R }]]
+set open [lmap branch $branches { expr {[is_gate [lindex $branch 1]] ? [lindex $branch 1] : [continue]} }]
+foreach size $macro_gate_sizes {
+  foreach gate $open {
+    $gate swapMaster [$db findMaster $size]
+  }
+  estimate_parasitics -placement
+  set open [lmap gate $open {
+    expr {[get_property [get_pins [$gate getName]/GCLK] slew_max] > 50.0 ? $gate : [continue]}
+  }]
+}
 
 # branch tuning
-# the chain grows while the branch is early and shrinks while it is late, then the driver's size takes up the rest
+# the chain grows while the branch is early and shrinks while it is late, then the driver's size takes up the rest,
+# among the buffers for a buffer and among the clock-gate cells for a gate
 proc branch_error {branch mean} {
   lassign $branch inst driver pin
   expr {[arrival $pin slow] - $mean - [lindex [group_of [$inst getName]] 1]}
@@ -280,12 +566,12 @@ for {set round 0} {$round < 6} {incr round} {
     set length [chain_length $driver]
     set wanted [expr {max(0, $length + int(round(-$error / $step)))}]
     while {$length < $wanted} {
-      insert_before [$driver findITerm A] BUFx2_ASAP7_75t_L clkmacro_${name}_delay[incr serial($name)]
+      insert_before [branch_input $driver] BUFx2_ASAP7_75t_L clkmacro_${name}_delay[incr serial($name)]
       incr length
       incr changed
     }
     while {$length > $wanted} {
-      remove_before [$driver findITerm A]
+      remove_before [branch_input $driver]
       incr length -1
       incr changed
     }
@@ -296,14 +582,16 @@ for {set round 0} {$round < 6} {incr round} {
   if {!$changed} break
 }
 
-set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set mean [flop_mean slow]
 foreach branch $branches {
   lassign $branch inst driver pin name
   set best [list [expr {abs([branch_error $branch $mean])}] [[$driver getMaster] getName]]
-  foreach size $sizes {
+  set gate [is_gate $driver]
+  foreach size [expr {$gate ? $macro_gate_sizes : $buffer_sizes}] {
     $driver swapMaster [$db findMaster $size]
     estimate_parasitics -placement
+    if {$gate && [get_property [get_pins [$driver getName]/GCLK] slew_max] > 50.0} continue
     set error [expr {abs([branch_error $branch $mean])}]
     if {$error < [lindex $best 0]} {
       set best [list $error $size]
@@ -323,7 +611,7 @@ foreach net [$block getNets] {
   lappend clock_nets [$net getName]
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    if {[$term isOutputSignal] && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
+    if {[$term isOutputSignal] && ![[$inst getMaster] isBlock] && (![[$inst getMaster] isSequential] || [is_gate $inst])} {
       lappend clock_cells [$inst getName]
       $inst setPlacementStatus FIRM
     }
