@@ -94,7 +94,7 @@ dict for {name list} $quadrants {
   dict set groups ${name}_2 [lrange $sorted $half end]
 }
 
-set root [add_buffer BUFx24_ASAP7_75t_L clktrunk_root [expr {$mux_x + 2 * $dbu}] $mux_y]
+set root [add_buffer BUFx24_ASAP7_75t_SL clktrunk_root [expr {$mux_x + 2 * $dbu}] $mux_y]
 [$root findITerm A] connect $root_net
 
 set spacing [expr {80.0 * $dbu}]
@@ -115,13 +115,13 @@ dict for {name list} $groups {
     set point_x [expr {$x + ($tap_x >= $x ? $run_x : -$run_x)}]
     set run_y [expr {$along - $run_x}]
     set point_y [expr {$y + ($tap_y >= $y ? $run_y : -$run_y)}]
-    set repeater [add_buffer BUFx12f_ASAP7_75t_L clktrunk_${name}_$step $point_x $point_y]
+    set repeater [add_buffer BUFx12f_ASAP7_75t_SL clktrunk_${name}_$step $point_x $point_y]
     [$repeater findITerm A] connect $feed
     set feed [[$repeater findITerm Y] getNet]
   }
   dict set trunk_ends [quadrant $tap_x $tap_y] $feed
   dict set tap_feeds $name $feed
-  set tap [add_buffer BUFx16f_ASAP7_75t_L clktrunk_${name}_tap $tap_x $tap_y]
+  set tap [add_buffer BUFx16f_ASAP7_75t_SL clktrunk_${name}_tap $tap_x $tap_y]
   [$tap findITerm A] connect $feed
   set tap_net [[$tap findITerm Y] getNet]
   set ungated 0
@@ -148,16 +148,16 @@ dict for {name list} $groups {
 # of their own ahead of them, which put their flops 100 to 250 ps later than the ungated ones. Every other area that
 # holds a quarter or more of a gate's flops gets a copy of the gate, on the same enable, for its own flops, because
 # a subtree reaching across areas from one gate came out up to 60 ps later than the trees inside an area, and a
-# part of more than 320 flops is halved between two copies for the same reason. The
-# gates of the other clocks stay on their muxes' nets, and the ungated flops there move to a tap of their own
-# beside the mux, which the balance below can delay like any other.
+# part of more than 320 flops is halved between two copies for the same reason. The gates of the other clocks
+# stand beside their muxes on a gate tap of their own, and the ungated flops there move to a tap beside the mux,
+# which the balance below can delay like any other.
 proc gate_label {name} {
   string map {\\ "" [ "_" ] "_" . "_"} $name
 }
 
 proc add_root {gate} {
   lassign [$gate getLocation] x y
-  set root [add_buffer BUFx12f_ASAP7_75t_L clkgate_[gate_label [$gate getName]]_root $x $y]
+  set root [add_buffer BUFx12f_ASAP7_75t_SL clkgate_[gate_label [$gate getName]]_root $x $y]
   set output [[$gate findITerm GCLK] getNet]
   $output setSigType CLOCK
   foreach term [$output getITerms] {
@@ -259,7 +259,7 @@ foreach gate $register_gates {
 puts "gates: [llength $register_gates] register gates of the core clock, $copies copies"
 dict for {name gates} $tap_gates {
   lassign [[dict get $taps $name] getLocation] x y
-  set gate_tap [add_buffer BUFx24_ASAP7_75t_L clktrunk_${name}_gates $x $y]
+  set gate_tap [add_buffer BUFx24_ASAP7_75t_SL clktrunk_${name}_gates $x $y]
   [$gate_tap findITerm A] connect [dict get $tap_feeds $name]
   foreach gate $gates {
     [$gate findITerm CLK] disconnect
@@ -277,7 +277,8 @@ foreach {mux clock} {u_link_tx_clock_mux link_tx_clk u_link_rx_clock_mux link_rx
     continue
   }
   lassign [[$block findInst $mux.u_mux] getLocation] x y
-  set tap [add_buffer BUFx16f_ASAP7_75t_L clk${clock}_tap $x $y]
+  set tap [add_buffer BUFx16f_ASAP7_75t_SL clk${clock}_tap $x $y]
+  set gate_tap [add_buffer BUFx12f_ASAP7_75t_SL clk${clock}_gates $x $y]
   set pins {}
   foreach term [$net getITerms] {
     if {![$term isInputSignal] || [is_gate [$term getInst]]} continue
@@ -286,27 +287,36 @@ foreach {mux clock} {u_link_tx_clock_mux link_tx_clk u_link_rx_clock_mux link_rx
     $term connect [[$tap findITerm Y] getNet]
   }
   [$tap findITerm A] connect $net
+  [$gate_tap findITerm A] connect $net
   lappend domain_nets [[[$tap findITerm Y] getNet] getName]
   add_branch clk${clock}_tap [$tap findITerm A] $clock $pins
   foreach gate $gates {
+    $gate setLocation $x $y
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[$gate_tap findITerm Y] getNet]
     add_branch [$gate getName] [$gate findITerm CLK] $clock [lmap term [[[$gate findITerm GCLK] getNet] getITerms] {
       expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]}
     }]
     lappend root_nets [[add_root $gate] getName]
   }
-  puts "gates: $clock, [llength $gates] register gates on the mux, [llength $pins] flops on its tap"
+  puts "gates: $clock, [llength $gates] register gates beside the mux, [llength $pins] flops on its tap"
 }
 detailed_placement
 
 # clock trees
 # the core leaves grow from the trunk's taps and the gates' root buffers, and the other clocks from their muxes or
-# taps at their pins. scan_clk runs from its south-edge pin to the four muxes.
+# taps at their pins. scan_clk runs from its south-edge pin to the four muxes. The trunk and the trees are built
+# from SLVT buffers, which took 45 ps off the latest gated branch at the slow corner against LVT. They count
+# toward the SLVT share of the cells, which the repair below bars until its second pass. Delay buffers stay LVT.
 set tree_nets [concat [lmap tap [dict values $taps] { [[$tap findITerm Y] getNet] getName }] $root_nets $domain_nets]
 lappend tree_nets [[[$block findBTerm scan_clk] getNet] getName]
+set tree_cells [get_lib_cells {*/BUF*_ASAP7_75t_SL}]
+unset_dont_use $tree_cells
 clock_tree_synthesis -clk_nets $tree_nets \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
   -max_slew 50 -max_sink_slew 60 -max_skew 20 -useful_skew 0
+set_dont_use $tree_cells
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 detailed_placement

@@ -18,6 +18,9 @@ HOLD_SHARE_PCT = 7.0
 SLVT_SHARE_PCT = 25.0
 UTILIZATION_PCT = 63.0
 COLUMN_STEP_UM = 0.864
+PORT_SKEW_SHARE = 0.05
+PORT_SKEW_FLOOR_PS = 30.0
+CLOCK_PIN_SLEW_PS = 60.0
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 FILL = re.compile(r"^(FILLER|DECAP)")
 HOLD_BUFFER = re.compile(r"^hold\d+$")
@@ -44,7 +47,8 @@ def session(corner, layout, spef, from_signoff, out):
 
 
 def read_session(path):
-    data = {"flops": {}, "macros": {}, "cells": [], "missing": [], "end": None}
+    data = {"flops": {}, "macros": {}, "cells": [], "missing": [], "end": None, "sinks": {}, "periods": {},
+            "ports": set(), "slews": {}}
     if not path.exists():
         return data
     for line in open(path):
@@ -54,6 +58,14 @@ def read_session(path):
             data["flops"][words[1]] = (float(words[2]) + float(words[3])) / 2
         elif kind == "macro":
             data["macros"][words[1].replace("\\", "")] = (float(words[2]) + float(words[3])) / 2
+        elif kind == "sink":
+            data["sinks"].setdefault(words[1], {})[words[2]] = (float(words[3]) + float(words[4])) / 2
+        elif kind == "period":
+            data["periods"][words[1]] = float(words[2])
+        elif kind == "port":
+            data["ports"].add(words[1])
+        elif kind == "slew":
+            data["slews"][words[1]] = float(words[2])
         elif kind == "cell":
             data["cells"].append((words[1], words[2], words[3], float(words[4])))
         elif kind == "missing":
@@ -208,6 +220,10 @@ def main():
     table.append(("insertion_delay_ps", f"{latest:.1f}", f"<= {INSERTION_PS:.0f} at SS",
                   misses.check("insertion_delay_ps", latest <= INSERTION_PS,
                                f"{latest:.1f} ps at SS, limit {INSERTION_PS:.0f}")))
+    for corner in CORNERS[1:]:
+        table.append((f"insertion_delay_ps {corner}", f"{spread[corner][1]:.1f}", f"<= {INSERTION_PS:.0f}",
+                      misses.check(f"insertion_delay_ps_{corner}", spread[corner][1] <= INSERTION_PS,
+                                   f"{spread[corner][1]:.1f} ps at {corner}, limit {INSERTION_PS:.0f}")))
     skews = {corner: spread[corner][1] - spread[corner][0] for corner in CORNERS}
     for corner in CORNERS:
         table.append((f"clock_skew_ps {corner}", f"{skews[corner]:.1f}", f"<= {SKEW_PS:.0f}",
@@ -220,6 +236,7 @@ def main():
     lines = [f"{'pin':48} {'group':7} {'plan':>6} " + " ".join(f"{corner:>6}" for corner in CORNERS) + "  error at SS",
              "mean core flop arrival " + ", ".join(f"{corner} {mean[corner]:.1f} ps" for corner in CORNERS)]
     worst = 0.0
+    worst_at = {corner: 0.0 for corner in CORNERS}
     unmatched = []
     reasons = []
     for pin in sorted(sessions["SS"]["macros"]):
@@ -234,6 +251,8 @@ def main():
         achieved = {corner: sessions[corner]["macros"][pin] - mean[corner] for corner in CORNERS}
         error = achieved["SS"] - row["planned_ps"]
         worst = max(worst, abs(error))
+        for corner in CORNERS:
+            worst_at[corner] = max(worst_at[corner], abs(achieved[corner] - row["planned_ps"]))
         lines.append(f"{pin:48} {row['group']:7} {row['planned_ps']:6.0f} "
                      + " ".join(f"{achieved[corner]:6.1f}" for corner in CORNERS)
                      + f"  {error:+6.1f}{'  MISS' if abs(error) > SCHEDULE_TOLERANCE_PS else ''}")
@@ -245,6 +264,38 @@ def main():
                   misses.check("skew_schedule_ps", worst <= SCHEDULE_TOLERANCE_PS and not unmatched,
                                f"{worst:.1f} ps off plan at SS over {macros} macro clock pins"
                                + (f", {len(unmatched)} pins in no single group" if unmatched else ""))))
+    for corner in CORNERS[1:]:
+        table.append((f"skew_schedule_ps {corner}", f"{worst_at[corner]:.1f}", "measured, judged at SS", "info"))
+
+    # registers on port paths against their clock's mean arrival, at every corner
+    # the limit is 5% of the clock's period or 30 ps, whichever is larger
+    for clock in ["core_clk", "link_tx_clk", "link_rx_clk", "ring_clk"]:
+        period = sessions["SS"]["periods"].get(clock)
+        if period is None:
+            continue
+        limit = max(PORT_SKEW_SHARE * period, PORT_SKEW_FLOOR_PS)
+        for corner in CORNERS:
+            times = sessions[corner]["flops"] if clock == "core_clk" else sessions[corner]["sinks"].get(clock, {})
+            if not times:
+                continue
+            centre = sum(times.values()) / len(times)
+            ports = [pin for pin in times if pin.rsplit("/", 1)[0] in sessions["SS"]["ports"]]
+            far = max((abs(times[pin] - centre) for pin in ports), default=0.0)
+            key = f"port_register_skew_ps {clock} {corner}"
+            table.append((key, f"{far:.1f}", f"<= {limit:.1f} of the mean, {len(ports)} registers",
+                          misses.check(key.replace(" ", "_"), far <= limit,
+                                       f"{far:.1f} ps from the mean of {clock} at {corner}, limit {limit:.1f}")))
+
+    # slew at the clock pins of registers, macros and clock gates, judged at TT
+    for corner in CORNERS:
+        slews = sessions[corner]["slews"]
+        pin, slew = max(slews.items(), key=lambda item: item[1]) if slews else ("none", 0.0)
+        if corner == "TT":
+            table.append((f"clock_pin_slew_ps {corner}", f"{slew:.1f}", f"<= {CLOCK_PIN_SLEW_PS:.0f} at TT",
+                          misses.check("clock_pin_slew_ps", slew <= CLOCK_PIN_SLEW_PS and slews,
+                                       f"{slew:.1f} ps at {pin}, TT, limit {CLOCK_PIN_SLEW_PS:.0f}")))
+        else:
+            table.append((f"clock_pin_slew_ps {corner}", f"{slew:.1f}", "measured, judged at TT", "info"))
 
     # hold buffers, SLVT and utilization
     # spare cells are neither hold buffers nor SLVT, so both shares are judged without them, which gives the larger

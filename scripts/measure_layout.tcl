@@ -61,9 +61,9 @@ puts $report "corner\t$corner"
 puts $report "parasitics\t$source"
 
 # clock arrivals midway between early and late, as the port budgets take them
-proc arrival {pin} {
+proc arrival {pin {clock core_clk}} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return {}
   }
   list $early $late
@@ -89,6 +89,53 @@ foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered 
   }
   puts $report "flop\t[get_full_name $pin]\t[join $times \t]"
   incr flops
+}
+
+# flops of the other clocks, the same sinks as above
+foreach clock {link_tx_clk link_rx_clk ring_clk} {
+  puts $report "period\t$clock\t[get_property [get_clocks $clock] period]"
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {[llength [lmap out [get_pins -of_objects $cell -filter "direction == output"] {
+      expr {[sta::is_clock $out] ? $out : [continue]}
+    }]]} continue
+    set times [arrival $pin $clock]
+    if {![llength $times]} {
+      puts $report "missing\t[get_full_name $pin]"
+      continue
+    }
+    puts $report "sink\t$clock\t[get_full_name $pin]\t[join $times \t]"
+  }
+}
+puts $report "period\tcore_clk\t[get_property [get_clocks core_clk] period]"
+
+# registers on port paths
+# the registers that a data input reaches or that reach an output, scan ports included
+set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
+set inputs [lmap port [all_inputs] {
+  expr {[get_full_name $port] in [concat $clock_ports scan_mode scan_en] ? [continue] : $port}
+}]
+set port_cells {}
+foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {[llength $cell]} {
+    dict set port_cells [get_full_name $cell] 1
+  }
+}
+foreach cell [dict keys $port_cells] {
+  puts $report "port\t$cell"
+}
+
+# slew at every clock pin of a register, a macro or a clock gate
+foreach pin [all_registers -clock_pins] {
+  puts $report "slew\t[get_full_name $pin]\t[get_property $pin slew_max]"
+}
+foreach cell [get_cells -hierarchical *] {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    puts $report "slew\t[get_full_name $pin]\t[get_property $pin slew_max]"
+  }
 }
 
 # macro clock pins
