@@ -55,10 +55,10 @@ module cce_release_gate (
   logic [REQUESTS-1:0] write_hold [ARRIVALS];
 
   // lookups in flight, answered in order
-  logic [47:0] lookup_data [LOOKUPS];
-  logic [2:0]  lookup_count;
-  logic        lookup_push;
-  logic        lookup_pop;
+  logic [LOOKUPS-1:0][47:0] lookup_data;
+  logic [2:0]               lookup_count;
+  logic                     lookup_push;
+  logic                     lookup_pop;
 
   // every descriptor held, from arrival to release
   logic [8:0] reserved;
