@@ -47,12 +47,10 @@ while {[gets $file line] >= 0} {
 close $file
 set retune {}
 foreach pin [macro_clock_pins] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[dict exists $retune $inst]} continue
   set error [dict get $errors [get_full_name $pin]]
   set steps [expr {int(round($error / 18.7))}]
   if {abs($error) > 8.0 && $steps != 0} {
-    dict set retune $inst $steps
+    dict set retune [get_full_name $pin] $steps
   }
 }
 
@@ -66,7 +64,7 @@ proc driver_of {net} {
 
 # the chain's cells and nets are held against repair, and let go only while a branch is edited
 proc hold_branch {driver held} {
-  set term [$driver findITerm A]
+  set term [branch_input $driver]
   set cells [list $driver]
   while {[string match clkmacro_*_delay* [[driver_of [$term getNet]] getName]]} {
     set inst [driver_of [$term getNet]]
@@ -75,8 +73,11 @@ proc hold_branch {driver held} {
   }
   foreach inst $cells {
     $inst setDoNotTouch $held
-    foreach pin {A Y} {
-      [[$inst findITerm $pin] getNet] setDoNotTouch $held
+    foreach term [$inst getITerms] {
+      if {[$term getSigType] in {POWER GROUND} || [$term getNet] eq "NULL"} continue
+      if {[[$term getMTerm] getName] in {A Y CLK GCLK}} {
+        [$term getNet] setDoNotTouch $held
+      }
     }
   }
 }
@@ -152,21 +153,21 @@ if {$setup < $guard_band || $hold < 0 || [dict size $retune] || [llength $trimme
   }
   remove_fillers
   global_route -start_incremental
-  dict for {inst steps} $retune {
-    set clock_pin [lindex [lmap term [$inst getITerms] {
-      expr {[[$term getMTerm] getName] in {clk rclk wclk} ? $term : [continue]}
-    }] 0]
+  dict for {pin_name steps} $retune {
+    set pin [get_pins $pin_name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set clock_pin [$inst findITerm [get_property $pin lib_pin_name]]
     set driver [driver_of [$clock_pin getNet]]
     hold_branch $driver 0
-    set name [string map {\\ "" [ "_" ] "_" . "_"} [$inst getName]]
+    set name [string map {\\ "" [ "_" ] "_" . "_" / "_"} $pin_name]
     for {set step 0} {$step < $steps && [chain_length $driver] > 0} {incr step} {
-      remove_before [$driver findITerm A]
+      remove_before [branch_input $driver]
     }
     for {set step 0} {$step < -$steps} {incr step} {
-      [insert_before [$driver findITerm A] BUFx2_ASAP7_75t_L clkmacro_${name}_delay_eco$step] setPlacementStatus PLACED
+      [insert_before [branch_input $driver] BUFx2_ASAP7_75t_L clkmacro_${name}_delay_eco$step] setPlacementStatus PLACED
     }
     hold_branch $driver 1
-    puts "eco: [$inst getName] chain [expr {-$steps > 0 ? "+" : ""}][expr {-$steps}]"
+    puts "eco: $pin_name chain [expr {-$steps > 0 ? "+" : ""}][expr {-$steps}]"
   }
   foreach name $trimmed {
     remove_buffers [get_cells $name]
