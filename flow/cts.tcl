@@ -327,8 +327,8 @@ set flops [core_flops]
 
 # gate sizing
 # every register gate gets the smallest clock-gate cell that drives its root buffer within the tree's 50 ps of
-# slew at the slow corner
-set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+# slew at the slow corner. The register gates are SLVT like the tree around them.
+set gate_sizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
 set open [lmap name [dict keys $tree_branches] {
   expr {[$block findInst $name] ne "NULL" && [is_gate [$block findInst $name]] ? $name : [continue]}
 }]
@@ -546,7 +546,7 @@ estimate_parasitics -placement
 
 # a macro's gate drives the macro's clock pin directly, where only the larger cells keep the slew within 50 ps at
 # the slow corner, so each gate starts at the smallest cell that does and is sized only among those
-set macro_gate_sizes [concat $gate_sizes [lmap size {2p67DC 4DC 5p33DC 6p67DC 8DC} { set size ICGx${size}_ASAP7_75t_R }]]
+set macro_gate_sizes [lmap size {1 2 3 4 5 2p67DC 4DC 5p33DC 6p67DC 8DC} { set size ICGx${size}_ASAP7_75t_R }]
 set open [lmap branch $branches { expr {[is_gate [lindex $branch 1]] ? [lindex $branch 1] : [continue]} }]
 foreach size $macro_gate_sizes {
   foreach gate $open {
