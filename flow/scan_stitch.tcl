@@ -17,14 +17,14 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  dict lappend units $domain [list $x $y [list $inst]]
+  dict lappend units $domain [list $x $y [list $inst] [[[$inst findITerm CLK] getNet] getName]]
 }
 if {[info exists synchronizers]} {
   dict for {domain groups} $synchronizers {
     dict for {group stages} $groups {
       set members [lmap stage [lsort -integer [dict keys $stages]] { dict get $stages $stage }]
       lassign [[lindex $members 0] getLocation] x y
-      dict lappend units $domain [list $x $y $members]
+      dict lappend units $domain [list $x $y $members [[[[lindex $members 0] findITerm CLK] getNet] getName]]
     }
   }
 }
@@ -54,6 +54,22 @@ while {$spare > 0} {
   incr spare -1
 }
 
+# the units of a half strip by height, in steps of 20 um, and within a step by the clock net that they hang on,
+# so that a scan path joins flops behind the same clock gate where it can. A scan path between two gates' flops
+# needed a hold buffer wherever their branches of the tree differed at the fast corner.
+proc gate_runs {list direction} {
+  set step [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set keyed [lmap unit $list {
+    set band [expr {[lindex $unit 1] / $step}]
+    if {$direction eq "decreasing"} {
+      set band [expr {-$band}]
+    }
+    list [format "%08d %s %012d" [expr {$band + 10000000}] [lindex $unit 3] \
+      [expr {$direction eq "decreasing" ? 100000000000 - [lindex $unit 1] : [lindex $unit 1]}]] $unit
+  }]
+  lmap entry [lsort -index 0 $keyed] { lindex $entry 1 }
+}
+
 # chains by location
 # each chain takes a vertical strip of its domain's flops, climbs the strip's western half and comes back down the
 # eastern half, so that both ends lie near the scan pins on the south edge
@@ -75,7 +91,7 @@ dict for {domain list} $units {
         lappend down $unit
       }
     }
-    set order [concat [lsort -integer -index 1 $up] [lsort -integer -decreasing -index 1 $down]]
+    set order [concat [gate_runs $up increasing] [gate_runs $down decreasing]]
     set members [concat {*}[lmap unit $order { lindex $unit 2 }]]
     lappend stitched [list [lindex [lindex $order 0] 0] $domain $members]
   }
