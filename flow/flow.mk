@@ -109,7 +109,8 @@ $(FLOW_BUILD)/route/global.odb: $(STAMPS)/global_route.sha256
 	@mkdir -p $(dir $@)
 	$(LAYOUT_ENV) $(call layout,flow/global_route.tcl) > $(FLOW_BUILD)/route/global.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/route/global.log; exit 1; }
-	cat $(FLOW_BUILD)/route/reports/global_repaired_slack.rpt $(FLOW_BUILD)/route/reports/clock/insertion.rpt
+	cat $(FLOW_BUILD)/route/reports/global_repaired_slack.rpt $(FLOW_BUILD)/route/reports/cells.rpt \
+	  $(FLOW_BUILD)/route/reports/clock/insertion.rpt
 
 # detailed routing and fill
 route: $(FLOW_BUILD)/route/maglic_cce.odb

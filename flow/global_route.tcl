@@ -36,6 +36,8 @@ report_tns >> $reports/global_repaired_slack.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $reports/global_setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end > $reports/global_hold.rpt
 
+cell_report $reports/cells.rpt
+
 # clock tree, schedule and gate enables on global routes
 set flops [core_flops]
 set schedule [read_schedule flow/skew_schedule.csv]
