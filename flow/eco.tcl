@@ -130,7 +130,9 @@ foreach candidate [lsort -real -index 1 $candidates] {
 # session read all 1,177 such endpoints of layout 14 within 0.6 ps of the sign-off's hold.
 set port_keep 2.0
 set padded {}
-set port_inputs [get_ports -filter "direction == input" {host_* desc_* ring_* scan_in* link_rx_data* link_rx_valid}]
+set port_inputs [lmap port [get_ports -filter "direction == input" {host_* desc_* ring_* scan_in* link_rx_data* link_rx_valid}] {
+  expr {[get_full_name $port] eq "ring_clk" ? [continue] : $port}
+}]
 foreach pin [get_fanout -from $port_inputs -endpoints_only -levels 6] {
   set hold_slack [get_property $pin slack_min]
   if {$hold_slack eq "" || $hold_slack >= $port_keep || [get_property $pin slack_max] < 40.0} continue
