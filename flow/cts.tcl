@@ -70,7 +70,7 @@ foreach term [$root_net getITerms] {
     foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
       if {![$load isInputSignal]} continue
       lassign [[$load getInst] getLocation] x y
-      dict lappend quadrants [quadrant $x $y] [list gate $x $y $inst $load]
+      dict lappend quadrants [quadrant $x $y] [list gate $x $y $inst]
     }
     continue
   }
@@ -126,10 +126,9 @@ dict for {name list} $groups {
   set tap_net [[$tap findITerm Y] getNet]
   set ungated 0
   foreach sink $list {
-    lassign $sink kind x y object load
+    lassign $sink kind x y object
     if {$kind eq "gate"} {
       incr gate_share($object,$name)
-      set area_of($load) $name
       continue
     }
     $object disconnect
@@ -145,10 +144,9 @@ dict for {name list} $groups {
 # a gate of the core clock stands beside the tap of the area that holds most of its flops, on a gate tap fed from
 # the tap's input, and drives one root buffer from which the tree builder grows its subtree out to its flops. The
 # gate so takes the place of the tap on the way to its flops. Placed by its flops instead, the gates needed a tree
-# of their own ahead of them, which put their flops 100 to 250 ps later than the ungated ones. Every other area that
-# holds a quarter or more of a gate's flops gets a copy of the gate, on the same enable, for its own flops, because
-# a subtree reaching across areas from one gate came out up to 60 ps later than the trees inside an area, and a
-# part of more than 320 flops is halved between two copies for the same reason. The gates of the other clocks
+# of their own ahead of them, which put their flops 100 to 250 ps later than the ungated ones. A gate is not
+# copied for the flops that it has in other areas, although copies took 20 ps off the insertion delay, because
+# the equivalence proof finds no partner for a copy and ends without an answer. The gates of the other clocks
 # stand beside their muxes on a gate tap of their own, and the ungated flops there move to a tap beside the mux,
 # which the balance below can delay like any other.
 proc gate_label {name} {
@@ -169,21 +167,6 @@ proc add_root {gate} {
   [$root findITerm Y] getNet
 }
 
-# a copy of a gate on the same enable, with a clock net of its own
-proc copy_gate {gate name} {
-  set copy [odb::dbInst_create [ord::get_db_block] [$gate getMaster] $name]
-  # the scan enable tree is held since placement, and takes the copy's pin only while it is let go
-  foreach pin {ENA SE} {
-    set net [[$gate findITerm $pin] getNet]
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    [$copy findITerm $pin] connect $net
-    $net setDoNotTouch $held
-  }
-  [$copy findITerm GCLK] connect [odb::dbNet_create [ord::get_db_block] ${name}_clock]
-  return $copy
-}
-
 # every branch below a trunk: its input pin, its clock and the clock pins of its flops
 proc add_branch {name input clock pins} {
   dict set ::tree_branches $name [list $input $clock $pins]
@@ -198,65 +181,21 @@ dict for {name tap} $taps {
 
 set tap_gates {}
 set root_nets {}
-set copies 0
 foreach gate $register_gates {
-  set shares {}
+  set most {}
   foreach name [dict keys $taps] {
-    if {[info exists gate_share($gate,$name)]} {
-      lappend shares [list $gate_share($gate,$name) $name]
+    if {[info exists gate_share($gate,$name)] && ($most eq "" || $gate_share($gate,$name) > [lindex $most 0])} {
+      set most [list $gate_share($gate,$name) $name]
     }
   }
-  set shares [lsort -integer -decreasing -index 0 $shares]
-  set total [tcl::mathop::+ {*}[lmap share $shares { lindex $share 0 }]]
-  set gate_of([lindex $shares 0 1]) $gate
-  foreach share [lrange $shares 1 end] {
-    lassign $share count name
-    if {4 * $count < $total} continue
-    set gate_of($name) [copy_gate $gate [$gate getName]_$name]
-    incr copies
-  }
-  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {![$load isInputSignal] || ![info exists gate_of($area_of($load))]} continue
-    set owner $gate_of($area_of($load))
-    if {$owner eq $gate} continue
-    $load disconnect
-    $load connect [[$owner findITerm GCLK] getNet]
-  }
-
-  # a part of more than 320 flops is halved along its longer side, and the second half gets a copy of its own
-  foreach {name owner} [array get gate_of] {
-    set loads [lmap load [[[$owner findITerm GCLK] getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
-    if {[llength $loads] <= 320} continue
-    set points [lmap load $loads { list $load {*}[[$load getInst] getLocation] }]
-    set xs [lmap point $points { lindex $point 1 }]
-    set ys [lmap point $points { lindex $point 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $points]
-    set copy [copy_gate $gate [$owner getName]_half]
-    foreach point [lrange $sorted [expr {[llength $sorted] / 2}] end] {
-      set load [lindex $point 0]
-      $load disconnect
-      $load connect [[$copy findITerm GCLK] getNet]
-    }
-    set gate_of(${name}_half) $copy
-    set half_of(${name}_half) $name
-    incr copies
-  }
-  foreach {name owner} [array get gate_of] {
-    set area [expr {[info exists half_of($name)] ? $half_of($name) : $name}]
-    $owner setLocation {*}[[dict get $taps $area] getLocation]
-    $owner setPlacementStatus PLACED
-    add_branch [$owner getName] [$owner findITerm CLK] core_clk [lmap term [[[$owner findITerm GCLK] getNet] getITerms] {
-      expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]}
-    }]
-    lappend root_nets [[add_root $owner] getName]
-    dict lappend tap_gates $area $owner
-  }
-  array unset gate_of
-  array unset half_of
+  set name [lindex $most 1]
+  $gate setLocation {*}[[dict get $taps $name] getLocation]
+  add_branch [$gate getName] [$gate findITerm CLK] core_clk [lmap term [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[$term isInputSignal] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]}
+  }]
+  lappend root_nets [[add_root $gate] getName]
+  dict lappend tap_gates $name $gate
 }
-puts "gates: [llength $register_gates] register gates of the core clock, $copies copies"
 dict for {name gates} $tap_gates {
   lassign [[dict get $taps $name] getLocation] x y
   set gate_tap [add_buffer BUFx24_ASAP7_75t_SL clktrunk_${name}_gates $x $y]
