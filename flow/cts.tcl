@@ -210,7 +210,9 @@ dict for {name gates} $tap_gates {
 set domain_nets {}
 foreach {mux clock} {u_link_tx_clock_mux link_tx_clk u_link_rx_clock_mux link_rx_clk u_ring_clock_mux ring_clk} {
   set net [[[$block findInst $mux.u_mux] findITerm Y] getNet]
-  set gates [lmap term [$net getITerms] { expr {[$term isInputSignal] && [is_gate [$term getInst]] ? [$term getInst] : [continue]} }]
+  set gates [lmap term [$net getITerms] {
+    expr {[$term isInputSignal] && [is_gate [$term getInst]] ? [$term getInst] : [continue]}
+  }]
   if {![llength $gates]} {
     lappend domain_nets [$net getName]
     continue
