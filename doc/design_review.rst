@@ -6,7 +6,8 @@ and read only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. The first review
 gave ten faults (R1 to R10) and a later review of the plan gave six more
 (S1 to S6). Release 2.0 collected six findings on release 1.1 (T1 to T6),
-and its plan was reviewed in turn (V1 to V7). Every fault is fixed in the
+and its plan was reviewed in turn (V1 to V7). Release 3.0 collected four
+findings on release 2.0 (X1 to X4), and its plan was reviewed (W1 to W5). Every fault is fixed in the
 plan or the specification, or listed as open, and each row names the test or
 run that shows the fix.
 
@@ -200,3 +201,61 @@ Release 2.0
      - medium
      - The invariant is proved on the release gate by k-induction with a property checker, and the mutants are listed with that proof.
      - make release-gate-proof; its log under build/tests
+
+Release 3.0
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - No clock gate stood in the block. cce_clock_gate was instantiated nowhere and the units' test_enable inputs were unused, so all 18,730 registers clocked in every cycle and every load-enabled register held its value through a multiplexer on its setup path.
+     - high
+     - Every macro clock pin and 83 register groups are clocked through cce_clock_gate (plan, Clock gating).
+     - make gate-activity, make clock-gate-race, make clock-gate-shift; sign-off power
+   * - X2
+     - The power was recorded only as a total, so nothing said where it went.
+     - medium
+     - runs/power.rst records every part of the power check, and scripts/power_table.py sums its instance table by kind, unit and register group.
+     - power run 1 of runs/power.rst; sign-off power of layout 15
+   * - X3
+     - The layout tool's timer and the sign-off's differed by up to 10 ps on port hold in shift/FF and on some macro clock arrivals, and the ECO stage padded every port endpoint under 12 ps to cover it.
+     - medium
+     - The ECO stage extracts with the platform's via resistances, reads the parasitics before the constraints, picks each reference register once, and times a gate's inputs one at a time. It agrees with the sign-off within 0.6 ps on port hold, and pads under 2 ps.
+     - runs/timer-trace.rst
+   * - X4
+     - The spare check did not check that the spares are fixed or that an island's inputs hang on its own tie cells.
+     - medium
+     - Both are checked, with a bad case for each fault.
+     - make check-spares, make check-spares-case
+   * - W1
+     - A gated register with a synchronous reset stops resetting when its gate follows the load enable alone.
+     - high
+     - A gated group with a reset has its domain's reset in the gate's enable and takes its reset value on that edge.
+     - four-state reset check; make register-reset; core_reset and link_reset runs from random starts
+   * - W2
+     - Gating flip-flops alone cannot save 10%, since 93 mW of the total is fixed and 109 mW is macro clock-pin power charged whatever the macro does.
+     - high
+     - Every macro clock pin is gated by its macro's select for that port, and the saving was predicted from the baseline before the RTL.
+     - runs/gating-plan.csv; power by part in runs/power.rst
+   * - W3
+     - The floorplan stopped when the netlist's own width at 63% differed from the frozen width by more than 2%, which the smaller gated netlist trips.
+     - high
+     - The floorplan and the floorplan check stop only when a netlist needs more core than the frozen outline gives, and utilization is reported as it is.
+     - floorplan stage on the gated netlist (60.6%); make check-floorplan
+   * - W4
+     - A gate below the leaf tree breaks the insertion budget, and a gate fed from far up the tree loses its enable's time.
+     - high
+     - A register gate stands on a gate tap fed from its quadrant tap's input and drives its own subtree, and every branch is balanced to the latest. Each enable's closure is planned.
+     - clock-stage figures of runs/layout-15.rst; gate enable slack; sign-off gating checks
+   * - W5
+     - The tree's 60 ps skew bar is looser than the sign-off's bars at gated port registers (37.0 ps from the mean) and at clock pins (60 ps of slew at TT).
+     - medium
+     - The clock stage and make measure judge both bars with the gated sinks included, at SS, TT and FF.
+     - make measure on layout 15; sign-off clocks

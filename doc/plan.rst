@@ -679,6 +679,20 @@ link_tx_clk on port 38 and that of ring_clk on port 39. On layout 14
 at SS, within 29.0 ps of one another, and every macro clock pin within
 8.3 ps of plan.
 
+The gated tree of release 3.0 keeps the trunk and its taps, now built of
+SLVT buffers. Each register gate of core_clk stands beside the tap of the
+area that holds most of its flip-flops, on a gate tap fed from that tap's
+input, so the gate takes the tap's place on the way to its flip-flops, and
+drives a root buffer from which the tree builder grows its subtree. The
+gates of the link and ring clocks stand beside their muxes, whose ungated
+flip-flops move to a tap of their own. Every tap and gate of a clock is then
+balanced to the latest branch with delay buffers, at SS. A macro's gate
+takes the place of the driver at the end of its branch, in front of the
+macro's pin edge, and is sized among the kit's clock-gate cells. The scan
+chains join the flip-flops of one gate where they can, in bands of 20 um
+along each chain's strip, because a scan path between two gated subtrees
+needs a hold buffer wherever their branches differ at FF.
+
 Clock gating
 ------------
 
@@ -1122,8 +1136,13 @@ The outline is frozen from the measured netlist by the same rule: a core of
 (11,788 + 34,799) / 0.63 = 73,948 um2 over the L, a height of 354.24 um and a
 width of 279.072 um on the 0.864 um column step. With taps the starting
 utilization is 63.3%. The bounding rectangle is 283.392 x 358.56 um
-(101,613 um2), and the notch is 139.54 x 177.12 um. The floorplan stops if
-a netlist's own width at 63% moves more than 2% from the frozen width.
+(101,613 um2), and the notch is 139.54 x 177.12 um. The floorplan stops
+only if a netlist needs more core than the frozen outline gives, that is,
+if its own width at 63% is over 279.072 um. A smaller netlist is placed in
+the frozen outline at the utilization that it gives, which is reported as it
+is: the gated netlist of release 3.0 fills 60.6% of the core with taps
+(60.2% without), against 63% at the start and release 2.0's 63.3%, because
+the gates took out about 1,945 um2 of hold multiplexers.
 
 State loop
 ~~~~~~~~~~
