@@ -112,7 +112,7 @@ release-gate-proof-bad: clock-gate-proof
 	@echo "the proof fails on a gate that stores the wrong tag, as expected"
 
 # a set wait flag stays inside the release window, with records at most one in five cycles, on the gate and on
-# the surviving mutant whose scan drops its result after any lookup answer. each run takes about ten minutes.
+# the surviving mutant whose scan drops its result after any lookup answer. each run takes about a quarter of an hour.
 RELEASE_GATE_STALE := $(TESTS_BUILD)/release_gate_stale
 
 release-gate-window-proof: clock-gate-proof
