@@ -691,7 +691,10 @@ takes the place of the driver at the end of its branch, in front of the
 macro's pin edge, and is sized among the kit's clock-gate cells. The scan
 chains join the flip-flops of one gate where they can, in bands of 20 um
 along each chain's strip, because a scan path between two gated subtrees
-needs a hold buffer wherever their branches differ at FF.
+needs a hold buffer wherever their branches differ at FF. On layout 15
+(runs/signoff-15.rst, run 1) the core flip-flops arrive at 377.0 ps at most
+at SS, within 50.6 ps of one another, and every macro clock pin within
+9.3 ps of plan.
 
 Clock gating
 ------------

@@ -60,3 +60,7 @@ layout-14e,19e589c,route,,,,0,0,
 layout-14e,19e589c,eco,10.1,0,6.5,0,0,15094
 layout-14f-a,b902052 (first ECO of release 2.0's RTL),eco,14.67,0,4.75,0,0,
 layout-14f,33134d0 (port hold buffers and the schedule read by the sign-off's timer),eco,14.67,0,7.34,0,0,14662.7
+layout-15a,a521899 (113 gates with 41 copies; chains by location),eco,19.87,0,3.09,,,
+layout-15m,dd0ffad RTL (macro gates only; not kept),eco,16.35,0,3.08,,,14619.5
+layout-15b-gr,922f741 (113 gates; chains grouped by gate),global_route,-27.88,,5.01,,,
+layout-15b,922f741 (113 gates; chains grouped by gate),eco,8.79,0,2.03,0,0,13560.9

@@ -1,0 +1,139 @@
+Layout 15: the clock-gated netlist
+==================================
+
+Layout 15 is the first layout of the gated RTL: every SRAM macro clock pin
+and 83 register groups behind cce_clock_gate (113 gates), in release 2.0's
+frozen outline, pins and spare-cell plan. Synthesis gives 60,431 cells and
+44,018 um2 (release 2.0: 78,223 cells, 45,963.5 um2), since the gates take
+out the hold multiplexers of about 14,000 load-enabled flip-flops. The
+floorplan fills 60.6% of the L-shaped core with taps (60.2% without),
+against 63% at the start and release 2.0's 63.3%.
+
+Changes
+-------
+
+- The floorplan and scripts/check_floorplan.py stop only when a netlist
+  needs more core than the frozen outline gives.
+- The clock-tree stage builds the tree through the gates. A macro's gate
+  takes the place of its branch's driver. A register gate stands on a gate
+  tap beside the tap of the area that holds most of its flip-flops, fed from
+  that tap's input, and drives a root buffer from which the tree builder
+  grows its subtree. Every tap and gate is balanced to the latest branch at
+  SS. The trunk, taps and gates are SLVT.
+- The scan chains join the flip-flops of one gate where they can.
+- The ECO stage extracts like the sign-off, reads the parasitics before the
+  constraints and times a gate's inputs one at a time (runs/timer-trace.rst),
+  retunes each macro clock pin's own branch through its gate, and pads port
+  data pins only.
+
+Attempts
+--------
+
+Figures from the flow's own reports, slow corner unless stated. Hold
+buffers and SLVT are shares of the standard-cell area and cell count, spare
+cells left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - What it tried
+     - Stage
+     - Insertion (ps)
+     - Skew (ps)
+     - Offsets (ps)
+     - WNS / hold (ps)
+     - Hold buffers
+     - SLVT
+   * - 15a
+     - 41 gate copies by area, chains by location alone
+     - ECO
+     - 377.0
+     - 38.9
+     - 9.2
+     - +19.9 / +3.1
+     - 11.48%
+     - 17.17%
+   * - 15m
+     - macro gates only, register groups ungated (a fallback, not kept)
+     - ECO
+     - 316.6
+     - 23.6
+     - 21.3 (miss)
+     - +16.4 / +3.1
+     - 4.33%
+     - 25.16% (miss)
+   * - 15b
+     - no gate copies, chains grouped by gate
+     - clock tree
+     - 368.8
+     - 40.7
+     - 8.6
+     - +3.1 / +5.1
+     - 4.93%
+     - 15.90%
+   * - 15b
+     -
+     - global route
+     - 424.9 (miss)
+     - 88.4 (miss)
+     - 17.0 (miss)
+     - -27.9 / +5.0
+     - 7.51%
+     - 17.27%
+   * - 15b
+     -
+     - ECO
+     - 377.2
+     - 50.7
+     - 9.2
+     - +8.8 / +2.0
+     - 8.20% (miss)
+     - 17.75%
+
+Build 15a had its gates copied into each area that held a quarter or more
+of a gate's flip-flops. That cut 20 ps of insertion, but the project's own
+equivalence proof ended without an answer on 41 copies without a partner in
+the RTL, so the copies were taken out. Its chains ran by location alone, and
+of about 8,400 hold-buffer chains at the clock stage, 6,464 ended on scan
+inputs: neighbouring flip-flops behind different gates sat up to 50 ps
+apart at SS and 46 ps at FF. With the chains grouped by gate, hold buffers
+after the clock stage fell from 6.94% to 5.03% on the same netlist.
+
+Build 15m kept only the macro gates, as a fallback while the register
+gates' tree was open. Its tree is release 2.0's, but the ECO stage's retune
+of the gated macro branches moved them further off plan (a delay buffer
+ahead of a gate is worth 18 to 33 ps, not the 18.7 ps that the retune
+assumes), after the retune a gate's clock pin read 188 ps of slew at TT,
+and the repairs on global routes took SLVT to 25.16%. It was not pursued.
+
+Global route reads the gated tree pessimistically. On build 15b it gave
+424.9 ps of insertion and 88.4 ps of skew where the clock stage gave 368.8
+and 40.7 and the extracted ECO stage 377.2 and 50.7, and its repair acted on
+those figures: setup repair from -27.9 ps and hold repair to 7.51% of the
+cell area. The ECO stage, on the sign-off's parasitics, then inserted 1,330
+more hold buffers with a 2 ps margin, where it counted 11 endpoints with
+hold violations. The hold-buffer share of build 15b, 8.20%, is over the 7% limit, and
+it is the one flow target that build 15b misses.
+
+Gate enables
+------------
+
+At placement, with ideal clocks, every gate's enable had 135 ps of setup
+slack or more. On build 15b after the ECO stage, with the tree built, the
+worst enable setup is +52.8 ps (g_bank[1].u_bank.g_upper.u_data2.u_gate)
+and the worst enable hold +55.2 ps (u_ring.u_header_gate). The state
+macros' gates, whose enable is the deepest, read +27.1 ps at the clock
+stage.
+
+Open
+----
+
+- Hold buffers at 8.20% of the cell area on build 15b (limit under 7%).
+  The global-route stage repairs on estimates that read the gated tree up to
+  48 ps late, and the ECO stage pads every endpoint under 2 ps. Not tried:
+  hold repair only on extracted parasitics, and a global-route estimate of
+  the clock wires on the layers that the router gives them.
+- Macro clock offsets at TT and FF lie up to 30 ps off plan, since the
+  branches, gate included, are balanced at SS only. The plan's 15 ps is
+  judged at SS.
