@@ -1041,9 +1041,11 @@ branch's delay chain is shorter by as much. The state macros' clocks are
 scheduled 60 ps early, so their enable, state_select, must arrive about
 550 ps after its launch, through about 11 levels of logic, the deepest of
 all. The enables of register groups are registers or up to about 5 levels
-of logic from registers. The sign-off's gating-check slack of every mode and
-corner is in runs/signoff-15.rst and the worst of each clock domain in the
-release note.
+of logic from registers. On layout 15 the sign-off's worst enable setup is
++52.7 ps (core_clk, func/SS, a bank data macro's gate) and the worst enable
+hold +55.8 ps (ring_clk, shift/FF). The worst of each clock domain is in
+runs/signoff-15.rst, and every gate's enable slack after the ECO stage in
+the flow's gates report.
 
 Power grid
 ----------

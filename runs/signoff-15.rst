@@ -1,0 +1,106 @@
+Whole sign-off runs of layout 15
+================================
+
+Layout 15 is the first layout of release 3.0's gated RTL: every SRAM macro
+clock pin and 83 register groups behind cce_clock_gate, in release 2.0's
+frozen outline, pins and spare-cell plan (runs/layout-15.rst, build 15b).
+The configuration is signoff/maglic_cce.toml with the locked limits, release
+2.0's four goals, and the power goal of release 3.0 (power_mw at most
+246.7 mW).
+
+Run 1: working build of commit 922f741
+--------------------------------------
+
+``make signoff`` on build 15b (no --record, since the project's measure was
+known to miss the hold-buffer share). The sign-off took 92 minutes, 88 of
+them in the gate-level runs, and gave "SIGNOFF FAIL maglic_cce (not signed
+off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt,
+levels, faults"::
+
+   PASS  slack        36 of 36 items passed, 398 s
+   PASS  bench        19 of 19 items passed, 598 s
+   PASS  power        6 of 6 items passed, 831 s
+   PASS  ir           2 of 2 items passed, 1272 s
+   PASS  clocks       19 of 19 items passed, 2321 s
+   PASS  sdc          24 of 24 items passed, 2322 s
+   PASS  drc          3 of 3 items passed, 3044 s
+   PASS  mutants      2 of 2 items passed, 3224 s
+   PASS  gatesim      24 of 24 items passed, 5255 s
+   PASS  goals        6 of 6 items passed, 0 s
+   FAIL  record       17 of 22 items passed, 0 s
+           fail cell_area_um2: 13729, recorded as 14831 (within 297)
+           fail excepted_endpoints: 884, recorded as 882 (within 0.02)
+           fail power_mw: 170.66, recorded as 274.14 (within 5.48)
+           fail synth_cells: 60405, recorded as 78197 (within 1.56e+03)
+           fail wire_length_um: 1.407e+06, recorded as 1.485e+06 (within 2.97e+04)
+
+Every other check passed: lock, placement, size, structure, design, grid,
+crossings, coverage (99.8% of lines, 100% of branches), equiv, lvs,
+parasitics, electrical, corners, rtl, macros, routing, constrained and
+exceptions. Mutants: 29 of 30 and 19 of 20 caught (survivors 32 and 96).
+The record check compares with release 2.0's record in runs/signoff.csv,
+and the five figures that fail are those that the gates move on purpose.
+The record is renewed with --record by a run that passes, so it stands in
+signoff/pending until then. Worst setup +8.0 ps (func/SS, desc_in_valid to
+u_release_gate.lookup_first), worst hold +8.5 ps (func/FF, a scan input of
+u_streamer.record), static IR drop 1.797% on VDD and 1.613% on VSS.
+
+The power check gave 170.66 mW on the sustained workload against release
+2.0's 274.14 (runs/power.rst, run 2). The worst gating checks of each clock
+domain, read from the endpoint tables of every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Worst enable setup (ps)
+     - Worst enable hold (ps)
+   * - core_clk
+     - +52.7 (func/SS, g_bank[1].u_bank.g_upper.u_data2.u_gate)
+     - +89.9 (func/FF, u_release_gate.u_queue1.u_read_gate)
+   * - link_tx_clk
+     - +321.4 (func/SS, u_link_tx.u_tx_data_gate)
+     - +144.0 (func/FF, the same gate)
+   * - link_rx_clk
+     - +608.9 (func/SS, u_link_rx.g_word_gate[3])
+     - +147.0 (func/FF, u_link_rx.g_word_gate[4])
+   * - ring_clk
+     - +1,576.4 (func/SS, u_ring.u_out_data_gate)
+     - +55.8 (shift/FF, u_ring.u_header_gate)
+
+The worst slack of each port group (scripts/port_groups.py):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup (ps)
+     - Hold (ps)
+   * - host
+     - +43.3 (func/SS)
+     - +24.6 (shift/FF)
+   * - descriptors
+     - +8.0 (func/SS, desc_in_valid)
+     - +16.5 (shift/FF, desc_out_ready)
+   * - link TX
+     - +237.9 (func/SS)
+     - +37.7 (shift/FF)
+   * - link RX
+     - +466.8 (func/SS)
+     - +39.8 (func/FF)
+   * - ring
+     - +1,443.2 (func/SS)
+     - +19.7 (shift/TT)
+   * - scan
+     - +78.5 (func/SS)
+     - +25.6 (shift/TT)
+
+The project's own checks on the same build: the scan flush passes on all 40
+chains, the four-state reset check passes on the RTL and the synthesized
+netlist, and the equivalence proof of the layout with the RTL passes. make
+measure with the sign-off's parasitics passes every clock target (insertion
+377.0 / 302.8 / 263.4 ps at SS / TT / FF, skew 50.6 / 46.8 / 45.5 ps,
+offsets within 9.3 ps of plan at SS, core port registers within 20.2 ps of
+the mean, clock-pin slew 29.3 ps at TT, SLVT 17.70%) and misses one:
+hold buffers take 8.19% of the standard-cell area (limit under 7%), which
+stands in signoff/pending.

@@ -12,65 +12,72 @@ outline whose north-east quarter is left to the mirror-link PCS.
 
 ![Routed layout](runs/maglic_cce_routed.png)
 
-Layout 14, drawn by flow/image.tcl from the routed DEF of sign-off run 3
-(runs/signoff-14.rst).
+Layout 15 (release 3.0, not signed off), drawn by flow/image.tcl from the
+routed DEF of sign-off run 1 (runs/signoff-15.rst).
 
 ## Status
 
-Release 2.0 (layout 14) is **signed off**. It is built from the RTL of record, which carries
-release 1.1's change, a bounded descriptor lookup and a rebuilt output
-buffer of the release gate. The layout adds 111 islands of spare cells for
-metal-only changes and puts the link pins on the notch edges, in release
-1.1's frozen outline and pins (doc/release-2.0.rst, runs/layout-14.rst).
-Its configuration, signoff/maglic_cce.toml, gave SIGNOFF PASS in run 2 of
-runs/signoff-14.rst, the working build of commit 33134d0 with
-`make signoff SIGNOFF_ARGS=--record`: "SIGNOFF PASS maglic_cce: 28 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults, record". The
-project's own checks passed on the same build. Run 3 there, a clean checkout of commit 4fda826 with `make signoff
-SIGNOFF_ARGS=--release` beside the locked files, gave "SIGNOFF PASS maglic_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults", with the record compared (22 of
-22), the project's own checks passing and the same layout DEF and GDS
-bytes as run 2.
+Release 2.0 (layout 14, release commit 4ecc16f) is the signed-off release:
+"SIGNOFF PASS maglic_cce: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults" in the clean-checkout release run 3 of
+runs/signoff-14.rst, with the project's own checks passing
+(doc/release-2.0.rst).
 
-The figures below are from run 2 unless the row says otherwise. The
-layout is that of commit 33134d0; later commits change only documents, the
-record and a report script.
+Release 3.0, which main now builds, is **not signed off**. Its RTL clocks
+every SRAM macro clock pin and 83 register groups through cce_clock_gate
+(113 gates, plan section Clock gating), and layout 15 is its first layout
+(runs/layout-15.rst). Sign-off run 1 of runs/signoff-15.rst, the working
+build of commit 922f741 with `make signoff`, gave "SIGNOFF FAIL
+maglic_cce (not signed off): 28 passed; failed: record; not applicable:
+frozen, antenna, rebuilt, levels, faults". Only the record check failed: it
+compares with release 2.0's record, and the five figures that it names are
+those that the gates move (power, cells, cell area, wire length and one
+excepted endpoint more); it stands in signoff/pending until a passing run
+renews it with --record.
+The project's own layout measure misses one target: hold buffers take 8.19%
+of the standard-cell area against under 7%, which stands in signoff/pending.
+The power on the sustained workload fell from 274.14 mW to 170.66 mW, 37.7%
+less (runs/power.rst), against the goal of at most 246.7 mW. Later commits
+change only documents, records, report scripts and the release gate's
+proofs, none of which the layout or the sign-off reads.
 
-| Target | Limit | Measured | Run | State |
+The figures below are from sign-off run 1 of runs/signoff-15.rst and the
+project's own checks on the same build, unless the row says otherwise.
+
+| Target | Limit | Release 2.0 (layout 14) | Layout 15 | State |
 | --- | --- | --- | --- | --- |
-| setup, every mode and corner, SS with 5% OCV | >= 0 | +15.0 ps (func/SS, desc_in_valid to u_release_gate.reserved[6]) | sign-off slack, run 2 | met |
-| hold, every mode and corner | >= 0 | +3.6 ps (shift/FF, scan_in[15]) | sign-off slack, run 2 | met |
-| setup of every path from desc_out_ready at func/SS (goal) | >= 50 ps | +67.9 ps (into u_release_gate.output_popped) | sign-off endpoint table, run 2 | met |
-| port budgets (host 300, descriptors 370, link 450, ring 2,000 ps) | as stated | read in both modes, 24 of 24 items, audit passed | sign-off sdc, run 2 | met |
-| core_clk insertion delay at SS | <= 380 ps | 352.0 ps | make measure with the sign-off SPEF, run 2 | met |
-| skew outside offset groups | <= 60 ps | 29.0 / 23.4 / 20.1 ps (SS / TT / FF) | the same | met |
-| achieved offsets against plan at SS | within 15 ps | within 8.3 ps, 30 pins | the same | met |
-| hold buffers, share of cell area | < 7% | 4.92% without the spares, 4.86% with them | make measure, run 2 | met |
-| SLVT share of cells | <= 25% | 20.25% without the spares, 19.96% with them | make measure, run 2 | met |
-| static IR drop per rail | <= 3% | VDD 2.164%, VSS 2.366% | sign-off ir, run 2 | met |
-| utilization of the frozen outline (target 63%) | none after the floorplan | 63.3% at the floorplan, 67.4% routed | make measure, run 2 | met |
-| record interval | <= 5.0 cycles | 4.999 (hotline's busy bank 5.01, its check 5.05) | testbench runs workload and hotline, run 2 | met |
-| host accesses per cycle (goal) | >= 0.876 | 0.882 | sign-off goals, run 2 | met |
-| writes to dirty lines per cycle beside a full buffer (goal) | >= 1.0 | 1.000 | sign-off goals, run 2 | met |
-| lookup wait from the desc_in handshake (goal) | <= 34 cycles | 29 (release 1.1's RTL: fails, waits of 906 cycles) | sign-off goals, run 2; make lookup-release | met |
-| mutants | 85% and 70% | 30 of 30, 19 of 20 | sign-off mutants, run 2 | met |
-| coverage | 90% lines and branches | 100% / 100% | sign-off coverage, run 2 | met |
-| testbench on the RTL and on both netlists | every run | bench 19 of 19, gatesim 24 of 24 | sign-off bench and gatesim, run 2 | met |
-| spare cells | about 1%, every cell within 30 um | 1,443 cells in 111 islands, 1.07%, farthest cell 27.1 um | make check-spares, commit 33134d0 | met |
-| scan flush, 40 chains | every chain | passes, spare flops included | make scan-flush, run 2 | met |
-| four-state reset check | no unknown control output | passes (RTL and netlist) | make four-state, run 2 | met |
-| equivalence of layout and RTL | proved | proved, by the sign-off and by the project's own proof | sign-off equiv, make equiv, run 2 | met |
-| router DRC, LVS | clean | 0 violations, LVS passes | sign-off routing, lvs, run 2 | met |
-| KLayout DRC | clean | passes, link pins on the notch edges | sign-off drc, run 2 | met |
-| bank pipeline model | passes | passes, 39,259,889 states | make model, commit 9f25610 | met |
-
+| setup, every mode and corner, SS with 5% OCV | >= 0 | +15.0 ps | +8.0 ps (func/SS, desc_in_valid) | met |
+| hold, every mode and corner | >= 0 | +3.6 ps | +8.5 ps (func/FF) | met |
+| sign-off record against release 2.0's | within 2% | compared, 22 of 22 | 17 of 22 | open (pending) |
+| clock-gate enable setup / hold | >= 0 | no gates | +52.7 / +55.8 ps | met |
+| port budgets (host 300, descriptors 370, link 450, ring 2,000 ps) | as stated | 24 of 24 | 24 of 24, audit passed | met |
+| core_clk insertion delay at SS | <= 380 ps | 352.0 ps | 377.0 ps | met |
+| skew outside offset groups (SS / TT / FF) | <= 60 ps | 29.0 / 23.4 / 20.1 ps | 50.6 / 46.8 / 45.5 ps | met |
+| achieved offsets against plan at SS | within 15 ps | 8.3 ps | 9.3 ps | met |
+| registers on port paths from their clock's mean | <= 37.0 ps | in the sign-off's clocks check | 20.2 ps (core_clk, SS) | met |
+| clock-pin slew at TT | <= 60 ps | in the sign-off's clocks check | 29.3 ps | met |
+| hold buffers, share of cell area (spares out) | < 7% | 4.92% | **8.19%** | **missed** (pending) |
+| SLVT share of cells (spares out) | <= 25% | 20.25% | 17.70% | met |
+| static IR drop per rail | <= 3% | 2.164% / 2.366% | VDD 1.80%, VSS 1.61% | met |
+| power on the sustained workload (goal) | <= 246.7 mW | 274.14 mW | 170.66 mW | met |
+| utilization of the frozen outline | 63% at the start | 63.3% | 60.6% at the floorplan, 65.9% routed | reported |
+| record interval, host accesses, dirty writes, lookup wait (goals) | 5.0, 0.876, 1.0, 34 | 4.999, 0.882, 1.000, 29 | 4.999, 0.882, 1.000, 29 | met |
+| mutants | 85% and 70% | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | met |
+| testbench on the RTL and on both netlists | every run | 19 of 19, 24 of 24 | 19 of 19, 24 of 24 | met |
+| scan flush, 40 chains | every chain | passes | passes | met |
+| four-state reset check | no unknown control output | passes | passes (RTL and netlist) | met |
+| equivalence of layout and RTL | proved | proved | proved, by the sign-off and by the project's own proof | met |
+| router DRC, LVS, KLayout DRC | clean | clean | clean | met |
+| spare cells | about 1%, within 30 um, fixed, own ties | 1,443 in 111 islands, 1.07%, farthest 27.1 um | 1,443 in 111 islands, 1.16%, farthest 25.0 um, all fixed and on their own ties (make check-spares) | met |
 The frozen outline is an L: a bounding rectangle of 283.39 x 358.56 um
 (101,613 um2) with a 139.54 x 177.12 um notch at the north-east corner, an
 L-shaped die of 76,898 um2 and an L-shaped core of 74,144 um2. BANKS is 2
 (runs/sizing.rst). The hand-off views are described in
-doc/integration.rst, release 2.0 in doc/release-2.0.rst, release 1.1 in
+doc/integration.rst (still with layout 14's figures, since release 3.0 is
+not released), release 2.0 in doc/release-2.0.rst, release 1.1 in
 doc/release-1.1.rst and release 1.0 in doc/release-1.0.rst.
 
-Releases 1.0 and 1.1 are rebuilt and signed off from clean checkouts of
+Releases 1.0, 1.1 and 2.0 are rebuilt and signed off from clean checkouts of
 their own commits, beside the locked files of their time (the lock check
 compares the testbench with them):
 
@@ -78,6 +85,7 @@ compares the testbench with them):
 | --- | --- | --- | --- |
 | 1.0 (layout 13) | fc7d07b | `make signoff SIGNOFF_ARGS=--release` | run 3 of runs/signoff-13.rst |
 | 1.1 (ECO on layout 13) | 1495179 | `make signoff SIGNOFF_ARGS=--release` | run 2 of runs/signoff-eco1.rst |
+| 2.0 (layout 14) | 4ecc16f | `make signoff SIGNOFF_ARGS=--release` | run 3 of runs/signoff-14.rst |
 
 At commit 1495179, `make signoff-1.0` signs off release 1.0 on the same
 build. The GDS merge writes no time stamps since commit f0d9aa4, so equal
@@ -92,12 +100,20 @@ The test command, which CI runs on every landing:
 
 It runs the reference model's tests, the sign-off command's lock, design,
 testbench, coverage and mutant checks, the directed lookup run on release
-1.1's RTL and on the two lookup mutants (each must fail), the release
-gate's wait-flag proof with its bad case, the layout flow at full size, the
+1.1's RTL and on the two lookup mutants (each must fail), the tests of the
+clock gates (the zero-delay race test on the RTL and both netlists, every
+gate open in scan shift, and the register file's reset after a gated
+edge), the ring burst test, the tests of the surviving mutants of the gated
+RTL, the proof of the formal gate model, the release gate's wait-flag proof
+with its bad case, the layout flow at full size, the
 sign-off command's early run on the placed design, the floorplan check, the
 spare check with its bad case, the abstract check with its bad cases, and
 equivalence of the layout with the RTL. `python3 scripts/port_groups.py`
-prints the worst slack of each port group from a whole sign-off run. `make signoff` rebuilds everything from a clean checkout to the GDS and
+prints the worst slack of each port group from a whole sign-off run, and
+`make gate-activity` the fraction of cycles in which each clock gate is
+enabled on the sustained workload. scripts/power_table.py sums the
+sign-off's power table by unit and register group, and
+scripts/gating_plan.py predicts and measures each gate's saving. `make signoff` rebuilds everything from a clean checkout to the GDS and
 runs the whole sign-off of signoff/maglic_cce.toml and the project's own
 checks (`SIGNOFF_ARGS=--release` applies the release bars). `make handoff`
 writes the hand-off views and reports under build/handoff/, and reads the
@@ -127,6 +143,35 @@ ImageMagick where they are missing.
 
 ## Known weaknesses
 
+- Layout 15's hold buffers take 8.19% of the standard-cell area, over the
+  7% limit. The repair on global routes reads the gated tree up to 48 ps
+  late and pads hold against that, and the ECO stage pads every endpoint
+  under 2 ps on the extracted parasitics (runs/layout-15.rst).
+- The macro branches are balanced at SS only, so at TT and FF the macro
+  clock pins lie up to 19.6 and 29.9 ps off plan (the plan judges 15 ps at
+  SS). A delay buffer in front of a gate moves a branch by 18 to 33 ps,
+  not the 18.7 ps that the ECO stage's retune assumes.
+- A four-state simulation does not show a gate enable that lacks its reset
+  term, since an unknown enable gives an edge that runs the reset branch.
+  make register-reset catches it for the register file; the other gated
+  groups with a reset rely on the testbench's reset runs.
+- Four gates save little on the sustained workload: the streamer's record
+  and the CRC registers load in 94% of cycles, the first lookup entry of the
+  release gate in 91% and the TX output data in 81%. They are kept for the
+  hold multiplexers that they remove.
+- The release gate's proofs turn each gated register into a register with a
+  load enable (formalff -declockgate). That step rests on a separate
+  multiclock proof of the gate model (make clock-gate-proof). The window
+  proofs now take 15 to 17 minutes, against about 10 before the gates.
+- Two mutants survive the testbench: the stale-slot guard of the release
+  gate's scan (control 96) and bit 6 of the release window constant (32),
+  which the gated RTL's draw took again. Both are covered by the release
+  gate's proofs, not by a test at the ports.
+- The testbench runs take 48 s against the bench's 40 s, and the
+  gate-level runs of the aging test on the routed netlist took over an hour
+  each in sign-off run 1.
+- make gate-activity reads release 2.0's RTL from its commit, so it needs
+  the repository's history.
 - After a lookup that takes the first claim, desc_in_ready stays low for 255
   cycles. Without that pause the hotline run's record interval rose to
   5.335 cycles, past the testbench's 5.05, so under a bank that clean writes
