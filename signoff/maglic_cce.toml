@@ -114,3 +114,9 @@ max = 5.0
 [[goal]]
 figure = "bench_lookup_wait_max"
 max = 34
+
+# release 3.0: at least 10% below release 2.0's 274.14 mW on the sustained workload, at the same workload,
+# window and corner (runs/power.rst)
+[[goal]]
+figure = "power_mw"
+max = 246.7
