@@ -4,9 +4,10 @@ Whole sign-off runs of layout 15
 Layout 15 is the first layout of release 3.0's gated RTL: every SRAM macro
 clock pin and 83 register groups behind cce_clock_gate, in release 2.0's
 frozen outline, pins and spare-cell plan (runs/layout-15.rst, build 15b).
-The configuration is signoff/maglic_cce.toml with the locked limits, release
-2.0's four goals, and the power goal of release 3.0 (power_mw at most
-246.7 mW).
+The configuration is signoff/maglic_cce.toml with the locked limits and
+release 2.0's four goals. The power goal of release 3.0 (power_mw at most
+246.7 mW) joined the configuration in commit df1ddc8, which the build of
+run 1 did not hold, so run 1 measured power without judging it.
 
 Run 1: working build of commit 922f741
 --------------------------------------

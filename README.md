@@ -59,7 +59,7 @@ project's own checks on the same build, unless the row says otherwise.
 | hold buffers, share of cell area (spares out) | < 7% | 4.92% | **8.19%** | **missed** (pending) |
 | SLVT share of cells (spares out) | <= 25% | 20.25% | 17.70% | met |
 | static IR drop per rail | <= 3% | 2.164% / 2.366% | VDD 1.80%, VSS 1.61% | met |
-| power on the sustained workload (goal) | <= 246.7 mW | 274.14 mW | 170.66 mW | met |
+| power on the sustained workload (goal) | <= 246.7 mW | 274.14 mW | 170.66 mW (the goal joined the configuration after run 1's build, so run 1 measured the figure without judging it) | met |
 | utilization of the frozen outline | 63% at the start | 63.3% | 60.6% at the floorplan, 65.9% routed | reported |
 | record interval, host accesses, dirty writes, lookup wait (goals) | 5.0, 0.876, 1.0, 34 | 4.999, 0.882, 1.000, 29 | 4.999, 0.882, 1.000, 29 | met |
 | mutants | 85% and 70% | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | met |
