@@ -20,12 +20,11 @@ report_tns >> $reports/global_slack.rpt
 
 # repair on global routes
 # setup keeps a guard band of 10 ps, the largest gap seen between the layout's extraction and the sign-off's
-# over the worst 200 endpoints of each clock
+# over the worst 200 endpoints of each clock. Hold is left to the ECO stage, which times on the sign-off's
+# parasitics: global routes read the gated tree up to 48 ps late, and hold repaired on them took the hold
+# buffers of layout 15 to 8.2% of the cell area.
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-unset_dont_touch [scan_enable_nets]
-repair_timing -hold -hold_margin 5
-set_dont_touch [scan_enable_nets]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
