@@ -90,6 +90,15 @@ cells left out.
      - +8.8 / +2.0
      - 8.20% (miss)
      - 17.75%
+   * - 15c
+     - 15b without hold repair on global routes
+     - ECO
+     - 379.1
+     - 51.2
+     - 7.6
+     - +11.1 / +2.0
+     - 6.56%
+     - 17.69%
 
 Build 15a had its gates copied into each area that held a quarter or more
 of a gate's flip-flops. That cut 20 ps of insertion, but the project's own
@@ -116,6 +125,13 @@ more hold buffers with a 2 ps margin, where it counted 11 endpoints with
 hold violations. The hold-buffer share of build 15b, 8.20%, is over the 7% limit, and
 it is the one flow target that build 15b misses.
 
+Build 15c (commit 7fe75af) leaves hold to the ECO stage, which times on
+the sign-off's parasitics, and repairs only setup on global routes. Its
+hold buffers come to 6.56% of the cell area, under the limit, with every
+other flow figure of build 15b kept. Build 15c has not been through the
+sign-off, and its figures are the flow's own; insertion at SS, 379.1 ps,
+lies 0.9 ps under the limit.
+
 Gate enables
 ------------
 
@@ -129,11 +145,10 @@ stage.
 Open
 ----
 
-- Hold buffers at 8.20% of the cell area on build 15b (limit under 7%).
-  The global-route stage repairs on estimates that read the gated tree up to
-  48 ps late, and the ECO stage pads every endpoint under 2 ps. Not tried:
-  hold repair only on extracted parasitics, and a global-route estimate of
-  the clock wires on the layers that the router gives them.
+- Hold buffers at 8.19% of the cell area on build 15b, the signed build
+  (limit under 7%). Build 15c reads 6.56% in the flow's report, not yet
+  measured with a sign-off run's parasitics. Not tried: a global-route
+  estimate of the clock wires on the layers that the router gives them.
 - Macro clock offsets at TT and FF lie up to 30 ps off plan, since the
   branches, gate included, are balanced at SS only. The plan's 15 ps is
   judged at SS.

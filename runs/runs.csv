@@ -64,3 +64,4 @@ layout-15a,a521899 (113 gates with 41 copies; chains by location),eco,19.87,0,3.
 layout-15m,dd0ffad RTL (macro gates only; not kept),eco,16.35,0,3.08,,,14619.5
 layout-15b-gr,922f741 (113 gates; chains grouped by gate),global_route,-27.88,,5.01,,,
 layout-15b,922f741 (113 gates; chains grouped by gate),eco,8.79,0,2.03,0,0,13560.9
+layout-15c,7fe75af (no hold repair on global routes),eco,11.13,0,2.02,0,0,13274.7

@@ -34,12 +34,16 @@ compares with release 2.0's record, and the five figures that it names are
 those that the gates move (power, cells, cell area, wire length and one
 excepted endpoint more); it stands in signoff/pending until a passing run
 renews it with --record.
-The project's own layout measure misses one target: hold buffers take 8.19%
-of the standard-cell area against under 7%, which stands in signoff/pending.
+The project's own layout measure misses one target on that build: hold
+buffers take 8.19% of the standard-cell area against under 7%, which stands
+in signoff/pending. Commit 7fe75af then left hold repair to the ECO stage,
+on the sign-off's parasitics, and main's flow now builds layout 15c, whose
+own report gives 6.56% of hold buffers, setup +11.1 ps, hold +2.0 ps and
+379.1 ps of insertion; layout 15c has not been through the sign-off.
 The power on the sustained workload fell from 274.14 mW to 170.66 mW, 37.7%
-less (runs/power.rst), against the goal of at most 246.7 mW. Later commits
-change only documents, records, report scripts and the release gate's
-proofs, none of which the layout or the sign-off reads.
+less (runs/power.rst), against the goal of at most 246.7 mW. Between commit
+922f741 and 7fe75af only documents, records, report scripts and the
+release gate's proofs changed.
 
 The figures below are from sign-off run 1 of runs/signoff-15.rst and the
 project's own checks on the same build, unless the row says otherwise.
