@@ -48,7 +48,7 @@ release gate's proofs changed.
 The figures below are from sign-off run 1 of runs/signoff-15.rst and the
 project's own checks on the same build, unless the row says otherwise.
 
-| Target | Limit | Release 2.0 (layout 14) | Layout 15 | State |
+| Target | Limit | Release 2.0 (layout 14) | Layout 15, build 15b | State |
 | --- | --- | --- | --- | --- |
 | setup, every mode and corner, SS with 5% OCV | >= 0 | +15.0 ps | +8.0 ps (func/SS, desc_in_valid) | met |
 | hold, every mode and corner | >= 0 | +3.6 ps | +8.5 ps (func/FF) | met |
