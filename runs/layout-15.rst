@@ -128,9 +128,11 @@ it is the one flow target that build 15b misses.
 Build 15c (commit 7fe75af) leaves hold to the ECO stage, which times on
 the sign-off's parasitics, and repairs only setup on global routes. Its
 hold buffers come to 6.56% of the cell area, under the limit, with every
-other flow figure of build 15b kept. Build 15c has not been through the
-sign-off, and its figures are the flow's own; insertion at SS, 379.1 ps,
-lies 0.9 ps under the limit.
+other flow figure of build 15b kept. On build 15c the sign-off's slack and
+electrical checks pass and make measure with their parasitics gives hold
+buffers on 6.56% of the cell area, insertion 378.9 ps at SS (1.1 ps under
+the limit), skew 51.1 ps and offsets within 7.7 ps of plan (run 2 of
+runs/signoff-15.rst). No whole sign-off run has been made on it.
 
 Gate enables
 ------------
@@ -145,10 +147,9 @@ stage.
 Open
 ----
 
-- Hold buffers at 8.19% of the cell area on build 15b, the signed build
-  (limit under 7%). Build 15c reads 6.56% in the flow's report, not yet
-  measured with a sign-off run's parasitics. Not tried: a global-route
-  estimate of the clock wires on the layers that the router gives them.
+- A whole sign-off run of build 15c, and with it the renewed record and the
+  clean-checkout release run. Not tried: a global-route estimate of the
+  clock wires on the layers that the router gives them.
 - Macro clock offsets at TT and FF lie up to 30 ps off plan, since the
   branches, gate included, are balanced at SS only. The plan's 15 ps is
   judged at SS.

@@ -105,3 +105,24 @@ offsets within 9.3 ps of plan at SS, core port registers within 20.2 ps of
 the mean, clock-pin slew 29.3 ps at TT, SLVT 17.70%) and misses one:
 hold buffers take 8.19% of the standard-cell area (limit under 7%), which
 stands in signoff/pending.
+
+Run 2: build 15c of commit 7fe75af, slack and electrical only
+-------------------------------------------------------------
+
+``signoff run signoff/maglic_cce.toml --only slack,electrical --out
+build/signoff/l15c`` on build 15c, whose global-route stage no longer
+repairs hold (runs/layout-15.rst)::
+
+   PASS  electrical   13 of 13 items passed, 250 s
+   PASS  slack        36 of 36 items passed, 251 s
+   SIGNOFF PARTIAL maglic_cce (not signed off): 2 passed; not run: ...
+
+Worst setup +10.1 ps (func/SS, desc_in_valid to
+u_release_gate.lookup_first), worst hold +8.4 ps (func/FF), worst enable
+setup +46.4 ps (g_bank[1].u_bank.u_state.u_gate) and enable hold +54.6 ps
+(shift/FF, u_ring.u_header_gate). make measure with this run's parasitics
+passes every target: insertion 378.9 / 305.0 / 265.7 ps at SS / TT / FF,
+skew 51.1 / 47.6 / 47.0 ps, offsets within 7.7 ps of plan at SS, core port
+registers within 19.2 ps of the mean, clock-pin slew 29.1 ps at TT, hold
+buffers 6.56% of the standard-cell area, SLVT 17.63%. The other checks have
+not run on build 15c.

@@ -34,12 +34,14 @@ compares with release 2.0's record, and the five figures that it names are
 those that the gates move (power, cells, cell area, wire length and one
 excepted endpoint more); it stands in signoff/pending until a passing run
 renews it with --record.
-The project's own layout measure misses one target on that build: hold
-buffers take 8.19% of the standard-cell area against under 7%, which stands
-in signoff/pending. Commit 7fe75af then left hold repair to the ECO stage,
-on the sign-off's parasitics, and main's flow now builds layout 15c, whose
-own report gives 6.56% of hold buffers, setup +11.1 ps, hold +2.0 ps and
-379.1 ps of insertion; layout 15c has not been through the sign-off.
+The project's own layout measure missed one target on that build: hold
+buffers took 8.19% of the standard-cell area against under 7%. Commit 7fe75af then left hold repair to the ECO stage,
+on the sign-off's parasitics, and main's flow now builds layout 15c. On
+build 15c the sign-off's slack and electrical checks pass (run 2 of
+runs/signoff-15.rst, those two checks only: setup +10.1 ps, hold +8.4 ps)
+and make measure with their parasitics passes every target, with hold
+buffers on 6.56% of the cell area and 378.9 ps of insertion. Build 15c has
+not had a whole sign-off run, so release 3.0 is not signed off.
 The power on the sustained workload fell from 274.14 mW to 170.66 mW, 37.7%
 less (runs/power.rst), against the goal of at most 246.7 mW. Between commit
 922f741 and 7fe75af only documents, records, report scripts and the
@@ -60,7 +62,7 @@ project's own checks on the same build, unless the row says otherwise.
 | achieved offsets against plan at SS | within 15 ps | 8.3 ps | 9.3 ps | met |
 | registers on port paths from their clock's mean | <= 37.0 ps | in the sign-off's clocks check | 20.2 ps (core_clk, SS) | met |
 | clock-pin slew at TT | <= 60 ps | in the sign-off's clocks check | 29.3 ps | met |
-| hold buffers, share of cell area (spares out) | < 7% | 4.92% | **8.19%** | **missed** (pending) |
+| hold buffers, share of cell area (spares out) | < 7% | 4.92% | **8.19%** (build 15c: 6.56%, run 2) | **missed** on 15b, met on 15c |
 | SLVT share of cells (spares out) | <= 25% | 20.25% | 17.70% | met |
 | static IR drop per rail | <= 3% | 2.164% / 2.366% | VDD 1.80%, VSS 1.61% | met |
 | power on the sustained workload (goal) | <= 246.7 mW | 274.14 mW | 170.66 mW (the goal joined the configuration after run 1's build, so run 1 measured the figure without judging it) | met |
