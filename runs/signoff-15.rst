@@ -126,3 +126,101 @@ skew 51.1 / 47.6 / 47.0 ps, offsets within 7.7 ps of plan at SS, core port
 registers within 19.2 ps of the mean, clock-pin slew 29.1 ps at TT, hold
 buffers 6.56% of the standard-cell area, SLVT 17.63%. The other checks have
 not run on build 15c.
+
+Run 3: working build of commit 6631ff5 (build 15c), with --record
+-----------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on build 15c, whose flow the CI run
+of commit a80ef75 had reproduced (setup +11.13, hold +2.02 ps at the ECO
+stage). The sign-off took 89 minutes, 88 of them to the end of the
+gate-level runs, and gave "SIGNOFF FAIL maglic_cce (not signed off): 28
+passed; failed: record; not applicable: frozen, antenna, rebuilt, levels,
+faults"::
+
+   PASS  slack        36 of 36 items passed, 387 s
+   PASS  bench        19 of 19 items passed, 231 s
+   PASS  power        6 of 6 items passed, 932 s
+   PASS  ir           2 of 2 items passed, 1553 s
+   PASS  clocks       19 of 19 items passed, 2134 s
+   PASS  drc          3 of 3 items passed, 2815 s
+   PASS  mutants      2 of 2 items passed, 2998 s
+   PASS  gatesim      24 of 24 items passed, 5312 s
+   PASS  goals        7 of 7 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row maglic_cce:record: remove the row
+           note: 20 figures were written to runs/signoff.csv, not compared
+
+The one failure is the row maglic_cce:record in signoff/pending, which
+nothing under it failed any more: the run wrote its 20 figures to
+runs/signoff.csv (--record), and the row was then removed. Every other
+check passed: lock, size, placement, structure, grid, design, equiv,
+crossings, coverage (99.8% of lines, 100% of branches), lvs, parasitics,
+electrical, corners, rtl, macros, routing, constrained, exceptions and sdc.
+The goals check passed all seven, the power goal among them: 169.99 mW on
+the sustained workload (at most 246.7). Mutants: 29 of 30 and 19 of 20
+caught, survivors 32 and 96 as in run 1. Worst setup +10.1 ps (func/SS,
+desc_in_valid to u_release_gate.lookup_first), worst hold +8.4 ps (func/FF
+and shift/FF, g_bank[0].u_bank.occupancy_seven to the scan input of
+u_streamer.spacing[1]); static IR drop 1.796% on VDD and 1.641% on VSS.
+
+The worst gating check of each clock, over both modes and three corners
+(``python3 scripts/port_groups.py --gating``, by the clock of the register
+or port that launches the enable):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Worst enable setup (ps)
+     - Worst enable hold (ps)
+   * - core_clk
+     - +46.4 (func/SS, g_bank[1].u_bank.u_state.u_gate)
+     - +92.0 (func/FF, u_release_gate.u_queue1.u_read_gate)
+   * - link_tx_clk
+     - +329.4 (func/SS, u_link_tx.u_tx_data_gate)
+     - +144.2 (func/FF, the same gate)
+   * - link_rx_clk
+     - +607.8 (func/SS, u_link_rx.g_word_gate[3])
+     - +149.2 (func/FF, u_link_rx.g_word_gate[4])
+   * - ring_clk
+     - +1,577.4 (func/SS, u_ring.u_out_data_gate)
+     - +54.6 (shift/FF, u_ring.u_header_gate)
+   * - scan_clk (shift)
+     - +3,937.8 (shift/SS, u_link_tx.u_tx_data_gate)
+     - +92.0 (shift/FF, u_release_gate.u_queue1.u_read_gate)
+
+The worst slack of each port group (scripts/port_groups.py):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup (ps)
+     - Hold (ps)
+   * - host
+     - +42.8 (func/SS, host_req_wdata[274])
+     - +12.2 (shift/FF, host_req_wdata[4])
+   * - descriptors
+     - +10.1 (func/SS, desc_in_valid)
+     - +15.1 (shift/FF, desc_in_data[1])
+   * - link TX
+     - +226.8 (func/SS, link_tx_data[45])
+     - +38.5 (shift/FF, link_tx_data[158])
+   * - link RX
+     - +482.7 (func/SS, link_rx_data[66])
+     - +14.6 (func/FF, link_rx_data[85])
+   * - ring
+     - +1,443.0 (func/SS, ring_out_ready)
+     - +20.6 (shift/TT, ring_in_data[7])
+   * - scan
+     - +81.8 (func/SS, scan_in[24])
+     - +13.6 (shift/FF, scan_in[12])
+
+The project's own checks on the same build: make measure with this run's
+parasitics passes every target (insertion 378.9 / 305.0 / 265.7 ps at SS /
+TT / FF, skew 51.1 / 47.6 / 47.0 ps, offsets within 7.7 ps of plan at SS,
+core port registers within 19.2 ps of the mean, clock-pin slew 29.1 ps at
+TT, hold buffers 6.56% of the standard-cell area with the spares left out,
+SLVT 17.63%), the scan flush passes on all 40 chains (lengths 107 to 495),
+the four-state reset check passes on the RTL and the netlist, and the
+equivalence proof of the layout with the RTL passes.

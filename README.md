@@ -23,29 +23,18 @@ rebuilt, levels, faults" in the clean-checkout release run 3 of
 runs/signoff-14.rst, with the project's own checks passing
 (doc/release-2.0.rst).
 
-Release 3.0, which main now builds, is **not signed off**. Its RTL clocks
+Release 3.0, which main now builds, is **not yet signed off**. Its RTL clocks
 every SRAM macro clock pin and 83 register groups through cce_clock_gate
 (113 gates, plan section Clock gating), and layout 15 is its first layout
-(runs/layout-15.rst). Sign-off run 1 of runs/signoff-15.rst, the working
-build of commit 922f741 with `make signoff`, gave "SIGNOFF FAIL
-maglic_cce (not signed off): 28 passed; failed: record; not applicable:
-frozen, antenna, rebuilt, levels, faults". Only the record check failed: it
-compares with release 2.0's record, and the five figures that it names are
-those that the gates move (power, cells, cell area, wire length and one
-excepted endpoint more); it stands in signoff/pending until a passing run
-renews it with --record.
-The project's own layout measure missed one target on that build: hold
-buffers took 8.19% of the standard-cell area against under 7%. Commit 7fe75af then left hold repair to the ECO stage,
-on the sign-off's parasitics, and main's flow now builds layout 15c. On
-build 15c the sign-off's slack and electrical checks pass (run 2 of
-runs/signoff-15.rst, those two checks only: setup +10.1 ps, hold +8.4 ps)
-and make measure with their parasitics passes every target, with hold
-buffers on 6.56% of the cell area and 378.9 ps of insertion. Build 15c has
-not had a whole sign-off run, so release 3.0 is not signed off.
-The power on the sustained workload fell from 274.14 mW to 170.66 mW, 37.7%
-less (runs/power.rst), against the goal of at most 246.7 mW. Between commit
-922f741 and 7fe75af only documents, records, report scripts and the
-release gate's proofs changed.
+(runs/layout-15.rst); main's flow builds layout 15c. Sign-off run 3 of
+runs/signoff-15.rst, the working build of commit 6631ff5 with `make signoff
+SIGNOFF_ARGS=--record`, passed every check but the record, which failed only
+on its pending row (nothing under it failed any more), and wrote release
+3.0's figures to runs/signoff.csv; the row has been removed from
+signoff/pending. The power goal passed: 169.99 mW on the sustained
+workload against release 2.0's 274.14 (goal at most 246.7). The project's
+own checks passed on that build. The clean-checkout release run with
+`SIGNOFF_ARGS=--release` has not yet been made.
 
 The figures below are from sign-off run 1 of runs/signoff-15.rst and the
 project's own checks on the same build, unless the row says otherwise.
