@@ -112,7 +112,8 @@ leaves after this 3%.
 
 At most 25% of the block's cells are SLVT, to keep within the DPU's leakage
 budget. Synthesis maps RVT and LVT cells only, and SLVT cells come in only
-through repair of paths that are still late after the clock tree.
+in the clock tree's trunk, taps and gates and through repair of paths that
+are still late after the clock tree (17.63% of the cells in layout 15).
 
 Clocks
 ------
@@ -150,6 +151,13 @@ Clocks
      - 200 MHz
      - south edge
      - shift mode only, through the four clock muxes
+
+Inside the block, from release 3.0, 113 clock gates stop the clock of each
+SRAM macro port in the cycles in which it does not work and the clock of 83
+register groups that load rarely. The gates sit in the block's own tree and
+are balanced within it, and their test enable is scan_en, so in scan shift
+every flip-flop shifts on scan_clk. They need nothing from the chip: the
+pins, budgets and insertion delay below hold with them.
 
 The five clocks are asynchronous to one another, and every crossing inside
 the block goes through synchronizers or FIFOs, so no phase relation is
@@ -416,65 +424,68 @@ database of the flow, and none of them is kept in the repository.
 Figures of the current layout
 -----------------------------
 
-The figures below are those of layout 14, release 2.0's, read from its
-hand-off reports (``make handoff``) and from the whole sign-off run 2
-recorded in Whole sign-off runs of layout 14, with release 1.1's beside
-them where they moved. They are replaced with those of each new layout.
-Arrivals are midway between early and late and are counted from the clock
-pin, with the input's BUFx4 driver, on the sign-off's own parasitics of
-each corner.
+The figures below are those of layout 15 (build 15c), release 3.0's, read
+from its hand-off reports (``make handoff``) and from the whole sign-off
+run 3 recorded in Whole sign-off runs of layout 15, with layout 14's
+(release 2.0) beside them where they moved. They are replaced with those
+of each new layout. Arrivals are midway between early and late and are
+counted from the clock pin, with the input's BUFx4 driver, on the
+sign-off's own parasitics of each corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Layout 14
+     - Layout 15
      - Source
    * - bounding rectangle, notch
      - 283.392 x 358.56 um, 139.536 x 177.12 um from (143.856, 181.44),
-       unchanged
+       unchanged (the abstract has release 2.0's bytes)
      - abstract check
    * - L-shaped die, L-shaped core
      - 76,898 um2, 74,144 um2, unchanged
      - floorplan
    * - core_clk, mean and latest flip-flop arrival (SS, TT, FF)
-     - 340.2 and 351.6, 260.4 and 270.7, 215.3 and 225.0 ps (release 1.1:
-       342.5 and 361.4 at SS)
+     - 347.8 and 378.6, 272.1 and 304.9, 231.0 and 265.6 ps (layout 14:
+       340.2 and 351.6 at SS)
      - skew schedule report
    * - core flip-flop skew (SS, TT, FF)
-     - 29.0, 23.4, 20.0 ps (release 1.1: 36.4, 31.2, 29.1)
+     - 51.2, 47.6, 47.0 ps (layout 14: 29.0, 23.4, 20.0)
      - skew schedule report
    * - link_tx_clk, link_rx_clk, ring_clk mean arrival (SS)
-     - 132.5, 164.1, 108.1 ps (release 1.1: 139.3, 170.8, 109.0)
+     - 150.7, 193.2, 118.2 ps (layout 14: 132.5, 164.1, 108.1)
      - skew schedule report
    * - macro clock pins against plan at SS
-     - all 30 within 8.3 ps (estimate)
-     - make measure with the sign-off's parasitics
+     - all 30 within 7.6 ps (estimate; layout 14: 8.3)
+     - skew schedule report
+   * - clock gates
+     - 113: 30 at the macro clock pins, 83 at register groups, all open
+       in shift (test enable scan_en)
+     - netlist
    * - hold buffers
-     - 8,470, 721.3 um2, 4.92% of 14,674.0 um2 of standard cells, spares
-       left out (release 1.1: 8,216, 695.9 um2, 4.66%)
+     - 10,560, 871.0 um2, 6.56% of 13,286.2 um2 of standard cells, spares
+       left out (layout 14: 8,470, 721.3 um2, 4.92%)
      - hold-buffer report
    * - spare cells
-     - 1,443 in 111 islands, 157.0 um2, every cell within 27.1 um of a spare
-       of each kind
+     - 1,443 in 111 islands, 157.0 um2, every cell within 25.0 um of a spare
+       of each kind, all fixed and on their own island's ties
      - make check-spares
    * - static drop, VDD and VSS
-     - 2.164% (15.1 mV) and 2.366% (16.6 mV), both at u_dirty_queue.u_ring0,
-       unchanged
+     - 1.796% (12.6 mV) and 1.641% (11.5 mV) (layout 14: 2.164% and
+       2.366%)
      - sign-off ir
    * - power on the sustained workload at TT
-     - 274 mW (274.14; estimate)
+     - 170 mW (169.99; estimate; layout 14: 274.14)
      - sign-off power
    * - worst setup and hold slack
-     - +15.0 ps (func/SS), +3.6 ps (shift/FF) (release 1.1: +8.2, +5.2 ps)
+     - +10.1 ps (func/SS), +8.4 ps (FF) (layout 14: +15.0, +3.6 ps)
      - sign-off slack
    * - scan chain lengths
-     - 456 to 492 (core_clk, spare flops included), 445 and 449
+     - 456 to 495 (core_clk, spare flops included), 445 and 449
        (link_rx_clk), 290 (link_tx_clk), 107 (ring_clk)
      - chain list
    * - link pins against the notch edges
-     - on the edges, with no access window (release 1.1: 0.1 um short, each
-       with a window)
+     - on the edges, with no access window
      - abstract check
 
 The block is not signed off until one sign-off run passes with every target

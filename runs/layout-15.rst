@@ -9,6 +9,13 @@ out the hold multiplexers of about 14,000 load-enabled flip-flops. The
 floorplan fills 60.6% of the L-shaped core with taps (60.2% without),
 against 63% at the start and release 2.0's 63.3%.
 
+.. image:: maglic_cce_routed.png
+
+The routed layout of build 15c, drawn by flow/image.tcl (``make
+runs/maglic_cce_routed.png``) in the clean checkout of sign-off runs 4 and
+5 (runs/signoff-15.rst). The notch at the north-east is left to the
+mirror-link PCS.
+
 Changes
 -------
 
@@ -132,24 +139,53 @@ other flow figure of build 15b kept. On build 15c the sign-off's slack and
 electrical checks pass and make measure with their parasitics gives hold
 buffers on 6.56% of the cell area, insertion 378.9 ps at SS (1.1 ps under
 the limit), skew 51.1 ps and offsets within 7.7 ps of plan (run 2 of
-runs/signoff-15.rst). No whole sign-off run has been made on it.
+runs/signoff-15.rst). Sign-off run 3 of runs/signoff-15.rst judged build
+15c whole and renewed the record with its figures, and run 4 signed it off
+from a clean checkout with the release bars: build 15c is release 3.0's
+layout (doc/release-3.0.rst).
 
 Gate enables
 ------------
 
 At placement, with ideal clocks, every gate's enable had 135 ps of setup
-slack or more. On build 15b after the ECO stage, with the tree built, the
-worst enable setup is +52.8 ps (g_bank[1].u_bank.g_upper.u_data2.u_gate)
-and the worst enable hold +55.2 ps (u_ring.u_header_gate). The state
+slack or more. On build 15c, in sign-off run 3, the worst enable setup is
++46.4 ps (func/SS, g_bank[1].u_bank.u_state.u_gate) and the worst enable
+hold +54.6 ps (shift/FF, u_ring.u_header_gate); on build 15b they were
++52.8 ps (g_bank[1].u_bank.g_upper.u_data2.u_gate) and +55.2 ps. The state
 macros' gates, whose enable is the deepest, read +27.1 ps at the clock
 stage.
+
+Gating plan against measurement
+-------------------------------
+
+runs/gating-plan.csv (scripts/gating_plan.py) sets each gate's predicted
+saving, from the baseline's instance table and the enable's activity in
+the RTL simulation of the workload, beside the saving measured on build
+15b's instance table (sign-off run 1). The 30 macro clock pins were
+predicted to save 81.5 mW and saved 81.3; the 83 register groups were
+predicted to save 18.2 mW of internal power and saved 16.5, since the
+prediction counted each register's whole internal power. In all 99.7 mW
+was predicted and 97.7 measured. The clock tree saved another 5.8 mW that
+the plan did not count (runs/power.rst). Build 15c's total differs from
+build 15b's by 0.67 mW, in the other logic.
+
+Against layout 14
+-----------------
+
+Sign-off figures of build 15c (run 3 of runs/signoff-15.rst) against
+layout 14's (run 2 of runs/signoff-14.rst): setup +10.1 ps against +15.0,
+hold +8.4 against +3.6, insertion 378.9 ps against 352.0, skew at SS 51.1
+against 29.0 ps, static IR drop 1.796% / 1.641% against 2.164% / 2.366%
+on VDD / VSS, with the power down from 274.14 to 169.99 mW. The paths from
+desc_out_ready have +20.1 ps of setup at func/SS against layout 14's +67.9.
 
 Open
 ----
 
-- A whole sign-off run of build 15c, and with it the renewed record and the
-  clean-checkout release run. Not tried: a global-route estimate of the
-  clock wires on the layers that the router gives them.
+- Not tried: a global-route estimate of the clock wires on the layers that
+  the router gives them.
 - Macro clock offsets at TT and FF lie up to 30 ps off plan, since the
   branches, gate included, are balanced at SS only. The plan's 15 ps is
   judged at SS.
+- The paths from desc_out_ready have +20.1 ps of setup at func/SS, under
+  the 50 ps that release 2.0 set for them (design review T4).

@@ -224,3 +224,54 @@ TT, hold buffers 6.56% of the standard-cell area with the spares left out,
 SLVT 17.63%), the scan flush passes on all 40 chains (lengths 107 to 495),
 the four-state reset check passes on the RTL and the netlist, and the
 equivalence proof of the layout with the RTL passes.
+
+Run 4: clean checkout of commit b1121af, --release, without the lock beside it
+------------------------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit b1121af
+(the renewed record, no pending row), which rebuilt the layout from the
+committed files (synthesis 60,431 cells, 60.6% at the floorplan) and took
+107 minutes in all, 92 of them in the sign-off. It gave "SIGNOFF PASS
+maglic_cce: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels, faults". The lock check was not applicable: "there is no
+../shared/lock, so nothing was compared", since the clone did not stand
+beside the locked files. Every figure of the run equals run 3's (the record
+check passed 22 of 22), and the project's own checks passed: make measure
+as in run 3, the scan flush on all 40 chains, the four-state reset check on
+the RTL and the netlist, and the equivalence proof. Since the lock was not
+compared, this run does not stand as the release run; run 5 is that run.
+
+Run 5: the release run, clean checkout of commit b1121af beside the locked files
+--------------------------------------------------------------------------------
+
+The clean checkout of run 4, now beside a copy of the locked files (its
+build kept, so the layout was not rebuilt; every stage's inputs were
+unchanged), with ``make signoff SIGNOFF_ARGS=--release``. The sign-off took
+93 minutes, 92 of them to the end of the gate-level runs, and gave
+"SIGNOFF PASS maglic_cce: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults"::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 364 s
+   PASS  bench        19 of 19 items passed, 622 s
+   PASS  power        6 of 6 items passed, 728 s
+   PASS  ir           2 of 2 items passed, 1573 s
+   PASS  clocks       19 of 19 items passed, 2227 s
+   PASS  sdc          24 of 24 items passed, 2228 s
+   PASS  drc          3 of 3 items passed, 2783 s
+   PASS  mutants      2 of 2 items passed, 2980 s
+   PASS  gatesim      24 of 24 items passed, 5552 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS maglic_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of its report equals run 3's but the RTL simulation's time,
+and scripts/port_groups.py --gating prints the same tables as for run 3
+above. The project's own checks passed on the same build: make measure
+gave the same report as in run 3 (insertion 378.9 ps at SS, skew 51.1 /
+47.6 / 47.0 ps, offsets within 7.7 ps, port registers within 19.2 ps,
+clock-pin slew 29.1 ps at TT, hold buffers 6.56%, SLVT 17.63%), the scan
+flush passed on all 40 chains, the four-state reset check on the RTL and
+the netlist, and the equivalence proof of the layout with the RTL.
+``make handoff`` in the same checkout wrote the views whose sums
+doc/release-3.0.rst lists.

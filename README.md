@@ -12,50 +12,52 @@ outline whose north-east quarter is left to the mirror-link PCS.
 
 ![Routed layout](runs/maglic_cce_routed.png)
 
-Layout 15 (release 3.0, not signed off), drawn by flow/image.tcl from the
-routed DEF of sign-off run 1 (runs/signoff-15.rst).
+Layout 15, build 15c (release 3.0), drawn by flow/image.tcl from the routed
+DEF in the clean checkout of sign-off runs 4 and 5 (runs/signoff-15.rst).
 
 ## Status
 
-Release 2.0 (layout 14, release commit 4ecc16f) is the signed-off release:
-"SIGNOFF PASS maglic_cce: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults" in the clean-checkout release run 3 of
-runs/signoff-14.rst, with the project's own checks passing
-(doc/release-2.0.rst).
+Release 3.0 (layout 15, build 15c) is the signed-off release: "SIGNOFF PASS
+maglic_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults" in sign-off run 5 of runs/signoff-15.rst, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of commit b1121af beside the
+locked files, with the project's own checks passing (doc/release-3.0.rst).
+Its RTL clocks every SRAM macro clock pin and 83 register groups through
+cce_clock_gate (113 gates, plan section Clock gating), and the power on the
+sustained workload fell from release 2.0's 274.14 mW to 169.99 mW, 38.0%
+less, against the goal of at most 246.7 mW, which the sign-off's goals check
+judges (runs/power.rst). Release 3.0's figures were recorded into
+runs/signoff.csv by the working build's run 3 (`--record`). One bar that
+release 2.0 set itself is not held: the paths from desc_out_ready have +20.1
+ps of setup at func/SS against 50 ps (Known weaknesses).
 
-Release 3.0, which main now builds, is **not yet signed off**. Its RTL clocks
-every SRAM macro clock pin and 83 register groups through cce_clock_gate
-(113 gates, plan section Clock gating), and layout 15 is its first layout
-(runs/layout-15.rst); main's flow builds layout 15c. Sign-off run 3 of
-runs/signoff-15.rst, the working build of commit 6631ff5 with `make signoff
-SIGNOFF_ARGS=--record`, passed every check but the record, which failed only
-on its pending row (nothing under it failed any more), and wrote release
-3.0's figures to runs/signoff.csv; the row has been removed from
-signoff/pending. The power goal passed: 169.99 mW on the sustained
-workload against release 2.0's 274.14 (goal at most 246.7). The project's
-own checks passed on that build. The clean-checkout release run with
-`SIGNOFF_ARGS=--release` has not yet been made.
+Release 2.0 (layout 14, release commit 4ecc16f) stays signed off from its
+own commit: "SIGNOFF PASS maglic_cce: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults" in the clean-checkout release run 3 of
+runs/signoff-14.rst (doc/release-2.0.rst).
 
-The figures below are from sign-off run 1 of runs/signoff-15.rst and the
-project's own checks on the same build, unless the row says otherwise.
+The figures below are from sign-off run 3 of runs/signoff-15.rst (build
+15c) and the project's own checks on the same build; the release run 5 gave
+the same figures.
 
-| Target | Limit | Release 2.0 (layout 14) | Layout 15, build 15b | State |
+| Target | Limit | Release 2.0 (layout 14) | Release 3.0 (layout 15, build 15c) | State |
 | --- | --- | --- | --- | --- |
-| setup, every mode and corner, SS with 5% OCV | >= 0 | +15.0 ps | +8.0 ps (func/SS, desc_in_valid) | met |
-| hold, every mode and corner | >= 0 | +3.6 ps | +8.5 ps (func/FF) | met |
-| sign-off record against release 2.0's | within 2% | compared, 22 of 22 | 17 of 22 | open (pending) |
-| clock-gate enable setup / hold | >= 0 | no gates | +52.7 / +55.8 ps | met |
+| setup, every mode and corner, SS with 5% OCV | >= 0 | +15.0 ps | +10.1 ps (func/SS, desc_in_valid) | met |
+| hold, every mode and corner | >= 0 | +3.6 ps | +8.4 ps (FF) | met |
+| sign-off record | within 2% | 22 of 22 | renewed by run 3 (--record), 22 of 22 in run 5 | met |
+| clock-gate enable setup / hold | >= 0 | no gates | +46.4 / +54.6 ps | met |
 | port budgets (host 300, descriptors 370, link 450, ring 2,000 ps) | as stated | 24 of 24 | 24 of 24, audit passed | met |
-| core_clk insertion delay at SS | <= 380 ps | 352.0 ps | 377.0 ps | met |
-| skew outside offset groups (SS / TT / FF) | <= 60 ps | 29.0 / 23.4 / 20.1 ps | 50.6 / 46.8 / 45.5 ps | met |
-| achieved offsets against plan at SS | within 15 ps | 8.3 ps | 9.3 ps | met |
-| registers on port paths from their clock's mean | <= 37.0 ps | in the sign-off's clocks check | 20.2 ps (core_clk, SS) | met |
-| clock-pin slew at TT | <= 60 ps | in the sign-off's clocks check | 29.3 ps | met |
-| hold buffers, share of cell area (spares out) | < 7% | 4.92% | **8.19%** (build 15c: 6.56%, run 2) | **missed** on 15b, met on 15c |
-| SLVT share of cells (spares out) | <= 25% | 20.25% | 17.70% | met |
-| static IR drop per rail | <= 3% | 2.164% / 2.366% | VDD 1.80%, VSS 1.61% | met |
-| power on the sustained workload (goal) | <= 246.7 mW | 274.14 mW | 170.66 mW (the goal joined the configuration after run 1's build, so run 1 measured the figure without judging it) | met |
-| utilization of the frozen outline | 63% at the start | 63.3% | 60.6% at the floorplan, 65.9% routed | reported |
+| setup from desc_out_ready at func/SS (release 2.0's own bar, design review T4) | >= 50 ps | +67.9 ps | **+20.1 ps** | **missed** (see Known weaknesses) |
+| core_clk insertion delay at SS | <= 380 ps | 352.0 ps | 378.9 ps | met |
+| skew outside offset groups (SS / TT / FF) | <= 60 ps | 29.0 / 23.4 / 20.1 ps | 51.1 / 47.6 / 47.0 ps | met |
+| achieved offsets against plan at SS | within 15 ps | 8.3 ps | 7.7 ps | met |
+| registers on port paths from their clock's mean | <= 37.0 ps | in the sign-off's clocks check | 19.2 ps (core_clk, SS) | met |
+| clock-pin slew at TT | <= 60 ps | in the sign-off's clocks check | 29.1 ps | met |
+| hold buffers, share of cell area (spares out) | < 7% | 4.92% | 6.56% | met |
+| SLVT share of cells (spares out) | <= 25% | 20.25% | 17.63% | met |
+| static IR drop per rail | <= 3% | 2.164% / 2.366% | VDD 1.796%, VSS 1.641% | met |
+| power on the sustained workload (goal) | <= 246.7 mW | 274.14 mW | 169.99 mW (-38.0%) | met |
+| utilization of the frozen outline | 63% at the start | 63.3% | 60.6% at the floorplan, 65.5% routed | reported |
 | record interval, host accesses, dirty writes, lookup wait (goals) | 5.0, 0.876, 1.0, 34 | 4.999, 0.882, 1.000, 29 | 4.999, 0.882, 1.000, 29 | met |
 | mutants | 85% and 70% | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | met |
 | testbench on the RTL and on both netlists | every run | 19 of 19, 24 of 24 | 19 of 19, 24 of 24 | met |
@@ -63,16 +65,17 @@ project's own checks on the same build, unless the row says otherwise.
 | four-state reset check | no unknown control output | passes | passes (RTL and netlist) | met |
 | equivalence of layout and RTL | proved | proved | proved, by the sign-off and by the project's own proof | met |
 | router DRC, LVS, KLayout DRC | clean | clean | clean | met |
-| spare cells | about 1%, within 30 um, fixed, own ties | 1,443 in 111 islands, 1.07%, farthest 27.1 um | 1,443 in 111 islands, 1.16%, farthest 25.0 um, all fixed and on their own ties (make check-spares) | met |
+| spare cells | about 1%, within 30 um, fixed, own ties | 1,443 in 111 islands, 1.07%, farthest 27.1 um | 1,443 in 111 islands, farthest 25.0 um, all fixed and on their own ties (make check-spares) | met |
+
 The frozen outline is an L: a bounding rectangle of 283.39 x 358.56 um
 (101,613 um2) with a 139.54 x 177.12 um notch at the north-east corner, an
 L-shaped die of 76,898 um2 and an L-shaped core of 74,144 um2. BANKS is 2
 (runs/sizing.rst). The hand-off views are described in
-doc/integration.rst (still with layout 14's figures, since release 3.0 is
-not released), release 2.0 in doc/release-2.0.rst, release 1.1 in
+doc/integration.rst (with layout 15's figures), release 3.0 in
+doc/release-3.0.rst, release 2.0 in doc/release-2.0.rst, release 1.1 in
 doc/release-1.1.rst and release 1.0 in doc/release-1.0.rst.
 
-Releases 1.0, 1.1 and 2.0 are rebuilt and signed off from clean checkouts of
+Releases 1.0, 1.1, 2.0 and 3.0 are rebuilt and signed off from clean checkouts of
 their own commits, beside the locked files of their time (the lock check
 compares the testbench with them):
 
@@ -81,6 +84,7 @@ compares the testbench with them):
 | 1.0 (layout 13) | fc7d07b | `make signoff SIGNOFF_ARGS=--release` | run 3 of runs/signoff-13.rst |
 | 1.1 (ECO on layout 13) | 1495179 | `make signoff SIGNOFF_ARGS=--release` | run 2 of runs/signoff-eco1.rst |
 | 2.0 (layout 14) | 4ecc16f | `make signoff SIGNOFF_ARGS=--release` | run 3 of runs/signoff-14.rst |
+| 3.0 (layout 15) | b1121af (layout and record; the release note's commit adds documents) | `make signoff SIGNOFF_ARGS=--release` | run 5 of runs/signoff-15.rst |
 
 At commit 1495179, `make signoff-1.0` signs off release 1.0 on the same
 build. The GDS merge writes no time stamps since commit f0d9aa4, so equal
@@ -104,7 +108,8 @@ with its bad case, the layout flow at full size, the
 sign-off command's early run on the placed design, the floorplan check, the
 spare check with its bad case, the abstract check with its bad cases, and
 equivalence of the layout with the RTL. `python3 scripts/port_groups.py`
-prints the worst slack of each port group from a whole sign-off run, and
+prints the worst slack of each port group from a whole sign-off run (with
+--gating, also the worst gating check of each clock), and
 `make gate-activity` the fraction of cycles in which each clock gate is
 enabled on the sustained workload. scripts/power_table.py sums the
 sign-off's power table by unit and register group, and
@@ -138,10 +143,24 @@ ImageMagick where they are missing.
 
 ## Known weaknesses
 
-- Layout 15's hold buffers take 8.19% of the standard-cell area, over the
-  7% limit. The repair on global routes reads the gated tree up to 48 ps
-  late and pads hold against that, and the ECO stage pads every endpoint
-  under 2 ps on the extracted parasitics (runs/layout-15.rst).
+- Paths from desc_out_ready have +20.1 ps of setup at func/SS on layout
+  15, against +67.9 ps on release 2.0's layout and the 50 ps that release
+  2.0 set itself when it rebuilt the release gate's output buffer (design
+  review T4). The requirements' bar, no negative slack, holds. Three hold
+  buffers stand on the port's input net and add 123 ps at SS
+  (hold35368, hold35369, hold41369 to u_release_gate.output_valid), and the
+  ECO stage's trim, which takes such buffers off while every endpoint
+  behind them keeps 8 ps of hold, took none off on build 15c (its log has
+  no trim line; those paths kept 32.5 to 39.5 ps of hold in shift at the
+  ECO stage). Not fixed in release 3.0: it needs a new ECO build and two
+  more whole sign-off runs.
+- The insertion delay of core_clk at SS is 378.9 ps, 1.1 ps under its
+  limit of 380 ps: the gates stand in the tree, and the tree is balanced to
+  the latest gated branch.
+- Hold buffers take 6.56% of the standard-cell area on build 15c, under
+  the 7% limit but above release 2.0's 4.92%. Build 15b, whose global-route
+  stage repaired hold against an estimate that read the gated tree up to
+  48 ps late, had 8.19% (runs/layout-15.rst).
 - The macro branches are balanced at SS only, so at TT and FF the macro
   clock pins lie up to 19.6 and 29.9 ps off plan (the plan judges 15 ps at
   SS). A delay buffer in front of a gate moves a branch by 18 to 33 ps,
