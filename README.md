@@ -162,7 +162,7 @@ ImageMagick where they are missing.
   stage repaired hold against an estimate that read the gated tree up to
   48 ps late, had 8.19% (runs/layout-15.rst).
 - The macro branches are balanced at SS only, so at TT and FF the macro
-  clock pins lie up to 19.6 and 29.9 ps off plan (the plan judges 15 ps at
+  clock pins lie up to 20.4 and 30.5 ps off plan on build 15c (the plan judges 15 ps at
   SS). A delay buffer in front of a gate moves a branch by 18 to 33 ps,
   not the 18.7 ps that the ECO stage's retune assumes.
 - A four-state simulation does not show a gate enable that lacks its reset
