@@ -8,6 +8,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include tests/tests.mk
 -include model/model.mk
+include eco/eco.mk
 
 .PHONY: all ci test-model function early-check model signoff clean
 
