@@ -5,7 +5,8 @@ Maglic-CCE holds 1,024 connection-context lines of 64 bytes for the DPU's
 transport engine and replicates every change to the standby DPU over the
 mirror link. This document specifies what is seen at the ports and in the
 registers, fully enough to verify the block from. Cycle counts are core_clk
-cycles unless a clock is named.
+cycles unless a clock is named. The document describes release 3.1, which
+differs from release 3.0 only by CONTROL bit 1 (simplex release).
 
 Ports
 -----
@@ -364,7 +365,8 @@ Bits 9:0 of a descriptor name its connection, which is its line, and the
 other bits pass through unchanged. Descriptors leave in arrival order. A
 descriptor covers every host write to its line that was accepted in an
 earlier cycle. It leaves once every record that carries such a write has
-been acknowledged, and at once if its line was clean and not in flight. A
+been acknowledged, and at once if its line was clean and not in flight,
+unless simplex release (below) lifts the wait for acknowledgments. A
 lookup that meets the streamer's read of its line takes the same sequence
 number as its tag whichever goes first. A
 descriptor whose tag is at or behind the acknowledged sequence is free to
@@ -391,6 +393,86 @@ A lookup whose descriptor was accepted 28 or more cycles ago goes ahead of a
 host write to a clean line of its bank, which then waits one cycle. After
 such a lookup desc_in_ready stays low for 255 cycles, so at most two such
 lookups fall in any 284 cycles.
+
+Simplex release
+~~~~~~~~~~~~~~~
+
+Simplex release is CONTROL bit 1, new in release 3.1. In a high-availability
+pair the standby DPU can be lost. No acknowledgment then arrives, the log
+fills and the release gate holds every descriptor of a written line, so the
+transport engine stops sending. Clearing stream enable does not help,
+because a descriptor still waits for the records that carry its writes. The
+bit lets descriptors leave without replication while the pair runs on one
+DPU.
+
+With the bit at 1 the release gate does not wait for acknowledgments. Every
+descriptor is still looked up, and it leaves in arrival order as soon as its
+lookup is done, as a descriptor of a clean line does. With desc_out_ready
+high and every earlier descriptor gone it is presented on desc_out_valid
+exactly 7 cycles after its lookup. A descriptor that is waiting only for its
+acknowledgment when the write takes effect leaves as if that acknowledgment
+had been registered in the cycle of the write. With desc_out_ready high the
+head is therefore presented two cycles after the cycle of the write, within
+the five-cycle bound, and the descriptors behind it follow in order at one a
+cycle. A descriptor can then leave before the records that carry its writes
+have been sent or acknowledged.
+
+Nothing else changes. The lookup with its 34-cycle bound and intake pause,
+the streamer, the log, commit and replay and the link run as before, and
+records are built and sent while the log has room. Firmware that wants the
+records to stop clears stream enable itself. With the bit at 0 every bound
+and figure of this document is that of release 3.0.
+
+A write to CONTROL is carried out in one core cycle, the cycle of the write,
+and the new value applies from the next cycle. Whether the descriptor at the
+head waits is decided in every cycle from the bit's value in that cycle, and
+the bit is not stored with a descriptor. Every write to CONTROL writes both
+bits, so firmware that changes one writes the other's current value with
+it.
+
+When the bit returns to 0, every descriptor that has not been released
+holds for its acknowledgment again, those looked up while the bit was 1
+included. Each stored descriptor still carries the wait flag and tag of its
+lookup, and the bit only masks the flag at the head. A descriptor released
+up to and including the cycle of the write still leaves. Up to two of them
+can be presented after the write while desc_out_ready is low, since
+desc_out_valid never falls without a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - In the cycle of the write
+     - Outcome
+   * - a lookup response
+     - The descriptor is stored with its wait flag and tag as usual and
+       reaches the head three cycles later at the earliest, when the new
+       value applies. After a write of 1 it leaves as a descriptor of a
+       clean line, 7 cycles after its lookup. After a write of 0 it waits
+       for its acknowledgment.
+   * - an acknowledgment is registered
+     - After a write of 1 the head leaves once, in the cycle in which either
+       event alone would release it, and order is kept. After a write of 0
+       the acknowledgment releases what it covers, within the five-cycle
+       bound.
+   * - a release
+     - The old value applies in the cycle of the write, so a descriptor
+       released in that cycle leaves. A transfer on desc_out is never
+       changed.
+   * - a full queue (256 descriptors held)
+     - After a write of 1 the head is presented two cycles after the write
+       and the queue drains at one descriptor a cycle while desc_out_ready
+       is high. desc_in_ready rises two cycles after the first transfer, as
+       after any release from a full queue, unless the intake pause holds
+       it low.
+   * - a core reset
+     - The reset wins and the bit reads 0 afterwards. A ring access that
+       reaches the core during the reset is answered with the error bit and
+       not carried out, and one carried out in the first two cycles of the
+       reset is lost with the rest of the state.
+   * - a ring reset
+     - The bit keeps its value, as every core register does. A write whose
+       packet the ring reset drops may or may not have been carried out, and
+       no response returns, so firmware reads CONTROL back.
 
 Register ring
 -------------
@@ -437,7 +519,7 @@ request, so the node keeps the order of the packets.
    * - 0x01
      - CONTROL
      - read, write
-     - bit 0 stream enable (1 after reset); at 0 the streamer starts no record, and a line that it took in the cycle of the write still becomes a record
+     - bit 0 stream enable (1 after reset); at 0 the streamer starts no record, and a line that it took in the cycle of the write still becomes a record. Bit 1 simplex release (release 3.1, 0 after reset), see Descriptors. In release 3.0 bit 1 reads 0 and a write to it has no effect
    * - 0x02
      - STATUS
      - read
