@@ -13,6 +13,9 @@ EPOCH_MOD = 256
 LOG_ENTRIES = 256
 TIMEOUT_CYCLES = 4096
 
+CONTROL_STREAM_ENABLE = 1 << 0
+CONTROL_SIMPLEX = 1 << 1
+
 RECORD_BITS = 640
 FLIT_BITS = 256
 FILLER = int("5a" * 16, 16)
@@ -221,8 +224,12 @@ class Line:
 class Engine:
     """Order-of-events model of the block between the host and the mirror."""
 
-    def __init__(self, epoch=0):
+    def __init__(self, epoch=0, release=(3, 1)):
         self.epoch = epoch
+        # CONTROL bit 1 (simplex release) exists from release 3.1 on
+        self.control_bits = CONTROL_STREAM_ENABLE
+        if release >= (3, 1):
+            self.control_bits |= CONTROL_SIMPLEX
         self.clear()
 
     def reset(self):
@@ -231,6 +238,8 @@ class Engine:
         self.clear()
 
     def clear(self):
+        self.stream_enable = True
+        self.simplex = False
         self.lines = [Line() for _ in range(LINES)]
         self.queue = deque()
         self.next_seq = 0
@@ -242,6 +251,22 @@ class Engine:
         self.records = 0
         self.resend_from = None
         self.descriptors = deque()
+
+    def ring_reset(self):
+        """A ring reset drops a ring packet in progress, and the core's registers keep their values."""
+
+    # control register
+
+    def write_control(self, value):
+        value &= self.control_bits
+        self.stream_enable = bool(value & CONTROL_STREAM_ENABLE)
+        self.simplex = bool(value & CONTROL_SIMPLEX)
+
+    def read_control(self):
+        value = CONTROL_STREAM_ENABLE if self.stream_enable else 0
+        if self.simplex:
+            value |= CONTROL_SIMPLEX
+        return value
 
     @staticmethod
     def bank(line):
@@ -280,7 +305,7 @@ class Engine:
         return (self.acked + 1 + len(self.log)) % SEQ_MOD
 
     def stream(self):
-        if not self.queue or self.log_full():
+        if not self.stream_enable or not self.queue or self.log_full():
             return None
         line = self.queue.popleft()
         state = self.lines[line]
@@ -357,7 +382,8 @@ class Engine:
         released = []
         while self.descriptors:
             value, tag = self.descriptors[0]
-            if tag is not None and seq_after(tag, self.acked):
+            # simplex release masks the wait at the head only, so a held descriptor keeps its tag
+            if tag is not None and seq_after(tag, self.acked) and not self.simplex:
                 break
             released.append(value)
             self.descriptors.popleft()

@@ -205,6 +205,105 @@ def test_log_full():
     assert engine.stream() is None
 
 
+# simplex release, CONTROL bit 1 (release 3.1)
+
+def standby_lost(engine):
+    """Lines 1 to 3 written and sent, and no acknowledgment taken."""
+    for line in (1, 2, 3):
+        engine.write(line, line)
+        engine.stream()
+    engine.descriptor(0x1000 | 1)
+    engine.descriptor(0x2000 | 8)
+    engine.descriptor(0x3000 | 2)
+    engine.descriptor(0x4000 | 3)
+
+
+def test_control_read_back():
+    engine = started_engine()
+    assert engine.read_control() == 0b01
+    for value in (0b11, 0b10, 0b00, 0b01):
+        engine.write_control(value)
+        assert engine.read_control() == value
+    engine.write_control(0xFFFFFFFF)
+    assert engine.read_control() == 0b11
+
+
+def test_core_reset_clears_simplex():
+    engine = started_engine()
+    engine.write_control(0b10)
+    engine.reset()
+    assert engine.read_control() == 0b01
+    assert not engine.simplex
+
+
+def test_ring_reset_keeps_simplex():
+    engine = started_engine()
+    engine.write_control(0b10)
+    engine.ring_reset()
+    assert engine.read_control() == 0b10
+
+
+def test_simplex_releases_without_ack():
+    engine = started_engine()
+    standby_lost(engine)
+    assert engine.releasable() == []
+    engine.write_control(0b11)
+    assert engine.releasable() == [0x1001, 0x2008, 0x3002, 0x4003]
+    engine.write(1, 4)
+    engine.descriptor(0x5000 | 1)
+    assert engine.releasable() == [0x5001]
+
+
+def test_simplex_with_full_log():
+    engine = started_engine()
+    for line in range(300):
+        engine.write(line, line + 1)
+    while engine.stream() is not None:
+        pass
+    assert engine.log_full()
+    engine.descriptor(0x1000 | 7)
+    engine.descriptor(0x2000 | 299)
+    assert engine.releasable() == []
+    engine.write_control(0b11)
+    assert engine.releasable() == [0x1007, 0x2000 | 299]
+    assert engine.stream() is None
+
+
+def test_simplex_keeps_records():
+    engine = started_engine()
+    engine.write_control(0b11)
+    engine.write(6, 1)
+    assert m.parse_record(engine.stream())["line"] == 6
+    engine.write_control(0b10)
+    engine.write(7, 1)
+    assert engine.stream() is None
+    assert engine.read_control() == 0b10
+
+
+def test_simplex_cleared_holds_again():
+    engine = started_engine()
+    engine.write_control(0b11)
+    standby_lost(engine)
+    engine.write_control(0b01)
+    # looked up while the bit was 1, and still tagged
+    assert engine.releasable() == []
+    engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, 0))
+    assert engine.releasable() == [0x1001, 0x2008]
+    engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, 2))
+    assert engine.releasable() == [0x3002, 0x4003]
+
+
+def test_release_3_0_has_no_simplex():
+    engine = m.Engine(epoch=0x2F, release=(3, 0))
+    engine.reset()
+    engine.write_control(0b11)
+    assert engine.read_control() == 0b01
+    standby_lost(engine)
+    assert engine.releasable() == []
+    engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, 2))
+    assert engine.releasable() == [0x1001, 0x2008, 0x3002, 0x4003]
+
+
 def test_data_word():
     assert m.line_data(0, 12) == 0
     assert m.data_serial(m.line_data(0x12345678, 3)) == 0x12345678
