@@ -1411,3 +1411,182 @@ The project's own scripts measure the rest.
 
 A miss that is not yet closed stands in the pending list with its figure
 until it is.
+
+Simplex release ECO
+-------------------
+
+Release 3.1 adds simplex release, CONTROL bit 1 (Maglic-CCE interface,
+Descriptors, Simplex release), as a metal-only change of release 3.0's
+routed database (commit b1121af, layout 15, build 15c). When the standby DPU
+is lost no acknowledgment arrives, the log fills and the release gate holds
+every descriptor of a written line, so the transport engine stops sending.
+The bit lets descriptors leave without waiting for acknowledgments. The same
+change restores the setup margin of the paths from desc_out_ready.
+
+The change is kept as an ECO. rtl/, tb/ and the flow stay at release 3.0,
+so that make still rebuilds the released database. The RTL patch and the
+bench patch stand in eco/, and make applies them to copies under build/eco2.
+signoff/maglic_cce_eco2.toml signs off release 3.1 with the same locked
+limits, a [frozen] table and release 3.0's goals, and
+signoff/maglic_cce.toml keeps signing off release 3.0. Both configurations
+judge the one level, maglic_cce.
+
+Why metal-only
+~~~~~~~~~~~~~~
+
+Release 3.0's layout carries 1,443 spare cells in 111 islands (Spare
+cells), and no change has used them yet. The new logic is one flip-flop and
+eight gates, which three islands hold. Every cell of release 3.0, spare and
+tie cells included, therefore keeps its master, place and orientation, no
+cell is added or removed, and only the wiring changes.
+
+RTL patch
+~~~~~~~~~
+
+eco/rtl.patch adds one register and one term. cce_regs gains simplex, which
+a core reset clears and every CONTROL write loads from write data bit 1, and
+which is read back on bit 1. Like stream_enable it has no clock gate, and a
+ring reset does not reach it. In the release gate the head's release
+condition becomes::
+
+    head_release = head_present & (~(head_wait[0] & ~simplex) | reached(acked_sequence[14:0], head_tag[0]))
+
+The term masks the head's wait flag, and the compare with the acknowledged
+sequence stays as it was. acked_sequence comes across the die from the
+commit unit at the notch's west edge, and the release gate already holds
+the design's worst setup path (+10.1 ps at func/SS, desc_in_valid to
+u_release_gate.lookup_first), so no gate is added after the compare.
+head_wait[0] is a register of the release gate itself, and its branch takes
+the term. The stored wait flags, the head's flags and the scan are not
+changed, which is why a descriptor looked up while the bit was 1 holds
+again once the bit is cleared.
+
+Spare mapping
+~~~~~~~~~~~~~
+
+The patch is mapped by hand onto spares near the logic that it joins.
+Instance names are release 3.0's, and the nets are those of release 3.0's
+layout. A spare input leaves its tie only where it is used, and an unused
+output stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Island and distance
+     - Function
+   * - spare_046_flop
+     - SDFHx1, RVT
+     - 46, 4.6 um from u_regs.stream_enable
+     - stores simplex. D comes from spare_046_nor1 in place of the tie.
+       SE, SI and CLK are unchanged, so the flop stays in its scan chain on
+       the ungated core tree.
+   * - spare_046_nor0
+     - NOR2
+     - 46
+     - NOR of the CONTROL write strobe and the flop's QN, which is
+       simplex while no write is carried out
+   * - spare_046_aoi
+     - AOI21
+     - 46
+     - AOI of the write strobe and write data bit 1, with spare_046_nor0,
+       which is the complement of simplex's next value
+   * - spare_046_nor1
+     - NOR2
+     - 46
+     - NOR of spare_046_aoi and the active-high core reset net, which
+       drives the flop's D
+   * - spare_046_inv0
+     - INV
+     - 46
+     - the true value of simplex from the flop's QN, for the read-back
+   * - spare_059_inv0, spare_059_aoi
+     - INV, AOI21
+     - 59, 19 um from u_regs.access_read_data[1]
+     - OR of (CONTROL select and simplex) into bit 1 of the read data,
+       ahead of the existing reset NOR of u_regs.access_read_data[1]
+   * - spare_024_inv0
+     - INV
+     - 24, 5 um from u_release_gate.head_wait[0]
+     - head_wait[0] from the wait flag's QN
+   * - spare_024_nand0
+     - NAND2
+     - 24
+     - NAND of spare_024_inv0 and the spare flop's QN, which is
+       ~head_wait[0] | simplex. It replaces the wait flag's QN at the two
+       gates of the head_release cone. The flag's own next-state gate and
+       the next scan input keep the QN.
+
+In all the patch uses one flip-flop, two NOR2, two AOI21, one NAND2 and
+three inverters, in islands 24, 46 and 59.
+
+Equivalence
+~~~~~~~~~~~
+
+The spare flop keeps its instance name, because a rename would count as a
+removed and an added cell. It stores the RTL register's true value. Its D
+is the next value of simplex, and its QN is the complement, as on every
+scan flop of the kit, so a spare inverter gives the true value where it is
+needed. The project's own proof pairs registers by name and stored
+polarity. Before proving, it renames spare_046_flop in its copy of the
+layout netlist to the name of the RTL register, so that the two pair by
+name with the same stored polarity. The proof must be seen to fail once on
+a patch that stores the complement. The sign-off's equivalence pairs
+renamed registers by itself.
+
+Timing
+~~~~~~
+
+The spare flop is clocked from the ungated core tree, while its D cone
+starts at registers on gated clocks (the ring node's access registers),
+with up to 47 ps of skew between the two at FF. No cell can be added, so
+hold into the flop's D can be padded only with spare buffers and
+inverters. The slack of that path at FF is shown in the run record,
+runs/eco-2.rst.
+
+Only the patch's nets change their wiring, routed on the lower metals where
+they can, away from the clock trunk's M6 and M7. Every other net keeps its
+release 3.0 wiring, the clock nets first, because release 3.0's insertion
+delay at SS is 378.9 ps, 1.1 ps under its limit, and the router otherwise
+moves neighbouring wires and clock trunks. The clock nets' extracted
+capacitance is compared before and after, and the number of nets whose
+wiring changed is reported. The clock figures (insertion, skew, offsets,
+port registers and clock-pin slew) must equal release 3.0's, or each
+difference is explained.
+
+Start, frozen check and masks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from release 3.0's routed database, built by the flow from
+the working tree. make stops unless that build's routed DEF and GDS have
+the sums given in Maglic-CCE release 3.0, section Rebuilding (72bc643b...
+and 308c49b9...). Equal figures do not prove an equal layout, and a rebuild
+that differed would still pass the frozen check against itself.
+
+The sign-off's frozen check compares the ECO layout with that database,
+with keep = ports, pins, pin_order, outline, clock_tree, placement and
+base_layers and no except list. cells_added, cells_removed, cells_moved and
+cells_resized must all be 0, and nets_rerouted is reported. files.synth is
+the resynthesized patched RTL.
+
+For the hand-off, a per-layer comparison of release 3.0's GDS, the one whose
+sum is checked at the start, with release 3.1's lists the layers that
+differ, for the release note and the mask order. The frozen check remains
+the judge of the base layers.
+
+desc_out_ready
+~~~~~~~~~~~~~~
+
+On release 3.0 the paths from desc_out_ready have +20.1 ps of setup at
+func/SS, against the 50 ps that release 2.0 set for them (Design review,
+T4). Three hold buffers on the port's input net (hold35368, hold35369 and
+hold41369) add 123 ps at SS ahead of every endpoint. The ECO stage's trim
+budgets each endpoint's worst hold over all its paths, and it took none of
+them off. Release 3.1 moves the hold padding by metal only onto the branch
+whose hold needs it, for example by wiring the three buffers or a spare
+buffer onto that branch alone, after the reports show which endpoints need
+it and which path sets the setup. The budget counts the desc_out_ready
+paths alone. Hold must stay at 0 or more in every mode and corner, with the
+8 ps that the ECO stage's trim keeps, and setup must reach at least 50 ps
+at func/SS. The final choice is given in runs/eco-2.rst.
