@@ -177,10 +177,12 @@ ImageMagick where they are missing.
   load enable (formalff -declockgate). That step rests on a separate
   multiclock proof of the gate model (make clock-gate-proof). The window
   proofs now take 15 to 17 minutes, against about 10 before the gates.
-- Two mutants survive the testbench: the stale-slot guard of the release
-  gate's scan (control 96) and bit 6 of the release window constant (32),
-  which the gated RTL's draw took again. Both are covered by the release
-  gate's proofs, not by a test at the ports.
+- Two mutants of release 3.0's draw survive the testbench: the stale-slot
+  guard of the release gate's scan (control 96) and bit 6 of the release
+  window constant (32). The constant's mutant survived in release 1.1 (as
+  31), was not in release 2.0's draw, and the gated RTL's draw took it
+  again. Both are covered by the release gate's proofs, not by a test at
+  the ports.
 - The testbench runs take 48 s against the bench's 40 s, and the
   gate-level runs of the aging test on the routed netlist took over an hour
   each in sign-off run 1.
@@ -198,12 +200,13 @@ ImageMagick where they are missing.
   descriptor's age. The bound of 18 cycles for a covered write, which the
   lookup run checks, is given in the plan and not in the interface.
 - One control mutant survives the testbench: the stale-slot guard of the
-  release gate's scan (the compare of scan_stale held at 1). No sequence at
+  release gate's scan (96, the compare of scan_stale held at 1). No sequence at
   the ports is known to tell it apart, and a k-induction proof of the gate's
-  wait-flag window (make release-gate-window-proof, about 10 minutes,
-  outside CI) holds on the design and on the mutant alike. The release-window
-  constant that survived in release 1.1 is not in release 2.0's draw, and
-  the first proof (make release-gate-proof, in CI) covers it. The proofs
+  wait-flag window (make release-gate-window-proof, about a quarter of an
+  hour on the gated RTL, outside CI) holds on the design and on the mutant
+  alike. Bit 6 of the release window constant (32 in release 3.0's whole
+  draw, 31 in release 1.1's, not in release 2.0's) also survives, and the
+  first proof (make release-gate-proof, in CI) covers it. The proofs
   assume properties of the rest of the block that are not proved themselves
   (runs/release-2.0-lookup.rst).
 - The lookup run relies on internals of the locked testbench (the six ring
