@@ -430,13 +430,15 @@ the bit is not stored with a descriptor. Every write to CONTROL writes both
 bits, so firmware that changes one writes the other's current value with
 it.
 
-When the bit returns to 0, every descriptor that has not been released
-holds for its acknowledgment again, those looked up while the bit was 1
-included. Each stored descriptor still carries the wait flag and tag of its
-lookup, and the bit only masks the flag at the head. A descriptor released
-up to and including the cycle of the write still leaves. Up to two of them
-can be presented after the write while desc_out_ready is low, since
-desc_out_valid never falls without a transfer.
+A descriptor that the gate lets go is passed to the output, two registers
+that drive desc_out in turn. When the bit returns to 0, every descriptor
+that has not been passed to the output holds for its acknowledgment again,
+those looked up while the bit was 1 included. Each stored descriptor still
+carries the wait flag and tag of its lookup, and the bit only masks the
+flag at the head. A descriptor passed to the output up to and including
+the cycle of the write still leaves. Up to two of them can be presented
+after the write while desc_out_ready is low, since desc_out_valid never
+falls without a transfer.
 
 .. list-table::
    :header-rows: 1
@@ -447,17 +449,17 @@ desc_out_valid never falls without a transfer.
      - The descriptor is stored with its wait flag and tag as usual and
        reaches the head three cycles later at the earliest, when the new
        value applies. After a write of 1 it leaves as a descriptor of a
-       clean line, 7 cycles after its lookup. After a write of 0 it waits
-       for its acknowledgment.
+       clean line, 7 cycles after its lookup. After a write of 0 a tagged
+       descriptor waits for its acknowledgment.
    * - an acknowledgment is registered
-     - After a write of 1 the head leaves once, in the cycle in which either
-       event alone would release it, and order is kept. After a write of 0
+     - After a write of 1 the head is passed to the output once, in the
+       cycle in which either event alone would pass it, and order is kept. After a write of 0
        the acknowledgment releases what it covers, within the five-cycle
        bound.
-   * - a release
+   * - a descriptor is passed to the output, or transferred on desc_out
      - The old value applies in the cycle of the write, so a descriptor
-       released in that cycle leaves. A transfer on desc_out is never
-       changed.
+       passed to the output in that cycle leaves. A transfer on desc_out
+       is never changed.
    * - a full queue (256 descriptors held)
      - After a write of 1 the head is presented two cycles after the write
        and the queue drains at one descriptor a cycle while desc_out_ready
