@@ -30,7 +30,8 @@ define prove_layout
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	LAYOUT_DEF=$(EQUIV_LAYOUT) LAYOUT_NETLIST=$(EQUIV_DIR)/layout.v openroad -no_splash -exit scripts/layout_netlist.tcl \
 	  > $(EQUIV_DIR)/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/netlist.log; exit 1; }
-	python3 scripts/drop_ports.py --port scan_out $(EQUIV_DIR)/layout.v $(EQUIV_DIR)/work/net.v
+	python3 scripts/drop_ports.py --port scan_out $(if $(EQUIV_PAIRS),--pairs $(EQUIV_PAIRS)) $(EQUIV_DIR)/layout.v \
+	  $(EQUIV_DIR)/work/net.v
 	{ echo "input_paths:"; \
 	  echo "  - ['work/ref.v', 'work/ref.v.boxes']"; \
 	  echo "  - ['work/net.v', 'work/ref.v.boxes']"; \
