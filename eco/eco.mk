@@ -13,8 +13,9 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_BENCH_FILES := $(addprefix $(ECO_SOURCES)/,$(BENCH_FILES))
 ECO_NETLIST := $(ECO_BUILD)/synth/maglic_cce.v
+ECO_LAYOUT := $(ECO_BUILD)/layout/maglic_cce
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-sources eco-synth eco-equiv eco-equiv-bad
 
 # patched copies
 eco-sources: $(ECO_RTL_FILES) $(ECO_BENCH_FILES)
@@ -35,5 +36,44 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sha256
 	$(call synthesize,$@,$(ECO_BUILD)/synth/reports,$(BANKS),$(ECO_RTL_FILES)) > $(ECO_BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
 	$(call synthesis_summary,$(ECO_BUILD)/synth/synth.log)
+
+# the start: release 3.0's routed layout, rebuilt by the flow from the working tree and held to the sums of
+# release 3.0's release note, so that the ECO and the mask list start from the released layout
+ECO_START_SUMS := 72bc643bde22b96b1dc4d37f49bcb668d1dbd89bd06876d908db0a54e1746056 $(ROUTED).def \
+  308c49b9d480c17474a062d8b73c2e39b5ba2831534299ce748ea3c93263955e $(ROUTED).gds
+ECO_START := $(ECO_BUILD)/layout/start.ok
+
+$(ECO_START): $(ROUTED).def $(ROUTED).gds
+	@mkdir -p $(dir $@)
+	printf '%s  %s\n' $(ECO_START_SUMS) | sha256sum --check --strict \
+	  || { echo "FAIL: the routed layout is not release 3.0's, so the ECO does not start"; exit 1; }
+	touch $@
+
+# the patch: pins moved onto nets of the routed layout, then only the nets that changed are routed
+$(eval $(call content_stamp,eco_patch,$(ROUTED).def eco/patch.txt flow/spare_patch.tcl))
+
+$(ECO_BUILD)/layout/patched.def $(ECO_BUILD)/layout/nets.txt &: $(STAMPS)/eco_patch.sha256 $(ECO_START)
+	PATCH_START=$(ROUTED).def PATCH_FILE=eco/patch.txt PATCH_NETS=$(ECO_BUILD)/layout/nets.txt \
+	  PATCH_DEF=$(ECO_BUILD)/layout/patched.def $(call layout,flow/spare_patch.tcl) > $(ECO_BUILD)/layout/patch.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/layout/patch.log; exit 1; }
+	grep -E '^patch: [0-9]+ pins moved' $(ECO_BUILD)/layout/patch.log
+
+# the project's own proof of a layout netlist against the patched RTL, with the spare flop paired to its register
+ECO_EQUIV_LAYOUT ?= $(ECO_LAYOUT).def
+eco-equiv:
+	$(MAKE) equiv EQUIV_LAYOUT=$(ECO_EQUIV_LAYOUT) EQUIV_DIR=build/measure/equiv_eco2 EQUIV_PAIRS=eco/pairs.txt \
+	  NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)"
+
+# the same proof must fail on a patch that stores the complement of simplex in the spare flop
+ECO_COMPLEMENT := $(ECO_BUILD)/equiv_bad/complement
+eco-equiv-bad: $(ECO_START)
+	@mkdir -p $(dir $(ECO_COMPLEMENT))
+	PATCH_START=$(ROUTED).def PATCH_FILE=tests/cases/eco2_complement_patch.txt PATCH_NETS=$(ECO_COMPLEMENT).nets \
+	  PATCH_DEF=$(ECO_COMPLEMENT).def $(call layout,flow/spare_patch.tcl) > $(ECO_COMPLEMENT).log 2>&1 \
+	  || { tail -20 $(ECO_COMPLEMENT).log; exit 1; }
+	if $(MAKE) eco-equiv ECO_EQUIV_LAYOUT=$(ECO_COMPLEMENT).def > $(ECO_COMPLEMENT).equiv.log 2>&1; then \
+	  echo "FAIL: the proof passed a spare flop that stores the complement"; exit 1; fi
+	grep -m1 '^equivalence: FAIL' $(ECO_COMPLEMENT).equiv.log
+	@echo "the proof fails on the complement patch, as expected"
 
 .DEFAULT_GOAL := $(eco_default_goal)

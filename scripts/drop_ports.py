@@ -7,6 +7,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description="copy of a flat netlist with some ports turned into inner wires")
     parser.add_argument("--port", dest="ports", action="append", required=True)
+    parser.add_argument("--pairs", help="file of lines INSTANCE REGISTER: instances renamed to the RTL register")
     parser.add_argument("netlist")
     parser.add_argument("copy")
     args = parser.parse_args()
@@ -29,6 +30,21 @@ def main():
                               rf"\1wire\2{name};", text, count=1, flags=re.M)
         if count != 1:
             sys.exit(f"FAIL: no declaration of {name} found")
+    # a spare flop that an ECO wired in keeps its layout name, and takes its RTL register's name here so that
+    # the proof pairs the two by name
+    if args.pairs:
+        for line in open(args.pairs):
+            line = line.split("#")[0].split()
+            if not line:
+                continue
+            if len(line) != 2:
+                sys.exit(f"FAIL: pair line not understood in {args.pairs}: {' '.join(line)}")
+            instance, register = line
+            text, count = re.subn(rf"(^\s*\w+\s+){re.escape(instance)}(\s*\()", rf"\g<1>\\{register} \2", text,
+                                  flags=re.M)
+            if count != 1:
+                sys.exit(f"FAIL: {count} instances named {instance} in {args.netlist}")
+            print(f"paired {instance} with {register}")
     open(args.copy, "w").write(text)
     return 0
 
