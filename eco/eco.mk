@@ -15,7 +15,7 @@ ECO_BENCH_FILES := $(addprefix $(ECO_SOURCES)/,$(BENCH_FILES))
 ECO_NETLIST := $(ECO_BUILD)/synth/maglic_cce.v
 ECO_LAYOUT := $(ECO_BUILD)/layout/maglic_cce
 
-.PHONY: eco-sources eco-synth eco-equiv eco-equiv-bad
+.PHONY: eco-sources eco-synth eco-layout eco-equiv eco-equiv-bad
 
 # patched copies
 eco-sources: $(ECO_RTL_FILES) $(ECO_BENCH_FILES)
@@ -57,6 +57,24 @@ $(ECO_BUILD)/layout/patched.def $(ECO_BUILD)/layout/nets.txt &: $(STAMPS)/eco_pa
 	  PATCH_DEF=$(ECO_BUILD)/layout/patched.def $(call layout,flow/spare_patch.tcl) > $(ECO_BUILD)/layout/patch.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/layout/patch.log; exit 1; }
 	grep -E '^patch: [0-9]+ pins moved' $(ECO_BUILD)/layout/patch.log
+
+# the ECO layout: the routed DEF as the route stage wrote it, its database, its GDS and its netlist
+$(eval $(call content_stamp,eco_layout,$(ECO_BUILD)/layout/routed.def flow/eco_database.tcl))
+$(eval $(call content_stamp,eco_gds,$(ECO_LAYOUT).def flow/merge_gds.py))
+
+eco-layout: $(ECO_LAYOUT).odb $(ECO_LAYOUT).gds $(ECO_LAYOUT).v
+$(ECO_LAYOUT).def $(ECO_LAYOUT).odb &: $(STAMPS)/eco_layout.sha256
+	cp $(ECO_BUILD)/layout/routed.def $(ECO_LAYOUT).def
+	ECO_DEF=$(ECO_LAYOUT).def ECO_ODB=$(ECO_LAYOUT).odb $(call layout,flow/eco_database.tcl) \
+	  > $(ECO_BUILD)/layout/database.log 2>&1 || { tail -20 $(ECO_BUILD)/layout/database.log; exit 1; }
+
+$(ECO_LAYOUT).gds: $(STAMPS)/eco_gds.sha256
+	MERGE_DEF=$(ECO_LAYOUT).def MERGE_GDS=$@ QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py \
+	  > $(ECO_BUILD)/layout/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/layout/gds.log; exit 1; }
+
+$(ECO_LAYOUT).v: $(ECO_LAYOUT).def
+	LAYOUT_DEF=$< LAYOUT_NETLIST=$@ openroad -no_splash -exit scripts/layout_netlist.tcl > $(ECO_BUILD)/layout/netlist.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/layout/netlist.log; exit 1; }
 
 # the project's own proof of a layout netlist against the patched RTL, with the spare flop paired to its register
 ECO_EQUIV_LAYOUT ?= $(ECO_LAYOUT).def

@@ -49,10 +49,11 @@ spare_024_oai   Y   eco_head_wait_kept_n
 _094103_        A   eco_head_wait_kept_n
 
 # desc_out_ready: one hold buffer taken out of each of the three port branches
-# each bypassed buffer keeps its input and its output is left open. Each buffer was the one whose removal keeps
-# the most hold at shift/FF while setup at func/SS reaches 50 ps (runs/eco-2.rst).
-hold35369       A   net16074             # bypasses hold35368 to output_valid[0] and [1]
-hold35368       Y   open
+# each bypassed buffer keeps its input and its output is left open, so the port's own net keeps its wiring. The
+# buffer on each branch was picked so that setup at func/SS reaches 50 ps while hold at shift/FF keeps more than
+# 8 ps (runs/eco-2.rst).
+hold41369       A   net31689             # bypasses hold35369 to output_valid[0] and [1]
+hold35369       Y   open
 hold41018       A   net31873             # bypasses hold35553 to output_popped
 hold35553       Y   open
 u_release_gate.output_read$_SDFFE_PP0P_ D _050041_   # bypasses hold41365 to output_read
