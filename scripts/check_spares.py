@@ -18,6 +18,9 @@ FLOP = re.compile(r"^SDF")
 # a spare flop sits in a scan chain, so these pins belong to the chain and take no tie
 CHAIN_INPUTS = {"SI", "SE", "CLK"}
 CHAIN_OUTPUT = "QN"
+FLOP_DATA = "D"
+# buffers and inverter pairs of hold and timing repair can stand between a spare flop and the next scan input
+REPEATERS = re.compile(r"^(BUF|HB|INV)")
 UNITS = {"bank arbiters": r"(^|\.)u_bank\.", "release gate": r"^u_release_gate\.", "host port": r"^u_host_port\."}
 
 
@@ -62,12 +65,10 @@ def read_def(path):
     section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.S | re.M)
     ports = dict(re.findall(r"^\s*- (\S+) .*?\+ DIRECTION (\S+)", section.group(1), re.M)) if section else {}
 
-    # connections of the nets that touch a spare, with every pin of such a net
+    # every net with its pins, since a spare flop's scan path can pass through buffers on nets that name no spare
     nets = {}
     section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
     for entry in (section.group(1).split("\n    - ") if section else []):
-        if PREFIX not in entry:
-            continue
         head = re.split(r"\s\+\s|;", entry, maxsplit=1)[0].lstrip("- ").strip()
         name = head.split()[0]
         pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
@@ -98,6 +99,14 @@ def main():
                 return kind
         return None
 
+    def master_of(terminal):
+        return components.get(terminal.split("/")[0], ("?",))[0]
+
+    def centre(name):
+        master, x, y, _ = components[name]
+        width, height = sizes.get(master, (0.0, 0.0))
+        return x + width / 2, y + height / 2
+
     spares = {name: entry for name, entry in components.items() if name.startswith(PREFIX)}
     unplaced_spares = [name for name in unplaced if name.startswith(PREFIX)]
     if not spares:
@@ -109,6 +118,7 @@ def main():
 
     # pins of every spare, and what drives and loads each net
     pins_of = defaultdict(dict)
+    net_of = {}
     drivers = defaultdict(list)
     loads = defaultdict(list)
     for net, pins in nets.items():
@@ -118,9 +128,32 @@ def main():
                 continue
             if inst in spares:
                 pins_of[inst][pin] = net
+            net_of[f"{inst}/{pin}"] = net
             master = components.get(inst, ("?",))[0]
             direction = directions.get(master, {}).get(pin, "INPUT")
             (drivers if direction == "OUTPUT" else loads)[net].append(f"{inst}/{pin}")
+
+    def scan_input(load):
+        return load.endswith("/SI") or load.startswith("port scan_out")
+
+    # the next scan input after a spare flop, through repeaters, and every other load on the way
+    def scan_path(net, depth=16):
+        found = [load for load in loads.get(net, []) if scan_input(load)]
+        if found:
+            return found[0], [load for load in loads[net] if load != found[0]]
+        for load in loads.get(net, []) if depth else []:
+            inst = load.split("/")[0]
+            if not REPEATERS.match(master_of(load)):
+                continue
+            outputs = [pin for pin, direction in directions.get(master_of(load), {}).items() if direction == "OUTPUT"]
+            following = net_of.get(f"{inst}/{outputs[0]}") if outputs else None
+            end, beyond = scan_path(following, depth - 1) if following else (None, [])
+            if end:
+                return end, [other for other in loads[net] if other != load] + beyond
+        return None, list(loads.get(net, []))
+
+    def is_tie(driver):
+        return bool(TIES.match(master_of(driver)))
 
     # islands, their cells and ties
     def island_of(name):
@@ -130,11 +163,22 @@ def main():
     for name in spares:
         islands[island_of(name)].append(name)
     area = 0.0
-    in_use = []
+    in_use = {}
     untied = []
     foreign = []
+    floating = []
+    flop_faults = []
     chain = []
     tie_loads = defaultdict(int)
+
+    def check_tie(name, pin, island):
+        net = pins_of[name].get(pin)
+        tie = [driver for driver in drivers.get(net, []) if is_tie(driver)] if net else []
+        if not tie:
+            untied.append(f"{name}/{pin}")
+        elif not all(island_of(driver.split("/")[0]) == island for driver in tie):
+            foreign.append(f"{name}/{pin} on {', '.join(tie)}")
+
     report.append("")
     report.append(f"{'island':10} {'x um':>8} {'y um':>8}  cells and ties")
     for island in sorted(islands):
@@ -150,54 +194,105 @@ def main():
             ys.append(y + height / 2)
             counts[kind_of(master) or master] += 1
             connected = pins_of[name]
+            inputs = [pin for pin, direction in directions.get(master, {}).items() if direction == "INPUT"]
             outputs = [pin for pin, direction in directions.get(master, {}).items() if direction == "OUTPUT"]
-            used = [pin for pin in outputs if not FLOP.match(master) and not TIES.match(master)
-                    and pin in connected and loads[connected[pin]]]
-            if used:
-                in_use.append(f"{name}/{used[0]}")
-                continue
             if TIES.match(master):
                 for pin in outputs:
                     if pin in connected:
                         tie_loads[f"{island} {kind_of(master)}"] += len(loads[connected[pin]])
                 continue
-            for pin, direction in directions.get(master, {}).items():
-                if direction != "INPUT":
-                    continue
-                net = connected.get(pin)
-                if FLOP.match(master) and pin in CHAIN_INPUTS:
+
+            # a flop is in use when D is off its tie and QN reaches more than the next scan input
+            if FLOP.match(master):
+                for pin in CHAIN_INPUTS & set(inputs):
+                    net = connected.get(pin)
                     if net is None or not drivers[net]:
                         chain.append(f"{name}/{pin} on no driven net")
-                    continue
-                tie = [driver for driver in drivers.get(net, []) if
-                       TIES.match(components.get(driver.split("/")[0], ("?",))[0])] if net else []
-                if not tie:
-                    untied.append(f"{name}/{pin}")
-                elif not all(island_of(driver.split("/")[0]) == island for driver in tie):
-                    foreign.append(f"{name}/{pin} on {', '.join(tie)}")
-            if FLOP.match(master):
                 net = connected.get(CHAIN_OUTPUT)
-                if net is None or not loads[net]:
+                end, reach = scan_path(net) if net else (None, [])
+                if end is None:
                     chain.append(f"{name}/{CHAIN_OUTPUT} drives no scan input")
+                sources = drivers.get(connected.get(FLOP_DATA), []) if connected.get(FLOP_DATA) else []
+                logic = [driver for driver in sources if not is_tie(driver)]
+                if logic and reach:
+                    in_use[name] = ([f"{FLOP_DATA} from {', '.join(logic)}"], logic, reach)
+                elif logic:
+                    flop_faults.append(f"{name}/{FLOP_DATA} from {', '.join(logic)} while {CHAIN_OUTPUT} reaches "
+                                       f"its next scan input alone")
+                elif reach and sources:
+                    flop_faults.append(f"{name}/{CHAIN_OUTPUT} into {', '.join(reach[:3])} while {FLOP_DATA} is on "
+                                       f"its tie")
+                else:
+                    check_tie(name, FLOP_DATA, island)
+                continue
+
+            # a gate is in use when its output has a load, and then every input must be driven
+            reach = [load for pin in outputs if pin in connected for load in loads[connected[pin]]]
+            if reach:
+                sources = []
+                logic = []
+                for pin in inputs:
+                    net = connected.get(pin)
+                    found = drivers.get(net, []) if net else []
+                    if not found:
+                        floating.append(f"{name}/{pin} floating")
+                    elif all(is_tie(driver) for driver in found):
+                        check_tie(name, pin, island)
+                    else:
+                        sources.append(f"{pin} from {', '.join(found)}")
+                        logic += found
+                if not sources and all(connected.get(pin) and drivers.get(connected[pin]) for pin in inputs):
+                    floating.append(f"{name} with every input on a tie")
+                in_use[name] = (sources, logic, reach)
+                continue
+            for pin in inputs:
+                check_tie(name, pin, island)
         ties = ", ".join(f"{kind} {tie_loads[f'{island} {kind}']}" for kind in ("tiehi", "tielo"))
+        used_here = [name.split("_", 2)[2] for name in members if name in in_use]
         report.append(f"{island:10} {sum(xs) / len(xs):8.1f} {sum(ys) / len(ys):8.1f}  "
                       + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items()))
-                      + f"; inputs on {ties}")
+                      + f"; inputs on {ties}" + (f"; in use: {', '.join(used_here)}" if used_here else ""))
+
+    # spares in use, and the farthest cell outside its island that each one joins
+    used_kinds = defaultdict(int)
+    for name in in_use:
+        used_kinds[kind_of(spares[name][0])] += 1
+    touched = sorted({island_of(name) for name in in_use})
+    if in_use:
+        report.append("")
+        report.append(f"{'spare in use':18} {'kind':6} {'joins um':>8}  inputs; loads")
+    for name, (sources, logic, reach) in sorted(in_use.items()):
+        joined = {terminal.split("/")[0] for terminal in logic + reach}
+        joined = [inst for inst in joined if inst in components and island_of(inst) != island_of(name)]
+        x, y = centre(name)
+        distances = [(abs(centre(inst)[0] - x) + abs(centre(inst)[1] - y), inst) for inst in joined]
+        farthest = max(distances) if distances else (0.0, "none")
+        report.append(f"{name:18} {kind_of(spares[name][0]):6} {farthest[0]:8.1f}  {'; '.join(sources) or 'ties'}; "
+                      f"{', '.join(reach)} (farthest {farthest[1]})")
 
     cells = [(name, entry) for name, entry in components.items()
              if not name.startswith(PREFIX) and entry[0] in sizes and entry[0] not in blocks
              and not PHYSICAL.match(entry[0])]
     cell_area = sum(sizes[entry[0]][0] * sizes[entry[0]][1] for _, entry in cells)
+    use = f"{len(in_use)} in use"
+    if in_use:
+        use += (f" ({', '.join(f'{kind} {count}' for kind, count in sorted(used_kinds.items()))}) in "
+                f"{len(touched)} island{'s' if len(touched) > 1 else ''} ({', '.join(touched)})")
     result("spare_cells", bool(spares) and not other_kinds and not unplaced_spares,
            f"{len(islands)} islands, {len(spares)} cells, {area:.1f} um2, {100 * area / max(cell_area, 1e-9):.2f}% "
-           f"of the {cell_area:.1f} um2 of other standard cells; {len(in_use)} in use"
-           + (f" ({', '.join(in_use[:4])})" if in_use else ""))
+           f"of the {cell_area:.1f} um2 of other standard cells; {use}")
     result("spare_ties", not untied, f"{len(untied)} spare inputs without a tie cell"
            + (f": {', '.join(untied[:6])}{', ...' if len(untied) > 6 else ''}" if untied
-              else ", the chain pins SI, SE, CLK and QN of the spare flops aside"))
+              else ", the chain pins SI, SE, CLK and QN of the spare flops and the inputs of spares in use aside"))
     result("spare_own_ties", not foreign, f"{len(foreign)} spare inputs on another island's tie cell"
            + (f": {', '.join(foreign[:6])}{', ...' if len(foreign) > 6 else ''}" if foreign
               else ", every tied input on the TIEHI or TIELO of its own island"))
+    result("spare_inputs_in_use", not floating, f"{len(floating)} faults on spares in use"
+           + (f": {', '.join(floating[:6])}{', ...' if len(floating) > 6 else ''}" if floating
+              else ", every input of a used gate driven by logic or by its own tie"))
+    result("spare_flop_use", not flop_faults, f"{len(flop_faults)} spare flops half in use"
+           + (f": {', '.join(flop_faults[:6])}{', ...' if len(flop_faults) > 6 else ''}" if flop_faults
+              else f", {used_kinds['flop']} in use with D from logic and QN beyond its next scan input"))
 
     # a spare that placement or repair may move is no longer where the islands were planned
     loose = sorted(f"{name} {status[name]}" for name in spares if status[name] != "FIXED")
@@ -212,23 +307,56 @@ def main():
     centres = np.array([(x + sizes[m][0] / 2, y + sizes[m][1] / 2) for _, (m, x, y, _) in cells]) if cells \
         else np.zeros((0, 2))
     names = [name for name, _ in cells]
-    used_names = {entry.split("/")[0] for entry in in_use}
-    report.append("")
-    for kind, _ in KINDS:
-        places = np.array([(x + sizes[m][0] / 2, y + sizes[m][1] / 2) for name, (m, x, y, _) in spares.items()
-                           if kind_of(m) == kind and name not in used_names and m in sizes])
-        if not len(places) or not len(centres):
-            result("spare_distance", False, f"{kind}: no unused spare of this kind")
-            continue
+
+    def nearest_of(places):
         nearest = np.full(len(centres), np.inf)
+        closest = np.zeros(len(centres), dtype=int)
         for start in range(0, len(places), 16):
             block = places[start:start + 16]
-            nearest = np.minimum(nearest, np.min(np.abs(centres[:, None, 0] - block[None, :, 0])
-                                                 + np.abs(centres[:, None, 1] - block[None, :, 1]), axis=1))
+            distance = (np.abs(centres[:, None, 0] - block[None, :, 0])
+                        + np.abs(centres[:, None, 1] - block[None, :, 1]))
+            better = distance.min(axis=1) < nearest
+            closest[better] = start + distance.argmin(axis=1)[better]
+            nearest = np.minimum(nearest, distance.min(axis=1))
+        return nearest, closest
+
+    report.append("")
+    places_lost = []
+    for kind, _ in KINDS:
+        members = [name for name, (m, _, _, _) in spares.items() if kind_of(m) == kind and m in sizes]
+        unused = [name for name in members if name not in in_use]
+        used = [name for name in members if name in in_use]
+        if not unused or not len(centres):
+            result("spare_distance", False, f"{kind}: no unused spare of this kind")
+            continue
+        nearest, _ = nearest_of(np.array([centre(name) for name in unused]))
         worst = int(np.argmax(nearest))
-        line = (f"{kind}: {len(places)} unused, farthest cell {nearest[worst]:.1f} um away ({names[worst]}), "
+        line = (f"{kind}: {len(unused)} unused, farthest cell {nearest[worst]:.1f} um away ({names[worst]}), "
                 f"limit {args.limit:.0f}")
-        result("spare_distance", nearest[worst] <= args.limit, line)
+        lost = nearest > args.limit
+        if not lost.any() or not used:
+            result("spare_distance", not lost.any(), line)
+        else:
+            # the reach that the spares in use gave is listed by place, and fails only where the islands missed it
+            before, _ = nearest_of(np.array([centre(name) for name in members]))
+            placed_short = bool((before[lost] > args.limit).any())
+            _, owner = nearest_of(np.array([centre(name) for name in used]))
+            groups = defaultdict(list)
+            for index in np.flatnonzero(lost):
+                groups[used[owner[index]] if before[index] <= args.limit else None].append(index)
+            result("spare_distance", not placed_short,
+                   line + (f"; {int(lost.sum())} cells beyond it" if placed_short else
+                           f", met with the {len(used)} in use counted; {int(lost.sum())} cells beyond it, by place "
+                           f"below"))
+            for spare, indices in sorted(groups.items(), key=lambda item: -len(item[1])):
+                points = centres[indices]
+                far = indices[int(np.argmax(nearest[indices]))]
+                where = f"around {spare} ({centre(spare)[0]:.1f}, {centre(spare)[1]:.1f})" if spare \
+                    else "beyond every spare as placed"
+                places_lost.append(
+                    f"{kind} reach lost {where}: {len(indices)} cells in x {points[:, 0].min():.1f} to "
+                    f"{points[:, 0].max():.1f}, y {points[:, 1].min():.1f} to {points[:, 1].max():.1f} um, "
+                    f"farthest {nearest[far]:.1f} um at ({centres[far][0]:.1f}, {centres[far][1]:.1f}) ({names[far]})")
         if kind == "nand2":
             for unit, pattern in UNITS.items():
                 members = [index for index, name in enumerate(names) if re.search(pattern, name)]
@@ -240,10 +368,12 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     lines = [f"{'PASS' if passed else 'FAIL'} {key}: {text}" for key, passed, text in results]
     failed = sum(not passed for _, passed, _ in results)
+    lines += places_lost
     lines.append(f"spare check: {len(results) - failed} passed, {failed} failed")
     (out / "spares.rpt").write_text("\n".join(report + [""] + lines) + "\n")
-    print("\n".join(report[-3:] + lines) if len(report) > 3 else "\n".join(lines))
-    print(f"islands and their ties: {out / 'spares.rpt'}")
+    units = [line for line in report if line.split(":")[0] in UNITS]
+    print("\n".join(units + lines))
+    print(f"islands, spares in use and ties: {out / 'spares.rpt'}")
     return 1 if failed else 0
 
 

@@ -35,13 +35,14 @@ four-state:
 equiv:
 	$(prove_layout)
 
-# spare-cell islands of the layout: cells, ties, chain pins and the distance from every cell
+# spare-cell islands of the layout: cells, ties, chain pins, spares in use and the distance from every cell
 check-spares:
 	python3 scripts/check_spares.py --layout $(MEASURE_LAYOUT) --out $(MEASURE_DIR)/spares
 
 # the same check must fail on a layout with untied spare inputs and a cell too far from the island, on one with a
-# spare that is only PLACED and on one with an input on another island's tie cell, each on its own fault alone, and
-# must pass the layout that the last two were changed from
+# spare that is only PLACED, on one with an input on another island's tie cell and on one with a spare flop whose D
+# is taken but whose QN feeds only the chain, each on its own fault alone, and must pass the layout that these were
+# changed from and one with a spare flop and two spare gates in use
 check-spares-case:
 	@mkdir -p $(MEASURE_DIR)/spares_case
 	if python3 scripts/check_spares.py --layout tests/cases/spares_untied.def --out $(MEASURE_DIR)/spares_case \
@@ -72,3 +73,20 @@ check-spares-case:
 	  $(MEASURE_DIR)/spares_foreign_tie/check.log
 	! grep '^FAIL' $(MEASURE_DIR)/spares_foreign_tie/check.log | grep -v '^FAIL spare_own_ties:'
 	@echo "the spare check fails on tests/cases/spares_foreign_tie.def, as expected"
+	@mkdir -p $(MEASURE_DIR)/spares_used_flop
+	python3 scripts/check_spares.py --layout tests/cases/spares_used_flop.def --out $(MEASURE_DIR)/spares_used_flop \
+	  > $(MEASURE_DIR)/spares_used_flop/check.log 2>&1 || { cat $(MEASURE_DIR)/spares_used_flop/check.log; exit 1; }
+	grep '^PASS spare_cells: .*; 3 in use (flop 1, nand2 1, nor2 1) in 1 island (spare_000)$$' \
+	  $(MEASURE_DIR)/spares_used_flop/check.log
+	grep '^PASS spare_distance: flop: 1 unused, farthest cell 56.2 um away (u_flop0), limit 30, met with the 1 in use counted' \
+	  $(MEASURE_DIR)/spares_used_flop/check.log
+	grep '^flop reach lost around spare_000_flop (8.8, 2.3): 2 cells ' $(MEASURE_DIR)/spares_used_flop/check.log
+	@echo "the spare check passes tests/cases/spares_used_flop.def with its flop in use, as expected"
+	@mkdir -p $(MEASURE_DIR)/spares_half_used_flop
+	if python3 scripts/check_spares.py --layout tests/cases/spares_half_used_flop.def --out $(MEASURE_DIR)/spares_half_used_flop \
+	  > $(MEASURE_DIR)/spares_half_used_flop/check.log 2>&1; then \
+	  echo "FAIL: the spare check passed tests/cases/spares_half_used_flop.def"; exit 1; fi
+	grep '^FAIL spare_flop_use: 1 spare flops half in use: spare_000_flop/D from spare_000_nor1/Y while QN reaches its next scan input alone$$' \
+	  $(MEASURE_DIR)/spares_half_used_flop/check.log
+	! grep '^FAIL' $(MEASURE_DIR)/spares_half_used_flop/check.log | grep -v '^FAIL spare_flop_use:'
+	@echo "the spare check fails on tests/cases/spares_half_used_flop.def, as expected"
