@@ -94,4 +94,5 @@ eco-equiv-bad: $(ECO_START)
 	grep -m1 '^equivalence: FAIL' $(ECO_COMPLEMENT).equiv.log
 	@echo "the proof fails on the complement patch, as expected"
 
+include eco/masks.mk
 .DEFAULT_GOAL := $(eco_default_goal)
