@@ -1436,7 +1436,7 @@ Why metal-only
 
 Release 3.0's layout carries 1,443 spare cells in 111 islands (Spare
 cells), and no change has used them yet. The new logic is one flip-flop and
-eight gates, which three islands hold. Every cell of release 3.0, spare and
+nine gates, which three islands hold. Every cell of release 3.0, spare and
 tie cells included, therefore keeps its master, place and orientation, no
 cell is added or removed, and only the wiring changes.
 
@@ -1515,11 +1515,22 @@ output stays open.
      - 24
      - NAND of spare_024_inv0 and the spare flop's QN, which is
        ~head_wait[0] | simplex. It replaces the wait flag's QN at the two
-       gates of the head_release cone. The flag's own next-state gate and
-       the next scan input keep the QN.
+       gates of the head_release cone (remap21206 and remap39014).
+   * - spare_024_oai
+     - OAI21
+     - 24
+     - ~head_wait[0] | (pop allowed & simplex), from spare_024_inv0, the
+       spare flop's QN and _049138_ (low while a head is present and its
+       output register is free). It replaces the QN at the flag's own
+       next-state gate (_094103_), whose kept term hw0 & ~reached was formed
+       without the pop. A waiting head never left in release 3.0, and with
+       simplex it can.
 
-In all the patch uses one flip-flop, two NOR2, two AOI21, one NAND2 and
-three inverters, in islands 24, 46 and 59.
+In all the patch uses one flip-flop, two NOR2, two AOI21, one OAI21, one
+NAND2 and three inverters, in islands 24, 46 and 59. eco/patch.txt lists
+every pin that moves and why. The next scan input keeps the wait flag's QN.
+The first form of the patch left the next-state gate on the QN, and the
+project's equivalence proof found it (runs/eco-2.rst).
 
 Equivalence
 ~~~~~~~~~~~
@@ -1541,9 +1552,10 @@ Timing
 The spare flop is clocked from the ungated core tree, while its D cone
 starts at registers on gated clocks (the ring node's access registers),
 with up to 47 ps of skew between the two at FF. No cell can be added, so
-hold into the flop's D can be padded only with spare buffers and
-inverters. The slack of that path at FF is shown in the run record,
-runs/eco-2.rst.
+hold into the flop's D could be padded only with spare buffers and
+inverters. The path from u_ring.access_write_data[1] through the three
+gates of island 46 has 69 ps of hold at FF in a trial route, so no padding
+is needed. The slack of the routed ECO is given in runs/eco-2.rst.
 
 Only the patch's nets change their wiring, routed on the lower metals where
 they can, away from the clock trunk's M6 and M7. Every other net keeps its
@@ -1580,13 +1592,40 @@ desc_out_ready
 
 On release 3.0 the paths from desc_out_ready have +20.1 ps of setup at
 func/SS, against the 50 ps that release 2.0 set for them (Design review,
-T4). Three hold buffers on the port's input net (hold35368, hold35369 and
-hold41369) add 123 ps at SS ahead of every endpoint. The ECO stage's trim
-budgets each endpoint's worst hold over all its paths, and it took none of
-them off. Release 3.1 moves the hold padding by metal only onto the branch
-whose hold needs it, for example by wiring the three buffers or a spare
-buffer onto that branch alone, after the reports show which endpoints need
-it and which path sets the setup. The budget counts the desc_out_ready
-paths alone. Hold must stay at 0 or more in every mode and corner, with the
-8 ps that the ECO stage's trim keeps, and setup must reach at least 50 ps
-at func/SS. The final choice is given in runs/eco-2.rst.
+T4). The port's input buffer drives three branches, each with its own
+chain of hold buffers that were inserted for hold at shift/FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Hold buffers
+     - Setup at func/SS
+     - Hold at shift/FF
+   * - output_valid[0] and [1]
+     - hold35368, hold35369, hold41369, then one inverter and an OA331
+     - +20.8 / +25.2 ps
+     - +36.7 ps
+   * - output_popped
+     - hold35552, hold35553, hold41018 after an AND3 and an OA21
+     - +25.6 ps
+     - +32.7 ps
+   * - output_read
+     - hold34751 to hold34753 and hold35732 on two inputs, hold41365 after
+       the AO32
+     - +36.1 ps
+     - +36.5 ps
+
+The figures are from the project's timer on release 3.0 with the sign-off's
+parasitics, without the sign-off's 5% OCV. The worst hold path through each
+of these buffers starts at desc_out_ready, so the trim of the ECO stage,
+which budgets each endpoint's worst hold over all its paths, left them. The
+budget here counts the desc_out_ready paths alone. One buffer of each
+branch is bypassed by metal: its load moves onto its input net, it keeps
+its input, and its output is left open. Each bypass gains 31 to 41 ps at
+SS and costs 12 to 16 ps of hold at FF. The bypassed buffers are hold35369,
+hold35553 and hold41365, and the port's own net keeps its wiring, because
+a first try that bypassed hold35368 rerouted that net to 63 um and lost
+18 ps on every branch. Hold must stay at 0 or more in every mode and
+corner, with the 8 ps that the ECO stage's trim keeps, and setup must reach
+at least 50 ps at func/SS. runs/eco-2.rst gives the routed figures.

@@ -95,4 +95,5 @@ eco-equiv-bad: $(ECO_START)
 	@echo "the proof fails on the complement patch, as expected"
 
 include eco/masks.mk
+
 .DEFAULT_GOAL := $(eco_default_goal)
