@@ -23,3 +23,22 @@ eco-masks-case:
 	  END { exit !found }' $(MASKS_CASE)/added_m3.txt
 	rm $(MASKS_CASE)/added_m3.gds
 	@echo "the mask comparison finds no change in release 3.0's GDS and M3 alone in the copy with a shape added"
+
+# picture of the patch on the layout, committed with the records
+ECO_IMAGE ?= runs/maglic_cce_eco2.png
+ECO_IMAGE_LAYOUT ?= $(ECO_BUILD)/layout/maglic_cce.def
+ECO_IMAGE_START ?= $(ROUTED).def
+ECO_IMAGE_PATCH ?= eco/patch.txt
+ECO_IMAGE_NETS ?= $(ECO_BUILD)/layout/nets.txt
+ECO_IMAGE_LEFS := $(foreach master,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+  fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
+
+.PHONY: eco-image
+
+$(eval $(call content_stamp,eco_image,$(ECO_IMAGE_LAYOUT) $(ECO_IMAGE_START) $(ECO_IMAGE_PATCH) $(ECO_IMAGE_NETS) \
+  flow/eco_figure.py))
+
+eco-image: $(ECO_IMAGE)
+$(ECO_IMAGE): $(STAMPS)/eco_image.sha256
+	python3 flow/eco_figure.py --eco $(ECO_IMAGE_LAYOUT) --start $(ECO_IMAGE_START) --patch $(ECO_IMAGE_PATCH) \
+	  --nets $(ECO_IMAGE_NETS) --lef $(ECO_IMAGE_LEFS) --png $@
