@@ -10,7 +10,7 @@ include tests/tests.mk
 -include model/model.mk
 include eco/eco.mk
 
-.PHONY: all ci test-model function early-check model signoff clean
+.PHONY: all ci test-model function early-check model signoff signoff-3.0 signoff-3.1 clean
 
 all: gds handoff
 
@@ -27,10 +27,23 @@ function:
 early-check: $(FLOW_BUILD)/place/placed.def
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-signoff: gds
+# release 3.0 on the flow's layout, then release 3.1 on the ECO layout, one whole sign-off at a time
+signoff: gds eco-layout
+	status=0; \
+	$(MAKE) signoff-3.0 || status=1; \
+	$(MAKE) signoff-3.1 || status=1; \
+	exit $$status
+
+signoff-3.0: gds
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k measure scan-flush four-state equiv || status=1; \
+	exit $$status
+
+signoff-3.1: eco-layout
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 clean:

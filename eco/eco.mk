@@ -15,7 +15,7 @@ ECO_BENCH_FILES := $(addprefix $(ECO_SOURCES)/,$(BENCH_FILES))
 ECO_NETLIST := $(ECO_BUILD)/synth/maglic_cce.v
 ECO_LAYOUT := $(ECO_BUILD)/layout/maglic_cce
 
-.PHONY: eco-sources eco-synth eco-layout eco-equiv eco-equiv-bad
+.PHONY: eco-sources eco-synth eco-layout eco-equiv eco-equiv-bad eco-checks
 
 # patched copies
 eco-sources: $(ECO_RTL_FILES) $(ECO_BENCH_FILES)
@@ -93,6 +93,21 @@ eco-equiv-bad: $(ECO_START)
 	  echo "FAIL: the proof passed a spare flop that stores the complement"; exit 1; fi
 	grep -m1 '^equivalence: FAIL' $(ECO_COMPLEMENT).equiv.log
 	@echo "the proof fails on the complement patch, as expected"
+
+# the project's own checks of release 3.1, on the ECO layout as it stands
+ECO_MEASURE := build/measure_eco2
+ECO_FOUR_STATE := --replace rtl/cce_regs.sv=$(ECO_SOURCES)/rtl/cce_regs.sv \
+  --replace rtl/cce_release_gate.sv=$(ECO_SOURCES)/rtl/cce_release_gate.sv \
+  --replace rtl/maglic_cce.sv=$(ECO_SOURCES)/rtl/maglic_cce.sv
+
+eco-checks: eco-sources
+	status=0; \
+	$(MAKE) -k measure scan-flush check-spares MEASURE_LAYOUT=$(ECO_LAYOUT).def MEASURE_DIR=$(ECO_MEASURE) \
+	  MEASURE_SIGNOFF=build/signoff/maglic_cce_eco2 || status=1; \
+	$(MAKE) four-state MEASURE_DIR=$(ECO_MEASURE) NETLIST=$(ECO_LAYOUT).v FOUR_STATE_ARGS="$(ECO_FOUR_STATE)" || status=1; \
+	$(MAKE) -k eco-equiv eco-masks eco-clock-caps || status=1; \
+	$(MAKE) simplex-gates SIMPLEX_NETLIST=$(ECO_LAYOUT).v || status=1; \
+	exit $$status
 
 include eco/masks.mk
 
