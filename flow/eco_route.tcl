@@ -1,0 +1,129 @@
+set platform $env(FLOW_HOME)/platforms/asap7
+set work $env(ECO_ROUTE_WORK)
+file mkdir $work
+set_thread_count 4
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master {fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeregfile_128x64} {
+  read_lef $platform/lef/$master.lef
+}
+read_def $env(ECO_ROUTE_DEF)
+set block [ord::get_db_block]
+set started [clock milliseconds]
+
+# notch obstruction
+# reading the DEF obstructs the whole notch again, flush with its edges, on top of the floorplan's own obstruction
+# with a window at each link pin, and the link pins' wires then touch it. It is taken off as the floorplan does.
+foreach obstruction [$block getObstructions] {
+  if {[$obstruction isSystemReserved] && [[[$obstruction getBBox] getTechLayer] getType] eq "ROUTING"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+# nets to route, without their old wiring
+set routed {}
+set file [open $env(ECO_ROUTE_NETS)]
+while {[gets $file line] >= 0} {
+  set name [string trim $line]
+  if {$name eq "" || [string index $name 0] eq "#"} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "net $name of $env(ECO_ROUTE_NETS) is not in the design"
+  }
+  if {[$net isSpecial]} {
+    error "net $name is a supply net"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set routed $name $net
+}
+close $file
+
+# held nets
+# the router moves wires of routed nets to make way, even FIXED ones, but never special wiring. Every other net
+# becomes special, and its wire is replaced by the same shapes and vias as special wires.
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        set box [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr shapes
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+puts [format "eco route: %d nets held with %d shapes, %d to route" $held $shapes [dict size $routed]]
+
+# routing
+# the patch's nets are short, so they keep to M2 and M3 where they can and never reach the trunks on M6 and M7
+set_routing_layers -signal M2-M5
+set_net_routing -layers M2-M3 [get_nets [dict keys $routed]]
+global_route
+detailed_route -output_drc $work/router_drc.rpt -no_timing
+
+# violations
+# the router's own count, and a check of the whole layout with the new wires
+proc count_violations {path nets} {
+  set total 0
+  set touching 0
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr total
+    } elseif {[string match "*srcs:*" $line]} {
+      foreach source [lrange [split [string trim $line]] 1 end] {
+        if {[string match net:* $source] && [dict exists $nets [string map {\\ ""} [string range $source 4 end]]]} {
+          incr touching
+          break
+        }
+      }
+    }
+  }
+  close $file
+  list $total $touching
+}
+set plain {}
+foreach name [dict keys $routed] {
+  dict set plain [string map {\\ ""} $name] 1
+}
+set router [lindex [count_violations $work/router_drc.rpt $plain] 0]
+drt::check_drc -output_file $work/check_drc.rpt
+lassign [count_violations $work/check_drc.rpt $plain] checked touching
+set opens [check_wiring]
+set file [open $work/violations.txt w]
+puts $file "router $router"
+puts $file "layout_check $checked"
+puts $file "layout_check_on_routed_nets $touching"
+puts $file "wiring_faults $opens"
+close $file
+
+write_def $work/scratch.def
+puts [format "eco route: routed in %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
+
+# splice and compare
+exec python3 scripts/splice_routes.py --input $env(ECO_ROUTE_DEF) --routed $work/scratch.def \
+  --nets $env(ECO_ROUTE_NETS) --violations $work/violations.txt --out $env(ECO_ROUTE_OUT) \
+  --report $work/report.txt >@ stdout 2>@ stderr
