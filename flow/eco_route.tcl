@@ -113,11 +113,50 @@ set router [lindex [count_violations $work/router_drc.rpt $plain] 0]
 drt::check_drc -output_file $work/check_drc.rpt
 lassign [count_violations $work/check_drc.rpt $plain] checked touching
 set opens [check_wiring]
+
+# spacing to the clock trunks
+# a held net keeps its non-default rule in name only, since the router sees its shapes as special wiring, so the
+# wider spacing of the trunks' rule is checked here against every new wire
+set new {}
+foreach net [dict values $routed] {
+  if {[$net getWire] eq "NULL"} continue
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} continue
+    set box [$shape getBox]
+    lappend new [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set crowded 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || ![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      set spacing [[$rule getLayerRule $layer] getSpacing]
+      foreach wire $new {
+        lassign $wire wire_layer x0 y0 x1 y1
+        if {$wire_layer ne $layer} continue
+        set dx [expr {max(0, $x0 - [$box xMax], [$box xMin] - $x1)}]
+        set dy [expr {max(0, $y0 - [$box yMax], [$box yMin] - $y1)}]
+        if {hypot($dx, $dy) < $spacing} {
+          incr crowded
+          puts "eco route: new wire at [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] on [$layer getName] within\
+            $spacing nm of [$net getName]"
+        }
+      }
+    }
+  }
+}
+
 set file [open $work/violations.txt w]
 puts $file "router $router"
 puts $file "layout_check $checked"
 puts $file "layout_check_on_routed_nets $touching"
 puts $file "wiring_faults $opens"
+puts $file "clock_rule_spacing $crowded"
 close $file
 
 write_def $work/scratch.def

@@ -248,7 +248,7 @@ def main():
     if unchanged:
         problems.append(f"{len(unchanged)} listed nets kept their wiring: {unchanged[:5]}")
     if bad_counts:
-        problems.append("router violations left: " + ", ".join(f"{key} {counts[key]}" for key in bad_counts))
+        problems.append("violations left: " + ", ".join(f"{key} {counts[key]}" for key in bad_counts))
     for problem in problems:
         report.append(f"FAIL {problem}")
     report.append("eco route: " + ("FAIL" if problems else "pass"))
