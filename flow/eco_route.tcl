@@ -77,15 +77,7 @@ foreach net [$block getNets] {
 }
 puts [format "eco route: %d nets held with %d shapes, %d to route" $held $shapes [dict size $routed]]
 
-# routing
-# the patch's nets are short, so they keep to M2 and M3 where they can and never reach the trunks on M6 and M7
-set_routing_layers -signal M2-M5
-set_net_routing -layers M2-M3 [get_nets [dict keys $routed]]
-global_route
-detailed_route -output_drc $work/router_drc.rpt -no_timing
-
-# violations
-# the router's own count, and a check of the whole layout with the new wires
+# violations of the router, and those on the routed nets
 proc count_violations {path nets} {
   set total 0
   set touching 0
@@ -109,10 +101,142 @@ set plain {}
 foreach name [dict keys $routed] {
   dict set plain [string map {\\ ""} $name] 1
 }
-set router [lindex [count_violations $work/router_drc.rpt $plain] 0]
+
+# routing
+# the patch's nets are short and keep to M2 and M3. Only where that leaves violations are M4 and M5 opened to
+# them, and the clock trunks on M6 and M7 never are.
+foreach top {M3 M5} {
+  set_routing_layers -signal M2-$top
+  file delete $work/router_drc.rpt
+  set failed [catch {
+    global_route
+    detailed_route -output_drc $work/router_drc.rpt
+  } message]
+  set router [expr {[file exists $work/router_drc.rpt] ? [lindex [count_violations $work/router_drc.rpt $plain] 0] : 0}]
+  if {!$failed && $router == 0} break
+  if {$top eq "M5"} {
+    if {$failed} {
+      error $message
+    }
+    break
+  }
+  if {$failed} {
+    puts "eco route: routing on M2 to $top stopped ($message), routing again up to M5"
+  } else {
+    puts "eco route: routing on M2 to $top left $router violations, routing again up to M5"
+  }
+  foreach net [dict values $routed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco route: routed on M2 to $top"
+
+# a check of the whole layout with the new wires
 drt::check_drc -output_file $work/check_drc.rpt
 lassign [count_violations $work/check_drc.rpt $plain] checked touching
-set opens [check_wiring]
+
+# open pins
+# every pin of a routed net must be reached by metal alone, through shapes that touch on one layer or a via's
+# enclosures, since neither count above sees a missing wire
+proc touch {a b} {
+  lassign $a layer x0 y0 x1 y1
+  lassign $b other u0 v0 u1 v1
+  expr {$layer eq $other && $x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1}
+}
+
+proc open_pins {net iterator shape} {
+  set pieces {}
+  set owners {}
+  foreach term [$net getITerms] {
+    set transform [[$term getInst] getTransform]
+    foreach pin [[$term getMTerm] getMPins] {
+      foreach box [$pin getGeometry] {
+        set rect [$box getBox]
+        $transform apply $rect
+        lappend pieces [list [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        lappend owners "[[$term getInst] getName]/[[$term getMTerm] getName]"
+      }
+    }
+  }
+  foreach term [$net getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend pieces [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend owners [$term getName]
+      }
+    }
+  }
+  set via_serial 0
+  if {[$net getWire] ne "NULL"} {
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        incr via_serial
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getType] ne "ROUTING"} continue
+          lappend pieces [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+          lappend owners "via $via_serial"
+        }
+      } else {
+        set box [$shape getBox]
+        lappend pieces [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend owners wire
+      }
+    }
+  }
+
+  # pieces of one pin or one via belong together, and the rest join where they touch
+  set count [llength $pieces]
+  set group {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend group $i
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    for {set i 0} {$i < $count} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        if {[lindex $group $i] == [lindex $group $j]} continue
+        set owner [lindex $owners $i]
+        if {!(($owner ne "wire" && $owner eq [lindex $owners $j]) || [touch [lindex $pieces $i] [lindex $pieces $j]])} continue
+        set low [expr {min([lindex $group $i], [lindex $group $j])}]
+        set high [expr {max([lindex $group $i], [lindex $group $j])}]
+        set group [lmap value $group { expr {$value == $high ? $low : $value} }]
+        set changed 1
+      }
+    }
+  }
+  set reached {}
+  for {set i 0} {$i < $count} {incr i} {
+    set owner [lindex $owners $i]
+    if {$owner eq "wire" || [string match "via *" $owner]} continue
+    dict lappend reached $owner [lindex $group $i]
+  }
+  set first [lindex [dict values $reached] 0 0]
+  set missing {}
+  dict for {owner groups} $reached {
+    if {$first ni $groups} {
+      lappend missing $owner
+    }
+  }
+  return $missing
+}
+
+set opens 0
+foreach net [dict values $routed] {
+  foreach pin [open_pins $net $iterator $shape] {
+    incr opens
+    puts "eco route: [$net getName] does not reach $pin"
+  }
+}
 
 # spacing to the clock trunks
 # a held net keeps its non-default rule in name only, since the router sees its shapes as special wiring, so the
@@ -135,7 +259,9 @@ foreach net [$block getNets] {
     foreach box [$swire getWires] {
       if {[$box isVia]} continue
       set layer [$box getTechLayer]
-      set spacing [[$rule getLayerRule $layer] getSpacing]
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} continue
+      set spacing [$layer_rule getSpacing]
       foreach wire $new {
         lassign $wire wire_layer x0 y0 x1 y1
         if {$wire_layer ne $layer} continue
@@ -155,7 +281,7 @@ set file [open $work/violations.txt w]
 puts $file "router $router"
 puts $file "layout_check $checked"
 puts $file "layout_check_on_routed_nets $touching"
-puts $file "wiring_faults $opens"
+puts $file "open_pins $opens"
 puts $file "clock_rule_spacing $crowded"
 close $file
 
