@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
-# Test case of the ECO route only, not a design change: it rewires spare island 24 next to the release gate's
+# test case of the ECO route only, not a design change: it rewires spare island 24 next to the release gate's
 # head wait flag on a copy of release 3.0's routed DEF, as the release 3.1 patch will, and lists the nets to route.
 import argparse
-import re
 import sys
 
 from splice_routes import Design, connections, join_entry
