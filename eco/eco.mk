@@ -110,5 +110,6 @@ eco-checks: eco-sources
 	exit $$status
 
 include eco/masks.mk
+include eco/route.mk
 
 .DEFAULT_GOAL := $(eco_default_goal)
