@@ -1,6 +1,6 @@
 --- a/tb/maglic_cce_directed_tb.sv
 +++ b/tb/maglic_cce_directed_tb.sv
-@@ -313,6 +313,423 @@
+@@ -313,6 +313,427 @@
      bench.ring_ready_percent = 100;
    endtask
  
@@ -248,6 +248,8 @@
 +
 +    bench.step("bit 1 after power-up, and the release time of a clean line's descriptor");
 +    bench.expect_reg(bench.REG_CONTROL, CONTROL_BITS, CONTROL_HOLD, "CONTROL after power-up");
++    bench.reg_write(bench.REG_ID, CONTROL_SIMPLEX);
++    bench.expect_reg(bench.REG_CONTROL, CONTROL_BITS, CONTROL_HOLD, "CONTROL after a write to ID");
 +    lone_latency(fresh_line(), clean_latency);
 +    if (clean_latency < GRANT_TO_OUT + 2 || clean_latency > LOOKUP_BOUND + GRANT_TO_OUT)
 +      bench.fail($sformatf("descriptor of a clean line left %0d cycles after its handshake", clean_latency));
@@ -269,7 +271,9 @@
 +    bench.host_drain();
 +    expect_prompt(lines[PROMPT_LINES], "simplex release of a line rewritten before its record");
 +
-+    bench.step("stream enable and bit 1 written and read apart");
++    bench.step("stream enable and bit 1 written and read apart, and other writes leave bit 1 alone");
++    bench.reg_write(bench.REG_RECORDS, 32'h0);
++    bench.expect_reg(bench.REG_CONTROL, CONTROL_BITS, CONTROL_SIMPLEX, "CONTROL after a write to RECORDS");
 +    bench.reg_write(bench.REG_CONTROL, 32'h2);
 +    bench.expect_reg(bench.REG_CONTROL, CONTROL_BITS, 32'h2, "CONTROL with stream enable clear");
 +    bench.reg_write(bench.REG_CONTROL, CONTROL_SIMPLEX);
