@@ -36,4 +36,5 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sha256
 	  || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
 	$(call synthesis_summary,$(ECO_BUILD)/synth/synth.log)
 
+include eco/tests.mk
 .DEFAULT_GOAL := $(eco_default_goal)
