@@ -127,8 +127,8 @@
 +    join
 +  endtask
 +
-+  // the requirements come back once the write has been answered, for every descriptor still waiting but the first
-+  // RELEASED ones
++  // the requirements come back once the write has been answered, for the descriptors still waiting behind those
++  // already past the gate
 +  task automatic clear_simplex(input int released, input string what);
 +    int ticket;
 +    longint taken;
