@@ -111,5 +111,6 @@ eco-checks: eco-sources
 
 include eco/masks.mk
 include eco/route.mk
+include eco/tests.mk
 
 .DEFAULT_GOAL := $(eco_default_goal)
