@@ -102,6 +102,32 @@ foreach name [dict keys $routed] {
   dict set plain [string map {\\ ""} $name] 1
 }
 
+# clock rule keep-outs
+# a held net keeps its non-default rule in name only, so the router would route new wires at the layer's own
+# spacing beside the trunks. In this session each of their wires is widened by the rule's extra spacing, on the
+# layers above M1 where the pins lie, and release 3.0's wires already keep the rule's spacing from them.
+set keepouts 0
+set widened {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || ![$net isSpecial] || [dict exists $routed [$net getName]]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      if {[$layer getName] eq "M1"} continue
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} continue
+      set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+      if {$extra <= 0} continue
+      lappend widened [odb::dbSBox_create $swire $layer [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
+        [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}] NONE]
+      incr keepouts
+    }
+  }
+}
+puts "eco route: $keepouts clock wires widened by their rule's extra spacing"
+
 # routing
 # the patch's nets are short and keep to M2 and M3. Only where that leaves violations are M4 and M5 opened to
 # them, and the clock trunks on M6 and M7 never are.
@@ -112,7 +138,8 @@ foreach top {M3 M5} {
     global_route
     detailed_route -output_drc $work/router_drc.rpt
   } message]
-  set router [expr {[file exists $work/router_drc.rpt] ? [lindex [count_violations $work/router_drc.rpt $plain] 0] : 0}]
+  # the widened clock wires break rules of their own, so the router's count is read on the routed nets
+  set router [expr {[file exists $work/router_drc.rpt] ? [lindex [count_violations $work/router_drc.rpt $plain] 1] : 0}]
   if {!$failed && $router == 0} break
   if {$top eq "M5"} {
     if {$failed} {
@@ -133,7 +160,10 @@ foreach top {M3 M5} {
 }
 puts "eco route: routed on M2 to $top"
 
-# a check of the whole layout with the new wires
+# the clock wires as they are, then a check of the whole layout with the new wires
+foreach box $widened {
+  odb::dbSBox_destroy $box
+}
 drt::check_drc -output_file $work/check_drc.rpt
 lassign [count_violations $work/check_drc.rpt $plain] checked touching
 
