@@ -16,7 +16,7 @@ all: gds handoff
 
 # what CI runs on every landing
 ci: test-model function lookup-release lookup-mutants clock-gate-shift ring-burst register-reset gated-mutants release-gate-proof release-gate-proof-bad place early-check check-floorplan \
-  flow-ci clock-gate-race check-spares-case check-spares check-abstract-case check-abstract equiv
+  flow-ci clock-gate-race check-spares-case check-spares check-abstract-case check-abstract equiv eco-ci
 
 test-model:
 	python3 -m pytest -q model

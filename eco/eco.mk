@@ -14,8 +14,9 @@ ECO_RTL_FILES := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_BENCH_FILES := $(addprefix $(ECO_SOURCES)/,$(BENCH_FILES))
 ECO_NETLIST := $(ECO_BUILD)/synth/maglic_cce.v
 ECO_LAYOUT := $(ECO_BUILD)/layout/maglic_cce
+ECO_MEASURE := build/measure_eco2
 
-.PHONY: eco-sources eco-synth eco-layout eco-equiv eco-equiv-bad eco-checks
+.PHONY: eco-sources eco-synth eco-layout eco-equiv eco-equiv-bad eco-function eco-ci eco-checks
 
 # patched copies
 eco-sources: $(ECO_RTL_FILES) $(ECO_BENCH_FILES)
@@ -94,8 +95,19 @@ eco-equiv-bad: $(ECO_START)
 	grep -m1 '^equivalence: FAIL' $(ECO_COMPLEMENT).equiv.log
 	@echo "the proof fails on the complement patch, as expected"
 
+# the sign-off's function groups on release 3.1's patched copies
+eco-function: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/eco2_function
+
+# what CI runs of release 3.1: its tests, the ECO layout on the rebuilt release 3.0 layout, the router's and the
+# spare checks on it, and the proofs
+eco-ci: eco-function simplex simplex-verilator simplex-release simplex-mutants simplex-mutants-bad eco-synth \
+  eco-layout eco-equiv eco-equiv-bad eco-clock-caps
+	$(MAKE) simplex-gates
+	$(MAKE) simplex-gates SIMPLEX_NETLIST=$(ECO_LAYOUT).v
+	$(MAKE) check-spares MEASURE_LAYOUT=$(ECO_LAYOUT).def MEASURE_DIR=$(ECO_MEASURE)
+
 # the project's own checks of release 3.1, on the ECO layout as it stands
-ECO_MEASURE := build/measure_eco2
 ECO_FOUR_STATE := --replace rtl/cce_regs.sv=$(ECO_SOURCES)/rtl/cce_regs.sv \
   --replace rtl/cce_release_gate.sv=$(ECO_SOURCES)/rtl/cce_release_gate.sv \
   --replace rtl/maglic_cce.sv=$(ECO_SOURCES)/rtl/maglic_cce.sv
