@@ -173,6 +173,49 @@ The largest change of one flop's clock arrival was +0.16 ps at SS
 capacitance. 188 flops moved by more than 0.0005 ps, and the latest arrival
 stayed at 378.95 ps.
 
+Release 3.1's patch
+-------------------
+
+On the patch of eco/patch.txt (26 nets, run by ``make eco-layout`` on the
+working build of commit 6cebeae) the first form of the stage routed every
+net on M2 and M3 without a router violation, but the spacing check found
+three new M3 wires within 36 nm of two gated clock nets with the trunks'
+rule (clkgate_u_release_gate_g_lookup_gate_0__u_gate_u_icg_root_out at
+138.1, 53.0 um and a root net of bank 0's entry gate 6 at 141.6, 138.0 um).
+The router no longer sees that rule once those nets are special wiring.
+
+The stage now widens each wire of a net with a non-default rule, above M1,
+by the rule's extra spacing while the listed nets are routed, so that the
+router keeps the rule's spacing from it. The widened wires break rules of
+their own, so the router's count is read on the routed nets alone, and the
+wires are put back as they were before the check of the whole layout,
+which must find no violation. Release 3.0's own wires already keep the
+rule's spacing from the clock wires. A first try with routing obstructions
+in place of widened wires left 15,062 violations where the obstructions
+overlap the held wires. The report of the stage on the patch::
+
+   eco route: 7019 clock wires widened by their rule's extra spacing
+   eco route: routed on M2 to M3
+   [INFO DRT-9903] check_drc: 0 violations.
+   all                                         358.91  102.72  256.19   103  242
+   violations, router: 0
+   violations, layout check: 0
+   violations, layout check on routed nets: 0
+   violations, open pins: 0
+   violations, clock rule spacing: 0
+   nets with other wiring than in the input: 26 of 90082
+   eco route: pass
+
+The stage took 31 s. ``make eco-clock-caps`` on the result::
+
+   total clock capacitance: 8943.36 fF before, 8944.80 fF after
+   clock nets whose capacitance differs by 0.0005 fF or more: 73
+   largest difference: +0.3583 fF (+23.290%) on clknet_leaf_3_clkgate_u_regs_u_response_gate_u_icg_root_out, 1.5386 fF before, 1.8969 fF after
+   clock nets with changed wiring or connections: 0
+   clock caps: pass
+
+runs/eco-2.rst gives the clock and timing figures of the ECO layout.
+
 Failures and open points
 ------------------------
 
