@@ -333,6 +333,19 @@ In a four-state simulation the epoch starts unknown and stays unknown, and
 every record's epoch and CRC with it, so a chip-level simulation must deposit
 a value into the epoch register at time zero.
 
+Release 3.1 adds simplex release, CONTROL bit 1 (Maglic-CCE interface,
+Descriptors). While it is 1 the block passes transmit descriptors to the TX
+DMA without waiting for the standby's acknowledgments, so the DPU keeps
+sending while its pair runs on one DPU. Every CONTROL write sets both bits,
+so firmware changes one with a read-modify-write. A core reset clears the
+bit and a ring reset keeps it. Descriptors still in the block when the bit
+is cleared wait for their acknowledgments again, so firmware should clear
+it only once acknowledgments arrive again. Release 3.0 reads the bit as 0.
+The change is a metal-only ECO of release 3.0's layout, so the abstract,
+pins and supply are release 3.0's. Its timing views differ where the ECO
+changed paths, most of all the setup of desc_out_ready, which gained about
+35 ps.
+
 Timing views
 ------------
 
