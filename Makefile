@@ -28,7 +28,7 @@ early-check: $(FLOW_BUILD)/place/placed.def
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # release 3.0 on the flow's layout, then release 3.1 on the ECO layout, one whole sign-off at a time
-signoff: gds eco-layout
+signoff: gds eco-sources eco-synth eco-layout
 	status=0; \
 	$(MAKE) signoff-3.0 || status=1; \
 	$(MAKE) signoff-3.1 || status=1; \
@@ -40,7 +40,7 @@ signoff-3.0: gds
 	$(MAKE) -k measure scan-flush four-state equiv || status=1; \
 	exit $$status
 
-signoff-3.1: eco-layout
+signoff-3.1: eco-sources eco-synth eco-layout
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco-checks || status=1; \
