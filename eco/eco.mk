@@ -16,7 +16,7 @@ ECO_NETLIST := $(ECO_BUILD)/synth/maglic_cce.v
 ECO_LAYOUT := $(ECO_BUILD)/layout/maglic_cce
 ECO_MEASURE := build/measure_eco2
 
-.PHONY: eco-sources eco-synth eco-layout eco-equiv eco-equiv-bad eco-function eco-ci eco-checks
+.PHONY: eco-sources eco-synth eco-layout eco-equiv eco-equiv-bad eco-function eco-ci eco-checks eco-handoff
 
 # patched copies
 eco-sources: $(ECO_RTL_FILES) $(ECO_BENCH_FILES)
@@ -76,6 +76,48 @@ $(ECO_LAYOUT).gds: $(STAMPS)/eco_gds.sha256
 $(ECO_LAYOUT).v: $(ECO_LAYOUT).def
 	LAYOUT_DEF=$< LAYOUT_NETLIST=$@ openroad -no_splash -exit scripts/layout_netlist.tcl > $(ECO_BUILD)/layout/netlist.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/layout/netlist.log; exit 1; }
+
+# hand-off views of the ECO layout, with the release's scripts, one corner or mode a session
+ECO_HANDOFF ?= build/handoff_eco2
+ECO_VIEW_ENV := $(LAYOUT_ENV) HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_SPEF=$(ECO_LAYOUT).spef
+$(eval $(call content_stamp,eco_spef,$(ECO_LAYOUT).def flow/extract.tcl))
+$(eval $(call content_stamp,eco_handoff,$(ECO_LAYOUT).odb $(ECO_LAYOUT).gds $(ECO_LAYOUT).spef $(FLOW_SCRIPTS) \
+  $(HANDOFF_SCRIPTS) $(CONSTRAINTS) $(PLACED)))
+
+$(ECO_LAYOUT).spef: $(STAMPS)/eco_spef.sha256
+	EXTRACT_DEF=$(ECO_LAYOUT).def EXTRACT_SPEF=$@ openroad -no_splash -exit flow/extract.tcl \
+	  > $(ECO_BUILD)/layout/extract.log 2>&1 || { rm -f $@; tail -20 $(ECO_BUILD)/layout/extract.log; exit 1; }
+
+eco-handoff: $(ECO_HANDOFF)/views.done
+$(ECO_HANDOFF)/views.done: $(STAMPS)/eco_handoff.sha256
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)/reports
+	$(ECO_VIEW_ENV) HANDOFF=$(ECO_HANDOFF) $(call layout,flow/handoff.tcl) > $(ECO_HANDOFF)/reports/handoff.log 2>&1 \
+	  || { tail -20 $(ECO_HANDOFF)/reports/handoff.log; exit 1; }
+	for corner in ss tt ff; do \
+	  $(ECO_VIEW_ENV) VIEW_CORNER=$$(echo $$corner | tr a-z A-Z) VIEW_MODE=func VIEW_KIND=lib \
+	    VIEW_FILE=$(ECO_HANDOFF)/maglic_cce_$$corner.lib $(call layout,flow/view.tcl) \
+	    > $(ECO_HANDOFF)/reports/lib_$$corner.log 2>&1 || { tail -20 $(ECO_HANDOFF)/reports/lib_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  $(ECO_VIEW_ENV) VIEW_CORNER=SS VIEW_MODE=$$mode VIEW_KIND=sdc VIEW_FILE=$(ECO_HANDOFF)/maglic_cce_$$mode.sdc \
+	    $(call layout,flow/view.tcl) > $(ECO_HANDOFF)/reports/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(ECO_HANDOFF)/reports/sdc_$$mode.log; exit 1; }; \
+	done
+	for corner in SS TT FF; do \
+	  $(ECO_VIEW_ENV) VIEW_CORNER=$$corner VIEW_FILE=$(ECO_HANDOFF)/reports/arrivals_$$corner.tsv \
+	    SIGNOFF_PARASITICS=build/signoff/maglic_cce_eco2/parasitics $(call layout,flow/clock_arrivals.tcl) \
+	    > $(ECO_HANDOFF)/reports/arrivals_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_HANDOFF)/reports/arrivals_$$corner.log; exit 1; }; \
+	done
+	python3 flow/skew_report.py --arrivals $(ECO_HANDOFF)/reports --database $(ECO_LAYOUT).odb \
+	  --out $(ECO_HANDOFF)/skew_schedule.rpt
+	python3 flow/hold_report.py --instances $(ECO_HANDOFF)/reports/instances.tsv --build $(FLOW_BUILD) \
+	  --database $(ECO_LAYOUT).odb --out $(ECO_HANDOFF)/hold_buffers.rpt $(hold_repair_log)
+	for suffix in odb def gds spef; do cp $(ECO_LAYOUT).$$suffix $(ECO_HANDOFF)/maglic_cce.$$suffix; done
+	cp $(FLOW_BUILD)/place/scan_chains.txt $(ECO_HANDOFF)/scan_chains.txt
+	touch $@
+	ls -l $(ECO_HANDOFF)
 
 # the project's own proof of a layout netlist against the patched RTL, with the spare flop paired to its register
 ECO_EQUIV_LAYOUT ?= $(ECO_LAYOUT).def
