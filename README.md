@@ -106,16 +106,28 @@ edge), the ring burst test, the tests of the surviving mutants of the gated
 RTL, the proof of the formal gate model, the release gate's wait-flag proof
 with its bad case, the layout flow at full size, the
 sign-off command's early run on the placed design, the floorplan check, the
-spare check with its bad case, the abstract check with its bad cases, and
-equivalence of the layout with the RTL. `python3 scripts/port_groups.py`
+spare check with its bad cases, the abstract check with its bad cases,
+equivalence of the layout with the RTL, and release 3.1's own (`make
+eco-ci`): the sign-off's function groups on the patched copies, the simplex
+tests on the patched RTL, on release 3.0's RTL (which must fail), on the
+mutants of the new logic and at gate level on both netlists, the ECO layout
+built on the rebuilt release 3.0 layout (which must have release 3.0's
+sums), its equivalence proof with the bad case that stores the complement,
+the clock nets' capacitance and the spare check on the ECO layout. `python3 scripts/port_groups.py`
 prints the worst slack of each port group from a whole sign-off run (with
 --gating, also the worst gating check of each clock), and
 `make gate-activity` the fraction of cycles in which each clock gate is
 enabled on the sustained workload. scripts/power_table.py sums the
 sign-off's power table by unit and register group, and
-scripts/gating_plan.py predicts and measures each gate's saving. `make signoff` rebuilds everything from a clean checkout to the GDS and
-runs the whole sign-off of signoff/maglic_cce.toml and the project's own
-checks (`SIGNOFF_ARGS=--release` applies the release bars). `make handoff`
+scripts/gating_plan.py predicts and measures each gate's saving.
+`make signoff` rebuilds everything from a clean checkout to the GDS and
+the ECO layout, and runs the whole sign-off of signoff/maglic_cce.toml
+(release 3.0) and then of signoff/maglic_cce_eco2.toml (release 3.1), each
+followed by the project's own checks (`SIGNOFF_ARGS=--release` applies the
+release bars; `make signoff-3.0` and `make signoff-3.1` run one each).
+`make eco-handoff` writes release 3.1's hand-off views under
+build/handoff_eco2, and `make eco-masks` lists the masks that release 3.1
+changes. `make handoff`
 writes the hand-off views and reports under build/handoff/, and reads the
 sign-off's own parasitics for the skew schedule when a whole run has left
 them. `make model` runs the two protocol models outside CI, and needs rumur
@@ -138,6 +150,7 @@ ImageMagick where they are missing.
 | scripts/ | the project's own checks |
 | signoff/ | the sign-off configuration, the locked limits and the open items |
 | runs/ | the run table and the records of the runs that decided something |
+| eco/ | release 3.1's RTL and bench patches, the layout patch, its design description and make includes |
 | tests/cases/ | directed cases written by the project |
 | tools/ | everything that names the team's tools |
 
