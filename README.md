@@ -156,17 +156,42 @@ ImageMagick where they are missing.
 
 ## Known weaknesses
 
-- Paths from desc_out_ready have +20.1 ps of setup at func/SS on layout
-  15, against +67.9 ps on release 2.0's layout and the 50 ps that release
-  2.0 set itself when it rebuilt the release gate's output buffer (design
-  review T4). The requirements' bar, no negative slack, holds. Three hold
-  buffers stand on the port's input net and add 123 ps at SS
-  (hold35368, hold35369, hold41369 to u_release_gate.output_valid), and the
-  ECO stage's trim, which takes such buffers off while every endpoint
-  behind them keeps 8 ps of hold, took none off on build 15c (its log has
-  no trim line; those paths kept 32.5 to 39.5 ps of hold in shift at the
-  ECO stage). Not fixed in release 3.0: it needs a new ECO build and two
-  more whole sign-off runs.
+- Release 3.0's paths from desc_out_ready have +20.1 ps of setup at
+  func/SS, against the 50 ps that release 2.0 set itself (design review T4).
+  Each of the port's three branches carries a chain of hold buffers, and
+  the ECO stage's trim, which budgets an endpoint's worst hold over all its
+  paths, took none off. Release 3.1 bypasses one buffer on each branch by
+  metal and has +54.8 ps there, with hold at shift/FF down from 32.6 to
+  17.1 ps (runs/eco-2.rst). Release 3.0 itself keeps the miss.
+- Release 3.1 changes ten masks (M2 to M6 and V1 to V5), though its new
+  wiring lies on M2 and M3 alone: the ECO route routes each changed net
+  again whole, and six nets that only gained loads had parts of their
+  release 3.0 wiring on M4 to M6. A route that kept their old wiring was
+  not tried.
+- In release 3.1 the spare flop's QN runs 77 um from island 46, beside the
+  register block, to island 24, beside the release gate, and the read-back
+  and write-data nets join logic 36 and 64 um from their spares. With two
+  AOI21 spares in use, 23 cells east of island 59 lie up to 30.6 um from an
+  unused AOI21, 0.6 um past the 30 um reach (make check-spares lists
+  them).
+- The simplex phase of the bench times releases from the cycle in which the
+  ring node takes the CONTROL write, with the monitor's 12-cycle allowance
+  for the crossing, because the bench does not see the core cycle in which
+  the write takes effect. A release up to 6 cycles slower than the
+  interface allows would pass it. Its edge cases (a write in the same cycle
+  as a lookup response, an acknowledgment, a release, a full queue and the
+  resets) rest on today's ring and release-gate latencies, and a ring reset
+  during the write is accepted whether the write was carried out or
+  dropped.
+- Clearing the simplex bit while the standby is still lost leaves every
+  descriptor of a written line waiting for an acknowledgment that does not
+  come, those looked up while the bit was 1 included, until a core reset.
+  The interface states this; firmware must clear the bit only once
+  acknowledgments arrive again.
+- The ECO's own equivalence proof fails on the patch that stores the
+  complement with an undecided result (no relation between the registers
+  found), not with a counterexample. eco-equiv-bad requires only that it
+  fails.
 - The insertion delay of core_clk at SS is 378.9 ps, 1.1 ps under its
   limit of 380 ps: the gates stand in the tree, and the tree is balanced to
   the latest gated branch.
