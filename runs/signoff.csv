@@ -37,3 +37,23 @@ maglic_cce_eco1,setup_slack_ns,0.008237
 maglic_cce_eco1,synth_cells,81434
 maglic_cce_eco1,timed_endpoints,83830
 maglic_cce_eco1,wire_length_um,1.4795e+06
+maglic_cce_eco2,bench_bank_cycles_per_line,5.01
+maglic_cce_eco2,bench_covered_write_wait_max,12
+maglic_cce_eco2,bench_cycles_per_line,4.999
+maglic_cce_eco2,bench_dirty_writes_per_cycle,1
+maglic_cce_eco2,bench_host_accesses_per_cycle,0.882
+maglic_cce_eco2,bench_hot_line_accesses_per_cycle,0.8
+maglic_cce_eco2,bench_lookup_wait_max,29
+maglic_cce_eco2,cell_area_um2,13443.2
+maglic_cce_eco2,core_area_um2,98858.5
+maglic_cce_eco2,die_area_um2,101613
+maglic_cce_eco2,excepted_endpoints,884
+maglic_cce_eco2,exceptions,16
+maglic_cce_eco2,hold_slack_ns,0.008399
+maglic_cce_eco2,max_delays_ns,0.7407
+maglic_cce_eco2,period_ns,0.7407
+maglic_cce_eco2,power_mw,169.986
+maglic_cce_eco2,setup_slack_ns,0.010121
+maglic_cce_eco2,synth_cells,59507
+maglic_cce_eco2,timed_endpoints,84388
+maglic_cce_eco2,wire_length_um,1.40127e+06
