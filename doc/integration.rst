@@ -501,6 +501,12 @@ sign-off's own parasitics of each corner.
      - on the edges, with no access window
      - abstract check
 
+Release 3.1's ECO layout has every figure above, as its whole sign-off run 1
+and the project's own checks read them (runs/signoff-eco2.rst): its clock
+tree, grid, cells and their places are release 3.0's, and its hold buffers
+include the three that the ECO bypassed. Its worst setup from desc_out_ready
+at func/SS is +54.8 ps, against +20.1 ps in release 3.0.
+
 The block is not signed off until one sign-off run passes with every target
 met. The current status, the table of targets against measured results and
 any open misses are given in the README.
