@@ -267,8 +267,8 @@ Release 3.1
 -----------
 
 The rows below are the findings of Design review of the architecture plan,
-section Review of the release 3.1 plan. None of the tests or runs that they
-name has run yet.
+section Review of the release 3.1 plan, with the tests and runs that close
+them (runs/eco-2.rst, runs/signoff-eco2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -283,24 +283,24 @@ name has run yet.
      - The locked testbench fails every simplex release, since its descriptor monitor fails any descriptor that leaves before the serial that covers it is acknowledged, on the RTL and at gate level, and the sign-off bench already has its twelve runs.
      - high
      - The bench patch in eco/ adds a simplex phase to an existing short run of the directed bench top, started by a plusarg in a window where that run's own checks are idle. In the cycle in which the write takes effect the directed top marks the waiting descriptors as covered in the bench's expectation, so the locked monitor times their order and the five-cycle bound. The locked files are unchanged and the aging run is left alone. The seconds that the phase adds to the bench and the minutes that it adds to a gate-level run are reported.
-     - make simplex (the simplex phase in the bench of the release 3.1 sign-off) and make simplex-gates on both netlists, not yet run
+     - the simplex phase in the cases run of the release 3.1 sign-off's bench and gatesim (sign-off run 1 of release 3.1: bench 19 of 19, gatesim 24 of 24), make simplex and make simplex-gates on both netlists (pass), make simplex-release on release 3.0's RTL (fails, as it must)
    * - X2
      - The plan edited rtl/ on main and turned the main sign-off configuration into release 3.1's, so a clean checkout would need the history to rebuild release 3.0, and CI would build a fresh release 3.1 layout that is never released.
      - high
      - rtl/, tb/ and the flow stay at release 3.0. The RTL and bench changes are patches in eco/ applied to copies under build/eco2, signoff/maglic_cce_eco2.toml with the same limits, a [frozen] table and its own goals signs off release 3.1, and make signoff signs off both configurations (plan, Simplex release ECO).
-     - make signoff on a clean checkout, with SIGNOFF PASS for both configurations, not yet run
+     - make signoff-3.1 SIGNOFF_ARGS=--release on a clean checkout of 5e8b0f0 (run 2 of runs/signoff-eco2.rst, SIGNOFF PASS with 30 checks), with release 3.0's layout rebuilt to its release sums; the release 3.0 half of make signoff on main has not been run, and release 3.0's configuration, RTL, testbench and flow are those of its own release run
    * - X3
      - The spare check never counts a flip-flop as used. A used spare flop's D, driven by a gate, fails its tie rule and the flop stays in the reach figures, so the check fails a correct ECO or, relaxed, passes an untied spare.
      - medium
      - A flop counts as used when its D has a driver other than a tie cell and its output reaches more than the next scan input. Used cells leave the reach figures, an untied spare still fails, and a bad case with a used flop is added.
-     - make check-spares on the ECO layout and make check-spares-case with its bad cases, not yet run
+     - make check-spares on the ECO layout (17 passed, 10 spares in use counted, a flop among them) and make check-spares-case with the used-flop and half-used-flop cases (pass)
    * - X4
      - Nothing paired the spare flop with the RTL register in the project's equivalence proof, which pairs registers by name and stored polarity. The spare keeps its instance name, and the kit's scan flop has only an inverted output, which invites storing the complement.
      - medium
      - The patch stores the RTL value, with a spare inverter where the true value is needed, and the proof renames the spare flop to the RTL register in its copy of the layout netlist (plan, Simplex release ECO, Equivalence).
-     - make eco-equiv and make eco-equiv-bad (which must fail on a patch that stores the complement), and the sign-off's equivalence of release 3.1, not yet run
+     - make eco-equiv (pass on the ECO layout) and make eco-equiv-bad (the proof fails on the complement patch, as it must), and the sign-off's equiv and rtl checks of release 3.1 (pass)
    * - X5
      - The ECO's start was not pinned to the released layout. Equal figures do not prove an equal layout, so a rebuild that differed would pass the frozen check against itself and the mask list would compare a GDS that was never released.
      - medium
      - make stops unless the rebuilt release 3.0 routed DEF and GDS have the sums in Maglic-CCE release 3.0, section Rebuilding, and the mask comparison reads that GDS.
-     - the start check of the ECO build from a clean checkout, not yet run
+     - the start check of the ECO build, which passed on a clean checkout whose rebuilt release 3.0 DEF and GDS had the release's sums, and make eco-masks, which reads that GDS

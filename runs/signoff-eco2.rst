@@ -76,3 +76,41 @@ The project's own checks on the same build (``make eco-checks``)::
 The four-state check ran on the patched RTL and on the ECO layout's
 netlist, and the scan flush on the ECO layout's netlist with the used spare
 flop in its chain. The clock figures equal release 3.0's to 0.1 ps.
+
+Run 2: clean checkout of commit 5e8b0f0, --release
+--------------------------------------------------
+
+``make signoff-3.1 SIGNOFF_ARGS=--release`` on a clean clone of commit
+5e8b0f0 (run 1's record committed) beside a copy of the locked files. The
+clone built release 3.0's layout from scratch in 14 minutes, with the DEF
+and GDS sums of release 3.0 (72bc643b..., 308c49b9...), so the ECO's start
+check passed, and then the patch, the ECO route and the ECO layout, whose
+DEF, GDS and files.synth equal the working build's byte for byte. The
+sign-off took 107 minutes and the project's own checks 5 more::
+
+   PASS  lock         2 of 2 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  bench        19 of 19 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed, 6418 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS maglic_cce_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure equalled run 1's, and the project's own checks passed with run
+1's figures (insertion delay 378.9 ps, hold buffers 6.56%, SLVT 17.63%, scan
+flush of 40 chains, the spare check's 17 items, four-state on the patched
+RTL and the ECO netlist, the proof, the mask list and the simplex run on
+the ECO netlist). ``make eco-handoff`` in the same checkout gave the view
+sums of doc/release-3.1.rst, equal to the working build's but for the
+SPEF's date line.
+
+Release 3.0's half of ``make signoff SIGNOFF_ARGS=--release`` on main was
+not run in this checkout. signoff/maglic_cce.toml, release 3.0's RTL,
+testbench, flow and record are those of release 3.0's own release run 5
+(runs/signoff-15.rst), and this clone's rebuilt release 3.0 layout has that
+run's sums.

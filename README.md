@@ -14,68 +14,80 @@ outline whose north-east quarter is left to the mirror-link PCS.
 
 Layout 15, build 15c (release 3.0), drawn by flow/image.tcl from the routed
 DEF in the clean checkout of sign-off runs 4 and 5 (runs/signoff-15.rst).
+Release 3.1 changes only wiring on it: runs/maglic_cce_eco2.png marks its
+patch (runs/eco-2.rst).
 
 ## Status
 
-Release 3.0 (layout 15, build 15c) is the signed-off release: "SIGNOFF PASS
+Release 3.1 (ECO 2 on layout 15) is the signed-off release: "SIGNOFF PASS
+maglic_cce_eco2: 30 passed; not applicable: antenna, rebuilt, levels,
+faults" in sign-off run 2 of runs/signoff-eco2.rst, `make signoff-3.1
+SIGNOFF_ARGS=--release` on a clean checkout of commit 5e8b0f0 beside the
+locked files, with the project's own checks passing (doc/release-3.1.rst).
+It adds simplex release, CONTROL bit 1, by which descriptors leave without
+the standby's acknowledgments, and restores the 50 ps of setup from
+desc_out_ready, by a metal-only ECO on release 3.0's routed layout: ten
+spare cells wired in, three hold buffers bypassed, and every cell of
+release 3.0 in its place (the sign-off's frozen check: 0 cells added,
+removed, resized or moved, 29 nets rerouted, base layers unchanged). Its
+figures were recorded into runs/signoff.csv by the working build's run 1
+(`--record`). rtl/, tb/ and the flow stay at release 3.0, and the changes
+are patches in eco/ (runs/eco-2.rst).
+
+Release 3.0 (layout 15, build 15c, commit b1121af) stays signed off by its
+clean-checkout release run 5 of runs/signoff-15.rst, "SIGNOFF PASS
 maglic_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults" in sign-off run 5 of runs/signoff-15.rst, `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of commit b1121af beside the
-locked files, with the project's own checks passing (doc/release-3.0.rst).
-Its RTL clocks every SRAM macro clock pin and 83 register groups through
-cce_clock_gate (113 gates, plan section Clock gating), and the power on the
-sustained workload fell from release 2.0's 274.14 mW to 169.99 mW, 38.0%
-less, against the goal of at most 246.7 mW, which the sign-off's goals check
-judges (runs/power.rst). Release 3.0's figures were recorded into
-runs/signoff.csv by the working build's run 3 (`--record`). One bar that
-release 2.0 set itself is not held: the paths from desc_out_ready have +20.1
-ps of setup at func/SS against 50 ps (Known weaknesses).
+faults" (doc/release-3.0.rst). On main, signoff/maglic_cce.toml and
+release 3.0's RTL, testbench, flow and record are unchanged since that
+commit, and a clean checkout rebuilds release 3.0's DEF and GDS with the
+release's sums. The clean-checkout `make signoff SIGNOFF_ARGS=--release` of
+main, which signs off both configurations in turn, has run release 3.1's
+half only (run 2); its release 3.0 half has not been run on main. Release
+2.0 (layout 14, commit 4ecc16f) stays signed off from its own commit
+(doc/release-2.0.rst).
 
-Release 2.0 (layout 14, release commit 4ecc16f) stays signed off from its
-own commit: "SIGNOFF PASS maglic_cce: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults" in the clean-checkout release run 3 of
-runs/signoff-14.rst (doc/release-2.0.rst).
+The figures below are from sign-off run 1 of runs/signoff-eco2.rst and the
+project's own checks on the same build (release 3.1), and from release
+3.0's run 3 of runs/signoff-15.rst; the release runs gave the same figures.
 
-The figures below are from sign-off run 3 of runs/signoff-15.rst (build
-15c) and the project's own checks on the same build; the release run 5 gave
-the same figures.
-
-| Target | Limit | Release 2.0 (layout 14) | Release 3.0 (layout 15, build 15c) | State |
+| Target | Limit | Release 3.0 (layout 15, build 15c) | Release 3.1 (ECO 2 on layout 15) | State |
 | --- | --- | --- | --- | --- |
-| setup, every mode and corner, SS with 5% OCV | >= 0 | +15.0 ps | +10.1 ps (func/SS, desc_in_valid) | met |
-| hold, every mode and corner | >= 0 | +3.6 ps | +8.4 ps (FF) | met |
-| sign-off record | within 2% | 22 of 22 | renewed by run 3 (--record), 22 of 22 in run 5 | met |
-| clock-gate enable setup / hold | >= 0 | no gates | +46.4 / +54.6 ps | met |
+| setup, every mode and corner, SS with 5% OCV | >= 0 | +10.1 ps (func/SS, desc_in_valid) | +10.1 ps (func/SS, desc_in_valid) | met |
+| hold, every mode and corner | >= 0 | +8.4 ps (FF) | +8.4 ps (FF) | met |
+| sign-off record | within 2% | 22 of 22 | written by run 1 (--record), compared in run 2 | met |
+| frozen check against release 3.0's routed layout | no cell added, removed, resized or moved | not applicable | 0, 0, 0, 0; 29 nets rerouted; base layers kept | met |
+| clock-gate enable setup / hold | >= 0 | +46.4 / +54.6 ps | +46.4 / +54.6 ps | met |
 | port budgets (host 300, descriptors 370, link 450, ring 2,000 ps) | as stated | 24 of 24 | 24 of 24, audit passed | met |
-| setup from desc_out_ready at func/SS (release 2.0's own bar, design review T4) | >= 50 ps | +67.9 ps | **+20.1 ps** | **missed** (see Known weaknesses) |
-| core_clk insertion delay at SS | <= 380 ps | 352.0 ps | 378.9 ps | met |
-| skew outside offset groups (SS / TT / FF) | <= 60 ps | 29.0 / 23.4 / 20.1 ps | 51.1 / 47.6 / 47.0 ps | met |
-| achieved offsets against plan at SS | within 15 ps | 8.3 ps | 7.7 ps | met |
-| registers on port paths from their clock's mean | <= 37.0 ps | in the sign-off's clocks check | 19.2 ps (core_clk, SS) | met |
-| clock-pin slew at TT | <= 60 ps | in the sign-off's clocks check | 29.1 ps | met |
-| hold buffers, share of cell area (spares out) | < 7% | 4.92% | 6.56% | met |
-| SLVT share of cells (spares out) | <= 25% | 20.25% | 17.63% | met |
-| static IR drop per rail | <= 3% | 2.164% / 2.366% | VDD 1.796%, VSS 1.641% | met |
-| power on the sustained workload (goal) | <= 246.7 mW | 274.14 mW | 169.99 mW (-38.0%) | met |
-| utilization of the frozen outline | 63% at the start | 63.3% | 60.6% at the floorplan, 65.5% routed | reported |
+| setup from desc_out_ready at func/SS (release 2.0's own bar, design review T4) | >= 50 ps | **+20.1 ps** (missed) | +54.8 ps (hold at shift/FF +17.1 ps) | met in 3.1 |
+| core_clk insertion delay at SS | <= 380 ps | 378.9 ps | 378.9 ps | met |
+| skew outside offset groups (SS / TT / FF) | <= 60 ps | 51.1 / 47.6 / 47.0 ps | 51.1 / 47.6 / 47.0 ps | met |
+| achieved offsets against plan at SS | within 15 ps | 7.7 ps | 7.7 ps | met |
+| registers on port paths from their clock's mean | <= 37.0 ps | 19.2 ps (core_clk, SS) | 19.2 ps (core_clk, SS) | met |
+| clock-pin slew at TT | <= 60 ps | 29.1 ps | 29.1 ps | met |
+| hold buffers, share of cell area (spares out) | < 7% | 6.56% | 6.56% | met |
+| SLVT share of cells (spares out) | <= 25% | 17.63% | 17.63% | met |
+| static IR drop per rail | <= 3% | VDD 1.796%, VSS 1.641% | VDD 1.796%, VSS 1.641% | met |
+| power on the sustained workload (goal) | <= 246.7 mW | 169.99 mW | 169.99 mW | met |
+| utilization of the frozen outline | 63% at the start | 60.6% at the floorplan, 65.5% routed | the same | reported |
 | record interval, host accesses, dirty writes, lookup wait (goals) | 5.0, 0.876, 1.0, 34 | 4.999, 0.882, 1.000, 29 | 4.999, 0.882, 1.000, 29 | met |
-| mutants | 85% and 70% | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | met |
-| testbench on the RTL and on both netlists | every run | 19 of 19, 24 of 24 | 19 of 19, 24 of 24 | met |
-| scan flush, 40 chains | every chain | passes | passes | met |
-| four-state reset check | no unknown control output | passes | passes (RTL and netlist) | met |
-| equivalence of layout and RTL | proved | proved | proved, by the sign-off and by the project's own proof | met |
+| mutants | 85% and 70% | 29 of 30, 19 of 20 | 30 of 30, 19 of 20; every mutant of the new logic caught by the simplex test | met |
+| testbench on the RTL and on both netlists | every run | 19 of 19, 24 of 24 | 19 of 19, 24 of 24, with the simplex phase | met |
+| scan flush, 40 chains | every chain | passes | passes, the used spare flop in its chain | met |
+| four-state reset check | no unknown control output | passes (RTL and netlist) | passes (patched RTL and ECO netlist) | met |
+| equivalence of layout and RTL | proved | proved, by the sign-off and by the project's own proof | proved against the patched RTL, by the sign-off and by the project's own proof | met |
 | router DRC, LVS, KLayout DRC | clean | clean | clean | met |
-| spare cells | about 1%, within 30 um, fixed, own ties | 1,443 in 111 islands, 1.07%, farthest 27.1 um | 1,443 in 111 islands, farthest 25.0 um, all fixed and on their own ties (make check-spares) | met |
+| spare cells | about 1%, within 30 um, fixed, own ties | 1,443 in 111 islands, farthest 25.0 um | 10 in use in islands 24, 46, 59; unused ones fixed, on own ties, within 30 um but for one AOI21 reach of 30.6 um | met, one reach lost by 0.6 um |
 
 The frozen outline is an L: a bounding rectangle of 283.39 x 358.56 um
 (101,613 um2) with a 139.54 x 177.12 um notch at the north-east corner, an
 L-shaped die of 76,898 um2 and an L-shaped core of 74,144 um2. BANKS is 2
 (runs/sizing.rst). The hand-off views are described in
-doc/integration.rst (with layout 15's figures), release 3.0 in
+doc/integration.rst (with layout 15's figures), release 3.1 in
+doc/release-3.1.rst, release 3.0 in
 doc/release-3.0.rst, release 2.0 in doc/release-2.0.rst, release 1.1 in
 doc/release-1.1.rst and release 1.0 in doc/release-1.0.rst.
 
-Releases 1.0, 1.1, 2.0 and 3.0 are rebuilt and signed off from clean checkouts of
+Releases 1.0, 1.1, 2.0, 3.0 and 3.1 are rebuilt and signed off from clean checkouts of
 their own commits, beside the locked files of their time (the lock check
 compares the testbench with them):
 
@@ -85,6 +97,7 @@ compares the testbench with them):
 | 1.1 (ECO on layout 13) | 1495179 | `make signoff SIGNOFF_ARGS=--release` | run 2 of runs/signoff-eco1.rst |
 | 2.0 (layout 14) | 4ecc16f | `make signoff SIGNOFF_ARGS=--release` | run 3 of runs/signoff-14.rst |
 | 3.0 (layout 15) | b1121af (layout and record; the release note's commit adds documents) | `make signoff SIGNOFF_ARGS=--release` | run 5 of runs/signoff-15.rst |
+| 3.1 (ECO 2 on layout 15) | 5e8b0f0 (layout, record and code; later commits add documents) | `make signoff-3.1 SIGNOFF_ARGS=--release` (`make signoff` runs 3.0's and then 3.1's) | run 2 of runs/signoff-eco2.rst |
 
 At commit 1495179, `make signoff-1.0` signs off release 1.0 on the same
 build. The GDS merge writes no time stamps since commit f0d9aa4, so equal
