@@ -288,7 +288,7 @@ them (runs/eco-2.rst, runs/signoff-eco2.rst).
      - The plan edited rtl/ on main and turned the main sign-off configuration into release 3.1's, so a clean checkout would need the history to rebuild release 3.0, and CI would build a fresh release 3.1 layout that is never released.
      - high
      - rtl/, tb/ and the flow stay at release 3.0. The RTL and bench changes are patches in eco/ applied to copies under build/eco2, signoff/maglic_cce_eco2.toml with the same limits, a [frozen] table and its own goals signs off release 3.1, and make signoff signs off both configurations (plan, Simplex release ECO).
-     - make signoff-3.1 SIGNOFF_ARGS=--release on a clean checkout of 5e8b0f0 (run 2 of runs/signoff-eco2.rst, SIGNOFF PASS with 30 checks), with release 3.0's layout rebuilt to its release sums; the release 3.0 half of make signoff on main has not been run, and release 3.0's configuration, RTL, testbench and flow are those of its own release run
+     - make signoff-3.1 SIGNOFF_ARGS=--release on a clean checkout of 5e8b0f0 (run 2 of runs/signoff-eco2.rst, SIGNOFF PASS with 30 checks), with release 3.0's layout rebuilt to its release sums; make signoff SIGNOFF_ARGS=--release on a clean checkout of main at 477aa14 signed off both, SIGNOFF PASS of maglic_cce (run 6 of runs/signoff-15.rst, 29 checks) and of maglic_cce_eco2 (run 3 of runs/signoff-eco2.rst, 30 checks)
    * - X3
      - The spare check never counts a flip-flop as used. A used spare flop's D, driven by a gate, fails its tie rule and the flop stays in the reach figures, so the check fails a correct ECO or, relaxed, passes an untied spare.
      - medium

@@ -113,7 +113,10 @@ sums, or the ECO does not start), applies and routes the patch, runs the
 whole sign-off of signoff/maglic_cce_eco2.toml and the project's own checks
 on the ECO layout, and writes the hand-off views into build/handoff_eco2.
 ``make signoff SIGNOFF_ARGS=--release`` runs release 3.0's sign-off first
-and then release 3.1's.
+and then release 3.1's; on a clean checkout of commit 477aa14 beside the
+locked files it passed both in 237 minutes (run 6 of runs/signoff-15.rst
+and run 3 of runs/signoff-eco2.rst), with the same DEF and GDS sums and
+figures.
 
 The sha256 sums of the hand-off views, from ``make eco-handoff`` in the
 clean checkout of run 2, are listed below. The working build of run 1 gave

@@ -275,3 +275,42 @@ flush passed on all 40 chains, the four-state reset check on the RTL and
 the netlist, and the equivalence proof of the layout with the RTL.
 ``make handoff`` in the same checkout wrote the views whose sums
 doc/release-3.0.rst lists.
+
+Run 6: release 3.0's half of the release run of main, clean checkout of commit 477aa14
+--------------------------------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 477aa14
+(main, release 3.1's release note) beside a copy of the locked files. The
+target signs off release 3.0 (signoff/maglic_cce.toml) and then release
+3.1 (signoff/maglic_cce_eco2.toml, run 3 of runs/signoff-eco2.rst). The
+clone rebuilt release 3.0's layout from the committed files in 15 minutes
+(synthesis 60,431 cells, 60.6% at the floorplan), with the DEF and GDS sums
+of release 3.0 (72bc643b..., 308c49b9...), and the ECO layout beside it.
+Release 3.0's sign-off then took 95 minutes and gave "SIGNOFF PASS
+maglic_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults"::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 123 s
+   PASS  bench        19 of 19 items passed, 226 s
+   PASS  slack        36 of 36 items passed, 334 s
+   PASS  power        6 of 6 items passed, 989 s
+   PASS  ir           2 of 2 items passed, 1341 s
+   PASS  clocks       19 of 19 items passed, 2549 s
+   PASS  sdc          24 of 24 items passed, 2551 s
+   PASS  drc          3 of 3 items passed, 3139 s
+   PASS  mutants      2 of 2 items passed, 3394 s
+   PASS  gatesim      24 of 24 items passed, 5933 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS maglic_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its 20 figures equal release 3.0's row of runs/signoff.csv (setup +10.1 ps,
+hold +8.4 ps, power 169.99 mW, synth_cells 60,405, goals 4.999 / 0.882 / 1.000 /
+29), and scripts/port_groups.py --gating on its reports prints the same
+tables as for run 3 above. The project's own checks passed in 7 minutes on
+the same build, with run 3's figures: make measure (insertion 378.9 ps at
+SS, skew 51.1 / 47.6 / 47.0 ps, offsets within 7.7 ps, port registers
+within 19.2 ps, clock-pin slew 29.1 ps at TT, hold buffers 6.56%, SLVT
+17.63%), the scan flush on all 40 chains, the four-state reset check on the
+RTL and the netlist, and the equivalence proof of the layout with the RTL.

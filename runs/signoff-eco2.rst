@@ -113,4 +113,49 @@ Release 3.0's half of ``make signoff SIGNOFF_ARGS=--release`` on main was
 not run in this checkout. signoff/maglic_cce.toml, release 3.0's RTL,
 testbench, flow and record are those of release 3.0's own release run 5
 (runs/signoff-15.rst), and this clone's rebuilt release 3.0 layout has that
-run's sums.
+run's sums. Run 3 below is the whole target on main, both halves.
+
+Run 3: release 3.1's half of the release run of main, clean checkout of commit 477aa14
+--------------------------------------------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 477aa14
+(main) beside a copy of the locked files: the whole target, which first
+signed off release 3.0 (run 6 of runs/signoff-15.rst, "SIGNOFF PASS
+maglic_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults", with its own checks) and then release 3.1. The clone rebuilt
+release 3.0's layout with its release sums (72bc643b..., 308c49b9...), so
+the ECO's start check passed, and the patch (38 pins moved, 26 nets to
+route, 3 nets removed) and the ECO route gave the DEF and GDS sums of the
+release note (6f0b1575..., d9fa09c3...). Release 3.1's sign-off took 114
+minutes and its own checks 5 more::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 276 s
+   PASS  bench        19 of 19 items passed, 331 s
+   PASS  slack        36 of 36 items passed, 341 s
+   PASS  equiv        6 of 6 items passed, 572 s
+   PASS  power        6 of 6 items passed, 944 s
+   PASS  rtl          7 of 7 items passed, 1146 s
+   PASS  ir           2 of 2 items passed, 1702 s
+   PASS  clocks       19 of 19 items passed, 2442 s
+   PASS  sdc          24 of 24 items passed, 2444 s
+   PASS  drc          3 of 3 items passed, 3301 s
+   PASS  mutants      2 of 2 items passed, 3453 s
+   PASS  gatesim      24 of 24 items passed, 6832 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS maglic_cce_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The whole make ended with status 0 after 237 minutes. Its 20 figures equal
+release 3.1's row of runs/signoff.csv, and the project's own checks passed
+with run 1's figures: make measure on the ECO layout (insertion 378.9 ps at
+SS, skew 51.1 / 47.6 / 47.0 ps, offsets within 7.7 ps, port registers
+within 19.2 ps, clock-pin slew 29.1 ps at TT, hold buffers 6.56%, SLVT
+17.63%), the scan flush of 40 chains, the spare check (17 passed, 0
+failed), four-state on the patched RTL and the ECO netlist, the
+equivalence proof, the mask list (the same ten layers), the clock nets'
+capacitance (8,943.36 fF before, 8,944.80 fF after, no clock net with
+changed wiring or connections) and the simplex run on the ECO netlist.
+``make eco-handoff`` in the same checkout took 2 minutes and gave the sums
+that doc/release-3.1.rst lists for every view but the SPEF, whose header
+carries the date of its extraction.

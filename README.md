@@ -41,8 +41,13 @@ faults" (doc/release-3.0.rst). On main, signoff/maglic_cce.toml and
 release 3.0's RTL, testbench, flow and record are unchanged since that
 commit, and a clean checkout rebuilds release 3.0's DEF and GDS with the
 release's sums. The clean-checkout `make signoff SIGNOFF_ARGS=--release` of
-main, which signs off both configurations in turn, has run release 3.1's
-half only (run 2); its release 3.0 half has not been run on main. Release
+main at commit 477aa14, beside the locked files, signs off both
+configurations in turn and passed whole in 237 minutes: "SIGNOFF PASS
+maglic_cce: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults" (run 6 of runs/signoff-15.rst) and "SIGNOFF PASS maglic_cce_eco2:
+30 passed; not applicable: antenna, rebuilt, levels, faults" (run 3 of
+runs/signoff-eco2.rst), each with the project's own checks, and every
+figure equal to the record. Release
 2.0 (layout 14, commit 4ecc16f) stays signed off from its own commit
 (doc/release-2.0.rst).
 
@@ -98,6 +103,7 @@ compares the testbench with them):
 | 2.0 (layout 14) | 4ecc16f | `make signoff SIGNOFF_ARGS=--release` | run 3 of runs/signoff-14.rst |
 | 3.0 (layout 15) | b1121af (layout and record; the release note's commit adds documents) | `make signoff SIGNOFF_ARGS=--release` | run 5 of runs/signoff-15.rst |
 | 3.1 (ECO 2 on layout 15) | 5e8b0f0 (layout, record and code; later commits add documents) | `make signoff-3.1 SIGNOFF_ARGS=--release` (`make signoff` runs 3.0's and then 3.1's) | run 2 of runs/signoff-eco2.rst |
+| 3.0 and 3.1 together, on main | 477aa14 | `make signoff SIGNOFF_ARGS=--release` | run 6 of runs/signoff-15.rst and run 3 of runs/signoff-eco2.rst |
 
 At commit 1495179, `make signoff-1.0` signs off release 1.0 on the same
 build. The GDS merge writes no time stamps since commit f0d9aa4, so equal
