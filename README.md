@@ -238,8 +238,15 @@ ImageMagick where they are missing.
   guard of the release gate's scan (control 96) and bit 6 of the release
   window constant (32). The constant's mutant survived in release 1.1 (as
   31), was not in release 2.0's draw, and the gated RTL's draw took it
-  again. Both are covered by the release gate's proofs, not by a test at
-  the ports.
+  again. No test at the ports catches either. For the constant's mutant,
+  the first proof of the release gate (make release-gate-proof) shows that
+  the head's release compare gives the same answer for any window constant
+  from 2^13 to 2^15 - LAG, the mutant's value included, in every state of
+  the proof's environment. For the stale-slot guard's mutant no check of
+  the project shows a difference: the window proof holds on it as on the
+  design (the bullet on the control mutant, below). Release 3.1's draw on
+  the patched RTL catches 30 of 30 of the whole draw and 19 of 20 control
+  mutants, with control 96 surviving.
 - The testbench runs take 48 s against the bench's 40 s, and the
   gate-level runs of the aging test on the routed netlist took over an hour
   each in sign-off run 1.
@@ -262,8 +269,11 @@ ImageMagick where they are missing.
   wait-flag window (make release-gate-window-proof, about a quarter of an
   hour on the gated RTL, outside CI) holds on the design and on the mutant
   alike. Bit 6 of the release window constant (32 in release 3.0's whole
-  draw, 31 in release 1.1's, not in release 2.0's) also survives, and the
-  first proof (make release-gate-proof, in CI) covers it. The proofs
+  draw, 31 in release 1.1's, not in release 2.0's) also survives; the
+  first proof (make release-gate-proof, in CI) bounds the waiting tags so
+  that the head's release compare gives the same answer for any window
+  constant from 2^13 to 2^15 - LAG, the mutant's among them, and that
+  proof with the mutant applied passed on release 2.0's gate. The proofs
   assume properties of the rest of the block that are not proved themselves
   (runs/release-2.0-lookup.rst).
 - The lookup run relies on internals of the locked testbench (the six ring
