@@ -105,7 +105,7 @@
       "+test=ecc",
       "+test=ring +lookup",
       "+test=release",
-      "+test=cases",
+      "+test=cases +simplex",
       "+test=aging"
     ]
   },

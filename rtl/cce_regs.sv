@@ -12,6 +12,7 @@ module cce_regs (
   output logic        access_error,
 
   output logic        stream_enable,
+  output logic        simplex,
   output logic [1:0]  inject_mode,
   output logic [2:0]  inject_word,
   input  logic        inject_taken,
@@ -74,6 +75,15 @@ module cce_regs (
       stream_enable <= 1'b1;
     end else if (write && access_address == ADDRESS_CONTROL) begin
       stream_enable <= access_write_data[0];
+    end
+  end
+
+  // simplex release (release 3.1): at 1 the release gate lets descriptors leave without their acknowledgments
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      simplex <= 1'b0;
+    end else if (write && access_address == ADDRESS_CONTROL) begin
+      simplex <= access_write_data[1];
     end
   end
 
@@ -248,7 +258,7 @@ module cce_regs (
     unmapped = 1'b0;
     case (access_address)
       ADDRESS_ID:            read_data = IDENTITY;
-      ADDRESS_CONTROL:       read_data = {31'd0, stream_enable};
+      ADDRESS_CONTROL:       read_data = {30'd0, simplex, stream_enable};
       ADDRESS_STATUS:        read_data = {28'd0, resend_active, log_full, start_acked, sweep_done};
       ADDRESS_ECC_INJECT:    read_data = {27'd0, inject_word, inject_mode};
       ADDRESS_CORRECTED:     read_data = {16'd0, corrected_count};

@@ -25,7 +25,8 @@ module cce_release_gate (
   input  logic        lookup_rsp_wait,
   input  logic [19:0] lookup_rsp_sequence,
 
-  input  logic [19:0] acked_sequence
+  input  logic [19:0] acked_sequence,
+  input  logic        simplex
 );
 
   localparam int ARRIVALS = 2;
@@ -374,8 +375,9 @@ module cce_release_gate (
   end
 
   // head entries
+  // in simplex release (release 3.1) the head's wait flag is ignored, so a waiting head leaves as a clean one
   assign head_push = read_pending;
-  assign head_release = head_present & (~head_wait[0] | reached(acked_sequence[14:0], head_tag[0]));
+  assign head_release = head_present & (~(head_wait[0] & ~simplex) | reached(acked_sequence[14:0], head_tag[0]));
   assign head_pop = head_release & ~output_valid[output_fill];
 
   assign head_count_next = head_count + {1'b0, head_push} - {1'b0, head_pop};

@@ -310,6 +310,7 @@ module maglic_cce #(
 
   // streamer
   logic         stream_enable;
+  logic         simplex;
   logic [7:0]   epoch;
   logic         entry_freed;
   logic         log_full;
@@ -534,7 +535,8 @@ module maglic_cce #(
     .lookup_rsp_valid    (lookup_rsp_valid),
     .lookup_rsp_wait     (lookup_rsp_wait),
     .lookup_rsp_sequence (lookup_rsp_sequence),
-    .acked_sequence      (acked_sequence)
+    .acked_sequence      (acked_sequence),
+    .simplex             (simplex)
   );
 
   // register ring
@@ -579,6 +581,7 @@ module maglic_cce #(
     .access_read_data     (access_read_data),
     .access_error         (access_error),
     .stream_enable        (stream_enable),
+    .simplex              (simplex),
     .inject_mode          (inject_mode),
     .inject_word          (inject_word),
     .inject_taken         (inject_taken),
