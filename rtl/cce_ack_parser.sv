@@ -9,11 +9,16 @@ module cce_ack_parser (
   input  logic [7:0]  epoch,
   input  logic [19:0] acked_sequence,
   input  logic [19:0] last_sent_sequence,
+  input  logic [19:0] start_sequence,
 
   output logic        ack_valid,
   output logic        ack_nak,
   output logic [19:0] ack_sequence,
-  output logic        drop
+  output logic        drop,
+
+  output logic        start_acked,
+  output logic        restart,
+  output logic        restart_resume
 );
 
   localparam logic [3:0] KIND_ACK = 4'd1;
@@ -65,8 +70,11 @@ module cce_ack_parser (
   logic        check_valid;
   logic        header_good;
   logic        check_nak;
+  logic        check_start;
+  logic        check_zero;
   logic [19:0] check_sequence;
   logic [19:0] check_acknowledged;
+  logic        restart_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,11 +97,16 @@ module cce_ack_parser (
     if (!rst_n) begin
       header_good <= 1'b0;
       check_nak <= 1'b0;
+      check_start <= 1'b0;
+      check_zero <= 1'b0;
       check_sequence <= '0;
       check_acknowledged <= '0;
     end else begin
-      header_good <= crc == flit_data[95:64] && (flit_data[3:0] == KIND_ACK || flit_data[3:0] == KIND_NAK) && flit_data[15:8] == epoch;
+      header_good <= crc == flit_data[95:64] && (flit_data[3:0] == KIND_ACK || flit_data[3:0] == KIND_NAK) && flit_data[15:8] == epoch
+                  && !restart_take && !restart;
       check_nak <= flit_data[3:0] == KIND_NAK;
+      check_start <= flit_data[4];
+      check_zero <= flit_data[35:16] == 20'd0;
       check_sequence <= flit_data[35:16];
       check_acknowledged <= flit_data[3:0] == KIND_NAK ? flit_data[35:16] - 20'd1 : flit_data[35:16];
     end
@@ -115,26 +128,53 @@ module cce_ack_parser (
   logic within_sent;
   logic window_unwrapped;
   logic in_window;
+  logic start_answer;
+  logic start_missed;
+  logic start_retry;
   logic take;
+  logic take_window;
+  logic take_start;
 
   assign after_acknowledged = check_sequence > current_acknowledged;
   assign within_sent = check_sequence <= last_sent_sequence;
   assign window_unwrapped = last_sent_sequence >= current_acknowledged;
   assign in_window = window_unwrapped ? after_acknowledged && within_sent : after_acknowledged || within_sent;
-  assign take = check_valid && header_good && in_window;
+
+  // until the start record is acknowledged only the mirror's answer to it, an ACK of its sequence with the start
+  // bit, is taken. nothing of the epoch is acknowledged before it, so its sequence is the first unacknowledged one. a NAK 0 then says that the mirror missed the start record, which is sent again
+  // as on a NAK of the first unacknowledged record. any other answer of the current epoch comes from a mirror that
+  // already holds the epoch, so a new epoch begins. once the start is acknowledged, a NAK 0 comes from a mirror
+  // that lost its epoch, and a new epoch begins with resume.
+  assign start_answer = check_start && !check_nak && check_sequence == start_sequence;
+  assign start_missed = check_nak && check_zero;
+  assign start_retry = start_missed && !start_answer;
+  assign take_window = start_acked && in_window && !start_missed;
+  assign take_start = !start_acked && (start_answer || start_missed);
+  assign take = check_valid && header_good && (take_window || take_start);
+  assign restart_take = check_valid && header_good && (start_acked ? start_missed : !(start_answer || start_missed));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_valid <= 1'b0;
       drop <= 1'b0;
+      restart <= 1'b0;
+      restart_resume <= 1'b0;
+      start_acked <= 1'b0;
       taken_earlier <= 1'b0;
       taken_acknowledged <= '0;
     end else begin
       ack_valid <= take;
-      drop <= check_valid && !take;
+      drop <= check_valid && !take && !restart_take;
+      restart <= restart_take;
+      restart_resume <= restart_take && start_acked;
       taken_earlier <= ack_valid;
+      if (restart_take) begin
+        start_acked <= 1'b0;
+      end else if (take && start_answer) begin
+        start_acked <= 1'b1;
+      end
       if (take) begin
-        taken_acknowledged <= check_acknowledged;
+        taken_acknowledged <= start_retry ? current_acknowledged : check_acknowledged;
       end
     end
   end
@@ -154,7 +194,7 @@ module cce_ack_parser (
       ack_sequence <= '0;
     end else begin
       ack_nak <= check_nak;
-      ack_sequence <= check_sequence;
+      ack_sequence <= start_retry ? start_sequence : check_sequence;
     end
   end
 

@@ -14,6 +14,7 @@ module cce_bank #(
   input  logic [INDEX_BITS-1:0] host_index,
   input  logic [511:0]          host_wdata,
   input  logic                  host_advance,
+  input  logic                  host_behind,
   input  logic [INDEX_BITS-1:0] host_next_index,
   input  logic [1:0]            inject_mode,
   input  logic [2:0]            inject_word,
@@ -132,6 +133,7 @@ module cce_bank #(
   // a lookup goes after both until its descriptor has waited long. lookup_aged puts it ahead of a retire that is
   // not urgent, which the log can afford, and lookup_first also ahead of clean writes and urgent retires, which
   // bounds its wait by the streamer's read and the drain. both are only set with lookup_valid.
+  // a clean write accepted after a waiting descriptor of its line (host_behind) waits for that lookup.
   logic retire_go;
   logic lookup_go;
   logic retire_urgent;
@@ -141,11 +143,11 @@ module cce_bank #(
 
   assign retire_urgent = retire_first & retire_valid;
   assign lookup_over_retire = lookup_first | (lookup_aged & ~retire_first);
-  assign host_state = host_valid & host_clean & ~retire_urgent & ~lookup_first;
+  assign host_state = host_valid & host_clean & ~retire_urgent & ~lookup_first & ~host_behind;
   assign retire_state = retire_valid & ~lookup_over_retire;
 
   assign stream_ready = sweep_done;
-  assign host_ready = sweep_done & ~stream_valid & ~(host_clean & (nearly_full | retire_urgent | lookup_first));
+  assign host_ready = sweep_done & ~stream_valid & ~(host_clean & (nearly_full | retire_urgent | lookup_first | host_behind));
   assign retire_ready = sweep_done & ~stream_valid & ~nearly_full & ~host_state & ~lookup_over_retire;
   assign lookup_ready = sweep_done & ~stream_valid & ~nearly_full & ~host_state & (lookup_over_retire | ~retire_valid);
 

@@ -8,12 +8,15 @@ module cce_commit (
   input  logic        ack_valid,
   input  logic        ack_nak,
   input  logic [19:0] ack_sequence,
+  input  logic        restart,
+  input  logic        restart_resume,
   input  logic        tx_flush_done,
   input  logic        rx_reset_done,
 
+  output logic        resume,
+  output logic [19:0] start_sequence,
   output logic [19:0] acked_sequence,
   output logic [19:0] last_sent_sequence,
-  output logic        start_acked,
   output logic        resend_active,
   output logic        timeout,
   output logic        rewind,
@@ -53,13 +56,26 @@ module cce_commit (
   logic [19:0] send_sequence;
 
   // epoch, never reset
+  // a core reset and a new epoch begun by the acknowledgment parser each advance it by one
   always_ff @(posedge clk) begin
     reset_seen <= !rst_n;
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && (reset_seen || restart)) begin
       epoch <= epoch + 8'd1;
+    end
+  end
+
+  // an epoch begun after its predecessor's start was acknowledged keeps the mirror's copies, and so does every
+  // epoch that follows it until a core reset. an epoch starts at the first unacknowledged record.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resume <= 1'b0;
+      start_sequence <= 20'd0;
+    end else if (restart) begin
+      resume <= resume || restart_resume;
+      start_sequence <= first_unacked;
     end
   end
 
@@ -88,14 +104,6 @@ module cce_commit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_acked <= 1'b0;
-    end else if (ack_valid && (!ack_nak || ack_sequence != 20'd0)) begin
-      start_acked <= 1'b1;
-    end
-  end
-
   // timeout
   assign outstanding = first_unacked != next_unsent;
   assign timeout_hit = outstanding && !ack_valid && quiet_cycles == 12'hFFF;
@@ -109,7 +117,7 @@ module cce_commit (
   end
 
   // go-back-N
-  assign rewind_request = nak_taken || timeout_hit || tx_flush_done || rx_reset_done;
+  assign rewind_request = nak_taken || restart || timeout_hit || tx_flush_done || rx_reset_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -6,6 +6,10 @@ module cce_flit_packer (
   input  logic         rewind,
   input  logic         flushing,
 
+  input  logic [7:0]   epoch,
+  input  logic         resume,
+  input  logic [19:0]  start_sequence,
+
   input  logic         send_available,
   output logic         send_valid,
   input  logic         send_data_valid,
@@ -27,6 +31,40 @@ module cce_flit_packer (
   localparam logic [1:0]   FRAME_TWO = 2'd3;
   localparam logic [127:0] FILLER = {16{8'h5A}};
 
+  // record fields that the send path writes
+  localparam int EPOCH_LSB = 554;
+  localparam int START_BIT = 562;
+  localparam int RESUME_BIT = 564;
+  localparam int SENT_BITS = 11;
+
+  // crc-32 over record bits 606:0 and a zero in place of bit 607, from bit 0 upward
+  function automatic logic [31:0] record_crc(input logic [607:0] bits);
+    logic [31:0] crc;
+    logic        feedback;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < 608; i++) begin
+      feedback = crc[31] ^ bits[i];
+      crc = {crc[30:0], 1'b0};
+      if (feedback) begin
+        crc = crc ^ 32'h04C1_1DB7;
+      end
+    end
+    return ~crc;
+  endfunction
+
+  // the crc is affine in the record, so a changed bit flips a fixed set of crc bits
+  function automatic logic [SENT_BITS-1:0][31:0] crc_columns();
+    logic [SENT_BITS-1:0][31:0] columns;
+    logic [31:0]                zero_crc;
+    zero_crc = record_crc(608'd0);
+    for (int j = 0; j < SENT_BITS; j++) begin
+      columns[j] = record_crc(608'd1 << (EPOCH_LSB + j)) ^ zero_crc;
+    end
+    return columns;
+  endfunction
+
+  localparam logic [SENT_BITS-1:0][31:0] CRC_COLUMNS = crc_columns();
+
   logic         stop;
   logic         drain;
   logic         flit_taken;
@@ -38,6 +76,7 @@ module cce_flit_packer (
   logic         next_valid;
   logic         close;
   logic [127:0] joined;
+  logic [639:0] sent;
 
   // a rewind or a flush drops the frame being built
   assign stop = rewind || flushing;
@@ -61,6 +100,36 @@ module cce_flit_packer (
 
   // no further record in the streamer, the crc or the log, and none queued
   assign drain = !send_available && !send_data_valid && !next_valid && !streamer_busy && queue_empty;
+
+  // epoch, start and resume as sent
+  // a record keeps the epoch of its build in the log. it leaves with the current epoch, and every copy of the record
+  // at the epoch's first sequence is its start record, so a resend after a new epoch begins carries that epoch, and
+  // its crc is corrected for the changed bits.
+  logic                 sent_start;
+  logic                 sent_resume;
+  logic [SENT_BITS-1:0] sent_change;
+  logic [31:0]          crc_change;
+
+  assign sent_start = next[531:512] == start_sequence;
+  assign sent_resume = sent_start && resume;
+  assign sent_change = {next[RESUME_BIT] ^ sent_resume, 1'b0, next[START_BIT] ^ sent_start, next[561:554] ^ epoch};
+
+  always_comb begin
+    crc_change = '0;
+    for (int j = 0; j < SENT_BITS; j++) begin
+      if (sent_change[j]) begin
+        crc_change = crc_change ^ CRC_COLUMNS[j];
+      end
+    end
+  end
+
+  always_comb begin
+    sent = next;
+    sent[561:554] = epoch;
+    sent[START_BIT] = sent_start;
+    sent[RESUME_BIT] = sent_resume;
+    sent[639:608] = next[639:608] ^ crc_change;
+  end
 
   // flit selection
   assign close = phase == 3'd2 && !next_valid;
@@ -131,7 +200,7 @@ module cce_flit_packer (
   );
 
   always_ff @(posedge held_clk) begin
-    held <= next;
+    held <= sent;
   end
 
 endmodule

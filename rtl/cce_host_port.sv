@@ -31,7 +31,7 @@ module cce_host_port (
 );
 
   localparam int REQUESTS = 4;
-  localparam int RESPONSES = 5;
+  localparam int RESPONSES = 6;
 
   // request queue, entry 0 is issued to the banks
   logic [REQUESTS-1:0] request_valid;
@@ -51,7 +51,7 @@ module cce_host_port (
   logic [WAITING-1:0][1:0]   waiting_error;
   logic [WAITING-1:0]        waiting_write_slot;
   logic [WAITING-1:0]        waiting_read_slot;
-  logic [1:0]                waiting_count;
+  logic [2:0]                waiting_count;
   logic [511:0]              waiting_head_data;
   logic [1:0]                waiting_head_error;
   logic [1:0][511:0]         output_data;
@@ -173,18 +173,18 @@ module cce_host_port (
   end
 
   // an output register is refilled from the cycle after it was read, never in the cycle of the pop
-  assign output_load = (waiting_count != 2'd0) & ~output_valid[output_fill];
+  assign output_load = (waiting_count != 3'd0) & ~output_valid[output_fill];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiting_count <= 2'd0;
+      waiting_count <= 3'd0;
       waiting_write_slot <= WAITING'(1);
       waiting_read_slot <= WAITING'(1);
       output_valid <= 2'b00;
       output_read <= 1'b0;
       output_fill <= 1'b0;
     end else begin
-      waiting_count <= waiting_count + {1'b0, response_push} - {1'b0, output_load};
+      waiting_count <= waiting_count + {2'd0, response_push} - {2'd0, output_load};
       if (response_push) begin
         waiting_write_slot <= {waiting_write_slot[WAITING-2:0], waiting_write_slot[WAITING-1]};
       end

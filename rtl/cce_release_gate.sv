@@ -15,6 +15,7 @@ module cce_release_gate (
   input  logic [39:0] pending_write_line,
   input  logic        host_advance,
   output logic        write_wait,
+  output logic        write_behind,
 
   output logic        lookup_valid,
   output logic        lookup_aged,
@@ -195,6 +196,42 @@ module cce_release_gate (
       arrival_age[i] <= age_next[i];
     end
   end
+
+  // writes accepted after a waiting arrival
+  // a clean write to the line of an arrival whose lookup is not yet taken would give the line a sequence that the
+  // descriptor does not cover, so the head of the host queue waits at its bank while it is not among the arrival's
+  // covered writes. an arrival in its compare cycle covers every queued write to its line, and a new arrival is in
+  // that cycle, so the line compares are registered for the next head and the arrivals as they stand after this
+  // cycle's pops.
+  logic [9:0]          head_line;
+  logic [9:0]          second_line;
+  logic [ARRIVALS-1:0] head_same;
+  logic [ARRIVALS-1:0] second_same;
+  logic [ARRIVALS-1:0] behind_same;
+  logic [ARRIVALS-1:0] behind_arrival;
+
+  assign head_line = pending_write_line[9:0];
+  assign second_line = pending_write_line[19:10];
+
+  for (genvar i = 0; i < ARRIVALS; i++) begin : g_same
+    assign head_same[i] = arrival_data[i][9:0] == head_line;
+    assign second_same[i] = arrival_data[i][9:0] == second_line;
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival_pop) begin
+      behind_same[0] <= host_advance ? second_same[1] : head_same[1];
+    end else begin
+      behind_same[0] <= host_advance ? second_same[0] : head_same[0];
+    end
+    behind_same[1] <= host_advance ? second_same[1] : head_same[1];
+  end
+
+  for (genvar i = 0; i < ARRIVALS; i++) begin : g_behind
+    assign behind_arrival[i] = (arrival_count > 2'(i)) & ~arrival_new[i] & ~write_hold[i][0] & behind_same[i];
+  end
+
+  assign write_behind = pending_write_valid[0] & (|behind_arrival);
 
   // intake pause
   // a lookup taken ahead of clean writes costs its bank a state slot, and a bank that clean writes keep busy has

@@ -154,6 +154,7 @@ module maglic_cce #(
   // the banks look up the dirty flag of the write behind the host port's head a cycle ahead
   logic                  log_half;
   logic                  write_wait;
+  logic                  write_behind;
   logic [19:0]           next_sequence;
   logic [1:0]            inject_mode;
   logic [2:0]            inject_word;
@@ -213,6 +214,7 @@ module maglic_cce #(
       .host_index          (host_bank_line[9:BANK_BITS]),
       .host_wdata          (host_bank_wdata),
       .host_advance        (host_bank_valid && host_bank_ready),
+      .host_behind         (write_behind),
       .host_next_index     (pending_write_line[19:10+BANK_BITS]),
       .inject_mode         (inject_mode),
       .inject_word         (inject_word),
@@ -395,6 +397,11 @@ module maglic_cce #(
   logic        ack_drop;
   logic [19:0] acked_sequence;
   logic [19:0] last_sent_sequence;
+  logic        start_acked;
+  logic        restart;
+  logic        restart_resume;
+  logic        resume;
+  logic [19:0] start_sequence;
 
   cce_link_rx u_link_rx (
     .rx_clk        (link_rx_clock),
@@ -418,14 +425,17 @@ module maglic_cce #(
     .epoch              (epoch),
     .acked_sequence     (acked_sequence),
     .last_sent_sequence (last_sent_sequence),
+    .start_sequence     (start_sequence),
     .ack_valid          (ack_valid),
     .ack_nak            (ack_nak),
     .ack_sequence       (ack_sequence),
-    .drop               (ack_drop)
+    .drop               (ack_drop),
+    .start_acked        (start_acked),
+    .restart            (restart),
+    .restart_resume     (restart_resume)
   );
 
   // commit and replay
-  logic start_acked;
   logic resend_active;
   logic timeout;
   logic rewind;
@@ -441,11 +451,14 @@ module maglic_cce #(
     .ack_valid          (ack_valid),
     .ack_nak            (ack_nak),
     .ack_sequence       (ack_sequence),
+    .restart            (restart),
+    .restart_resume     (restart_resume),
     .tx_flush_done      (tx_flush_done),
     .rx_reset_done      (rx_reset_done),
+    .resume             (resume),
+    .start_sequence     (start_sequence),
     .acked_sequence     (acked_sequence),
     .last_sent_sequence (last_sent_sequence),
-    .start_acked        (start_acked),
     .resend_active      (resend_active),
     .timeout            (timeout),
     .rewind             (rewind),
@@ -479,6 +492,9 @@ module maglic_cce #(
     .test_enable     (scan_en),
     .rewind          (rewind),
     .flushing        (tx_flushing),
+    .epoch           (epoch),
+    .resume          (resume),
+    .start_sequence  (start_sequence),
     .send_available  (send_available),
     .send_valid      (send_valid),
     .send_data_valid (send_data_valid),
@@ -527,6 +543,7 @@ module maglic_cce #(
     .pending_write_line  (pending_write_line),
     .host_advance        (host_bank_valid && host_bank_ready),
     .write_wait          (write_wait),
+    .write_behind        (write_behind),
     .lookup_valid        (lookup_valid),
     .lookup_aged         (lookup_aged),
     .lookup_first        (lookup_first),
@@ -596,7 +613,7 @@ module maglic_cce #(
     .ue_valid             (ue_valid),
     .ue_line              (ue_line),
     .ack_drop             (ack_drop),
-    .nak_taken            (ack_valid && ack_nak),
+    .nak_taken            ((ack_valid && ack_nak) || restart_resume),
     .timeout              (timeout),
     .record_built         (log_write),
     .acked_sequence       (acked_sequence),
