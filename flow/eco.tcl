@@ -162,8 +162,16 @@ if {$setup < $guard_band || $hold < 0 || [dict size $retune] || [llength $trimme
     set driver [driver_of [$clock_pin getNet]]
     hold_branch $driver 0
     set name [string map {\\ "" [ "_" ] "_" . "_" / "_"} $pin_name]
-    for {set step 0} {$step < $steps && [chain_length $driver] > 0} {incr step} {
+    for {set step 0} {$step < $steps && [chain_length $driver] > 1} {incr step} {
       remove_before [branch_input $driver]
+    }
+    # the last buffer of a chain keeps the gate off its tap's net, whose other branches it would slow and whose
+    # long wire would then reach the gate's clock pin with a slow edge, so a step that would take it off makes it
+    # SLVT instead, which is about a third of a step faster
+    if {$step < $steps && [chain_length $driver] == 1} {
+      set last [driver_of [[branch_input $driver] getNet]]
+      $last swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+      puts "eco: $pin_name last chain buffer [$last getName] made SLVT"
     }
     for {set step 0} {$step < -$steps} {incr step} {
       [insert_before [branch_input $driver] BUFx2_ASAP7_75t_L clkmacro_${name}_delay_eco$step] setPlacementStatus PLACED
