@@ -7,16 +7,16 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tests/tests.mk
+include tests/mends.mk
 -include model/model.mk
-include eco/eco.mk
 
-.PHONY: all ci test-model function early-check model signoff signoff-3.0 signoff-3.1 clean
+.PHONY: all ci test-model function early-check model signoff clean
 
 all: gds handoff
 
 # what CI runs on every landing
-ci: test-model function lookup-release lookup-mutants clock-gate-shift ring-burst register-reset gated-mutants release-gate-proof release-gate-proof-bad place early-check check-floorplan \
-  flow-ci clock-gate-race check-spares-case check-spares check-abstract-case check-abstract equiv eco-ci
+ci: test-model function lookup-release lookup-mutants mend-tests clock-gate-shift ring-burst register-reset gated-mutants release-gate-proof release-gate-proof-bad place early-check check-floorplan \
+  flow-ci clock-gate-race check-spares-case check-spares check-abstract-case check-abstract equiv
 
 test-model:
 	python3 -m pytest -q model
@@ -27,23 +27,11 @@ function:
 early-check: $(FLOW_BUILD)/place/placed.def
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# release 3.0 on the flow's layout, then release 3.1 on the ECO layout, one whole sign-off at a time
-signoff: gds eco-sources eco-synth eco-layout
-	status=0; \
-	$(MAKE) signoff-3.0 || status=1; \
-	$(MAKE) signoff-3.1 || status=1; \
-	exit $$status
-
-signoff-3.0: gds
+# the whole sign-off, then the project's own checks on the same build
+signoff: gds
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k measure scan-flush four-state equiv || status=1; \
-	exit $$status
-
-signoff-3.1: eco-sources eco-synth eco-layout
-	status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 clean:

@@ -105,7 +105,7 @@
       "+test=ecc",
       "+test=ring +lookup",
       "+test=release",
-      "+test=cases +simplex",
+      "+test=cases +simplex +mends",
       "+test=aging"
     ]
   },

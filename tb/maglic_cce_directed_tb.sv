@@ -24,10 +24,16 @@ module maglic_cce_directed_tb;
   localparam int COVER_START = 40;
   localparam int COVER_AHEAD = 12;
 
-  // the port holds four requests and five read responses
+  // the port holds four requests and six read responses, so with host_rsp_ready low the seventh read waits in the
+  // port and holds the writes behind it
   localparam int PORT_REQUESTS = 4;
-  localparam int PORT_READS = 6;
+  localparam int PORT_RESPONSES = 6;
+  localparam int PORT_READS = PORT_RESPONSES + 1;
   localparam int PORT_WRITES = 300;
+
+  // the read stays held for eight records' time after the records ahead of it, so that a record of the write
+  // behind it would be seen
+  localparam int HELD_EXTRA = 40;
 
   // port monitor
   typedef struct {
@@ -45,6 +51,10 @@ module maglic_cce_directed_tb;
   int measured = 0;
   int wait_max = 0;
   int written_checked = 0;
+
+  // write behind a read held for room for its response
+  int held_line = -1;
+  logic [31:0] held_serial;
 
   // covered write in a full host queue
   longint accepted = 0;
@@ -133,6 +143,11 @@ module maglic_cce_directed_tb;
           cover_accepted = -1;
           cover_arrival = -1;
         end
+      end
+      if (held_line >= 0 && bench.record_serial[held_line] >= held_serial) begin
+        bench.fail($sformatf("record of the write of line %0d arrived while the %0d reads ahead of it waited for host_rsp_ready, though the port holds %0d responses",
+                             held_line, PORT_READS, PORT_RESPONSES));
+        held_line = -1;
       end
       if (cover_accepted >= 0 && cover_arrival < 0 && bench.desc_in_valid && bench.desc_in_ready === 1'b1
           && int'(bench.desc_in_data[9:0]) == cover_line)
@@ -261,8 +276,12 @@ module maglic_cce_directed_tb;
       bench.host_read(first_line + i, 0);
     line = first_line + PORT_WRITES;
     bench.host_write(line, 0);
+    held_line = line;
+    held_serial = bench.host_q[bench.host_q.size() - 1].serial;
     bench.send_descriptor(line, 1'b1);
     bench.wait_records(base + PORT_WRITES, 6 * PORT_WRITES, "records of the writes ahead of a held read");
+    bench.core_wait(HELD_EXTRA);
+    held_line = -1;
     bench.host_rsp_ready_percent = 100;
     bench.host_drain();
     wait_released(400, "descriptor of the write behind a held read");
@@ -471,7 +490,7 @@ module maglic_cce_directed_tb;
   endtask
 
   task automatic acknowledge_all();
-    bench.send_flit_now(bench.ack_flit(bench.KIND_ACK, bench.peer_epoch, bench.peer_expect - 1));
+    bench.acknowledge_taken();
   endtask
 
   // cycles from the desc_in handshake to the desc_out transfer of a descriptor alone in the block

@@ -1,9 +1,14 @@
 `timescale 1ns/1ps
 
+// the block's bank count, which must match the BANKS parameter of the design that is simulated
+`ifndef CCE_BANKS
+`define CCE_BANKS 2
+`endif
+
 module maglic_cce_tb;
 
   localparam int LINES = 1024;
-  localparam int BANKS = 2;
+  localparam int BANKS = `CCE_BANKS;
   localparam int SERIALS = 1 << 20;
   localparam int SLOTS = 4096;
   localparam logic [5:0] NODE = 6'h2C;
@@ -233,6 +238,15 @@ module maglic_cce_tb;
     seq20 = seq[19:0];
     message = {28'b0, seq20, epoch, 4'b0, kind};
     return {ack_crc(message), message};
+  endfunction
+
+  // the answer to a start record taken as the start of a new sequence
+  function automatic logic [95:0] start_ack_flit(input logic [7:0] epoch, input int seq);
+    logic [95:0] flit;
+    flit = ack_flit(KIND_ACK, epoch, seq);
+    flit[4] = 1'b1;
+    flit[95:64] = ack_crc(flit[63:0]);
+    return flit;
   endfunction
 
   function automatic logic [63:0] data_word(input logic [31:0] serial, input logic [9:0] line, input int word);
@@ -503,6 +517,23 @@ module maglic_cce_tb;
   real measure_first = 0.0;
   real measure_last = 0.0;
 
+  // the start record of the mirror's sequence, and the start ACK that it owes for it
+  int peer_start_seq = 0;
+  bit peer_resume = 1'b0;
+  bit start_ack_owed = 1'b0;
+  int start_ack_seq = 0;
+  logic [7:0] start_ack_epoch = 8'h00;
+  real start_ack_time = 0.0;
+  int peer_resumes = 0;
+  int mirror_restarts = 0;
+  int records_retaken = 0;
+  int records_foreign = 0;
+  int records_alias = 0;
+
+  // the first sighting on link_tx of each line's latest serial
+  logic [31:0] line_sent_serial [LINES];
+  longint line_sent_cycle [LINES];
+
   // directed case comparison
   logic [639:0] case_records [64];
   int case_record_count = 0;
@@ -533,6 +564,16 @@ module maglic_cce_tb;
   int rx_reset_request = 0;
   int rx_reset_left = 0;
   longint rx_reset_cycle = -1000;
+
+  // epochs that the block begins without a core reset
+  bit model_start_acked = 1'b0;
+  bit model_epoch_resume = 1'b0;
+  bit restart_pending = 1'b0;
+  int restart_seq = 0;
+  bit restart_resume = 1'b0;
+  longint restart_cycle = 0;
+  logic [7:0] restart_from_epoch = 8'h00;
+  int model_new_epochs = 0;
 
   // ring master
   typedef struct packed {
@@ -613,6 +654,9 @@ module maglic_cce_tb;
     desc_expect_q.delete();
     inject_armed = 1'b0;
     model_acked = -1;
+    model_start_acked = 1'b0;
+    model_epoch_resume = 1'b0;
+    restart_pending = 1'b0;
     drops_exact = 1'b0;
     model_drops = 0;
     model_naks = 0;
@@ -969,6 +1013,9 @@ module maglic_cce_tb;
     seq = peer_expect - 1;
     if (ack_mode == ACK_NONE)
       return;
+    // the start ACK that is still owed answers this sequence
+    if (start_ack_owed && seq == start_ack_seq)
+      return;
     if (ack_mode == ACK_BATCH && !repeat_ack && seq - ack_last_scheduled < ack_batch)
       return;
     if (!ack_pending)
@@ -986,6 +1033,9 @@ module maglic_cce_tb;
     peer_max_seq = -1;
     peer_lost = 1'b0;
     peer_epochs++;
+    peer_start_seq = 0;
+    peer_resume = 1'b0;
+    start_ack_owed = 1'b0;
     for (int line = 0; line < LINES; line++) begin
       mirror[line] = 0;
       record_serial[line] = 0;
@@ -999,6 +1049,44 @@ module maglic_cce_tb;
     ack_last_scheduled = -1;
     last_progress_time = $realtime;
   endtask
+
+  // a start record with the resume bit: the mirror keeps its copies and takes the records again from seq on
+  task automatic peer_resume_epoch(input logic [7:0] epoch, input int seq);
+    peer_epoch = epoch;
+    peer_has_epoch = 1'b1;
+    peer_expect = seq;
+    peer_last_seq = seq - 1;
+    peer_lost = 1'b0;
+    peer_epochs++;
+    peer_resumes++;
+    peer_start_seq = seq;
+    peer_resume = 1'b1;
+    start_ack_owed = 1'b0;
+    rewind_reason = 1'b0;
+    ack_pending = 1'b0;
+    ack_last_scheduled = seq - 1;
+    last_progress_time = $realtime;
+  endtask
+
+  // the mirror's own link restarts: it forgets its epoch and its unsent answers, and keeps its copies
+  task automatic mirror_link_restart();
+    peer_has_epoch = 1'b0;
+    peer_lost = 1'b0;
+    ack_pending = 1'b0;
+    start_ack_owed = 1'b0;
+    mirror_restarts++;
+  endtask
+
+  // a record that the mirror has taken once already, masked to the fields that the send path does not rewrite
+  function automatic logic [639:0] sent_fields(input logic [639:0] record);
+    logic [639:0] fields;
+    fields = record;
+    fields[639:607] = '0;
+    fields[564] = 1'b0;
+    fields[562] = 1'b0;
+    fields[561:554] = '0;
+    return fields;
+  endfunction
 
   task automatic accept_record(input logic [639:0] record);
     int seq;
@@ -1016,9 +1104,31 @@ module maglic_cce_tb;
     version = record[553:542];
     ue = record[563];
     serial = record[63:32];
+    slot = seq % SLOTS;
 
-    if (record[562] !== (seq == 0))
+    if (record[562] !== (seq == peer_start_seq))
       fail($sformatf("record %0d: start flag %b", seq, record[562]));
+    if (record[564] !== (seq == peer_start_seq && peer_resume))
+      fail($sformatf("record %0d: resume flag %b", seq, record[564]));
+    if (seq == peer_start_seq) begin
+      start_ack_owed = 1'b1;
+      start_ack_seq = seq;
+      start_ack_epoch = peer_epoch;
+      start_ack_time = $realtime + ack_delay_ns;
+    end
+
+    // after a resume the records that the mirror already holds come again, and are applied again
+    if (peer_resume && slot_seq[slot] == seq) begin
+      if (sent_fields(record) !== sent_fields(slot_record[slot]))
+        fail($sformatf("record %0d taken again after a resume differs from the first copy", seq));
+      if (!ue)
+        mirror[line] = serial;
+      slot_record[slot] = record;
+      peer_expect = seq + 1;
+      records_retaken++;
+      return;
+    end
+
     if (version !== last_version[line] + 12'd1)
       fail($sformatf("record %0d of line %0d: version %0d, expected %0d", seq, line, version, last_version[line] + 12'd1));
     last_version[line] = version;
@@ -1060,7 +1170,6 @@ module maglic_cce_tb;
       case_record_next++;
     end
 
-    slot = seq % SLOTS;
     slot_seq[slot] = seq;
     slot_line[slot] = line;
     slot_serial[slot] = serial;
@@ -1099,11 +1208,14 @@ module maglic_cce_tb;
       peer_lost = 1'b0;
       accept_record(record);
     end else if (seq < peer_expect) begin
+      // a resend carries the current epoch, the start and resume bits of the send and its own CRC
       slot = seq % SLOTS;
       old = slot_record[slot];
-      old[607] = record[607];
-      if (slot_seq[slot] != seq || old !== record)
+      if (slot_seq[slot] != seq || sent_fields(old) !== sent_fields(record))
         fail($sformatf("resent record %0d differs from the first copy", seq));
+      if ((record[562] && seq != peer_start_seq) || (record[564] && !(record[562] && peer_resume)))
+        fail($sformatf("resent record %0d: start flag %b, resume flag %b, outside the start record of sequence %0d",
+                       seq, record[562], record[564], peer_start_seq));
       records_repeated++;
     end else if (!peer_lost)
       fail($sformatf("record %0d arrived while %0d was expected", seq, peer_expect));
@@ -1127,6 +1239,58 @@ module maglic_cce_tb;
     return back < core_resets - peer_resets_mark;
   endfunction
 
+  task automatic note_sent(input logic [639:0] record);
+    logic [9:0] line;
+    line = record[541:532];
+    if (line_sent_serial[line] != record[63:32]) begin
+      line_sent_serial[line] = record[63:32];
+      line_sent_cycle[line] = cycle;
+    end
+  endtask
+
+  // a new epoch's resend follows the records of the old epoch that were already on their way, and nothing else
+  localparam int RESTART_CYCLES = 300;
+
+  task automatic replaced_epoch_record(input logic [639:0] record);
+    if (record[561:554] == dut_epoch)
+      fail($sformatf("record %0d of epoch %h ahead of its start record %0d", seq_of(record), record[561:554], restart_seq));
+    else if (cycle - restart_cycle > RESTART_CYCLES)
+      fail_once(9, $sformatf("record %0d of epoch %h sent %0d cycles after the acknowledgment that began epoch %h",
+                             seq_of(record), record[561:554], cycle - restart_cycle, dut_epoch));
+  endtask
+
+  // a record of the mirror's own epoch from another run of sequence numbers: a duplicate is answered with an ACK
+  // of the last sequence taken, and the next sequence is taken
+  task automatic alias_record(input logic [639:0] record);
+    int seq;
+    seq = seq_of(record);
+    records_alias++;
+    if (seq == peer_expect && !peer_lost) begin
+      if (!record[563])
+        mirror[record[541:532]] = record[63:32];
+      peer_expect = seq + 1;
+    end
+    if (seq < peer_expect)
+      schedule_ack(1'b1);
+  endtask
+
+  // a mirror without an epoch answers a good record that is not a start record with NAK 0 in the record's epoch,
+  // and a damaged one not at all
+  task automatic foreign_record(input logic [639:0] record);
+    if (record[562]) begin
+      fail($sformatf("start record %0d of epoch %h reached the mirror without an epoch, with no new epoch begun",
+                     seq_of(record), record[561:554]));
+      return;
+    end
+    if (damage_seq == seq_of(record)) begin
+      damage_seq = -1;
+      records_damaged++;
+      return;
+    end
+    records_foreign++;
+    inject_q.push_back(ack_flit(KIND_NAK, record[561:554], 0));
+  endtask
+
   task automatic process_frame(input int count);
     logic [639:0] first;
     logic [639:0] second;
@@ -1144,16 +1308,19 @@ module maglic_cce_tb;
       fail("X or Z in a frame on link_tx_data");
       return;
     end
-    if (first[606:564] != 0 || (count == 5 && second[606:564] != 0))
+    if (first[606:565] != 0 || (count == 5 && second[606:565] != 0))
       fail("nonzero reserved header bits");
     if (record_crc(first) != first[639:608] || (count == 5 && record_crc(second) != second[639:608])) begin
       fail($sformatf("record %0d: CRC error on the link", seq_of(first)));
       return;
     end
+    note_sent(first);
+    if (count == 5)
+      note_sent(second);
     if (count == 5) begin
       frames_pair++;
-      if (second[607] || second[561:554] != first[561:554] || second[562])
-        fail($sformatf("second record %0d of a frame has a wrong frame-end, epoch or start bit", seq_of(second)));
+      if (second[607] || second[561:554] != first[561:554] || second[562] || second[564])
+        fail($sformatf("second record %0d of a frame has a wrong frame-end, epoch, start or resume bit", seq_of(second)));
       if (seq_of(second) > seq_of(first) + 1)
         report_gap(seq_of(first) + 1, seq_of(second) - 1);
       else if (seq_of(second) != seq_of(first) + 1)
@@ -1162,7 +1329,32 @@ module maglic_cce_tb;
       frames_lone++;
 
     // epoch
-    if (core_resets > peer_resets_mark) begin
+    if (restart_pending && first[562] && dut_epoch_known && first[561:554] == dut_epoch && seq_of(first) == restart_seq) begin
+      // the start record of an epoch that the block began without a core reset
+      if (first[564] !== restart_resume)
+        fail($sformatf("start record %0d of epoch %h: resume flag %b, expected %b", seq_of(first), first[561:554], first[564],
+                       restart_resume));
+      restart_pending = 1'b0;
+      start_trapped = 1'b0;
+      start_adopt_time = $realtime;
+      if (first[564])
+        peer_resume_epoch(first[561:554], seq_of(first));
+      else begin
+        peer_resets_mark = core_resets;
+        peer_new_epoch(first[561:554]);
+      end
+    end else if (core_resets > peer_resets_mark) begin
+      // the block's epoch has come round to the mirror's own, which takes the records as its own epoch's
+      if (peer_has_epoch && first[561:554] == peer_epoch && $realtime - core_reset_seen_time >= 40.0 && dut_epoch_known
+          && (first[561:554] == dut_epoch || (restart_pending && first[561:554] == restart_from_epoch))) begin
+        if (restart_pending)
+          replaced_epoch_record(first);
+        alias_record(first);
+        if (count == 5)
+          alias_record(second);
+        return;
+      end
+
       // a trapped start record is taken as damaged, so the mirror stays in its old epoch and asks for its own next record
       if (start_trap && first[562] && seq_of(first) == 0 && epoch_pending(first[561:554], mark)) begin
         start_trap = 1'b0;
@@ -1195,10 +1387,20 @@ module maglic_cce_tb;
                        seq_of(first), first[561:554], dut_epoch));
         return;
       end
+    end else if (!peer_has_epoch) begin
+      if (restart_pending)
+        replaced_epoch_record(first);
+      foreign_record(first);
+      if (count == 5)
+        foreign_record(second);
+      return;
     end else if (first[561:554] != peer_epoch) begin
       fail($sformatf("record %0d carries epoch %h, expected %h", seq_of(first), first[561:554], peer_epoch));
+      if (!first[562])
+        inject_q.push_back(ack_flit(KIND_NAK, first[561:554], 0));
       return;
-    end
+    end else if (restart_pending)
+      replaced_epoch_record(first);
 
     // continuity, and go-back-N after a NAK, a timeout or a link reset
     seq = seq_of(first);
@@ -1304,25 +1506,80 @@ module maglic_cce_tb;
 
   // mirror peer: acknowledgments on link_rx
 
+  // the block begins a new epoch without a core reset and resends from the first unacknowledged record
+  task automatic begin_epoch(input bit resume, input logic [95:0] flit);
+    string answer;
+    answer = $sformatf("%s %0d of epoch %h", flit[3:0] == KIND_NAK ? "NAK" : "ACK", flit[35:16], flit[15:8]);
+    if (flit[4])
+      answer = {answer, " with the start bit"};
+    if (resume)
+      answer = {answer, " begins a resumed epoch"};
+    else
+      answer = {answer, " begins an epoch with the copies cleared"};
+    restart_from_epoch = dut_epoch;
+    dut_epoch = dut_epoch + 8'd1;
+    model_start_acked = 1'b0;
+    model_epoch_resume = resume;
+    restart_pending = 1'b1;
+    restart_seq = model_acked + 1;
+    restart_resume = resume;
+    restart_cycle = cycle;
+    model_new_epochs++;
+    rewind_reason = 1'b1;
+    rewind_reason_time = $realtime;
+    note($sformatf("%s, %h, at record %0d", answer, dut_epoch, restart_seq));
+  endtask
+
   task automatic account_flit(input logic [95:0] flit, input bit during_reset);
     logic [3:0] kind;
     int seq;
     int new_acked;
     int slot;
     bit good;
+    bit crc_good;
     kind = flit[3:0];
     seq = int'(flit[35:16]);
     acks_sent++;
+    crc_good = ack_crc(flit[63:0]) == flit[95:64];
+
+    // a start ACK sent by hand stands for the one that the mirror owes
+    if (crc_good && kind == KIND_ACK && flit[4] && start_ack_owed && flit[15:8] == start_ack_epoch && seq == start_ack_seq)
+      start_ack_owed = 1'b0;
+
     if (core_rst_n !== 1'b1 || cycle - core_release_cycle < 8 || during_reset) begin
       drops_exact = 1'b0;
       return;
     end
-    good = ack_crc(flit[63:0]) == flit[95:64] && (kind == KIND_ACK || kind == KIND_NAK)
-           && dut_epoch_known && flit[15:8] == dut_epoch && seq > model_acked
-           && (start_trapped ? seq <= trap_max_seq : peer_has_epoch && peer_epoch == dut_epoch && seq <= peer_max_seq);
-    if (!good) begin
+    if (!crc_good || !(kind == KIND_ACK || kind == KIND_NAK) || !dut_epoch_known || flit[15:8] != dut_epoch) begin
       model_drops++;
       return;
+    end
+
+    // until the start is acknowledged only its start ACK is taken, NAK 0 resends the start record, and every other
+    // acknowledgment begins a new epoch. afterwards NAK 0 comes from a mirror that lost its epoch.
+    if (!model_start_acked) begin
+      if (kind == KIND_NAK && seq == 0) begin
+        model_naks++;
+        rewind_reason = 1'b1;
+        rewind_reason_time = $realtime;
+        return;
+      end
+      if (!(kind == KIND_ACK && flit[4] && seq == model_acked + 1)) begin
+        begin_epoch(model_epoch_resume, flit);
+        return;
+      end
+      model_start_acked = 1'b1;
+    end else if (kind == KIND_NAK && seq == 0) begin
+      model_naks++;
+      begin_epoch(1'b1, flit);
+      return;
+    end else begin
+      good = seq > model_acked
+             && (start_trapped ? seq <= trap_max_seq : peer_has_epoch && peer_epoch == dut_epoch && seq <= peer_max_seq);
+      if (!good) begin
+        model_drops++;
+        return;
+      end
     end
     new_acked = kind == KIND_ACK ? seq : seq - 1;
     for (int s = model_acked + 1; s <= new_acked; s++) begin
@@ -1369,7 +1626,11 @@ module maglic_cce_tb;
       if (inject_q.size() > 0) begin
         flit = inject_q.pop_front();
         send = 1'b1;
-      end else if (ack_pending && $realtime >= ack_pending_time && ack_mode != ACK_NONE) begin
+      end else if (start_ack_owed && $realtime >= start_ack_time && ack_mode != ACK_NONE) begin
+        flit = start_ack_flit(start_ack_epoch, start_ack_seq);
+        start_ack_owed = 1'b0;
+        send = 1'b1;
+      end else if (ack_pending && $realtime >= ack_pending_time && ack_mode != ACK_NONE && !start_ack_owed) begin
         flit = ack_flit(KIND_ACK, peer_epoch, ack_pending_seq);
         ack_pending = 1'b0;
         send = 1'b1;
@@ -1716,6 +1977,9 @@ module maglic_cce_tb;
     note($sformatf("host %0d accepted, %0d reads checked; descriptors %0d released (%0d bounded, worst %0d cycles); ring %0d responses, %0d forwarded",
                    host_accepted, host_reads_checked, descriptors_released, bounded_releases, release_bound_worst,
                    ring_responses, ring_forwarded));
+    if (model_new_epochs > 0 || mirror_restarts > 0)
+      note($sformatf("epochs begun without a core reset %0d, %0d of them resumed; mirror link restarts %0d; records taken again %0d, answered with NAK 0 by a mirror without an epoch %0d, of an aliased epoch %0d",
+                     model_new_epochs, peer_resumes, mirror_restarts, records_retaken, records_foreign, records_alias));
   endtask
 
   // resets
@@ -1801,6 +2065,8 @@ module maglic_cce_tb;
       "ecc": return 200.0;
       "aging": return 2400.0;
       "replay", "core_reset": return 90.0;
+      "epoch_alias": return 300.0;
+      "lookup_order": return 120.0;
       default: return 60.0;
     endcase
   endfunction
@@ -1877,6 +2143,22 @@ module maglic_cce_tb;
     inject_q.push_back(flit);
     while (inject_q.size() > 0)
       @(posedge link_rx_clk);
+  endtask
+
+  // the mirror's answer to the last record that it took: its start ACK while that is owed for the same sequence
+  function automatic logic [95:0] taken_ack_flit(input int seq);
+    if (start_ack_owed && seq == start_ack_seq)
+      return start_ack_flit(start_ack_epoch, seq);
+    return ack_flit(KIND_ACK, peer_epoch, seq);
+  endfunction
+
+  // every answer that the mirror owes for the records taken, sent at once
+  task automatic acknowledge_taken();
+    int seq;
+    seq = peer_expect - 1;
+    if (start_ack_owed && start_ack_seq != seq)
+      send_flit_now(start_ack_flit(start_ack_epoch, start_ack_seq));
+    send_flit_now(taken_ack_flit(seq));
   endtask
 
   // a descriptor of a clean line that is not in flight leaves as soon as its lookup is done
@@ -2454,7 +2736,7 @@ module maglic_cce_tb;
     send_descriptor(701, 1'b1);
     host_drain();
     wait_records(1, 2000, "lone start record");
-    send_flit_now(ack_flit(KIND_ACK, peer_epoch, 0) ^ (96'd1 << 64));
+    send_flit_now(start_ack_flit(peer_epoch, 0) ^ (96'd1 << 64));
     core_wait(200);
     expect_reg(REG_ACK_DROPS, 32'hFFFF, model_drops, "ACK of the start record with a bad CRC");
     expect_reg(REG_ACKED_SEQ, 32'hFFFFF, 32'hFFFFF, "ACK of the start record with a bad CRC");
@@ -2513,7 +2795,7 @@ module maglic_cce_tb;
     host_drain();
     wait_records(2, 2000, "records 0 and 1");
     core_wait(50);
-    send_flit_now(ack_flit(KIND_ACK, peer_epoch, 0) ^ (96'd1 << 16));
+    send_flit_now(start_ack_flit(peer_epoch, 0) ^ (96'd1 << 16));
     core_wait(200);
     expect_reg(REG_ACK_DROPS, 32'hFFFF, model_drops, "ACK 0 read as ACK 1");
     expect_reg(REG_ACKED_SEQ, 32'hFFFFF, 32'hFFFFF, "ACK 0 read as ACK 1");
@@ -2590,7 +2872,7 @@ module maglic_cce_tb;
     host_drain();
     wait_records(1, 2000, "start record");
     wait_rewind(rewinds_before, "start record");
-    send_flit_now(ack_flit(KIND_ACK, peer_epoch, 0));
+    send_flit_now(start_ack_flit(peer_epoch, 0));
     wait_released(400, "descriptor after ACK 0 behind the resent start record");
     host_write(0, 0);
     host_drain();
@@ -3439,7 +3721,7 @@ module maglic_cce_tb;
       host_write(4, 0);
       host_drain();
       wait_records(peer_expect + 1, 2000, "record of line 4");
-      send_flit_now(ack_flit(KIND_ACK, peer_epoch, peer_expect - 1));
+      send_flit_now(taken_ack_flit(peer_expect - 1));
       core_wait(offset);
       send_descriptor(4, 1'b0);
       host_drain();
@@ -3579,6 +3861,397 @@ module maglic_cce_tb;
       fail($sformatf("idle_writes: %0d of %0d records seen", case_record_next, case_record_count));
   endtask
 
+  // a loss of lock that restarts the mirror's link as well, so that the mirror forgets its epoch
+  localparam int RESTART_ACKED = 49;
+  localparam int RESTART_TAKEN = 12;
+  localparam int RESTART_LIMIT = 6000;
+
+  task automatic test_mirror_restart();
+    int held;
+    int damaged;
+    int resumes;
+    longint start_cycle;
+    logic [7:0] epoch;
+    logic [31:0] acked;
+
+    step("records 0 to 48 acknowledged, and records 49 to 60 taken by the mirror with their acknowledgments lost");
+    for (int i = 0; i < RESTART_ACKED; i++)
+      host_write(100 + i, 0);
+    host_drain();
+    quiesce();
+    epoch = peer_epoch;
+    resumes = peer_resumes;
+    clear_counters();
+    ack_mode = ACK_NONE;
+    for (int i = 0; i < RESTART_TAKEN; i++) begin
+      host_write(200 + i, 0);
+      send_descriptor(200 + i, 1'b1);
+    end
+    host_drain();
+    wait_records(RESTART_ACKED + RESTART_TAKEN, 3000, "records taken before the loss of lock");
+    core_wait(100);
+    expect_waiting(RESTART_TAKEN, "descriptors of the unacknowledged records");
+
+    step("loss of lock: link_tx and link_rx resets of minimum length while the mirror's link restarts");
+    tx_reset_request = 4;
+    rx_reset_request = 4;
+    mirror_link_restart();
+    ack_mode = ACK_PROMPT;
+    start_cycle = cycle;
+    while ((desc_expect_q.size() > 0 || peer_resumes == resumes) && cycle - start_cycle < RESTART_LIMIT)
+      core_wait(1);
+    if (desc_expect_q.size() > 0 || peer_resumes == resumes) begin
+      held = desc_expect_q.size();
+      reg_read(REG_ACKED_SEQ, acked);
+      fail($sformatf("mirror link restart: %0d of %0d descriptors held %0d cycles after a loss of lock that restarted the mirror's link (ACKED_SEQ %0d, %0d records answered with NAK 0 of epoch %h, no start record with resume)",
+                     held, RESTART_TAKEN, RESTART_LIMIT, acked[19:0], records_foreign, epoch));
+      finish_run();
+    end
+    note($sformatf("mirror link restart: replication resumed at record %0d in epoch %h, %0d cycles after the loss of lock",
+                   peer_start_seq, peer_epoch, cycle - start_cycle));
+    link_settle(4000);
+    if (peer_epoch != epoch + 8'd1 || peer_start_seq != RESTART_ACKED)
+      fail($sformatf("mirror link restart: resumed in epoch %h at record %0d, expected epoch %h at record %0d",
+                     peer_epoch, peer_start_seq, epoch + 8'd1, RESTART_ACKED));
+    expect_reg(REG_EPOCH, 32'hFF, epoch + 8'd1, "epoch after the mirror's link restart");
+    expect_reg(REG_ACKED_SEQ, 32'hFFFFF, RESTART_ACKED + RESTART_TAKEN - 1, "acknowledged sequence after the resume");
+    expect_reg(REG_STATUS, 32'h2, 32'h2, "start acknowledged after the resume");
+    expect_counters("mirror link restart");
+    expect_reg(REG_NAKS, 32'hFFFF, 1, "NAK 0 taken once");
+
+    step("replication goes on after the resume");
+    for (int i = 0; i < 8; i++) begin
+      host_write(300 + i, 0);
+      host_write(100 + i, 0);
+      send_descriptor(100 + i, 1'b1);
+    end
+    host_drain();
+    wait_released(3000, "descriptors after the resume");
+    link_settle(4000);
+
+    step("a second loss of lock, with the first resent record damaged, which the mirror without an epoch leaves unanswered");
+    damaged = records_damaged;
+    ack_mode = ACK_NONE;
+    for (int i = 0; i < 6; i++) begin
+      host_write(400 + i, 0);
+      send_descriptor(400 + i, 1'b1);
+    end
+    host_drain();
+    wait_records(peer_expect + 6, 3000, "records before the second loss of lock");
+    core_wait(100);
+    damage_seq = model_acked + 1;
+    tx_reset_request = 4;
+    rx_reset_request = 4;
+    mirror_link_restart();
+    ack_mode = ACK_PROMPT;
+    wait_released(RESTART_LIMIT, "descriptors after the second loss of lock");
+    link_settle(4000);
+    if (records_damaged != damaged + 1 || peer_resumes != resumes + 2)
+      fail($sformatf("mirror link restart: %0d records damaged and %0d resumes after the second loss of lock, expected 1 and 2",
+                     records_damaged - damaged, peer_resumes - resumes));
+    expect_reg(REG_EPOCH, 32'hFF, epoch + 8'd2, "epoch after the second resume");
+    if (errors > 0)
+      finish_run();
+  endtask
+
+  // 256 core resets bring the block's 8-bit epoch back to the mirror's own
+  localparam int ALIAS_RESETS = 256;
+  localparam int ALIAS_LINE = 500;
+  localparam int ALIAS_WRITES = 3;
+  localparam int ALIAS_GAP = 3000;
+
+  bit alias_watch = 1'b0;
+
+  // a released descriptor of the written lines must find its write applied at the mirror
+  always @(posedge core_clk)
+    if (alias_watch && desc_out_valid === 1'b1 && desc_out_ready && desc_out_data[9:0] >= ALIAS_LINE
+        && desc_out_data[9:0] < ALIAS_LINE + ALIAS_WRITES && mirror[desc_out_data[9:0]] != last_write[desc_out_data[9:0]])
+      fail($sformatf("epoch alias (3b): descriptor %h of line %0d released while the mirror holds serial %0d of the line, not the write %0d",
+                     desc_out_data, desc_out_data[9:0], mirror[desc_out_data[9:0]], last_write[desc_out_data[9:0]]));
+
+  // a core reset of minimum length and its sweep, with nothing offered to the block
+  task automatic bare_core_reset();
+    int waited;
+    reset_core(24);
+    waited = 0;
+    while (host_req_ready !== 1'b1) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("host_req_ready never rose after a core reset with no request");
+        return;
+      end
+    end
+  endtask
+
+  // every sequence that ACKED_SEQ covers must carry a write that the mirror holds
+  task automatic expect_applied(input string what);
+    logic [31:0] acked;
+    int line;
+    reg_read(REG_ACKED_SEQ, acked);
+    if (acked[19:0] == 20'hFFFFF)
+      return;
+    for (int seq = 0; seq <= int'(acked[19:0]); seq++) begin
+      line = ALIAS_LINE + seq;
+      if (seq >= ALIAS_WRITES || last_write[line] == 0)
+        fail($sformatf("epoch alias (3b): ACKED_SEQ reads %0d %s, past the records of the writes so far", acked[19:0], what));
+      else if (mirror[line] != last_write[line])
+        fail($sformatf("epoch alias (3b): ACKED_SEQ reads %0d %s, but the mirror holds serial %0d of line %0d, not its write %0d",
+                       acked[19:0], what, mirror[line], line, last_write[line]));
+    end
+  endtask
+
+  task automatic test_epoch_alias();
+    logic [7:0] epoch;
+    logic [31:0] acked;
+    int line;
+    longint sent;
+
+    step("a core reset, and records 0 to 2 of its epoch taken and acknowledged");
+    reset_core(24);
+    wait_sweep();
+    for (int i = 0; i < ALIAS_WRITES; i++)
+      host_write(10 + i, 0);
+    host_drain();
+    quiesce();
+    epoch = peer_epoch;
+
+    step("256 core resets of minimum length, each followed by its sweep, with no host write between");
+    for (int i = 0; i < ALIAS_RESETS; i++)
+      bare_core_reset();
+    expect_reg(REG_EPOCH, 32'hFF, epoch, "epoch after 256 core resets");
+    clear_counters();
+
+    step("writes of lines 500, 501 and 502, each 3,000 cycles after the record before it left");
+    alias_watch = 1'b1;
+    for (int k = 0; k < ALIAS_WRITES; k++) begin
+      line = ALIAS_LINE + k;
+      host_write(line, 0);
+      send_descriptor(line, 1'b1);
+      host_drain();
+      for (int waited = 0; line_sent_serial[line] != last_write[line] && waited < 2000; waited++)
+        core_wait(1);
+      if (line_sent_serial[line] != last_write[line])
+        fail($sformatf("epoch alias: no record of line %0d 2,000 cycles after its write", line));
+      sent = line_sent_cycle[line];
+      while (cycle < sent + ALIAS_GAP)
+        core_wait(1);
+
+      // one host write after the alias: its record must be acknowledged
+      if (k == 0) begin
+        reg_read(REG_ACKED_SEQ, acked);
+        if (acked[19:0] != 20'd0 || desc_expect_q.size() != 0)
+          fail($sformatf("epoch alias (3a): after 256 core resets the block's epoch %h is the mirror's again, and the record of the one host write (line %0d) is not acknowledged %0d cycles after it left (ACKED_SEQ %h, %0d descriptors held)",
+                         epoch, line, ALIAS_GAP, acked[19:0], desc_expect_q.size()));
+      end
+      expect_applied($sformatf("%0d cycles after the record of line %0d left", ALIAS_GAP, line));
+    end
+
+    step("replication resumed in the next epoch");
+    link_settle(4000);
+    wait_released(400, "descriptors of lines 500 to 502");
+    alias_watch = 1'b0;
+    expect_applied("at the end");
+    expect_reg(REG_ACKED_SEQ, 32'hFFFFF, ALIAS_WRITES - 1, "acknowledged sequence after the writes");
+    expect_reg(REG_EPOCH, 32'hFF, epoch + 8'd1, "epoch after the aliased start record");
+    expect_reg(REG_STATUS, 32'h2, 32'h2, "start acknowledged");
+    for (int k = 0; k < ALIAS_WRITES; k++)
+      if (mirror[ALIAS_LINE + k] != last_write[ALIAS_LINE + k])
+        fail($sformatf("epoch alias: the mirror holds serial %0d of line %0d, not its write %0d", mirror[ALIAS_LINE + k],
+                       ALIAS_LINE + k, last_write[ALIAS_LINE + k]));
+    expect_counters("epoch alias");
+    if (errors > 0)
+      finish_run();
+  endtask
+
+  // a descriptor's lookup against a host write of its line that was taken after it
+  localparam int ORDER_LINE = 885;
+  localparam int ORDER_AHEAD = 13;
+  localparam int ORDER_BEHIND = 20;
+  localparam int ORDER_AT = 14;
+  localparam int ORDER_RX_CYCLES = 400;
+  localparam int PRESENT_MIN = 9;
+  localparam int PRESENT_MAX = 41;
+  localparam int ORDER_STOPPED = 10;
+
+  int order_checked = 0;
+  int order_worst = 0;
+
+  function automatic int bank_line(input int bank, input int index);
+    return bank + BANKS * index;
+  endfunction
+
+  // clean writes of bank 1 keep the host queue full from cycle T, the descriptor of line is taken in cycle T + at,
+  // and the write of line stands 13 places into the run, so that it is taken a few cycles after the descriptor.
+  // with the streamer stopped a held descriptor is counted, not reported.
+  task automatic order_trial(input int line, input int at, input bit stopped, output bit late);
+    longint base;
+    longint first;
+    longint handshake;
+    longint written;
+    longint released;
+    int latency;
+
+    base = host_accepted;
+    for (int i = 0; i < ORDER_AHEAD + ORDER_BEHIND; i++) begin
+      if (i == ORDER_AHEAD)
+        host_write(line, 0);
+      host_write(bank_line(1, i), 0);
+    end
+    released = descriptors_released;
+    while (host_accepted == base)
+      @(negedge core_clk);
+    first = cycle;
+    while (cycle < first + at - 2)
+      @(negedge core_clk);
+    send_descriptor(line, 1'b0);
+    while (desc_q.size() > 0 || desc_in_valid)
+      @(negedge core_clk);
+    handshake = desc_expect_q[desc_expect_q.size() - 1].accept_cycle;
+    while (descriptors_released == released && cycle - handshake < (stopped ? 200 : 3000))
+      @(negedge core_clk);
+    written = last_write_cycle[line];
+    latency = descriptors_released == released ? -1 : int'(cycle - handshake);
+    late = 1'b0;
+    if (written > handshake) begin
+      order_checked++;
+      if (latency > order_worst)
+        order_worst = latency;
+      late = latency < PRESENT_MIN || latency > PRESENT_MAX;
+    end
+    note($sformatf("writes of bank 1 from cycle %0d, descriptor of line %0d taken in cycle %0d, write of the line %0d cycles later, presented %0d cycles after its handshake (-1: not within %0d)",
+                   first, line, handshake, written - handshake, latency, stopped ? 200 : 3000));
+    if (late && !stopped)
+      fail($sformatf("lookup overtaken: descriptor of line %0d presented %0d cycles after its handshake, outside %0d to %0d, behind the write of its line taken %0d cycles after it",
+                     line, latency, PRESENT_MIN, PRESENT_MAX, written - handshake));
+    host_drain();
+  endtask
+
+  task automatic test_lookup_order();
+    bit late;
+    int held;
+    int line;
+
+    step("line 885 written, its record acknowledged and retired, with every ACK 400 link_rx cycles after its record");
+    ack_delay_ns = ORDER_RX_CYCLES * rx_period;
+    host_write(ORDER_LINE, 0);
+    host_drain();
+    link_settle(4000);
+
+    step("a descriptor of line 885 amid clean writes of bank 1, and a write of line 885 a few cycles behind it");
+    for (int at = ORDER_AT - 10; at <= ORDER_AT + 2; at += 2) begin
+      order_trial(ORDER_LINE, at, 1'b0, late);
+      link_settle(4000);
+      core_wait(300);
+    end
+
+    step("the same with CONTROL.0 at 0, for ten lines never written");
+    held = 0;
+    for (int i = 0; i < ORDER_STOPPED; i++) begin
+      reg_write(REG_CONTROL, 0);
+      line = bank_line(1, 200 + i);
+      order_trial(line, ORDER_AT, 1'b1, late);
+      if (late)
+        held++;
+      reg_write(REG_CONTROL, 1);
+      link_settle(4000);
+      wait_released(3000, "descriptors after stream enable");
+      core_wait(300);
+    end
+    if (held > 0)
+      fail($sformatf("lookup overtaken with CONTROL.0 at 0: %0d of %0d descriptors of never-written lines not presented %0d to %0d cycles after their handshake, behind a write of their line taken after them",
+                     held, ORDER_STOPPED, PRESENT_MIN, PRESENT_MAX));
+    if (order_checked < ORDER_STOPPED)
+      fail($sformatf("only %0d descriptors were followed by a write of their line", order_checked));
+    note($sformatf("lookup order: %0d descriptors followed by a write of their line, worst presentation %0d cycles after the handshake",
+                   order_checked, order_worst));
+    ack_delay_ns = 0.0;
+    if (errors > 0)
+      finish_run();
+  endtask
+
+  // reads of random lines offered in every cycle to an idle block
+  localparam int RATE_READS = 600;
+
+  task automatic test_read_rate();
+    longint base;
+    longint first_cycle;
+    longint last_cycle;
+    longint checked;
+    int stalls;
+    int first_stall;
+
+    step("every line written, and the block left idle");
+    for (int line = 0; line < LINES; line++)
+      host_write(line, 0);
+    host_drain();
+    quiesce();
+    core_wait(200);
+
+    step("600 reads of random lines with host_req_valid held high");
+    base = host_accepted;
+    checked = host_reads_checked;
+    for (int i = 0; i < RATE_READS; i++)
+      host_read(below(LINES), 0);
+    stalls = 0;
+    first_stall = -1;
+    first_cycle = -1;
+    last_cycle = -1;
+    while (host_accepted < base + RATE_READS) begin
+      @(negedge core_clk);
+      if (host_accepted > base && first_cycle < 0)
+        first_cycle = cycle;
+      if (host_accepted == base + RATE_READS)
+        last_cycle = cycle;
+      else if (host_accepted > base && host_req_valid && host_req_ready !== 1'b1) begin
+        if (first_stall < 0)
+          first_stall = int'(host_accepted - base);
+        stalls++;
+      end
+    end
+    host_drain();
+    $display("FIGURE read_rate_per_cycle %0.3f", real'(RATE_READS) / real'(last_cycle - first_cycle + 1));
+    if (last_cycle - first_cycle + 1 != RATE_READS || stalls > 0)
+      fail($sformatf("reads at less than one per cycle: %0d reads taken in %0d cycles (%0.3f per cycle), host_req_ready low with a read waiting in %0d cycles, first after read %0d",
+                     RATE_READS, last_cycle - first_cycle + 1, real'(RATE_READS) / real'(last_cycle - first_cycle + 1), stalls, first_stall));
+    if (host_reads_checked - checked != RATE_READS)
+      fail($sformatf("%0d of %0d reads answered", host_reads_checked - checked, RATE_READS));
+    if (errors > 0)
+      finish_run();
+  endtask
+
+  // the runs of release 3.1's faults, which +mends appends to a test as phases
+  string mend_tests [4] = '{"mirror_restart", "epoch_alias", "lookup_order", "read_rate"};
+
+  // a phase starts as a run does, with every domain reset together, so that its sequence, registers and lines start
+  // from zero. the block is settled by the checks of the phase before.
+  task automatic phase_start();
+    foreach (reported[i])
+      reported[i] = 1'b0;
+    step("core, link and ring resets together, as at power-up");
+    tx_reset_request = 6;
+    rx_reset_request = 6;
+    ring_reset_request = 6;
+    reset_core(40);
+    wait_sweep();
+    expect_reg(REG_STATUS, 32'hF, 32'h1, "status after the sweep");
+    expect_reg(REG_NEXT_SEQ, 32'hFFFFF, 32'h0, "next sequence after reset");
+    expect_reg(REG_ACKED_SEQ, 32'hFFFFF, 32'hFFFFF, "acknowledged sequence after reset");
+    expect_reg(REG_EPOCH, 32'hFF, dut_epoch, "epoch after reset");
+  endtask
+
+  task automatic run_phases();
+    string name;
+    name = test_name;
+    foreach (mend_tests[i]) begin
+      test_name = mend_tests[i];
+      phase_start();
+      run_test(test_name);
+      final_checks();
+    end
+    test_name = name;
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -3592,6 +4265,10 @@ module maglic_cce_tb;
       "release": test_release();
       "aging": test_aging();
       "cases": test_cases();
+      "mirror_restart": test_mirror_restart();
+      "epoch_alias": test_epoch_alias();
+      "lookup_order": test_lookup_order();
+      "read_rate": test_read_rate();
       default: begin
         fail($sformatf("no test named %s", name));
         finish_run();
@@ -3624,15 +4301,22 @@ module maglic_cce_tb;
       inject_serial[line] = 0;
       inject_mode[line] = 0;
       inject_word[line] = 0;
+      line_sent_serial[line] = 0;
+      line_sent_cycle[line] = 0;
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_seq[slot] = -1;
       ring_done[slot] = 1'b0;
     end
     watchdog_us = test_watchdog_us(test_name);
+    if ($test$plusargs("mends"))
+      foreach (mend_tests[i])
+        watchdog_us += test_watchdog_us(mend_tests[i]);
     power_up();
     run_test(test_name);
     final_checks();
+    if ($test$plusargs("mends"))
+      run_phases();
     finish_run();
   end
 
