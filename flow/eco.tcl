@@ -85,14 +85,11 @@ proc hold_branch {driver held} {
 # hold buffers on the desc_out_ready paths
 # hold repair ahead of routing leaves these paths 35 to 45 ps of hold slack on the extracted wires, in up to five
 # buffers, and each buffer costs about 30 ps of the 50 ps of setup slack that they must keep at the slow corner. A
-# buffer is taken off while every endpoint behind it keeps 8 ps of hold slack, counting the fast delay of each
-# buffer taken off against every endpoint that it reaches.
+# buffer is taken off while the paths through it keep 8 ps of hold slack. The budget is the worst hold of the paths
+# through the buffer, not of its endpoints, whose worst hold comes from other registers, less the fast delay of
+# every buffer already taken off ahead of the same endpoints.
 set trim_keep 8.0
 set trim_target 60.0
-set hold_budget {}
-foreach pin [get_fanout -from [get_ports desc_out_ready] -endpoints_only] {
-  dict set hold_budget [get_full_name $pin] [get_property $pin slack_min]
-}
 set candidates {}
 foreach cell [get_fanout -from [get_ports desc_out_ready] -only_cells] {
   set name [get_full_name $cell]
@@ -104,24 +101,26 @@ foreach cell [get_fanout -from [get_ports desc_out_ready] -only_cells] {
     set through [expr {[get_property [get_pins $name/Y] arrival_min_$edge] - [get_property [get_pins $name/A] arrival_min_$edge]}]
     set delay [expr {max($delay, $through)}]
   }
-  lappend candidates [list $name $setup $delay]
+  lappend candidates [list $name $setup $delay [get_property [get_pins $name/Y] slack_min]]
 }
+set removed {}
 set trimmed {}
 foreach candidate [lsort -real -index 1 $candidates] {
-  lassign $candidate name setup delay
+  lassign $candidate name setup delay hold
   set ends [lmap pin [get_fanout -from [get_pins $name/Y] -endpoints_only] {get_full_name $pin}]
-  set fits 1
+  set ahead 0.0
   foreach end $ends {
-    if {![dict exists $hold_budget $end] || [dict get $hold_budget $end] - $delay < $trim_keep} {
-      set fits 0
+    if {[dict exists $removed $end]} {
+      set ahead [expr {max($ahead, [dict get $removed $end])}]
     }
   }
-  if {!$fits} continue
+  if {$hold - $delay - $ahead < $trim_keep} continue
   foreach end $ends {
-    dict set hold_budget $end [expr {[dict get $hold_budget $end] - $delay}]
+    dict set removed $end [expr {$ahead + $delay}]
   }
   lappend trimmed $name
-  puts [format "eco: %s off the desc_out_ready paths, setup %.1f ps, fast delay %.1f ps" $name $setup $delay]
+  puts [format "eco: %s off the desc_out_ready paths, setup %.1f ps, hold %.1f ps, fast delay %.1f ps" $name $setup \
+    $hold $delay]
 }
 
 # hold at the ports
@@ -193,23 +192,21 @@ if {$setup < $guard_band || $hold < 0 || [dict size $retune] || [llength $trimme
     incr count
   }
   # the repair below times these paths on global-route estimates, which show them about 35 ps short of hold where
-  # the extraction above does not, so their cells and nets are held while it runs
-  if {[llength $trimmed]} {
-    set held_cells [lmap cell [get_fanout -from [get_ports desc_out_ready] -only_cells] {
-      expr {[get_full_name $cell] eq "" || [get_property $cell is_sequential] ? [continue] : $cell}
-    }]
-    set held_nets [get_nets -of_objects [get_pins -of_objects $held_cells]]
-    set_dont_touch $held_cells
-    set_dont_touch $held_nets
-  }
+  # the extraction above does not, so their cells and nets are held while it runs, trimmed or not. Left free on
+  # layout 16, the hold repair took the paths from 68.8 to 19.9 ps of setup where the extraction read 17.5 ps of
+  # hold.
+  set held_cells [lmap cell [get_fanout -from [get_ports desc_out_ready] -only_cells] {
+    expr {[get_full_name $cell] eq "" || [get_property $cell is_sequential] ? [continue] : $cell}
+  }]
+  set held_nets [get_nets -of_objects [get_pins -of_objects $held_cells]]
+  set_dont_touch $held_cells
+  set_dont_touch $held_nets
   repair_timing -setup -setup_margin $guard_band
   unset_dont_touch [scan_enable_nets]
   repair_timing -hold -hold_margin 2
   set_dont_touch [scan_enable_nets]
-  if {[llength $trimmed]} {
-    unset_dont_touch $held_cells
-    unset_dont_touch $held_nets
-  }
+  unset_dont_touch $held_cells
+  unset_dont_touch $held_nets
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/drc.rpt
