@@ -7,6 +7,7 @@ module cce_flit_packer (
   input  logic         flushing,
 
   input  logic [7:0]   epoch,
+  input  logic         start_acked,
   input  logic         resume,
   input  logic [19:0]  start_sequence,
 
@@ -102,15 +103,16 @@ module cce_flit_packer (
   assign drain = !send_available && !send_data_valid && !next_valid && !streamer_busy && queue_empty;
 
   // epoch, start and resume as sent
-  // a record keeps the epoch of its build in the log. it leaves with the current epoch, and every copy of the record
-  // at the epoch's first sequence is its start record, so a resend after a new epoch begins carries that epoch, and
-  // its crc is corrected for the changed bits.
+  // a record keeps the epoch of its build in the log. it leaves with the current epoch, and the record at the epoch's
+  // first sequence is its start record until the start is acknowledged, so a resend after a new epoch begins carries
+  // that epoch, and its crc is corrected for the changed bits. no later record carries the start bit, not even the
+  // one that takes the start sequence again after the numbering wraps.
   logic                 sent_start;
   logic                 sent_resume;
   logic [SENT_BITS-1:0] sent_change;
   logic [31:0]          crc_change;
 
-  assign sent_start = next[531:512] == start_sequence;
+  assign sent_start = !start_acked && next[531:512] == start_sequence;
   assign sent_resume = sent_start && resume;
   assign sent_change = {next[RESUME_BIT] ^ sent_resume, 1'b0, next[START_BIT] ^ sent_start, next[561:554] ^ epoch};
 

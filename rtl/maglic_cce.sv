@@ -493,6 +493,7 @@ module maglic_cce #(
     .rewind          (rewind),
     .flushing        (tx_flushing),
     .epoch           (epoch),
+    .start_acked     (start_acked),
     .resume          (resume),
     .start_sequence  (start_sequence),
     .send_available  (send_available),
