@@ -82,6 +82,38 @@ proc hold_branch {driver held} {
   }
 }
 
+# late register groups
+# the tree builder balances each register gate to the latest branch on estimated wires, and a gate that stands far
+# from its flip-flops can come out late on the extracted ones. While the latest core flip-flop at the slow corner is
+# within 4 ps of the 380 ps insertion limit, each gate that feeds such a flip-flop through a balance delay buffer
+# loses that buffer, as a macro branch does in the retune.
+set insertion_limit 380.0
+set insertion_keep 4.0
+set late_gates {}
+foreach pin $flops {
+  if {[arrival $pin slow] <= $insertion_limit - $insertion_keep} continue
+  set term [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+  while {1} {
+    set driver [driver_of [$term getNet]]
+    if {$driver eq "" || [is_gate $driver]} break
+    set term [branch_input $driver]
+    if {$term eq "NULL"} {
+      set driver ""
+      break
+    }
+  }
+  if {$driver ne ""} {
+    dict set late_gates [$driver getName] $driver
+  }
+}
+set unbalanced {}
+dict for {name gate} $late_gates {
+  set term [$gate findITerm CLK]
+  set balance [driver_of [$term getNet]]
+  if {$balance eq "" || ![string match clkbalance_*_delay* [$balance getName]]} continue
+  lappend unbalanced [list $gate [$balance getName]]
+}
+
 # hold buffers on the desc_out_ready paths
 # hold repair ahead of routing leaves these paths 35 to 45 ps of hold slack on the extracted wires, in up to five
 # buffers, and each buffer costs about 30 ps of the 50 ps of setup slack that they must keep at the slow corner. A
@@ -147,7 +179,8 @@ foreach pin [get_fanout -from $port_inputs -endpoints_only -levels 6] {
 set guard_band 10.0
 set setup [worst_slack max]
 set hold [worst_slack min]
-if {$setup < $guard_band || $hold < 0 || [dict size $retune] || [llength $trimmed] || [llength $padded]} {
+if {$setup < $guard_band || $hold < 0 || [dict size $retune] || [llength $unbalanced] || [llength $trimmed] ||
+    [llength $padded]} {
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
@@ -177,6 +210,22 @@ if {$setup < $guard_band || $hold < 0 || [dict size $retune] || [llength $trimme
     }
     hold_branch $driver 1
     puts "eco: $pin_name chain [expr {-$steps > 0 ? "+" : ""}][expr {-$steps}]"
+  }
+  foreach late $unbalanced {
+    lassign $late gate name
+    set buffer [[ord::get_db_block] findInst $name]
+    $buffer setDoNotTouch 0
+    foreach term [$buffer getITerms] {
+      if {[$term getNet] ne "NULL"} {
+        [$term getNet] setDoNotTouch 0
+      }
+    }
+    set held [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    remove_before [$gate findITerm CLK]
+    $gate setDoNotTouch $held
+    [[$gate findITerm CLK] getNet] setDoNotTouch $held
+    puts "eco: $name taken off ahead of the late gate [$gate getName]"
   }
   foreach name $trimmed {
     remove_buffers [get_cells $name]
