@@ -2,8 +2,9 @@ Protocol models
 ===============
 
 The replication protocol and the bank's state pipeline are checked with two
-Murphi models (model/murphi), run by Rumur. ``make model`` builds and runs
-both and fails if either finds an error. ``make model-variants`` runs the
+Murphi models (model/murphi), run by Rumur. ``make model`` runs the message
+model three times, each with its own group of faults, and the pipeline model
+once, and fails if any run finds an error. ``make model-variants`` runs the
 broken variants listed below, each of which must fail. Neither runs in CI.
 Outputs are placed in build/model.
 
@@ -11,52 +12,102 @@ Message model
 -------------
 
 messages.m holds the block (line state, dirty queue, replication log,
-retire walk, transmit and resend pointers, release queue), the two link
-directions as FIFOs, and a mirror peer. Host writes and descriptors arrive
-at any time. The block builds records in queue order and sends them in frames
-of two records, or of one record and a filler when the dirty queue is empty.
-It takes ACK and NAK messages, resends go-back-N from the log on a NAK, on a
-timeout and after a link reset, and releases descriptors by tag. Faults are
-a damaged record, a damaged acknowledgment, a link_tx or link_rx reset that
-empties its direction, and a core reset that clears the block and advances
-the epoch while the flits on the wire survive. A frame enters the link whole.
+retire walk, transmit and resend pointers, epoch state, release queue), the
+two link directions as FIFOs, and a mirror peer. Host writes and
+descriptors arrive at any time. The block builds records in queue order and
+sends them in frames of two records, or of one record and a filler when no
+further record can start at once. The epoch, start bit and resume bit of a
+record are set as it is sent. The block takes acknowledgments by the rules
+of the interface specification (Acknowledgments), begins new epochs by them,
+resends go-back-N from the log on a NAK, on a timeout, after a link reset
+and when a new epoch begins, and releases descriptors by tag.
+
+Faults are a damaged record, a damaged acknowledgment, a link_tx or link_rx
+reset that empties its direction, a core reset that clears the block and
+advances the epoch while the flits on the wire survive, a restart of the
+mirror's link, and the return of the block's epoch to the mirror's own. The
+mirror's link restarts with a loss of lock, which empties both directions
+and ends both link resets of the block, and the mirror forgets its epoch
+and keeps its copies. The return of the epoch stands for the 256 core
+resets after which the 8-bit epoch equals the mirror's again with no start
+record taken. It is one step on an empty link, because those resets last far
+longer than a flight, and it places the sequence that the mirror expects,
+and whether the mirror waits after a NAK, anywhere against the block's new
+numbering. A frame enters the link whole.
 
 The mirror checks every record and answers as follows. These rules are part
-of what the block relies on, and the testbench's mirror must keep them.
+of what the block relies on.
 
 .. list-table::
    :header-rows: 1
 
    * - Record at the mirror
      - Mirror action
-   * - bad CRC
-     - one NAK of its expected sequence in its own epoch, until a record is taken in order
-   * - start bit, epoch other than its own (or no epoch yet)
-     - takes the epoch, applies the record, expects the next sequence, sends ACK
-   * - no start bit, epoch other than its own
-     - discards it, sends one NAK 0 in the record's epoch
-   * - own epoch, expected sequence
+   * - bad CRC, at a mirror with an epoch
+     - one NAK of its expected sequence in its own epoch, then it ignores records until the expected one arrives, except a duplicate and a good start record that begins a new sequence
+   * - bad CRC, at a mirror without an epoch
+     - no answer
+   * - start bit, and an epoch other than its own, no epoch, or a sequence after its expected one
+     - clears its copy of every line unless the resume bit is set, takes the epoch, applies the record, expects the next sequence, sends ACK with the start bit
+   * - no start bit, epoch other than its own (or no epoch)
+     - discards it, sends NAK 0 in the record's epoch unless it waits after a NAK
+   * - own epoch, expected sequence (a start record included)
      - applies it, sends ACK
-   * - own epoch, later sequence
-     - discards it, sends one NAK of its expected sequence
+   * - own epoch, later sequence, no start bit
+     - discards it, sends one NAK of its expected sequence in its own epoch
    * - own epoch, earlier sequence (a start record included)
-     - discards it, sends ACK of the last sequence taken
+     - discards it, sends ACK of the last sequence taken, also while it waits after a NAK
+   * - its link restarts (no record)
+     - forgets its epoch and keeps its copies
 
 The model checks these properties:
 
-* An acknowledgment is taken only for records that the mirror holds.
+* An acknowledgment is taken only for records that the mirror has applied.
+  A restart of the mirror's link does not undo what was applied.
+* No acknowledgment of an earlier epoch is taken. An acknowledgment is taken
+  only from a mirror whose sequence began at the start record of the block's
+  current epoch, so neither a message left on the link nor the answer of a
+  mirror that holds the same epoch value from before the core resets counts.
+* A mirror that holds an epoch never takes as a new start a record that the
+  block has counted as acknowledged, so a resent start record never rolls
+  the mirror back.
+* Once the newest data of a line has been acknowledged, the mirror holds it.
+  Once anything has been acknowledged since the core reset, the mirror holds
+  no line that the block has not written since then. After a failover at any
+  time the mirror's copies therefore hold what the block acknowledged.
 * A descriptor leaves only after every write to its line that was accepted
   before it has been acknowledged.
-* Once the newest data of a line has been acknowledged, the mirror holds it.
 * No record is sent from a freed log entry, the streamer pops only dirty
   lines, and the sequence of every record is the one its line took.
-* An acknowledgment of the current epoch with a correct CRC is never ahead
-  of the last record sent, except a NAK of the next sequence.
+* An acknowledgment of the current epoch with a correct CRC, once the start
+  is acknowledged, is never ahead of the last record sent, except a NAK of
+  the next sequence.
 * Once faults, resets and traffic stop, replication completes: every record
   is acknowledged and walked and every descriptor has left. A state in which
-  nothing can happen short of that is reported as a deadlock, and a second
-  timeout without progress is an error, since the timeout is then longer
-  than any send and round trip.
+  nothing can happen short of that is reported as a deadlock, and a third
+  resend in a row without the acknowledged sequence moving is an error.
+  Sending stops between resends, so every endless run without progress
+  resends endlessly. The longest recovery on a calm link resends twice, on
+  the timeout after a lost start ACK and on the new epoch that the mirror's
+  answer then begins. No acknowledgment is lost on a calm link, so the
+  mirror waits while the return direction is full. This check stands in for
+  Rumur's liveness property, whose proof ran at about 15,000 states a second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Faults beyond damaged records and acknowledgments
+     - Purpose
+   * - messages
+     - 2 core resets, 1 link reset
+     - stale acknowledgments two epochs behind the current one
+   * - messages_restart
+     - 1 core reset, 1 link reset, 1 restart of the mirror's link
+     - a mirror that forgets its epoch at any point of the protocol
+   * - messages_alias
+     - 1 core reset, 1 link reset, 1 return of the epoch to the mirror's
+     - a mirror that already holds the block's epoch
 
 Pipeline model
 --------------
@@ -128,8 +179,8 @@ Sizes
      - Reason
    * - messages
      - lines
-     - 2
-     - two lines make the dirty queue, the log and the version compare collide
+     - 2, symmetric
+     - two lines make the dirty queue, the log and the version compare collide, and their symmetry halves the states
    * - messages
      - log entries
      - 2
@@ -140,8 +191,8 @@ Sizes
      - the log (2) and the dirty queue (2) put the newest tag at most 4 ahead of the acknowledged sequence, below half the range
    * - messages
      - epochs
-     - 3
-     - at most two core resets, so three epochs are live and all differ
+     - 4
+     - with three, an acknowledgment left on the link through a new epoch and two core resets carried the current value again; with four none does, which the property on earlier epochs checks
    * - messages
      - link
      - 2 records, 1 acknowledgment
@@ -151,9 +202,17 @@ Sizes
      - 1
      - descriptors leave in order, so a second one only waits behind the first
    * - messages
-     - resets
-     - 2 core, 1 link
-     - the stale-acknowledgment cases need two epochs behind the current one
+     - core resets
+     - 2 in messages, 1 in the other runs
+     - with two, messages_restart takes 35,392,994 states and 170 s, too close to the time limit
+   * - messages
+     - link resets, mirror link restarts, returns of the epoch
+     - 1 each, in the runs that have them
+     - the smallest number that shows each case
+   * - messages
+     - resends in a row without progress once faults stop
+     - 2
+     - a lost start ACK is recovered by a timeout and a new epoch
    * - pipeline
      - lines
      - 4
@@ -184,13 +243,15 @@ Sizes
      - a claim stored from the cycle in which it is gained took 61,882,733 to 94,283,681 states and 464 to 630 s, past the time limit
 
 Sequence numbers in the message model are held relative to the acknowledged
-sequence, which is always the last value of the range. Every comparison that
-the protocol makes is a difference, and two epochs are never compared by
-sequence, so the shift changes no outcome and removes the range from the
-state count. The version compare of the retire walk is modelled as a flag
-that a new version clears, which assumes the 12-bit version never wraps while
-a record is in the log. With 256 log entries a line can advance at most 257
-times in that time, well inside 4,096.
+sequence, which is always the last value of the range, and epochs relative
+to the block's own, which is always 0. Every comparison that the protocol
+makes is a difference or an equality, so the shifts change no outcome and
+remove both ranges from the state count. A mirror's sequence is compared with
+the block's across core resets only after the return of the epoch, which
+places it freely. The version compare of the retire walk is modelled as a
+flag that a new version clears, which assumes the 12-bit version never wraps
+while a record is in the log. With 256 log entries a line can advance at
+most 257 times in that time, well inside 4,096.
 
 What the models leave out
 -------------------------
@@ -201,6 +262,18 @@ What the models leave out
 * Tag ageing beyond half the sequence range (the wait-flag scan is modelled
   as clearing at every acknowledgment).
 * CONTROL stream enable, the register ring and every counter.
+* A restart of the mirror's link without the loss of lock that empties both
+  directions. A run that lets the link keep its records through the restart,
+  with two acknowledgments on the return link, fails: a copy of the start
+  record, resent before its start ACK returned, reaches the mirror after the
+  restart and clears a line whose later record the block has acknowledged.
+* The wrap of the 20-bit sequence. A NAK is NAK 0 when the mirror answers a
+  record of an epoch that it does not hold, or when it asks for the first
+  record after a core reset, so a NAK of an expected sequence that has
+  wrapped to 0 is not modelled.
+* The timing of the timeout, which can fire at any time until faults stop,
+  and the timing of the core resets that bring the epoch round, which is one
+  step.
 * More than one bank, the shared sequence counter and the order of pushes
   into the dirty queue from different banks.
 * Host reads, the data macros' port and the one-cycle wait of a host access
@@ -237,7 +310,7 @@ variant of ``make model-variants``.
 #. The walk clears in_flight only where the line's version equals the
    record's (no_version_check).
 #. The upper bound of the acknowledgment window is the highest sequence sent
-   in the epoch, not the resend position.
+   since the core reset, not the resend position.
 #. A NAK of the sequence after the last one sent is legal (the mirror NAKs a
    damaged duplicate when it already holds every record). It is dropped and
    counted, and the timeout covers a lost acknowledgment.
@@ -253,13 +326,33 @@ variant of ``make model-variants``.
    and receive the acknowledgment of the last one.
 #. An acknowledgment flit with a bad CRC is dropped before any field is read
    (no_ack_crc), and so is one of another epoch (plan_start_gate).
-#. A frame of one record closes when the dirty queue is empty. When the log is
-   full the lone record waits for a partner, which is safe because the earlier
-   records' acknowledgments or the timeout free the log.
+#. A frame of one record closes when no further record can start at once
+   (the dirty queue is empty, the log is full or stream enable is 0), so the
+   record that fills the log leaves at once. Without the filler a lone record
+   is never sent (no_filler).
 #. The mirror takes a start record as a new start only when its epoch differs
-   from the mirror's own. Taken again in its own epoch, a resent start record
-   rolls the mirror back after the block has counted later records as
-   acknowledged (mirror_restarts_on_start).
+   from the mirror's own, the mirror has no epoch, or its sequence lies after
+   the one that the mirror expects. A start record of its own epoch at or
+   before the expected sequence is taken in order or answered as a duplicate.
+   Taken again as a new start in its own epoch, a copy of the start record resent before its start ACK arrived
+   begins the mirror's sequence again after the block has counted the record
+   as acknowledged (mirror_restarts_on_start).
+#. Until the start of an epoch is acknowledged, the block takes only an ACK
+   with the start bit of the first unacknowledged sequence, and any other
+   answer of the epoch except NAK 0 begins a new epoch. Without this rule a
+   mirror that holds the same epoch value from before the core resets goes
+   on with its old sequence, and the block takes its ACKs while the mirror
+   keeps lines that the block has cleared or lacks the records acknowledged
+   (release_3_1_epoch_alias).
+#. Once the start is acknowledged, a NAK 0 of the current epoch begins a new
+   epoch. Dropped as behind the acknowledged sequence, the NAK 0s of a mirror
+   whose link restarted stop replication for good (release_3_1_link_restart).
+#. The start record of a new epoch carries the resume bit once a start has
+   been acknowledged since the core reset, so a mirror that lost its epoch
+   keeps the lines the block counts as acknowledged (no_resume). It carries
+   none while no start has been acknowledged since the core reset, so a
+   mirror that held the epoch from before the core resets clears the lines
+   that the block cleared (resume_after_core_reset).
 #. In the bank, the address compare in R matches only requests that write
    back, since a lookup writes no buffer entry (compare_lookups_too).
 #. A request to a line whose newest state is in M or in the buffer takes the
@@ -282,135 +375,256 @@ variant of ``make model-variants``.
    so that only the streamer's read and the drain hold it, for three cycles
    at most (lookup_not_first).
 
+Release 3.1 counterexamples
+---------------------------
+
+The variants release_3_1_link_restart and release_3_1_epoch_alias restore
+the acknowledgment rules of release 3.1 (every acknowledgment in the window
+taken from the start, and a NAK 0 dropped once anything is acknowledged).
+Their shortest traces, in epoch E, are the following.
+
+Mirror link restart (release_3_1_link_restart):
+
+#. Host writes to lines 1 and 0. Records 0 and 1 are built and sent in one
+   frame, record 0 with the start bit.
+#. The mirror takes record 0 as the start of E and sends ACK 0 with the start
+   bit, which the block takes. The retire walk frees record 0.
+#. The mirror's link restarts. Record 1 is lost, the mirror forgets E, and
+   the block resends from record 1.
+#. Record 1 is sent alone without the start bit. The mirror, without an
+   epoch, answers NAK 0 in E, and the block drops it as behind the
+   acknowledged sequence.
+#. Faults and traffic stop. Every timeout resends record 1, every NAK 0 is
+   dropped, and the third resend without progress fails the run.
+
+Epoch alias (release_3_1_epoch_alias):
+
+#. A host write to line 1. Record 0 is sent alone with the start bit.
+#. The mirror takes it as the start of E and sends ACK 0 with the start bit,
+   which the block takes.
+#. Core resets bring the block's epoch back to E with no record taken. The
+   mirror still holds E and expects the sequence that the block's next record
+   carries.
+#. A host write to line 0. Record 0 is sent alone in E with the start bit.
+#. The mirror, in its own epoch, applies it as the next record of its old
+   sequence without clearing its copies and answers ACK 0 without the start
+   bit.
+#. The block takes that ACK, which comes from a mirror whose sequence did not
+   begin at the block's start record. The mirror still holds line 1 from
+   before the core resets, which the block has cleared.
+
+Start record after a gap
+------------------------
+
+A mirror that takes a start record of its own epoch as a new start only when
+the epoch differs would stop replication in this case, the shortest trace
+of messages_alias on that rule, in epoch E:
+
+#. A host write to line 1. Record 0 is sent alone, the mirror takes it as
+   the start of E, and the block takes its start ACK.
+#. Core resets bring the block's epoch back to E with no record taken. The
+   mirror still holds E, expects a sequence that the block's sequence 0
+   follows within half the range, and has already sent its NAK.
+#. A host write to line 0. Record 0 is sent alone in E with the start bit.
+#. The mirror finds a gap in its own epoch and ignores the record.
+#. Faults and traffic stop. Every timeout resends record 0, the mirror
+   ignores it, and the third resend without progress fails the run.
+
+At full size this needs the mirror's expected sequence in E to lie between
+2^19 + 1 and 2^20 - 1 and the mirror to be waiting after a NAK, or its one
+NAK of the start record to be lost. The mirror therefore takes a start
+record whose sequence lies after its expected one as a new start, as one of
+another epoch. The block writes the start bit only until the start is
+acknowledged, so no later record, not even the one that takes the start
+sequence again after the numbering wraps, can be taken for a new start
+after a gap.
+
 Results
 -------
 
-Both models were run with Rumur 2025.02.02 (Debian package), four threads,
+Both models were run with Rumur 2025.02.02 (Debian package) and
 ``--deadlock-detection stuck``, compiled with ``cc -std=c11 -O2 -mcx16``.
-The pipeline model and its variants were last run on three threads. Times
-are wall-clock times on a machine shared with other jobs. The state
-count of a failing variant changes from run to run with the order in which
-the four threads reach the error.
+The runs of ``make model`` use four threads. The message variants use one,
+so that each gives its shortest trace, and the pipeline variants four. Times
+are wall-clock times on a machine shared with other jobs. The figures of a
+run on several threads change from run to run with the order in which the
+threads reach the states, and those of the pipeline variants are from a run
+on three threads.
 
 .. list-table::
    :header-rows: 1
 
-   * - Model
+   * - Run
      - Result
      - States
      - Rules fired
      - Time
    * - messages
      - no error
-     - 10,768,804
-     - 64,595,446
-     - 38 s
+     - 9,226,039
+     - 50,514,915
+     - 41 s
+   * - messages_restart
+     - no error
+     - 21,164,418
+     - 118,070,532
+     - 100 s
+   * - messages_alias
+     - no error
+     - 15,739,810
+     - 84,463,974
+     - 72 s
    * - bank_pipeline
      - no error
      - 39,259,889
      - 140,756,048
-     - 299 s
+     - 212 s
 
 .. list-table::
    :header-rows: 1
 
    * - Variant
+     - Run
      - Mechanism removed
      - Counterexample
      - Directed test
      - States
      - Time
    * - plan_start_gate
-     - epoch check; every acknowledgment dropped until the start ACK with its start bit echoed
-     - the ACK of the previous epoch's start record, still on the link, is taken after a core reset before the new start record reaches the mirror
+     - messages
+     - epoch check, so acknowledgments are told apart by the start bit alone
+     - after a core reset the mirror takes the previous epoch's start record, still on the link, and the block takes its ACK with the start bit
      - protocol_stale_start_ack
-     - 10,520
+     - 602
      - <1 s
    * - no_timeout
+     - messages
      - resend timeout
      - the ACK of the only record is damaged and nothing follows, so replication stops
      - protocol_lost_last_ack, protocol_damaged_start_record
-     - 1,379
+     - 1,328
      - <1 s
    * - no_ack_crc
+     - messages
      - CRC on acknowledgments
-     - a damaged ACK 0 reads as ACK 1 and is taken while the mirror holds only record 0
+     - the mirror's NAK 1 of a damaged record 1 is damaged into ACK 1 and taken while the mirror holds only record 0
      - protocol_damaged_ack
-     - 821
-     - <1 s
+     - 95,775
+     - 1 s
    * - entry_freed_on_ack
+     - messages
      - walk before reuse
      - the streamer writes a new record into the entry that the walk has not read, the walk frees the new one, and it is later sent from the freed entry
      - protocol_log_entry_reuse
-     - 1,666
-     - <1 s
+     - 27,386
+     - 1 s
    * - no_version_check
+     - messages
      - version compare in the walk
      - ACK of the first record of a line clears in_flight while its second record is out, and a descriptor leaves at once
      - protocol_retire_version
-     - 14,589
+     - 16,153
      - <1 s
    * - no_filler
+     - messages
      - frame closed by a filler
      - one write on an idle engine, its record is never sent
      - protocol_lone_record
-     - 159
+     - 84
      - <1 s
    * - send_behind_ack
+     - messages
      - resend position follows acknowledgments
      - after a timeout an ACK passes the resend position and the next frame is read from a freed entry
      - protocol_ack_during_resend
-     - 2,017
+     - 3,746
      - <1 s
    * - no_wait_scan
+     - messages
      - wait-flag clearing
      - a descriptor tagged with an already acknowledged record waits at the head while the acknowledged sequence moves more than half the range, and is never released
      - protocol_stale_tag_at_lookup
-     - 7,023,835
-     - 23 s
+     - 8,267,315
+     - 137 s
    * - mirror_restarts_on_start
+     - messages
      - mirror's epoch test on start records
-     - a resent start record reaches the mirror after the block took ACK of a later record, and rolls the mirror's line back
+     - the start record, resent on a timeout, reaches the mirror after the block took its start ACK, and the mirror begins its sequence again
      - protocol_duplicate_start
-     - 4,233
+     - 3,621
      - <1 s
+   * - release_3_1_link_restart
+     - messages_restart
+     - new epoch with resume on a NAK 0 after the start ACK (release 3.1 drops it)
+     - the mirror's link restarts after the start ACK, each NAK 0 of the resent record is dropped, and the timeouts resend it without progress (Release 3.1 counterexamples)
+     - none
+     - 3,331,539
+     - 46 s
+   * - release_3_1_epoch_alias
+     - messages_alias
+     - start gate (release 3.1 takes every acknowledgment in the window)
+     - after the epoch comes back, the mirror applies record 0 as the next of its old sequence, and the block takes its ACK (Release 3.1 counterexamples)
+     - none
+     - 44,513
+     - <1 s
+   * - no_resume
+     - messages_restart
+     - resume bit
+     - after the mirror's link restarts, the NAK 0 of record 1 begins an epoch whose start record has no resume bit, and the mirror clears line 1, whose record 0 the block had acknowledged
+     - none
+     - 96,851
+     - 1 s
+   * - resume_after_core_reset
+     - messages_alias
+     - resume bit clear while no start has been acknowledged since the core reset
+     - after the epoch comes back, the mirror's ACK of record 0 without the start bit begins an epoch whose start record carries the resume bit, and the mirror keeps line 1 from before the core resets
+     - none
+     - 353,795
+     - 4 s
    * - lookup_passes_write
+     - bank_pipeline
      - lookup waits for covered writes
      - a write held by another bank, then a descriptor for its line, and the lookup issues first
      - protocol_write_then_descriptor
      - 17
      - <1 s
    * - no_bypass
+     - bank_pipeline
      - bypass select
      - a read of a line whose clean write still waits in the buffer takes the stale state from the macro
      - protocol_lookup_after_clean_write
      - 88
      - <1 s
    * - compare_lookups_too
+     - bank_pipeline
      - compare only against write-backs
      - a write behind a lookup of its line selects a buffer entry that the lookup never wrote
      - protocol_request_behind_lookup
      - 266
      - <1 s
    * - dirty_cleared_in_m
+     - bank_pipeline
      - dirty flip-flop cleared in R
      - a write in the cycle after the streamer's read finds the flip-flop still set and skips the state update, so its data misses the record
      - protocol_write_after_stream_read
      - 285
      - <1 s
    * - no_drain_priority
+     - bank_pipeline
      - drain ahead of host writes, retires and lookups while no more than the reserved entry is free
      - two entries hold write-backs, the streamer's write-back takes the reserved one, lookups in the next four cycles keep the drain out, and the streamer's next read finds no free entry
      - testbench run hotline (writes and a lookup every cycle to one bank)
      - 2,129,507
      - 13 s
    * - count_buffer_only
+     - bank_pipeline
      - the write-back in M counted in the thresholds
      - with one entry held and a clean write in M, a second clean write is taken, and the streamer's read in the next cycle finds no free entry
      - none
      - 10,335
      - <1 s
    * - lookup_not_first
+     - bank_pipeline
      - first claim of a lookup ahead of clean writes and retires
      - a clean write passes the offered lookup, a write to the lookup's own line follows, and with their drains the lookup waits four cycles
      - testbench run core_reset (clean writes after a core reset, with descriptors)

@@ -30,7 +30,8 @@ VERSION_LSB = 542
 EPOCH_LSB = 554
 START_BIT = 562
 UE_BIT = 563
-ZERO_LSB = 564
+RESUME_BIT = 564
+ZERO_LSB = 565
 ZERO_MSB = 606
 FRAME_END_BIT = 607
 CRC_LSB = 608
@@ -95,20 +96,22 @@ def data_serial(data):
 
 # records
 
-def make_header(seq, line, version, epoch, start=0, ue=0, frame_end=0, crc=0):
+def make_header(seq, line, version, epoch, start=0, ue=0, frame_end=0, crc=0, resume=0):
     header = seq & (SEQ_MOD - 1)
     header |= (line & 0x3FF) << 20
     header |= (version & 0xFFF) << 30
     header |= (epoch & 0xFF) << 42
     header |= (start & 1) << 50
     header |= (ue & 1) << 51
+    header |= (resume & 1) << 52
     header |= (frame_end & 1) << 95
     header |= (crc & MASK32) << 96
     return header
 
 
-def make_record(data, seq, line, version, epoch, start=0, ue=0, frame_end=0):
-    record = (data & ((1 << 512) - 1)) | (make_header(seq, line, version, epoch, start, ue) << 512)
+def make_record(data, seq, line, version, epoch, start=0, ue=0, frame_end=0, resume=0):
+    header = make_header(seq, line, version, epoch, start, ue, resume=resume)
+    record = (data & ((1 << 512) - 1)) | (header << 512)
     record |= record_crc(record) << CRC_LSB
     record |= (frame_end & 1) << FRAME_END_BIT
     return record
@@ -123,6 +126,7 @@ def parse_record(record):
         "epoch": field(record, EPOCH_LSB, 8),
         "start": field(record, START_BIT, 1),
         "ue": field(record, UE_BIT, 1),
+        "resume": field(record, RESUME_BIT, 1),
         "zero": field(record, ZERO_LSB, ZERO_MSB - ZERO_LSB + 1),
         "frame_end": field(record, FRAME_END_BIT, 1),
         "crc": field(record, CRC_LSB, 32),
@@ -189,8 +193,8 @@ def frame_stream(records, bursts):
 
 # acknowledgments
 
-def ack_flit(kind, epoch, seq, corrupt_bit=None):
-    message = (kind & 0xF) | ((epoch & 0xFF) << 8) | ((seq & (SEQ_MOD - 1)) << 16)
+def ack_flit(kind, epoch, seq, corrupt_bit=None, start=0):
+    message = (kind & 0xF) | ((start & 1) << 4) | ((epoch & 0xFF) << 8) | ((seq & (SEQ_MOD - 1)) << 16)
     flit = message | (crc32_of(message, 64) << 64)
     if corrupt_bit is not None:
         flit ^= 1 << corrupt_bit
@@ -201,10 +205,11 @@ def parse_ack(flit):
     message = flit & MASK64
     return {
         "kind": field(flit, 0, 4),
+        "start": field(flit, 4, 1),
         "epoch": field(flit, 8, 8),
         "seq": field(flit, 16, 20),
         "crc_ok": field(flit, 64, 32) == crc32_of(message, 64),
-        "zero_ok": field(flit, 4, 4) == 0 and field(flit, 36, 28) == 0,
+        "zero_ok": field(flit, 5, 3) == 0 and field(flit, 36, 28) == 0,
     }
 
 
@@ -246,6 +251,9 @@ class Engine:
         self.acked = SEQ_MOD - 1
         self.last_sent = None
         self.log = {}
+        self.start_seq = 0
+        self.start_acked = False
+        self.resume = False
         self.ack_drops = 0
         self.naks = 0
         self.records = 0
@@ -311,12 +319,18 @@ class Engine:
         state = self.lines[line]
         state.dirty = False
         state.in_flight = True
-        start = 1 if state.seq == 0 else 0
-        record = make_record(state.data, state.seq, line, state.version, self.epoch, start=start)
+        record = make_record(state.data, state.seq, line, state.version, self.epoch)
         self.log[state.seq] = record
         self.last_sent = state.seq
         self.records = (self.records + 1) % 65536
-        return record
+        return self.on_wire(record)
+
+    def on_wire(self, record):
+        """The record as sent now: current epoch, start and resume bits, and the CRC over them."""
+        fields = parse_record(record)
+        start = int(fields["seq"] == self.start_seq and not self.start_acked)
+        return make_record(fields["data"], fields["seq"], fields["line"], fields["version"], self.epoch,
+                           start=start, ue=fields["ue"], resume=int(start and self.resume))
 
     def more_coming(self):
         return bool(self.queue)
@@ -324,24 +338,57 @@ class Engine:
     # acknowledgments
 
     def take_ack(self, flit):
-        """Apply the acceptance rule. Returns 'ack', 'nak' or None (dropped)."""
+        """Apply the acceptance rule. Returns 'ack', 'nak', 'epoch' (a new epoch begun) or None (dropped)."""
         ack = parse_ack(flit)
-        good = ack["crc_ok"] and ack["kind"] in (KIND_ACK, KIND_NAK) and ack["epoch"] == self.epoch
         seq = ack["seq"]
-        if good and self.last_sent is not None:
-            in_window = seq_after(seq, self.acked) and not seq_after(seq, self.last_sent)
-        else:
-            in_window = False
-        if not in_window:
-            self.ack_drops = min(self.ack_drops + 1, 0xFFFF)
-            return None
+        nak_zero = ack["kind"] == KIND_NAK and seq == 0
+        if not ack["crc_ok"] or ack["kind"] not in (KIND_ACK, KIND_NAK) or ack["epoch"] != self.epoch:
+            return self.drop()
+
+        if not self.start_acked:
+            first = (self.acked + 1) % SEQ_MOD
+            if ack["kind"] == KIND_ACK and ack["start"] and seq == first and first in self.log:
+                self.retire(seq)
+                self.start_acked = True
+                return "ack"
+            if nak_zero:
+                # the mirror missed the start record
+                self.count_nak()
+                self.resend_from = first
+                return "nak"
+            # the mirror already holds this epoch, or the start ACK was lost
+            self.begin_epoch()
+            return "epoch"
+
+        if nak_zero:
+            # the mirror lost its epoch when its link restarted
+            self.count_nak()
+            self.begin_epoch()
+            return "epoch"
+        if self.last_sent is None or not seq_after(seq, self.acked) or seq_after(seq, self.last_sent):
+            return self.drop()
         new_acked = seq if ack["kind"] == KIND_ACK else (seq - 1) % SEQ_MOD
         self.retire(new_acked)
         if ack["kind"] == KIND_NAK:
-            self.naks = min(self.naks + 1, 0xFFFF)
+            self.count_nak()
             self.resend_from = seq
             return "nak"
         return "ack"
+
+    def drop(self):
+        self.ack_drops = min(self.ack_drops + 1, 0xFFFF)
+        return None
+
+    def count_nak(self):
+        self.naks = min(self.naks + 1, 0xFFFF)
+
+    def begin_epoch(self):
+        """A new epoch without a core reset: lines are kept and the numbering goes on."""
+        self.resume = self.resume or self.start_acked
+        self.epoch = (self.epoch + 1) % EPOCH_MOD
+        self.start_acked = False
+        self.start_seq = (self.acked + 1) % SEQ_MOD
+        self.resend_from = self.start_seq
 
     def retire(self, new_acked):
         while self.acked != new_acked:
@@ -361,7 +408,7 @@ class Engine:
         records = []
         seq = (self.acked + 1) % SEQ_MOD
         while seq in self.log:
-            records.append(self.log[seq])
+            records.append(self.on_wire(self.log[seq]))
             seq = (seq + 1) % SEQ_MOD
         self.resend_from = None
         return records
@@ -388,3 +435,59 @@ class Engine:
             released.append(value)
             self.descriptors.popleft()
         return released
+
+
+# mirror peer
+
+class Mirror:
+    """The standby's side of the link, as the block relies on it."""
+
+    def __init__(self):
+        self.epoch = None
+        self.expected = 0
+        self.naked = False
+        self.lines = {}
+
+    def restart_link(self):
+        """The mirror forgets its epoch and keeps its copies."""
+        self.epoch = None
+        self.naked = False
+
+    def copy(self, line):
+        return self.lines.get(line, 0)
+
+    def receive(self, record):
+        """Take one record. Returns the acknowledgment flit, or None."""
+        if not record_crc_ok(record):
+            return self.nak_expected()
+        fields = parse_record(record)
+        seq = fields["seq"]
+        own = self.epoch is not None and fields["epoch"] == self.epoch
+        # a start record that the mirror does not hold begins a new sequence, also in its own epoch
+        if fields["start"] and (not own or seq_after(seq, self.expected)):
+            if not fields["resume"]:
+                self.lines = {}
+            self.epoch = fields["epoch"]
+            self.apply(fields)
+            return ack_flit(KIND_ACK, self.epoch, seq, start=1)
+        if not own:
+            return None if self.naked else ack_flit(KIND_NAK, fields["epoch"], 0)
+        if seq == self.expected:
+            self.apply(fields)
+            return ack_flit(KIND_ACK, self.epoch, seq)
+        if seq_after(seq, self.expected):
+            return self.nak_expected()
+        return ack_flit(KIND_ACK, self.epoch, (self.expected - 1) % SEQ_MOD)
+
+    def nak_expected(self):
+        if self.epoch is None or self.naked:
+            return None
+        self.naked = True
+        return ack_flit(KIND_NAK, self.epoch, self.expected)
+
+    def apply(self, fields):
+        # an uncorrectable record is acknowledged in sequence and its line keeps the earlier copy
+        if not fields["ue"]:
+            self.lines[fields["line"]] = fields["data"]
+        self.expected = (fields["seq"] + 1) % SEQ_MOD
+        self.naked = False

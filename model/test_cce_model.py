@@ -101,7 +101,10 @@ def test_frame_stream():
 def test_ack_flit_layout():
     flit = m.ack_flit(m.KIND_NAK, 0x5A, 0x12345)
     assert flit & ((1 << 64) - 1) == 2 | (0x5A << 8) | (0x12345 << 16)
-    assert m.parse_ack(flit) == {"kind": 2, "epoch": 0x5A, "seq": 0x12345, "crc_ok": True, "zero_ok": True}
+    assert m.parse_ack(flit) == {"kind": 2, "start": 0, "epoch": 0x5A, "seq": 0x12345, "crc_ok": True, "zero_ok": True}
+    started = m.ack_flit(m.KIND_ACK, 0x5A, 7, start=1)
+    assert started & 0xFF == 0x11
+    assert m.parse_ack(started)["start"] == 1 and m.parse_ack(started)["zero_ok"]
     assert not m.parse_ack(m.ack_flit(m.KIND_ACK, 0, 0, corrupt_bit=70))["crc_ok"]
     assert not m.parse_ack(m.ack_flit(m.KIND_ACK, 0, 0, corrupt_bit=3))["crc_ok"]
 
@@ -140,21 +143,72 @@ def test_version_wraps():
     assert m.parse_record(engine.stream())["version"] == 0
 
 
+def start_ack(engine):
+    return engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, engine.start_seq, start=1))
+
+
 def test_acceptance_after_reset():
     engine = started_engine(epoch=0x30)
-    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0)) is None
     engine.write(1, 1)
     engine.stream()
-    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x2F, 0)) is None
-    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 1)) is None
-    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0, corrupt_bit=80)) is None
-    assert engine.take_ack(m.ack_flit(3, 0x30, 0)) is None
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x2F, 0, start=1)) is None
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0, corrupt_bit=80, start=1)) is None
+    assert engine.take_ack(m.ack_flit(3, 0x30, 0, start=1)) is None
     assert engine.take_ack(m.ack_flit(m.KIND_NAK, 0x30, 0)) == "nak"
     assert engine.acked == m.SEQ_MOD - 1
+    assert not engine.start_acked
     assert len(engine.resend()) == 1
-    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0)) == "ack"
-    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0)) is None
-    assert (engine.ack_drops, engine.naks) == (6, 1)
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0, start=1)) == "ack"
+    assert engine.start_acked
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0, start=1)) is None
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 1)) is None
+    assert (engine.ack_drops, engine.naks, engine.epoch) == (5, 1, 0x30)
+
+
+def test_other_answers_before_start_ack_begin_an_epoch():
+    for flit in (m.ack_flit(m.KIND_ACK, 0x30, 0), m.ack_flit(m.KIND_ACK, 0x30, 1, start=1),
+                 m.ack_flit(m.KIND_NAK, 0x30, 1)):
+        engine = started_engine(epoch=0x30)
+        engine.write(1, 1)
+        engine.write(2, 2)
+        engine.stream()
+        engine.stream()
+        assert engine.take_ack(flit) == "epoch"
+        assert (engine.epoch, engine.start_seq, engine.resume) == (0x31, 0, False)
+        assert (engine.ack_drops, engine.naks) == (0, 0)
+        resent = [m.parse_record(record) for record in engine.resend()]
+        assert [(r["seq"], r["epoch"], r["start"], r["resume"]) for r in resent] == [(0, 0x31, 1, 0), (1, 0x31, 0, 0)]
+        assert all(m.record_crc_ok(record) for record in engine.resend())
+        # the rest of the old epoch is dropped
+        assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 1)) is None
+        assert engine.ack_drops == 1
+
+
+def test_nak_zero_after_start_ack_begins_resume_epoch():
+    engine = started_engine(epoch=0x30)
+    for line in (1, 2, 3):
+        engine.write(line, line)
+        engine.stream()
+    assert start_ack(engine) == "ack"
+    assert engine.take_ack(m.ack_flit(m.KIND_NAK, 0x30, 0)) == "epoch"
+    assert (engine.epoch, engine.start_seq, engine.resume, engine.naks) == (0x31, 1, True, 1)
+    first = m.parse_record(engine.resend()[0])
+    assert (first["seq"], first["epoch"], first["start"], first["resume"]) == (1, 0x31, 1, 1)
+    # an epoch that replaces a resume epoch resumes too, until a core reset
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x31, 2)) == "epoch"
+    assert (engine.epoch, engine.start_seq, engine.resume) == (0x32, 1, True)
+    engine.reset()
+    assert (engine.start_seq, engine.start_acked, engine.resume) == (0, False, False)
+
+
+def test_send_path_crc_correction():
+    # the CRC is affine, so changing header bits changes it by the CRC of those bits alone
+    built = m.make_record(m.line_data(4, 9), 21, 9, 3, 0x10)
+    sent = m.make_record(m.line_data(4, 9), 21, 9, 3, 0x11, start=1, resume=1)
+    changed = (built ^ sent) & ((1 << m.CRC_LSB) - 1)
+    correction = m.record_crc(changed) ^ m.record_crc(0)
+    assert m.parse_record(sent)["crc"] == m.parse_record(built)["crc"] ^ correction
+    assert (sent >> m.RESUME_BIT) & 1 == 1 and m.parse_record(sent)["zero"] == 0
 
 
 def test_release_waits_for_ack():
@@ -166,7 +220,7 @@ def test_release_waits_for_ack():
     assert engine.releasable() == [0x1009]
     engine.stream()
     assert engine.releasable() == []
-    engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, 0))
+    start_ack(engine)
     assert engine.releasable() == [0x2009, 0x300A]
 
 
@@ -175,7 +229,7 @@ def test_held_descriptor_outlives_half_the_sequence_range():
     engine.write(4, 1)
     engine.stream()
     engine.descriptor(0x1000 | 4)
-    engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, 0))
+    start_ack(engine)
     # stands for 2^19 + 1 further records, each acknowledged in turn
     engine.acked = engine.next_seq = m.SEQ_HALF + 1
     engine.write(5, 2)
@@ -190,7 +244,7 @@ def test_retire_keeps_newer_version_in_flight():
     engine.stream()
     engine.write(4, 2)
     engine.stream()
-    engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, 0))
+    start_ack(engine)
     assert engine.lines[4].in_flight
     engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, 1))
     assert not engine.lines[4].in_flight
@@ -203,6 +257,113 @@ def test_log_full():
     sent = [engine.stream() for _ in range(300)]
     assert sum(record is not None for record in sent) == m.LOG_ENTRIES
     assert engine.stream() is None
+
+
+# mirror peer and the two recoveries
+
+def exchange(engine, mirror, records):
+    """Deliver records in order, then the mirror's answers; the block's result for each answer."""
+    answers = [mirror.receive(record) for record in records]
+    return [engine.take_ack(flit) for flit in answers if flit is not None]
+
+
+def write_and_send(engine, lines, serial):
+    records = []
+    for line in lines:
+        engine.write(line, m.line_data(serial, line))
+        records.append(engine.stream())
+    return records
+
+
+def test_mirror_answers():
+    mirror = m.Mirror()
+    plain = m.make_record(m.line_data(1, 3), 4, 3, 1, 0x20)
+    assert mirror.receive(plain ^ 1) is None
+    assert m.parse_ack(mirror.receive(plain)) == m.parse_ack(m.ack_flit(m.KIND_NAK, 0x20, 0))
+    start = m.make_record(m.line_data(1, 3), 4, 3, 1, 0x20, start=1)
+    assert mirror.receive(start) == m.ack_flit(m.KIND_ACK, 0x20, 4, start=1)
+    assert mirror.receive(m.make_record(m.line_data(1, 5), 5, 5, 1, 0x20)) == m.ack_flit(m.KIND_ACK, 0x20, 5)
+    # a resent start record of the mirror's own epoch is a duplicate and rolls nothing back
+    assert mirror.receive(start) == m.ack_flit(m.KIND_ACK, 0x20, 5)
+    assert (mirror.expected, mirror.copy(5)) == (6, m.line_data(1, 5))
+    # a damaged record and a gap get one NAK of the expected sequence
+    assert mirror.receive(plain ^ 1) == m.ack_flit(m.KIND_NAK, 0x20, 6)
+    assert mirror.receive(m.make_record(0, 7, 7, 1, 0x20)) is None
+    ue = m.make_record(0, 6, 3, 2, 0x20, ue=1)
+    assert mirror.receive(ue) == m.ack_flit(m.KIND_ACK, 0x20, 6)
+    assert mirror.copy(3) == m.line_data(1, 3)
+    # a new epoch clears every copy unless the start record resumes
+    mirror.receive(m.make_record(0, 9, 9, 1, 0x21, start=1, resume=1))
+    assert mirror.copy(5) == m.line_data(1, 5)
+    mirror.receive(m.make_record(0, 0, 9, 1, 0x22, start=1))
+    assert mirror.lines == {9: 0}
+
+
+def test_mirror_link_restart():
+    engine = started_engine(epoch=0x30)
+    mirror = m.Mirror()
+    assert exchange(engine, mirror, write_and_send(engine, range(4), 1)) == ["ack"] * 4
+
+    # records 4 and 5 are lost with the loss of lock, and the mirror forgets its epoch
+    write_and_send(engine, (4, 5), 2)
+    engine.descriptor(0x1000 | 4)
+    engine.descriptor(0x1000 | 5)
+    mirror.restart_link()
+
+    # the end of the link resets resends them, and the mirror answers each with NAK 0
+    assert exchange(engine, mirror, engine.resend()) == ["epoch", None]
+    assert (engine.epoch, engine.resume, engine.start_seq, engine.naks, engine.ack_drops) == (0x31, True, 4, 1, 1)
+    assert engine.releasable() == []
+
+    # record 4 is the start record of the resume epoch, and the mirror keeps its copies
+    assert exchange(engine, mirror, engine.resend()) == ["ack", "ack"]
+    assert (engine.acked, engine.start_acked, mirror.epoch) == (5, True, 0x31)
+    assert all(mirror.copy(line) == engine.read(line) for line in range(8))
+    assert engine.releasable() == [0x1004, 0x1005]
+
+
+def test_epoch_alias_after_256_core_resets():
+    engine = started_engine(epoch=0x30)
+    mirror = m.Mirror()
+    assert exchange(engine, mirror, write_and_send(engine, (7, 500, 501), 1)) == ["ack"] * 3
+    for _ in range(m.EPOCH_MOD):
+        engine.reset()
+    assert engine.epoch == 0x30
+
+    records = write_and_send(engine, (500, 501, 502), 2)
+    for line in (500, 501, 502):
+        engine.descriptor(0x1000 | line)
+
+    # the mirror holds epoch 0x30 to sequence 2, so every record is a duplicate answered ACK 2
+    assert exchange(engine, mirror, records) == ["epoch", None, None]
+    assert (engine.epoch, engine.resume, engine.acked) == (0x31, False, m.SEQ_MOD - 1)
+    assert engine.releasable() == []
+
+    # start record 0 of the new epoch clears the mirror's copies
+    assert exchange(engine, mirror, engine.resend()) == ["ack", "ack", "ack"]
+    assert all(mirror.copy(line) == engine.read(line) for line in (7, 500, 501, 502))
+    assert mirror.copy(7) == 0
+    assert engine.releasable() == [0x11F4, 0x11F5, 0x11F6]
+
+
+def test_start_record_ahead_of_a_waiting_mirror():
+    """The epoch has come round to the mirror's own while the mirror waits after a NAK for a sequence that the
+    block's sequence 0 follows: the start record is not one that the mirror holds, so it begins a new sequence."""
+    mirror = m.Mirror()
+    mirror.epoch = 0x30
+    mirror.expected = m.SEQ_MOD - 5
+    mirror.naked = True
+    mirror.lines = {7: 1}
+    start = m.make_record(m.line_data(9, 9), 0, 9, 1, 0x30, start=1)
+    assert m.parse_ack(mirror.receive(start))["start"] == 1
+    assert (mirror.epoch, mirror.expected, mirror.naked) == (0x30, 1, False)
+    assert mirror.copy(7) == 0
+
+    # a record that is not a start record still waits for the expected one
+    mirror.expected = m.SEQ_MOD - 5
+    mirror.naked = True
+    other = m.make_record(m.line_data(9, 9), 0, 9, 1, 0x30)
+    assert mirror.receive(other) is None
 
 
 # simplex release, CONTROL bit 1 (release 3.1)
@@ -287,7 +448,7 @@ def test_simplex_cleared_holds_again():
     engine.write_control(0b01)
     # looked up while the bit was 1, and still tagged
     assert engine.releasable() == []
-    engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, 0))
+    start_ack(engine)
     assert engine.releasable() == [0x1001, 0x2008]
     engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, 2))
     assert engine.releasable() == [0x3002, 0x4003]
@@ -300,6 +461,7 @@ def test_release_3_0_has_no_simplex():
     assert engine.read_control() == 0b01
     standby_lost(engine)
     assert engine.releasable() == []
+    start_ack(engine)
     engine.take_ack(m.ack_flit(m.KIND_ACK, engine.epoch, 2))
     assert engine.releasable() == [0x1001, 0x2008, 0x3002, 0x4003]
 

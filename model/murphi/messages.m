@@ -4,18 +4,24 @@ const
   LINES: 2;
   LOG: 2;
   SEQS: 10;
-  EPOCHS: 3;
+  EPOCHS: 4;
   LINK_RECORDS: 2;
   LINK_ACKS: 1;
   DESCS: 1;
   CORE_RESETS: 2;
   LINK_RESETS: 1;
+  MIRROR_RESTARTS: 1;
+  EPOCH_RETURNS: 1;
+  CALM_RESENDS: 2;
 
   -- mechanisms; each broken variant clears one of them
   EPOCH_CHECK: true;
   ACK_CRC: true;
   RESEND_TIMEOUT: true;
-  ACKS_BEFORE_START: true;
+  START_GATE: true;
+  RESUME_ON_NAK_ZERO: true;
+  RESUME_BIT: true;
+  RESUME_AFTER_START_ACK: true;
   SEND_FOLLOWS_ACK: true;
   WAIT_FLAG_SCAN: true;
   WALK_FREES_ENTRY: true;
@@ -23,15 +29,19 @@ const
   FILLER_CLOSE: true;
   MIRROR_START_BY_EPOCH: true;
 
-  -- every sequence number is held relative to the acknowledged one
+  -- every sequence number is held relative to the acknowledged one, and every
+  -- epoch relative to the block's own
   ACKED: SEQS - 1;
+  EPOCH: 0;
 
 type
-  line_t: 0..LINES-1;
+  line_t: scalarset(LINES);
   seq_t: 0..SEQS-1;
   epoch_t: 0..EPOCHS-1;
   log_index_t: 0..LOG-1;
-  kind_t: enum {ACK, NAK};
+
+  -- NAK_ZERO is a NAK whose sequence field is 0 on the wire
+  kind_t: enum {ACK, NAK, NAK_ZERO};
 
   line_state_t: record
     seq: seq_t;
@@ -43,22 +53,27 @@ type
   log_entry_t: record
     line: line_t;
     same_version: boolean;
-    start: boolean;
   end;
 
+  -- newest is not on the wire: the record carries the newest data of its line
   record_t: record
     seq: seq_t;
     line: line_t;
     epoch: epoch_t;
     start: boolean;
+    resume: boolean;
     damaged: boolean;
+    newest: boolean;
   end;
 
+  -- fresh is not on the wire: sent by a mirror whose sequence began at the
+  -- start record of the block's present epoch
   ack_t: record
     kind: kind_t;
     seq: seq_t;
     epoch: epoch_t;
     start: boolean;
+    fresh: boolean;
   end;
 
   desc_t: record
@@ -78,9 +93,9 @@ var
   retired: seq_t;
   send: seq_t;
   sent: seq_t;
-  epoch: epoch_t;
-  start_pending: boolean;
   start_acked: boolean;
+  resume: boolean;
+  reset_acked: boolean;
   descs: array [0..DESCS-1] of desc_t;
   desc_count: 0..DESCS;
 
@@ -93,18 +108,25 @@ var
   mirror_epoch: epoch_t;
   mirror_expected: seq_t;
   mirror_naked: boolean;
+  mirror_current: boolean;
+
+  -- every record since the core reset up to this one has been applied by the mirror
+  applied: seq_t;
 
   -- reference: has the newest data of each line been acknowledged, is it on the mirror
   written: array [line_t] of boolean;
   newest_acked: array [line_t] of boolean;
   mirror_newest: array [line_t] of boolean;
+  mirror_clear: array [line_t] of boolean;
 
   core_resets_left: 0..CORE_RESETS;
   link_resets_left: 0..LINK_RESETS;
+  mirror_restarts_left: 0..MIRROR_RESTARTS;
+  epoch_returns_left: 0..EPOCH_RETURNS;
 
   -- no more faults, resets or traffic; used to check that replication then completes
   calm: boolean;
-  stalled: boolean;
+  resends: 0..CALM_RESENDS;
 
 function distance(first: seq_t; last: seq_t): seq_t;
 begin
@@ -133,10 +155,15 @@ begin
          & (!WALK_FREES_ENTRY -> offset(built()) <= LOG);
 end;
 
+-- a lone record closes its frame when no further record can start at once
+function can_close_alone(): boolean;
+begin
+  return FILLER_CLOSE & distance(send, built()) = 1 & !can_build();
+end;
+
 function can_send(): boolean;
 begin
-  return distance(send, built()) >= 2
-         | (FILLER_CLOSE & distance(send, built()) = 1 & queue_count = 0);
+  return distance(send, built()) >= 2 | can_close_alone();
 end;
 
 function quiescent(): boolean;
@@ -174,6 +201,7 @@ begin
     shift(acks[i].seq, amount);
   end;
   shift(mirror_expected, amount);
+  shift(applied, amount);
 
   old_log := log;
   for i: log_index_t do
@@ -181,16 +209,48 @@ begin
   end;
 end;
 
+procedure shift_epoch(var value: epoch_t; amount: epoch_t);
+begin
+  if !isundefined(value) then
+    value := (value + EPOCHS - amount) % EPOCHS;
+  end;
+end;
+
+-- the block's epoch moves on; what is on the link belongs to an earlier one
+procedure move_epoch(amount: epoch_t);
+begin
+  for i := 0 to LINK_RECORDS - 1 do
+    shift_epoch(records[i].epoch, amount);
+  end;
+  for i := 0 to LINK_ACKS - 1 do
+    shift_epoch(acks[i].epoch, amount);
+    if i < ack_count then
+      acks[i].fresh := false;
+      -- the block reads nothing more of another epoch's acknowledgment
+      if EPOCH_CHECK & acks[i].epoch != EPOCH then
+        undefine acks[i].kind;
+        undefine acks[i].seq;
+        undefine acks[i].start;
+        undefine acks[i].fresh;
+      end;
+    end;
+  end;
+  shift_epoch(mirror_epoch, amount);
+  mirror_current := false;
+end;
+
 procedure send_ack(kind: kind_t; seq: seq_t; ack_epoch: epoch_t; start: boolean);
 begin
   -- a full return link loses the message, as a damaged one would be lost
   if ack_count < LINK_ACKS then
-    acks[ack_count].kind := kind;
     acks[ack_count].epoch := ack_epoch;
-    acks[ack_count].start := start;
-    -- the block never reads the sequence of another epoch's acknowledgment
-    if !EPOCH_CHECK | ack_epoch = epoch then
-      acks[ack_count].seq := seq;
+    if !EPOCH_CHECK | ack_epoch = EPOCH then
+      acks[ack_count].kind := kind;
+      acks[ack_count].start := start;
+      acks[ack_count].fresh := mirror_current;
+      if kind != NAK_ZERO then
+        acks[ack_count].seq := seq;
+      end;
     end;
     ack_count := ack_count + 1;
   end;
@@ -207,14 +267,17 @@ begin
   undefine acks[ack_count];
 end;
 
+-- epoch, start and resume are written as the record is sent
 procedure push_record(seq: seq_t);
 begin
   assert !isundefined(log[seq % LOG].line) "record sent from a freed log entry";
   records[record_count].seq := seq;
   records[record_count].line := log[seq % LOG].line;
-  records[record_count].epoch := epoch;
-  records[record_count].start := log[seq % LOG].start;
+  records[record_count].epoch := EPOCH;
+  records[record_count].start := !start_acked & seq = 0;
+  records[record_count].resume := !start_acked & seq = 0 & resume;
   records[record_count].damaged := false;
+  records[record_count].newest := log[seq % LOG].same_version;
   record_count := record_count + 1;
   if offset(seq) > offset(sent) then
     sent := seq;
@@ -232,24 +295,41 @@ begin
   undefine records[record_count];
 end;
 
-procedure mirror_apply(r: record_t);
+procedure mirror_apply(r: record_t; start: boolean);
 begin
   mirror_expected := (r.seq + 1) % SEQS;
   mirror_naked := false;
+  -- the line of a record from before a core reset is not followed
   if !isundefined(r.line) then
-    mirror_newest[r.line] := r.epoch = epoch & written[r.line]
-                             & !isundefined(lines[r.line].seq) & r.seq = lines[r.line].seq;
+    if r.seq = (applied + 1) % SEQS then
+      applied := r.seq;
+    end;
+    mirror_newest[r.line] := r.newest;
+    mirror_clear[r.line] := false;
   end;
-  send_ack(ACK, r.seq, mirror_epoch, r.start & !ACKS_BEFORE_START);
+  send_ack(ACK, r.seq, mirror_epoch, start);
+end;
+
+-- Once faults stop, the acknowledged sequence must move within a few resends.
+-- Sending stops between resends, so any endless run without progress resends
+-- endlessly.
+procedure resend();
+begin
+  send := 0;
+  if calm then
+    assert resends < CALM_RESENDS "no progress after repeated resends on a calm link";
+    resends := resends + 1;
+  end;
 end;
 
 procedure advance(upto: seq_t);
 var
   count: seq_t;
 begin
-  assert mirror_synced & mirror_epoch = epoch & later(mirror_expected, upto)
-    "acknowledgment taken for a record that the mirror does not hold";
+  assert offset(upto) <= offset(applied)
+    "acknowledgment taken for a record that the mirror did not apply";
   count := offset(upto);
+  reset_acked := true;
   for l: line_t do
     if written[l] & !isundefined(lines[l].seq) then
       if offset(lines[l].seq) > 0 & offset(lines[l].seq) <= count then
@@ -273,8 +353,21 @@ begin
   if SEND_FOLLOWS_ACK & offset(send) <= count then
     send := (upto + 1) % SEQS;
   end;
-  stalled := false;
+  if count > 0 then
+    resends := 0;
+  end;
   shift_sequences(count);
+end;
+
+-- a new epoch without a core reset: lines and sequence numbers carry on
+procedure begin_epoch();
+begin
+  if RESUME_BIT then
+    resume := start_acked | resume | !RESUME_AFTER_START_ACK;
+  end;
+  start_acked := false;
+  move_epoch(1);
+  resend();
 end;
 
 procedure clear_core();
@@ -293,8 +386,10 @@ begin
   retired := 0;
   send := 0;
   sent := ACKED;
-  start_pending := true;
+  applied := ACKED;
   start_acked := false;
+  resume := false;
+  reset_acked := false;
   undefine descs;
   desc_count := 0;
 end;
@@ -302,7 +397,6 @@ end;
 startstate "after the first core reset"
 begin
   clear_core();
-  epoch := 0;
   undefine records;
   record_count := 0;
   undefine acks;
@@ -311,13 +405,17 @@ begin
   undefine mirror_epoch;
   undefine mirror_expected;
   mirror_naked := false;
+  mirror_current := false;
   for l: line_t do
     mirror_newest[l] := false;
+    mirror_clear[l] := false;
   end;
   core_resets_left := CORE_RESETS;
   link_resets_left := LINK_RESETS;
+  mirror_restarts_left := MIRROR_RESTARTS;
+  epoch_returns_left := EPOCH_RETURNS;
   calm := false;
-  stalled := false;
+  resends := 0;
 end;
 
 -- host and descriptors
@@ -344,6 +442,15 @@ ruleset l: line_t do
     written[l] := true;
     newest_acked[l] := false;
     mirror_newest[l] := false;
+    for i := 0 to LINK_RECORDS - 1 do
+      if i < record_count then
+        if !isundefined(records[i].line) then
+          if records[i].line = l then
+            records[i].newest := false;
+          end;
+        end;
+      end;
+    end;
   end;
 
   rule "descriptor arrives"
@@ -402,8 +509,6 @@ begin
   lines[l].in_flight := true;
   log[seq % LOG].line := l;
   log[seq % LOG].same_version := true;
-  log[seq % LOG].start := start_pending;
-  start_pending := false;
 end;
 
 rule "retire walk reads header"
@@ -435,8 +540,7 @@ begin
 end;
 
 rule "send record with filler"
-  FILLER_CLOSE & distance(send, built()) = 1 & queue_count = 0
-  & record_count < LINK_RECORDS
+  can_close_alone() & record_count < LINK_RECORDS
 ==>
 begin
   push_record(send);
@@ -449,9 +553,7 @@ rule "resend timeout"
   & (calm -> (record_count = 0 & ack_count = 0 & retired = 0 & !can_build() & !can_send()))
 ==>
 begin
-  assert !(calm & stalled) "no progress after a resend on a calm link";
-  stalled := calm;
-  send := 0;
+  resend();
 end;
 
 -- acknowledgments at the block
@@ -461,36 +563,60 @@ rule "take acknowledgment"
 ==>
 var
   m: ack_t;
+  zero: boolean;
 begin
   m := acks[0];
   pop_ack();
 
-  if EPOCH_CHECK & m.epoch != epoch then
+  if EPOCH_CHECK & m.epoch != EPOCH then
     -- stale, from an earlier epoch
-  elsif !ACKS_BEFORE_START & !start_acked & !(m.kind = ACK & m.start) then
-    -- dropped until the start record is acknowledged
-  elsif offset(m.seq) > 0 & offset(m.seq) <= offset(sent) then
-    if m.kind = ACK then
-      if m.start then
-        start_acked := true;
-      end;
-      advance(m.seq);
-    else
-      if m.seq != 0 then
-        advance((m.seq + SEQS - 1) % SEQS);
-      end;
-      send := 0;
+  else
+    -- until something is acknowledged, sequence 0 on the wire is the first unacknowledged one
+    zero := m.kind = NAK_ZERO;
+    if m.kind = NAK & !reset_acked then
+      zero := m.seq = 0;
     end;
-  elsif EPOCH_CHECK & ACK_CRC & later(m.seq, ACKED)
-        & !(m.kind = NAK & m.seq = (sent + 1) % SEQS) then
-    error "acknowledgment of a record never sent";
+
+    if START_GATE & !start_acked then
+      if m.kind = ACK & m.start & m.seq = 0 then
+        assert m.fresh "acknowledgment of an earlier epoch taken";
+        start_acked := true;
+        advance(m.seq);
+      elsif zero then
+        -- the mirror missed the start record
+        resend();
+      else
+        begin_epoch();
+      end;
+    elsif zero then
+      if RESUME_ON_NAK_ZERO & start_acked then
+        -- the mirror lost its epoch
+        begin_epoch();
+      elsif !reset_acked & offset(sent) > 0 then
+        -- a NAK of the first record, while nothing is acknowledged
+        resend();
+      end;
+    elsif offset(m.seq) > 0 & offset(m.seq) <= offset(sent) then
+      assert m.fresh "acknowledgment of an earlier epoch taken";
+      start_acked := true;
+      if m.kind = ACK then
+        advance(m.seq);
+      else
+        advance((m.seq + SEQS - 1) % SEQS);
+        resend();
+      end;
+    elsif EPOCH_CHECK & ACK_CRC & later(m.seq, ACKED)
+          & !(m.kind = NAK & m.seq = (sent + 1) % SEQS) then
+      error "acknowledgment of a record never sent";
+    end;
   end;
 end;
 
 -- mirror
 
+-- a calm link loses no acknowledgment
 rule "mirror takes record"
-  record_count > 0
+  record_count > 0 & (calm -> ack_count < LINK_ACKS)
 ==>
 var
   r: record_t;
@@ -503,20 +629,25 @@ begin
       send_ack(NAK, mirror_expected, mirror_epoch, false);
       mirror_naked := true;
     end;
-  elsif r.start & (!mirror_synced | r.epoch != mirror_epoch | !MIRROR_START_BY_EPOCH) then
+  elsif r.start & (!mirror_synced | r.epoch != mirror_epoch | later(r.seq, mirror_expected) | !MIRROR_START_BY_EPOCH) then
+    assert !(mirror_synced & r.epoch = EPOCH & !later(r.seq, ACKED))
+      "resent start record rolls the mirror back";
+    if !r.resume then
+      for l: line_t do
+        mirror_newest[l] := false;
+        mirror_clear[l] := true;
+      end;
+    end;
     mirror_synced := true;
     mirror_epoch := r.epoch;
-    mirror_apply(r);
-  elsif !mirror_synced then
-    -- waits for a start record
-  elsif r.epoch != mirror_epoch then
-    -- the start record of this epoch was lost, and it is the first one
+    mirror_current := r.epoch = EPOCH;
+    mirror_apply(r, true);
+  elsif !mirror_synced | r.epoch != mirror_epoch then
     if !mirror_naked then
-      send_ack(NAK, 0, r.epoch, false);
-      mirror_naked := true;
+      send_ack(NAK_ZERO, 0, r.epoch, false);
     end;
   elsif r.seq = mirror_expected then
-    mirror_apply(r);
+    mirror_apply(r, false);
   elsif later(r.seq, mirror_expected) then
     if !mirror_naked then
       send_ack(NAK, mirror_expected, mirror_epoch, false);
@@ -538,6 +669,8 @@ begin
   undefine records[0].line;
   undefine records[0].epoch;
   undefine records[0].start;
+  undefine records[0].resume;
+  undefine records[0].newest;
 end;
 
 ruleset new_seq: seq_t; new_kind: kind_t do
@@ -549,8 +682,12 @@ ruleset new_seq: seq_t; new_kind: kind_t do
       -- dropped by its CRC
       pop_ack();
     else
-      acks[0].seq := new_seq;
       acks[0].kind := new_kind;
+      if new_kind = NAK_ZERO then
+        undefine acks[0].seq;
+      else
+        acks[0].seq := new_seq;
+      end;
     end;
   end;
 end;
@@ -575,6 +712,25 @@ begin
   send := 0;
 end;
 
+-- The link loses lock, so both directions are emptied and both link resets of
+-- the block end in a resend. The mirror forgets its epoch and keeps its copies.
+rule "mirror link restarts"
+  !calm & mirror_restarts_left > 0 & mirror_synced
+==>
+begin
+  mirror_restarts_left := mirror_restarts_left - 1;
+  undefine records;
+  record_count := 0;
+  undefine acks;
+  ack_count := 0;
+  send := 0;
+  mirror_synced := false;
+  undefine mirror_epoch;
+  undefine mirror_expected;
+  mirror_naked := false;
+  mirror_current := false;
+end;
+
 -- flits already on the wire survive a core reset
 rule "core reset"
   !calm & core_resets_left > 0
@@ -582,14 +738,27 @@ rule "core reset"
 begin
   core_resets_left := core_resets_left - 1;
   clear_core();
-  epoch := (epoch + 1) % EPOCHS;
+  move_epoch(1);
   for i := 0 to LINK_RECORDS - 1 do
     undefine records[i].line;
+    undefine records[i].newest;
   end;
-  if EPOCH_CHECK then
-    for i := 0 to LINK_ACKS - 1 do
-      undefine acks[i].seq;
-    end;
+end;
+
+-- The core resets that bring the 8-bit epoch round to the mirror's own, with no
+-- record taken between them, are one step. They take far longer than a flight
+-- on the link, so the link is empty, and the sequence that the mirror expects in
+-- its epoch can lie anywhere against the block's new numbering.
+ruleset expected: seq_t; naked: boolean do
+  rule "core resets bring the epoch back to the mirror's"
+    !calm & epoch_returns_left > 0 & mirror_synced & record_count = 0 & ack_count = 0
+  ==>
+  begin
+    epoch_returns_left := epoch_returns_left - 1;
+    clear_core();
+    move_epoch(mirror_epoch);
+    mirror_expected := expected;
+    mirror_naked := naked;
   end;
 end;
 
@@ -609,4 +778,10 @@ end;
 invariant "acknowledged data is on the mirror"
   forall l: line_t do
     (written[l] & newest_acked[l]) -> mirror_newest[l]
+  end;
+
+-- the mirror holds no line from before the core reset once the reset is acknowledged
+invariant "mirror holds no stale line"
+  forall l: line_t do
+    (reset_acked & !written[l]) -> mirror_clear[l]
   end;
