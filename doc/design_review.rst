@@ -304,3 +304,42 @@ them (runs/eco-2.rst, runs/signoff-eco2.rst).
      - medium
      - make stops unless the rebuilt release 3.0 routed DEF and GDS have the sums in Maglic-CCE release 3.0, section Rebuilding, and the mask comparison reads that GDS.
      - the start check of the ECO build, which passed on a clean checkout whose rebuilt release 3.0 DEF and GDS had the release's sums, and make eco-masks, which reads that GDS
+
+Release 4.0
+-----------
+
+Release 3.1 was driven at its ports against the requirements and the
+interface specification, on BANKS = 2 and 4. The four faults below are the
+design's, each reached with inputs that the documents allow and seen on
+both bank counts. Release 4.0 mends them in the RTL and in a new layout
+(layout 16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - After a loss of lock that also restarts the mirror's link, the block resends from the first unacknowledged record in its epoch without the start bit. The mirror, which has forgotten its epoch, answers NAK 0 in that epoch, the block drops each NAK 0 as behind the acknowledged sequence, and the timeout resends the same records for ever. Every descriptor of a written line is held, and under traffic the log fills and the streamer stops.
+     - high
+     - Once the start of an epoch is acknowledged, a NAK 0 of the current epoch begins a new epoch without a core reset. The first unacknowledged record is resent as the new epoch's start record with the new resume bit, which makes the mirror keep its copies, and the send path writes the current epoch, start and resume bits and CRC into every record as it leaves (interface, Acknowledgments and Mirror).
+     - the mirror_restart phase of the cases run and make mend-tests (fails on release 3.1's RTL with both bank counts, passes on release 4.0's); the message model's messages_restart run, whose faults include a restart of the mirror's link (Protocol models)
+   * - Y2
+     - After 256 core resets in which the mirror takes no start record, the 8-bit epoch equals the mirror's again. The start record is then a duplicate for the mirror, which answers ACK of its last sequence. With one write nothing is acknowledged again. With writes spread out, the block takes the mirror's ACK 2 for its own record 2 and lets descriptors of lines that the standby never received leave.
+     - high
+     - Before the start of an epoch is acknowledged, only the mirror's answer to the start record, an ACK of its sequence with the new start bit, is taken. A NAK 0 resends the start record, and any other answer of the current epoch begins a new epoch, so a repeated epoch is never taken for a fresh one. The mirror takes a start record whose sequence lies after its expected one as a new start, as one of another epoch, so a mirror that waits after a NAK in the repeated epoch cannot stop the start record, and the start bit is written only until the start is acknowledged.
+     - the epoch_alias phase of the cases run and make mend-tests (both parts fail on release 3.1's RTL, pass on release 4.0's); the message model's messages_alias run, whose faults include the return of the block's epoch to the mirror's own with no start record taken (Protocol models)
+   * - Y3
+     - A descriptor of a clean line, taken while its bank is busy with clean writes, waits for its lookup. A host write of its line accepted after it reaches the bank's state port first and dirties the line, and the lookup returns that write's sequence, so the descriptor waits hundreds of cycles for a record that it does not cover, and with stream enable at 0 for as long as the stream is off.
+     - medium
+     - A clean write to the line of a descriptor whose lookup is not yet taken, accepted after that descriptor, waits at its bank until the lookup is taken. The line compares are registered for the next head of the host queue, so the wait stays off the host_ready path.
+     - the lookup_order phase of the cases run and make mend-tests (fails on release 3.1's RTL, passes on release 4.0's, with and without stream enable)
+   * - Y4
+     - Reads alone were taken at 0.838 a cycle, because the host port had five read responses against a round trip of six cycles.
+     - medium
+     - The port holds six read responses (four waiting entries and two output registers).
+     - the read_rate phase of the cases run and make mend-tests (600 reads in 600 cycles on release 4.0, 717 on release 3.1)

@@ -326,25 +326,24 @@ other node on the ring may use it. The node takes reads and writes addressed
 to 0x2C and passes every other packet on unchanged and in order, so it can sit
 anywhere in the daisy chain.
 
-The 8-bit epoch is cleared by no reset and is advanced by one after each core
-reset. Its value after power-up is arbitrary, so the mirror must take the
-epoch from the records that it receives and never assume a starting value.
+The 8-bit epoch is cleared by no reset. It is advanced by one after each
+core reset, and by one each time the block begins a new epoch to recover
+the mirror (Maglic-CCE interface, section Acknowledgments). Its value after
+power-up is arbitrary, so the mirror must take the epoch from the records
+that it receives and never assume a starting value.
 In a four-state simulation the epoch starts unknown and stays unknown, and
 every record's epoch and CRC with it, so a chip-level simulation must deposit
 a value into the epoch register at time zero.
 
-Release 3.1 adds simplex release, CONTROL bit 1 (Maglic-CCE interface,
-Descriptors). While it is 1 the block passes transmit descriptors to the TX
+Simplex release is CONTROL bit 1 (Maglic-CCE interface, Descriptors).
+While it is 1 the block passes transmit descriptors to the TX
 DMA without waiting for the standby's acknowledgments, so the DPU keeps
 sending while its pair runs on one DPU. Every CONTROL write sets both bits,
 so firmware changes one with a read-modify-write. A core reset clears the
 bit and a ring reset keeps it. Descriptors still in the block when the bit
 is cleared wait for their acknowledgments again, so firmware should clear
-it only once acknowledgments arrive again. Release 3.0 reads the bit as 0.
-The change is a metal-only ECO of release 3.0's layout, so the abstract,
-pins and supply are release 3.0's. Its timing views differ where the ECO
-changed paths, most of all the setup of desc_out_ready, which gained about
-35 ps.
+it only once acknowledgments arrive again. Releases before 3.1 read the
+bit as 0.
 
 Timing views
 ------------

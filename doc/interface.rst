@@ -5,8 +5,7 @@ Maglic-CCE holds 1,024 connection-context lines of 64 bytes for the DPU's
 transport engine and replicates every change to the standby DPU over the
 mirror link. This document specifies what is seen at the ports and in the
 registers, fully enough to verify the block from. Cycle counts are core_clk
-cycles unless a clock is named. The document describes release 3.1, which
-differs from release 3.0 only by CONTROL bit 1 (simplex release).
+cycles unless a clock is named.
 
 Ports
 -----
@@ -141,13 +140,15 @@ Host port
 
 Requests are taken in order, at most one per cycle. A write replaces the
 whole line and gets no response. A read returns the whole line through the
-response port, and responses leave in the order of their reads. A read
-always returns the data of the last write to its line that was accepted
-before it, so a read that follows a write to its line in the next cycle
-returns the new data. host_req_ready is registered and can fall at any
-time. It falls while the responses are held back by host_rsp_ready, and
-while the requests already taken wait inside the block, for example one
-cycle when the next request's bank is being read by the streamer.
+response port, and responses leave in the order of their reads. With no
+request ahead of it and host_rsp_ready high, a read is answered on
+host_rsp_valid six cycles after its request is taken. A read always returns
+the data of the last write to its line that was accepted before it, so a
+read that follows a write to its line in the next cycle returns the new
+data. host_req_ready is registered and can fall at any time. It falls while
+the responses are held back by host_rsp_ready, and while the requests
+already taken wait inside the block, for example one cycle when the next
+request's bank is being read by the streamer.
 
 A write to a line that is clean makes it dirty. Its version is advanced by
 one (modulo 4,096), the line takes the next sequence number, and the line is
@@ -162,11 +163,23 @@ second record of the line follows with the new data. The retire of a line's
 earlier record and a host write to that line can be served in either order,
 because neither order changes what is seen at the ports.
 
-Sustained throughput is one request per cycle. A run of writes to different
-clean lines of one bank is taken at one every two cycles, because each such
-write reads and writes the line state. A write to a clean line also waits
-while its bank's write-back buffer holds seven entries, and for one cycle
-when a descriptor lookup of its bank goes ahead of it (see Descriptors).
+Sustained throughput is one request per cycle. The port holds six read
+responses, so reads are taken at one per cycle for as long as
+host_rsp_ready stays high, apart from the one-cycle waits behind the
+streamer. A run of writes to different clean lines of one bank is taken at
+one every two cycles, because each such write reads and writes the line
+state. Each record also takes its bank's state port for two cycles for the
+streamer's read and two for its retire. A retire goes ahead of clean writes
+while 128 or more log entries are in use (from the streamer's take of the
+line until the walk frees the entry) and no descriptor waits for a write
+that it covers, so a bank whose every write dirties a clean line takes a
+write and makes a record every six cycles.
+
+A write to a clean line also waits while its bank's write-back buffer holds
+seven entries, and for one cycle when a descriptor lookup of its bank goes
+ahead of it. A write to a clean line that was accepted after a descriptor of
+the same line waits until that descriptor's lookup is taken, so that the
+descriptor does not wait for that write's record (see Descriptors).
 
 host_rsp_error is 0 for a clean read, bit 0 is set when at least one word
 was corrected, and bit 1 when at least one word had an uncorrectable error.
@@ -202,12 +215,16 @@ where a single error was found), and bits 639:512 are the header.
      - epoch
    * - 50
      - 562
-     - start, set on the first record after a core reset (sequence 0)
+     - start, set on the start record of an epoch (see Epoch)
    * - 51
      - 563
      - uncorrectable, set when a word of the line had an uncorrectable error
-   * - 94:52
-     - 606:564
+   * - 52
+     - 564
+     - resume, set together with start when the epoch was begun to recover a
+       mirror that lost its epoch, and telling the mirror to keep its copies
+   * - 94:53
+     - 606:565
      - zero
    * - 95
      - 607
@@ -219,7 +236,9 @@ where a single error was found), and bits 639:512 are the header.
 The sequence number of a record is the one that its line took when it turned
 dirty, and records leave in sequence order with no gap. After a core reset
 the sequence starts again at 0. Sequence numbers are compared modulo 2^20,
-within half of that range.
+within half of that range. The epoch, the start and resume bits and the CRC
+are written each time a record is sent, so a first send and every resend
+carry the current epoch and a CRC of the bits as sent.
 
 The CRC is CRC-32 with the polynomial 0x04C11DB7, a start value of
 0xFFFFFFFF and a final inversion, computed over record bits 606:0 and then
@@ -235,8 +254,8 @@ reflection. In Python::
                 crc ^= 0x04C11DB7
         return crc ^ 0xFFFFFFFF
 
-The frame-end bit is left out of the CRC, because it is decided when the
-record reaches the link, after its CRC is written to the log.
+The frame-end bit is left out of the CRC, because it is decided as the
+frame closes, after the CRC is written.
 
 A record with the uncorrectable bit set carries its data as stored. The
 mirror must acknowledge it in sequence and keep its earlier copy of the
@@ -248,13 +267,21 @@ Epoch
 
 The epoch is an 8-bit register that no reset clears. It is advanced by one
 within two cycles after core_rst_n rises, so every core reset starts a new
-epoch.
-Every record carries the epoch, and the mirror echoes it in every
-acknowledgment. Its value after power-up is arbitrary. A four-state
-simulation therefore sees it unknown until a value is deposited, so
-simulations of the whole block start it from a random two-state value.
-STATUS bit 1 (start acknowledged) rises when the first ACK of the current
-epoch is taken, or the first NAK of a sequence other than 0.
+epoch, and by one whenever the block begins a new epoch without a core reset
+(see Acknowledgments). Every record carries the epoch, and the mirror echoes
+it in every acknowledgment. Its value after power-up is arbitrary. A
+four-state simulation therefore sees it unknown until a value is deposited,
+so simulations of the whole block start it from a random two-state value.
+
+The start record of an epoch is the record at the epoch's first sequence,
+which is sequence 0 after a core reset and the first unacknowledged sequence
+for an epoch begun without a core reset. The start record carries the
+start bit on every send until the start is acknowledged, and no other
+record carries it, so a copy of the start record that is sent after its
+acknowledgment has the bit clear. An epoch begun without a core reset clears no line, and the
+sequence numbering goes on. STATUS bit 1 (start acknowledged) is cleared by
+a core reset and whenever a new epoch begins, and set when the start ACK is
+taken.
 
 Frames and flits
 ----------------
@@ -270,11 +297,31 @@ streamer, CRC or log stage and none can start at once (the dirty queue is
 empty, the log is full or CONTROL.stream_enable is 0), so the last record
 is never held back. link_tx_valid stays high from the first to the last flit
 of a frame. Frames can follow one another with no idle flit between them.
-After every core reset, link reset, NAK and timeout the next frame follows at
-least one idle flit (link_tx_valid low), and the mirror aligns on the first
-valid flit after an idle. On a NAK, a timeout or the end of a link_rx reset,
-the frame that is still being built is dropped, while frames already
-complete in the TX FIFO are sent whole ahead of the idle flit.
+After every core reset and every start of a resend (see Acknowledgments) the
+next frame follows at least one idle flit (link_tx_valid low), and the mirror
+aligns on the first valid flit after an idle. When a resend starts, the
+frame that is still being built is dropped, and the complete frames in the
+TX FIFO, at most 16 flits, go ahead of the idle flit. A link_tx reset
+empties the TX FIFO.
+
+The first flit of a resend is on link_tx within the bounds below, where F
+(at most 16) is the number of flits of complete frames that go ahead of the
+idle flit. A resend that starts again is counted from its last start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counted from
+     - Bound
+   * - the cycle in which the NAK or the acknowledgment that begins a new
+       epoch is registered, or the last cycle of a timeout
+     - 33 core cycles and 6 + F link_tx_clk cycles
+   * - the first rising edge of link_rx_clk at which link_rx_rst_n is
+       sampled high
+     - one link_rx_clk cycle, 37 core cycles and 6 + F link_tx_clk cycles
+   * - the first rising edge of link_tx_clk at which link_tx_rst_n is
+       sampled high
+     - 44 core cycles and 14 link_tx_clk cycles
 
 Acknowledgments
 ---------------
@@ -288,7 +335,10 @@ The mirror sends acknowledgment flits on link_rx. Only bits 95:0 are read.
      - Field
    * - 3:0
      - kind: 1 for ACK, 2 for NAK
-   * - 7:4
+   * - 4
+     - start, set in the ACK that answers a start record which the mirror
+       took as the start of a new sequence, and 0 in a NAK
+   * - 7:5
      - zero
    * - 15:8
      - epoch, echoed from the records
@@ -299,36 +349,77 @@ The mirror sends acknowledgment flits on link_rx. Only bits 95:0 are read.
    * - 95:64
      - CRC-32 of bits 63:0, by the function above over bits 0 to 63
 
-A resend can overlap records that the mirror acknowledges while it runs.
-An ACK taken during a resend moves the resend to the first unacknowledged
-record, so a resend never reads a log entry that has been freed, and the
-link can then show a forward step in sequence without an idle flit.
+An acknowledgment is registered at most one link_rx_clk cycle and six core
+cycles after the link_rx_clk edge that takes its flit.
 
 ACK s says that every record up to and including s arrived intact and in
 order. NAK s says that every record before s arrived and that s did not (a
 bad CRC or a gap), so it also acknowledges s - 1.
 
-An acknowledgment is taken only when its CRC is correct, its kind is ACK or
-NAK, its epoch is the current one, and its sequence lies after the
-acknowledged sequence and no later than the highest sequence sent in the
-epoch (a resend does not lower that bound). A NAK of the highest sequence
-sent plus one is therefore dropped. Every other
-one is dropped and counted in ACK_DROPS. After a core reset the acknowledged
-sequence is 2^20 - 1 and nothing has been sent, so only acknowledgments of
-the new epoch's records can be taken.
+An acknowledgment with a bad CRC, a kind other than ACK or NAK, or an epoch
+other than the current one is dropped. Every other acknowledgment is handled
+by whether the start of the current epoch is acknowledged (STATUS bit 1).
+The first unacknowledged sequence is the acknowledged sequence plus one, and
+a core reset sets the acknowledged sequence to 2^20 - 1.
 
-On a NAK s, on a timeout, and at the end of a link_tx or link_rx reset, the
-block resends every record from the first unacknowledged one onward
-(go-back-N) out of the replication log, in sequence order, and then goes on
-with new records. A NAK, a timeout or the end of a link reset that comes
-during a resend starts the resend again from the first unacknowledged record.
-A timeout is 4,096 cycles in which records are
-outstanding and the acknowledged sequence does not advance. It is longer
-than sending all 256 records of a full log (819 ns) and a round trip. An
-acknowledgment taken in the cycle in which the timeout would expire wins, and
-the count starts again.
-A damaged start record is resent through the timeout, because the mirror's
-NAK of it carries the mirror's earlier epoch and is dropped.
+.. list-table::
+   :header-rows: 1
+
+   * - Acknowledgment of the current epoch
+     - Start not acknowledged
+     - Start acknowledged
+   * - ACK with the start bit, of the first unacknowledged sequence
+     - taken, acknowledges that sequence and sets start acknowledged
+     - as any other ACK
+   * - NAK 0
+     - taken, acknowledges nothing and resends from the first
+       unacknowledged record, which is the start record
+     - begins a new epoch with resume
+   * - any other ACK or NAK
+     - begins a new epoch
+     - taken when its sequence lies after the acknowledged sequence and no
+       later than the highest sequence sent since the core reset, otherwise
+       dropped
+
+A NAK 0 comes from a mirror that does not hold the epoch. Before the start
+ACK it comes from a mirror that missed the start record, and after it from
+a mirror that lost its epoch when its link restarted. Any other
+acknowledgment before the start ACK shows that the mirror already held the
+epoch (its 8 bits repeat after 256 core resets) or that the start ACK was
+lost. Neither a resend nor a new epoch lowers the highest sequence sent, so
+a NAK of the highest sequence sent plus one is dropped. ACK_DROPS counts the
+dropped acknowledgments, and NAKS counts the NAKs taken and the NAK 0s that
+begin a new epoch.
+
+To begin a new epoch the block advances the epoch by one, clears start
+acknowledged and starts a resend, whose first record becomes the new
+epoch's start record. That record carries the resume bit when the start of
+the replaced epoch was acknowledged or the replaced epoch carried resume
+itself. It carries no resume bit when the replaced epoch began with a core
+reset and its start was never acknowledged, so that the mirror clears its
+copies as after a core reset. Acknowledgments already checked against the
+replaced epoch are dropped.
+
+A resend starts on a NAK that is taken, when a new epoch begins, on a
+timeout, and at the end of a link_tx or link_rx reset. The block then
+resends every record from the first unacknowledged one onward (go-back-N)
+out of the replication log, in sequence order, and goes on with new
+records. Any of these events during a resend starts the resend again from
+the first unacknowledged record. A resend can overlap records that the
+mirror acknowledges while it runs. An ACK taken during a resend moves the
+resend to the first unacknowledged record, so a resend never reads a log
+entry that has been freed, and the link can then show a forward step in
+sequence without an idle flit.
+
+A timeout is 4,096 cycles in which records are outstanding, no
+acknowledgment is taken and no resend starts. It is longer than sending all
+256 records of a full log (819 ns) and a round trip. An acknowledgment taken
+in the cycle in which the timeout would expire wins, and the count starts
+again. An acknowledgment that begins a new epoch in that cycle starts a
+single resend, which TIMEOUTS counts. A damaged start record is resent
+through the timeout when the mirror has an epoch, because the mirror's NAK
+of it carries another epoch and is dropped. A mirror without an epoch
+answers the next record with NAK 0, which resends the start record.
 
 The replication log holds 256 records, at sequence modulo 256. A record's
 entry is free once the acknowledged sequence has passed it and the retire
@@ -339,24 +430,40 @@ streamer waits.
 Mirror
 ------
 
-The block relies on the mirror to follow these rules, and the testbench's
-mirror peer keeps them:
+The block relies on the mirror to follow these rules:
 
 - records are taken in sequence order, and the epoch and sequence of every
   record are checked
-- a start record begins a new sequence only when its epoch differs from the
-  mirror's own
-- a record whose sequence the mirror already holds is a duplicate, which is
-  dropped and answered with an ACK of the last sequence taken
-- a damaged record or a gap is answered with one NAK of the expected
-  sequence in the mirror's epoch, after which records are ignored until the
-  expected one arrives
-- a good record of another epoch that is not a start record is answered with
-  NAK 0 in that record's epoch
+- a good start record begins a new sequence at its sequence when its epoch
+  differs from the mirror's own, when the mirror has no epoch, or when its
+  sequence lies after the one that the mirror expects. The mirror first
+  clears its copy of every line unless the record's resume
+  bit is set, then takes the record and its epoch, and answers with an ACK
+  of that sequence with the start bit set. After a core reset of the block
+  the start records carry no resume bit until a start is acknowledged, so
+  the mirror clears every line that the block cleared. The start record of
+  an epoch begun to recover a mirror that lost its epoch carries the resume
+  bit, and the mirror keeps its copies.
+- a good start record of the mirror's own epoch at the expected sequence
+  is taken as any other record, and one whose sequence the mirror already
+  holds is a duplicate, so a resent start record never rolls the mirror
+  back
+- a record of the mirror's epoch whose sequence the mirror already holds is
+  a duplicate, which is dropped and answered with an ACK of the last
+  sequence taken, with the start bit clear, also while the mirror waits for
+  its expected record
+- a mirror with an epoch answers a damaged record or a gap with one NAK of
+  the expected sequence in its own epoch, after which it ignores every
+  record until the expected one arrives, except a duplicate and a good
+  start record that begins a new sequence
+- a mirror without an epoch does not answer a damaged record, and answers a
+  good record that is not a start record with NAK 0 in the record's epoch,
+  as does a mirror of another epoch that is not waiting for its expected
+  record
 - a record with the uncorrectable bit is acknowledged in sequence, and the
   mirror keeps its earlier copy of the line
-- the mirror forgets its epoch when its own link restarts, so that the
-  block's arbitrary first epoch cannot match a stale one
+- the mirror forgets its epoch, but not its copies, when its own link
+  restarts
 
 Descriptors
 -----------
@@ -364,21 +471,26 @@ Descriptors
 Bits 9:0 of a descriptor name its connection, which is its line, and the
 other bits pass through unchanged. Descriptors leave in arrival order. A
 descriptor covers every host write to its line that was accepted in an
-earlier cycle. It leaves once every record that carries such a write has
-been acknowledged, and at once if its line was clean and not in flight,
-unless simplex release (below) lifts the wait for acknowledgments. A
-lookup that meets the streamer's read of its line takes the same sequence
-number as its tag whichever goes first. A
-descriptor whose tag is at or behind the acknowledged sequence is free to
-leave, which covers a line still marked in flight whose record is already
-acknowledged but not yet retired. A
-write accepted in the same cycle as the descriptor may or may not be
-covered. When desc_out_ready is high and the descriptor at the head is
-waiting only for an acknowledgment, it leaves within five cycles of the
-cycle in which that acknowledgment is registered from the RX crossing.
-Up to 256 descriptors wait, and desc_in_ready is low while the queue is
-full. A release frees its place in the cycle after its transfer, so after a
-release from a full queue desc_in_ready rises two cycles after the transfer.
+earlier cycle. A write accepted in the same cycle as the descriptor may or
+may not be covered. A write accepted after the descriptor is not covered,
+and the descriptor does not wait for its record. A descriptor leaves once
+every record that carries a covered write has been acknowledged, and at
+once if its line was clean and not in flight, unless simplex release
+(below) lifts the wait for acknowledgments. A lookup that meets the
+streamer's read of its line takes the same sequence number as its tag
+whichever goes first. A descriptor whose tag is at or behind the
+acknowledged sequence is free to leave, which covers a line still marked in
+flight whose record is already acknowledged but not yet retired. When
+desc_out_ready is high and the descriptor at the head is waiting only for
+an acknowledgment, it leaves within five cycles of the cycle in which that
+acknowledgment is registered (see Acknowledgments).
+
+Up to 256 descriptors wait. desc_in_ready is low while the queue is full and
+while two descriptors wait for their lookups. A release frees its place in
+the cycle after its transfer, so after a release from a full queue
+desc_in_ready is high again at the second rising edge after the transfer,
+unless two descriptors then wait for their lookups or the intake pause
+(below) holds it low.
 
 The state of a descriptor's line is looked up at most 34 cycles after the
 cycle of its desc_in handshake, counting the descriptor ahead of it, the
@@ -421,7 +533,7 @@ Nothing else changes. The lookup with its 34-cycle bound and intake pause,
 the streamer, the log, commit and replay and the link run as before, and
 records are built and sent while the log has room. Firmware that wants the
 records to stop clears stream enable itself. With the bit at 0 every bound
-and figure of this document is that of release 3.0.
+and figure of this document holds.
 
 A write to CONTROL is carried out in one core cycle, the cycle of the write,
 and the new value applies from the next cycle. Whether the descriptor at the
@@ -463,9 +575,8 @@ falls without a transfer.
    * - a full queue (256 descriptors held)
      - After a write of 1 the head is presented two cycles after the write
        and the queue drains at one descriptor a cycle while desc_out_ready
-       is high. desc_in_ready rises two cycles after the first transfer, as
-       after any release from a full queue, unless the intake pause holds
-       it low.
+       is high. desc_in_ready returns as after any release from a full
+       queue.
    * - a core reset
      - The reset wins and the bit reads 0 afterwards. A ring access that
        reaches the core during the reset is answered with the error bit and
@@ -503,9 +614,10 @@ response packet with the same node and address, the error bit, and the read
 data (or the written data). Every other packet is passed on unchanged, in
 order. The error bit is set for an address that is not in the table below,
 and for an access that arrives while the core is in reset, which is then not
-carried out. ring_in_ready is low during a ring reset and while the node holds
-a packet that it has not passed on. The response leaves in the place of its
-request, so the node keeps the order of the packets.
+carried out. A read answered with the error bit carries 0. ring_in_ready is
+low during a ring reset and while the node holds a packet that it has not
+passed on. The response leaves in the place of its request, so the node
+keeps the order of the packets.
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +641,7 @@ request, so the node keeps the order of the packets.
    * - 0x03
      - ECC_INJECT
      - read, write
-     - bits 1:0 mode (1 one bit, 2 two bits), bits 4:2 word; cleared when a host write takes it
+     - bits 1:0 mode (1 one bit, 2 two bits, 3 as 2), bits 4:2 word. Armed while the mode is not 0, and cleared when a host write takes it
    * - 0x04
      - CORRECTED
      - read, write clears
@@ -549,7 +661,7 @@ request, so the node keeps the order of the packets.
    * - 0x08
      - NAKS
      - read, write clears
-     - NAKs taken, 16 bits, saturating
+     - NAKs taken and NAK 0s that begin a new epoch, 16 bits, saturating
    * - 0x09
      - TIMEOUTS
      - read, write clears
@@ -596,8 +708,8 @@ second rising edge at which the input is sampled low, and every ready and
 valid output of that clock is low from the third cycle of the reset until
 the logic behind it is ready again. A transfer in the first two cycles of a
 reset is lost with the rest of the state, as if it had come just before the
-reset. A link_rx flit is taken from the second link_rx_clk cycle after
-link_rx_rst_n rises.
+reset. A link_rx flit is taken from the second rising edge of link_rx_clk
+at which link_rx_rst_n is sampled high.
 
 .. list-table::
    :header-rows: 1
@@ -607,13 +719,13 @@ link_rx_rst_n rises.
      - Effect
    * - core_rst_n
      - 24 core_clk cycles
-     - clears all core state and registers except EPOCH, flushes both link FIFOs, ends a ring access to the core with an error response, then clears every line (256 cycles with 4 banks, 512 with 2); host_req_ready and desc_in_ready stay low until that sweep ends, and link_tx_valid stays low until a record is ready
+     - clears all core state and registers except EPOCH, flushes both link FIFOs, ends a ring access to the core with an error response, then clears every line in 256 cycles with either bank count; host_req_ready and desc_in_ready are first high 258 cycles after the first rising edge at which core_rst_n is sampled high, and link_tx_valid stays low until a record is ready
    * - link_tx_rst_n
      - 4 link_tx_clk cycles
      - flushes the TX FIFO and holds link_tx_valid low; at its end the block resends from the first unacknowledged record
    * - link_rx_rst_n
      - 4 link_rx_clk cycles
-     - flushes the RX FIFO and drops flits; at its end the block resends from the first unacknowledged record
+     - flushes the RX FIFO and drops flits; at its end the block resends from the first unacknowledged record. An acknowledgment whose flit is taken from link_rx less than one link_rx_clk cycle and six core cycles before link_rx_rst_n is sampled low may or may not be taken
    * - ring_rst_n
      - 4 ring_clk cycles
      - drops a ring packet in progress; core registers keep their values

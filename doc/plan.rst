@@ -37,18 +37,28 @@ streamer's read sees a clean line and dirties it again under a newer
 version.
 
 Acknowledgment flits arrive on link_rx_clk and cross into core_clk through
-the RX FIFO, where each ACK or NAK is parsed and registered. The commit unit
-keeps the acknowledged sequence and walks the retired log entries, reading
-line and version from each header and clearing in_flight where the line's
-version still matches. It resends from the log (go-back-N) after a NAK, a
-timeout or the end of a link reset. The release gate looks up the state of
-each incoming descriptor's line and tags the descriptor with the line's
-sequence number when the line is dirty or in flight. Descriptors leave in
-arrival order, a tagged one once the acknowledged sequence reaches its tag
-and an untagged one at once. The 256 wait
-flags are flip-flops, and a background scan of the stored tags clears each
-flag once the acknowledged sequence has passed its tag, so that no tag can
-age out of the compare window while desc_out_ready is held low.
+the RX FIFO, where each ACK or NAK is parsed and registered. The ACK parser
+drops a flit with a bad CRC, kind or epoch and holds the start-acknowledged
+flag. Until the epoch's start record is acknowledged it takes only the
+start ACK and a NAK 0, and every other acknowledgment of the epoch begins a
+new epoch, as a NAK 0 does once the start is acknowledged. The commit unit
+keeps the epoch, the resume flag and the acknowledged sequence and walks
+the retired log entries, reading line and version from each header and
+clearing in_flight where the line's version still matches. It resends from
+the log (go-back-N) after a NAK, a new epoch, a timeout or the end of a link
+reset. The log keeps each record as it was built. As the flit packer takes
+a record from the log it writes the current epoch and the start and resume
+bits, and corrects the CRC with a fixed term for each changed bit, since the
+CRC is affine in the record. A resend after a new epoch therefore carries
+that epoch.
+
+The release gate looks up the state of each incoming descriptor's line and
+tags the descriptor with the line's sequence number when the line is dirty
+or in flight. Descriptors leave in arrival order, a tagged one once the
+acknowledged sequence reaches its tag and an untagged one at once. The 256
+wait flags are flip-flops, and a background scan of the stored tags clears
+each flag once the acknowledged sequence has passed its tag, so that no tag
+can age out of the compare window while desc_out_ready is held low.
 
 Units
 -----
@@ -81,16 +91,18 @@ Units
      - six log macros, written by the streamer and read by replay and by the
        retire walk
    * - cce_flit_packer
-     - packs new and replayed records into frames and flits
+     - packs new and replayed records into frames and flits, writes each
+       record's epoch, start and resume bits and corrects its CRC
    * - cce_link_tx
      - TX FIFO (core_clk to link_tx_clk) and TX output registers
    * - cce_link_rx
      - RX input registers and RX FIFO (link_rx_clk to core_clk)
    * - cce_ack_parser
-     - ACK and NAK messages from RX flits
+     - ACK and NAK messages from RX flits, start acknowledged, the decision
+       to begin a new epoch
    * - cce_commit
-     - acknowledged sequence, retire walk, replay and timeout, rewind after a
-       link reset
+     - epoch and resume flag, acknowledged sequence, retire walk, replay and
+       timeout, rewind after a link reset
    * - cce_release_gate
      - line lookup, release queue in two regfile macros, wait flags and tag
        scan, descriptor output
@@ -1219,9 +1231,10 @@ Link rate and framing
 
 A padded record would need more link time than five core cycles give, so
 records must be packed, two to a frame. When no further record is in the
-streamer, CRC or log stage and the dirty queue is empty, the packer closes
-the frame after one record with the 128-bit filler, so that the tail of the
-last record never waits for traffic. The filler costs half a flit, and only
+streamer, CRC or log stage and none can start at once (the dirty queue is
+empty, the log is full or stream enable is 0), the packer closes the frame
+after one record with the 128-bit filler, so that the tail of the last
+record never waits for traffic. The filler costs half a flit, and only
 when the streamer has nothing to send.
 
 Log window
@@ -1296,6 +1309,75 @@ times the 948 ns log window. A peer that acknowledges within the window
 advances the acknowledged sequence long before the timeout, so only a lost
 acknowledgment or a silent link reaches it, and the resend then starts
 within 3.03 us.
+
+Resend start
+~~~~~~~~~~~~
+
+The interface bounds the time from the start of a resend to its first flit
+on link_tx. Two paths run at the same time. The core path builds the
+resend's first frame and publishes it to the TX FIFO, and the link path
+sends the complete frames already in the FIFO and the idle flit. Cycle N is
+the one in which the commit unit asks for the rewind, which is the cycle in
+which a NAK or an acknowledgment that begins a new epoch is registered, or
+the last cycle of a timeout. The core path's worst case is a first frame
+whose second record is still to be built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - N + 1
+     - the rewind is registered and the frame being built is dropped
+   * - N + 2
+     - the idle flit is written and the first record's log read is offered
+   * - N + 4
+     - the log read at the latest, after the streamer's log write and a
+       walk read
+   * - N + 7, N + 8
+     - flits 0 and 1 of the first record
+   * - N + 9
+     - flit 2 needs the next record, none is in the log, and a line that
+       has just entered the dirty queue keeps the frame open
+   * - N + 10
+     - the streamer pops that line
+   * - N + 21
+     - its record is written to the log (issue, three bank stages, five CRC
+       steps, two to the log write)
+   * - N + 23
+     - its log read, one cycle late behind a walk read
+   * - N + 25 to N + 27
+     - flits 2 to 4, and the frame is complete
+   * - N + 28 to N + 32
+     - the frame is published one entry a cycle
+
+The read side of the TX FIFO sees the frame five link_tx_clk cycles later
+(two synchronizer stages and one more for a change that just misses an
+edge, the pointer register and the output register), so the core path takes
+33 core cycles and 5 link_tx_clk cycles. The frames complete by cycle N are
+published by N + 5, and on the link path they leave back to back after the
+same crossing, followed by the idle flit and the resend's first flit, which
+takes 6 core cycles and 6 + F link_tx_clk cycles for F flits ahead. The
+interface gives the sum of the two, 33 core cycles and 6 + F link_tx_clk
+cycles, which also covers a full FIFO (F = 16). The idle flit and the
+resend's flits then wait for room, the core sees each entry four core
+cycles after the read side frees it, and the resend's frame is written and
+published while the read side still sends the 16 flits ahead.
+
+The end of a link_rx reset reaches the commit unit one link_rx_clk cycle and
+four core cycles after the first edge at which link_rx_rst_n is sampled high
+(the link_rx_clk register of the reset, two synchronizer stages, one cycle
+for a missed edge and the edge detector), which gives one link_rx_clk
+cycle, 37 core cycles and 6 + F link_tx_clk cycles.
+
+After a link_tx reset the flush handshake ends 7 link_tx_clk cycles and 11
+core cycles after the first edge at which link_tx_rst_n is sampled high.
+The link side sees the stop and echoes it in three cycles, the core takes
+the echo through its synchronizer and waits four settle cycles, and the
+release crosses to the link side and its echo back, each synchronizer with
+one cycle for a missed edge. The FIFO is then empty except for the idle
+flit written as the flush ends, so F is 1 and the bound is 44 core cycles
+and 14 link_tx_clk cycles.
 
 Hold cost of the offsets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1423,13 +1505,13 @@ every descriptor of a written line, so the transport engine stops sending.
 The bit lets descriptors leave without waiting for acknowledgments. The same
 change restores the setup margin of the paths from desc_out_ready.
 
-The change is kept as an ECO. rtl/, tb/ and the flow stay at release 3.0,
-so that make still rebuilds the released database. The RTL patch and the
-bench patch stand in eco/, and make applies them to copies under build/eco2.
-signoff/maglic_cce_eco2.toml signs off release 3.1 with the same locked
-limits, a [frozen] table and release 3.0's goals, and
-signoff/maglic_cce.toml keeps signing off release 3.0. Both configurations
-judge the one level, maglic_cce.
+Simplex release is now part of rtl/ and tb/, and every later layout is
+built from them. The ECO that carried it into release 3.0's database stays
+in the tree as it ran: the RTL and bench patches and the make includes in
+eco/, flow/spare_patch.tcl and signoff/maglic_cce_eco2.toml, which signs
+off release 3.1 with the same locked limits, a [frozen] table and release
+3.0's goals. They apply to release 3.0's rtl/ and tb/, so they are run from
+commit 683df7b, and neither make nor CI runs them on later commits.
 
 Why metal-only
 ~~~~~~~~~~~~~~
