@@ -65,3 +65,8 @@ layout-15m,dd0ffad RTL (macro gates only; not kept),eco,16.35,0,3.08,,,14619.5
 layout-15b-gr,922f741 (113 gates; chains grouped by gate),global_route,-27.88,,5.01,,,
 layout-15b,922f741 (113 gates; chains grouped by gate),eco,8.79,0,2.03,0,0,13560.9
 layout-15c,7fe75af (no hold repair on global routes),eco,11.13,0,2.02,0,0,13274.7
+layout-16a,b59de51 (mended RTL; last macro chain buffer taken off),eco,13.43,0,2.05,,0,13688.1
+layout-16b,3791261 (last chain buffer kept as SLVT),eco,13.44,0,2.06,,0,13688.1
+layout-16c,860b051 (desc_out_ready cone held in the repair),eco,13.44,0,2.06,,0,13688.0
+layout-16d,6c84a55 (start bit only until the start is acknowledged),eco,37.86,0,1.99,,0,13765.3
+layout-16e,f6c00b2 (balance buffer off a late register gate),eco,37.93,0,2.00,,0,13747.9
