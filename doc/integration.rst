@@ -113,7 +113,7 @@ leaves after this 3%.
 At most 25% of the block's cells are SLVT, to keep within the DPU's leakage
 budget. Synthesis maps RVT and LVT cells only, and SLVT cells come in only
 in the clock tree's trunk, taps and gates and through repair of paths that
-are still late after the clock tree (17.63% of the cells in layout 15).
+are still late after the clock tree (20.66% of the cells in layout 16).
 
 Clocks
 ------
@@ -152,10 +152,10 @@ Clocks
      - south edge
      - shift mode only, through the four clock muxes
 
-Inside the block, from release 3.0, 113 clock gates stop the clock of each
-SRAM macro port in the cycles in which it does not work and the clock of 83
-register groups that load rarely. The gates sit in the block's own tree and
-are balanced within it, and their test enable is scan_en, so in scan shift
+Inside the block, 114 clock gates stop the clock of each SRAM macro port
+in the cycles in which it does not work and the clock of 84 register
+groups that load rarely. The gates sit in the block's own tree and are
+balanced within it, and their test enable is scan_en, so in scan shift
 every flip-flop shifts on scan_clk. They need nothing from the chip: the
 pins, budgets and insertion delay below hold with them.
 
@@ -436,75 +436,69 @@ database of the flow, and none of them is kept in the repository.
 Figures of the current layout
 -----------------------------
 
-The figures below are those of layout 15 (build 15c), release 3.0's, read
-from its hand-off reports (``make handoff``) and from the whole sign-off
-run 3 recorded in Whole sign-off runs of layout 15, with layout 14's
-(release 2.0) beside them where they moved. They are replaced with those
-of each new layout. Arrivals are midway between early and late and are
-counted from the clock pin, with the input's BUFx4 driver, on the
+The figures below are those of layout 16 (build 16e), release 4.0's, read
+from its hand-off reports (``make handoff``) and from the clean-checkout
+sign-off run 3 recorded in Whole sign-off runs of layout 16, with layout
+15's (releases 3.0 and 3.1) beside them where they moved. They are replaced
+with those of each new layout. Arrivals are midway between early and late
+and are counted from the clock pin, with the input's BUFx4 driver, on the
 sign-off's own parasitics of each corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Layout 15
+     - Layout 16
      - Source
    * - bounding rectangle, notch
      - 283.392 x 358.56 um, 139.536 x 177.12 um from (143.856, 181.44),
-       unchanged (the abstract has release 2.0's bytes)
+       unchanged
      - abstract check
    * - L-shaped die, L-shaped core
      - 76,898 um2, 74,144 um2, unchanged
      - floorplan
    * - core_clk, mean and latest flip-flop arrival (SS, TT, FF)
-     - 347.8 and 378.6, 272.1 and 304.9, 231.0 and 265.6 ps (layout 14:
-       340.2 and 351.6 at SS)
+     - 349.9 and 371.8, 274.7 and 300.4, 233.9 and 265.7 ps (layout 15:
+       347.8 and 378.6 at SS)
      - skew schedule report
    * - core flip-flop skew (SS, TT, FF)
-     - 51.2, 47.6, 47.0 ps (layout 14: 29.0, 23.4, 20.0)
+     - 40.6, 42.8, 51.1 ps (layout 15: 51.2, 47.6, 47.0)
      - skew schedule report
    * - link_tx_clk, link_rx_clk, ring_clk mean arrival (SS)
-     - 150.7, 193.2, 118.2 ps (layout 14: 132.5, 164.1, 108.1)
+     - 153.0, 178.7, 123.2 ps (layout 15: 150.7, 193.2, 118.2)
      - skew schedule report
    * - macro clock pins against plan at SS
-     - all 30 within 7.6 ps (estimate; layout 14: 8.3)
+     - all 30 within 8.4 ps (estimate; layout 15: 7.6)
      - skew schedule report
    * - clock gates
-     - 113: 30 at the macro clock pins, 83 at register groups, all open
+     - 114: 30 at the macro clock pins, 84 at register groups, all open
        in shift (test enable scan_en)
      - netlist
    * - hold buffers
-     - 10,560, 871.0 um2, 6.56% of 13,286.2 um2 of standard cells, spares
-       left out (layout 14: 8,470, 721.3 um2, 4.92%)
+     - 9,929, 810.8 um2, 5.89% of 13,759.4 um2 of standard cells, spares
+       left out (layout 15: 10,560, 871.0 um2, 6.56%)
      - hold-buffer report
    * - spare cells
      - 1,443 in 111 islands, 157.0 um2, every cell within 25.0 um of a spare
        of each kind, all fixed and on their own island's ties
      - make check-spares
    * - static drop, VDD and VSS
-     - 1.796% (12.6 mV) and 1.641% (11.5 mV) (layout 14: 2.164% and
-       2.366%)
+     - 2.182% (15.3 mV) and 1.439% (10.1 mV) (layout 15: 1.796% and
+       1.641%)
      - sign-off ir
    * - power on the sustained workload at TT
-     - 170 mW (169.99; estimate; layout 14: 274.14)
+     - 171 mW (170.83; estimate; layout 15: 169.99)
      - sign-off power
    * - worst setup and hold slack
-     - +10.1 ps (func/SS), +8.4 ps (FF) (layout 14: +15.0, +3.6 ps)
+     - +36.6 ps (func/SS), +6.8 ps (FF) (layout 15: +10.1, +8.4 ps)
      - sign-off slack
    * - scan chain lengths
-     - 456 to 495 (core_clk, spare flops included), 445 and 449
+     - 476 to 508 (core_clk, spare flops included), 445 and 449
        (link_rx_clk), 290 (link_tx_clk), 107 (ring_clk)
      - chain list
    * - link pins against the notch edges
      - on the edges, with no access window
      - abstract check
-
-Release 3.1's ECO layout has every figure above, as its whole sign-off run 1
-and the project's own checks read them (runs/signoff-eco2.rst): its clock
-tree, grid, cells and their places are release 3.0's, and its hold buffers
-include the three that the ECO bypassed. Its worst setup from desc_out_ready
-at func/SS is +54.8 ps, against +20.1 ps in release 3.0.
 
 The block is not signed off until one sign-off run passes with every target
 met. The current status, the table of targets against measured results and
