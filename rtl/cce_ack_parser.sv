@@ -10,6 +10,7 @@ module cce_ack_parser (
   input  logic [19:0] acked_sequence,
   input  logic [19:0] last_sent_sequence,
   input  logic [19:0] start_sequence,
+  input  logic        epoch_step,
 
   output logic        ack_valid,
   output logic        ack_nak,
@@ -18,7 +19,8 @@ module cce_ack_parser (
 
   output logic        start_acked,
   output logic        restart,
-  output logic        restart_resume
+  output logic        restart_resume,
+  output logic        restart_nak
 );
 
   localparam logic [3:0] KIND_ACK = 4'd1;
@@ -103,7 +105,7 @@ module cce_ack_parser (
       check_acknowledged <= '0;
     end else begin
       header_good <= crc == flit_data[95:64] && (flit_data[3:0] == KIND_ACK || flit_data[3:0] == KIND_NAK) && flit_data[15:8] == epoch
-                  && !restart_take && !restart;
+                  && !restart_take && !restart && !epoch_step;
       check_nak <= flit_data[3:0] == KIND_NAK;
       check_start <= flit_data[4];
       check_zero <= flit_data[35:16] == 20'd0;
@@ -130,7 +132,6 @@ module cce_ack_parser (
   logic in_window;
   logic start_answer;
   logic start_missed;
-  logic start_retry;
   logic take;
   logic take_window;
   logic take_start;
@@ -141,17 +142,19 @@ module cce_ack_parser (
   assign in_window = window_unwrapped ? after_acknowledged && within_sent : after_acknowledged || within_sent;
 
   // until the start record is acknowledged only the mirror's answer to it, an ACK of its sequence with the start
-  // bit, is taken. nothing of the epoch is acknowledged before it, so its sequence is the first unacknowledged one. a NAK 0 then says that the mirror missed the start record, which is sent again
-  // as on a NAK of the first unacknowledged record. any other answer of the current epoch comes from a mirror that
-  // already holds the epoch, so a new epoch begins. once the start is acknowledged, a NAK 0 comes from a mirror
-  // that lost its epoch, and a new epoch begins with resume.
+  // bit, is taken, and every other answer of the current epoch begins a new epoch: a NAK 0 says that the mirror
+  // missed the start record, and any other answer comes from a mirror that already holds the epoch. the epoch's start
+  // record leaves at most once, because every resend before its acknowledgment begins a new epoch (epoch_step from
+  // the commit unit, or a restart from here), so a start ACK of the current epoch answers the only copy, and no copy
+  // of it can reach the mirror once it is acknowledged. once the start is acknowledged, a NAK 0 comes from a mirror
+  // that lost its epoch, and a new epoch begins with resume. an answer checked against an epoch that is being
+  // replaced is dropped.
   assign start_answer = check_start && !check_nak && check_sequence == start_sequence;
   assign start_missed = check_nak && check_zero;
-  assign start_retry = start_missed && !start_answer;
   assign take_window = start_acked && in_window && !start_missed;
-  assign take_start = !start_acked && (start_answer || start_missed);
-  assign take = check_valid && header_good && (take_window || take_start);
-  assign restart_take = check_valid && header_good && (start_acked ? start_missed : !(start_answer || start_missed));
+  assign take_start = !start_acked && start_answer;
+  assign take = check_valid && header_good && !epoch_step && (take_window || take_start);
+  assign restart_take = check_valid && header_good && !epoch_step && (start_acked ? start_missed : !start_answer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,6 +162,7 @@ module cce_ack_parser (
       drop <= 1'b0;
       restart <= 1'b0;
       restart_resume <= 1'b0;
+      restart_nak <= 1'b0;
       start_acked <= 1'b0;
       taken_earlier <= 1'b0;
       taken_acknowledged <= '0;
@@ -167,6 +171,7 @@ module cce_ack_parser (
       drop <= check_valid && !take && !restart_take;
       restart <= restart_take;
       restart_resume <= restart_take && start_acked;
+      restart_nak <= restart_take && start_missed;
       taken_earlier <= ack_valid;
       if (restart_take) begin
         start_acked <= 1'b0;
@@ -174,7 +179,7 @@ module cce_ack_parser (
         start_acked <= 1'b1;
       end
       if (take) begin
-        taken_acknowledged <= start_retry ? current_acknowledged : check_acknowledged;
+        taken_acknowledged <= check_acknowledged;
       end
     end
   end
@@ -194,7 +199,7 @@ module cce_ack_parser (
       ack_sequence <= '0;
     end else begin
       ack_nak <= check_nak;
-      ack_sequence <= start_retry ? start_sequence : check_sequence;
+      ack_sequence <= check_sequence;
     end
   end
 

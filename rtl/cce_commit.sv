@@ -10,6 +10,8 @@ module cce_commit (
   input  logic [19:0] ack_sequence,
   input  logic        restart,
   input  logic        restart_resume,
+  input  logic        start_acked,
+  output logic        epoch_step,
   input  logic        tx_flush_done,
   input  logic        rx_reset_done,
 
@@ -54,15 +56,17 @@ module cce_commit (
   logic        send_behind;
   logic        first_send;
   logic [19:0] send_sequence;
+  logic        start_sent;
 
   // epoch, never reset
-  // a core reset and a new epoch begun by the acknowledgment parser each advance it by one
+  // a core reset, a new epoch begun by the acknowledgment parser and a resend before the start is acknowledged each
+  // advance it by one
   always_ff @(posedge clk) begin
     reset_seen <= !rst_n;
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && (reset_seen || restart)) begin
+    if (rst_n && (reset_seen || restart || epoch_step)) begin
       epoch <= epoch + 8'd1;
     end
   end
@@ -117,7 +121,21 @@ module cce_commit (
   end
 
   // go-back-N
+  // a timeout or the end of a link reset after the epoch's start record was read for sending and before it is
+  // acknowledged begins a new epoch, whose start record is the first unacknowledged one, so that no epoch sends its
+  // start record twice. start_sequence is already that record, since nothing of the epoch is acknowledged before its
+  // start. a read in the cycle of a rewind request is dropped by the packer, so start_sent covers every copy that can
+  // leave.
   assign rewind_request = nak_taken || restart || timeout_hit || tx_flush_done || rx_reset_done;
+  assign epoch_step = rst_n && start_sent && !start_acked && (timeout_hit || tx_flush_done || rx_reset_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset_seen || restart || epoch_step) begin
+      start_sent <= 1'b0;
+    end else if (send_taken && send_sequence == start_sequence) begin
+      start_sent <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

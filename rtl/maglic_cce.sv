@@ -400,6 +400,8 @@ module maglic_cce #(
   logic        start_acked;
   logic        restart;
   logic        restart_resume;
+  logic        restart_nak;
+  logic        epoch_step;
   logic        resume;
   logic [19:0] start_sequence;
 
@@ -426,13 +428,15 @@ module maglic_cce #(
     .acked_sequence     (acked_sequence),
     .last_sent_sequence (last_sent_sequence),
     .start_sequence     (start_sequence),
+    .epoch_step         (epoch_step),
     .ack_valid          (ack_valid),
     .ack_nak            (ack_nak),
     .ack_sequence       (ack_sequence),
     .drop               (ack_drop),
     .start_acked        (start_acked),
     .restart            (restart),
-    .restart_resume     (restart_resume)
+    .restart_resume     (restart_resume),
+    .restart_nak        (restart_nak)
   );
 
   // commit and replay
@@ -453,6 +457,8 @@ module maglic_cce #(
     .ack_sequence       (ack_sequence),
     .restart            (restart),
     .restart_resume     (restart_resume),
+    .start_acked        (start_acked),
+    .epoch_step         (epoch_step),
     .tx_flush_done      (tx_flush_done),
     .rx_reset_done      (rx_reset_done),
     .resume             (resume),
@@ -614,7 +620,7 @@ module maglic_cce #(
     .ue_valid             (ue_valid),
     .ue_line              (ue_line),
     .ack_drop             (ack_drop),
-    .nak_taken            ((ack_valid && ack_nak) || restart_resume),
+    .nak_taken            ((ack_valid && ack_nak) || restart_nak),
     .timeout              (timeout),
     .record_built         (log_write),
     .acked_sequence       (acked_sequence),
