@@ -469,6 +469,7 @@ module maglic_cce_tb;
   int peer_expect = 0;
   int peer_last_seq = -1;
   int peer_max_seq = -1;
+  int sent_max_seq = -1;
   bit peer_lost = 1'b0;
   int peer_nak_seq = 0;
   int peer_epochs = 0;
@@ -478,6 +479,8 @@ module maglic_cce_tb;
   logic [11:0] last_version [LINES];
   logic [31:0] last_dirtying = 32'd0;
   int slot_seq [SLOTS];
+  int sighted_seq [SLOTS];
+  int sighted_resets [SLOTS];
   logic [9:0] slot_line [SLOTS];
   logic [31:0] slot_serial [SLOTS];
   logic [639:0] slot_record [SLOTS];
@@ -574,6 +577,33 @@ module maglic_cce_tb;
   longint restart_cycle = 0;
   logic [7:0] restart_from_epoch = 8'h00;
   int model_new_epochs = 0;
+  bit model_start_seen = 1'b0;
+
+  // a timeout, or the end of a link reset, after the start record was read and before its start ACK begins a new
+  // epoch. the bench sees neither the read nor the moment at which the block takes the reset's end, so an answer and
+  // a reset end within a few cycles may come in either order, and either outcome is accepted. from the start of a
+  // link reset until the resend has had time to show, answers of the current epoch are held back. a start record of
+  // the next epoch at the same sequence drops them, and otherwise they are taken as they came once the time is up.
+  // a start record that had left before the reset ended, with no answer held back from within the crossing, must
+  // bring a new epoch.
+  bit step_window = 1'b0;
+  real step_window_end = 0.0;
+  real step_reset_end = 0.0;
+  int step_events = 0;
+  bit step_start_seen = 1'b0;
+  logic [95:0] step_flits[$];
+  real step_flit_times[$];
+  int model_epoch_steps = 0;
+
+  // the mirror's answers on the return link, each delayed by return_cycles link_rx_clk cycles
+  typedef struct packed {
+    logic [95:0] flit;
+    longint due;
+  } return_flit_t;
+
+  return_flit_t return_q[$];
+  int return_cycles = 0;
+  longint rx_cycle = 0;
 
   // ring master
   typedef struct packed {
@@ -656,7 +686,13 @@ module maglic_cce_tb;
     model_acked = -1;
     model_start_acked = 1'b0;
     model_epoch_resume = 1'b0;
+    model_start_seen = 1'b0;
+    sent_max_seq = -1;
     restart_pending = 1'b0;
+    step_window = 1'b0;
+    step_events = 0;
+    step_flits.delete();
+    step_flit_times.delete();
     drops_exact = 1'b0;
     model_drops = 0;
     model_naks = 0;
@@ -856,6 +892,8 @@ module maglic_cce_tb;
     end
     head = desc_expect_q.pop_front();
     line = head.data[9:0];
+    if (step_flits.size() > 0 && head.required != 0 && acked_serial[line] < head.required)
+      step_unchanged();
     if (desc_out_data !== head.data)
       fail($sformatf("descriptor %h released, expected %h next in arrival order", desc_out_data, head.data));
     else if (head.required != 0 && acked_serial[line] < head.required)
@@ -983,6 +1021,9 @@ module maglic_cce_tb;
       fail("a handshake output of the core is unknown");
     if (next_serial >= SERIALS - 4 && !case_active)
       fail("serial numbers exhausted");
+
+    if (step_window && $realtime > step_window_end)
+      step_unchanged();
 
     generate_host();
     generate_descriptor();
@@ -1174,7 +1215,12 @@ module maglic_cce_tb;
     slot_line[slot] = line;
     slot_serial[slot] = serial;
     slot_record[slot] = record;
-    slot_first_seen[slot] = $realtime;
+    // a record taken again in an epoch begun without a core reset keeps its first sighting
+    if (sighted_seq[slot] != seq || sighted_resets[slot] != core_resets) begin
+      sighted_seq[slot] = seq;
+      sighted_resets[slot] = core_resets;
+      slot_first_seen[slot] = $realtime;
+    end
     peer_expect = seq + 1;
     records_new++;
     if (measure_on) begin
@@ -1202,6 +1248,11 @@ module maglic_cce_tb;
         peer_lost = 1'b1;
         peer_nak_seq = seq;
         ack_pending = 1'b0;
+        // the start ACK of an earlier record of the frame goes ahead of the NAK
+        if (start_ack_owed && start_ack_seq < seq && ack_mode != ACK_NONE && $realtime >= start_ack_time) begin
+          inject_q.push_back(start_ack_flit(start_ack_epoch, start_ack_seq));
+          start_ack_owed = 1'b0;
+        end
         inject_q.push_back(ack_flit(KIND_NAK, peer_epoch, seq));
         return;
       end
@@ -1291,13 +1342,21 @@ module maglic_cce_tb;
     inject_q.push_back(ack_flit(KIND_NAK, record[561:554], 0));
   endtask
 
+  // the time without progress before the frame that starts a resend. progress made while this frame was on the link
+  // came after the block decided to resend, and a record is outstanding some cycles before it is seen.
+  function automatic real resend_quiet_time();
+    real first_seen;
+    first_seen = slot_seq[(frame_acked + 1) % SLOTS] == frame_acked + 1 ? slot_first_seen[(frame_acked + 1) % SLOTS] : 0.0;
+    return frame_start_time - ((first_seen > frame_progress_time) ? first_seen : frame_progress_time) + 30.0 * core_period;
+  endfunction
+
   task automatic process_frame(input int count);
     logic [639:0] first;
     logic [639:0] second;
     int seq;
     int mark;
     real since;
-    real first_seen;
+    bit stepped;
 
     first = {frame_flits[2][127:0], frame_flits[1], frame_flits[0]};
     second = {frame_flits[4], frame_flits[3], frame_flits[2][255:128]};
@@ -1317,6 +1376,8 @@ module maglic_cce_tb;
     note_sent(first);
     if (count == 5)
       note_sent(second);
+    if ((count == 5 ? seq_of(second) : seq_of(first)) > sent_max_seq)
+      sent_max_seq = count == 5 ? seq_of(second) : seq_of(first);
     if (count == 5) begin
       frames_pair++;
       if (second[607] || second[561:554] != first[561:554] || second[562] || second[564])
@@ -1327,6 +1388,22 @@ module maglic_cce_tb;
         fail($sformatf("second record %0d of a frame does not follow record %0d", seq_of(second), seq_of(first)));
     end else
       frames_lone++;
+
+    // a start record of a later epoch at the same start sequence, after a link reset or a timeout
+    stepped = 1'b0;
+    if (first[562] && dut_epoch_known && !model_start_acked && core_rst_n === 1'b1 && seq_of(first) == model_acked + 1)
+      for (int k = 1; k <= 2 && !stepped; k++)
+        if (first[561:554] == dut_epoch + 8'(k)) begin
+          if (step_window && k <= step_events) begin
+            step_epoch(k, 1'b0);
+            stepped = 1'b1;
+          end else if (k == 1 && !step_window && resend_quiet_time() >= 4096.0 * core_period) begin
+            step_epoch(1, 1'b1);
+            stepped = 1'b1;
+          end
+        end
+    if (first[562] && dut_epoch_known && first[561:554] == dut_epoch)
+      model_start_seen = 1'b1;
 
     // epoch
     if (restart_pending && first[562] && dut_epoch_known && first[561:554] == dut_epoch && seq_of(first) == restart_seq) begin
@@ -1390,10 +1467,22 @@ module maglic_cce_tb;
     end else if (!peer_has_epoch) begin
       if (restart_pending)
         replaced_epoch_record(first);
-      foreign_record(first);
-      if (count == 5)
-        foreign_record(second);
-      return;
+      if (!first[562]) begin
+        foreign_record(first);
+        if (count == 5)
+          foreign_record(second);
+        return;
+      end
+
+      // the mirror takes it as the start of a new sequence, so what the block loses by it is seen
+      fail($sformatf("start record %0d of epoch %h reached the mirror without an epoch, with no new epoch begun",
+                     seq_of(first), first[561:554]));
+      if (first[564])
+        peer_resume_epoch(first[561:554], seq_of(first));
+      else begin
+        peer_resets_mark = core_resets;
+        peer_new_epoch(first[561:554]);
+      end
     end else if (first[561:554] != peer_epoch) begin
       fail($sformatf("record %0d carries epoch %h, expected %h", seq_of(first), first[561:554], peer_epoch));
       if (!first[562])
@@ -1424,10 +1513,7 @@ module maglic_cce_tb;
         rewind_reason = 1'b0;
       else begin
         timeouts_seen++;
-        first_seen = slot_seq[(frame_acked + 1) % SLOTS] == frame_acked + 1 ? slot_first_seen[(frame_acked + 1) % SLOTS] : 0.0;
-        // progress made while this frame was on the link came after the block decided to resend, and a record
-        // is outstanding some cycles before it is seen
-        since = frame_start_time - ((first_seen > frame_progress_time) ? first_seen : frame_progress_time) + 30.0 * core_period;
+        since = resend_quiet_time();
         if (since < 4096.0 * core_period)
           fail($sformatf("resend from record %0d with no NAK or reset, %0.0f cycles after progress", seq, since / core_period));
       end
@@ -1456,6 +1542,8 @@ module maglic_cce_tb;
       rewind_reason = 1'b1;
       rewind_reason_time = $realtime;
     end
+    if (!in_reset && tx_prev_reset)
+      step_reset_ends();
     tx_reset_ticks = in_reset ? tx_reset_ticks + 1 : 0;
     tx_prev_reset = in_reset;
 
@@ -1495,6 +1583,8 @@ module maglic_cce_tb;
       tx_reset_request = 0;
     end
     if (tx_reset_left > 0) begin
+      if (link_tx_rst_n === 1'b1)
+        step_reset_begins();
       link_tx_rst_n <= 1'b0;
       tx_reset_left--;
     end else
@@ -1519,6 +1609,7 @@ module maglic_cce_tb;
     restart_from_epoch = dut_epoch;
     dut_epoch = dut_epoch + 8'd1;
     model_start_acked = 1'b0;
+    model_start_seen = 1'b0;
     model_epoch_resume = resume;
     restart_pending = 1'b1;
     restart_seq = model_acked + 1;
@@ -1530,12 +1621,97 @@ module maglic_cce_tb;
     note($sformatf("%s, %h, at record %0d", answer, dut_epoch, restart_seq));
   endtask
 
+  // a timeout, or the end of a link reset, begins a new epoch when the start record was read and is not acknowledged.
+  // the block resends the start record in it, resume unchanged, and drops the answers checked against the old epoch.
+  task automatic step_epoch(input int count, input bit timeout);
+    int held;
+    for (int i = 0; i < count; i++) begin
+      restart_from_epoch = dut_epoch;
+      dut_epoch = dut_epoch + 8'd1;
+      model_new_epochs++;
+      model_epoch_steps++;
+    end
+    restart_pending = 1'b1;
+    restart_seq = model_acked + 1;
+    restart_resume = model_epoch_resume;
+    restart_cycle = cycle;
+    model_start_seen = 1'b0;
+
+    // an answer held back from within the crossing of the reset's end may have begun the new epoch itself, when it
+    // was no start ACK, and then it is no drop
+    held = step_flits.size();
+    foreach (step_flit_times[i])
+      if (step_flit_times[i] < step_reset_end + CROSSING_CYCLES * core_period)
+        drops_exact = 1'b0;
+    model_drops += held;
+    step_flits.delete();
+    step_flit_times.delete();
+    step_window = 1'b0;
+    step_events = 0;
+
+    rewinds++;
+    last_rewind_time = $realtime;
+    rewind_reason = 1'b0;
+    if (timeout)
+      timeouts_seen++;
+    note($sformatf("%s before the start ACK begins epoch %h at record %0d%s, %0d answers of the old epoch dropped",
+                   timeout ? "a timeout" : "the end of a link reset", dut_epoch, restart_seq,
+                   restart_resume ? " with resume" : "", held));
+  endtask
+
+  // no new epoch: the answers held back are taken as they came
+  task automatic step_unchanged();
+    logic [95:0] flits[$];
+    bit early;
+    early = 1'b0;
+    foreach (step_flit_times[i])
+      if (step_flit_times[i] < step_reset_end + CROSSING_CYCLES * core_period)
+        early = 1'b1;
+    if (step_events > 0 && step_start_seen && !early)
+      fail($sformatf("the start record of epoch %h left before a link reset ended and has no start ACK, but no new epoch began",
+                     dut_epoch));
+    flits = step_flits;
+    step_flits.delete();
+    step_flit_times.delete();
+    step_window = 1'b0;
+    step_events = 0;
+    foreach (flits[i])
+      model_answer(flits[i]);
+  endtask
+
+  // answers are held back from the start of a link reset before the start ACK, once the start record can have been
+  // read, which is not before the clearing sweep ends
+  function automatic bit step_can_begin();
+    return dut_epoch_known && !model_start_acked && core_rst_n === 1'b1 && cycle - core_release_cycle > 240;
+  endfunction
+
+  task automatic step_reset_begins();
+    if (!step_window && step_can_begin()) begin
+      step_window = 1'b1;
+      step_window_end = 1.0e30;
+      step_events = 0;
+      step_start_seen = 1'b0;
+    end
+  endtask
+
+  // the resend's first flit is on link_tx within 44 core cycles and 14 link_tx_clk cycles of the end of a link_tx
+  // reset, and sooner after a link_rx reset, and its frame takes five flits
+  task automatic step_reset_ends();
+    if (!step_window && step_can_begin()) begin
+      step_window = 1'b1;
+      step_events = 0;
+    end
+    if (step_window) begin
+      step_events++;
+      step_reset_end = $realtime;
+      step_start_seen = model_start_seen;
+      step_window_end = $realtime + 64.0 * core_period + 40.0 * tx_period;
+    end
+  endtask
+
   task automatic account_flit(input logic [95:0] flit, input bit during_reset);
     logic [3:0] kind;
     int seq;
-    int new_acked;
-    int slot;
-    bit good;
     bit crc_good;
     kind = flit[3:0];
     seq = int'(flit[35:16]);
@@ -1550,21 +1726,36 @@ module maglic_cce_tb;
       drops_exact = 1'b0;
       return;
     end
+    if (step_window && crc_good && (kind == KIND_ACK || kind == KIND_NAK) && dut_epoch_known && flit[15:8] == dut_epoch) begin
+      step_flits.push_back(flit);
+      step_flit_times.push_back($realtime);
+      return;
+    end
+    model_answer(flit);
+  endtask
+
+  task automatic model_answer(input logic [95:0] flit);
+    logic [3:0] kind;
+    int seq;
+    int new_acked;
+    int slot;
+    bit good;
+    bit crc_good;
+    kind = flit[3:0];
+    seq = int'(flit[35:16]);
+    crc_good = ack_crc(flit[63:0]) == flit[95:64];
     if (!crc_good || !(kind == KIND_ACK || kind == KIND_NAK) || !dut_epoch_known || flit[15:8] != dut_epoch) begin
       model_drops++;
       return;
     end
 
-    // until the start is acknowledged only its start ACK is taken, NAK 0 resends the start record, and every other
-    // acknowledgment begins a new epoch. afterwards NAK 0 comes from a mirror that lost its epoch.
+    // until the start is acknowledged only its start ACK is taken, and every other acknowledgment begins a new epoch
+    // with the resume bit of the replaced one, so that the start record leaves once in each epoch. NAK 0 is counted.
+    // afterwards NAK 0 comes from a mirror that lost its epoch.
     if (!model_start_acked) begin
-      if (kind == KIND_NAK && seq == 0) begin
-        model_naks++;
-        rewind_reason = 1'b1;
-        rewind_reason_time = $realtime;
-        return;
-      end
       if (!(kind == KIND_ACK && flit[4] && seq == model_acked + 1)) begin
+        if (kind == KIND_NAK && seq == 0)
+          model_naks++;
         begin_epoch(model_epoch_resume, flit);
         return;
       end
@@ -1574,8 +1765,9 @@ module maglic_cce_tb;
       begin_epoch(1'b1, flit);
       return;
     end else begin
+      // answers that were on the return link when the mirror's link restarted are judged against what was sent
       good = seq > model_acked
-             && (start_trapped ? seq <= trap_max_seq : peer_has_epoch && peer_epoch == dut_epoch && seq <= peer_max_seq);
+             && (start_trapped ? seq <= trap_max_seq : peer_epoch == dut_epoch && seq <= (peer_has_epoch ? peer_max_seq : sent_max_seq));
       if (!good) begin
         model_drops++;
         return;
@@ -1603,6 +1795,7 @@ module maglic_cce_tb;
     logic [95:0] flit;
     logic [255:0] word;
     bit send;
+    return_flit_t returning;
     in_reset = link_rx_rst_n !== 1'b1;
     if (in_reset)
       rx_reset_cycle = cycle;
@@ -1613,12 +1806,17 @@ module maglic_cce_tb;
     next_reset = rx_reset_left > 0;
     if (next_reset)
       rx_reset_left--;
+    if (next_reset && link_rx_rst_n === 1'b1)
+      step_reset_begins();
     link_rx_rst_n <= !next_reset;
     if (!in_reset && rx_prev_reset && peer_has_epoch) begin
       rewind_reason = 1'b1;
       rewind_reason_time = $realtime;
     end
+    if (!in_reset && rx_prev_reset)
+      step_reset_ends();
     rx_prev_reset = in_reset;
+    rx_cycle++;
 
     send = 1'b0;
     // flits are taken from the second cycle after link_rx_rst_n rises
@@ -1633,6 +1831,19 @@ module maglic_cce_tb;
       end else if (ack_pending && $realtime >= ack_pending_time && ack_mode != ACK_NONE && !start_ack_owed) begin
         flit = ack_flit(KIND_ACK, peer_epoch, ack_pending_seq);
         ack_pending = 1'b0;
+        send = 1'b1;
+      end
+
+      // answers already on the return link arrive after their delay, whatever the mirror does meanwhile
+      if (send && (return_cycles > 0 || return_q.size() > 0)) begin
+        returning.flit = flit;
+        returning.due = rx_cycle + return_cycles;
+        return_q.push_back(returning);
+        send = 1'b0;
+      end
+      if (return_q.size() > 0 && return_q[0].due <= rx_cycle) begin
+        returning = return_q.pop_front();
+        flit = returning.flit;
         send = 1'b1;
       end
     end
@@ -1905,7 +2116,7 @@ module maglic_cce_tb;
     while (quiet < 200) begin
       @(posedge core_clk);
       waited++;
-      if (link_tx_valid === 1'b1 || in_frame || inject_q.size() > 0 || ack_pending || peer_lost
+      if (link_tx_valid === 1'b1 || in_frame || inject_q.size() > 0 || return_q.size() > 0 || ack_pending || peer_lost
           || (ack_mode != ACK_NONE && epoch_current() && model_acked != peer_expect - 1))
         quiet = 0;
       else
@@ -1929,6 +2140,7 @@ module maglic_cce_tb;
     ack_mode = ACK_PROMPT;
     ack_delay_ns = 0.0;
     ack_delay_random_ns = 0;
+    return_cycles = 0;
     host_drain();
     schedule_ack(1'b1);
     for (int attempt = 0; attempt < 6; attempt++) begin
@@ -2067,6 +2279,7 @@ module maglic_cce_tb;
       "replay", "core_reset": return 90.0;
       "epoch_alias": return 300.0;
       "lookup_order": return 120.0;
+      "start_copy", "start_copy_resume": return 40.0;
       default: return 60.0;
     endcase
   endfunction
@@ -2827,10 +3040,8 @@ module maglic_cce_tb;
       core_wait(1);
     if (start_trapped)
       fail("start record not resent after the timeout");
-    else begin
+    else
       expect_timeout_span(start_trap_time, start_adopt_time, "damaged start record");
-      timeouts_seen++;
-    end
     wait_released(400, "descriptor after the resent start record");
     expect_reg(REG_STATUS, 32'h2, 32'h2, "start acknowledged after the resent start record");
     quiesce();
@@ -4220,8 +4431,141 @@ module maglic_cce_tb;
       finish_run();
   endtask
 
-  // the runs of release 3.1's faults, which +mends appends to a test as phases
-  string mend_tests [4] = '{"mirror_restart", "epoch_alias", "lookup_order", "read_rate"};
+  // a copy of the start record sent after a loss of lock on the forward link alone, which restarts the mirror's link
+  // while the answers already on the return link still arrive
+  localparam int COPY_RETURN_CYCLES = 40;
+  localparam int COPY_RESUMED = 20;
+  localparam int COPY_RESUMED_LINE = 700;
+  localparam int COPY_SETTLE = 2000;
+  localparam int COPY_LIMIT = 6000;
+
+  int copy_lines [8] = '{558, 884, 105, 326, 612, 37, 905, 250};
+  int copy_base = 0;
+  bit copy_watch = 1'b0;
+  string copy_what = "start copy";
+
+  // a released descriptor must find the write of its line held by the mirror
+  always @(posedge core_clk)
+    if (copy_watch && desc_out_valid === 1'b1 && desc_out_ready && mirror[desc_out_data[9:0]] != last_write[desc_out_data[9:0]])
+      fail($sformatf("%s: descriptor %h of line %0d released while the mirror holds serial %0d of the line, not the write %0d",
+                     copy_what, desc_out_data, desc_out_data[9:0], mirror[desc_out_data[9:0]], last_write[desc_out_data[9:0]]));
+
+  // every sequence that ACKED_SEQ covers must carry a write that the mirror holds
+  task automatic expect_copies_held(input int written, input int released, input string when);
+    logic [31:0] acked;
+    string lost;
+    int line;
+    reg_read(REG_ACKED_SEQ, acked);
+    if (acked[19:0] == 20'hFFFFF)
+      return;
+    lost = "";
+    for (int seq = 0; seq <= int'(acked[19:0]); seq++) begin
+      line = seq < copy_base ? COPY_RESUMED_LINE + seq : seq - copy_base < written ? copy_lines[seq - copy_base] : -1;
+      if (line < 0) begin
+        fail($sformatf("%s: ACKED_SEQ reads %0d %s, past the records of the writes so far", copy_what, acked[19:0], when));
+        return;
+      end
+      if (mirror[line] != last_write[line])
+        lost = {lost, $sformatf(" %0d (serial %0d held, %0d written)", line, mirror[line], last_write[line])};
+    end
+    if (lost != "")
+      fail($sformatf("%s: ACKED_SEQ reads %0d %s and %0d descriptors left, past records that the mirror does not hold: lines%s",
+                     copy_what, acked[19:0], when, released, lost));
+  endtask
+
+  task automatic start_copy_case(input bit resume);
+    int held;
+    int steps_before;
+    longint released;
+    longint start_cycle;
+    logic [31:0] acked;
+
+    copy_what = resume ? "start copy with resume" : "start copy";
+    copy_base = resume ? COPY_RESUMED : 0;
+    if (resume) begin
+      step("records 0 to 19 acknowledged, then the mirror's link restarts alone");
+      for (int i = 0; i < COPY_RESUMED; i++)
+        host_write(COPY_RESUMED_LINE + i, 0);
+      host_drain();
+      quiesce();
+      mirror_link_restart();
+    end
+    clear_counters();
+    steps_before = model_epoch_steps;
+    released = descriptors_released;
+    copy_watch = 1'b1;
+
+    step($sformatf("writes of lines 558, 884, 105 and 326 and a descriptor of line 884, as records %0d to %0d%s, with every answer %0d link_rx_clk cycles on the return link",
+                   copy_base, copy_base + 3, resume ? " answered with NAK 0 and sent again at the start of a resumed epoch" : "",
+                   COPY_RETURN_CYCLES));
+    return_cycles = COPY_RETURN_CYCLES;
+    for (int k = 0; k < 4; k++)
+      host_write(copy_lines[k], 0);
+    send_descriptor(copy_lines[1], 1'b1);
+    start_cycle = cycle;
+    while (!(peer_has_epoch && peer_start_seq == copy_base && peer_expect == copy_base + 4) && cycle - start_cycle < 3000)
+      @(posedge link_tx_clk);
+    if (!(peer_has_epoch && peer_start_seq == copy_base && peer_expect == copy_base + 4) || model_start_acked) begin
+      fail($sformatf("%s: case not reached: the mirror expects record %0d from start record %0d, start ACK %s", copy_what, peer_expect,
+                     peer_start_seq, model_start_acked ? "taken" : "not taken"));
+      finish_run();
+    end
+
+    step("loss of lock on the forward link right after the last of them left: a link_tx reset of minimum length, and the mirror's link restarts with link_rx running on");
+    tx_reset_request = 4;
+    for (int waited = 0; waited < 8 && (ack_pending || start_ack_owed); waited++)
+      @(posedge link_rx_clk);
+    mirror_link_restart();
+    damage_seq = copy_base + 1;
+    start_cycle = cycle;
+    while ((desc_q.size() > 0 || desc_in_valid || desc_expect_q.size() > 0) && cycle - start_cycle < COPY_SETTLE)
+      core_wait(1);
+    core_wait(200);
+    expect_copies_held(4, int'(descriptors_released - released), "after the loss of lock");
+
+    step("four more writes, each followed by a descriptor of its line");
+    for (int k = 4; k < 8; k++) begin
+      host_write(copy_lines[k], 0);
+      send_descriptor(copy_lines[k], 1'b1);
+    end
+    host_drain();
+    start_cycle = cycle;
+    while (desc_expect_q.size() > 0 && cycle - start_cycle < COPY_LIMIT)
+      core_wait(1);
+    if (desc_expect_q.size() > 0) begin
+      held = desc_expect_q.size();
+      reg_read(REG_ACKED_SEQ, acked);
+      fail($sformatf("%s: replication stopped, %0d descriptors held %0d cycles after the last writes, while the mirror %s record %0d and ACKED_SEQ reads %0d",
+                     copy_what, held, COPY_LIMIT, peer_has_epoch ? $sformatf("of epoch %h waits for", peer_epoch) : "without an epoch waits for",
+                     peer_expect, acked[19:0]));
+    end
+    expect_copies_held(8, int'(descriptors_released - released), "at the end");
+    copy_watch = 1'b0;
+    return_cycles = 0;
+    if (errors > 0)
+      finish_run();
+
+    link_settle(4000);
+    if (model_epoch_steps == steps_before)
+      fail($sformatf("%s: the loss of lock before the start ACK began no new epoch", copy_what));
+    expect_counters(copy_what);
+    expect_reg(REG_ACKED_SEQ, 32'hFFFFF, copy_base + 7, {copy_what, ": acknowledged sequence at the end"});
+    expect_reg(REG_STATUS, 32'h2, 32'h2, {copy_what, ": start acknowledged"});
+    note($sformatf("%s: replication resumed in epoch %h at record %0d", copy_what, peer_epoch, peer_start_seq));
+    if (errors > 0)
+      finish_run();
+  endtask
+
+  task automatic test_start_copy();
+    start_copy_case(1'b0);
+  endtask
+
+  task automatic test_start_copy_resume();
+    start_copy_case(1'b1);
+  endtask
+
+  // the runs of the faults of releases 3.1 and 4.0, which +mends appends to a test as phases
+  string mend_tests [6] = '{"mirror_restart", "epoch_alias", "lookup_order", "read_rate", "start_copy", "start_copy_resume"};
 
   // a phase starts as a run does, with every domain reset together, so that its sequence, registers and lines start
   // from zero. the block is settled by the checks of the phase before.
@@ -4269,6 +4613,8 @@ module maglic_cce_tb;
       "epoch_alias": test_epoch_alias();
       "lookup_order": test_lookup_order();
       "read_rate": test_read_rate();
+      "start_copy": test_start_copy();
+      "start_copy_resume": test_start_copy_resume();
       default: begin
         fail($sformatf("no test named %s", name));
         finish_run();
@@ -4306,6 +4652,8 @@ module maglic_cce_tb;
     end
     for (int slot = 0; slot < SLOTS; slot++) begin
       slot_seq[slot] = -1;
+      sighted_seq[slot] = -1;
+      sighted_resets[slot] = -1;
       ring_done[slot] = 1'b0;
     end
     watchdog_us = test_watchdog_us(test_name);
