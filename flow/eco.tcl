@@ -114,13 +114,45 @@ dict for {name gate} $late_gates {
   lappend unbalanced [list $gate [$balance getName]]
 }
 
+# port buffer of desc_out_ready
+# the hold repair ahead of routing can size the port's buffer down to a hold cell. On layout 17 that HB1xp67 drove
+# the cone's four loads with 64 ps of slew and, with the hold buffer behind it, left 46.9 ps of setup at SS, where
+# layout 16's BUFx3 had left 98. The buffer takes the fastest of these cells with which every path through it keeps
+# 8 ps of hold, and stays as it is if none does.
+set trim_keep 8.0
+set resized {}
+foreach pin [get_pins -of_objects [get_nets desc_out_ready] -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {![string match HB* $master]} continue
+  set name [get_full_name $cell]
+  set before [get_property [get_pins $name/Y] slack_max]
+  set chosen ""
+  foreach candidate {BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    replace_cell $cell $candidate
+    set hold [get_property [get_pins $name/Y] slack_min]
+    set setup [get_property [get_pins $name/Y] slack_max]
+    puts [format "eco: port buffer %s as %s, setup %.1f ps, hold %.1f ps" $name $candidate $setup $hold]
+    if {$hold >= $trim_keep && $setup > $before} {
+      set chosen $candidate
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    replace_cell $cell $master
+    puts "eco: port buffer $name kept as $master"
+    continue
+  }
+  lappend resized $name
+  puts [format "eco: port buffer %s from %s to %s, setup %.1f to %.1f ps" $name $master $chosen $before $setup]
+}
+
 # hold buffers on the desc_out_ready paths
 # hold repair ahead of routing leaves these paths 35 to 45 ps of hold slack on the extracted wires, in up to five
 # buffers, and each buffer costs about 30 ps of the 50 ps of setup slack that they must keep at the slow corner. A
 # buffer is taken off while the paths through it keep 8 ps of hold slack. The budget is the worst hold of the paths
 # through the buffer, not of its endpoints, whose worst hold comes from other registers, less the fast delay of
 # every buffer already taken off ahead of the same endpoints.
-set trim_keep 8.0
 set trim_target 60.0
 set candidates {}
 foreach cell [get_fanout -from [get_ports desc_out_ready] -only_cells] {
@@ -180,7 +212,7 @@ set guard_band 10.0
 set setup [worst_slack max]
 set hold [worst_slack min]
 if {$setup < $guard_band || $hold < 0 || [dict size $retune] || [llength $unbalanced] || [llength $trimmed] ||
-    [llength $padded]} {
+    [llength $padded] || [llength $resized]} {
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
