@@ -70,3 +70,5 @@ layout-16b,3791261 (last chain buffer kept as SLVT),eco,13.44,0,2.06,,0,13688.1
 layout-16c,860b051 (desc_out_ready cone held in the repair),eco,13.44,0,2.06,,0,13688.0
 layout-16d,6c84a55 (start bit only until the start is acknowledged),eco,37.86,0,1.99,,0,13765.3
 layout-16e,f6c00b2 (balance buffer off a late register gate),eco,37.93,0,2.00,,0,13747.9
+layout-17a,8d39e8b (one start record per epoch),eco,14.79,0,2.22,,0,13612.5
+layout-17b,3f8546c (desc_out_ready port buffer sized back up),eco,14.79,0,2.22,,0,13612.5

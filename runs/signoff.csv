@@ -7,17 +7,17 @@ maglic_cce,bench_host_accesses_per_cycle,0.882
 maglic_cce,bench_hot_line_accesses_per_cycle,0.8
 maglic_cce,bench_lookup_wait_max,29
 maglic_cce,bench_read_rate_per_cycle,1
-maglic_cce,cell_area_um2,13916.4
+maglic_cce,cell_area_um2,13781.1
 maglic_cce,core_area_um2,98858.5
 maglic_cce,die_area_um2,101613
 maglic_cce,excepted_endpoints,884
 maglic_cce,exceptions,16
-maglic_cce,hold_slack_ns,0.006778
+maglic_cce,hold_slack_ns,0.005903
 maglic_cce,max_delays_ns,0.7407
 maglic_cce,period_ns,0.7407
-maglic_cce,power_mw,170.831
-maglic_cce,setup_slack_ns,0.036637
-maglic_cce,synth_cells,61672
+maglic_cce,power_mw,170.566
+maglic_cce,setup_slack_ns,0.013922
+maglic_cce,synth_cells,61379
 maglic_cce,timed_endpoints,86568
 maglic_cce,wire_length_um,1.4071e+06
 maglic_cce_eco1,bench_bank_cycles_per_line,4.987
