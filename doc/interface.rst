@@ -275,11 +275,14 @@ so simulations of the whole block start it from a random two-state value.
 
 The start record of an epoch is the record at the epoch's first sequence,
 which is sequence 0 after a core reset and the first unacknowledged sequence
-for an epoch begun without a core reset. The start record carries the
-start bit on every send until the start is acknowledged, and no other
-record carries it, so a copy of the start record that is sent after its
-acknowledgment has the bit clear. An epoch begun without a core reset clears no line, and the
-sequence numbering goes on. STATUS bit 1 (start acknowledged) is cleared by
+for an epoch begun without a core reset. Each epoch sends its start record
+with the start bit at most once. Any event that would send it again before
+its start ACK begins a new epoch instead (see Acknowledgments), so the start
+ACK of the current epoch always answers the only copy, and no copy can reach
+the mirror after the start is acknowledged. No other record carries the
+start bit, so a copy of the start record that is sent after its
+acknowledgment has the bit clear. An epoch begun without a core reset clears
+no line, and the sequence numbering goes on. STATUS bit 1 (start acknowledged) is cleared by
 a core reset and whenever a new epoch begins, and set when the start ACK is
 taken.
 
@@ -372,8 +375,7 @@ a core reset sets the acknowledged sequence to 2^20 - 1.
      - taken, acknowledges that sequence and sets start acknowledged
      - as any other ACK
    * - NAK 0
-     - taken, acknowledges nothing and resends from the first
-       unacknowledged record, which is the start record
+     - begins a new epoch
      - begins a new epoch with resume
    * - any other ACK or NAK
      - begins a new epoch
@@ -383,13 +385,15 @@ a core reset sets the acknowledged sequence to 2^20 - 1.
 
 A NAK 0 comes from a mirror that does not hold the epoch. Before the start
 ACK it comes from a mirror that missed the start record, and after it from
-a mirror that lost its epoch when its link restarted. Any other
+a mirror that lost its epoch when its link restarted. A new epoch, not a
+resend within the epoch, answers the first case, so that the start record
+is never sent twice in one epoch. Any other
 acknowledgment before the start ACK shows that the mirror already held the
 epoch (its 8 bits repeat after 256 core resets) or that the start ACK was
 lost. Neither a resend nor a new epoch lowers the highest sequence sent, so
 a NAK of the highest sequence sent plus one is dropped. ACK_DROPS counts the
-dropped acknowledgments, and NAKS counts the NAKs taken and the NAK 0s that
-begin a new epoch.
+dropped acknowledgments, and NAKS counts the NAKs taken and every NAK 0 that
+begins a new epoch.
 
 To begin a new epoch the block advances the epoch by one, clears start
 acknowledged and starts a resend, whose first record becomes the new
@@ -411,15 +415,25 @@ resend to the first unacknowledged record, so a resend never reads a log
 entry that has been freed, and the link can then show a forward step in
 sequence without an idle flit.
 
+While the start of the current epoch is not acknowledged, a timeout or the
+end of a link_tx or link_rx reset begins a new epoch once the epoch's start
+record has been read from the log for sending, and the resend that it starts
+sends the start record again in the new epoch. Before that read the event
+starts a plain resend. Such a new epoch keeps the start sequence and carries
+resume when the replaced epoch did. An acknowledgment that would be
+registered in the cycle after such an event is dropped, as is every one
+already checked against the replaced epoch, so a start ACK of the replaced
+epoch is never taken in the new one.
+
 A timeout is 4,096 cycles in which records are outstanding, no
 acknowledgment is taken and no resend starts. It is longer than sending all
 256 records of a full log (819 ns) and a round trip. An acknowledgment taken
 in the cycle in which the timeout would expire wins, and the count starts
 again. An acknowledgment that begins a new epoch in that cycle starts a
-single resend, which TIMEOUTS counts. A damaged start record is resent
-through the timeout when the mirror has an epoch, because the mirror's NAK
-of it carries another epoch and is dropped. A mirror without an epoch
-answers the next record with NAK 0, which resends the start record.
+single resend, which TIMEOUTS counts. A damaged start record is sent again
+in a new epoch, through the timeout when the mirror has an epoch, because
+the mirror's NAK of it carries another epoch and is dropped, and on the NAK 0
+with which a mirror without an epoch answers the next record.
 
 The replication log holds 256 records, at sequence modulo 256. A record's
 entry is free once the acknowledged sequence has passed it and the retire
@@ -722,10 +736,10 @@ at which link_rx_rst_n is sampled high.
      - clears all core state and registers except EPOCH, flushes both link FIFOs, ends a ring access to the core with an error response, then clears every line in 256 cycles with either bank count; host_req_ready and desc_in_ready are first high 258 cycles after the first rising edge at which core_rst_n is sampled high, and link_tx_valid stays low until a record is ready
    * - link_tx_rst_n
      - 4 link_tx_clk cycles
-     - flushes the TX FIFO and holds link_tx_valid low; at its end the block resends from the first unacknowledged record
+     - flushes the TX FIFO and holds link_tx_valid low; at its end the block resends from the first unacknowledged record, in a new epoch when the start record was read for sending and is not yet acknowledged (see Acknowledgments)
    * - link_rx_rst_n
      - 4 link_rx_clk cycles
-     - flushes the RX FIFO and drops flits; at its end the block resends from the first unacknowledged record. An acknowledgment whose flit is taken from link_rx less than one link_rx_clk cycle and six core cycles before link_rx_rst_n is sampled low may or may not be taken
+     - flushes the RX FIFO and drops flits; at its end the block resends from the first unacknowledged record, in a new epoch when the start record was read for sending and is not yet acknowledged (see Acknowledgments). An acknowledgment whose flit is taken from link_rx less than one link_rx_clk cycle and six core cycles before link_rx_rst_n is sampled low may or may not be taken
    * - ring_rst_n
      - 4 ring_clk cycles
      - drops a ring packet in progress; core registers keep their values

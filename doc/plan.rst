@@ -40,13 +40,21 @@ Acknowledgment flits arrive on link_rx_clk and cross into core_clk through
 the RX FIFO, where each ACK or NAK is parsed and registered. The ACK parser
 drops a flit with a bad CRC, kind or epoch and holds the start-acknowledged
 flag. Until the epoch's start record is acknowledged it takes only the
-start ACK and a NAK 0, and every other acknowledgment of the epoch begins a
-new epoch, as a NAK 0 does once the start is acknowledged. The commit unit
-keeps the epoch, the resume flag and the acknowledged sequence and walks
-the retired log entries, reading line and version from each header and
-clearing in_flight where the line's version still matches. It resends from
-the log (go-back-N) after a NAK, a new epoch, a timeout or the end of a link
-reset. The log keeps each record as it was built. As the flit packer takes
+start ACK, and every other acknowledgment of the epoch begins a new epoch,
+as a NAK 0 does once the start is acknowledged. The commit unit keeps the
+epoch, the resume flag and the acknowledged sequence and walks the retired
+log entries, reading line and version from each header and clearing
+in_flight where the line's version still matches. It resends from the log
+(go-back-N) after a NAK, a new epoch, a timeout or the end of a link reset.
+A flag records that the epoch's start record has been read from the log
+for sending. While it is set and the start is not acknowledged, a timeout
+or the end of a link reset advances the epoch in the cycle of the rewind
+request, and the parser drops the acknowledgment in its second stage and
+kills the one in its first. An epoch therefore sends its start record once,
+and a start ACK can only answer that copy. A copy that reaches a mirror
+after the mirror's link restarted then carries an epoch whose answers the
+block no longer takes, and the records that the block counts as
+acknowledged are never overtaken by a late start record. The log keeps each record as it was built. As the flit packer takes
 a record from the log it writes the current epoch and the start and resume
 bits, and corrects the CRC with a fixed term for each changed bit, since the
 CRC is affine in the record. A resend after a new epoch therefore carries
@@ -101,8 +109,9 @@ Units
      - ACK and NAK messages from RX flits, start acknowledged, the decision
        to begin a new epoch
    * - cce_commit
-     - epoch and resume flag, acknowledged sequence, retire walk, replay and
-       timeout, rewind after a link reset
+     - epoch, resume and start-sent flags, acknowledged sequence, retire
+       walk, replay and timeout, rewind after a link reset, new epoch on a
+       resend before the start ACK
    * - cce_release_gate
      - line lookup, release queue in two regfile macros, wait flags and tag
        scan, descriptor output
@@ -832,6 +841,14 @@ predicted from run 1's table by scripts/gating_plan.py (each gate in runs/gating
 register counts its whole internal power, so it is an upper bound, and it
 leaves out the hold multiplexers that the gates remove.
 
+The host port's response slots are given for layout 17 (release 4.1),
+which has four of them where release 3.0 had three. Their enable fraction
+is from ``make gate-activity`` on release 4.1's RTL, and each slot's 514
+flip-flops are taken at run 1's ungated 0.799 mW, so each gate is predicted
+to save 0.775 mW. The sign-off's power run of build 17b reads 0.048 mW of
+internal power behind each gate, a saving of 0.751 mW a gate (3.00 mW for
+the four). The other rows are release 3.0's.
+
 .. list-table::
    :header-rows: 1
 
@@ -851,11 +868,11 @@ leaves out the hold multiplexers that the gates remove.
      - 5.88
    * - cce_host_port
      - waiting_data and waiting_error, per response slot
-     - 3
-     - 1,542
+     - 4
+     - 2,056
      - response_push to the slot (2)
-     - 0.035
-     - 2.31
+     - 0.026
+     - 3.10
    * - cce_host_port
      - output_data, per output entry
      - 2
@@ -963,11 +980,11 @@ leaves out the hold multiplexers that the gates remove.
      - 0.09
    * - all registers
      -
-     - 83
-     - 14,039
+     - 84
+     - 14,553
      -
      -
-     - 18.2
+     - 19.0
 
 record and the CRC registers load in 94% of cycles and save almost nothing.
 They are gated for the hold multiplexers that the gates take out of the
@@ -1319,7 +1336,8 @@ resend's first frame and publishes it to the TX FIFO, and the link path
 sends the complete frames already in the FIFO and the idle flit. Cycle N is
 the one in which the commit unit asks for the rewind, which is the cycle in
 which a NAK or an acknowledgment that begins a new epoch is registered, or
-the last cycle of a timeout. The core path's worst case is a first frame
+the last cycle of a timeout. A timeout or link reset that begins a new epoch
+asks for the rewind in the same cycle, so the bounds hold for it as well. The core path's worst case is a first frame
 whose second record is still to be built.
 
 .. list-table::
