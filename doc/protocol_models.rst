@@ -3,7 +3,7 @@ Protocol models
 
 The replication protocol and the bank's state pipeline are checked with two
 Murphi models (model/murphi), run by Rumur. ``make model`` runs the message
-model three times, each with its own group of faults, and the pipeline model
+model four times, each with its own group of faults, and the pipeline model
 once, and fails if any run finds an error. ``make model-variants`` runs the
 broken variants listed below, each of which must fail. Neither runs in CI.
 Outputs are placed in build/model.
@@ -20,20 +20,45 @@ further record can start at once. The epoch, start bit and resume bit of a
 record are set as it is sent. The block takes acknowledgments by the rules
 of the interface specification (Acknowledgments), begins new epochs by them,
 resends go-back-N from the log on a NAK, on a timeout, after a link reset
-and when a new epoch begins, and releases descriptors by tag.
+and when a new epoch begins, and releases descriptors by tag. The start
+record of an epoch leaves at most once. A timeout or the end of a link reset
+that comes after the start record was read for sending and before its start
+ACK begins a new epoch instead of a resend.
 
-Faults are a damaged record, a damaged acknowledgment, a link_tx or link_rx
-reset that empties its direction, a core reset that clears the block and
-advances the epoch while the flits on the wire survive, a restart of the
-mirror's link, and the return of the block's epoch to the mirror's own. The
-mirror's link restarts with a loss of lock, which empties both directions
-and ends both link resets of the block, and the mirror forgets its epoch
-and keeps its copies. The return of the epoch stands for the 256 core
-resets after which the 8-bit epoch equals the mirror's again with no start
-record taken. It is one step on an empty link, because those resets last far
-longer than a flight, and it places the sequence that the mirror expects,
-and whether the mirror waits after a NAK, anywhere against the block's new
-numbering. A frame enters the link whole.
+Faults are a damaged record, a damaged acknowledgment, a link_tx reset, a
+link_rx reset, a core reset that clears the block and advances the epoch
+while the flits on the wire survive, a restart of the mirror's link, and the
+return of the block's epoch to the mirror's own. A link_tx reset drops what
+the block has not yet put on the link, which in the model is any number of
+the newest records on it. A link_rx reset empties the return direction, and
+it also stands for a loss of lock of the return direction alone. Every link
+reset ends in a resend or a new epoch as above.
+
+The mirror's link restarts in one of three ways, and in each the mirror
+forgets its epoch and keeps its copies:
+
+* The link keeps its lock, and every record and acknowledgment on it
+  survives.
+* The forward direction loses lock. The block's link_tx reset drops what it
+  has not yet sent, and the return direction keeps its acknowledgments.
+* Both directions lose lock, which ends both link resets of the block and
+  empties the return direction.
+
+In a loss of lock any number of the oldest records survive, because the
+mirror's receiver can hold them through its restart.
+
+The return of the epoch stands for the 256 core resets after which the 8-bit
+epoch equals the mirror's again with no start record taken. It is one step
+on an empty link, because those resets last far longer than a flight, and it
+places the sequence that the mirror expects, and whether the mirror waits
+after a NAK, anywhere against the block's new numbering. A frame enters the
+link whole.
+
+A timeout can fire at any time until faults stop. The timeouts that begin an
+epoch before then are counted like faults, because each of them ages every
+message on the link, and a message that lives through as many epochs as the
+model holds would be read as one of the current epoch. The model checks that
+no message does, so each run's epoch range is large enough for its faults.
 
 The mirror checks every record and answers as follows. These rules are part
 of what the block relies on.
@@ -68,9 +93,10 @@ The model checks these properties:
   only from a mirror whose sequence began at the start record of the block's
   current epoch, so neither a message left on the link nor the answer of a
   mirror that holds the same epoch value from before the core resets counts.
-* A mirror that holds an epoch never takes as a new start a record that the
-  block has counted as acknowledged, so a resent start record never rolls
-  the mirror back.
+* The block sends the start record of an epoch at most once.
+* A mirror never takes as a new start a record that the block has counted
+  as acknowledged, whether it holds an epoch or not, so no copy of a start
+  record rolls the mirror back.
 * Once the newest data of a line has been acknowledged, the mirror holds it.
   Once anything has been acknowledged since the core reset, the mirror holds
   no line that the block has not written since then. After a failover at any
@@ -87,10 +113,9 @@ The model checks these properties:
   nothing can happen short of that is reported as a deadlock, and a third
   resend in a row without the acknowledged sequence moving is an error.
   Sending stops between resends, so every endless run without progress
-  resends endlessly. The longest recovery on a calm link resends twice, on
-  the timeout after a lost start ACK and on the new epoch that the mirror's
-  answer then begins. No acknowledgment is lost on a calm link, so the
-  mirror waits while the return direction is full. This check stands in for
+  resends endlessly. The longest recovery on a calm link resends twice. No
+  acknowledgment is lost on a calm link, so the mirror waits while the
+  return direction is full. This check stands in for
   Rumur's liveness property, whose proof ran at about 15,000 states a second.
 
 .. list-table::
@@ -100,13 +125,19 @@ The model checks these properties:
      - Faults beyond damaged records and acknowledgments
      - Purpose
    * - messages
-     - 2 core resets, 1 link reset
+     - 2 core resets, 1 link reset, 1 timeout that begins an epoch
      - stale acknowledgments two epochs behind the current one
    * - messages_restart
-     - 1 core reset, 1 link reset, 1 restart of the mirror's link
+     - 1 core reset, 1 link reset, 1 restart of the mirror's link of any kind
      - a mirror that forgets its epoch at any point of the protocol
+   * - messages_lock
+     - 1 restart of the mirror's link of any kind, 1 timeout that begins an epoch, 2
+       acknowledgments on the return link
+     - copies of the start record and answers that outlive a restart of the
+       mirror's link
    * - messages_alias
-     - 1 core reset, 1 link reset, 1 return of the epoch to the mirror's
+     - 1 core reset, 1 link reset, 1 timeout that begins an epoch, 1 return
+       of the epoch to the mirror's
      - a mirror that already holds the block's epoch
 
 Pipeline model
@@ -191,28 +222,32 @@ Sizes
      - the log (2) and the dirty queue (2) put the newest tag at most 4 ahead of the acknowledged sequence, below half the range
    * - messages
      - epochs
-     - 4
-     - with three, an acknowledgment left on the link through a new epoch and two core resets carried the current value again; with four none does, which the property on earlier epochs checks
+     - 6 in messages, 5 in messages_restart and messages_alias, 4 in messages_lock
+     - the smallest range in which no message outlives the run's faults; with 5 in messages, a NAK that a mirror of an older epoch sends outlives a link reset, a timeout and two core resets
    * - messages
      - link
-     - 2 records, 1 acknowledgment
-     - one frame on the way out and one message back, enough for stale messages to outlive two core resets
+     - 2 records, 1 acknowledgment (2 in messages_lock)
+     - one frame on the way out and one message back, enough for stale messages to outlive two core resets; messages_lock holds two so that the answers to two records can wait while a copy of the start record reaches the mirror
    * - messages
      - descriptors
      - 1
      - descriptors leave in order, so a second one only waits behind the first
    * - messages
      - core resets
-     - 2 in messages, 1 in the other runs
-     - with two, messages_restart takes 35,392,994 states and 170 s, too close to the time limit
+     - 2 in messages, none in messages_lock, 1 in the other runs
+     - with two, messages_restart took 35,392,994 states and 170 s before the restarts kept the link, too close to the time limit
+   * - messages
+     - timeouts that begin an epoch before faults stop
+     - 1, none in messages_restart
+     - with one, messages_restart takes 41,842,588 states and 206 s, too close to the time limit
    * - messages
      - link resets, mirror link restarts, returns of the epoch
-     - 1 each, in the runs that have them
-     - the smallest number that shows each case
+     - 1 each, in the runs that have them; messages_lock has no link reset apart from those of its restart
+     - the smallest number that shows each case; with a link reset, messages_lock took 45,660,752 states and 324 s on three threads
    * - messages
      - resends in a row without progress once faults stop
      - 2
-     - a lost start ACK is recovered by a timeout and a new epoch
+     - a NAK sent before the mirror's link restarted resends once, and the mirror's NAK 0 of the resent record begins a new epoch (with 1, messages_lock fails this way)
    * - pipeline
      - lines
      - 4
@@ -262,11 +297,21 @@ What the models leave out
 * Tag ageing beyond half the sequence range (the wait-flag scan is modelled
   as clearing at every acknowledgment).
 * CONTROL stream enable, the register ring and every counter.
-* A restart of the mirror's link without the loss of lock that empties both
-  directions. A run that lets the link keep its records through the restart,
-  with two acknowledgments on the return link, fails: a copy of the start
-  record, resent before its start ACK returned, reaches the mirror after the
-  restart and clears a line whose later record the block has acknowledged.
+* A link reset as two steps. The reset begins and ends in one step, so
+  records that the block sends during the reset and the reset then drops
+  are not modelled. They are the records that its end sends again.
+* More than one timeout that begins an epoch before faults stop, more than
+  one restart of the mirror's link in a run, and a loss of lock while the
+  mirror holds no epoch. The form of the start record fault in an epoch
+  begun with resume needs two restarts, and is covered by the Python
+  reference model alone.
+* A restart of the mirror's link together with a core reset and a link
+  reset while two acknowledgments wait on the return link. messages_lock
+  has neither reset, and the other runs hold one acknowledgment.
+* A message that lives on the link through the whole epoch range. A run
+  fails on one, so each range is large enough for the run's faults. At full
+  size no message lives through 256 epochs, since each timeout is longer
+  than a flight.
 * The wrap of the 20-bit sequence. A NAK is NAK 0 when the mirror answers a
   record of an epoch that it does not hold, or when it asks for the first
   record after a core reset, so a NAK of an expected sequence that has
@@ -334,12 +379,25 @@ variant of ``make model-variants``.
    from the mirror's own, the mirror has no epoch, or its sequence lies after
    the one that the mirror expects. A start record of its own epoch at or
    before the expected sequence is taken in order or answered as a duplicate.
-   Taken again as a new start in its own epoch, a copy of the start record resent before its start ACK arrived
-   begins the mirror's sequence again after the block has counted the record
-   as acknowledged (mirror_restarts_on_start).
+   Taken again as a new start in its own epoch, a copy of the start record
+   resent before its start ACK arrived begins the mirror's sequence again
+   after the block has counted the record as acknowledged
+   (mirror_restarts_on_start). Since the block sends the start record only
+   once, no run needs this rule, and the variant also restores release 4.0's
+   resends of the start record.
+#. The start record of an epoch leaves at most once. A timeout or the end of
+   a link_tx or link_rx reset that comes after the start record was read for
+   sending and before its start ACK begins a new epoch (the epoch advances
+   by one, the start is not acknowledged, resume is unchanged and the first
+   unacknowledged record is the new start record). Before the start record
+   is read, such an event is a plain resend. A copy of the start record can
+   otherwise reach a mirror whose link restarted after it took the original.
+   The mirror, without an epoch, takes it as a new start behind records
+   whose answers the block then takes (release_4_0_start_copy).
 #. Until the start of an epoch is acknowledged, the block takes only an ACK
    with the start bit of the first unacknowledged sequence, and any other
-   answer of the epoch except NAK 0 begins a new epoch. Without this rule a
+   answer of the epoch, NAK 0 included, begins a new epoch. Answers checked
+   against an epoch that is being replaced are dropped. Without this rule a
    mirror that holds the same epoch value from before the core resets goes
    on with its old sequence, and the block takes its ACKs while the mirror
    keeps lines that the block has cleared or lacks the records acknowledged
@@ -375,27 +433,31 @@ variant of ``make model-variants``.
    so that only the streamer's read and the drain hold it, for three cycles
    at most (lookup_not_first).
 
-Release 3.1 counterexamples
----------------------------
+Release 3.1 and 4.0 counterexamples
+-----------------------------------
 
 The variants release_3_1_link_restart and release_3_1_epoch_alias restore
 the acknowledgment rules of release 3.1 (every acknowledgment in the window
 taken from the start, and a NAK 0 dropped once anything is acknowledged).
-Their shortest traces, in epoch E, are the following.
+The epoch alias variant also sends the start record again in its own
+epoch, as release 3.1 did. The link restart variant keeps the start record
+sent once, so that its trace shows the dropped NAK 0 and not the copy of the
+start record below. Their shortest traces, in epoch E, are the following.
 
 Mirror link restart (release_3_1_link_restart):
 
 #. Host writes to lines 1 and 0. Records 0 and 1 are built and sent in one
    frame, record 0 with the start bit.
-#. The mirror takes record 0 as the start of E and sends ACK 0 with the start
-   bit, which the block takes. The retire walk frees record 0.
-#. The mirror's link restarts. Record 1 is lost, the mirror forgets E, and
-   the block resends from record 1.
-#. Record 1 is sent alone without the start bit. The mirror, without an
-   epoch, answers NAK 0 in E, and the block drops it as behind the
-   acknowledged sequence.
-#. Faults and traffic stop. Every timeout resends record 1, every NAK 0 is
-   dropped, and the third resend without progress fails the run.
+#. The mirror takes record 0 as the start of E and record 1. It sends ACK 0
+   with the start bit, which the block takes, and its ACK 1 is lost on the
+   full return link. The retire walk frees record 0.
+#. The mirror's link restarts while the link keeps its lock, and the mirror
+   forgets E.
+#. Faults and traffic stop. The timeout resends record 1 alone without the
+   start bit. The mirror, without an epoch, answers NAK 0 in E, and the
+   block drops it as behind the acknowledged sequence.
+#. Every timeout resends record 1, every NAK 0 is dropped, and the third
+   resend without progress fails the run.
 
 Epoch alias (release_3_1_epoch_alias):
 
@@ -412,6 +474,48 @@ Epoch alias (release_3_1_epoch_alias):
 #. The block takes that ACK, which comes from a mirror whose sequence did not
    begin at the block's start record. The mirror still holds line 1 from
    before the core resets, which the block has cleared.
+
+The variant release_4_0_start_copy restores the resends of release 4.0, in
+which the start record is sent again in its own epoch on a timeout, at the
+end of a link reset and on a NAK 0 until its start ACK is taken. Its
+shortest trace, from messages_lock in epoch E, is the following.
+
+#. A host write to line 1. Record 0 is sent alone with the start bit.
+#. The mirror takes it as the start of E and sends ACK 0 with the start
+   bit, which waits on the return link.
+#. The forward link loses lock. The mirror forgets E, and the end of the
+   block's link_tx reset resends from record 0 in E.
+#. Record 0 is sent again with the start bit, because its start ACK has not
+   been taken.
+#. The block takes the ACK 0 of the original and counts record 0 as
+   acknowledged.
+#. The mirror, without an epoch, takes the copy as the start of a new
+   sequence, a record that the block has already counted as acknowledged.
+
+With that property removed from the model, the shortest trace loses a line:
+
+#. Host writes to lines 1 and 0. Records 0 and 1 are sent in one frame,
+   record 0 with the start bit.
+#. The mirror takes both and sends ACK 0 with the start bit and ACK 1, which
+   wait on the return link.
+#. The forward link loses lock. The mirror forgets E, and the end of the
+   block's link_tx reset resends from record 0 in E.
+#. Records 0 and 1 are sent again, record 0 with the start bit.
+#. The block takes ACK 0 and ACK 1 of the originals.
+#. The mirror takes the copy of record 0 as a new start without the resume
+   bit and clears its copies. It no longer holds line 0, whose record 1 the
+   block has acknowledged. If the copy of record 1 is then damaged, the
+   mirror's NAK 1 is dropped as behind the acknowledged sequence, and
+   replication stops.
+
+With the start record sent once, the end of the link_tx reset begins epoch
+E + 1. The answers of E are dropped, and the copy of record 0 is the start
+record of E + 1, whose start ACK the block takes in place of the old ones.
+In an epoch begun with resume the mirror keeps its copies, so no line is
+lost, but once the copy of the next record is damaged the mirror waits for
+it while the block has acknowledged later records. The tests of the Python
+reference model show both forms on the rules of release 4.0 and on the new
+rule.
 
 Start record after a gap
 ------------------------
@@ -445,11 +549,12 @@ Results
 Both models were run with Rumur 2025.02.02 (Debian package) and
 ``--deadlock-detection stuck``, compiled with ``cc -std=c11 -O2 -mcx16``.
 The runs of ``make model`` use four threads. The message variants use one,
-so that each gives its shortest trace, and the pipeline variants four. Times
+so that each gives its shortest trace, and the pipeline variants four.
+no_wait_scan runs without core and link resets, because on one thread the
+whole messages run passed the time limit at about 15.5 million states. Times
 are wall-clock times on a machine shared with other jobs. The figures of a
 run on several threads change from run to run with the order in which the
-threads reach the states, and those of the pipeline variants are from a run
-on three threads.
+threads reach the states.
 
 .. list-table::
    :header-rows: 1
@@ -461,19 +566,24 @@ on three threads.
      - Time
    * - messages
      - no error
-     - 9,226,039
-     - 50,514,915
-     - 41 s
+     - 18,434,612
+     - 103,056,143
+     - 93 s
    * - messages_restart
      - no error
-     - 21,164,418
-     - 118,070,532
-     - 100 s
+     - 19,341,908
+     - 120,588,994
+     - 101 s
+   * - messages_lock
+     - no error
+     - 20,796,614
+     - 119,330,676
+     - 106 s
    * - messages_alias
      - no error
-     - 15,739,810
-     - 84,463,974
-     - 72 s
+     - 28,713,388
+     - 157,330,940
+     - 142 s
    * - bank_pipeline
      - no error
      - 39,259,889
@@ -493,37 +603,37 @@ on three threads.
    * - plan_start_gate
      - messages
      - epoch check, so acknowledgments are told apart by the start bit alone
-     - after a core reset the mirror takes the previous epoch's start record, still on the link, and the block takes its ACK with the start bit
+     - after a timeout that begins a new epoch, the mirror takes the previous epoch's start record, still on the link, and the block takes its ACK with the start bit
      - protocol_stale_start_ack
-     - 602
+     - 595
      - <1 s
    * - no_timeout
      - messages
      - resend timeout
      - the ACK of the only record is damaged and nothing follows, so replication stops
      - protocol_lost_last_ack, protocol_damaged_start_record
-     - 1,328
+     - 1,355
      - <1 s
    * - no_ack_crc
      - messages
      - CRC on acknowledgments
      - the mirror's NAK 1 of a damaged record 1 is damaged into ACK 1 and taken while the mirror holds only record 0
      - protocol_damaged_ack
-     - 95,775
+     - 120,378
      - 1 s
    * - entry_freed_on_ack
      - messages
      - walk before reuse
      - the streamer writes a new record into the entry that the walk has not read, the walk frees the new one, and it is later sent from the freed entry
      - protocol_log_entry_reuse
-     - 27,386
+     - 34,140
      - 1 s
    * - no_version_check
      - messages
      - version compare in the walk
      - ACK of the first record of a line clears in_flight while its second record is out, and a descriptor leaves at once
      - protocol_retire_version
-     - 16,153
+     - 19,734
      - <1 s
    * - no_filler
      - messages
@@ -537,50 +647,57 @@ on three threads.
      - resend position follows acknowledgments
      - after a timeout an ACK passes the resend position and the next frame is read from a freed entry
      - protocol_ack_during_resend
-     - 3,746
-     - <1 s
+     - 128,690
+     - 1 s
    * - no_wait_scan
-     - messages
+     - messages without core and link resets
      - wait-flag clearing
      - a descriptor tagged with an already acknowledged record waits at the head while the acknowledged sequence moves more than half the range, and is never released
      - protocol_stale_tag_at_lookup
-     - 8,267,315
-     - 137 s
+     - 1,509,894
+     - 27 s
    * - mirror_restarts_on_start
      - messages
-     - mirror's epoch test on start records
+     - mirror's epoch test on start records, and the start record sent once
      - the start record, resent on a timeout, reaches the mirror after the block took its start ACK, and the mirror begins its sequence again
      - protocol_duplicate_start
-     - 3,621
+     - 3,683
      - <1 s
    * - release_3_1_link_restart
      - messages_restart
      - new epoch with resume on a NAK 0 after the start ACK (release 3.1 drops it)
-     - the mirror's link restarts after the start ACK, each NAK 0 of the resent record is dropped, and the timeouts resend it without progress (Release 3.1 counterexamples)
-     - none
-     - 3,331,539
-     - 46 s
+     - the mirror's link restarts after the start ACK, each NAK 0 of the resent record is dropped, and the timeouts resend it without progress (Release 3.1 and 4.0 counterexamples)
+     - the mirror_restart phase of the testbench
+     - 1,901,131
+     - 29 s
    * - release_3_1_epoch_alias
      - messages_alias
-     - start gate (release 3.1 takes every acknowledgment in the window)
-     - after the epoch comes back, the mirror applies record 0 as the next of its old sequence, and the block takes its ACK (Release 3.1 counterexamples)
-     - none
-     - 44,513
+     - start gate and the start record sent once (release 3.1 takes every acknowledgment in the window)
+     - after the epoch comes back, the mirror applies record 0 as the next of its old sequence, and the block takes its ACK (Release 3.1 and 4.0 counterexamples)
+     - the epoch_alias phase of the testbench
+     - 45,029
      - <1 s
    * - no_resume
      - messages_restart
      - resume bit
      - after the mirror's link restarts, the NAK 0 of record 1 begins an epoch whose start record has no resume bit, and the mirror clears line 1, whose record 0 the block had acknowledged
      - none
-     - 96,851
-     - 1 s
+     - 54,183
+     - <1 s
    * - resume_after_core_reset
      - messages_alias
      - resume bit clear while no start has been acknowledged since the core reset
-     - after the epoch comes back, the mirror's ACK of record 0 without the start bit begins an epoch whose start record carries the resume bit, and the mirror keeps line 1 from before the core resets
+     - a link_tx reset after the start record has left begins an epoch whose start record carries the resume bit, and the mirror keeps its lines from before the core reset
      - none
-     - 353,795
-     - 4 s
+     - 2,085
+     - <1 s
+   * - release_4_0_start_copy
+     - messages_lock
+     - start record sent once (release 4.0 sends it again in its own epoch until the start ACK)
+     - after the forward link loses lock, the start record is resent in its own epoch, the block takes the original's start ACK, and the mirror, without an epoch, takes the copy as a new start (Release 3.1 and 4.0 counterexamples)
+     - the start_copy and start_copy_resume phases of the testbench
+     - 1,889
+     - <1 s
    * - lookup_passes_write
      - bank_pipeline
      - lookup waits for covered writes
@@ -593,40 +710,40 @@ on three threads.
      - bypass select
      - a read of a line whose clean write still waits in the buffer takes the stale state from the macro
      - protocol_lookup_after_clean_write
-     - 88
+     - 54
      - <1 s
    * - compare_lookups_too
      - bank_pipeline
      - compare only against write-backs
      - a write behind a lookup of its line selects a buffer entry that the lookup never wrote
      - protocol_request_behind_lookup
-     - 266
+     - 73
      - <1 s
    * - dirty_cleared_in_m
      - bank_pipeline
      - dirty flip-flop cleared in R
      - a write in the cycle after the streamer's read finds the flip-flop still set and skips the state update, so its data misses the record
      - protocol_write_after_stream_read
-     - 285
+     - 198
      - <1 s
    * - no_drain_priority
      - bank_pipeline
      - drain ahead of host writes, retires and lookups while no more than the reserved entry is free
      - two entries hold write-backs, the streamer's write-back takes the reserved one, lookups in the next four cycles keep the drain out, and the streamer's next read finds no free entry
      - testbench run hotline (writes and a lookup every cycle to one bank)
-     - 2,129,507
-     - 13 s
+     - 2,092,625
+     - 9 s
    * - count_buffer_only
      - bank_pipeline
      - the write-back in M counted in the thresholds
      - with one entry held and a clean write in M, a second clean write is taken, and the streamer's read in the next cycle finds no free entry
      - none
-     - 10,335
+     - 12,914
      - <1 s
    * - lookup_not_first
      - bank_pipeline
      - first claim of a lookup ahead of clean writes and retires
      - a clean write passes the offered lookup, a write to the lookup's own line follows, and with their drains the lookup waits four cycles
      - testbench run core_reset (clean writes after a core reset, with descriptors)
-     - 202
+     - 346
      - <1 s

@@ -229,8 +229,10 @@ class Line:
 class Engine:
     """Order-of-events model of the block between the host and the mirror."""
 
-    def __init__(self, epoch=0, release=(3, 1)):
+    def __init__(self, epoch=0, release=(3, 1), start_sent_once=True):
         self.epoch = epoch
+        # release 4.0 sends the start record again until its start ACK is taken
+        self.start_sent_once = start_sent_once
         # CONTROL bit 1 (simplex release) exists from release 3.1 on
         self.control_bits = CONTROL_STREAM_ENABLE
         if release >= (3, 1):
@@ -253,6 +255,7 @@ class Engine:
         self.log = {}
         self.start_seq = 0
         self.start_acked = False
+        self.start_sent = False
         self.resume = False
         self.ack_drops = 0
         self.naks = 0
@@ -329,6 +332,8 @@ class Engine:
         """The record as sent now: current epoch, start and resume bits, and the CRC over them."""
         fields = parse_record(record)
         start = int(fields["seq"] == self.start_seq and not self.start_acked)
+        if start:
+            self.start_sent = True
         return make_record(fields["data"], fields["seq"], fields["line"], fields["version"], self.epoch,
                            start=start, ue=fields["ue"], resume=int(start and self.resume))
 
@@ -354,9 +359,10 @@ class Engine:
             if nak_zero:
                 # the mirror missed the start record
                 self.count_nak()
-                self.resend_from = first
-                return "nak"
-            # the mirror already holds this epoch, or the start ACK was lost
+                if not self.start_sent_once:
+                    self.resend_from = first
+                    return "nak"
+            # otherwise the mirror already holds this epoch, or the start ACK was lost
             self.begin_epoch()
             return "epoch"
 
@@ -387,8 +393,18 @@ class Engine:
         self.resume = self.resume or self.start_acked
         self.epoch = (self.epoch + 1) % EPOCH_MOD
         self.start_acked = False
+        self.start_sent = False
         self.start_seq = (self.acked + 1) % SEQ_MOD
         self.resend_from = self.start_seq
+
+    def rewind(self):
+        """A timeout, or the end of a link_tx or link_rx reset. Once the start record has left and until its start
+        ACK, a new epoch begins, so that no epoch sends its start record twice. Returns 'epoch' or 'resend'."""
+        if self.start_sent_once and self.start_sent and not self.start_acked:
+            self.begin_epoch()
+            return "epoch"
+        self.resend_from = (self.acked + 1) % SEQ_MOD
+        return "resend"
 
     def retire(self, new_acked):
         while self.acked != new_acked:

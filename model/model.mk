@@ -10,14 +10,16 @@ MODEL_CC := cc -std=c11 -O2 -mcx16
 MODEL_TIME_LIMIT := 300
 
 # runs as NAME:SOURCE:CONSTANT=VALUE,...; the message model's faults are split
-# between three runs so that each stays within the time limit
+# between four runs so that each stays within the time limit
 MODEL_RUNS := \
   messages:messages:MIRROR_RESTARTS=0,EPOCH_RETURNS=0 \
-  messages_restart:messages:CORE_RESETS=1,EPOCH_RETURNS=0 \
-  messages_alias:messages:CORE_RESETS=1,MIRROR_RESTARTS=0 \
+  messages_restart:messages:CORE_RESETS=1,EPOCH_RETURNS=0,EPOCH_TIMEOUTS=0,EPOCHS=5 \
+  messages_lock:messages:CORE_RESETS=0,LINK_RESETS=0,EPOCH_RETURNS=0,LINK_ACKS=2,EPOCHS=4 \
+  messages_alias:messages:CORE_RESETS=1,MIRROR_RESTARTS=0,EPOCHS=5 \
   bank_pipeline:bank_pipeline:
 
-# variants as NAME:RUN:CONSTANT,...; each clears mechanisms of a run and must fail
+# variants as NAME:RUN:CONSTANT,...; each clears mechanisms of a run and must fail,
+# and a CONSTANT=VALUE entry changes a size or fault count of that run
 MODEL_VARIANTS := \
   messages_plan_start_gate:messages:EPOCH_CHECK \
   messages_no_timeout:messages:RESEND_TIMEOUT \
@@ -26,12 +28,13 @@ MODEL_VARIANTS := \
   messages_no_version_check:messages:WALK_VERSION_CHECK \
   messages_no_filler:messages:FILLER_CLOSE \
   messages_send_behind_ack:messages:SEND_FOLLOWS_ACK \
-  messages_no_wait_scan:messages:WAIT_FLAG_SCAN \
-  messages_mirror_restarts_on_start:messages:MIRROR_START_BY_EPOCH \
+  messages_no_wait_scan:messages:WAIT_FLAG_SCAN,CORE_RESETS=0,LINK_RESETS=0 \
+  messages_mirror_restarts_on_start:messages:MIRROR_START_BY_EPOCH,START_SENT_ONCE \
   messages_release_3_1_link_restart:messages_restart:RESUME_ON_NAK_ZERO \
-  messages_release_3_1_epoch_alias:messages_alias:START_GATE \
+  messages_release_3_1_epoch_alias:messages_alias:START_GATE,START_SENT_ONCE \
   messages_no_resume:messages_restart:RESUME_BIT \
   messages_resume_after_core_reset:messages_alias:RESUME_AFTER_START_ACK \
+  messages_release_4_0_start_copy:messages_lock:START_SENT_ONCE \
   pipeline_lookup_passes_write:bank_pipeline:LOOKUP_WAITS_FOR_WRITE \
   pipeline_no_bypass:bank_pipeline:BYPASS \
   pipeline_compare_lookups_too:bank_pipeline:COMPARE_WRITEBACKS_ONLY \
@@ -75,7 +78,7 @@ model-variants:
 	status=0; \
 	for variant in $(MODEL_VARIANTS); do \
 	  name=$${variant%%:*}; rest=$${variant#*:}; run=$${rest%%:*}; \
-	  clears=$$(echo $${rest#*:} | tr , '\n' | sed 's/$$/=false/' | paste -sd, -); \
+	  clears=$$(echo $${rest#*:} | tr , '\n' | sed '/=/!s/$$/=false/' | paste -sd, -); \
 	  run_spec=$$(echo "$(MODEL_RUNS)" | tr ' ' '\n' | grep "^$$run:"); \
 	  run_rest=$${run_spec#*:}; \
 	  target=$(MODEL_DIR)/variants/$$name; \

@@ -154,15 +154,56 @@ def test_acceptance_after_reset():
     assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x2F, 0, start=1)) is None
     assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0, corrupt_bit=80, start=1)) is None
     assert engine.take_ack(m.ack_flit(3, 0x30, 0, start=1)) is None
-    assert engine.take_ack(m.ack_flit(m.KIND_NAK, 0x30, 0)) == "nak"
+    # a NAK 0 before the start ACK begins a new epoch, whose start record is the same record
+    assert engine.take_ack(m.ack_flit(m.KIND_NAK, 0x30, 0)) == "epoch"
     assert engine.acked == m.SEQ_MOD - 1
-    assert not engine.start_acked
-    assert len(engine.resend()) == 1
-    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0, start=1)) == "ack"
-    assert engine.start_acked
+    assert (engine.start_acked, engine.epoch, engine.start_seq, engine.resume) == (False, 0x31, 0, False)
+    resent = m.parse_record(engine.resend()[0])
+    assert (resent["seq"], resent["epoch"], resent["start"]) == (0, 0x31, 1)
     assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0, start=1)) is None
-    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 1)) is None
-    assert (engine.ack_drops, engine.naks, engine.epoch) == (5, 1, 0x30)
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x31, 0, start=1)) == "ack"
+    assert engine.start_acked
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x31, 0, start=1)) is None
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x31, 1)) is None
+    assert (engine.ack_drops, engine.naks, engine.epoch) == (6, 1, 0x31)
+
+
+def test_release_4_0_nak_zero_resends_start():
+    engine = m.Engine(epoch=0x2F, start_sent_once=False)
+    engine.reset()
+    engine.write(1, 1)
+    engine.stream()
+    assert engine.take_ack(m.ack_flit(m.KIND_NAK, 0x30, 0)) == "nak"
+    assert (engine.start_acked, engine.epoch) == (False, 0x30)
+    assert m.parse_record(engine.resend()[0])["start"] == 1
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0, start=1)) == "ack"
+
+
+def test_start_record_leaves_once():
+    engine = started_engine(epoch=0x30)
+    engine.write(1, 1)
+    engine.write(2, 2)
+    # before the start record is read for sending, a timeout or link reset end is a plain resend
+    assert engine.rewind() == "resend"
+    assert (engine.epoch, engine.resend_from) == (0x30, 0)
+    engine.stream()
+    engine.stream()
+    assert engine.rewind() == "epoch"
+    assert (engine.epoch, engine.start_seq, engine.start_acked, engine.resume, engine.resend_from) == (0x31, 0, False, False, 0)
+    assert engine.take_ack(m.ack_flit(m.KIND_ACK, 0x30, 0, start=1)) is None
+    # every copy of a start record belongs to its own epoch
+    assert [m.parse_record(r)["epoch"] for r in engine.resend()] == [0x31, 0x31]
+    assert engine.rewind() == "epoch"
+    assert engine.epoch == 0x32
+    engine.resend()
+    assert start_ack(engine) == "ack"
+    assert engine.rewind() == "resend"
+    assert (engine.epoch, engine.resend_from) == (0x32, 1)
+    # a resume epoch keeps resume when its start is resent
+    assert engine.take_ack(m.ack_flit(m.KIND_NAK, 0x32, 0)) == "epoch"
+    engine.resend()
+    assert engine.rewind() == "epoch"
+    assert (engine.epoch, engine.start_seq, engine.resume) == (0x34, 1, True)
 
 
 def test_other_answers_before_start_ack_begin_an_epoch():
@@ -320,6 +361,92 @@ def test_mirror_link_restart():
     assert (engine.acked, engine.start_acked, mirror.epoch) == (5, True, 0x31)
     assert all(mirror.copy(line) == engine.read(line) for line in range(8))
     assert engine.releasable() == [0x1004, 0x1005]
+
+
+def sent_and_answered(engine, mirror, lines, serial):
+    """Records sent and taken by the mirror, with the answers still on the return link."""
+    return [mirror.receive(record) for record in write_and_send(engine, lines, serial)]
+
+
+def copies_lost_on_forward_lock_loss(engine, mirror, lines, serial):
+    """The forward link alone loses lock after the mirror took the records, with every answer still on the return
+    link. The mirror forgets its epoch, the end of the link_tx reset rewinds the block, the first copy reaches the
+    mirror and the second is damaged. Returns the block's result for the old answers and then the new ones."""
+    answers = sent_and_answered(engine, mirror, lines, serial)
+    mirror.restart_link()
+    engine.rewind()
+    copies = engine.resend()
+    later = [mirror.receive(copies[0]), mirror.receive(copies[1] ^ 1)]
+    return [engine.take_ack(flit) for flit in answers + later if flit is not None]
+
+
+def test_forward_lock_loss_before_start_ack():
+    engine = started_engine(epoch=0x30)
+    mirror = m.Mirror()
+    # the answers of the replaced epoch are dropped, and the copy is the start record of the new one
+    assert copies_lost_on_forward_lock_loss(engine, mirror, range(4), 1) == [None] * 4 + ["ack", "nak"]
+    assert (engine.epoch, engine.resume, engine.acked, engine.naks) == (0x31, False, 0, 1)
+    assert exchange(engine, mirror, engine.resend()) == ["ack"] * 3
+    assert engine.acked == 3
+    assert all(mirror.copy(line) == engine.read(line) for line in range(4))
+
+
+def test_release_4_0_forward_lock_loss_loses_lines():
+    engine = m.Engine(epoch=0x2F, start_sent_once=False)
+    engine.reset()
+    mirror = m.Mirror()
+    engine.descriptor(0x1000 | 3)
+    # the copy of record 0 starts the mirror again and clears it, and its start ACK and NAK 1 are dropped behind ACKED 3
+    assert copies_lost_on_forward_lock_loss(engine, mirror, range(4), 1) == ["ack"] * 4 + [None, None]
+    assert (engine.epoch, engine.acked, mirror.expected, mirror.naked) == (0x30, 3, 1, True)
+    assert [mirror.copy(line) == engine.read(line) for line in range(4)] == [True, False, False, False]
+    assert engine.releasable() == [0x1003]
+
+
+def resume_epoch_at_20(engine, mirror):
+    """Records 0 to 19 acknowledged, then the mirror's link restarts and its NAK 0 begins a resume epoch at 20."""
+    assert exchange(engine, mirror, write_and_send(engine, range(20), 1)) == ["ack"] * 20
+    mirror.restart_link()
+    answers = sent_and_answered(engine, mirror, range(20, 24), 2)
+    assert [engine.take_ack(flit) for flit in answers] == ["epoch", None, None, None]
+    assert (engine.start_seq, engine.resume) == (20, True)
+
+
+def test_forward_lock_loss_before_resumed_start_ack():
+    engine = started_engine(epoch=0x30)
+    mirror = m.Mirror()
+    resume_epoch_at_20(engine, mirror)
+    resent = engine.resend()
+    answers = [mirror.receive(record) for record in resent]
+    mirror.restart_link()
+    assert engine.rewind() == "epoch"
+    copies = engine.resend()
+    later = [mirror.receive(copies[0]), mirror.receive(copies[1] ^ 1)]
+    assert [engine.take_ack(flit) for flit in answers + later] == [None] * 4 + ["ack", "nak"]
+    assert (engine.epoch, engine.resume, engine.acked) == (0x32, True, 20)
+    assert exchange(engine, mirror, engine.resend()) == ["ack"] * 3
+    assert (engine.acked, mirror.expected) == (23, 24)
+    assert all(mirror.copy(line) == engine.read(line) for line in range(24))
+
+
+def test_release_4_0_forward_lock_loss_stops_resumed_replication():
+    engine = m.Engine(epoch=0x2F, start_sent_once=False)
+    engine.reset()
+    mirror = m.Mirror()
+    resume_epoch_at_20(engine, mirror)
+    resent = engine.resend()
+    answers = [mirror.receive(record) for record in resent]
+    mirror.restart_link()
+    assert engine.rewind() == "resend"
+    copies = engine.resend()
+    later = [mirror.receive(copies[0]), mirror.receive(copies[1] ^ 1)]
+    assert [engine.take_ack(flit) for flit in answers + later] == ["ack"] * 4 + [None, None]
+    # no copy is lost, but the mirror waits for 21 while the block has acknowledged 23
+    assert (engine.acked, mirror.expected, mirror.naked) == (23, 21, True)
+    assert all(mirror.copy(line) == engine.read(line) for line in range(24))
+    assert exchange(engine, mirror, write_and_send(engine, [24], 3)) == []
+    assert engine.rewind() == "resend"
+    assert exchange(engine, mirror, engine.resend()) == []
 
 
 def test_epoch_alias_after_256_core_resets():

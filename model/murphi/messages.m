@@ -4,17 +4,18 @@ const
   LINES: 2;
   LOG: 2;
   SEQS: 10;
-  EPOCHS: 4;
+  EPOCHS: 6;
   LINK_RECORDS: 2;
   LINK_ACKS: 1;
   DESCS: 1;
   CORE_RESETS: 2;
   LINK_RESETS: 1;
+  EPOCH_TIMEOUTS: 1;
   MIRROR_RESTARTS: 1;
   EPOCH_RETURNS: 1;
   CALM_RESENDS: 2;
 
-  -- mechanisms; each broken variant clears one of them
+  -- mechanisms; each broken variant clears one or two of them
   EPOCH_CHECK: true;
   ACK_CRC: true;
   RESEND_TIMEOUT: true;
@@ -28,6 +29,7 @@ const
   WALK_VERSION_CHECK: true;
   FILLER_CLOSE: true;
   MIRROR_START_BY_EPOCH: true;
+  START_SENT_ONCE: true;
 
   -- every sequence number is held relative to the acknowledged one, and every
   -- epoch relative to the block's own
@@ -94,6 +96,7 @@ var
   send: seq_t;
   sent: seq_t;
   start_acked: boolean;
+  start_sent: boolean;
   resume: boolean;
   reset_acked: boolean;
   descs: array [0..DESCS-1] of desc_t;
@@ -121,6 +124,7 @@ var
 
   core_resets_left: 0..CORE_RESETS;
   link_resets_left: 0..LINK_RESETS;
+  epoch_timeouts_left: 0..EPOCH_TIMEOUTS;
   mirror_restarts_left: 0..MIRROR_RESTARTS;
   epoch_returns_left: 0..EPOCH_RETURNS;
 
@@ -219,6 +223,20 @@ end;
 -- the block's epoch moves on; what is on the link belongs to an earlier one
 procedure move_epoch(amount: epoch_t);
 begin
+  -- the model's epoch range must outlast every message on the link
+  for i := 0 to LINK_RECORDS - 1 do
+    if i < record_count then
+      if !isundefined(records[i].epoch) then
+        assert (records[i].epoch + EPOCHS - amount) % EPOCHS != EPOCH "record on the link outlived the epoch range";
+      end;
+    end;
+  end;
+  for i := 0 to LINK_ACKS - 1 do
+    if i < ack_count then
+      assert (acks[i].epoch + EPOCHS - amount) % EPOCHS != EPOCH "acknowledgment on the link outlived the epoch range";
+    end;
+  end;
+
   for i := 0 to LINK_RECORDS - 1 do
     shift_epoch(records[i].epoch, amount);
   end;
@@ -267,6 +285,12 @@ begin
   undefine acks[ack_count];
 end;
 
+procedure drop_acks();
+begin
+  undefine acks;
+  ack_count := 0;
+end;
+
 -- epoch, start and resume are written as the record is sent
 procedure push_record(seq: seq_t);
 begin
@@ -279,6 +303,10 @@ begin
   records[record_count].damaged := false;
   records[record_count].newest := log[seq % LOG].same_version;
   record_count := record_count + 1;
+  if START_SENT_ONCE & !start_acked & seq = 0 then
+    assert !start_sent "start record sent twice in one epoch";
+    start_sent := true;
+  end;
   if offset(seq) > offset(sent) then
     sent := seq;
   end;
@@ -293,6 +321,17 @@ begin
   end;
   record_count := record_count - 1;
   undefine records[record_count];
+end;
+
+-- the oldest records stay on the link
+procedure keep_records(kept: 0..LINK_RECORDS);
+begin
+  for i := 0 to LINK_RECORDS - 1 do
+    if i >= kept then
+      undefine records[i];
+    end;
+  end;
+  record_count := kept;
 end;
 
 procedure mirror_apply(r: record_t; start: boolean);
@@ -366,8 +405,25 @@ begin
     resume := start_acked | resume | !RESUME_AFTER_START_ACK;
   end;
   start_acked := false;
+  start_sent := false;
   move_epoch(1);
   resend();
+end;
+
+function steps_epoch(): boolean;
+begin
+  return START_SENT_ONCE & start_sent & !start_acked;
+end;
+
+-- A timeout or the end of a link reset after the start record has left
+-- begins a new epoch, so that no epoch sends its start record twice.
+procedure rewind();
+begin
+  if steps_epoch() then
+    begin_epoch();
+  else
+    resend();
+  end;
 end;
 
 procedure clear_core();
@@ -388,6 +444,7 @@ begin
   sent := ACKED;
   applied := ACKED;
   start_acked := false;
+  start_sent := false;
   resume := false;
   reset_acked := false;
   undefine descs;
@@ -412,6 +469,7 @@ begin
   end;
   core_resets_left := CORE_RESETS;
   link_resets_left := LINK_RESETS;
+  epoch_timeouts_left := EPOCH_TIMEOUTS;
   mirror_restarts_left := MIRROR_RESTARTS;
   epoch_returns_left := EPOCH_RETURNS;
   calm := false;
@@ -547,13 +605,19 @@ begin
   send := (send + 1) % SEQS;
 end;
 
--- on a calm link the timeout is longer than any send and round trip
+-- On a calm link the timeout is longer than any send and round trip. Before
+-- faults stop, the timeouts that begin an epoch are counted, because each one
+-- ages every message on the link and the epoch range is small.
 rule "resend timeout"
   RESEND_TIMEOUT & sent != ACKED
   & (calm -> (record_count = 0 & ack_count = 0 & retired = 0 & !can_build() & !can_send()))
+  & (steps_epoch() & !calm -> epoch_timeouts_left > 0)
 ==>
 begin
-  resend();
+  if steps_epoch() & !calm then
+    epoch_timeouts_left := epoch_timeouts_left - 1;
+  end;
+  rewind();
 end;
 
 -- acknowledgments at the block
@@ -581,9 +645,10 @@ begin
       if m.kind = ACK & m.start & m.seq = 0 then
         assert m.fresh "acknowledgment of an earlier epoch taken";
         start_acked := true;
+        start_sent := false;
         advance(m.seq);
-      elsif zero then
-        -- the mirror missed the start record
+      elsif zero & !START_SENT_ONCE then
+        -- release 4.0 sends the start record again in the same epoch
         resend();
       else
         begin_epoch();
@@ -599,6 +664,7 @@ begin
     elsif offset(m.seq) > 0 & offset(m.seq) <= offset(sent) then
       assert m.fresh "acknowledgment of an earlier epoch taken";
       start_acked := true;
+      start_sent := false;
       if m.kind = ACK then
         advance(m.seq);
       else
@@ -630,8 +696,8 @@ begin
       mirror_naked := true;
     end;
   elsif r.start & (!mirror_synced | r.epoch != mirror_epoch | later(r.seq, mirror_expected) | !MIRROR_START_BY_EPOCH) then
-    assert !(mirror_synced & r.epoch = EPOCH & !later(r.seq, ACKED))
-      "resent start record rolls the mirror back";
+    assert !(r.epoch = EPOCH & !later(r.seq, ACKED))
+      "start record taken again after its acknowledgment";
     if !r.resume then
       for l: line_t do
         mirror_newest[l] := false;
@@ -692,14 +758,16 @@ ruleset new_seq: seq_t; new_kind: kind_t do
   end;
 end;
 
-rule "link_tx reset"
-  !calm & link_resets_left > 0
-==>
-begin
-  link_resets_left := link_resets_left - 1;
-  undefine records;
-  record_count := 0;
-  send := 0;
+-- a link_tx reset drops what the block has not yet put on the link
+ruleset kept: 0..LINK_RECORDS do
+  rule "link_tx reset"
+    !calm & link_resets_left > 0 & kept <= record_count
+  ==>
+  begin
+    link_resets_left := link_resets_left - 1;
+    keep_records(kept);
+    rewind();
+  end;
 end;
 
 rule "link_rx reset"
@@ -707,28 +775,52 @@ rule "link_rx reset"
 ==>
 begin
   link_resets_left := link_resets_left - 1;
-  undefine acks;
-  ack_count := 0;
-  send := 0;
+  drop_acks();
+  rewind();
 end;
 
--- The link loses lock, so both directions are emptied and both link resets of
--- the block end in a resend. The mirror forgets its epoch and keeps its copies.
-rule "mirror link restarts"
-  !calm & mirror_restarts_left > 0 & mirror_synced
-==>
+-- restarts of the mirror's link
+
+procedure mirror_forgets_epoch();
 begin
   mirror_restarts_left := mirror_restarts_left - 1;
-  undefine records;
-  record_count := 0;
-  undefine acks;
-  ack_count := 0;
-  send := 0;
   mirror_synced := false;
   undefine mirror_epoch;
   undefine mirror_expected;
   mirror_naked := false;
   mirror_current := false;
+end;
+
+-- the link keeps its lock and everything on it
+rule "mirror link restarts"
+  !calm & mirror_restarts_left > 0 & mirror_synced
+==>
+begin
+  mirror_forgets_epoch();
+end;
+
+-- A loss of lock ends in link resets on both sides. Records that the mirror's
+-- receiver already holds can outlive its restart, so any number of the oldest
+-- records stay on the link.
+ruleset kept: 0..LINK_RECORDS do
+  rule "forward link loses lock"
+    !calm & mirror_restarts_left > 0 & mirror_synced & kept <= record_count
+  ==>
+  begin
+    mirror_forgets_epoch();
+    keep_records(kept);
+    rewind();
+  end;
+
+  rule "both directions lose lock"
+    !calm & mirror_restarts_left > 0 & mirror_synced & kept <= record_count
+  ==>
+  begin
+    mirror_forgets_epoch();
+    keep_records(kept);
+    drop_acks();
+    rewind();
+  end;
 end;
 
 -- flits already on the wire survive a core reset
