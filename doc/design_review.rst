@@ -343,3 +343,26 @@ both bank counts. Release 4.0 mends them in the RTL and in a new layout
      - medium
      - The port holds six read responses (four waiting entries and two output registers).
      - the read_rate phase of the cases run and make mend-tests (600 reads in 600 cycles on release 4.0, 717 on release 3.1)
+
+Release 4.1
+-----------
+
+Release 4.0 was driven at its ports against the requirements and the
+interface specification, on BANKS = 2 and 4. One fault remained, in the
+epoch rules that release 4.0 brought in. Release 4.1 mends it in the RTL
+and in a new layout (layout 17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - The forward link alone loses lock right after records 0 to 3 leave, so the block's link_tx side resets and the mirror's link restarts, while the mirror's answers to the four records are still on the return link. At the end of the link_tx reset the block resends record 0 as the start record in the same epoch. The mirror, without an epoch, takes that copy as a new start, clears its copy of every line and waits after a damaged copy of record 1, while the block takes the answers to the original records, retires them and releases a descriptor of line 884. Lines 884, 105 and 326 are lost on the standby, and replication stops. At the start of a resumed epoch the same case loses no line, but the mirror waits for record 21 while the block has acknowledged 23.
+     - high
+     - An epoch sends its start record at most once. Before the start ACK every answer of the current epoch but the start ACK, a NAK 0 included, begins a new epoch, and so do a timeout and the end of a link reset once the start record has been read for sending. A start ACK then answers the only copy, and a late copy carries an epoch whose answers the block drops (interface, Epoch and Acknowledgments).
+     - the start_copy and start_copy_resume phases of the cases run and make mend-tests (both fail on release 4.0's RTL with 2 and 4 banks, pass on release 4.1's); the message model's runs messages_restart and messages_lock, whose restarts of the mirror's link keep records and acknowledgments on the link and let the forward link lose lock alone, and its variant release_4_0_start_copy, which fails (Protocol models)

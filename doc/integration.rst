@@ -113,7 +113,7 @@ leaves after this 3%.
 At most 25% of the block's cells are SLVT, to keep within the DPU's leakage
 budget. Synthesis maps RVT and LVT cells only, and SLVT cells come in only
 in the clock tree's trunk, taps and gates and through repair of paths that
-are still late after the clock tree (20.66% of the cells in layout 16).
+are still late after the clock tree (18.03% of the cells in layout 17).
 
 Clocks
 ------
@@ -328,7 +328,8 @@ anywhere in the daisy chain.
 
 The 8-bit epoch is cleared by no reset. It is advanced by one after each
 core reset, and by one each time the block begins a new epoch to recover
-the mirror (Maglic-CCE interface, section Acknowledgments). Its value after
+the mirror or to resend a start record that is not yet acknowledged
+(Maglic-CCE interface, section Acknowledgments). Its value after
 power-up is arbitrary, so the mirror must take the epoch from the records
 that it receives and never assume a starting value.
 In a four-state simulation the epoch starts unknown and stays unknown, and
@@ -436,19 +437,19 @@ database of the flow, and none of them is kept in the repository.
 Figures of the current layout
 -----------------------------
 
-The figures below are those of layout 16 (build 16e), release 4.0's, read
+The figures below are those of layout 17 (build 17b), release 4.1's, read
 from its hand-off reports (``make handoff``) and from the clean-checkout
-sign-off run 3 recorded in Whole sign-off runs of layout 16, with layout
-15's (releases 3.0 and 3.1) beside them where they moved. They are replaced
-with those of each new layout. Arrivals are midway between early and late
-and are counted from the clock pin, with the input's BUFx4 driver, on the
+sign-off run 3 recorded in Whole sign-off runs of layout 17, with layout
+16's (release 4.0) beside them where they moved. They are replaced with
+those of each new layout. Arrivals are midway between early and late and
+are counted from the clock pin, with the input's BUFx4 driver, on the
 sign-off's own parasitics of each corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Layout 16
+     - Layout 17
      - Source
    * - bounding rectangle, notch
      - 283.392 x 358.56 um, 139.536 x 177.12 um from (143.856, 181.44),
@@ -458,42 +459,42 @@ sign-off's own parasitics of each corner.
      - 76,898 um2, 74,144 um2, unchanged
      - floorplan
    * - core_clk, mean and latest flip-flop arrival (SS, TT, FF)
-     - 349.9 and 371.8, 274.7 and 300.4, 233.9 and 265.7 ps (layout 15:
-       347.8 and 378.6 at SS)
+     - 335.0 and 348.3, 262.8 and 276.0, 223.8 and 240.5 ps (layout 16:
+       349.9 and 371.8 at SS)
      - skew schedule report
    * - core flip-flop skew (SS, TT, FF)
-     - 40.6, 42.8, 51.1 ps (layout 15: 51.2, 47.6, 47.0)
+     - 33.2, 27.0, 31.1 ps (layout 16: 40.6, 42.8, 51.1)
      - skew schedule report
    * - link_tx_clk, link_rx_clk, ring_clk mean arrival (SS)
-     - 153.0, 178.7, 123.2 ps (layout 15: 150.7, 193.2, 118.2)
+     - 151.1, 178.6, 125.7 ps (layout 16: 153.0, 178.7, 123.2)
      - skew schedule report
    * - macro clock pins against plan at SS
-     - all 30 within 8.4 ps (estimate; layout 15: 7.6)
+     - all 30 within 7.9 ps (estimate; layout 16: 8.4)
      - skew schedule report
    * - clock gates
      - 114: 30 at the macro clock pins, 84 at register groups, all open
        in shift (test enable scan_en)
      - netlist
    * - hold buffers
-     - 9,929, 810.8 um2, 5.89% of 13,759.4 um2 of standard cells, spares
-       left out (layout 15: 10,560, 871.0 um2, 6.56%)
+     - 8,708, 719.7 um2, 5.28% of 13,624.1 um2 of standard cells, spares
+       left out (layout 16: 9,929, 810.8 um2, 5.89%)
      - hold-buffer report
    * - spare cells
-     - 1,443 in 111 islands, 157.0 um2, every cell within 25.0 um of a spare
+     - 1,443 in 111 islands, 157.0 um2, every cell within 24.7 um of a spare
        of each kind, all fixed and on their own island's ties
      - make check-spares
    * - static drop, VDD and VSS
-     - 2.182% (15.3 mV) and 1.439% (10.1 mV) (layout 15: 1.796% and
-       1.641%)
+     - 1.753% (12.3 mV) and 1.843% (12.9 mV) (layout 16: 2.182% and
+       1.439%)
      - sign-off ir
    * - power on the sustained workload at TT
-     - 171 mW (170.83; estimate; layout 15: 169.99)
+     - 171 mW (170.57; estimate; layout 16: 170.83)
      - sign-off power
    * - worst setup and hold slack
-     - +36.6 ps (func/SS), +6.8 ps (FF) (layout 15: +10.1, +8.4 ps)
+     - +13.9 ps (func/SS), +5.9 ps (FF) (layout 16: +36.6, +6.8 ps)
      - sign-off slack
    * - scan chain lengths
-     - 476 to 508 (core_clk, spare flops included), 445 and 449
+     - 478 to 513 (core_clk, spare flops included), 445 and 449
        (link_rx_clk), 290 (link_tx_clk), 107 (ring_clk)
      - chain list
    * - link pins against the notch edges

@@ -286,15 +286,11 @@ Known limits
   after its expected sequence in its own epoch as a new start, and does
   not answer a duplicate while it waits after a NAK. No run reaches either
   case; the message model and the Python model hold both rules.
-- The message model's restart of the mirror's link empties both link
-  directions. A restart that kept records on the link is not modelled.
 - The 34-cycle lookup bound was not derived again for a covered write that
   itself waits behind an earlier descriptor's lookup of its line; the
   lookup run's worst wait is 29 cycles.
 - The hotline run assumes two banks and fails with four; the other runs and
   the four fault tests pass with four.
-- The plan's register-gating table keeps release 3.0's figures for the host
-  port's response entries (three gates), where the RTL now has four.
 - Release 3.1's other limits stand where they concern the function
   (README, Known weaknesses): the simplex phase's loose timing and the
   simplex bit cleared while the standby is lost. Its ECO's limits (ten
