@@ -184,6 +184,10 @@ ImageMagick where they are missing.
   old epoch, and turns the ACK_DROPS check off where a held answer may
   itself have begun the epoch. No run reaches these cases. While answers
   are held, the five-cycle release check starts later.
+- The core_reset run's step "a resent start record crossing its
+  acknowledgment" now goes through a new epoch on the timeout, so the
+  crossing within one epoch that it was written for no longer happens. Its
+  checks still run and pass, and the crossing case has no test of its own.
 - The start_copy tests rest on timing: the original start ACK reaches the
   block about 36 ns after the link_tx reset ends. Were it to arrive first,
   the block would still be right, and the tests would fail with "began no
