@@ -142,7 +142,8 @@ Requests are taken in order, at most one per cycle. A write replaces the
 whole line and gets no response. A read returns the whole line through the
 response port, and responses leave in the order of their reads. With no
 request ahead of it and host_rsp_ready high, a read is answered on
-host_rsp_valid six cycles after its request is taken. A read always returns
+host_rsp_valid six cycles after its request is taken, or seven when it waits
+one cycle behind a streamer read of its bank. A read always returns
 the data of the last write to its line that was accepted before it, so a
 read that follows a write to its line in the next cycle returns the new
 data. host_req_ready is registered and can fall at any time. It falls while
